@@ -1,0 +1,534 @@
+.. ============================================================================
+.. interface.rst : ports, registers and word formats of TXEQ
+.. ============================================================================
+
+==========================================
+TXEQ interface: ports, registers, formats
+==========================================
+
+TXEQ is seen from outside through three sample streams for each lane, an
+AHB-Lite register slave, two clocks with their resets and a scan port. This
+document gives what is seen at those ports, and at the ports between the lane
+partition and the top, fully enough to verify from. Numbers used by the
+testbench are stated here once. The sizing parameter ``TAPS`` (package
+``txeq_pkg``) is 5 unless noted. ``C = (TAPS-1)/2`` (integer division) is the
+centre tap, 2 for five taps.
+
+
+1. Conventions
+==============
+
+1.1 Sample streams
+------------------
+
+Every sample stream (samples in, samples out, observation return) carries a
+28-bit word, a valid bit and a 2-bit slot. The word holds a 14-bit I part in
+bits 27:14 and a 14-bit Q part in bits 13:0, both two's complement. The slot
+names the chain within the lane. Lane L carries chains 4L to 4L+3 in slot
+order 0, 1, 2, 3. Chain ``c`` is in lane ``c/4``, slot ``c%4``.
+
+A sample is transferred in a cycle in which its valid bit is high. Idle
+cycles (valid low) may come at any point, so revision B traffic (32 samples in
+33 cycles) is legal on revision A's design. Every stream output is zero, data
+and slot, while its valid bit is low.
+
+1.2 Frames
+----------
+
+Each lane counts the valid samples on its ``din`` port. A frame is 2,048
+valid samples, 512 of each chain. The slot counter is the two low bits of the
+frame counter. The first valid sample after reset is sample 0 of frame 0. The
+sample with frame count 0 (slot 0) is the frame's boundary sample.
+
+Every valid ``din`` sample is checked against the slot counter. On a mismatch
+the lane sets its sticky slot error, and the counter takes the sample's slot
+(the frame count keeps its upper bits), so the lane follows the source.
+
+1.3 Tap format
+--------------
+
+A tap is complex, with a 10-bit real part ``hr`` and a 10-bit imaginary part
+``hi``, each Q2.8 two's complement (range -2.0 to +1.99609375, step 1/256).
+Where a tap is one 20-bit field it is ``{hr[9:0], hi[9:0]}``. Both banks of
+every chain reset to the centre tap: ``h[C] = 1.0`` (``hr = 256``), all other
+taps zero.
+
+
+2. Top-level ports (txeq_top)
+=============================
+
+The table lists every port of ``txeq_top``. Buses for the four lanes are
+packed with lane L in bits ``[w*L+w-1 : w*L]``.
+
+=================  =====  ======  ======  ==============================================
+Port               Dir    Width   Clock   Function
+=================  =====  ======  ======  ==============================================
+dfe_clk            in     1       --      sample clock, 983.04 MHz (revision B 1,013.76)
+dfe_rst_n          in     1       async   dfe_clk domain reset, active low
+hclk               in     1       --      AHB-Lite clock, 250 MHz, asynchronous
+din_valid          in     4       dfe     samples in, one stream per lane
+din_slot           in     8       dfe
+din_data           in     112     dfe
+dout_valid         out    4       dfe     samples out, equalized
+dout_slot          out    8       dfe
+dout_data          out    112     dfe
+obs_valid          in     4       dfe     observation return
+obs_slot           in     8       dfe
+obs_data           in     112     dfe
+ahb_hresetn        in     1       hclk    hclk domain reset, active low, released on an hclk edge
+ahb_hsel           in     1       hclk
+ahb_haddr          in     12      hclk
+ahb_htrans         in     2       hclk
+ahb_hwrite         in     1       hclk
+ahb_hsize          in     3       hclk
+ahb_hburst         in     3       hclk    not used
+ahb_hprot          in     4       hclk    not used
+ahb_hwdata         in     32      hclk
+ahb_hready         in     1       hclk
+ahb_hreadyout      out    1       hclk
+ahb_hrdata         out    32      hclk
+ahb_hresp          out    1       hclk    0 OKAY, 1 ERROR
+ahb_irq            out    1       hclk    interrupt, active high, level
+scan_en            in     1       --      scan shift enable, also the clock gates' test enable
+scan_in            in     9       --      chains 0 to 7 on dfe_clk, chain 8 on hclk
+scan_out           out    9       --
+=================  =====  ======  ======  ==============================================
+
+2.1 Reset of the dfe_clk domain
+-------------------------------
+
+``dfe_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. Its minimum low time is 16 ``dfe_clk`` cycles and 4 ``hclk``
+cycles, whichever is longer, with both clocks running. While the domain is in
+reset:
+
+* every lane ignores ``din`` and ``obs`` and drives ``dout_valid`` low, from
+  the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls;
+* an AHB access to a register behind ``dfe_clk`` (section 4) ends with ERROR;
+* the coefficient banks return to the centre tap, the tap store's valid and
+  active bits clear, and every command in progress is dropped.
+
+After release, a lane takes its first ``din`` sample at the fourth rising
+edge of ``dfe_clk`` after ``dfe_rst_n`` rises (two synchronizer stages, one
+reset register in the lane, then the input register). ``STATUS.dfe_ready``
+reads 1 at most 8 ``dfe_clk`` cycles plus 3 ``hclk`` cycles after the
+release, and from then on registers behind ``dfe_clk`` answer normally.
+
+2.2 Reset of the hclk domain
+----------------------------
+
+``ahb_hresetn`` is released on a rising edge of ``hclk``, as AHB-Lite
+requires, and is used directly as the synchronous reset of the ``hclk``
+flops. Its minimum low time is 2 ``hclk`` cycles. During it ``ahb_hreadyout``
+is high and ``ahb_hresp`` is OKAY. The slave takes an address phase in the
+first ``hclk`` cycle after ``ahb_hresetn`` rises. A register access that was
+crossing into ``dfe_clk`` when ``ahb_hresetn`` fell is completed or dropped
+by the ``dfe_clk`` side as a whole. A write is never half done.
+
+2.3 Both resets together
+------------------------
+
+Either order of release is legal. Registers behind ``dfe_clk`` answer with
+ERROR until ``STATUS.dfe_ready`` is 1.
+
+
+3. Lane partition ports (txeq_lane)
+===================================
+
+The lane is placed four times (``u_lane0`` to ``u_lane3``). Its ``din``,
+``dout`` and ``obs`` ports connect to the top-level ports of its lane. The
+``cap_``, ``cmd_``, ``coef_`` and ``sts_`` ports connect to the top logic.
+
+=====================  =====  =====  =================================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =================================================
+dfe_clk                in     1      sample clock
+dfe_rst_n              in     1      synchronized reset from the top, registered again
+din_valid              in     1      samples in
+din_slot               in     2
+din_data               in     28
+dout_valid             out    1      samples out, 9 cycles after din
+dout_slot              out    2
+dout_data              out    28
+obs_valid              in     1      observation return
+obs_slot               in     2
+obs_data               in     28
+cap_rd_en              in     1      capture read request
+cap_rd_addr            in     10     bit 9 window (0 transmit, 1 observation), bits 8:0 sample
+cap_rd_data            out    28     sample read, in the second cycle after the request
+coef_we                in     1      write one tap into a chain's inactive bank
+coef_addr              in     5      bits 4:3 slot, bits 2:0 tap
+coef_data              in     20     ``{hr, hi}``
+coef_swap              in     4      request a bank swap of a slot at the next frame boundary
+cmd_valid              in     1      command strobe, one cycle
+cmd_op                 in     2      0 capture, 1 correlate, 2 clear errors, 3 no operation
+cmd_slot               in     2      chain of the capture or correlation
+cmd_delay              in     5      loop delay D of a capture
+sts_cap_busy           out    1      capture accepted and not yet complete
+sts_cap_tx_count       out    10     transmit samples written to the SRAM (0 to 512)
+sts_cap_obs_count      out    10     observation samples written to the SRAM (0 to 512)
+sts_cor_busy           out    1      correlation accepted and not yet complete
+sts_cor_done           out    1      one-cycle pulse when a correlation completes
+sts_cor_lag            out    5      lag of the correlation peak, held until the next one
+sts_cor_peak           out    13     peak value, held until the next one
+sts_bank               out    4      active bank of each slot
+sts_swap_pending       out    4      swap requested and not yet taken, for each slot
+sts_err                out    3      sticky errors (bit 0 slot, 1 refused command, 2 overrun)
+scan_en                in     1      scan shift enable
+scan_in                in     8      scan chains 0 to 7
+scan_out               out    8
+=====================  =====  =====  =================================================
+
+3.1 Equalizer
+-------------
+
+For each chain the lane computes, for every valid input sample ``x[n]`` of
+that chain,
+
+    y[n] = sum over k = 0 .. TAPS-1 of h[k] * x[n-k]
+
+where ``x[n-k]`` is the chain's own sample k samples earlier (4k valid
+samples back in the lane's stream) and ``h`` the taps of the chain's active
+bank. The product is complex, without conjugation. Samples from before the
+first sample after reset count as zero. With the full-precision sum ``S`` of
+each part (an exact integer, in units of 2^-8), the output part is
+
+    out = saturate(floor((S + 128) / 256)), saturated to -8192 .. 8191.
+
+``dout`` carries ``y[n]`` with the slot of ``x[n]``, exactly 9 cycles after
+``x[n]`` was on ``din``, for every sample and in both revisions.
+
+3.2 Coefficient banks and swap
+------------------------------
+
+Each chain has two banks of ``TAPS`` taps. A ``coef_we`` writes
+``coef_data`` into tap ``coef_addr[2:0]`` of the bank that is inactive for
+slot ``coef_addr[4:3]`` in that cycle. A tap index of ``TAPS`` or more is
+ignored.
+
+A 1 on ``coef_swap[s]`` in cycle t sets the swap pending for slot s. A
+pending swap is taken at the first boundary sample that enters ``din`` after
+cycle t. That sample's output, and every later one, uses the other bank.
+``sts_bank[s]`` toggles and ``sts_swap_pending[s]`` clears in the cycle after
+the boundary sample is taken in. A second request while one is pending has no
+further effect. The top writes no tap of a slot between its swap request and
+the swap.
+
+3.3 Capture
+-----------
+
+A capture command (``cmd_op = 0``) that finds the capture idle is accepted:
+``sts_cap_busy`` rises in the next cycle, both counts return to 0 and the
+command's slot ``s`` and delay ``D`` are kept. A capture command while the
+capture is busy is refused and sets ``sts_err[1]``.
+
+The transmit window is the 512 samples ``x[0]`` to ``x[511]`` of slot s on
+``dout``, starting with the first frame boundary sample on ``dout`` in a
+cycle after the command (``x[0]`` is that rotation's sample of slot s). The
+observation window is the samples ``o[D]`` to ``o[D+511]``, where ``o[0]`` is
+the first ``obs`` sample of slot s that arrives in the cycle in which
+``x[0]`` is on ``dout``, or later. So ``y[k] = o[D+k]``.
+
+Each window is written two samples to a 64-bit word: word ``w`` of the
+transmit SRAM holds ``x[2w]`` in bits 27:0 and ``x[2w+1]`` in bits 55:28,
+bits 63:56 zero. The observation SRAM holds ``y`` alike. A count rises by 2
+in the cycle after its word is written. The capture is complete, and
+``sts_cap_busy`` falls, when both counts are 512. The windows are then kept
+until the next capture is accepted.
+
+3.4 Capture read
+----------------
+
+A read request in cycle t (``cap_rd_en`` high) returns the sample at
+``cap_rd_addr`` on ``cap_rd_data`` in cycle t+2. ``cap_rd_data`` is zero in
+every cycle that returns no sample. A read may be issued in any cycle. It has
+priority over the capture writer, which holds one word for each SRAM and
+posts it in the next cycle with no read to that SRAM. If a second word of a
+window is complete before the first is posted, ``sts_err[2]`` is set and the
+older word is lost. The top reads each SRAM at most once in any two cycles,
+which keeps the writer from losing a word. A read of a sample not yet
+counted returns the SRAM's earlier contents.
+
+3.5 Correlator
+--------------
+
+A correlate command (``cmd_op = 1``) that finds the correlator idle is
+accepted and raises ``sts_cor_busy`` in the next cycle. Otherwise it is
+refused and sets ``sts_err[1]``. The correlator uses ``x[m]`` and ``o[k]``
+defined as for a capture of slot s with ``D = 0``. With the sign of a part
+taken as -1 when it is negative and +1 otherwise, ``sx[m]`` and ``sy[k]`` are
+the complex signs of ``x[m]`` and ``o[k]``, and for each lag ``l`` from 0 to
+31
+
+    P(l) = sum over m = 0 .. 1023 of sx[m] * conj(sy[m+l]).
+
+The peak is the largest ``|Re P(l)| + |Im P(l)|`` over the 32 lags, and the
+lag is the smallest l that reaches it. When every term is in,
+``sts_cor_lag`` and ``sts_cor_peak`` take the result, ``sts_cor_done``
+pulses for one cycle and ``sts_cor_busy`` falls.
+
+3.6 Errors
+----------
+
+``sts_err`` bits are sticky. A clear command (``cmd_op = 2``) clears all
+three in the next cycle. Reset clears them.
+
+
+4. Register map
+===============
+
+Registers are 32 bits wide at word addresses. Only word accesses
+(``ahb_hsize = 2``) are taken. Any other size ends with ERROR and changes
+nothing. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A read of an address
+that the table does not list returns 0, and a write there is ignored, both
+with OKAY.
+
+ID and STATUS are in the ``hclk`` domain and answer with no wait state at
+any time. Every other register is behind ``dfe_clk``. An access to one is
+carried across by a request and acknowledge handshake with held data, and
+ends with OKAY after wait states (about 6 ``hclk`` cycles), or with ERROR if
+the ``dfe_clk`` domain is in reset when it starts or enters reset before it
+ends.
+
+=======  ==================  ======  ===============================================
+Offset   Name                Access  Content
+=======  ==================  ======  ===============================================
+0x000    ID                  RO      0x5458_0000 + TAPS * 256 + 1
+0x004    STATUS              RO      bit 0 dfe_ready: the dfe_clk domain is out of reset
+0x010    COMMAND             WO      bits 10:8 op, bits 3:0 chain; reads 0
+0x014    ENGINE              RO      bit 0 busy
+0x018    IRQ_STATUS          W1C     bit 0 done, 1 aborted, 2 refused, 3 lane error
+0x01C    IRQ_ENABLE          RW      bits 3:0, as IRQ_STATUS
+0x020    LANE_ERROR          RO      bits 3L+2:3L, lane L's sts_err
+0x040+4c DELAY[c]            RW      bits 4:0 loop delay of chain c
+0x080+4c CHAIN[c]            RO      chain c status, table below
+0x0C0+4c CORRELATION[c]      RO      bits 4:0 lag, bits 20:8 peak of chain c's last correlation
+0x400    TAP_STORE           RW      0x400 to 0x7FC, tap store words, section 5
+=======  ==================  ======  ===============================================
+
+``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen
+through a two-stage synchronizer into ``hclk``. IRQ_STATUS bit 3 is set when
+any bit of LANE_ERROR rises.
+
+The CHAIN registers hold the following fields.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+0        active      set that the lane's active bank holds (0 or 1)
+1        valid0      set 0 holds a tap set that may be loaded
+2        valid1      set 1 holds a tap set that may be loaded
+3        busy        an update or load of the chain is in progress
+6:4      result      result of the chain's last command, table below
+=======  ==========  ===========================================================
+
+The result codes are as follows.
+
+====  ===============  =========================================================
+Code  Name             Meaning
+====  ===============  =========================================================
+0     none             no command since reset
+1     updated          new taps are active
+2     pivot            update aborted, a pivot fell below R00 * 2^-16
+3     range            update aborted, a solved tap lies outside Q2.8
+4     no_signal        update aborted, R00 is zero or the centre tap is below 1/8
+5     rolled_back      the previous set is active again
+6     loaded           a host-written set is active
+7     refused          a rollback or load was refused
+====  ===============  =========================================================
+
+4.1 Commands
+------------
+
+A write to COMMAND starts one command. The engine runs one command at a
+time. A command written while ENGINE.busy is 1 is refused: it does nothing
+and sets IRQ_STATUS.refused.
+
+====  ===========  ===================================================================
+Op    Name         Action
+====  ===========  ===================================================================
+1     update       update chain ``chain``
+2     sweep        update all 16 chains in the order 0, 4, 8, 12, 1, 5, ... 15
+3     correlate    correlate chain ``chain``, then write the lag into DELAY and CORRELATION
+4     rollback     load the chain's inactive set, if valid, into the lane and swap
+5     load         as rollback, for a set that the host wrote into the store
+6     clear        clear every lane's sticky errors
+0, 7  --           ignored, not refused
+====  ===========  ===================================================================
+
+An update captures the chain's windows with its DELAY, accumulates the normal
+equations, solves them and, unless the solve aborts, writes the new set into
+the inactive store set, loads it into the lane's inactive bank and requests a
+swap. The swap happens at the lane's next frame boundary. Then the store's
+active bit flips and the set becomes valid. The update count in store word 2
+counts successful updates. An aborted update writes neither the store nor
+the bank, and the active taps stay in use.
+
+A capture starts on the first frame boundary after the engine is ready for
+it. In a sweep the captures follow every second frame. The update time of a
+chain, from ``x[0]`` of its capture to the first output computed with its
+new taps, is exactly two frames (4,096 cycles in revision A traffic, 4,224
+in revision B traffic).
+
+A rollback or load is refused, with result 7 and IRQ_STATUS.refused, when
+the chain's inactive set is not valid. The inactive set is never valid after
+reset. CHAIN.busy is set from the capture command of an update, or from the
+acceptance of a rollback or load, until the swap or the abort.
+
+IRQ_STATUS.done is set by each completed update, rollback, load or
+correlation, IRQ_STATUS.aborted by each aborted update. A sweep sets them once
+for each chain.
+
+4.2 Requests on one resource
+----------------------------
+
+The outcomes where requests meet are fixed as follows.
+
+* Two commands: the second is refused while the first runs (4.1).
+* The AHB and the solver on the tap store: the solver goes first, and the
+  AHB access waits. A store write from the AHB while ENGINE.busy is 1, or to
+  the active set of a chain, ends with ERROR and changes nothing.
+* A rollback or load against an update: refused by the engine rule. A
+  rollback of one chain against another chain's load in the same lane cannot
+  happen, since commands do not overlap.
+* A swap request against a frame boundary: 3.2.
+* A capture read against a capture write: 3.4.
+* A command to a busy capture or correlator: 3.3 and 3.5.
+* DELAY written by the host and by a correlation: the correlation writes at
+  its end. The engine is busy then, so the last write wins.
+
+
+5. Tap store
+============
+
+The tap store is a 128 x 64 SRAM. Its address is ``{chain[3:0], set,
+word[1:0]}``. The AHB window maps store word ``a`` to offset ``0x400 + 8a``
+(bits 31:0) and ``0x404 + 8a`` (bits 63:32).
+
+==========  ====================================================================
+Word        Content
+==========  ====================================================================
+0           taps 0, 1, 2 in bits 19:0, 39:20, 59:40
+1           taps 3, 4 (and 5) in bits 19:0, 39:20 (59:40)
+2           bits 5:0 exponent of the covariance data, 10:8 result code (1),
+            31:16 update count
+3           zero
+==========  ====================================================================
+
+Unused bits are written as zero. An AHB write to the low half is held in a
+staging register, and a write to the high half writes the whole 64-bit word
+(high half and the staged low half) into the store. Such a write of word 2
+marks the set valid, and one of word 0 or 1 marks it not valid. The host
+loads a set by writing words 0, 1 and 2 of the inactive set and then issuing
+``load``. A read returns the store's contents, which after power-up are
+undefined until written.
+
+
+6. Top internal interfaces
+==========================
+
+These ports join the top's units. Every unit takes ``dfe_clk`` and the
+synchronized reset ``rst_n`` and registers the reset once more.
+
+6.1 Register file to engine (dfe_clk)
+-------------------------------------
+
+===================  ======  =====  ======================================================
+Signal               From    Width  Function
+===================  ======  =====  ======================================================
+eng_cmd_valid        regs    1      one-cycle command strobe, only while eng_busy is low
+eng_cmd_op           regs    3      COMMAND op
+eng_cmd_chain        regs    4      COMMAND chain
+delay                regs    80     DELAY[c] in bits 5c+4:5c
+eng_busy             top     1      covacc_busy or solver_busy
+eng_done             engine  1      one-cycle pulse, a command or a sweep's chain ended
+eng_done_chain       engine  4
+eng_done_result      engine  3      result code
+corr_done            covacc  1      one-cycle pulse, a correlation ended
+corr_chain           covacc  4
+corr_lag             covacc  5
+corr_peak            covacc  13
+chain_active         solver  16
+chain_valid0         solver  16
+chain_valid1         solver  16
+chain_busy           solver  16
+chain_result         solver  48     result code of chain c in bits 3c+2:3c
+store_req            regs    1      held high until store_ack
+store_we             regs    1
+store_addr           regs    7
+store_wdata          regs    64
+store_ack            solver  1      one-cycle pulse ending the request
+store_rdata          solver  64     valid with store_ack
+store_err            solver  1      with store_ack, the write was refused
+===================  ======  =====  ======================================================
+
+``eng_done`` comes from the covacc for a correlation (result 1) and from
+the solver otherwise. The top ORs the two, which never pulse in one cycle.
+
+6.2 Accumulator to solver (dfe_clk)
+-----------------------------------
+
+=================  ======  =====  ========================================================
+Signal             From    Width  Function
+=================  ======  =====  ========================================================
+job_valid          covacc  1      held until job_ack: covariance bank job_bank is complete
+job_bank           covacc  1
+job_chain          covacc  4
+job_ack            solver  1      one-cycle pulse, the solver has read the bank
+capture_start      covacc  1      one-cycle pulse, a capture of capture_chain was accepted
+capture_chain      covacc  4
+rd_en              solver  1      covariance read request
+rd_bank            solver  1
+rd_addr            solver  5
+rd_data            covacc  46     the word, in the second cycle after rd_en
+=================  ======  =====  ========================================================
+
+6.3 Covariance bank format
+--------------------------
+
+For each vector n from TAPS-1 to 511, ``u[i] = y[n-i]`` for i = 0 to
+TAPS-1, paired with the target ``t = x[n-C]``. The accumulator sums exactly,
+over those 512 - (TAPS-1) vectors,
+
+    R[i][j] = sum of conj(u[i]) * u[j]   for i <= j,
+    p[i]    = sum of conj(u[i]) * t,
+
+with ``Re(conj(a) b) = ar br + ai bi`` and ``Im(conj(a) b) = ar bi - ai br``.
+The vector state is cleared for each chain. At the window's end the shared
+exponent ``e`` is the least ``e >= 0`` for which every I and Q part ``v`` of
+the sums has ``-2^22 <= floor(v / 2^e) <= 2^22 - 1``. Each entry is stored as
+``floor(v / 2^e)`` for I in bits 45:23 and for Q in bits 22:0. Addresses
+0 to TAPS(TAPS+1)/2 - 1 hold R in the order (0,0), (0,1), ... (0,TAPS-1),
+(1,1), ... (TAPS-1,TAPS-1). The next TAPS addresses hold p[0] onwards. The
+next address holds ``e`` in bits 5:0, with the rest zero.
+
+
+7. Lane internal interface
+==========================
+
+The equalizer ``txeq_fir`` holds the input register, the frame and slot
+counters, the coefficient banks (``txeq_coef_bank``) and the output register.
+The capture writer and the correlator take its output stream.
+
+=================  =====  =====  ====================================================
+Signal             Dir    Width  Function
+=================  =====  =====  ====================================================
+dfe_clk            in     1
+rst_n              in     1      the lane's registered reset, synchronous, active low
+scan_en            in     1      test enable of the clock gates
+din_valid          in     1      lane ports, registered inside
+din_slot           in     2
+din_data           in     28
+coef_we            in     1      lane ports
+coef_addr          in     5
+coef_data          in     20
+coef_swap          in     4
+clear_errors       in     1      one-cycle pulse, clears slot_error
+dout_valid         out    1      output register, drives the lane ports directly
+dout_slot          out    2
+dout_data          out    28
+dout_frame         out    1      high with the output of a frame boundary sample
+bank               out    4      sts_bank
+swap_pending       out    4      sts_swap_pending
+slot_error         out    1      sticky slot mismatch
+=================  =====  =====  ====================================================
