@@ -102,10 +102,10 @@ synchronizer. Its minimum low time is 16 ``dfe_clk`` cycles and 4 ``hclk``
 cycles, whichever is longer, with both clocks running. While the domain is in
 reset:
 
-* every lane ignores ``din`` and ``obs`` and drives ``dout_valid`` low, from
-  the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls;
-* an AHB access to a register behind ``dfe_clk`` (section 4) ends with ERROR;
-* the coefficient banks return to the centre tap, the tap store's valid and
+* Every lane ignores ``din`` and ``obs`` and drives ``dout_valid`` low, from
+  the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls.
+* An AHB access to a register behind ``dfe_clk`` (section 4) ends with ERROR.
+* The coefficient banks return to the centre tap, the tap store's valid and
   active bits clear, and every command in progress is dropped.
 
 After release, a lane takes its first ``din`` sample at the fourth rising
@@ -290,21 +290,21 @@ ends with OKAY after wait states (about 6 ``hclk`` cycles), or with ERROR if
 the ``dfe_clk`` domain is in reset when it starts or enters reset before it
 ends.
 
-=======  ==================  ======  ===============================================
-Offset   Name                Access  Content
-=======  ==================  ======  ===============================================
-0x000    ID                  RO      0x5458_0000 + TAPS * 256 + 1
-0x004    STATUS              RO      bit 0 dfe_ready: the dfe_clk domain is out of reset
-0x010    COMMAND             WO      bits 10:8 op, bits 3:0 chain; reads 0
-0x014    ENGINE              RO      bit 0 busy
-0x018    IRQ_STATUS          W1C     bit 0 done, 1 aborted, 2 refused, 3 lane error
-0x01C    IRQ_ENABLE          RW      bits 3:0, as IRQ_STATUS
-0x020    LANE_ERROR          RO      bits 3L+2:3L, lane L's sts_err
-0x040+4c DELAY[c]            RW      bits 4:0 loop delay of chain c
-0x080+4c CHAIN[c]            RO      chain c status, table below
-0x0C0+4c CORRELATION[c]      RO      bits 4:0 lag, bits 20:8 peak of chain c's last correlation
-0x400    TAP_STORE           RW      0x400 to 0x7FC, tap store words, section 5
-=======  ==================  ======  ===============================================
+========  ==================  ======  ===============================================
+Offset    Name                Access  Content
+========  ==================  ======  ===============================================
+0x000     ID                  RO      0x5458_0000 + TAPS * 256 + 1
+0x004     STATUS              RO      bit 0 dfe_ready: the dfe_clk domain is out of reset
+0x010     COMMAND             WO      bits 10:8 op, bits 3:0 chain; reads 0
+0x014     ENGINE              RO      bit 0 busy
+0x018     IRQ_STATUS          W1C     bit 0 done, 1 aborted, 2 refused, 3 lane error
+0x01C     IRQ_ENABLE          RW      bits 3:0, as IRQ_STATUS
+0x020     LANE_ERROR          RO      bits 3L+2:3L, lane L's sts_err
+0x040+4c  DELAY[c]            RW      bits 4:0 loop delay of chain c
+0x080+4c  CHAIN[c]            RO      chain c status, table below
+0x0C0+4c  CORRELATION[c]      RO      bits 4:0 lag, bits 20:8 peak of chain c's last correlation
+0x400     TAP_STORE           RW      0x400 to 0x7FC, tap store words, section 5
+========  ==================  ======  ===============================================
 
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen
 through a two-stage synchronizer into ``hclk``. IRQ_STATUS bit 3 is set when

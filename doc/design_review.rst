@@ -1,0 +1,153 @@
+.. ============================================================================
+.. design_review.rst : faults found in the TXEQ plan and their fixes
+.. ============================================================================
+
+==================
+TXEQ design review
+==================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and reported only faults that they
+could show with a failing case. The plan was then fixed as the rows below
+state. Runs named in the last column are runs of the top-level testbench
+(*TXEQ verification plan*).
+
+
+1. First review
+===============
+
+The first review found ten faults, R1 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 1,013.76 MHz a lane carries 32 samples in 33 cycles. A delay line
+       and slot counter stepped in each cycle mix chains in 16 of 32
+       outputs and slip one slot per 33 cycles.
+     - high
+     - The delay line and all counters step only on a valid sample, and the
+       pipeline runs in each cycle with the valid bit beside the data. The
+       slot counter is checked against ``din_slot`` and reloaded on a
+       mismatch.
+     - revb, slot
+   * - R2
+     - Capture, then accumulation, then the solve left the taps ready at
+       5,210 cycles, so the swap came at 6,144 (6,336 in revision B), past
+       the limit of 6,000.
+     - high
+     - The accumulator reads each vector while the window is captured, and
+       captures start every second frame. An update takes two frames,
+       4,096 or 4,224 cycles.
+     - workload, revb
+   * - R3
+     - R and p were formed with the conjugate on the wrong side, so the
+       solution was the conjugate of the taps that the FIR applies. A loop
+       with a phase error of 10 degrees was left with 20 after the update.
+     - high
+     - R[i][j] is the sum of conj(u[i]) u[j], and p[i] the sum of
+       conj(u[i]) x.
+     - phase, and the reference model's tests
+   * - R4
+     - With the target at the newest observation sample, the main response
+       sat on tap 0. A residual delay of +0.5 sample then needed a tap part
+       of 2.15, outside Q2.8.
+     - medium
+     - The vector is paired with ``x[n-C]``, so the fit is centred on tap C,
+       and the banks reset to the centre tap.
+     - phase, and the reference model's tests at delays of -0.5 to +0.5
+       sample
+   * - R5
+     - The first four vectors of a window need observation samples from
+       before it, which were never captured, so any fill biased R and p.
+     - medium
+     - Only the 508 vectors whose samples all lie in the window are summed,
+       and the vector is cleared for each chain.
+     - chains
+   * - R6
+     - A single tone makes R rank one. The second pivot is rounding noise
+       near R00 x 2^-22, positive in about half the cases, and the solve
+       gave taps near 8 that were rounded and swapped in.
+     - high
+     - The update aborts and keeps the active taps when a pivot falls below
+       R00 x 2^-16 or a tap part falls outside Q2.8. No tap is saturated or
+       wrapped.
+     - tone
+   * - R7
+     - A rollback during an update loaded taps from two sets, two rollbacks
+       left the store and the lane disagreeing, and a rollback after
+       power-up loaded random SRAM words.
+     - high
+     - Registers cleared by reset hold a busy bit and a valid bit for each
+       set of each chain. A rollback or load is refused while the chain is
+       busy or its other set is not valid.
+     - rollback
+   * - R8
+     - A reset synchronizer on the AHB reset held the slave in reset for
+       three ``hclk`` edges after the release with HREADYOUT high, so up to
+       three transfers ended with OKAY and were lost.
+     - medium
+     - ``ahb_hresetn`` is the synchronous reset of the ``hclk`` domain
+       without a synchronizer. Accesses behind ``dfe_clk`` end with ERROR
+       while that domain is in reset.
+     - resets
+   * - R9
+     - The lane's IR run was fed along the whole length of its M6 pins, and
+       the top's run stops at them. The drop along the M6 straps (about
+       0.9% next to a capture SRAM) was counted by neither, and the two
+       shares could sum to 3.9%.
+     - medium
+     - The lane's run is fed only where the top's M7 straps cross its M6
+       pins, at the top's M7 pitch.
+     - ir check of the lane and of the top, and the sum of the two drops
+       for each rail
+   * - R10
+     - Choosing ``TAPS`` to bring the lane nearest 26,000 cells could pick
+       six taps only to approach an estimate.
+     - medium
+     - None. The requirements accept 4 to 6 taps as the customer's
+       function, so the count adds no logic beyond the function. The chosen
+       count gets the full rework of the floorplan and the update budget.
+     - run record of the first synthesis, with the cell count of each
+       value tried
+
+
+2. Second review
+================
+
+A second review of the fixed plan found two more faults, R11 and R12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - An update while the transmitter is quiet gives p = 0 and a solution
+       of all zeros, which was swapped in and muted the chain.
+     - high
+     - The update aborts with result no_signal when R00 is zero or the
+       solved centre tap has ``|hr| + |hi|`` below 1/8.
+     - quiet
+   * - R12
+     - The busy bit was set only at the first store write, so a rollback
+       during the capture and solve of an update was accepted. It was also
+       kept for each chain, while the four chains of a lane share one
+       ``coef_`` port, so a rollback of one chain could load through the
+       port while another chain's update used it.
+     - high
+     - The engine runs one command at a time and refuses a command while it
+       is busy. The busy bit is held from the capture command to the swap or
+       the abort.
+     - rollback

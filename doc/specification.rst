@@ -1,0 +1,621 @@
+.. ============================================================================
+.. specification.rst : TXEQ design, timing, floorplan and power
+.. ============================================================================
+
+==================
+TXEQ specification
+==================
+
+TXEQ equalizes the 16 transmit chains of a massive-MIMO radio unit and
+updates the taps of each chain by least squares from a captured window of its
+transmit samples and observation return. It is built in ASAP7 for ``dfe_clk``
+at 983.04 MHz at the slow corner (SS, 0.63 V, 100 C). Revision B raises
+``dfe_clk`` to 1,013.76 MHz by timing ECO on the routed databases of
+revision A, with function, macros, pins, partition shapes, outline and
+latency unchanged.
+
+What is seen at the ports and registers is specified in *TXEQ interface:
+ports, registers, formats*, which this document cites as the interface
+document. Faults found in the plan and their fixes are listed in *TXEQ design
+review* and cited here by finding (R1 to R12).
+
+
+1. Design
+=========
+
+1.1 Levels
+----------
+
+The design has two levels. Their names are fixed because the locked limits
+use them.
+
+=========  ==============  ============================  ==========================
+Level      Module          Sign-off configuration        Instances
+=========  ==============  ============================  ==========================
+partition  ``txeq_lane``   ``signoff/txeq_lane.toml``    ``u_lane0`` to ``u_lane3``
+top        ``txeq_top``    ``signoff/txeq_top.toml``     one
+=========  ==============  ============================  ==========================
+
+The lane is hardened once and placed four times. Lane L carries chains 4L to
+4L+3, interleaved one sample per cycle in slot order, which gives each chain
+245.76 Msps. The top holds the update engine and the register interface.
+
+1.2 Tap count
+-------------
+
+The parameter ``TAPS`` sets the number of complex taps of each chain in the
+lane and the order of the normal equations at the top. It is planned as 5,
+and the requirements accept 4 to 6. It is chosen after the first synthesis to
+bring the lane nearest its estimate of 26,000 cells. Any value in that range
+is the customer's function and not added logic, so the rule stands (R10). The
+chosen value gets the full rework of the floorplan and the update budget, and
+the first synthesis run record keeps the cell count of each value tried.
+Figures below are for five taps, with centre tap C = 2.
+
+
+2. Lane (txeq_lane)
+===================
+
+2.1 Units
+---------
+
+The lane contains four units, each in its own module.
+
+=====================  ====================  ==================================================
+Unit                   Module                Function
+=====================  ====================  ==================================================
+equalizer FIR          ``txeq_fir``          five complex taps for each of four chains
+coefficient banks      ``txeq_coef_bank``    two banks for each chain, swapped at a frame boundary
+capture writer         ``txeq_capture``      512-sample windows into two 256x64 SRAMs
+correlator             ``txeq_correlator``   sign-bit correlation over 32 lags
+=====================  ====================  ==================================================
+
+2.2 Equalizer
+-------------
+
+The FIR is direct form and computes the sum of section 3.1 of the interface
+document. Its delay line holds 20 valid samples, so the product for tap k of
+a chain uses that chain's sample k samples earlier (4k valid samples back in
+the lane's stream).
+
+Each complex product takes three real multipliers instead of four, so the
+lane has 15:
+
+    k1 = hr (xr + xi),    k2 = xr (hi - hr),    k3 = xi (hr + hi)
+
+    yr = k1 - k3,         yi = k1 + k2
+
+The sums ``hr + hi`` and ``hi - hr`` are formed after the bank select and
+registered. A 14 x 10 multiplier needs two stages at the slow corner
+(section 5).
+
+Consecutive cycles carry different chains, so the coefficient select
+changes with each sample and is the lane's widest fan-out. It is decoded one
+cycle ahead into a one-hot slot register, and that register is replicated
+once for each tap. The slot counter then drives five registers, and no multiplier waits on
+the counter's fan-out.
+
+2.3 Coefficient banks and swap
+------------------------------
+
+Each chain has two banks of ``TAPS`` taps. The top writes the inactive bank
+of a slot through the ``coef_`` port and then requests a swap, which is taken
+at the next frame boundary sample that enters ``din``. The output of that
+sample is the first one computed with the new bank. Captures also start on a
+frame boundary, so a captured window never straddles two tap sets. Both banks
+reset to the centre tap. The exact rules are in section 3.2 of the interface
+document.
+
+2.4 Frame and slot counting
+---------------------------
+
+Valid samples arrive in slot rotation but not in every cycle. Revision B
+carries 32 samples in 33 cycles, and its function is frozen with revision A,
+so revision A already accepts idle cycles. The delay line, the slot counter,
+the frame counter and the counters of the capture writer and the correlator
+step only on a valid sample. A delay line and counters stepped in each
+cycle would mix chains in the FIR and slip one slot per 33 cycles (R1). The pipeline
+stages run in each cycle with the valid bit beside the data, so an idle
+cycle changes no latency.
+
+A frame is 2,048 valid samples. The slot counter is checked against
+``din_slot`` on each valid sample, and on a mismatch the lane sets its
+sticky slot error and follows the source, as section 1.2 of the interface
+document states.
+
+2.5 Capture writer
+------------------
+
+On a capture command the writer waits for the next frame boundary on
+``dout``. It then writes 512 output samples of the commanded chain, as driven
+on ``dout``, into the transmit SRAM and 512 samples of the chain's
+observation return, starting D samples later, into the observation SRAM. Two
+samples share a 64-bit word.
+
+The top reads the windows through the ``cap_`` port with a fixed latency.
+A read has priority over the writer, which holds one word for each SRAM and
+posts it in the next cycle without a read of that SRAM. A word of one chain
+is complete at most once in eight cycles, and the top reads each SRAM at most
+once in two, so the held word is always posted before the next one is
+complete. The read timing and the overrun error that flags a broken read
+rule are given in section 3.4 of the interface document.
+
+2.6 Correlator
+--------------
+
+The correlator finds the loop delay D of a chain. On command it correlates
+the complex signs of 1,024 output samples of the chain with the signs of its
+observation return over lags 0 to 31. It reports the lag with the largest
+``|Re| + |Im|`` and the peak value, as section 3.5 of the interface document
+defines. Sign products need no multiplier. The top keeps the 16 loop delays
+in the DELAY registers.
+
+
+3. Top (txeq_top)
+=================
+
+3.1 Units
+---------
+
+The top contains three units and the tap store.
+
+=======================  ================  =====================================================
+Unit                     Module            Function
+=======================  ================  =====================================================
+covariance accumulator   ``txeq_covacc``   schedules captures, builds R and p in two 32x46 SRAMs
+Cholesky solver          ``txeq_solver``   solves for the taps, owns the tap store and ``coef_``
+AHB-Lite slave           ``txeq_ahb``      register access on ``hclk``, crossings into ``dfe_clk``
+=======================  ================  =====================================================
+
+3.2 Covariance accumulator
+--------------------------
+
+The accumulator builds the normal equations R h = p of one chain at a time
+in the format of section 6.3 of the interface document. It reads one 28-bit
+sample at a time over the lane's capture read port and trails the capture
+writer by a few words. Accumulation therefore runs during the capture, at the
+chain's own rate of one vector every four valid cycles, and ends a few words
+after the window does (R2).
+
+The vector u holds the newest ``TAPS`` observation samples ``y[n]`` to
+``y[n-TAPS+1]``. It is paired with the transmit sample ``x[n-C]``, so the
+fitted inverse is centred on tap C, where the banks' reset value puts the
+main tap. A target of ``x[n]`` would put the main response on tap 0 and need
+an advance for a positive residual delay (R4). The sums take the conjugate of
+u, R[i][j] = sum of conj(u[i]) u[j] and p[i] = sum of conj(u[i]) x[n-C], so
+the solution of R h = p is the tap set that the FIR applies without
+conjugation (R3). Only the 512 - (TAPS-1) vectors whose samples all lie in
+the window are summed, 508 for five taps, and u is cleared for each chain
+(R5).
+
+One vector needs TAPS(TAPS+1)/2 products for R and ``TAPS`` for p. They are
+formed by ceil(TAPS(TAPS+3)/8) complex multiply-accumulate units, so a vector
+takes four cycles at any tap count. The table gives the unit count for each
+accepted value.
+
+====  ========  ==========
+TAPS  Products  MAC units
+====  ========  ==========
+4     14        4
+5     20        5
+6     27        7
+====  ========  ==========
+
+The accumulators are registers and hold the sums exactly. At the end of the
+window the entries are normalized to one shared exponent and written as
+23-bit I and Q mantissas into one of the two covariance SRAMs (section 4).
+The accumulator then hands the bank to the solver as a job (section 3.5).
+
+3.3 Solver
+----------
+
+The solver factors R in place by Cholesky, solves the two triangular systems,
+checks the range of the taps and rounds them to Q2.8. Its internal formats,
+its rounding and the order of its checks are specified in *TXEQ solver
+numerics*. It never saturates or wraps a tap. When a check fails it aborts
+the update, writes neither the store nor the bank, keeps the active taps in
+use and reports a result code of section 4 of the interface document.
+
+The following guards end an update without a swap.
+
+=============  ====================================================  =====================================================
+Result         Condition                                             Case covered
+=============  ====================================================  =====================================================
+no_signal (4)  R00 is zero, or the solved centre tap has             a quiet transmitter, whose solution of all zeros
+               ``|hr| + |hi|`` below 1/8                             would mute the chain (R11)
+pivot (2)      a pivot falls below R00 x 2^-16                       a rank-deficient R from a narrowband signal, such
+                                                                     as one tone, whose second pivot is rounding noise
+                                                                     near R00 x 2^-22 (R6)
+range (3)      a solved tap part lies outside Q2.8                   a set that would otherwise saturate or wrap (R6)
+=============  ====================================================  =====================================================
+
+3.4 Tap store
+-------------
+
+The tap store is one 128 x 64 SRAM (``txeq_sram_128x64``) with two sets of
+four words for each chain, the active set and the previous one, in the
+layout of section 5 of the interface document. Registers cleared by reset
+hold the active bit, a valid bit for each set and the busy bit of each
+chain. The SRAM's contents after power-up are random, and the valid bits keep
+them from ever being loaded into a lane (R7).
+
+An update writes its set into the inactive store set, loads it into the
+lane's inactive bank through the ``coef_`` port and requests the swap. Only
+after the swap is taken at the lane's frame boundary does the active bit flip
+and the set become valid. A rollback loads the previous set in the same way,
+and a load does the same for a set that the host wrote. Either is refused
+while the chain's inactive set is not valid.
+
+The busy bit of a chain is held from the capture command of an update, or
+from the acceptance of a rollback or load, until the swap or the abort. The
+engine runs one command at a time and refuses any command that arrives while
+it is busy. The four chains of a lane share one ``coef_`` port, so a busy bit
+for each chain alone could not keep a rollback of one chain from loading
+through the port while another chain of the lane was updated (R12). With one
+command at a time, one request owns both the store words of a chain and the
+``coef_`` port of its lane.
+
+3.5 Update engine
+-----------------
+
+The engine is the control that the accumulator and the solver share. Its
+commands, and the outcome where requests meet, are listed in sections 4.1
+and 4.2 of the interface document.
+
+An update or a sweep runs as follows:
+
+1. The accumulator issues the capture command to the chain's lane with the
+   chain's DELAY and raises ``capture_start``. The solver sets the chain's
+   busy bit.
+2. The capture starts at the next frame boundary, and the accumulator sums
+   the window while it is written.
+3. At the end of the window the accumulator writes the bank and raises
+   ``job_valid`` with ``job_bank`` and ``job_chain``, held until the solver
+   returns ``job_ack`` after reading the bank.
+4. The accumulator takes the other bank for the next chain, so a chain that
+   waits for the solver does not hold up the accumulator.
+5. The solver writes the store, loads the lane's inactive bank and requests
+   the swap, or aborts. The busy bit clears when the swap is taken or at the
+   abort, and the result is reported then.
+
+A sweep updates all 16 chains in the order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6,
+10, 14, 3, 7, 11, 15, which is slot 0 of lanes 0 to 3, then slot 1 and so
+on. A capture starts on a frame boundary when the accumulator is free. In a
+sweep that is every second frame, because the observation window of the
+chain before runs up to 31 samples into the next frame. An aborted chain
+does not stop the sweep.
+
+3.6 AHB slave and crossings
+---------------------------
+
+The AHB-Lite slave is the only logic on ``hclk``. ID and STATUS are held in
+the ``hclk`` domain and answer with no wait state. All other registers are
+behind ``dfe_clk`` and are reached by a request and acknowledge handshake with
+held data, which adds wait states. The ``hclk`` flops are reset directly by
+``ahb_hresetn``, so the slave takes an address phase in the first cycle after
+the release. A reset synchronizer there would have let the first transfers
+complete with OKAY while the slave was still in reset (R8). An access behind
+``dfe_clk`` ends with ERROR while that domain is in reset, so no logic in
+reset accepts a transfer.
+
+
+4. Number formats
+=================
+
+The following formats are used between the units. The solver's internal
+formats are specified in *TXEQ solver numerics*.
+
+======================  ==========================================  =================================
+Quantity                Format                                      Range
+======================  ==========================================  =================================
+sample part (I, Q)      14-bit two's complement                     -8192 to 8191
+stream word             28 bits, I in 27:14, Q in 13:0
+tap part (hr, hi)       Q2.8, 10-bit two's complement               -2.0 to +1.99609375, step 1/256
+FIR sum                 exact, in units of 2^-8                     rounded and saturated to 14 bits
+covariance entry part   23-bit mantissa with shared exponent e      -2^22 to 2^22 - 1
+covariance exponent     6 bits, unsigned                            0 to 14 in use
+loop delay D            5 bits, unsigned                            0 to 31 samples
+correlation peak        13 bits, unsigned                           0 to 2,048
+======================  ==========================================  =================================
+
+The exponent range follows from the sample width. Each part of a product
+``conj(a) b`` of two samples is at most 2 x 2^26 = 2^27 in magnitude, and an
+entry sums at most 509 products, so each sum lies within 2^36 and the
+exponent is at most 14.
+
+
+5. Pipeline and latency
+=======================
+
+The latency from ``din`` to ``dout`` is 9 cycles for every chain in both
+revisions, one cycle inside the limit of 10. Array calibration assumes that
+it is equal across chains, and revision B must keep it. The stages are as
+follows.
+
+=======  ==================================================
+Stage    Work
+=======  ==================================================
+1        input register at the lane edge
+2        pre-add ``xr + xi``, coefficient select registered
+3, 4     multiply (partial products, then final add)
+5        complex combine
+6, 7     five-tap sum (carry-save, then carry-propagate)
+8        round and saturate to 14 bits
+9        output register at the lane edge
+=======  ==================================================
+
+
+6. Frame, capture and update timing
+===================================
+
+6.1 Frames
+----------
+
+Both revisions carry 245.76 Msps per chain, and a frame lasts 2.083 us in
+both. The table compares the two revisions.
+
+=========================  ============  ============
+Quantity                   Revision A    Revision B
+=========================  ============  ============
+``dfe_clk``                983.04 MHz    1,013.76 MHz
+period                     1,017.25 ps   986.43 ps
+valid samples per cycle    1             32 in 33
+frame (2,048 samples)      2,048 cycles  2,112 cycles
+update time                4,096 cycles  4,224 cycles
+limit on update time       6,000 cycles  6,000 cycles
+=========================  ============  ============
+
+6.2 Update time
+---------------
+
+The update time of a chain is counted from ``x[0]`` of its capture on
+``dout`` to the first output computed with its new taps. The capture starts
+on a frame boundary, and the swap is taken at the second frame boundary after
+it, so an update takes two frames. That is 4,096 cycles in revision A and
+4,224 in revision B, which leaves 1,904 and 1,776 cycles against the limit of
+6,000. The wait for the first boundary after a command is not counted.
+
+The swap is taken at that boundary only if the taps stand in the inactive
+bank and the swap is requested before the boundary sample enters ``din``,
+9 cycles before its output. The plan's estimate of each step follows, in
+cycles. The last two rows are counted from ``x[0]``.
+
+===================================================  ============  ============
+Step                                                 Revision A    Revision B
+===================================================  ============  ============
+transmit window, 512 samples of one chain            2,048         2,112
+observation window tail, D of up to 31 samples       124           128
+accumulator drain, normalization and SRAM write      60            60
+Cholesky, two triangular solves, range check         900           900
+tap store write and load of the inactive bank        30            30
+taps ready                                           3,162         3,230
+swap, second frame boundary                          4,096         4,224
+===================================================  ============  ============
+
+The taps are ready more than 900 cycles before the swap must be requested,
+in both revisions.
+
+6.3 Sweeps and correlations
+---------------------------
+
+In a sweep the captures are two frames apart, so the last chain swaps
+32 frames after the first capture starts. That is 65,536 cycles in revision A
+and 67,584 in revision B. A correlation takes 1,024 samples of its chain,
+which is two frames and the span of the lags.
+
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. The table gives their periods
+and the uncertainties used in all analyses.
+
+=============  ========  ===========================  ============  ===========
+Clock          Mode      Period                       Setup unc.    Hold unc.
+=============  ========  ===========================  ============  ===========
+``dfe_clk``    func      1,017.25 ps (986.43 ps, B)   30 ps         8 ps
+``hclk``       func      4.0 ns                       120 ps        8 ps
+both           shift     10 ns                        as func       as func
+=============  ========  ===========================  ============  ===========
+
+``dfe_clk`` clocks the lanes, the accumulator, the solver, the tap store and
+the registers behind it. ``hclk`` clocks the AHB-Lite slave, ID and STATUS.
+
+7.2 Crossings and clock gates
+-----------------------------
+
+Each crossing between the clocks is a two-flop synchronizer
+(``txeq_sync``) or a request and acknowledge handshake whose data is held
+until the acknowledge. Register accesses behind ``dfe_clk`` use the
+handshake. Single bits, such as the interrupt and ``dfe_ready``, use the
+synchronizer.
+
+Clock gates are placed through ``txeq_clock_gate`` (``ICGx*_ASAP7_75t_R``)
+on the coefficient banks, the capture writer, the correlator, the accumulator
+and the solver. Their test enable is tied to ``scan_en``.
+
+7.3 Resets
+----------
+
+Each domain has its own active-low reset. ``dfe_rst_n`` is asserted
+asynchronously into ``txeq_reset_sync`` and released through it, and the
+synchronized reset is registered again in each lane and in each unit of the
+top. No ASAP7 scan flop has an asynchronous reset, so the flops outside the
+reset synchronizer have a synchronous reset or none. ``ahb_hresetn`` is
+released on an ``hclk`` edge, as AHB-Lite requires, and is used directly as
+the synchronous reset of the ``hclk`` flops and timed as an ``hclk`` input.
+
+A reset of the ``dfe_clk`` domain alone stops the lanes' traffic, returns the
+banks to the centre tap, clears the store's valid and active bits and drops
+any command in progress, while the slave keeps answering ID and STATUS. A
+reset of the ``hclk`` domain alone leaves the lanes and a running command
+undisturbed, and a register access that was crossing is completed or dropped
+as a whole. The minimum length of each reset, the first cycle in which each
+port takes a transfer again and the rules for both resets together are given
+in sections 2.1 to 2.3 of the interface document. The minimum lengths cover
+the two synchronizer stages, the reset register in each unit and the
+handshake between the clocks.
+
+7.4 Modes and scan
+------------------
+
+Two modes are timed, ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns. Scan is full and mux-D with SDFH flops, and each chain holds flops of
+one clock domain. The lane has chains ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The chains of the top are as follows.
+
+=======  ===========  ================================================================
+Chain    Clock        Path
+=======  ===========  ================================================================
+k = 0-7  ``dfe_clk``  ``scan_in[k]``, lane chain k of ``u_lane0`` to ``u_lane3``,
+                      the top's segment k, ``scan_out[k]``
+8        ``hclk``     ``scan_in[8]``, the ``hclk`` flops, ``scan_out[8]``
+=======  ===========  ================================================================
+
+
+8. Memories
+===========
+
+Eleven SRAMs are placed, each inside a wrapper and with a simulation model
+written for the project. Their Liberty views are typical only, so timing on
+them carries a 10% derate and figures that rest on them are estimates. The
+table lists them.
+
+=====================  ===================  ===============  ==========  ======================
+Use                    Macro                Size (um)        Count       Wrapper
+=====================  ===================  ===============  ==========  ======================
+capture windows        ``fakeram_256x64``   16.72 x 42.00    2 per lane  ``txeq_sram_256x64``
+covariance banks       ``fakeram_32x46``    6.08 x 11.20     2           ``txeq_sram_32x46``
+tap store              ``fakeram7_128x64``  16.72 x 21.60    1           ``txeq_sram_128x64``
+=====================  ===================  ===============  ==========  ======================
+
+All macro pins are on M4 at the macro's west edge. The macros are placed
+unrotated (R0 or MY) with the pin edge facing their logic.
+
+
+9. Floorplan
+============
+
+9.1 Outline and placement
+-------------------------
+
+The outline is an L in a bounding box of width W = 2H, with the northeast
+quarter ceded to the serializer's lane logic. Three lanes form a row along
+the south edge of the lower leg, ``u_lane1`` in the west, ``u_lane2`` and
+``u_lane3`` in the east under the notch. ``u_lane0`` is placed in the
+northwest arm above ``u_lane1``. All four lanes are placed R0 from one
+abstract.
+
+The top logic fills the arm east of ``u_lane0``, at the inner corner of the
+L. It lies across a vertical channel from ``u_lane0``, across the horizontal
+channel from ``u_lane2`` and diagonally from ``u_lane1``. Only the capture
+read path of ``u_lane3`` runs around the notch. Inside the top logic the
+accumulator lies along the south side, with the covariance SRAMs, the solver
+and the tap store to the north and the AHB slave at the southwest corner.
+
+9.2 Pins and channels
+---------------------
+
+The lane's pin sides follow the data flow. ``din`` enters the west edge,
+``dout`` leaves the east edge and ``obs`` enters the south edge. The
+``cap_``, ``coef_``, ``cmd_``, ``sts_``, scan, clock and reset pins are on
+the north edge, and those of ``u_lane0`` reach the top logic through the
+arm's north margin. The pin sides of the block are given in section 1 of
+*TXEQ integration notes*.
+
+A horizontal channel above the lane row carries ``din`` of ``u_lane2`` and
+``u_lane3`` from the west edge, ``dout`` of ``u_lane0`` to ``u_lane2`` to the
+east edge, and the top bus of ``u_lane3``. Vertical channels between the
+lanes carry ``din`` down to ``u_lane2`` and ``u_lane3``, and the AHB, scan
+and ``u_lane0`` observation nets up from the south edge. Plain channels are
+at most 12 um wide.
+
+9.3 Planning estimate of the sizes
+----------------------------------
+
+The sizes below are the plan's first estimate. The first synthesis and
+placement replace them, and the outline then joins the limits.
+
+The lane holds about 3,100 um2 of cells and 1,400 um2 of SRAM (two macros of
+16.72 x 42.00 um). At 52% utilization, counting cells and macros over the
+core, its core is about 4,500 / 0.52 = 8,700 um2, or 113 x 77 um. The lower
+leg holds three lanes, two channels of 10 um and the margins, 3 x 113 + 2 x
+10 + 7 = 366 um, so W is about 368 um and H about 184 um. A leg is then 92 um
+high, which holds a lane row of 77 um and the horizontal channel. The arm is
+184 um wide and holds ``u_lane0``, a channel and a top logic region of about
+57 x 88 um (113 + 10 + 57 = 180 um) for about 2,700 um2 of cells and SRAM.
+The L covers 3/4 x 368 x 184 = 50,800 um2.
+
+9.4 Measured sizes
+------------------
+
+The measured figures are entered here from the first synthesis and
+placement.
+
+==========================  ===================  ===========
+Quantity                    Planning estimate    Measured
+==========================  ===================  ===========
+TAPS                        5                    pending
+lane cells                  26,000               pending
+lane cell area              3,100 um2            pending
+lane core                   113 x 77 um          pending
+lane utilization            52%                  pending
+top cells                   18,000               pending
+top logic region            57 x 88 um           pending
+bounding box W x H          368 x 184 um         pending
+L area                      50,800 um2           pending
+==========================  ===================  ===========
+
+
+10. Power
+=========
+
+Each lane has M1 rails and M5 and M6 straps, and its supply pins are its M6
+straps. The top has M1 rails and M5 and M6 straps in the top logic and the
+channels, and M7 straps across the whole outline, which are its supply pins.
+The chip's grid above M7 feeds them.
+
+The static drop limit of 3% per rail is shared out as 1.0% in the lane and
+2.0% at the top (7 mV and 14 mV at the nominal 0.7 V), because the drops of
+the two levels add. The top's run stops at the lane's M6 pins, so the lane's
+run must count the drop along them. It is fed only where the top's M7 straps
+cross its M6 pins, at the top's M7 pitch. A lane fed along the whole length
+of its pins would hide about 0.9% next to a capture SRAM, and the two shares
+could sum to 3.9% (R9). The sum of the two drops is recorded for each rail.
+
+The feed points of the top's run stand for the chip grid's straps at the
+pitch stated in section 5 of *TXEQ integration notes*. SRAM power is taken as
+follows.
+
+=====================  ===========  ======  ==========
+Macro                  Power each   Count   Total
+=====================  ===========  ======  ==========
+``fakeram_256x64``     5 mW         8       40 mW
+``fakeram_32x46``      1.5 mW       2       3 mW
+``fakeram7_128x64``    1.5 mW       1       1.5 mW
+=====================  ===========  ======  ==========
+
+
+11. Implementation
+==================
+
+The flow is the project's own Yosys and OpenROAD Tcl, one script for each
+stage, each saving a database and driven by make. The stages are synthesis,
+floorplan, power grid, placement with scan insertion, clock tree, routing,
+finishing and ECO. The lane is built first, and its abstract is placed in
+the top.
+
+Setup and hold are repaired at the SS and FF corners together, with 5% OCV
+and the uncertainties of section 7.1. Cells are LVT and RVT first. SLVT is
+admitted only by timing repair and is held to at most 28% of the cells of
+each level in both revisions.
+
+Revision B shortens the period by 30.83 ps (3.0%), and its ECO rounds may
+touch at most 3% of the instances of each partition and of the top. To start
+those rounds close to closure, revision A is repaired toward a target tighter
+than its period. Revision B keeps function, macros, pins, partition shapes,
+outline and latency. The RTL and scripts of revision A stay as they are, and
+each ECO round is a script on the routed database.
