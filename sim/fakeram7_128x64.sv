@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_128x64.sv : simulation model of the fakeram7_128x64 macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [128];
+
+  // A write replaces the word, and rd_out shows the word before the write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
