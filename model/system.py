@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+# ============================================================================
+# system.py : closed-loop scenarios and expected testbench data
+# ============================================================================
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+MODEL = Path(__file__).resolve().parent
+sys.path.insert(0, str(MODEL))
+
+import covacc  # noqa: E402
+import fir     # noqa: E402
+import lane    # noqa: E402
+import solver  # noqa: E402
+
+CASES = MODEL.parent / "tests" / "cases"
+
+
+# ---- Sizes and file layout ----
+
+CHAINS         = 16
+SLOTS          = 4
+WINDOW         = 512
+TAPS           = fir.TAPS
+CENTRE         = (TAPS - 1) // 2
+FRAME_SAMPLES  = fir.FRAME_SAMPLES
+LATENCY        = fir.LATENCY
+
+OBS_OFFSET     = 6
+LOOP_TAPS      = 4
+LOOP_SHIFT     = 14
+GROUP          = 32
+
+MAGIC          = 0x54584551
+HEADER_WORDS   = 4
+CHAIN_WORDS    = 16
+RECORD_WORDS   = 8
+
+RECORD_UPDATE    = 1
+RECORD_CORRELATE = 2
+RECORD_ERROR     = 3
+
+PATTERN_ZERO   = 0
+PATTERN_FULL   = CHAINS + 1
+PATTERN_TONE   = CHAINS + 2
+PATTERNS       = CHAINS + 3
+
+SWEEP_ORDER    = [SLOTS * (index % 4) + index // 4 for index in range(CHAINS)]
+
+
+# ---- Transmit patterns ----
+
+def saturate(value, bits=14):
+    limit = 1 << (bits - 1)
+    return min(max(value, -limit), limit - 1)
+
+
+def noise_pattern(rng, occupancy, rms, centre):
+    """Band-limited complex noise, periodic in one window."""
+    bins = np.fft.fftfreq(WINDOW)
+    distance = np.abs(((bins - centre + 0.5) % 1.0) - 0.5)
+    spectrum = (rng.standard_normal(WINDOW) + 1j * rng.standard_normal(WINDOW))
+    spectrum *= distance <= occupancy / 2
+    signal = np.fft.ifft(spectrum)
+    signal *= rms / np.sqrt(np.mean(np.abs(signal) ** 2) / 2)
+    return [(saturate(int(round(v.real)), 13), saturate(int(round(v.imag)), 13)) for v in signal]
+
+
+def tone_pattern(cycles, amplitude):
+    phase = [2 * math.pi * cycles * n / WINDOW for n in range(WINDOW)]
+    return [(int(round(amplitude * math.cos(p))), int(round(amplitude * math.sin(p)))) for p in phase]
+
+
+def make_patterns():
+    rng = np.random.default_rng(20261224)
+    patterns = [[(0, 0)] * WINDOW]
+    for chain in range(CHAINS):
+        occupancy = rng.uniform(0.5, 0.8)
+        rms = rng.uniform(900, 1400)
+        centre = rng.uniform(-0.1, 0.1)
+        patterns.append(noise_pattern(rng, occupancy, rms, centre))
+    patterns.append(tone_pattern(37, 8191))
+    patterns.append(tone_pattern(53, 6000))
+    return patterns
+
+
+# ---- Observation loop ----
+
+def lagrange(delay):
+    """Cubic Lagrange weights of a delay of 1 + mu samples, mu within +-0.5."""
+    weights = []
+    for j in range(LOOP_TAPS):
+        w = 1.0
+        for i in range(LOOP_TAPS):
+            if i != j:
+                w *= (delay - i) / (j - i)
+        weights.append(w)
+    return weights
+
+
+class Loop:
+    """dout to obs of one chain: gain, phase, fractional and integer delay."""
+
+    def __init__(self, gain, degrees, mu, integer_delay, noise):
+        rotation = gain * complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
+        scale = 1 << LOOP_SHIFT
+        self.coefficients = [(int(round((rotation * w).real * scale)), int(round((rotation * w).imag * scale)))
+                             for w in lagrange(1.0 + mu)]
+        self.integer_delay = integer_delay
+        self.noise = noise
+
+
+def noise_value(chain, index, part, amplitude):
+    if amplitude == 0:
+        return 0
+    x = (index % WINDOW) | (chain << 9) | (part << 13)
+    x = (x * 0x9E3779B1) & 0xFFFFFFFF
+    x ^= x >> 15
+    x = (x * 0x85EBCA77) & 0xFFFFFFFF
+    x ^= x >> 13
+    return x % (2 * amplitude + 1) - amplitude
+
+
+def loop_output(loop, chain, dout, noise):
+    """obs sample of every chain index of one window, dout periodic."""
+    rounding = 1 << (LOOP_SHIFT - 1)
+    out = []
+    for m in range(WINDOW):
+        total_re = 0
+        total_im = 0
+        for j, (c_re, c_im) in enumerate(loop.coefficients):
+            d_re, d_im = dout[(m - loop.integer_delay - j) % WINDOW]
+            total_re += c_re * d_re - c_im * d_im
+            total_im += c_re * d_im + c_im * d_re
+        re = ((total_re + rounding) >> LOOP_SHIFT) + noise_value(chain, m, 0, noise)
+        im = ((total_im + rounding) >> LOOP_SHIFT) + noise_value(chain, m, 1, noise)
+        out.append((saturate(re), saturate(im)))
+    return out
+
+
+def make_loops(seed):
+    rng = np.random.default_rng(seed)
+    loops = []
+    for chain in range(CHAINS):
+        loops.append(Loop(gain=rng.uniform(0.8, 0.95), degrees=rng.uniform(-25, 25),
+                          mu=rng.uniform(-0.35, 0.35), integer_delay=int(rng.integers(0, 6)),
+                          noise=2))
+    return loops
+
+
+# ---- Lane streams ----
+
+def cycle_of(traffic, sample):
+    """Cycle of a lane's valid sample, counted from the first one after reset."""
+    return sample + sample // GROUP if traffic == "b" else sample
+
+
+class System:
+    """Chain state of one bench run and the records it expects."""
+
+    def __init__(self, name, traffic, loops, patterns, pattern_of=None):
+        self.name = name
+        self.traffic = traffic
+        self.loops = loops
+        self.patterns = patterns
+        self.pattern = pattern_of or [chain + 1 for chain in range(CHAINS)]
+        self.initial_pattern = list(self.pattern)
+        self.noise = [loop.noise for loop in loops]
+        self.initial_noise = list(self.noise)
+        self.alternate_pattern = [PATTERN_ZERO] * CHAINS
+        self.alternate_noise = [0] * CHAINS
+        self.taps = [fir.centre_taps() for _ in range(CHAINS)]
+        self.count = [0] * CHAINS
+        self.records = []
+        self.delay = [self.correlate_model(chain)[0] for chain in range(CHAINS)]
+        self.setting = list(self.delay)
+
+    # Steady periodic streams of one chain
+    def dout(self, chain):
+        pattern = self.patterns[self.pattern[chain]]
+        taps = self.taps[chain]
+        return [fir.fir_output([pattern[(m - k) % WINDOW] for k in range(TAPS)], taps) for m in range(WINDOW)]
+
+    def obs(self, chain):
+        return loop_output(self.loops[chain], chain, self.dout(chain), self.noise[chain])
+
+    def streams(self, lane_index, samples, probe=False):
+        """Cycle streams of one lane as seen at its ports, from reset on.
+
+        With probe set, every sample is replaced by its chain index, so the
+        windows show which samples a capture takes.
+        """
+        douts = [self.dout(SLOTS * lane_index + slot) for slot in range(SLOTS)]
+        obses = [self.obs(SLOTS * lane_index + slot) for slot in range(SLOTS)]
+        cycles = cycle_of(self.traffic, samples) + LATENCY + OBS_OFFSET + 1
+        din = [(False, False, 0)] * cycles
+        index = [0] * cycles
+        for sample in range(samples):
+            din[cycle_of(self.traffic, sample)] = (False, True, sample % SLOTS)
+            index[cycle_of(self.traffic, sample)] = sample // SLOTS
+        flags = lane.din_frames(din)
+        dout = [(False, 0, (0, 0), False)] * cycles
+        obs = [(False, 0, (0, 0))] * cycles
+        for cycle in range(cycles - LATENCY - OBS_OFFSET):
+            in_reset, valid, slot = din[cycle]
+            if not valid:
+                continue
+            if probe:
+                x_sample = o_sample = (index[cycle], 0)
+            else:
+                x_sample = douts[slot][index[cycle] % WINDOW]
+                o_sample = obses[slot][index[cycle] % WINDOW]
+            dout[cycle + LATENCY] = (True, slot, x_sample, flags[cycle][0])
+            obs[cycle + LATENCY + OBS_OFFSET] = (True, slot, o_sample)
+        return dout, obs
+
+    def windows(self, chain, x_length, o_length, probe=False):
+        """x and o of a capture that starts on the boundary of frame 1."""
+        samples = 2 * FRAME_SAMPLES + SLOTS * (x_length + o_length)
+        dout, obs = self.streams(chain // SLOTS, samples, probe)
+        first = cycle_of(self.traffic, FRAME_SAMPLES) + LATENCY - 64
+        return lane.select_windows(dout, obs, chain % SLOTS, first, x_length, o_length)
+
+    def correlate_model(self, chain):
+        x, o, start = self.windows(chain, lane.CORR_SAMPLES, lane.CORR_OBS)
+        return lane.correlate(x, o)
+
+    def observation_start(self, chain):
+        """Chain index of o[0] relative to x[0]."""
+        x, o, start = self.windows(chain, 1, 1, probe=True)
+        return o[0][0] - x[0][0]
+
+    def alignment(self, chain):
+        return self.observation_start(chain) + self.setting[chain] + CENTRE
+
+    # Commands
+    def update(self, chain):
+        x, o, start = self.windows(chain, WINDOW, WINDOW + self.delay[chain])
+        y = o[self.delay[chain]:]
+        bank = covacc.accumulate(x, y, TAPS)
+        result, taps, exponent = solver.solve(bank, TAPS)
+        words = [0, 0, 0]
+        if result == solver.RESULT_UPDATED:
+            self.count[chain] += 1
+            self.taps[chain] = list(taps)
+            words = solver.store_words(taps, exponent, self.count[chain], TAPS)[:3]
+        self.records.append([RECORD_UPDATE << 8 | chain, result] + split_words(words))
+        return result
+
+    def sweep(self):
+        for chain in SWEEP_ORDER:
+            self.update(chain)
+
+    def correlate(self, chain):
+        lag, peak = self.correlate_model(chain)
+        self.delay[chain] = lag
+        self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, 0, 0, 0, 0, 0])
+
+    def error(self, chain):
+        """Error energy of obs against din over one steady window."""
+        lag = self.alignment(chain)
+        obs = self.obs(chain)
+        pattern = self.patterns[self.pattern[chain]]
+        total = 0
+        for m in range(WINDOW):
+            target = pattern[(m - lag) % WINDOW]
+            total += (obs[m][0] - target[0]) ** 2 + (obs[m][1] - target[1]) ** 2
+        return total
+
+    def record_error(self, chain, before):
+        after = self.error(chain)
+        self.records.append([RECORD_ERROR << 8 | chain, 0, before & 0xFFFFFFFF, before >> 32,
+                             after & 0xFFFFFFFF, after >> 32, 0, 0])
+        return after
+
+    def switch(self, chain, pattern=None, noise=None):
+        if pattern is not None:
+            self.pattern[chain] = pattern
+            self.alternate_pattern[chain] = pattern
+        if noise is not None:
+            self.noise[chain] = noise
+            self.alternate_noise[chain] = noise
+
+    # Bench file
+    def words(self):
+        header = [MAGIC, 1 if self.traffic == "b" else 0, OBS_OFFSET, len(self.records)]
+        body = []
+        for chain, loop in enumerate(self.loops):
+            entry = [self.initial_pattern[chain], loop.integer_delay, self.initial_noise[chain], LOOP_SHIFT]
+            for c_re, c_im in loop.coefficients:
+                entry += [c_re & 0xFFFFFFFF, c_im & 0xFFFFFFFF]
+            entry += [self.setting[chain], self.alternate_pattern[chain], self.alternate_noise[chain],
+                      self.alignment(chain)]
+            body += entry
+        for record in self.records:
+            body += record
+        return header + body
+
+
+# ---- Store words ----
+
+def split_words(words):
+    out = []
+    for word in words:
+        out += [word & 0xFFFFFFFF, word >> 32]
+    return out
+
+
+# ---- Runs ----
+
+def run_workload(loops, patterns):
+    system = System("workload", "a", loops, patterns)
+    system.correlate(0)
+    system.sweep()
+    return system
+
+
+def run_revb(loops, patterns):
+    pattern_of = [chain + 1 for chain in range(CHAINS)]
+    pattern_of[14] = PATTERN_ZERO
+    system = System("revb", "b", loops, patterns, pattern_of)
+    system.sweep()
+    return system
+
+
+def run_slot(loops, patterns):
+    return System("slot", "a", loops, patterns)
+
+
+def run_phase(loops, patterns):
+    loops = list(loops)
+    loops[6] = Loop(gain=0.9, degrees=5.0, mu=0.2, integer_delay=2, noise=2)
+    system = System("phase", "a", loops, patterns)
+    before = system.error(6)
+    system.update(6)
+    system.record_error(6, before)
+    return system
+
+
+def run_chains(loops, patterns):
+    system = System("chains", "a", loops, patterns)
+    system.update(9)
+    system.update(10)
+    return system
+
+
+def run_tone(loops, patterns):
+    pattern_of = [chain + 1 for chain in range(CHAINS)]
+    pattern_of[2] = PATTERN_FULL
+    system = System("tone", "a", loops, patterns, pattern_of)
+    system.update(2)
+    system.update(3)
+    system.switch(3, pattern=PATTERN_TONE)
+    system.update(3)
+    return system
+
+
+def run_rollback(loops, patterns):
+    system = System("rollback", "a", loops, patterns)
+    system.update(5)
+    system.switch(5, pattern=12)
+    system.update(5)
+    return system
+
+
+def run_resets(loops, patterns):
+    system = System("resets", "a", loops, patterns)
+    system.update(1)
+    return system
+
+
+def run_quiet(loops, patterns):
+    loops = list(loops)
+    loops[13] = Loop(gain=0.88, degrees=-12.0, mu=-0.15, integer_delay=3, noise=3)
+    system = System("quiet", "a", loops, patterns)
+    system.update(13)
+    system.switch(13, pattern=PATTERN_ZERO)
+    system.update(13)
+    system.switch(13, noise=0)
+    system.update(13)
+    return system
+
+
+def run_registers(loops, patterns):
+    system = System("registers", "a", loops, patterns)
+    system.update(7)
+    return system
+
+
+RUNS = {
+    "workload":  run_workload,
+    "revb":      run_revb,
+    "slot":      run_slot,
+    "phase":     run_phase,
+    "chains":    run_chains,
+    "tone":      run_tone,
+    "rollback":  run_rollback,
+    "resets":    run_resets,
+    "quiet":     run_quiet,
+    "registers": run_registers,
+}
+
+
+# ---- Output ----
+
+def write_hex(path, title, words):
+    lines = [f"// {path.name} : generated by model/system.py (python3 model/system.py), {title}"]
+    lines += [f"{word & 0xFFFFFFFF:08x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", type=Path, default=CASES)
+    args = parser.parse_args()
+
+    patterns = make_patterns()
+    loops = make_loops(7)
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    words = [MAGIC, PATTERNS]
+    for pattern in patterns:
+        words += [fir.pack_sample(sample) for sample in pattern]
+    write_hex(args.out / "patterns.hex", "transmit patterns, 512 samples each", words)
+
+    for name in args.runs:
+        system = RUNS[name](loops, patterns)
+        write_hex(args.out / f"{name}.hex", f"loops and expected results of run {name}", system.words())
+        for record in system.records:
+            kind, chain = record[0] >> 8, record[0] & 0xFF
+            print(f"{name:10s} kind {kind} chain {chain:2d} result {record[1]} "
+                  + " ".join(f"{w:08x}" for w in record[2:]))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,671 @@
+// ============================================================================
+// txeq_covacc.sv : covariance accumulator and capture scheduler
+// ============================================================================
+
+module txeq_covacc
+  import txeq_pkg::*;
+(
+  input  logic                        dfe_clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // ---- Engine ----
+  input  logic                        eng_cmd_valid,
+  input  logic [2:0]                  eng_cmd_op,
+  input  logic [3:0]                  eng_cmd_chain,
+  input  logic [5*CHAINS-1:0]         delay,
+  output logic                        covacc_busy,
+  output logic                        eng_done,
+  output logic [3:0]                  eng_done_chain,
+  output logic [2:0]                  eng_done_result,
+  output logic                        corr_done,
+  output logic [3:0]                  corr_chain,
+  output logic [4:0]                  corr_lag,
+  output logic [12:0]                 corr_peak,
+
+  // ---- Solver ----
+  output logic                        job_valid,
+  output logic                        job_bank,
+  output logic [3:0]                  job_chain,
+  input  logic                        job_ack,
+  output logic                        capture_start,
+  output logic [3:0]                  capture_chain,
+  input  logic                        rd_en,
+  input  logic                        rd_bank,
+  input  logic [4:0]                  rd_addr,
+  output logic [2*MANT_BITS-1:0]      rd_data,
+
+  // ---- Lanes, lane L in slice L ----
+  output logic [LANES-1:0]            cmd_valid,
+  output logic [2*LANES-1:0]          cmd_op,
+  output logic [2*LANES-1:0]          cmd_slot,
+  output logic [5*LANES-1:0]          cmd_delay,
+  output logic [LANES-1:0]            cap_rd_en,
+  output logic [10*LANES-1:0]         cap_rd_addr,
+  input  logic [WORD_BITS*LANES-1:0]  cap_rd_data,
+  input  logic [LANES-1:0]            sts_cap_busy,
+  input  logic [10*LANES-1:0]         sts_cap_tx_count,
+  input  logic [10*LANES-1:0]         sts_cap_obs_count,
+  input  logic [LANES-1:0]            sts_cor_busy,
+  input  logic [LANES-1:0]            sts_cor_done,
+  input  logic [5*LANES-1:0]          sts_cor_lag,
+  input  logic [13*LANES-1:0]         sts_cor_peak
+);
+
+  // ---- Sizes ----
+
+  localparam int UNITS      = (TAPS * (TAPS + 3) + 7) / 8;
+  localparam int UNIT_BITS  = $clog2(UNITS);
+  localparam int ACC_BITS   = 37;    // 508 products of at most 2^27 stay below 2^36
+  localparam int EXP_BITS   = 6;
+  localparam int BANK_BITS  = 2 * MANT_BITS;
+  localparam int ADDR_BITS  = 5;
+  localparam int INDEX_BITS = 9;
+  localparam int COUNT_BITS = 10;
+  localparam int DELAY_BITS = 5;
+  localparam int LAG_BITS   = 5;
+  localparam int PEAK_BITS  = 13;
+  localparam int TAIL_BITS  = 6;
+
+  localparam logic [1:0] LANE_CAPTURE   = 2'd0;
+  localparam logic [1:0] LANE_CORRELATE = 2'd1;
+  localparam logic [1:0] LANE_CLEAR     = 2'd2;
+
+  // ---- Schedule ----
+
+  // A read step is decided in a cycle of phase ISSUE_PHASE, which is stage 0.
+  // Its y sample is in read_word_q at stage 4 and its x sample at stage 6,
+  // when the vector loads. The units take the vector in phases 0 to 3 and add
+  // each product three cycles later, so the last sums are final after stage 13.
+  localparam logic [1:0] ISSUE_PHASE   = 2'd1;
+  localparam int         LAND_STAGE    = 4;
+  localparam int         VECTOR_STAGE  = 6;
+  localparam int         SCAN_START    = 14;
+  localparam int         WRITE_START   = SCAN_START + 4;
+  localparam int         TAIL_END      = WRITE_START + COV_ENTRIES + 2;
+
+  // ---- Bank layout ----
+
+  function automatic int row_of(input int address);
+    int row;
+    int count;
+    row   = 0;
+    count = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      for (int j = i; j < TAPS; j++) begin
+        if (count == address) row = i;
+        count++;
+      end
+    end
+    if (address >= R_ENTRIES && address < COV_ENTRIES) row = address - R_ENTRIES;
+    return row;
+  endfunction
+
+  // Column TAPS stands for the target x[n-C]
+  function automatic int column_of(input int address);
+    int column;
+    int count;
+    column = 0;
+    count  = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      for (int j = i; j < TAPS; j++) begin
+        if (count == address) column = j;
+        count++;
+      end
+    end
+    if (address >= R_ENTRIES && address < COV_ENTRIES) column = TAPS;
+    return column;
+  endfunction
+
+  // ---- Reset and phase ----
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CAP_SETUP,
+    CAP_ACCEPT,
+    CAP_READ,
+    CAP_TAIL,
+    COR_ISSUE,
+    COR_WAIT,
+    COR_FINISH,
+    CLEAR
+  } state_t;
+
+  logic             rst_q;
+  logic [1:0]       phase_q;
+  state_t           state_q;
+  logic [3:0]       chain_q;
+  logic [1:0]       lane;
+  logic [LANES-1:0] lane_select;
+
+  assign lane        = chain_q[3:2];
+  assign lane_select = LANES'(1) << lane;
+
+  always_ff @(posedge dfe_clk) begin
+    rst_q <= rst_n;
+  end
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) phase_q <= '0;
+    else        phase_q <= phase_q + 2'd1;
+  end
+
+  // ---- Lane status ----
+
+  logic [LANES-1:0]      cap_busy_q;
+  logic [LANES-1:0]      cor_busy_q;
+  logic [LANES-1:0]      cor_done_q;
+  logic [COUNT_BITS-1:0] tx_count_q;
+  logic [COUNT_BITS-1:0] obs_count_q;
+  logic [LAG_BITS-1:0]   cor_lag_q;
+  logic [PEAK_BITS-1:0]  cor_peak_q;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      cap_busy_q  <= '0;
+      cor_busy_q  <= '0;
+      cor_done_q  <= '0;
+      tx_count_q  <= '0;
+      obs_count_q <= '0;
+      cor_lag_q   <= '0;
+      cor_peak_q  <= '0;
+    end else begin
+      cap_busy_q  <= sts_cap_busy;
+      cor_busy_q  <= sts_cor_busy;
+      cor_done_q  <= sts_cor_done;
+      tx_count_q  <= sts_cap_tx_count[COUNT_BITS*lane +: COUNT_BITS];
+      obs_count_q <= sts_cap_obs_count[COUNT_BITS*lane +: COUNT_BITS];
+      cor_lag_q   <= sts_cor_lag[LAG_BITS*lane +: LAG_BITS];
+      cor_peak_q  <= sts_cor_peak[PEAK_BITS*lane +: PEAK_BITS];
+    end
+  end
+
+  // ---- Read steps ----
+
+  logic [INDEX_BITS-1:0] index_q;
+  logic                  y_ready;
+  logic                  x_ready;
+  logic                  step;
+  logic                  step_accumulates;
+  logic                  step_first;
+  logic [INDEX_BITS-1:0] x_index;
+
+  assign x_index          = index_q - INDEX_BITS'(CENTRE);
+  assign step_accumulates = index_q >= INDEX_BITS'(TAPS - 1);
+  assign y_ready          = obs_count_q > COUNT_BITS'(index_q);
+  assign x_ready          = !step_accumulates || tx_count_q > COUNT_BITS'(x_index);
+  assign step             = state_q == CAP_READ && phase_q == ISSUE_PHASE && y_ready && x_ready;
+  assign step_first       = index_q == INDEX_BITS'(TAPS - 1);
+
+  logic [VECTOR_STAGE:1] tag_q;
+  logic [VECTOR_STAGE:1] tag_accumulate_q;
+  logic [VECTOR_STAGE:1] tag_first_q;
+  logic                  vector_live_q;
+  logic                  vector_accumulate_q;
+  logic                  vector_first_q;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      tag_q               <= '0;
+      tag_accumulate_q    <= '0;
+      tag_first_q         <= '0;
+      vector_live_q       <= 1'b0;
+      vector_accumulate_q <= 1'b0;
+      vector_first_q      <= 1'b0;
+    end else begin
+      tag_q               <= {tag_q[VECTOR_STAGE-1:1], step};
+      tag_accumulate_q    <= {tag_accumulate_q[VECTOR_STAGE-1:1], step && step_accumulates};
+      tag_first_q         <= {tag_first_q[VECTOR_STAGE-1:1], step && step_first};
+      if (phase_q == 2'd3) begin
+        vector_live_q       <= tag_q[VECTOR_STAGE];
+        vector_accumulate_q <= tag_accumulate_q[VECTOR_STAGE];
+        vector_first_q      <= tag_first_q[VECTOR_STAGE];
+      end
+    end
+  end
+
+  // ---- Capture reads ----
+
+  logic [1:0]            x_wait_q;
+  logic [INDEX_BITS-1:0] x_index_q;
+  logic [LANES-1:0]      cap_rd_en_q;
+  logic [9:0]            cap_rd_addr_q;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      x_wait_q      <= '0;
+      x_index_q     <= '0;
+      cap_rd_en_q   <= '0;
+      cap_rd_addr_q <= '0;
+    end else begin
+      x_wait_q <= {x_wait_q[0], step && step_accumulates};
+      if (step) x_index_q <= x_index;
+
+      // Steps are decided on phase 1 and x reads on phase 3. Each capture SRAM
+      // is therefore read at most once in four cycles.
+      if (step) begin
+        cap_rd_en_q   <= lane_select;
+        cap_rd_addr_q <= {1'b1, index_q};
+      end else if (x_wait_q[1]) begin
+        cap_rd_en_q   <= lane_select;
+        cap_rd_addr_q <= {1'b0, x_index_q};
+      end else begin
+        cap_rd_en_q   <= '0;
+      end
+    end
+  end
+
+  assign cap_rd_en   = cap_rd_en_q;
+  assign cap_rd_addr = {LANES{cap_rd_addr_q}};
+
+  // ---- Sequence ----
+
+  logic                 sweep_q;
+  logic [3:0]           sweep_index_q;
+  logic [3:0]           sweep_next;
+  logic                 last_chain;
+  logic [TAIL_BITS-1:0] tail_q;
+  logic                 fill_done;
+  logic [1:0]           bank_full_q;
+  logic                 fill_bank_q;
+  state_t               state_next;
+
+  assign sweep_next = sweep_index_q + 4'd1;
+  assign last_chain = !sweep_q || sweep_index_q == 4'd15;
+  assign fill_done  = state_q == CAP_TAIL && tail_q == TAIL_BITS'(TAIL_END);
+
+  always_comb begin
+    state_next = state_q;
+    unique case (state_q)
+      IDLE: begin
+        if (eng_cmd_valid) begin
+          case (eng_cmd_op)
+            OP_UPDATE:    state_next = CAP_SETUP;
+            OP_SWEEP:     state_next = CAP_SETUP;
+            OP_CORRELATE: state_next = COR_ISSUE;
+            OP_CLEAR:     state_next = CLEAR;
+            default:      state_next = IDLE;
+          endcase
+        end
+      end
+      CAP_SETUP:  if (!bank_full_q[fill_bank_q] && !cap_busy_q[lane]) state_next = CAP_ACCEPT;
+      CAP_ACCEPT: if (cap_busy_q[lane]) state_next = CAP_READ;
+      CAP_READ:   if (step && index_q == INDEX_BITS'(WINDOW - 1)) state_next = CAP_TAIL;
+      CAP_TAIL: begin
+        if (fill_done && last_chain)  state_next = IDLE;
+        if (fill_done && !last_chain) state_next = CAP_SETUP;
+      end
+      COR_ISSUE:  if (!cor_busy_q[lane]) state_next = COR_WAIT;
+      COR_WAIT:   if (cor_done_q[lane]) state_next = COR_FINISH;
+      COR_FINISH: state_next = IDLE;
+      CLEAR:      state_next = IDLE;
+      default:    state_next = IDLE;
+    endcase
+  end
+
+  // ---- Commands to the lanes ----
+
+  logic [LANES-1:0]      cmd_valid_q;
+  logic [1:0]            cmd_op_q;
+  logic [1:0]            cmd_slot_q;
+  logic [DELAY_BITS-1:0] cmd_delay_q;
+  logic [3:0]            bank_chain_q [2];
+  logic                  capture_start_q;
+  logic [3:0]            capture_chain_q;
+  logic                  corr_done_q;
+  logic [3:0]            corr_chain_q;
+  logic [LAG_BITS-1:0]   corr_lag_q;
+  logic [PEAK_BITS-1:0]  corr_peak_q;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      state_q         <= IDLE;
+      chain_q         <= '0;
+      sweep_q         <= 1'b0;
+      sweep_index_q   <= '0;
+      index_q         <= '0;
+      tail_q          <= '0;
+      cmd_valid_q     <= '0;
+      cmd_op_q        <= '0;
+      cmd_slot_q      <= '0;
+      cmd_delay_q     <= '0;
+      bank_chain_q[0] <= '0;
+      bank_chain_q[1] <= '0;
+      capture_start_q <= 1'b0;
+      capture_chain_q <= '0;
+      corr_done_q     <= 1'b0;
+      corr_chain_q    <= '0;
+      corr_lag_q      <= '0;
+      corr_peak_q     <= '0;
+    end else begin
+      state_q         <= state_next;
+      cmd_valid_q     <= '0;
+      capture_start_q <= 1'b0;
+      capture_chain_q <= '0;
+      corr_done_q     <= 1'b0;
+      corr_chain_q    <= '0;
+      corr_lag_q      <= '0;
+      corr_peak_q     <= '0;
+
+      // Command taken
+      if (state_q == IDLE && eng_cmd_valid) begin
+        sweep_q       <= eng_cmd_op == OP_SWEEP;
+        sweep_index_q <= '0;
+        chain_q       <= eng_cmd_op == OP_SWEEP ? 4'd0 : eng_cmd_chain;
+      end
+
+      if (state_q == IDLE && state_next == CLEAR) begin
+        cmd_valid_q <= '1;
+        cmd_op_q    <= LANE_CLEAR;
+      end
+
+      // Capture into the fill bank
+      if (state_q == CAP_SETUP && state_next == CAP_ACCEPT) begin
+        cmd_valid_q               <= lane_select;
+        cmd_op_q                  <= LANE_CAPTURE;
+        cmd_slot_q                <= chain_q[1:0];
+        cmd_delay_q               <= delay[DELAY_BITS*chain_q +: DELAY_BITS];
+        bank_chain_q[fill_bank_q] <= chain_q;
+      end
+
+      // The counts still show the last capture until busy is seen high
+      if (state_q == CAP_ACCEPT && state_next == CAP_READ) begin
+        capture_start_q <= 1'b1;
+        capture_chain_q <= chain_q;
+        index_q         <= '0;
+      end
+
+      if (step) index_q <= index_q + 1'b1;
+
+      if (state_q == CAP_READ && state_next == CAP_TAIL) tail_q <= TAIL_BITS'(1);
+      else if (state_q == CAP_TAIL)                      tail_q <= tail_q + 1'b1;
+
+      // Sweep order 0, 4, 8, 12, 1, 5 ...: the index holds {slot, lane}
+      if (fill_done && !last_chain) begin
+        sweep_index_q <= sweep_next;
+        chain_q       <= {sweep_next[1:0], sweep_next[3:2]};
+      end
+
+      // Correlation
+      if (state_q == COR_ISSUE && state_next == COR_WAIT) begin
+        cmd_valid_q <= lane_select;
+        cmd_op_q    <= LANE_CORRELATE;
+        cmd_slot_q  <= chain_q[1:0];
+        cmd_delay_q <= '0;
+      end
+
+      // Lag and peak are taken a cycle after done, so that they are right
+      // whether the lane updates them with done or a cycle later.
+      if (state_q == COR_FINISH) begin
+        corr_done_q  <= 1'b1;
+        corr_chain_q <= chain_q;
+        corr_lag_q   <= cor_lag_q;
+        corr_peak_q  <= cor_peak_q;
+      end
+    end
+  end
+
+  // ---- Bank ownership ----
+
+  logic       job_bank_q;
+  logic       job_valid_q;
+  logic [3:0] job_chain_q;
+  logic       job_taken;
+  logic [1:0] bank_full_next;
+  logic       job_bank_next;
+
+  assign job_taken = job_ack && job_valid_q;
+
+  always_comb begin
+    bank_full_next = bank_full_q;
+    job_bank_next  = job_bank_q;
+    if (job_taken) begin
+      bank_full_next[job_bank_q] = 1'b0;
+      job_bank_next              = !job_bank_q;
+    end
+    if (fill_done) bank_full_next[fill_bank_q] = 1'b1;
+  end
+
+  // job_valid drops for a cycle after every acknowledge, even with the other
+  // bank full, so that each job is seen as a new request.
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      bank_full_q <= '0;
+      fill_bank_q <= 1'b0;
+      job_bank_q  <= 1'b0;
+      job_valid_q <= 1'b0;
+      job_chain_q <= '0;
+    end else begin
+      bank_full_q <= bank_full_next;
+      job_bank_q  <= job_bank_next;
+      if (fill_done) fill_bank_q <= !fill_bank_q;
+      job_valid_q <= bank_full_next[job_bank_next] && !job_taken;
+      job_chain_q <= bank_full_next[job_bank_next] && !job_taken ? bank_chain_q[job_bank_next] : 4'd0;
+    end
+  end
+
+  // ---- Busy and clock enable ----
+
+  logic busy_q;
+  logic dp_enable_q;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      busy_q      <= 1'b0;
+      dp_enable_q <= 1'b0;
+    end else begin
+      busy_q      <= state_next != IDLE || bank_full_next != 2'b00;
+      dp_enable_q <= (state_next == CAP_READ && obs_count_q != '0) || state_next == CAP_TAIL;
+    end
+  end
+
+  // Only datapath registers run on dp_clk. Control and SRAM enables stay on
+  // dfe_clk, so that a stopped clock cannot hold a write enable asserted.
+  logic dp_clk;
+
+  txeq_clock_gate u_clock_gate (
+    .clk         (dfe_clk),
+    .enable      (dp_enable_q),
+    .test_enable (scan_en),
+    .clk_gated   (dp_clk)
+  );
+
+  // ---- Vector ----
+
+  logic [WORD_BITS-1:0] read_word_q;
+  logic [WORD_BITS-1:0] y_land_q;
+  logic [WORD_BITS-1:0] vector_q [TAPS+1];
+
+  always_ff @(posedge dp_clk) begin
+    read_word_q <= cap_rd_data[WORD_BITS*lane +: WORD_BITS];
+    if (tag_q[LAND_STAGE]) y_land_q <= read_word_q;
+    if (tag_q[VECTOR_STAGE]) begin
+      vector_q[0] <= y_land_q;
+      for (int i = 1; i < TAPS; i++) vector_q[i] <= vector_q[i-1];
+      vector_q[TAPS] <= read_word_q;
+    end
+  end
+
+  // ---- Multiply-accumulate units ----
+
+  logic signed [ACC_BITS-1:0] head_re [UNITS];
+  logic signed [ACC_BITS-1:0] head_im [UNITS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    logic [WORD_BITS-1:0] slot_a [4];
+    logic [WORD_BITS-1:0] slot_b [4];
+    logic [3:0]           slot_used;
+
+    for (genvar position = 0; position < 4; position++) begin : g_slot
+      localparam int ADDRESS = 4 * unit + position;
+      assign slot_a[position]    = vector_q[row_of(ADDRESS)];
+      assign slot_b[position]    = vector_q[column_of(ADDRESS)];
+      assign slot_used[position] = ADDRESS < COV_ENTRIES;
+    end
+
+    logic [WORD_BITS-1:0] operand_a;
+    logic [WORD_BITS-1:0] operand_b;
+
+    assign operand_a = slot_a[phase_q];
+    assign operand_b = slot_b[phase_q];
+
+    txeq_cmac #(
+      .ACC_BITS (ACC_BITS)
+    ) u_cmac (
+      .clk     (dp_clk),
+      .valid   (vector_live_q && vector_accumulate_q && slot_used[phase_q]),
+      .first   (vector_live_q && vector_first_q),
+      .a_re    (operand_a[WORD_BITS-1:SAMPLE_BITS]),
+      .a_im    (operand_a[SAMPLE_BITS-1:0]),
+      .b_re    (operand_b[WORD_BITS-1:SAMPLE_BITS]),
+      .b_im    (operand_b[SAMPLE_BITS-1:0]),
+      .head_re (head_re[unit]),
+      .head_im (head_im[unit])
+    );
+  end
+
+  // ---- Exponent ----
+
+  logic                 scan;
+  logic                 scan_first;
+  logic [ACC_BITS-1:0]  magnitude;
+  logic [ACC_BITS-1:0]  magnitude_q;
+  logic [EXP_BITS-1:0]  exponent;
+  logic [EXP_BITS-1:0]  exponent_q;
+
+  assign scan       = state_q == CAP_TAIL && tail_q >= TAIL_BITS'(SCAN_START) && tail_q < TAIL_BITS'(WRITE_START);
+  assign scan_first = state_q == CAP_TAIL && tail_q == TAIL_BITS'(SCAN_START);
+
+  // A negative part is inverted, so one OR finds the widest part of either sign
+  always_comb begin
+    magnitude = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      magnitude |= head_re[unit] ^ {ACC_BITS{head_re[unit][ACC_BITS-1]}};
+      magnitude |= head_im[unit] ^ {ACC_BITS{head_im[unit][ACC_BITS-1]}};
+    end
+  end
+
+  always_comb begin
+    exponent = '0;
+    for (int bit_index = MANT_BITS - 1; bit_index < ACC_BITS; bit_index++) begin
+      if (magnitude_q[bit_index]) exponent = EXP_BITS'(bit_index - (MANT_BITS - 2));
+    end
+  end
+
+  always_ff @(posedge dp_clk) begin
+    if (scan) magnitude_q <= (scan_first ? '0 : magnitude_q) | magnitude;
+    exponent_q <= exponent;
+  end
+
+  // ---- Bank write ----
+
+  logic [TAIL_BITS-1:0]       write_index;
+  logic [UNIT_BITS-1:0]       write_unit;
+  logic                       select_valid_q;
+  logic [ADDR_BITS-1:0]       select_addr_q;
+  logic signed [ACC_BITS-1:0] select_re_q;
+  logic signed [ACC_BITS-1:0] select_im_q;
+  logic [MANT_BITS-1:0]       scaled_re;
+  logic [MANT_BITS-1:0]       scaled_im;
+  logic                       bank_we_q;
+  logic                       bank_sel_q;
+  logic [ADDR_BITS-1:0]       bank_addr_q;
+  logic [BANK_BITS-1:0]       bank_wdata_q;
+
+  assign write_index = tail_q - TAIL_BITS'(WRITE_START);
+  assign write_unit  = write_index[TAIL_BITS-1:2] < (TAIL_BITS-2)'(UNITS) ? UNIT_BITS'(write_index[TAIL_BITS-1:2]) : '0;
+
+  // The ring of unit a/4 holds entry a at its head in the cycle of write index a
+  always_ff @(posedge dp_clk) begin
+    select_re_q <= head_re[write_unit];
+    select_im_q <= head_im[write_unit];
+  end
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      select_valid_q <= 1'b0;
+      select_addr_q  <= '0;
+      bank_we_q      <= 1'b0;
+      bank_sel_q     <= 1'b0;
+      bank_addr_q    <= '0;
+    end else begin
+      select_valid_q <= state_q == CAP_TAIL && tail_q >= TAIL_BITS'(WRITE_START) &&
+                        tail_q <= TAIL_BITS'(WRITE_START + COV_ENTRIES);
+      select_addr_q  <= ADDR_BITS'(write_index);
+      bank_we_q      <= select_valid_q;
+      bank_sel_q     <= fill_bank_q;
+      bank_addr_q    <= select_addr_q;
+    end
+  end
+
+  assign scaled_re = MANT_BITS'(select_re_q >>> exponent_q);
+  assign scaled_im = MANT_BITS'(select_im_q >>> exponent_q);
+
+  always_ff @(posedge dp_clk) begin
+    if (select_addr_q == ADDR_BITS'(COV_EXP_ADDR))
+      bank_wdata_q <= BANK_BITS'(exponent_q);
+    else
+      bank_wdata_q <= {scaled_re, scaled_im};
+  end
+
+  // ---- Covariance banks ----
+
+  logic                 rd_valid_q;
+  logic                 rd_bank_q;
+  logic [BANK_BITS-1:0] bank_rdata [2];
+  logic [BANK_BITS-1:0] rd_data_q;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic                 write;
+    logic                 read;
+    logic [ADDR_BITS-1:0] address;
+
+    // A write wins over a read of the same bank
+    assign write   = bank_we_q && bank_sel_q == bank;
+    assign read    = rd_en && rd_bank == bank;
+    assign address = write ? bank_addr_q : rd_addr;
+
+    txeq_sram_32x46 u_sram (
+      .clk   (dfe_clk),
+      .ce    (write || read),
+      .we    (write),
+      .addr  (address),
+      .wdata (bank_wdata_q),
+      .rdata (bank_rdata[bank])
+    );
+  end
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      rd_valid_q <= 1'b0;
+      rd_bank_q  <= 1'b0;
+      rd_data_q  <= '0;
+    end else begin
+      rd_valid_q <= rd_en;
+      rd_bank_q  <= rd_bank;
+      rd_data_q  <= rd_valid_q ? bank_rdata[rd_bank_q] : '0;
+    end
+  end
+
+  // ---- Outputs ----
+
+  assign covacc_busy     = busy_q;
+  assign eng_done        = corr_done_q;
+  assign eng_done_chain  = corr_chain_q;
+  assign eng_done_result = corr_done_q ? RESULT_UPDATED : 3'd0;
+  assign corr_done       = corr_done_q;
+  assign corr_chain      = corr_chain_q;
+  assign corr_lag        = corr_lag_q;
+  assign corr_peak       = corr_peak_q;
+  assign job_valid       = job_valid_q;
+  assign job_bank        = job_valid_q && job_bank_q;
+  assign job_chain       = job_chain_q;
+  assign capture_start   = capture_start_q;
+  assign capture_chain   = capture_chain_q;
+  assign rd_data         = rd_data_q;
+  assign cmd_valid       = cmd_valid_q;
+  assign cmd_op          = {LANES{cmd_op_q}};
+  assign cmd_slot        = {LANES{cmd_slot_q}};
+  assign cmd_delay       = {LANES{cmd_delay_q}};
+
+endmodule
