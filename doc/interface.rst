@@ -206,13 +206,14 @@ Each chain has two banks of ``TAPS`` taps. A ``coef_we`` writes
 slot ``coef_addr[4:3]`` in that cycle. A tap index of ``TAPS`` or more is
 ignored.
 
-A 1 on ``coef_swap[s]`` in cycle t sets the swap pending for slot s. A
-pending swap is taken at the first boundary sample that enters ``din`` after
-cycle t. That sample's output, and every later one, uses the other bank.
-``sts_bank[s]`` toggles and ``sts_swap_pending[s]`` clears in the cycle after
-the boundary sample is taken in. A second request while one is pending has no
-further effect. The top writes no tap of a slot between its swap request and
-the swap.
+A 1 on ``coef_swap[s]`` in cycle t sets the swap pending for slot s, and if
+none was pending ``sts_swap_pending[s]`` rises in cycle t+2. A pending swap is
+taken at the first boundary sample that enters ``din`` after cycle t. That
+sample's output, and every later one, uses the other bank. With the boundary
+sample on ``din`` in cycle b, the slot's active bank changes in cycle b+1, and
+``sts_bank[s]`` toggles and ``sts_swap_pending[s]`` clears in cycle b+2. A
+second request while one is pending has no further effect. The top writes no
+tap of a slot between its swap request and the swap.
 
 3.3 Capture
 -----------
@@ -270,8 +271,11 @@ pulses for one cycle and ``sts_cor_busy`` falls.
 3.6 Errors
 ----------
 
-``sts_err`` bits are sticky. A clear command (``cmd_op = 2``) clears all
-three in the next cycle. Reset clears them.
+``sts_err`` bits are sticky. A sample on ``din`` in cycle t whose slot does
+not match the slot counter sets the slot error (bit 0) in cycle t+2. A clear
+command (``cmd_op = 2``) clears all three in the next cycle. A slot error that
+is set in the cycle in which a clear takes effect stays set. Reset clears
+them.
 
 
 4. Register map

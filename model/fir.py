@@ -103,7 +103,8 @@ class Equalizer:
         self.coefficients = [[centre_taps(self.taps), centre_taps(self.taps)]
                              for slot in range(SLOTS)]
         self.history      = [(0, 0)] * (SLOTS * (self.taps - 1))
-        self.pipeline     = [IDLE] * LATENCY
+        self.registered   = {name: 0 for name in INPUT_NAMES}
+        self.pipeline     = [IDLE] * (LATENCY - 1)
 
     def active_taps(self, slot):
         return list(self.coefficients[slot][self.bank[slot]])
@@ -123,8 +124,13 @@ class Equalizer:
     def step(self, inputs):
         outputs = self.outputs()
         port = {name: int(inputs.get(name, 0)) for name in INPUT_NAMES}
-        valid = port["din_valid"] & 1
-        slot = port["din_slot"] & 3
+
+        # The din and coef ports act one cycle after they are driven, while
+        # clear_errors acts at once.
+        registered = self.registered
+        self.registered = port
+        valid = registered["din_valid"] & 1
+        slot = registered["din_slot"] & 3
 
         # Frame and slot counters
         boundary = 0
@@ -142,27 +148,28 @@ class Equalizer:
             self.slot_error = 0
 
         # The write takes the bank that is inactive before this cycle's swap.
-        if port["coef_we"] & 1:
-            write_slot = (port["coef_addr"] >> 3) & 3
-            write_tap = port["coef_addr"] & 7
+        if registered["coef_we"] & 1:
+            write_slot = (registered["coef_addr"] >> 3) & 3
+            write_tap = registered["coef_addr"] & 7
             if write_tap < self.taps:
                 inactive = 1 - self.bank[write_slot]
-                tap = unpack_tap(port["coef_data"])
+                tap = unpack_tap(registered["coef_data"])
                 self.coefficients[write_slot][inactive][write_tap] = tap
 
         # A request in the cycle of a boundary waits for the next boundary,
         # unless one was already pending, in which case it is absorbed.
+        swap = registered["coef_swap"]
         for swap_slot in range(SLOTS):
             if boundary and self.swap_pending[swap_slot]:
                 self.bank[swap_slot] ^= 1
                 self.swap_pending[swap_slot] = 0
-            elif (port["coef_swap"] >> swap_slot) & 1:
+            elif (swap >> swap_slot) & 1:
                 self.swap_pending[swap_slot] = 1
 
         # Equalizer
         entry = IDLE
         if valid:
-            line = [unpack_sample(port["din_data"])] + self.history
+            line = [unpack_sample(registered["din_data"])] + self.history
             window = line[0::SLOTS][:self.taps]
             result = fir_output(window, self.active_taps(slot))
             entry = (1, slot, pack_sample(result), boundary)

@@ -25,6 +25,30 @@ module txeq_coef_bank
 
   localparam logic [TAP_BITS-1:0] UNITY_TAP = TAP_BITS'(1) << (COEF_FRAC + COEF_BITS);
 
+  // ---- Port register -------------------------------------------------------
+
+  // The coefficient port is registered like din, so that writes and swap
+  // requests keep their place against the samples.
+  logic                write_request;
+  logic [4:0]          write_addr;
+  logic [TAP_BITS-1:0] write_data;
+  logic [SLOTS-1:0]    swap_request;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+      swap_request  <= '0;
+    end else begin
+      write_request <= coef_we;
+      swap_request  <= coef_swap;
+    end
+  end
+
+  always_ff @(posedge dfe_clk) begin
+    write_addr <= coef_addr;
+    write_data <= coef_data;
+  end
+
   // ---- Bank flags ----------------------------------------------------------
 
   logic [SLOTS-1:0] take;
@@ -39,7 +63,7 @@ module txeq_coef_bank
       swap_pending <= '0;
     end else begin
       bank         <= bank_next;
-      swap_pending <= (swap_pending | coef_swap) & ~take;
+      swap_pending <= (swap_pending | swap_request) & ~take;
     end
   end
 
@@ -50,8 +74,8 @@ module txeq_coef_bank
   logic [TAP_BITS-1:0] write_zero;
   logic [TAP_BITS-1:0] write_unity;
 
-  assign write_zero  = rst_n ? coef_data : '0;
-  assign write_unity = rst_n ? coef_data : UNITY_TAP;
+  assign write_zero  = rst_n ? write_data : '0;
+  assign write_unity = rst_n ? write_data : UNITY_TAP;
 
   logic [TAP_BITS-1:0] store [SLOTS][2][TAPS];
 
@@ -63,9 +87,9 @@ module txeq_coef_bank
         logic                word_clk;
         logic [TAP_BITS-1:0] word;
 
-        assign write_hit   = coef_we
-                          && coef_addr[4:3] == 2'(slot)
-                          && coef_addr[2:0] == 3'(tap)
+        assign write_hit   = write_request
+                          && write_addr[4:3] == 2'(slot)
+                          && write_addr[2:0] == 3'(tap)
                           && bank[slot] != 1'(set);
         assign word_enable = write_hit || !rst_n;
 
@@ -88,8 +112,8 @@ module txeq_coef_bank
   // ---- Select and mux for each tap -----------------------------------------
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    // Decoded from the port slot one cycle ahead of the mux, one copy per
-    // tap. A tap whose sample predates the reset selects nothing and reads
+    // Decoded from the registered slot one cycle ahead of the mux, one copy
+    // per tap. A tap whose sample predates the reset selects nothing and reads
     // a zero coefficient, which also keeps the copies from being merged.
     logic [2*SLOTS-1:0]  select;
     logic [TAP_BITS-1:0] chosen;

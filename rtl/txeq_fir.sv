@@ -129,31 +129,47 @@ module txeq_fir
     return {part[SAMPLE_BITS-1], part};
   endfunction
 
-  // ---- Frame and slot counters ---------------------------------------------
+  // ---- Stage 1: input register and control pipeline -----------------------
 
-  logic [COUNT_BITS-1:0] frame_count;
-  logic [COUNT_BITS-3:0] rotation;
-  logic [COUNT_BITS-3:0] rotation_next;
-  logic                  rotation_zero;
-  logic                  slot_mismatch;
-  logic                  boundary;
+  // din drives these flops and nothing else, to keep the setup that the lane
+  // asks of the port small. Every decision on a sample is taken in stage 2.
+  logic [STAGES-1:1]      stage_valid;
+  logic [STAGES-1:1][1:0] stage_slot;
+  logic [WORD_BITS-1:0]   sample;
 
-  assign rotation      = frame_count[COUNT_BITS-1:2];
-  assign rotation_next = rotation + 1'b1;
-  assign rotation_zero = rotation == '0;
-  assign slot_mismatch = din_valid && din_slot != frame_count[1:0];
-  assign boundary      = din_valid && din_slot == 2'd0 && rotation_zero;
-
-  // The counter follows din_slot, which only selects among values formed
-  // from registers to keep the port paths short.
   always_ff @(posedge dfe_clk) begin
     if (!rst_n) begin
-      frame_count <= '0;
-    end else if (din_valid) begin
-      frame_count <= {(din_slot == 2'd3) ? rotation_next : rotation, din_slot + 2'd1};
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:1], din_valid};
     end
   end
 
+  always_ff @(posedge dfe_clk) begin
+    stage_slot <= {stage_slot[STAGES-2:1], din_slot};
+    sample     <= din_data;
+  end
+
+  // ---- Frame and slot counters ---------------------------------------------
+
+  logic [COUNT_BITS-1:0] frame_count;
+  logic                  slot_mismatch;
+  logic                  boundary;
+
+  assign slot_mismatch = stage_valid[1] && stage_slot[1] != frame_count[1:0];
+  assign boundary      = stage_valid[1] && stage_slot[1] == 2'd0
+                      && frame_count[COUNT_BITS-1:2] == '0;
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (stage_valid[1]) begin
+      frame_count <= {frame_count[COUNT_BITS-1:2], stage_slot[1]} + 1'b1;
+    end
+  end
+
+  // The clear is not delayed like din, so it meets the mismatch of the sample
+  // that was on din in the cycle before it. The mismatch wins.
   always_ff @(posedge dfe_clk) begin
     if (!rst_n) begin
       slot_error <= 1'b0;
@@ -174,7 +190,7 @@ module txeq_fir
   always_ff @(posedge dfe_clk) begin
     if (!rst_n) begin
       fill_count <= '0;
-    end else if (din_valid && fill_count != FILL_BITS'(LINE - 1)) begin
+    end else if (stage_valid[1] && fill_count != FILL_BITS'(LINE - 1)) begin
       fill_count <= fill_count + 1'b1;
     end
   end
@@ -198,54 +214,46 @@ module txeq_fir
     .coef_data    (coef_data),
     .coef_swap    (coef_swap),
     .boundary     (boundary),
-    .sample_slot  (din_slot),
+    .sample_slot  (stage_slot[1]),
     .tap_filled   (tap_filled),
     .taps         (taps),
     .bank         (bank),
     .swap_pending (swap_pending)
   );
 
-  // ---- Control beside the data ---------------------------------------------
+  // ---- Frame flag beside the data ------------------------------------------
 
-  logic [STAGES-1:1]      stage_valid;
-  logic [STAGES-1:1]      stage_frame;
-  logic [STAGES-1:1][1:0] stage_slot;
+  logic [STAGES-1:2] stage_frame;
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
       stage_frame <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:1], din_valid};
-      stage_frame <= {stage_frame[STAGES-2:1], boundary};
+      stage_frame <= {stage_frame[STAGES-2:2], boundary};
     end
   end
 
-  always_ff @(posedge dfe_clk) begin
-    stage_slot <= {stage_slot[STAGES-2:1], din_slot};
-  end
+  // ---- Stage 2: line head --------------------------------------------------
 
-  // ---- Stage 1: input register ---------------------------------------------
-
-  logic [WORD_BITS-1:0] sample;
+  logic [WORD_BITS-1:0] line_head;
 
   always_ff @(posedge dfe_clk) begin
-    sample <= din_data;
+    line_head <= sample;
   end
 
-  // ---- Stage 2: delay line -------------------------------------------------
+  // ---- Stage 3: delay line -------------------------------------------------
 
-  // line[4k] holds x[n-k] of the chain in stage 2. The line steps only on
+  // line[4k] holds x[n-k] of the chain in stage 3. The line steps only on
   // valid samples, so idle cycles never mix chains.
   logic [LINE-1:0][WORD_BITS-1:0] line;
 
   always_ff @(posedge dfe_clk) begin
-    if (stage_valid[1]) begin
-      line <= {line[LINE-2:0], sample};
+    if (stage_valid[2]) begin
+      line <= {line[LINE-2:0], line_head};
     end
   end
 
-  // ---- Stages 2 to 5: one complex product per tap -------------------------
+  // ---- Stages 3 to 6: one complex product per tap -------------------------
 
   // Three real products: hr(xr+xi), xr(hi-hr) and xi(hr+hi).
   logic [TAPS-1:0][PRODUCT_BITS-1:0] term_real;
@@ -263,9 +271,9 @@ module txeq_fir
     product_t                  real_reg;
     product_t                  imag_reg;
 
-    // x[n-k] before and after it enters stage 2
+    // x[n-k] before and after it enters stage 3
     if (tap == 0) begin : g_first
-      assign source = sample;
+      assign source = line_head;
     end else begin : g_later
       assign source = line[SLOTS*tap-1];
     end
@@ -304,7 +312,7 @@ module txeq_fir
     assign term_imag[tap] = imag_reg;
   end
 
-  // ---- Stages 6 and 7: tap sum ---------------------------------------------
+  // ---- Stages 7 and 8: tap sum ---------------------------------------------
 
   total_t [1:0] total;
 
@@ -339,15 +347,7 @@ module txeq_fir
     end
   end
 
-  // ---- Stage 8: round and saturate -----------------------------------------
-
-  logic [WORD_BITS-1:0] result;
-
-  always_ff @(posedge dfe_clk) begin
-    result <= {round_saturate(total[0]), round_saturate(total[1])};
-  end
-
-  // ---- Stage 9: output register --------------------------------------------
+  // ---- Stage 9: round, saturate and output register ------------------------
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_n) begin
@@ -358,7 +358,8 @@ module txeq_fir
     end else begin
       dout_valid <= stage_valid[STAGES-1];
       dout_slot  <= stage_valid[STAGES-1] ? stage_slot[STAGES-1] : 2'd0;
-      dout_data  <= stage_valid[STAGES-1] ? result : '0;
+      dout_data  <= stage_valid[STAGES-1]
+                  ? {round_saturate(total[0]), round_saturate(total[1])} : '0;
       dout_frame <= stage_frame[STAGES-1];
     end
   end
