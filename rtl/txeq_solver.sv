@@ -984,7 +984,11 @@ module txeq_solver
               eng_done <= 1'b1;
               eng_done_chain <= eng_cmd_chain;
               eng_done_result <= RESULT_REFUSED;
-              result_regs[3*eng_cmd_chain +: 3] <= RESULT_REFUSED;
+              for (int chain = 0; chain < CHAINS; chain++) begin
+                if (4'(chain) == eng_cmd_chain) begin
+                  result_regs[3*chain +: 3] <= RESULT_REFUSED;
+                end
+              end
             end
           end
         end
@@ -1201,7 +1205,11 @@ module txeq_solver
             valid0_q[chain_q] <= 1'b1;
           end
           busy_q[chain_q] <= 1'b0;
-          result_regs[3*chain_q +: 3] <= result_q;
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            if (4'(chain) == chain_q) begin
+              result_regs[3*chain +: 3] <= result_q;
+            end
+          end
           eng_done <= 1'b1;
           eng_done_chain <= chain_q;
           eng_done_result <= result_q;
