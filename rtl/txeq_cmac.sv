@@ -76,8 +76,10 @@ module txeq_cmac
   end
 
   always_ff @(posedge clk) begin
-    sum_q      <= sum;
-    carry_q    <= carry;
+    for (int m = 0; m < MULTS; m++) begin
+      sum_q[m]   <= sum[m];
+      carry_q[m] <= carry[m];
+    end
     first_s1_q <= first_s0_q;
   end
 

@@ -380,7 +380,7 @@ module txeq_covacc
       if (state_q == CAP_READ && state_next == CAP_TAIL) tail_q <= TAIL_BITS'(1);
       else if (state_q == CAP_TAIL)                      tail_q <= tail_q + 1'b1;
 
-      // Sweep order 0, 4, 8, 12, 1, 5 ...: the index holds {slot, lane}
+      // The sweep index holds {slot, lane}, for the order 0, 4, 8, 12, 1, 5 and on
       if (fill_done && !last_chain) begin
         sweep_index_q <= sweep_next;
         chain_q       <= {sweep_next[1:0], sweep_next[3:2]};
