@@ -5,7 +5,7 @@
 package txeq_pkg;
 
   // Sizing
-  localparam int TAPS          = 5;
+  localparam int TAPS          = 4;
   localparam int CENTRE        = (TAPS - 1) / 2;
   localparam int LANES         = 4;
   localparam int SLOTS         = 4;
