@@ -68,8 +68,9 @@ The first review found ten faults, R1 to R10.
      - The first four vectors of a window need observation samples from
        before it, which were never captured, so any fill biased R and p.
      - medium
-     - Only the 508 vectors whose samples all lie in the window are summed,
-       and the vector is cleared for each chain.
+     - Only the 512 - (TAPS-1) vectors whose samples all lie in the window
+       are summed (509 at the built four taps), and the vector is cleared
+       for each chain.
      - chains
    * - R6
      - A single tone makes R rank one. The second pivot is rounding noise
@@ -116,7 +117,8 @@ The first review found ten faults, R1 to R10.
        function, so the count adds no logic beyond the function. The chosen
        count gets the full rework of the floorplan and the update budget.
      - run record of the first synthesis, with the cell count of each
-       value tried
+       value tried (29,882, 35,326 and 39,710 logic cells at 4, 5 and 6
+       taps, so 4 was chosen)
 
 
 2. Second review
@@ -148,6 +150,39 @@ A second review of the fixed plan found two more faults, R11 and R12.
        port while another chain's update used it.
      - high
      - The engine runs one command at a time and refuses a command while it
-       is busy. The busy bit is held from the capture command to the swap or
-       the abort.
+       is busy. The busy bit is held from the lane's acceptance of the
+       capture to the swap or the abort.
      - rollback
+
+
+3. Change found by placement
+============================
+
+Placement of the lane showed one fault in the plan's pipeline table as
+first built. It is listed as R13. The change keeps the function and the
+latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The slot check, the frame counter and the select decode worked on
+       ``din`` in front of the stage-1 register. Placement showed the lane
+       asking 386 ps of setup of ``din_slot`` at its pin, which left no
+       margin in the lane's port budget, and the ``din`` path of
+       ``u_lane3`` missed by 234 ps at the top.
+     - high
+     - Stage 1 is a register alone, and the ``coef_`` port is registered
+       alike. Stage 2 holds the slot check, frame counter, swap decision,
+       registered bank select and delay-line head, stage 3 the coefficient
+       mux, Booth recode and pre-add, stages 4 and 5 the multiply, 6 the
+       complex combine, 7 and 8 the tap sum, and 9 rounding with the output
+       register. The latency stays 9 cycles. ``sts_bank`` and
+       ``sts_swap_pending`` change one cycle later.
+     - the equalizer's model comparison, and every bench run

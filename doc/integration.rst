@@ -45,8 +45,9 @@ clock                   ``hclk``                                      south
 
 The external delays count from the mean clock arrival at the block's port
 registers, with a minimum of zero, and hold in both revisions. Inputs are
-assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF. The pin layers, the pin positions along each edge and the pin order
-are pending.
+assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF.
+The pin layers, the pin positions along each edge and the pin order are
+pending.
 
 
 2. Clocks and resets
@@ -145,7 +146,9 @@ sum of the two, worst rail          pending
 The latency from ``din`` to ``dout`` is 9 cycles for every chain in both
 revisions. The customer's array calibration assumes that it is equal across
 chains, so any register stage that the chip adds on ``din`` or ``dout``
-must be the same for all lanes.
+must be the same for all lanes. Each lane takes ``din`` and ``obs`` straight
+into flops and drives ``dout`` from flops, so no lane logic lies between a
+sample pin and its register.
 
 Samples must arrive in slot rotation, and idle cycles are allowed anywhere.
 The block counts frames from the first valid sample after reset and needs no
@@ -155,6 +158,12 @@ The loop from ``dout`` through the transmitter and the observation receiver
 back to ``obs`` must delay a chain by at most 31 of its samples (124 cycles
 in revision A traffic). The correlator's lags and the capture's loop delay
 cover 0 to 31 samples, and a longer loop cannot be aligned.
+
+The update engine has no timeout. An update, sweep or correlation waits for
+``din`` traffic and the observation return of its chain, and without them
+``ENGINE.busy`` stays set until a reset of the ``dfe_clk`` domain (section
+4.1 of the interface document). Software must therefore bound its wait on a
+command and reset the ``dfe_clk`` domain to recover.
 
 
 7. Scan

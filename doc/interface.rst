@@ -11,8 +11,10 @@ AHB-Lite register slave, two clocks with their resets and a scan port. This
 document gives what is seen at those ports, and at the ports between the lane
 partition and the top, fully enough to verify from. Numbers used by the
 testbench are stated here once. The sizing parameter ``TAPS`` (package
-``txeq_pkg``) is 5 unless noted. ``C = (TAPS-1)/2`` (integer division) is the
-centre tap, 2 for five taps.
+``txeq_pkg``) is 4 in the built design. The requirements accept 4 to 6, so
+rules that depend on it are written in ``TAPS``, and the figures are for four
+taps. ``C = (TAPS-1)/2`` (integer division) is the centre tap, 1 for four
+taps. Cycle numbers at the lane count ``dfe_clk`` cycles at its ports.
 
 
 1. Conventions
@@ -107,6 +109,19 @@ reset:
 * An AHB access to a register behind ``dfe_clk`` (section 4) ends with ERROR.
 * The coefficient banks return to the centre tap, the tap store's valid and
   active bits clear, and every command in progress is dropped.
+* Every register behind ``dfe_clk`` returns to its reset value (section 4).
+  The tap store keeps its words.
+
+The ``dfe_clk`` side stops answering at the second rising edge of
+``dfe_clk`` after ``dfe_rst_n`` falls, and its acknowledge and
+``dfe_ready`` reach ``hclk`` through two-stage synchronizers. An access
+behind ``dfe_clk`` whose data phase ends within 2 ``dfe_clk`` cycles plus 4
+``hclk`` cycles after ``dfe_rst_n`` falls may therefore still end with OKAY.
+Such an access was carried out before the reset took effect, and the reset
+may have returned the register to its reset value since. Every later access
+behind ``dfe_clk`` ends with ERROR. A high-half TAP_STORE write that is
+under way when ``dfe_rst_n`` falls can reach the store and still end with
+ERROR.
 
 After release, a lane takes its first ``din`` sample at the fourth rising
 edge of ``dfe_clk`` after ``dfe_rst_n`` rises (two synchronizer stages, one
@@ -201,9 +216,10 @@ each part (an exact integer, in units of 2^-8), the output part is
 3.2 Coefficient banks and swap
 ------------------------------
 
-Each chain has two banks of ``TAPS`` taps. A ``coef_we`` writes
-``coef_data`` into tap ``coef_addr[2:0]`` of the bank that is inactive for
-slot ``coef_addr[4:3]`` in that cycle. A tap index of ``TAPS`` or more is
+Each chain has two banks of ``TAPS`` taps. The ``coef_`` port is registered
+at the lane edge like ``din``. A ``coef_we`` in cycle t writes ``coef_data``
+into tap ``coef_addr[2:0]`` of the bank that is inactive for slot
+``coef_addr[4:3]`` in cycle t+1. A tap index of ``TAPS`` (4) or more is
 ignored.
 
 A 1 on ``coef_swap[s]`` in cycle t sets the swap pending for slot s, and if
@@ -218,24 +234,34 @@ tap of a slot between its swap request and the swap.
 3.3 Capture
 -----------
 
-A capture command (``cmd_op = 0``) that finds the capture idle is accepted:
-``sts_cap_busy`` rises in the next cycle, both counts return to 0 and the
-command's slot ``s`` and delay ``D`` are kept. A capture command while the
-capture is busy is refused and sets ``sts_err[1]``.
+The ``cmd_`` port is registered at the lane edge, so a command on
+``cmd_valid`` in cycle t shows its effect in cycle t+2. A capture command
+(``cmd_op = 0``) that finds the capture idle is accepted: ``sts_cap_busy``
+rises in cycle t+2, both counts read 0 from then on, and the command's slot
+``s`` and delay ``D`` are kept. A capture command while the capture is busy
+is refused and sets ``sts_err[1]`` in cycle t+2.
 
 The transmit window is the 512 samples ``x[0]`` to ``x[511]`` of slot s on
-``dout``, starting with the first frame boundary sample on ``dout`` in a
-cycle after the command (``x[0]`` is that rotation's sample of slot s). The
-observation window is the samples ``o[D]`` to ``o[D+511]``, where ``o[0]`` is
-the first ``obs`` sample of slot s that arrives in the cycle in which
-``x[0]`` is on ``dout``, or later. So ``y[k] = o[D+k]``.
+``dout``, starting with the first frame boundary sample on ``dout`` in cycle
+t+2 or later. ``x[0]`` is the first sample of slot s from that boundary
+sample on. The observation window is the samples ``o[D]`` to ``o[D+511]``,
+where ``o[0]`` is the first sample of slot s on the lane's ``obs`` port in
+the cycle in which ``x[0]`` is on ``dout``, or later. An ``obs`` sample in
+the same cycle as ``x[0]`` therefore counts, and one in the cycle before
+does not. Inside the lane, ``obs`` is registered at the edge and compared
+one cycle later against a window flag that ``x[0]`` sets, which gives the
+same rule. So ``y[k] = o[D+k]``.
 
 Each window is written two samples to a 64-bit word: word ``w`` of the
 transmit SRAM holds ``x[2w]`` in bits 27:0 and ``x[2w+1]`` in bits 55:28,
 bits 63:56 zero. The observation SRAM holds ``y`` alike. A count rises by 2
 in the cycle after its word is written. The capture is complete, and
-``sts_cap_busy`` falls, when both counts are 512. The windows are then kept
-until the next capture is accepted.
+``sts_cap_busy`` falls, in the cycle in which the second count reaches 512.
+The windows are then kept until the next capture is accepted.
+
+A capture completes only when both windows are in, and it has no timeout.
+Without ``din`` traffic or observation return in its slot it stays busy
+until a reset of the ``dfe_clk`` domain.
 
 3.4 Capture read
 ----------------
@@ -246,17 +272,20 @@ every cycle that returns no sample. A read may be issued in any cycle. It has
 priority over the capture writer, which holds one word for each SRAM and
 posts it in the next cycle with no read to that SRAM. If a second word of a
 window is complete before the first is posted, ``sts_err[2]`` is set and the
-older word is lost. The top reads each SRAM at most once in any two cycles,
+older word is lost. The lost word is still counted, so the counts reach 512
+and the capture completes, and the SRAM keeps its earlier contents at that
+word's address. The top reads each SRAM at most once in any two cycles,
 which keeps the writer from losing a word. A read of a sample not yet
 counted returns the SRAM's earlier contents.
 
 3.5 Correlator
 --------------
 
-A correlate command (``cmd_op = 1``) that finds the correlator idle is
-accepted and raises ``sts_cor_busy`` in the next cycle. Otherwise it is
-refused and sets ``sts_err[1]``. The correlator uses ``x[m]`` and ``o[k]``
-defined as for a capture of slot s with ``D = 0``. With the sign of a part
+A correlate command (``cmd_op = 1``) on ``cmd_valid`` in cycle t that finds
+the correlator idle is accepted and raises ``sts_cor_busy`` in cycle t+2.
+Otherwise it is refused and sets ``sts_err[1]`` in cycle t+2. The correlator
+uses ``x[m]`` and ``o[k]`` defined as for a capture of slot s with
+``D = 0``, 1,024 samples of x and 1,055 of o. With the sign of a part
 taken as -1 when it is negative and +1 otherwise, ``sx[m]`` and ``sy[k]`` are
 the complex signs of ``x[m]`` and ``o[k]``, and for each lag ``l`` from 0 to
 31
@@ -265,17 +294,26 @@ the complex signs of ``x[m]`` and ``o[k]``, and for each lag ``l`` from 0 to
 
 The peak is the largest ``|Re P(l)| + |Im P(l)|`` over the 32 lags, and the
 lag is the smallest l that reaches it. When every term is in,
-``sts_cor_lag`` and ``sts_cor_peak`` take the result, ``sts_cor_done``
-pulses for one cycle and ``sts_cor_busy`` falls.
+``sts_cor_done`` pulses for one cycle and ``sts_cor_busy`` falls. In that
+same cycle ``sts_cor_lag`` and ``sts_cor_peak`` show the result, and they
+hold it until the next correlation completes. Reset sets both to 0.
+
+The correlator keeps up to 32 signs of either stream that wait for the
+sample of the same index in the other stream. With both streams in slot
+rotation, the result is right when ``x[k]`` and ``o[k]`` arrive at most 31
+samples of the chain apart, for every k. A stream that runs further ahead
+can overwrite a sign before it is used. ``sts_err[2]`` is then set, and the
+result is wrong. As with a capture, there is no timeout, and a correlation
+without its samples stays busy until a reset of the ``dfe_clk`` domain.
 
 3.6 Errors
 ----------
 
 ``sts_err`` bits are sticky. A sample on ``din`` in cycle t whose slot does
 not match the slot counter sets the slot error (bit 0) in cycle t+2. A clear
-command (``cmd_op = 2``) clears all three in the next cycle. A slot error that
-is set in the cycle in which a clear takes effect stays set. Reset clears
-them.
+command (``cmd_op = 2``) on ``cmd_valid`` in cycle t clears all three bits
+in cycle t+2. An error that would first show in cycle t+2, such as the slot
+mismatch of a ``din`` sample in cycle t, is kept. Reset clears them.
 
 
 4. Register map
@@ -285,34 +323,41 @@ Registers are 32 bits wide at word addresses. Only word accesses
 (``ahb_hsize = 2``) are taken. Any other size ends with ERROR and changes
 nothing. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A read of an address
 that the table does not list returns 0, and a write there is ignored, both
-with OKAY.
+with OKAY and no wait state at any time.
 
 ID and STATUS are in the ``hclk`` domain and answer with no wait state at
 any time. Every other register is behind ``dfe_clk``. An access to one is
 carried across by a request and acknowledge handshake with held data, and
 ends with OKAY after wait states (about 6 ``hclk`` cycles), or with ERROR if
 the ``dfe_clk`` domain is in reset when it starts or enters reset before it
-ends.
+ends (section 2.1). A write to a read-only register behind ``dfe_clk`` is
+ignored and ends in the same way.
 
-========  ==================  ======  ===============================================
-Offset    Name                Access  Content
-========  ==================  ======  ===============================================
-0x000     ID                  RO      0x5458_0000 + TAPS * 256 + 1
-0x004     STATUS              RO      bit 0 dfe_ready: the dfe_clk domain is out of reset
-0x010     COMMAND             WO      bits 10:8 op, bits 3:0 chain; reads 0
-0x014     ENGINE              RO      bit 0 busy
-0x018     IRQ_STATUS          W1C     bit 0 done, 1 aborted, 2 refused, 3 lane error
-0x01C     IRQ_ENABLE          RW      bits 3:0, as IRQ_STATUS
-0x020     LANE_ERROR          RO      bits 3L+2:3L, lane L's sts_err
-0x040+4c  DELAY[c]            RW      bits 4:0 loop delay of chain c
-0x080+4c  CHAIN[c]            RO      chain c status, table below
-0x0C0+4c  CORRELATION[c]      RO      bits 4:0 lag, bits 20:8 peak of chain c's last correlation
-0x400     TAP_STORE           RW      0x400 to 0x7FC, tap store words, section 5
-========  ==================  ======  ===============================================
+The registers are listed below. The reset column gives the value after a
+reset of the ``dfe_clk`` domain.
+
+========  ==============  ======  ===========  ===============================================
+Offset    Name            Access  Reset        Content
+========  ==============  ======  ===========  ===============================================
+0x000     ID              RO      --           0x5458_0401 (0x5458_0000 + TAPS * 256 + 1)
+0x004     STATUS          RO      --           bit 0 dfe_ready, the dfe_clk domain is out of
+                                               reset (section 2.1)
+0x010     COMMAND         WO      --           bits 10:8 op, bits 3:0 chain, reads 0
+0x014     ENGINE          RO      0            bit 0 busy
+0x018     IRQ_STATUS      W1C     0            bit 0 done, 1 aborted, 2 refused, 3 lane error
+0x01C     IRQ_ENABLE      RW      0            bits 3:0, as IRQ_STATUS
+0x020     LANE_ERROR      RO      0            bits 3L+2:3L, lane L's ``sts_err``
+0x040+4c  DELAY[c]        RW      0            bits 4:0 loop delay of chain c
+0x080+4c  CHAIN[c]        RO      0            chain c status, table below
+0x0C0+4c  CORRELATION[c]  RO      0            bits 4:0 lag, bits 20:8 peak of chain c's last
+                                               correlation
+0x400     TAP_STORE       RW      kept         0x400 to 0x7FC, tap store words, section 5
+========  ==============  ======  ===========  ===============================================
 
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen
 through a two-stage synchronizer into ``hclk``. IRQ_STATUS bit 3 is set when
-any bit of LANE_ERROR rises.
+any bit of LANE_ERROR rises. An event in the cycle of a W1C write keeps its
+bit set.
 
 The CHAIN registers hold the following fields.
 
@@ -364,9 +409,14 @@ An update captures the chain's windows with its DELAY, accumulates the normal
 equations, solves them and, unless the solve aborts, writes the new set into
 the inactive store set, loads it into the lane's inactive bank and requests a
 swap. The swap happens at the lane's next frame boundary. Then the store's
-active bit flips and the set becomes valid. The update count in store word 2
-counts successful updates. An aborted update writes neither the store nor
-the bank, and the active taps stay in use.
+active bit flips and the set becomes valid. An aborted update writes neither
+the store nor the bank, and the active taps stay in use.
+
+The update count in store word 2 is one more than the larger count in word 2
+of the chain's valid sets, or 1 when neither set is valid, and wraps at
+2^16. A set that the host wrote counts when it is valid. Reset clears the
+valid bits, so the count restarts at 1 after a reset of the ``dfe_clk``
+domain although the store keeps its words.
 
 A capture starts on the first frame boundary after the engine is ready for
 it. In a sweep the captures follow every second frame. The update time of a
@@ -376,12 +426,21 @@ in revision B traffic).
 
 A rollback or load is refused, with result 7 and IRQ_STATUS.refused, when
 the chain's inactive set is not valid. The inactive set is never valid after
-reset. CHAIN.busy is set from the capture command of an update, or from the
-acceptance of a rollback or load, until the swap or the abort.
+reset. A command refused because the engine is busy changes no CHAIN
+register. ENGINE.busy is 1 from a command to its end. CHAIN.busy is set when
+the chain's lane accepts the capture of an update (a few cycles after the
+command, or later in a sweep), or when a rollback or load is accepted, and
+holds until the swap or the abort.
 
 IRQ_STATUS.done is set by each completed update, rollback, load or
 correlation, IRQ_STATUS.aborted by each aborted update. A sweep sets them once
-for each chain.
+for each chain. A correlation writes DELAY and CORRELATION of its chain and
+leaves its CHAIN register unchanged. A clear sets no IRQ_STATUS bit.
+
+The engine has no timeout. An update, sweep or correlation needs ``din``
+traffic and the observation return of its chain (sections 3.3 and 3.5).
+Without them ENGINE.busy stays 1 and every later command is refused until a
+reset of the ``dfe_clk`` domain.
 
 4.2 Requests on one resource
 ----------------------------
@@ -390,8 +449,9 @@ The outcomes where requests meet are fixed as follows.
 
 * Two commands: the second is refused while the first runs (4.1).
 * The AHB and the solver on the tap store: the solver goes first, and the
-  AHB access waits. A store write from the AHB while ENGINE.busy is 1, or to
-  the active set of a chain, ends with ERROR and changes nothing.
+  AHB access waits. A high-half store write from the AHB while ENGINE.busy
+  is 1, or to the active set of a chain, ends with ERROR and changes
+  nothing. A low-half write always ends with OKAY (section 5).
 * A rollback or load against an update: refused by the engine rule. A
   rollback of one chain against another chain's load in the same lane cannot
   happen, since commands do not overlap.
@@ -399,7 +459,8 @@ The outcomes where requests meet are fixed as follows.
 * A capture read against a capture write: 3.4.
 * A command to a busy capture or correlator: 3.3 and 3.5.
 * DELAY written by the host and by a correlation: the correlation writes at
-  its end. The engine is busy then, so the last write wins.
+  its end, and the last write wins. In the same cycle the correlation's lag
+  is kept.
 
 
 5. Tap store
@@ -413,19 +474,24 @@ word[1:0]}``. The AHB window maps store word ``a`` to offset ``0x400 + 8a``
 Word        Content
 ==========  ====================================================================
 0           taps 0, 1, 2 in bits 19:0, 39:20, 59:40
-1           taps 3, 4 (and 5) in bits 19:0, 39:20 (59:40)
+1           tap 3 in bits 19:0 (at five and six taps also tap 4 in 39:20
+            and tap 5 in 59:40)
 2           bits 5:0 exponent of the covariance data, 10:8 result code (1),
             31:16 update count
 3           zero
 ==========  ====================================================================
 
-Unused bits are written as zero. An AHB write to the low half is held in a
-staging register, and a write to the high half writes the whole 64-bit word
-(high half and the staged low half) into the store. Such a write of word 2
-marks the set valid, and one of word 0 or 1 marks it not valid. The host
-loads a set by writing words 0, 1 and 2 of the inactive set and then issuing
-``load``. A read returns the store's contents, which after power-up are
-undefined until written.
+Unused bits are written as zero. An AHB write to the low half goes to a
+staging register and always ends with OKAY, whatever the state of the engine
+or of the addressed set. One staging register serves every word, and a reset
+of the ``dfe_clk`` domain clears it. A write to the high half writes the
+whole 64-bit word (high half and the staged low half) into the store, unless
+it is refused (section 4.2). Such a write of word 2 marks the set valid, one
+of word 0 or 1 marks it not valid, and one of word 3 leaves the valid bit
+unchanged. The host loads a set by writing words 0, 1 and 2 of the inactive
+set and then issuing ``load``. A read of either half returns the store's
+contents, never the staging register. The store's words are undefined after
+power-up until written, and a reset keeps them.
 
 
 6. Top internal interfaces
@@ -475,17 +541,26 @@ the solver otherwise. The top ORs the two, which never pulse in one cycle.
 =================  ======  =====  ========================================================
 Signal             From    Width  Function
 =================  ======  =====  ========================================================
-job_valid          covacc  1      held until job_ack: covariance bank job_bank is complete
-job_bank           covacc  1
-job_chain          covacc  4
-job_ack            solver  1      one-cycle pulse, the solver has read the bank
-capture_start      covacc  1      one-cycle pulse, a capture of capture_chain was accepted
-capture_chain      covacc  4
+job_valid          covacc  1      covariance bank job_bank is complete, held until job_ack
+job_bank           covacc  1      zero while job_valid is low
+job_chain          covacc  4      zero while job_valid is low
+job_ack            solver  1      one-cycle pulse, the solver has read the whole bank
+capture_start      covacc  1      one-cycle pulse, the lane has accepted a capture
+capture_chain      covacc  4      chain of that capture, zero otherwise
 rd_en              solver  1      covariance read request
 rd_bank            solver  1
 rd_addr            solver  5
-rd_data            covacc  46     the word, in the second cycle after rd_en
+rd_data            covacc  46     the word, in the second cycle after rd_en, else zero
 =================  ======  =====  ========================================================
+
+A complete bank is offered on ``job_valid`` from the cycle after its last
+word is written, or after the acknowledge of the other bank if that one is
+offered first. An acknowledge is taken only while ``job_valid`` is high, and
+``job_valid`` then falls for at least one cycle, even when the other bank is
+also complete, so that each job is seen as a new request. ``capture_start``
+pulses when the accumulator sees the lane's ``sts_cap_busy`` high, 4 cycles
+after its capture command is on the lane's ``cmd_valid``. The solver sets
+the chain's busy bit on it.
 
 6.3 Covariance bank format
 --------------------------
@@ -504,7 +579,8 @@ the sums has ``-2^22 <= floor(v / 2^e) <= 2^22 - 1``. Each entry is stored as
 ``floor(v / 2^e)`` for I in bits 45:23 and for Q in bits 22:0. Addresses
 0 to TAPS(TAPS+1)/2 - 1 hold R in the order (0,0), (0,1), ... (0,TAPS-1),
 (1,1), ... (TAPS-1,TAPS-1). The next TAPS addresses hold p[0] onwards. The
-next address holds ``e`` in bits 5:0, with the rest zero.
+next address holds ``e`` in bits 5:0, with the rest zero. At four taps the
+509 vectors give R at addresses 0 to 9, p at 10 to 13 and ``e`` at 14.
 
 
 7. Lane internal interface
@@ -520,14 +596,14 @@ Signal             Dir    Width  Function
 dfe_clk            in     1
 rst_n              in     1      the lane's registered reset, synchronous, active low
 scan_en            in     1      test enable of the clock gates
-din_valid          in     1      lane ports, registered inside
+din_valid          in     1      lane ports, registered inside before any logic
 din_slot           in     2
 din_data           in     28
-coef_we            in     1      lane ports
+coef_we            in     1      lane ports, registered inside before any logic
 coef_addr          in     5
 coef_data          in     20
 coef_swap          in     4
-clear_errors       in     1      one-cycle pulse, clears slot_error
+clear_errors       in     1      the lane's registered clear command, clears slot_error
 dout_valid         out    1      output register, drives the lane ports directly
 dout_slot          out    2
 dout_data          out    28

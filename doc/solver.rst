@@ -171,8 +171,8 @@ written, so the array needs no hold multiplexers.
 The cycle counts below were measured in simulation from the rise of
 ``job_valid``, with ``rd_data`` two cycles after ``rd_en``. They do not depend
 on the data, except that an abort ends the solve early. The divider takes 26
-of these cycles for each pivot. The solve must reach the first store write
-within 900 cycles for TAPS = 5.
+of these cycles for each pivot. The update budget gives the solve 900 cycles
+to the first store write at every tap count. The built design has TAPS = 4.
 
 ====  =================================
 TAPS  Cycles to the first store write

@@ -17,7 +17,7 @@ latency unchanged.
 What is seen at the ports and registers is specified in *TXEQ interface:
 ports, registers, formats*, which this document cites as the interface
 document. Faults found in the plan and their fixes are listed in *TXEQ design
-review* and cited here by finding (R1 to R12).
+review* and cited here by finding (R1 to R13).
 
 
 1. Design
@@ -43,14 +43,27 @@ The lane is hardened once and placed four times. Lane L carries chains 4L to
 1.2 Tap count
 -------------
 
-The parameter ``TAPS`` sets the number of complex taps of each chain in the
-lane and the order of the normal equations at the top. It is planned as 5,
-and the requirements accept 4 to 6. It is chosen after the first synthesis to
-bring the lane nearest its estimate of 26,000 cells. Any value in that range
-is the customer's function and not added logic, so the rule stands (R10). The
-chosen value gets the full rework of the floorplan and the update budget, and
-the first synthesis run record keeps the cell count of each value tried.
-Figures below are for five taps, with centre tap C = 2.
+The parameter ``TAPS`` (package ``txeq_pkg``) sets the number of complex
+taps of each chain in the lane and the order of the normal equations at the
+top. The requirements accept 4 to 6. The value is chosen after the first
+synthesis to bring the lane nearest its estimate of 26,000 cells. Any value
+in that range is the customer's function and not added logic, so the rule
+stands (R10). The chosen value gets the full rework of the floorplan and the
+update budget.
+
+The first synthesis of the lane gave the logic cell counts below, so
+``TAPS`` is 4.
+
+====  ===========  ============================
+TAPS  Logic cells  Over the estimate of 26,000
+====  ===========  ============================
+4     29,882       15%
+5     35,326       36%
+6     39,710       53%
+====  ===========  ============================
+
+Rules that depend on the tap count are written in ``TAPS``. Figures are for
+the built value of four taps, with centre tap C = (TAPS-1)/2 = 1.
 
 
 2. Lane (txeq_lane)
@@ -64,7 +77,7 @@ The lane contains four units, each in its own module.
 =====================  ====================  ==================================================
 Unit                   Module                Function
 =====================  ====================  ==================================================
-equalizer FIR          ``txeq_fir``          five complex taps for each of four chains
+equalizer FIR          ``txeq_fir``          four complex taps for each of four chains
 coefficient banks      ``txeq_coef_bank``    two banks for each chain, swapped at a frame boundary
 capture writer         ``txeq_capture``      512-sample windows into two 256x64 SRAMs
 correlator             ``txeq_correlator``   sign-bit correlation over 32 lags
@@ -74,26 +87,30 @@ correlator             ``txeq_correlator``   sign-bit correlation over 32 lags
 -------------
 
 The FIR is direct form and computes the sum of section 3.1 of the interface
-document. Its delay line holds 20 valid samples, so the product for tap k of
-a chain uses that chain's sample k samples earlier (4k valid samples back in
-the lane's stream).
+document. Its delay line holds the newest 4(TAPS-1)+1 = 13 valid samples, so
+the product for tap k of a chain uses that chain's sample k samples earlier
+(4k valid samples back in the lane's stream).
 
 Each complex product takes three real multipliers instead of four, so the
-lane has 15:
+lane has 12:
 
     k1 = hr (xr + xi),    k2 = xr (hi - hr),    k3 = xi (hr + hi)
 
     yr = k1 - k3,         yi = k1 + k2
 
-The sums ``hr + hi`` and ``hi - hr`` are formed after the bank select and
-registered. A 14 x 10 multiplier needs two stages at the slow corner
-(section 5).
+The sums ``hr + hi`` and ``hi - hr`` are formed after the coefficient mux.
+They and ``hr`` are recoded into radix-4 Booth digits before the stage
+register, so the multipliers start from registered digits. A 14 x 10
+multiplier needs two stages at the slow corner (section 5).
 
 Consecutive cycles carry different chains, so the coefficient select
 changes with each sample and is the lane's widest fan-out. It is decoded one
-cycle ahead into a one-hot slot register, and that register is replicated
-once for each tap. The slot counter then drives five registers, and no multiplier waits on
-the counter's fan-out.
+stage ahead of the mux, from the registered ``din_slot`` and the bank flags,
+into a one-hot register with one bit for each slot and bank. That register
+is replicated once for each tap, so the slot register drives four select
+registers and no multiplier waits on a wide fan-out. The registered slot is
+the one that the slot counter is checked against, so the mux always follows
+the sample's own slot.
 
 2.3 Coefficient banks and swap
 ------------------------------
@@ -185,13 +202,14 @@ an advance for a positive residual delay (R4). The sums take the conjugate of
 u, R[i][j] = sum of conj(u[i]) u[j] and p[i] = sum of conj(u[i]) x[n-C], so
 the solution of R h = p is the tap set that the FIR applies without
 conjugation (R3). Only the 512 - (TAPS-1) vectors whose samples all lie in
-the window are summed, 508 for five taps, and u is cleared for each chain
+the window are summed, 509 for four taps, and u is cleared for each chain
 (R5).
 
 One vector needs TAPS(TAPS+1)/2 products for R and ``TAPS`` for p. They are
 formed by ceil(TAPS(TAPS+3)/8) complex multiply-accumulate units, so a vector
 takes four cycles at any tap count. The table gives the unit count for each
-accepted value.
+accepted value. The built design has four units for the 14 products of a
+vector, so two of their 16 cycles for each vector are idle.
 
 ====  ========  ==========
 TAPS  Products  MAC units
@@ -246,14 +264,14 @@ and the set become valid. A rollback loads the previous set in the same way,
 and a load does the same for a set that the host wrote. Either is refused
 while the chain's inactive set is not valid.
 
-The busy bit of a chain is held from the capture command of an update, or
-from the acceptance of a rollback or load, until the swap or the abort. The
-engine runs one command at a time and refuses any command that arrives while
-it is busy. The four chains of a lane share one ``coef_`` port, so a busy bit
-for each chain alone could not keep a rollback of one chain from loading
-through the port while another chain of the lane was updated (R12). With one
-command at a time, one request owns both the store words of a chain and the
-``coef_`` port of its lane.
+The busy bit of a chain is held from the lane's acceptance of the capture
+of an update, or from the acceptance of a rollback or load, until the swap or
+the abort. The engine runs one command at a time and refuses any command that
+arrives while it is busy. The four chains of a lane share one ``coef_``
+port, so a busy bit for each chain alone could not keep a rollback of one
+chain from loading through the port while another chain of the lane was
+updated (R12). With one command at a time, one request owns both the store
+words of a chain and the ``coef_`` port of its lane.
 
 3.5 Update engine
 -----------------
@@ -265,13 +283,14 @@ and 4.2 of the interface document.
 An update or a sweep runs as follows:
 
 1. The accumulator issues the capture command to the chain's lane with the
-   chain's DELAY and raises ``capture_start``. The solver sets the chain's
-   busy bit.
+   chain's DELAY. When the lane shows the capture accepted, the accumulator
+   pulses ``capture_start`` and the solver sets the chain's busy bit.
 2. The capture starts at the next frame boundary, and the accumulator sums
    the window while it is written.
 3. At the end of the window the accumulator writes the bank and raises
    ``job_valid`` with ``job_bank`` and ``job_chain``, held until the solver
-   returns ``job_ack`` after reading the bank.
+   returns ``job_ack`` after reading the whole bank. ``job_valid`` then falls
+   for at least one cycle, so that each job is seen as a new request.
 4. The accumulator takes the other bank for the next chain, so a chain that
    waits for the solver does not hold up the accumulator.
 5. The solver writes the store, loads the lane's inactive bank and requests
@@ -296,7 +315,9 @@ held data, which adds wait states. The ``hclk`` flops are reset directly by
 the release. A reset synchronizer there would have let the first transfers
 complete with OKAY while the slave was still in reset (R8). An access behind
 ``dfe_clk`` ends with ERROR while that domain is in reset, so no logic in
-reset accepts a transfer.
+reset accepts a transfer. Only an access that was carried out just before
+the reset took effect can still end with OKAY, within the bound given in
+section 2.1 of the interface document.
 
 
 4. Number formats
@@ -332,17 +353,27 @@ revisions, one cycle inside the limit of 10. Array calibration assumes that
 it is equal across chains, and revision B must keep it. The stages are as
 follows.
 
-=======  ==================================================
+=======  ===================================================================
 Stage    Work
-=======  ==================================================
-1        input register at the lane edge
-2        pre-add ``xr + xi``, coefficient select registered
-3, 4     multiply (partial products, then final add)
-5        complex combine
-6, 7     five-tap sum (carry-save, then carry-propagate)
-8        round and saturate to 14 bits
-9        output register at the lane edge
-=======  ==================================================
+=======  ===================================================================
+1        input register at the lane edge, with no logic in front of it
+2        slot check, frame counter, swap decision, bank select registered,
+         head of the delay line
+3        coefficient mux, coefficient sums and their Booth recode, pre-add
+         ``xr + xi``
+4, 5     multiply (partial products, then final add)
+6        complex combine
+7, 8     tap sum (carry-save, then carry-propagate)
+9        round, saturate to 14 bits and output register at the lane edge
+=======  ===================================================================
+
+The first RTL took the slot check, the frame counter and the select decode
+from ``din`` in front of the stage-1 register, and placement showed that
+this asked 386 ps of setup of ``din_slot`` at the lane pin. Stage 1 is now a
+register alone, every decision on a sample is taken in stage 2, and rounding
+shares stage 9 with the output register, so the latency stays 9 (R13). The
+``coef_`` port is registered in the same way, so that writes and swap
+requests keep their place against the samples.
 
 
 6. Frame, capture and update timing
@@ -393,7 +424,9 @@ swap, second frame boundary                          4,096         4,224
 ===================================================  ============  ============
 
 The taps are ready more than 900 cycles before the swap must be requested,
-in both revisions.
+in both revisions. At four taps the solver reaches its first store write
+in about a third of the 900 cycles estimated (*TXEQ solver numerics*,
+section 4).
 
 6.3 Sweeps and correlations
 ---------------------------
@@ -558,7 +591,7 @@ placement.
 ==========================  ===================  ===========
 Quantity                    Planning estimate    Measured
 ==========================  ===================  ===========
-TAPS                        5                    pending
+TAPS                        5                    4
 lane cells                  26,000               pending
 lane cell area              3,100 um2            pending
 lane core                   113 x 77 um          pending
