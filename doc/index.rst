@@ -18,3 +18,4 @@ ASAP7 as a lane partition placed four times under a top level.
    verification
    integration
    design_review
+   checks

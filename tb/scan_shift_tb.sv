@@ -26,7 +26,7 @@ module scan_shift_tb;
 
   // ---- Design ----
   logic [CHAINS-1:0] scan_in;
-  logic [CHAINS-1:0] scan_out;
+  wire  [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
   txeq_top dut (

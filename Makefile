@@ -1,0 +1,137 @@
+# ============================================================================
+# Makefile : TXEQ implementation flow, benches and CI
+# ============================================================================
+
+SHELL := /bin/bash
+LEVEL ?= txeq_lane
+include flow/$(LEVEL).mk
+
+export LEVEL
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+
+BUILD    := build/$(LEVEL)
+YOSYS    := yosys
+OPENROAD := openroad -no_init -exit -threads 8
+PYTHON   := python3
+
+design_list = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1) 2>/dev/null)
+RTL      := $(call design_list,designs/$(LEVEL).json,d["files"])
+SETTINGS := flow/settings.tcl flow/$(LEVEL).mk
+SDC      := $(SDC_FUNC) $(SDC_SHIFT)
+
+# Every stage keeps its log, and a failing tool fails the stage.
+run = set -o pipefail; $(1) 2>&1 | tee $(BUILD)/$(2).log
+
+.PHONY: synth floorplan pdn place abstract check bench ci ci-group-flow ci-group-signoff clean
+.DELETE_ON_ERROR:
+
+# ---- Stages ----
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/place.odb
+abstract:  $(BUILD)/views/$(LEVEL).lef
+
+$(BUILD)/synth.v: flow/synth.tcl $(SETTINGS) designs/$(LEVEL).json $(RTL)
+	mkdir -p $(BUILD)
+	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
+
+$(BUILD)/floorplan.odb: flow/floorplan.tcl $(BUILD)/synth.v $(SETTINGS) $(SDC) $(BLOCK_VIEWS)
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/pdn.odb: flow/pdn.tcl $(BUILD)/floorplan.odb $(SETTINGS)
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD)/place.odb: flow/place.tcl $(BUILD)/pdn.odb $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+
+# Views of a hardened level, from its latest database (VIEW_STAGE).
+$(BUILD)/views/$(LEVEL).lef: flow/abstract.tcl $(BUILD)/$(VIEW_STAGE).odb $(SETTINGS) $(SDC)
+	mkdir -p $(BUILD)/views
+	$(call run,$(OPENROAD) flow/abstract.tcl,views_lef)
+	for corner in SS TT FF; do \
+	  $(call run,CORNER=$$corner $(OPENROAD) flow/abstract.tcl,views_$$corner) || exit 1; \
+	done
+
+# ---- Checks ----
+check: $(BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# ---- Bench ----
+# A quick Verilator run of the top's bench, outside sign-off. Each run gets
+# the first clock's period, as sign-off gives it.
+BENCH_TOP    := $(call design_list,designs/txeq_top.json,[d["bench"]["top"]])
+BENCH_FILES  := $(call design_list,designs/txeq_top.json,d["files"] + d["bench"]["files"])
+BENCH_RUNS   := $(call design_list,designs/txeq_top.json,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
+BENCH_PERIOD := $(call design_list,designs/txeq_top.json,[str(d["clocks"][0]["period_ns"])])
+SIM_MODELS   := $(wildcard sim/*.sv)
+
+bench:
+	mkdir -p build/bench
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  --top-module $(BENCH_TOP) --prefix Vbench -o bench --Mdir build/bench/obj \
+	  $(SIM_MODELS) $(BENCH_FILES) > build/bench/build.log 2>&1
+	$(MAKE) -s -C build/bench/obj -f Vbench.mk -j 8 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> build/bench/build.log 2>&1
+	for run in $(BENCH_RUNS); do \
+	  build/bench/obj/bench +verilator+seed+1 $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(BENCH_PERIOD) > build/bench/$$run.log 2>&1; \
+	  printf '%-24s %s\n' "$$run" "$$(grep -m 1 -E 'BENCH (PASS|FAIL)' build/bench/$$run.log)"; \
+	done
+
+# ---- CI ----
+# Two groups run side by side: the lane flow with the checks on its result,
+# and the sign-off runs on the sources. Each step leaves a log and a result
+# in build/ci.
+CI_FLOW    := flow-lane early-lane check-lane early-top
+CI_SIGNOFF := signoff-lane signoff-top
+ci_step     = if $(MAKE) --no-print-directory ci-$(1) > build/ci/$(1).log 2>&1; \
+              then echo passed > build/ci/$(1).result; else echo failed > build/ci/$(1).result; fi
+
+ci:
+	@rm -rf build/ci; mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j2 ci-group-flow ci-group-signoff
+	@for step in $(CI_FLOW) $(CI_SIGNOFF); do \
+	  result=$$(cat build/ci/$$step.result); \
+	  printf '%-14s %s\n' $$step $$result; \
+	  if [ $$result = failed ]; then tail -n 15 build/ci/$$step.log; fi; \
+	done
+	@passed=$$(grep -lx passed build/ci/*.result | wc -l); \
+	failed=$$(grep -lx failed build/ci/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	test $$failed -eq 0
+
+ci-group-flow:
+	@for step in $(CI_FLOW); do $(call ci_step,$$step); done
+
+ci-group-signoff:
+	@for step in $(CI_SIGNOFF); do $(call ci_step,$$step); done
+
+ci-signoff-lane:
+	signoff run signoff/txeq_lane.toml --only lock,design,bench,mutants
+
+ci-signoff-top:
+	signoff run signoff/txeq_top.toml --only lock,design,bench,mutants
+
+ci-flow-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane place
+
+# The steps below use the lane's placement as it stands and never rebuild it.
+ci-early-lane:
+	signoff run signoff/txeq_lane.toml --early build/txeq_lane/place.odb
+
+ci-check-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane -o build/txeq_lane/place.odb check
+
+ci-early-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane -o build/txeq_lane/place.odb abstract
+	$(MAKE) --no-print-directory LEVEL=txeq_top synth
+	signoff run signoff/txeq_top.toml --early build/txeq_top/synth.v
+
+clean:
+	rm -rf $(BUILD)
+
+# ---- Own checks ----
+include flow/checks.mk

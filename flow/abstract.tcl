@@ -1,0 +1,31 @@
+# ============================================================================
+# abstract.tcl : LEF and Liberty views of a hardened level
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+set views_dir $build_dir/views
+
+# ---- LEF ----
+# With no corner named, the session writes the LEF abstract.
+if {![info exists ::env(CORNER)]} {
+  read_kit SS
+  read_db $build_dir/$::env(VIEW_STAGE).odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  exit
+}
+
+# ---- Liberty ----
+# One corner a session, so that each view has that corner's clock-to-output.
+# The SDC is read without its driving cell, because write_timing_model would
+# add the driver's delay to every arc, and scan_en is left free so that the
+# view keeps the scan arcs.
+read_kit $::env(CORNER)
+read_db $build_dir/$::env(VIEW_STAGE).odb
+set ::txeq_view_sdc 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level \
+  $views_dir/${level}_$::env(CORNER).lib

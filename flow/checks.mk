@@ -1,0 +1,170 @@
+# ============================================================================
+# checks.mk : project checks beside the signoff command
+# ============================================================================
+
+CHECKS      := build/checks
+CHECK_LEVEL := $(CHECKS)/$(LEVEL)
+CHECK_ORD   := openroad -no_init -exit -threads 2
+CHECK_STA   := sta -no_init -no_splash -exit -threads 2
+CHECK_MAKE  := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+IVERILOG    := iverilog -g2012
+SIM_MODELS  := $(sort $(wildcard sim/*.sv))
+
+# A check passes only on its own PASS line. A crash, a time-out or a log
+# without that line fails like a miss.
+check_verdict = grep -q '^$(1) PASS' $(2) && ! grep -q '^$(1) FAIL' $(2)
+check_log     = set -o pipefail; $(1) 2>&1 | tee $(2) | grep -v '^\[INFO\|^Warning 1212\|^Warning 198'
+
+.PHONY: xcheck xcheck-txeq_lane xcheck-txeq_top xcheck-bad
+.PHONY: targets targets-bad
+.PHONY: scan-netlist scan-sim scan-sim-bad
+.PHONY: flat-views flat-timing flat-timing-bad
+
+# ---- Four-state reset simulation ----
+# Both levels run from RTL. XCHECK_REPLACE names copies of RTL files that
+# take the place of the originals, and XCHECK_TAG keeps their logs apart.
+XCHECK_REPLACE ?=
+XCHECK_TAG     ?=
+
+define xcheck_run
+	mkdir -p $(CHECKS)
+	set -o pipefail; \
+	files=$$(python3 scripts/rtl_files.py $(1) $(3)) && \
+	$(IVERILOG) -s xcheck_$(2)_tb -o $(CHECKS)/xcheck_$(1)$(4).vvp \
+	  $(SIM_MODELS) $$files tb/xcheck_$(2)_tb.sv \
+	  > $(CHECKS)/xcheck_$(1)$(4).build.log 2>&1 \
+	  || { grep -v ': sorry:' $(CHECKS)/xcheck_$(1)$(4).build.log; \
+	       echo "XCHECK FAIL $(1): the bench does not build"; exit 1; }
+	set -o pipefail; timeout 900 vvp -n $(CHECKS)/xcheck_$(1)$(4).vvp \
+	  | tee $(CHECKS)/xcheck_$(1)$(4).log
+	$(call check_verdict,XCHECK,$(CHECKS)/xcheck_$(1)$(4).log)
+endef
+
+xcheck: xcheck-txeq_lane xcheck-txeq_top
+
+xcheck-txeq_lane:
+	$(call xcheck_run,txeq_lane,lane,$(XCHECK_REPLACE),$(XCHECK_TAG))
+
+xcheck-txeq_top:
+	$(call xcheck_run,txeq_top,top,$(XCHECK_REPLACE),$(XCHECK_TAG))
+
+# The lane without the reset of its refused-command error bit, alone and
+# in the top. The check must fail on both.
+xcheck-bad:
+	mkdir -p $(CHECKS)/bad
+	sed "/err_refused <= 1'b0;/d" rtl/txeq_lane.sv > $(CHECKS)/bad/txeq_lane.sv
+	! cmp -s rtl/txeq_lane.sv $(CHECKS)/bad/txeq_lane.sv
+	-$(call xcheck_run,txeq_lane,lane,$(CHECKS)/bad/txeq_lane.sv,_bad)
+	$(call xcheck_run,txeq_top,top,$(CHECKS)/bad/txeq_lane.sv,_bad)
+
+# ---- Targets beside signoff ----
+# One session a corner, since port register clocks are judged at SS and FF.
+define targets_run
+	mkdir -p $(CHECKS)/$(4)
+	for corner in $(2); do \
+	  $(call check_log,LEVEL=$(4) CORNER=$$corner $(1) timeout 1800 $(CHECK_ORD) scripts/targets.tcl,$(CHECKS)/$(4)/targets$(3)_$$corner.log); \
+	done; \
+	for corner in $(2); do \
+	  $(call check_verdict,TARGETS,$(CHECKS)/$(4)/targets$(3)_$$corner.log) || exit 1; \
+	done
+endef
+
+targets:
+	$(call targets_run,,SS FF,,$(LEVEL))
+
+# The lane with a third of its cells turned SLVT, one SRAM turned R90 and
+# clock figures asked of a placement without a tree, and the planned top
+# floorplan drawn with one channel 14 um wide. Every fault must show as a
+# miss, so both runs fail.
+targets-bad:
+	mkdir -p $(CHECKS)/bad
+	for level in txeq_lane txeq_top; do \
+	  $(call check_log,LEVEL=$$level timeout 900 $(CHECK_ORD) scripts/targets_bad.tcl,$(CHECKS)/bad/targets_$$level.log) || exit 1; \
+	done
+	-$(call targets_run,CHECK_ODB=$(CHECKS)/bad/targets_txeq_lane.odb CLOCK_TREE=1,SS,_bad,txeq_lane)
+	$(call targets_run,CHECK_ODB=$(CHECKS)/bad/targets_txeq_top.odb,SS,_bad,txeq_top)
+
+# ---- Scan shift simulation ----
+# The netlist and its chain table come from the newest stitched database.
+# At the top, the lane's netlist and chains are traced first, since each
+# top chain runs through the four lanes.
+$(CHECKS)/cells.v: scripts/cell_models.tcl flow/settings.tcl
+	mkdir -p $(CHECKS)
+	TMPDIR=/tmp yosys -q -c scripts/cell_models.tcl > $(CHECKS)/cells.log 2>&1
+
+scan-netlist:
+ifeq ($(LEVEL),txeq_top)
+	$(CHECK_MAKE) LEVEL=txeq_lane scan-netlist
+endif
+	mkdir -p $(CHECK_LEVEL)
+	$(call check_log,timeout 900 $(CHECK_ORD) scripts/scan_netlist.tcl,$(CHECK_LEVEL)/scan_netlist.log)
+
+SCAN_DEFINE  := $(if $(filter txeq_top,$(LEVEL)),-DSCAN_TOP)
+SCAN_NETLIST := $(if $(filter txeq_top,$(LEVEL)),$(CHECKS)/txeq_lane/scan.v) $(CHECK_LEVEL)/physical.v
+
+define scan_run
+	set -o pipefail; \
+	$(IVERILOG) $(SCAN_DEFINE) -s scan_shift_tb -o $(CHECK_LEVEL)/scan$(2).vvp \
+	  $(CHECKS)/cells.v $(SCAN_NETLIST) $(1) $(SIM_MODELS) tb/scan_shift_tb.sv \
+	  > $(CHECK_LEVEL)/scan$(2).build.log 2>&1 \
+	  || { tail -n 20 $(CHECK_LEVEL)/scan$(2).build.log; \
+	       echo "SCAN FAIL $(LEVEL): the netlist does not build"; exit 1; }
+	set -o pipefail; timeout 3600 vvp -n $(CHECK_LEVEL)/scan$(2).vvp +chains=$(CHECK_LEVEL)/chains.txt \
+	  | tee $(CHECK_LEVEL)/scan$(2).log
+	$(call check_verdict,SCAN,$(CHECK_LEVEL)/scan$(2).log)
+endef
+
+scan-sim: scan-netlist $(CHECKS)/cells.v
+	$(call scan_run,$(CHECK_LEVEL)/scan.v,_sim)
+
+# The lane's netlist with the SI pin of its thousandth scan flop tied low,
+# which cuts one chain. The chain table stays that of the intact netlist.
+scan-sim-bad: scan-netlist $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/bad
+	awk '/\.SI\(/ && ++count == 1000 { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") } 1' \
+	  $(CHECK_LEVEL)/scan.v > $(CHECKS)/bad/$(LEVEL)_scan.v
+	! cmp -s $(CHECK_LEVEL)/scan.v $(CHECKS)/bad/$(LEVEL)_scan.v
+	$(call scan_run,$(CHECKS)/bad/$(LEVEL)_scan.v,_bad)
+
+# ---- Flat timing ----
+# Until a level is routed its views are the placed netlist with estimated
+# wires. Two sessions run at a time.
+flat-views:
+ifeq ($(LEVEL),txeq_top)
+	$(CHECK_MAKE) LEVEL=txeq_lane flat-views
+endif
+	mkdir -p $(CHECK_LEVEL)
+	$(call check_log,timeout 900 $(CHECK_ORD) scripts/flat_views.tcl,$(CHECK_LEVEL)/flat_views.log)
+
+define flat_run
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    MODE=$$mode CORNER=$$corner $(1) timeout 1800 $(CHECK_STA) scripts/flat_timing.tcl \
+	      > $(CHECK_LEVEL)/flat$(2)_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	for log in $(CHECK_LEVEL)/flat$(2)_{func,shift}_{SS,FF}.log; do \
+	  grep -v '^Warning 1212\|^Warning 198' $$log; \
+	done
+	for log in $(CHECK_LEVEL)/flat$(2)_{func,shift}_{SS,FF}.log; do \
+	  $(call check_verdict,FLAT,$$log) || exit 1; \
+	done
+endef
+
+flat-timing: flat-views
+	$(call flat_run,,)
+
+# The lane's estimated SPEF without every other net, which must show as
+# loaded nets without parasitics.
+flat-timing-bad:
+	$(CHECK_MAKE) LEVEL=txeq_lane flat-views
+	mkdir -p $(CHECKS)/bad/txeq_lane
+	awk '/^\*D_NET/ { net++; skip = (net % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(CHECKS)/txeq_lane/flat_estimate.spef > $(CHECKS)/bad/txeq_lane/flat_estimate.spef
+	cp $(CHECKS)/txeq_lane/flat.v $(CHECKS)/txeq_lane/flat_source.txt $(CHECKS)/bad/txeq_lane/
+	$(CHECK_MAKE) LEVEL=txeq_lane flat-timing-bad-run
+
+.PHONY: flat-timing-bad-run
+flat-timing-bad-run:
+	$(call flat_run,FLAT_VIEWS=$(CHECKS)/bad,_bad)

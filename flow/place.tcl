@@ -1,0 +1,190 @@
+# ============================================================================
+# place.tcl : scan insertion and placement of one level
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+read_kit SS
+read_db $build_dir/pdn.odb
+read_constraints $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+
+# Shift paths are timed and repaired with the functional ones, so the flow
+# leaves scan_en free. Sign-off holds it in each mode. scan_en itself only
+# changes while the clocks are stopped, so its tree is timed for hold only.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+foreach pattern [concat $dont_use *_ASAP7_75t_SL] {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-$::env(MAX_LAYER)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ---- Scan flops ----
+# Each DFFHQN becomes the SDFH of the same drive and Vt. OpenROAD's own scan
+# replacement is unreliable on ASAP7, so the swap is done in the database.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set scan_name [scan_twin [[$inst getMaster] getName]]
+  if {$scan_name eq ""} continue
+  set name [$inst getName]
+  set flop [odb::dbInst_create $block [$db findMaster $scan_name] ${name}_scan]
+  foreach pin {CLK D QN} {
+    [$flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$flop findITerm SE] connect $scan_en_net
+  odb::dbInst_destroy $inst
+  $flop rename $name
+  lappend scan_flops $flop
+}
+puts "scan flops: [llength $scan_flops]"
+global_connect
+
+# ---- Pins ----
+# A first placement without the pins shows where each interface's logic
+# lies, and the pins are then placed on their edges next to it.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# The pin placer stops on a polygon die (a range check in its slot list), so
+# the top's L is replaced by its bounding box while the pins are placed. The
+# east pins are held to the lower leg by their constraint.
+set outline [$block getDieAreaPolygon]
+set box [$block getDieArea]
+$block setDieArea [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+constrain_pins
+place_pins -hor_layers $io_layer_h -ver_layers $io_layer_v -min_distance 4 -min_distance_in_tracks
+$block setDieArea $outline
+
+# ---- Scan chains ----
+# Chains are stitched from the first placement, one clock to a chain, as
+# many chains to each clock as SCAN_CLOCKS gives. A clock's flops are shared
+# among its chains by x, in stripes of equal count, and each chain runs down
+# the west half of its stripe and back up the east half. Stripes go to
+# chains in the x order of their scan_out pins.
+#
+# Each scan_out port is driven by a buffer, which is added where synthesis
+# left none. Where the RTL ties that buffer low, the chain starts at its
+# scan_in port. Where it already carries the lanes' chain, the level's own
+# segment is added at its end.
+set chain 0
+foreach {clock count} [split $::env(SCAN_CLOCKS) " :"] {
+  set located {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set flop [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    lassign [$flop getLocation] x y
+    lappend located [list $x $y $flop]
+  }
+  set located [lsort -integer -index 0 $located]
+
+  set ports {}
+  for {set k $chain} {$k < $chain + $count} {incr k} {
+    lappend ports [list [[[$block findBTerm "scan_out\[$k\]"] getBBox] xMin] $k]
+  }
+  set ports [lsort -integer -index 0 $ports]
+
+  set total [llength $located]
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set k [lindex $ports $stripe 1]
+    set members [lrange $located [expr {$stripe * $total / $count}] \
+                                 [expr {($stripe + 1) * $total / $count - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set order [concat \
+      [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -integer -increasing -index 1 [lrange $members $half end]]]
+
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set driver [[$port getNet] getFirstOutput]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$k]
+      set port_net [odb::dbNet_create $block scan_out_port_$k]
+      [$buffer findITerm A] connect [$port getNet]
+      $port connect $port_net
+      [$buffer findITerm Y] connect $port_net
+      set driver [$buffer findITerm Y]
+    }
+    set tail [[$driver getInst] findITerm A]
+    set previous [$tail getNet]
+    set tie [$previous getFirstOutput]
+    if {[string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    } else {
+      set tie ""
+    }
+
+    foreach entry $order {
+      set flop [lindex $entry 2]
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $tail connect $previous
+    if {$tie ne "" && [[$tie getNet] getITerms] eq $tie} {
+      odb::dbInst_destroy [$tie getInst]
+    }
+    puts "chain $k on $clock: [llength $order] flops"
+  }
+  incr chain $count
+}
+
+# ---- Global placement ----
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+
+# ---- Electrical repair ----
+repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_low /]]
+repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_high /]]
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# ---- Legalization ----
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+
+# ---- Timing at SS ----
+estimate_parasitics -placement
+check_constrained
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $build_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build_dir/place_hold.rpt
+
+# ---- Congestion ----
+# Global routing here only measures overflow. It is not kept in the database.
+write_db $build_dir/place.odb
+set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
+utl::teeStringBegin
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt
+set routing [utl::teeStringEnd]
+set usage    unknown
+set overflow unknown
+regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing -> usage overflow
+
+# ---- Figures ----
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+  }
+}
+
+set figures [open $build_dir/place.txt w]
+puts $figures [format "cells           %d" $cells]
+puts $figures [format "utilization_pct %.1f" [expr {100.0 * $used / [core_area_um2]}]]
+puts $figures [format "setup_wns_ps    %.1f" [worst_slack -max]]
+puts $figures [format "setup_tns_ps    %.1f" [total_negative_slack -max]]
+puts $figures [format "hold_wns_ps     %.1f" [worst_slack -min]]
+puts $figures [format "grt_usage_pct   %s" $usage]
+puts $figures [format "grt_overflow    %s" $overflow]
+close $figures

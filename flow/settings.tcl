@@ -1,0 +1,289 @@
+# ============================================================================
+# settings.tcl : kit files and settings shared by every stage
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build_dir build/$level
+set threads   8
+
+# ---- Kit ----
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set site         asap7sc7p5t
+
+# ---- Threshold voltages ----
+# LVT is named first, so it gives the flops and clock buffers. SLVT is loaded
+# for timing repair only and stays dont_use until then.
+set vt_names   {LVT RVT}
+set repair_vt  SLVT
+set vt_lef_tag {LVT L RVT R SLVT SL}
+
+# ---- Liberty ----
+set lib_groups {
+  AO     211120 .lib.gz
+  INVBUF 220122 .lib.gz
+  OA     211120 .lib.gz
+  SIMPLE 211120 .lib.gz
+  SEQ    220123 .lib
+}
+
+set liberty(SS) {}
+set liberty(FF) {}
+set liberty(TT) {}
+foreach corner {SS FF TT} {
+  foreach vt [concat $vt_names $repair_vt] {
+    foreach {group date suffix} $lib_groups {
+      lappend liberty($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}$suffix
+    }
+  }
+}
+
+set synth_liberty {}
+foreach vt $vt_names {
+  foreach {group date suffix} $lib_groups {
+    lappend synth_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}$suffix
+  }
+}
+set flop_liberty $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_names 0]_SS_nldm_220123.lib
+
+# Cells that synthesis and repair never pick. DFFHQx4 has no scan twin, so
+# flops map to DFFHQN and are swapped for SDFH in placement.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ---- LEF ----
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt [concat $vt_names $repair_vt] {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_1x_220121a.lef
+}
+
+# ---- Macros ----
+set macros(txeq_lane) {fakeram_256x64}
+set macros(txeq_top)  {fakeram_32x46 fakeram7_128x64}
+
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros($level) {
+  lappend macro_lefs $lef_dir/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# The top reads the lane as a hardened block, from views of each corner.
+set block_libs(SS) {}
+set block_libs(FF) {}
+set block_libs(TT) {}
+if {$level eq "txeq_top"} {
+  lappend macro_lefs build/txeq_lane/views/txeq_lane.lef
+  foreach corner {SS FF TT} {
+    lappend block_libs($corner) build/txeq_lane/views/txeq_lane_$corner.lib
+  }
+}
+
+# ---- Cells used by the flow ----
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tie_high    {TIEHIx1_ASAP7_75t_L H}
+set tie_low     {TIELOx1_ASAP7_75t_L L}
+set port_buffer BUFx4_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# ---- Layers ----
+set min_layer       M2
+set min_clock_layer M4
+set io_layer_h      M4
+set io_layer_v      M5
+
+# ---- Sessions ----
+# Each OpenROAD stage reads the kit and the level's views the same way.
+proc read_kit {corners} {
+  global tech_lef cell_lefs macro_lefs liberty macro_libs block_libs
+  suppress_message STA 1212
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[llength $corners] == 1} {
+    foreach lib [concat $liberty($corners) $macro_libs $block_libs($corners)] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat $liberty($corner) $macro_libs $block_libs($corner)] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+# ---- Checks ----
+# Reads an SDC and stops on any name that matches nothing.
+proc read_constraints {args} {
+  utl::teeStringBegin
+  foreach sdc $args {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages line]} {
+    utl::error FLW 1 "constraint matches nothing: $line"
+  }
+}
+
+# Stops on an endpoint that no constraint reaches.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set messages [utl::teeStringEnd]
+  if {[string match "*unconstrained endpoint*" $messages]} {
+    utl::error FLW 2 "unconstrained endpoints in the design"
+  }
+}
+
+# ---- Scan ----
+# The scan flop of the same drive and Vt, or nothing for a cell without one.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+# Stops on a supply pin left off its net, or a supply net that is broken.
+proc check_supplies {{stage placed}} {
+  set block [ord::get_db_block]
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $loose]} {
+    utl::error FLW 3 "[llength $loose] supply pins unconnected, first [lrange $loose 0 4]"
+  }
+  foreach net {VDD VSS} {
+    if {$stage eq "floorplan"} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
+
+# ---- Pins ----
+# Sorts the pins to edges by interface. Lane: din west, dout east, obs south,
+# and the top logic's ports, scan, clock and reset north. Top: samples in,
+# clock and reset west, samples out east, everything else south.
+proc constrain_pins {} {
+  global level
+  set block [ord::get_db_block]
+  if {$level eq "txeq_lane"} {
+    set edge_of {din_* left dout_* right obs_* bottom * top}
+  } else {
+    set edge_of {din_* left dfe_* left dout_* right * bottom}
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    foreach {pattern edge} $edge_of {
+      if {[string match $pattern $name]} {
+        dict lappend pins $edge $name
+        break
+      }
+    }
+  }
+  # The top's east edge is the end of the lower leg only.
+  set die [$block getDieArea]
+  set lower_leg [expr {[$die yMax] / 2.0 / [$block getDbUnitsPerMicron]}]
+  dict for {edge names} $pins {
+    set span *
+    if {$level eq "txeq_top" && $edge eq "right"} {
+      set span 0-$lower_leg
+    }
+    set_io_pin_constraint -region $edge:$span -pin_names $names
+  }
+}
+
+# ---- Outline and macros ----
+# Stops on a macro that leaves the outline, misses the manufacturing grid,
+# overlaps another macro or is not fixed.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set outline {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend outline [list [$point getX] [$point getY]]
+  }
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] + 1}]
+    set y0 [expr {[$box yMin] + 1}]
+    set x1 [expr {[$box xMax] - 1}]
+    set y1 [expr {[$box yMax] - 1}]
+    foreach corner [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1] [list $x0 $y1]] {
+      if {![inside_outline $corner $outline]} {
+        utl::error FLW 4 "macro $name leaves the outline"
+      }
+    }
+    foreach vertex $outline {
+      lassign $vertex x y
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        utl::error FLW 5 "macro $name covers a corner of the outline"
+      }
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      utl::error FLW 6 "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::error FLW 7 "macro $name is not fixed"
+    }
+    foreach other $placed {
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        utl::error FLW 8 "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend placed $inst
+  }
+}
+
+# Whether a point lies inside a rectilinear outline, by crossings of a ray
+# toward the east.
+proc inside_outline {point outline} {
+  lassign $point px py
+  set inside 0
+  set count [llength $outline]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $outline $i] xa ya
+    lassign [lindex $outline [expr {($i + 1) % $count}]] xb yb
+    if {$xa == $xb && $xa > $px && $py >= min($ya, $yb) && $py < max($ya, $yb)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+# Area of the core in um2, which for the top is an L.
+proc core_area_um2 {} {
+  set block [ord::get_db_block]
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set count [$points size]
+  set twice 0.0
+  for {set i 0} {$i < $count} {incr i} {
+    set a [$points get $i]
+    set b [$points get [expr {($i + 1) % $count}]]
+    set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {abs($twice) / 2.0 / $dbu / $dbu}]
+}

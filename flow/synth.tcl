@@ -1,0 +1,92 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of one level at SS
+# ============================================================================
+
+yosys -import
+source flow/settings.tcl
+package require json
+
+set design [json::json2dict [read [open designs/$level.json]]]
+set top    [dict get $design top]
+set period [expr {[dict get [lindex [dict get $design clocks] 0] period_ns] * 1000.0}]
+
+# ---- Read ----
+# Every SRAM of the design is read, since the top's sources hold the lane's.
+foreach lib $synth_liberty {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+foreach macro [lsort -unique [concat $macros(txeq_lane) $macros(txeq_top)]] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/$macro.lib
+}
+
+# The lane is hardened, so the top sees it as a cell with the lane's ports.
+set slang_args {}
+if {$level eq "txeq_top"} {
+  lappend slang_args --blackboxed-module txeq_lane
+}
+read_slang --threads $threads --top $top --keep-hierarchy --ignore-assertions \
+  {*}$slang_args {*}[dict get $design files]
+setattr -unset init
+hierarchy -check -top $top
+
+# slang copies the lane's localparams onto the black box instances, which the
+# netlist readers downstream refuse, so they are removed again.
+if {$level eq "txeq_top"} {
+  set source [read [open rtl/txeq_lane.sv]]
+  foreach {match name} [regexp -all -inline {localparam\s+(?:\w+\s+)?(?:\[[^]]*\]\s*)?(\w+)\s*=} $source] {
+    setparam -unset $name t:txeq_lane
+  }
+}
+
+# ---- Generic synthesis ----
+# Every unit keeps its own module, so its cells keep the unit's name.
+synth -top $top -run :fine
+keep_hierarchy
+synth -top $top -flatten -noabc -run coarse:fine \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -noabc -run fine:check \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Flops are named after the registers they hold, which equivalence needs.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# ---- Mapping ----
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints $build_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.898"
+close $file
+
+set liberty_args {}
+foreach lib $synth_liberty {
+  lappend liberty_args -liberty $lib
+}
+
+# An empty adder map and a delay mapping script: the stock full adder cells
+# gave slow ripple chains at this clock.
+abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+  {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period
+
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# ---- Reports and netlist ----
+tee -o $build_dir/synth_check.txt check -mapped
+foreach lib $macro_libs {
+  lappend liberty_args -liberty $lib
+}
+tee -o $build_dir/synth_stat.txt stat -top $top {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

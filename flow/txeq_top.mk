@@ -1,0 +1,32 @@
+# ============================================================================
+# txeq_top.mk : flow settings of the top level
+# ============================================================================
+
+# ---- Constraints ----
+export SDC_FUNC  = flow/sdc/txeq_top_func.sdc
+export SDC_SHIFT = flow/sdc/txeq_top_shift.sdc
+
+# ---- Floorplan ----
+# The outline is an L of bounding box W = 2H. LANE_GAP is the width of the
+# channels between the lanes, EDGE_MARGIN the space between a lane and the
+# die edge.
+export LANE_GAP    = 10
+export EDGE_MARGIN = 5
+export CORE_MARGIN = 1.08
+export MACRO_HALO  = 2.0
+
+# ---- Power grid ----
+export PDN_PITCH     = 5.4
+export PDN_M7_PITCH  = 10.8
+export PDN_PIN_LAYER = M7
+
+# ---- Placement ----
+export PLACE_DENSITY = 0.65
+export SCAN_CHAINS   = 9
+export SCAN_CLOCKS   = dfe_clk:8 hclk:1
+
+# ---- Routing ----
+export MAX_LAYER = M7
+
+# ---- Hardened lane ----
+BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
