@@ -102,8 +102,13 @@ foreach {clock count} [split $::env(SCAN_CLOCKS) " :"] {
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$k]
       set port_net [odb::dbNet_create $block scan_out_port_$k]
-      [$buffer findITerm A] connect [$port getNet]
+      set inner_net [$port getNet]
+      [$buffer findITerm A] connect $inner_net
       $port connect $port_net
+
+      # The inner net keeps the port's name otherwise, and a Verilog netlist
+      # would then drive the port from both nets.
+      $inner_net rename scan_out_inner_$k
       [$buffer findITerm Y] connect $port_net
       set driver [$buffer findITerm Y]
     }

@@ -9,6 +9,7 @@ module txeq_booth #(
 ) (
   input  logic signed [A_BITS-1:0] multiplicand,
   input  logic signed [B_BITS-1:0] multiplier,
+  input  logic                     negate_product,
   output logic        [P_BITS-1:0] sum,
   output logic        [P_BITS-1:0] carry
 );
@@ -51,6 +52,8 @@ module txeq_booth #(
 
   assign digits = (2 * DIGITS + 1)'($signed({multiplier, 1'b0}));
 
+  // Inverting the sign of every digit negates the product. A zero digit then
+  // gives an all-ones row, and the one added in its lowest place clears it.
   for (genvar j = 0; j < DIGITS; j++) begin : g_digit
     logic [2:0]      code;
     logic            one;
@@ -61,7 +64,7 @@ module txeq_booth #(
     assign code      = digits[2*j+2 : 2*j];
     assign one       = code[0] ^ code[1];
     assign two       = (code == 3'b011) || (code == 3'b100);
-    assign negate[j] = code[2];
+    assign negate[j] = code[2] ^ negate_product;
     assign select    = one ? {multiplicand[A_BITS-1], multiplicand} : two ? {multiplicand, 1'b0} : '0;
     assign value     = select ^ {(A_BITS + 1){negate[j]}};
 

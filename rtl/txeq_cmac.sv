@@ -10,6 +10,7 @@ module txeq_cmac
   input  logic                          clk,
   input  logic                          valid,
   input  logic                          first,
+  input  logic                          negate,
   input  logic signed [SAMPLE_BITS-1:0] a_re,
   input  logic signed [SAMPLE_BITS-1:0] a_im,
   input  logic signed [SAMPLE_BITS-1:0] b_re,
@@ -31,6 +32,7 @@ module txeq_cmac
   logic signed [SAMPLE_BITS-1:0] factor_q [MULTS];
   logic signed [TERM_BITS-1:0]    term_q   [MULTS];
   logic                          first_s0_q;
+  logic                          negate_s0_q;
 
   // Operands of a masked slot are zeroed, and its products add nothing.
   always_ff @(posedge clk) begin
@@ -49,7 +51,8 @@ module txeq_cmac
       term_q[1]   <= '0;
       term_q[2]   <= '0;
     end
-    first_s0_q <= first;
+    first_s0_q  <= first;
+    negate_s0_q <= negate;
   end
 
   // ---- Stage 1: partial products ----
@@ -62,16 +65,19 @@ module txeq_cmac
   logic [PRODUCT_BITS-1:0] carry_q [MULTS];
   logic                    first_s1_q;
 
+  // With negate set, all three products change sign, so the slot subtracts
+  // conj(a) * b from its entry.
   for (genvar m = 0; m < MULTS; m++) begin : g_mult
     txeq_booth #(
       .A_BITS (SAMPLE_BITS),
       .B_BITS (TERM_BITS),
       .P_BITS (PRODUCT_BITS)
     ) u_booth (
-      .multiplicand (factor_q[m]),
-      .multiplier   (term_q[m]),
-      .sum          (sum[m]),
-      .carry        (carry[m])
+      .multiplicand   (factor_q[m]),
+      .multiplier     (term_q[m]),
+      .negate_product (negate_s0_q),
+      .sum            (sum[m]),
+      .carry          (carry[m])
     );
   end
 

@@ -54,9 +54,12 @@ module txeq_covacc
 
   // ---- Sizes ----
 
-  localparam int UNITS      = (TAPS * (TAPS + 3) + 7) / 8;
-  localparam int UNIT_BITS  = $clog2(UNITS);
-  localparam int ACC_BITS   = 37;    // 508 products of at most 2^27 stay below 2^36
+  // Every entry, and every value that a slot takes while the rows are
+  // derived, is a sum of at most 509 products of magnitude 2^27 or less, so
+  // it stays below 2^36.
+  localparam int UNITS      = (2 * TAPS + 3) / 4;
+  localparam int UNIT_BITS  = UNITS > 1 ? $clog2(UNITS) : 1;
+  localparam int ACC_BITS   = 37;
   localparam int EXP_BITS   = 6;
   localparam int BANK_BITS  = 2 * MANT_BITS;
   localparam int ADDR_BITS  = 5;
@@ -65,56 +68,62 @@ module txeq_covacc
   localparam int DELAY_BITS = 5;
   localparam int LAG_BITS   = 5;
   localparam int PEAK_BITS  = 13;
-  localparam int TAIL_BITS  = 6;
+  localparam int PASS_BITS  = $clog2(TAPS + 1);
+  localparam int STEP_BITS  = $clog2(UNITS + 2);
 
   localparam logic [1:0] LANE_CAPTURE   = 2'd0;
   localparam logic [1:0] LANE_CORRELATE = 2'd1;
   localparam logic [1:0] LANE_CLEAR     = 2'd2;
 
+  localparam logic [1:0] ROUND_SCAN     = 2'd0;
+  localparam logic [1:0] ROUND_RESTORE  = 2'd1;
+  localparam logic [1:0] ROUND_WRITE    = 2'd2;
+  localparam logic [1:0] ROUND_EXPONENT = 2'd3;
+
   // ---- Schedule ----
 
   // A read step is decided in a cycle of phase ISSUE_PHASE, which is stage 0.
   // Its y sample is in read_word_q at stage 4 and its x sample at stage 6,
-  // when the vector loads. The units take the vector in phases 0 to 3 and add
-  // each product three cycles later, so the last sums are final after stage 13.
+  // when the vector loads. The units take the vector in phases 0 to 3, and
+  // slot q passes the head of its ring HEAD_DELAY cycles after its operands.
   localparam logic [1:0] ISSUE_PHASE   = 2'd1;
   localparam int         LAND_STAGE    = 4;
   localparam int         VECTOR_STAGE  = 6;
-  localparam int         SCAN_START    = 14;
-  localparam int         WRITE_START   = SCAN_START + 4;
-  localparam int         TAIL_END      = WRITE_START + COV_ENTRIES + 2;
+  localparam int         HEAD_DELAY    = 3;
 
-  // ---- Bank layout ----
+  // ---- Slot layout ----
 
-  function automatic int row_of(input int address);
-    int row;
-    int count;
-    row   = 0;
-    count = 0;
-    for (int i = 0; i < TAPS; i++) begin
-      for (int j = i; j < TAPS; j++) begin
-        if (count == address) row = i;
-        count++;
-      end
-    end
-    if (address >= R_ENTRIES && address < COV_ENTRIES) row = address - R_ENTRIES;
-    return row;
+  // Slots 0 to TAPS-1 sum row 0 of R, conj(u[0]) u[d], and the next TAPS
+  // slots sum p, conj(u[i]) x[n-C]. Index TAPS of the vector is the target.
+  function automatic int operand_a_of(input int slot);
+    if (slot < TAPS)     return 0;
+    if (slot < 2 * TAPS) return slot - TAPS;
+    return 0;
   endfunction
 
-  // Column TAPS stands for the target x[n-C]
-  function automatic int column_of(input int address);
-    int column;
-    int count;
-    column = 0;
-    count  = 0;
-    for (int i = 0; i < TAPS; i++) begin
-      for (int j = i; j < TAPS; j++) begin
-        if (count == address) column = j;
-        count++;
+  function automatic int operand_b_of(input int slot);
+    if (slot < TAPS)     return slot;
+    if (slot < 2 * TAPS) return TAPS;
+    return 0;
+  endfunction
+
+  // In pass k the slot of diagonal d holds row k-1, entry (k-1, k-1+d), and
+  // p waits for the last pass.
+  function automatic logic slot_due(input int pass, input int slot);
+    if (slot < TAPS) return slot + pass <= TAPS;
+    return slot < 2 * TAPS && pass == TAPS;
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] entry_address(input int pass, input int slot);
+    int address;
+    address = slot - TAPS + R_ENTRIES;
+    if (slot < TAPS) begin
+      address = slot;
+      for (int row = 0; row < TAPS; row++) begin
+        if (row + 1 < pass) address += TAPS - row;
       end
     end
-    if (address >= R_ENTRIES && address < COV_ENTRIES) column = TAPS;
-    return column;
+    return ADDR_BITS'(address);
   endfunction
 
   // ---- Reset and phase ----
@@ -124,7 +133,7 @@ module txeq_covacc
     CAP_SETUP,
     CAP_ACCEPT,
     CAP_READ,
-    CAP_TAIL,
+    CAP_END,
     COR_ISSUE,
     COR_WAIT,
     COR_FINISH,
@@ -188,6 +197,7 @@ module txeq_covacc
   logic                  step;
   logic                  step_accumulates;
   logic                  step_first;
+  logic                  step_last;
   logic [INDEX_BITS-1:0] x_index;
 
   assign x_index          = index_q - INDEX_BITS'(CENTRE);
@@ -196,30 +206,37 @@ module txeq_covacc
   assign x_ready          = !step_accumulates || tx_count_q > COUNT_BITS'(x_index);
   assign step             = state_q == CAP_READ && phase_q == ISSUE_PHASE && y_ready && x_ready;
   assign step_first       = index_q == INDEX_BITS'(TAPS - 1);
+  assign step_last        = index_q == INDEX_BITS'(WINDOW - 1);
 
   logic [VECTOR_STAGE:1] tag_q;
   logic [VECTOR_STAGE:1] tag_accumulate_q;
   logic [VECTOR_STAGE:1] tag_first_q;
+  logic [VECTOR_STAGE:1] tag_last_q;
   logic                  vector_live_q;
   logic                  vector_accumulate_q;
   logic                  vector_first_q;
+  logic                  vector_last_q;
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_q) begin
       tag_q               <= '0;
       tag_accumulate_q    <= '0;
       tag_first_q         <= '0;
+      tag_last_q          <= '0;
       vector_live_q       <= 1'b0;
       vector_accumulate_q <= 1'b0;
       vector_first_q      <= 1'b0;
+      vector_last_q       <= 1'b0;
     end else begin
       tag_q               <= {tag_q[VECTOR_STAGE-1:1], step};
       tag_accumulate_q    <= {tag_accumulate_q[VECTOR_STAGE-1:1], step && step_accumulates};
       tag_first_q         <= {tag_first_q[VECTOR_STAGE-1:1], step && step_first};
+      tag_last_q          <= {tag_last_q[VECTOR_STAGE-1:1], step && step_last};
       if (phase_q == 2'd3) begin
         vector_live_q       <= tag_q[VECTOR_STAGE];
         vector_accumulate_q <= tag_accumulate_q[VECTOR_STAGE];
         vector_first_q      <= tag_first_q[VECTOR_STAGE];
+        vector_last_q       <= tag_last_q[VECTOR_STAGE];
       end
     end
   end
@@ -264,15 +281,15 @@ module txeq_covacc
   logic [3:0]           sweep_index_q;
   logic [3:0]           sweep_next;
   logic                 last_chain;
-  logic [TAIL_BITS-1:0] tail_q;
   logic                 fill_done;
+  logic                 bank_last_q;
   logic [1:0]           bank_full_q;
   logic                 fill_bank_q;
   state_t               state_next;
 
   assign sweep_next = sweep_index_q + 4'd1;
   assign last_chain = !sweep_q || sweep_index_q == 4'd15;
-  assign fill_done  = state_q == CAP_TAIL && tail_q == TAIL_BITS'(TAIL_END);
+  assign fill_done  = state_q == CAP_END && bank_last_q;
 
   always_comb begin
     state_next = state_q;
@@ -290,8 +307,8 @@ module txeq_covacc
       end
       CAP_SETUP:  if (!bank_full_q[fill_bank_q] && !cap_busy_q[lane]) state_next = CAP_ACCEPT;
       CAP_ACCEPT: if (cap_busy_q[lane]) state_next = CAP_READ;
-      CAP_READ:   if (step && index_q == INDEX_BITS'(WINDOW - 1)) state_next = CAP_TAIL;
-      CAP_TAIL: begin
+      CAP_READ:   if (step && step_last) state_next = CAP_END;
+      CAP_END: begin
         if (fill_done && last_chain)  state_next = IDLE;
         if (fill_done && !last_chain) state_next = CAP_SETUP;
       end
@@ -324,7 +341,6 @@ module txeq_covacc
       sweep_q         <= 1'b0;
       sweep_index_q   <= '0;
       index_q         <= '0;
-      tail_q          <= '0;
       cmd_valid_q     <= '0;
       cmd_op_q        <= '0;
       cmd_slot_q      <= '0;
@@ -376,9 +392,6 @@ module txeq_covacc
       end
 
       if (step) index_q <= index_q + 1'b1;
-
-      if (state_q == CAP_READ && state_next == CAP_TAIL) tail_q <= TAIL_BITS'(1);
-      else if (state_q == CAP_TAIL)                      tail_q <= tail_q + 1'b1;
 
       // The sweep index holds {slot, lane}, for the order 0, 4, 8, 12, 1, 5 and on
       if (fill_done && !last_chain) begin
@@ -455,7 +468,7 @@ module txeq_covacc
       dp_enable_q <= 1'b0;
     end else begin
       busy_q      <= state_next != IDLE || bank_full_next != 2'b00;
-      dp_enable_q <= (state_next == CAP_READ && obs_count_q != '0) || state_next == CAP_TAIL;
+      dp_enable_q <= (state_next == CAP_READ && obs_count_q != '0) || state_next == CAP_END;
     end
   end
 
@@ -470,11 +483,134 @@ module txeq_covacc
     .clk_gated   (dp_clk)
   );
 
+  // ---- End of window ----
+
+  // Only row 0 of R and p are summed over the window. Row i follows from
+  // row i-1 by the edge terms of the window (N = 511, T = TAPS):
+  //   R[i][j] = R[i-1][j-1] + conj(y[T-1-i]) y[T-1-j] - conj(y[N+1-i]) y[N+1-j]
+  // Pass k applies this in place to every slot of diagonal d = j-i <= T-1-k,
+  // with the edge samples of each pass presented as a vector to the units.
+  // The rows are derived in three rounds. The scan round finds the exponent,
+  // the restore round undoes it, and the write round writes each row before
+  // the next pass overwrites it.
+  logic                 derive_q;
+  logic [1:0]           round_q;
+  logic [PASS_BITS-1:0] pass_q;
+  logic [STEP_BITS-1:0] step_q;
+  logic                 front_q;
+  logic                 back_q;
+  logic                 derive_next;
+  logic [1:0]           round_next;
+  logic [PASS_BITS-1:0] pass_next;
+  logic [STEP_BITS-1:0] step_next;
+  logic                 derive_start;
+  logic                 pass_end;
+  logic                 write_rotation;
+  logic                 chain_shift;
+
+  assign derive_start   = phase_q == 2'd3 && vector_live_q && vector_last_q;
+  assign pass_end       = step_q == STEP_BITS'(UNITS + 1);
+  assign write_rotation = derive_q && round_q == ROUND_WRITE && step_q < STEP_BITS'(UNITS);
+  assign chain_shift    = back_q && phase_q == 2'd3 && pass_q != PASS_BITS'(TAPS);
+
+  // A pass is UNITS write rotations (write round only), front and back
+  always_comb begin
+    derive_next = derive_q;
+    round_next  = round_q;
+    pass_next   = pass_q;
+    step_next   = step_q;
+    if (derive_start) begin
+      derive_next = 1'b1;
+      round_next  = ROUND_SCAN;
+      pass_next   = PASS_BITS'(1);
+      step_next   = STEP_BITS'(UNITS);
+    end else if (derive_q && phase_q == 2'd3) begin
+      if (round_q == ROUND_EXPONENT) begin
+        derive_next = 1'b0;
+      end else if (!pass_end) begin
+        step_next = step_q + 1'b1;
+      end else if (pass_q != PASS_BITS'(TAPS)) begin
+        pass_next = pass_q + 1'b1;
+        step_next = round_q == ROUND_WRITE ? '0 : STEP_BITS'(UNITS);
+      end else begin
+        round_next = round_q + 1'b1;
+        pass_next  = PASS_BITS'(1);
+        step_next  = round_q == ROUND_RESTORE ? '0 : STEP_BITS'(UNITS);
+      end
+    end
+  end
+
+  // front_q and back_q are decoded a cycle early, because they select the
+  // operands of every unit.
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      derive_q <= 1'b0;
+      round_q  <= ROUND_SCAN;
+      pass_q   <= '0;
+      step_q   <= '0;
+      front_q  <= 1'b0;
+      back_q   <= 1'b0;
+    end else begin
+      derive_q <= derive_next;
+      round_q  <= round_next;
+      pass_q   <= pass_next;
+      step_q   <= step_next;
+      front_q  <= derive_next && round_next != ROUND_EXPONENT && step_next == STEP_BITS'(UNITS);
+      back_q   <= derive_next && round_next != ROUND_EXPONENT && step_next == STEP_BITS'(UNITS + 1);
+    end
+  end
+
+  // ---- Head of the rings ----
+
+  logic [UNIT_BITS+1:0] present_slot;
+  logic                 present_exponent;
+  logic                 present_write;
+  logic [ADDR_BITS-1:0] present_addr;
+  logic [UNIT_BITS-1:0] present_unit;
+
+  assign present_slot     = {step_q[UNIT_BITS-1:0], phase_q};
+  assign present_exponent = derive_q && round_q == ROUND_EXPONENT && phase_q == 2'd0;
+  assign present_write    = (write_rotation && slot_due(int'(pass_q), int'(present_slot))) || present_exponent;
+  assign present_addr     = present_exponent ? ADDR_BITS'(COV_EXP_ADDR) : entry_address(int'(pass_q), int'(present_slot));
+  assign present_unit     = write_rotation ? step_q[UNIT_BITS-1:0] : '0;
+
+  logic [HEAD_DELAY:1]  head_scan_q;
+  logic [HEAD_DELAY:1]  head_write_q;
+  logic [ADDR_BITS-1:0] head_addr_q [1:HEAD_DELAY];
+  logic [UNIT_BITS-1:0] head_unit_q [1:HEAD_DELAY];
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      head_scan_q  <= '0;
+      head_write_q <= '0;
+      for (int stage = 1; stage <= HEAD_DELAY; stage++) begin
+        head_addr_q[stage] <= '0;
+        head_unit_q[stage] <= '0;
+      end
+    end else begin
+      head_scan_q    <= {head_scan_q[HEAD_DELAY-1:1], front_q && round_q == ROUND_SCAN};
+      head_write_q   <= {head_write_q[HEAD_DELAY-1:1], present_write};
+      head_addr_q[1] <= present_addr;
+      head_unit_q[1] <= present_unit;
+      for (int stage = 2; stage <= HEAD_DELAY; stage++) begin
+        head_addr_q[stage] <= head_addr_q[stage-1];
+        head_unit_q[stage] <= head_unit_q[stage-1];
+      end
+    end
+  end
+
   // ---- Vector ----
 
+  // During the window each vector moves the samples up by one index. At its
+  // end vector_q[0 .. TAPS-2] and early_q form one ring of 2(TAPS-1) samples
+  // that turns toward index 0 after every pass. After a round the two halves
+  // have traded places, so the next round applies every edge term with the
+  // opposite sign.
   logic [WORD_BITS-1:0] read_word_q;
   logic [WORD_BITS-1:0] y_land_q;
   logic [WORD_BITS-1:0] vector_q [TAPS+1];
+  logic [WORD_BITS-1:0] early_q  [TAPS-1];
+  logic [WORD_BITS-1:0] operand_vector [TAPS+1];
 
   always_ff @(posedge dp_clk) begin
     read_word_q <= cap_rd_data[WORD_BITS*lane +: WORD_BITS];
@@ -483,6 +619,27 @@ module txeq_covacc
       vector_q[0] <= y_land_q;
       for (int i = 1; i < TAPS; i++) vector_q[i] <= vector_q[i-1];
       vector_q[TAPS] <= read_word_q;
+    end else if (chain_shift) begin
+      for (int i = 0; i < TAPS - 2; i++) vector_q[i] <= vector_q[i+1];
+      vector_q[TAPS-2] <= early_q[0];
+    end
+  end
+
+  // Early samples y[TAPS-2] to y[0], taken before the first summed vector loads
+  always_ff @(posedge dp_clk) begin
+    if (tag_q[VECTOR_STAGE] && tag_first_q[VECTOR_STAGE]) begin
+      for (int i = 0; i < TAPS - 1; i++) early_q[i] <= vector_q[i];
+    end else if (chain_shift) begin
+      for (int i = 0; i < TAPS - 2; i++) early_q[i] <= early_q[i+1];
+      early_q[TAPS-2] <= vector_q[0];
+    end
+  end
+
+  for (genvar i = 0; i <= TAPS; i++) begin : g_operand
+    if (i < TAPS - 1) begin : g_ring
+      assign operand_vector[i] = back_q ? early_q[i] : vector_q[i];
+    end else begin : g_plain
+      assign operand_vector[i] = vector_q[i];
     end
   end
 
@@ -495,26 +652,33 @@ module txeq_covacc
     logic [WORD_BITS-1:0] slot_a [4];
     logic [WORD_BITS-1:0] slot_b [4];
     logic [3:0]           slot_used;
+    logic [3:0]           slot_derived;
 
     for (genvar position = 0; position < 4; position++) begin : g_slot
-      localparam int ADDRESS = 4 * unit + position;
-      assign slot_a[position]    = vector_q[row_of(ADDRESS)];
-      assign slot_b[position]    = vector_q[column_of(ADDRESS)];
-      assign slot_used[position] = ADDRESS < COV_ENTRIES;
+      localparam int SLOT = 4 * unit + position;
+      assign slot_a[position]       = operand_vector[operand_a_of(SLOT)];
+      assign slot_b[position]       = operand_vector[operand_b_of(SLOT)];
+      assign slot_used[position]    = SLOT < 2 * TAPS;
+      assign slot_derived[position] = SLOT < TAPS && SLOT + int'(pass_q) < TAPS;
     end
 
     logic [WORD_BITS-1:0] operand_a;
     logic [WORD_BITS-1:0] operand_b;
+    logic                 window_valid;
+    logic                 derive_valid;
 
-    assign operand_a = slot_a[phase_q];
-    assign operand_b = slot_b[phase_q];
+    assign operand_a    = slot_a[phase_q];
+    assign operand_b    = slot_b[phase_q];
+    assign window_valid = vector_live_q && vector_accumulate_q && slot_used[phase_q];
+    assign derive_valid = (front_q || back_q) && slot_derived[phase_q];
 
     txeq_cmac #(
       .ACC_BITS (ACC_BITS)
     ) u_cmac (
       .clk     (dp_clk),
-      .valid   (vector_live_q && vector_accumulate_q && slot_used[phase_q]),
+      .valid   (window_valid || derive_valid),
       .first   (vector_live_q && vector_first_q),
+      .negate  (front_q),
       .a_re    (operand_a[WORD_BITS-1:SAMPLE_BITS]),
       .a_im    (operand_a[SAMPLE_BITS-1:0]),
       .b_re    (operand_b[WORD_BITS-1:SAMPLE_BITS]),
@@ -526,15 +690,10 @@ module txeq_covacc
 
   // ---- Exponent ----
 
-  logic                 scan;
-  logic                 scan_first;
   logic [ACC_BITS-1:0]  magnitude;
   logic [ACC_BITS-1:0]  magnitude_q;
   logic [EXP_BITS-1:0]  exponent;
   logic [EXP_BITS-1:0]  exponent_q;
-
-  assign scan       = state_q == CAP_TAIL && tail_q >= TAIL_BITS'(SCAN_START) && tail_q < TAIL_BITS'(WRITE_START);
-  assign scan_first = state_q == CAP_TAIL && tail_q == TAIL_BITS'(SCAN_START);
 
   // A negative part is inverted, so one OR finds the widest part of either sign
   always_comb begin
@@ -553,14 +712,13 @@ module txeq_covacc
   end
 
   always_ff @(posedge dp_clk) begin
-    if (scan) magnitude_q <= (scan_first ? '0 : magnitude_q) | magnitude;
+    if (derive_start)                  magnitude_q <= '0;
+    else if (head_scan_q[HEAD_DELAY]) magnitude_q <= magnitude_q | magnitude;
     exponent_q <= exponent;
   end
 
   // ---- Bank write ----
 
-  logic [TAIL_BITS-1:0]       write_index;
-  logic [UNIT_BITS-1:0]       write_unit;
   logic                       select_valid_q;
   logic [ADDR_BITS-1:0]       select_addr_q;
   logic signed [ACC_BITS-1:0] select_re_q;
@@ -572,27 +730,25 @@ module txeq_covacc
   logic [ADDR_BITS-1:0]       bank_addr_q;
   logic [BANK_BITS-1:0]       bank_wdata_q;
 
-  assign write_index = tail_q - TAIL_BITS'(WRITE_START);
-  assign write_unit  = write_index[TAIL_BITS-1:2] < (TAIL_BITS-2)'(UNITS) ? UNIT_BITS'(write_index[TAIL_BITS-1:2]) : '0;
-
-  // The ring of unit a/4 holds entry a at its head in the cycle of write index a
   always_ff @(posedge dp_clk) begin
-    select_re_q <= head_re[write_unit];
-    select_im_q <= head_im[write_unit];
+    select_re_q <= head_re[head_unit_q[HEAD_DELAY]];
+    select_im_q <= head_im[head_unit_q[HEAD_DELAY]];
   end
 
+  // The exponent word is the last write of a bank
   always_ff @(posedge dfe_clk) begin
     if (!rst_q) begin
       select_valid_q <= 1'b0;
       select_addr_q  <= '0;
       bank_we_q      <= 1'b0;
+      bank_last_q    <= 1'b0;
       bank_sel_q     <= 1'b0;
       bank_addr_q    <= '0;
     end else begin
-      select_valid_q <= state_q == CAP_TAIL && tail_q >= TAIL_BITS'(WRITE_START) &&
-                        tail_q <= TAIL_BITS'(WRITE_START + COV_ENTRIES);
-      select_addr_q  <= ADDR_BITS'(write_index);
+      select_valid_q <= head_write_q[HEAD_DELAY];
+      select_addr_q  <= head_addr_q[HEAD_DELAY];
       bank_we_q      <= select_valid_q;
+      bank_last_q    <= select_valid_q && select_addr_q == ADDR_BITS'(COV_EXP_ADDR);
       bank_sel_q     <= fill_bank_q;
       bank_addr_q    <= select_addr_q;
     end

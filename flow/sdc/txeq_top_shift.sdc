@@ -64,8 +64,9 @@ set_output_delay {*}$hclk -max 2000 $hclk_outputs
 set_output_delay {*}$hclk -min 0    $hclk_outputs
 
 # ---- Reset of the dfe_clk domain ----
-set_input_delay {*}$dfe -max 2000 [get_ports dfe_rst_n]
-set_input_delay {*}$dfe -min 0    [get_ports dfe_rst_n]
+# The reset is asynchronous, so it takes no share of the shift budget: its
+# bound below is the whole of its timing, as in functional mode.
+set_input_delay {*}$dfe 0 [get_ports dfe_rst_n]
 
 # dfe_rst_n is asserted asynchronously into the reset synchronizer and
 # nowhere else, so its delay is bounded to one dfe_clk period of
