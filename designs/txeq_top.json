@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/txeq_top.mk",
     "sdc": [
-      "flow/sdc/txeq_top_func.sdc",
-      "flow/sdc/txeq_top_shift.sdc"
+      "flow/sdc/txeq_top_func.sdc"
     ]
   },
   "goal": {

@@ -186,3 +186,34 @@ latency.
        register. The latency stays 9 cycles. ``sts_bank`` and
        ``sts_swap_pending`` change one cycle later.
      - the equalizer's model comparison, and every bench run
+
+
+4. Change found by synthesis
+============================
+
+The first synthesis of the top at four taps gave 59,009 cells, over the
+size bar of 54,000 (1.5 times the planned ceiling), with 39,111 of them in
+the accumulator. The change is listed as R14. It keeps every word of the
+covariance banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Four multiply-accumulate units formed all 14 products of a vector
+       (10 of R, 4 of p), and the top's logic neither met the size bar nor
+       fitted the arm of the L.
+     - medium
+     - Only row 0 of R and p are accumulated, on two units, and the other
+       rows are derived at the window's end from the edge samples. The
+       top falls to 41,569 cells. The bank is written 154 cycles after the
+       capture ends instead of 44, which leaves the taps ready about
+       1,400 cycles before the swap.
+     - the accumulator's model comparison of every bank word, and every
+       bench run

@@ -17,7 +17,7 @@ latency unchanged.
 What is seen at the ports and registers is specified in *TXEQ interface:
 ports, registers, formats*, which this document cites as the interface
 document. Faults found in the plan and their fixes are listed in *TXEQ design
-review* and cited here by finding (R1 to R13).
+review* and cited here by finding (R1 to R14).
 
 
 1. Design
@@ -205,19 +205,27 @@ conjugation (R3). Only the 512 - (TAPS-1) vectors whose samples all lie in
 the window are summed, 509 for four taps, and u is cleared for each chain
 (R5).
 
-One vector needs TAPS(TAPS+1)/2 products for R and ``TAPS`` for p. They are
-formed by ceil(TAPS(TAPS+3)/8) complex multiply-accumulate units, so a vector
-takes four cycles at any tap count. The table gives the unit count for each
-accepted value. The built design has four units for the 14 products of a
-vector, so two of their 16 cycles for each vector are idle.
+R is Toeplitz apart from the window's edges. With N = 511, every entry below
+row 0 follows from the one above it and left of it:
 
-====  ========  ==========
-TAPS  Products  MAC units
-====  ========  ==========
-4     14        4
-5     20        5
-6     27        7
-====  ========  ==========
+    R[i][j] = R[i-1][j-1] + conj(y[TAPS-1-i]) y[TAPS-1-j] - conj(y[N+1-i]) y[N+1-j]
+
+for 1 <= i <= j <= TAPS-1. So only row 0 of R and the vector p are summed
+over the window, which takes 2 x TAPS products of a vector. They are formed by
+ceil(2 x TAPS / 4) complex multiply-accumulate units, so a vector takes four
+cycles at any tap count. At the window's end the other rows are derived in
+place, in order of i, from the first TAPS-1 observation samples of the
+window, which are kept for this, and the last ones, which are still in the
+vector registers. The arithmetic is exact, so the entries equal the direct
+sums (R14). The table gives the unit count for each accepted value.
+
+====  =====================  =========
+TAPS  Products of a vector   MAC units
+====  =====================  =========
+4     8                      2
+5     10                     3
+6     12                     3
+====  =====================  =========
 
 The accumulators are registers and hold the sums exactly. At the end of the
 window the entries are normalized to one shared exponent and written as
@@ -424,7 +432,10 @@ swap, second frame boundary                          4,096         4,224
 ===================================================  ============  ============
 
 The taps are ready more than 900 cycles before the swap must be requested,
-in both revisions. At four taps the solver reaches its first store write
+in both revisions. As built, with the rows derived at the window's end, the
+bank is written 154 cycles after the capture ends, and the worst chain of a
+sweep hands its bank to the solver 2,322 cycles after ``x[0]`` (2,391 in
+revision B). At four taps the solver reaches its first store write
 in about a third of the 900 cycles estimated (*TXEQ solver numerics*,
 section 4).
 

@@ -227,7 +227,8 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
       break
     }
     if {[llength $next] == 0} {
-      if {[llength $ends] != 1 || [lindex $ends 0] ne "scan_out\[$chain\]"} {
+      # The last flop may also drive a functional port beside scan_out.
+      if {"scan_out\[$chain\]" ni $ends} {
         fault "chain $chain ends after $length flops at [expr {[llength $ends] ? $ends : "no scan_out"}]"
       }
       break
