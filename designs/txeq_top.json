@@ -68,7 +68,9 @@
       "+test=rollback",
       "+test=resets",
       "+test=quiet",
-      "+test=registers"
+      "+test=registers",
+      "+test=correlate",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",

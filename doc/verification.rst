@@ -31,7 +31,7 @@ repository root, once for each run of section 4, with the run named by
 passes when its last line is ``BENCH PASS``. Any failed check prints a line
 starting with ``ERROR`` and the simulation time, and the run then ends with
 ``BENCH FAIL``. A run stops after 20 errors, and a watchdog ends any run
-at 250 us.
+at 400 us.
 
 The parts of the bench are listed below.
 
@@ -58,16 +58,18 @@ The sample streams are driven and checked on the falling edge of
 ``dfe_clk``, and the AHB-Lite signals are driven a quarter period after the
 rising edge of ``hclk`` and checked on its falling edge. ``dfe_rst_n`` and
 ``ahb_hresetn`` change a quarter period after a rising edge of their clock.
-A value is therefore never read in the time step in which it changes, which
-Verilator does not order by the standard's regions. The bench drives
+A value is therefore never read in the time step in which it changes,
+because Verilator does not always order such a read as the scheduling
+regions of the standard would. The bench drives
 ``ahb_hready`` from ``ahb_hreadyout``, as a bus with one slave does.
 
 1.3 Reference equalizer
 -----------------------
 
 For every valid ``din`` sample the checker computes the output of interface
-section 3.1 from the samples 4, 8, 12 and 16 valid samples earlier in the
-same lane, with the taps of the chain named by the sample's slot. Samples
+section 3.1 from the sample and those 4, 8 and 12 valid samples earlier in
+the same lane (4k for tap k of the four), with the taps of the chain named by
+the sample's slot. Samples
 from before the last reset count as zero. The output must appear exactly 9
 cycles later with the sample's slot. The checker holds the taps that the
 chain's active bank should hold and, while an update, rollback or load is
@@ -83,27 +85,47 @@ two sets or a set that never arrives is reported.
 Each chain's observation return is its own ``dout`` samples through a
 four-tap complex filter, an integer delay and a fixed offset in cycles. For
 the dout sample of chain c with chain index m (its count of samples since
-reset),
+reset)::
 
     v[m] = floor((S + 2^13) / 2^14) + n_c(m),
     S = sum over j = 0 .. 3 of g_j * d[m - D_c - j],
 
 where d is the chain's dout, g_j are 18-bit complex integers, D_c is the
-integer delay (0 to 5 samples) and n_c(m) is noise of a few LSBs from a
+integer delay and n_c(m) is uniform noise within an amplitude A_c, from a
 fixed hash of c and m mod 512. Each part of v is saturated to 14 bits. The
-result is driven on ``obs`` 6 cycles after its dout sample. The filter is a
-cubic Lagrange interpolator for a delay of 1 + mu samples (mu from -0.35 to
-+0.35), scaled by a gain of 0.80 to 0.95 and turned by up to 25 degrees.
+result is driven on ``obs`` a fixed offset after its dout sample, 6 cycles
+in every run but correlate, which uses 2. The filter is a cubic Lagrange
+interpolator for a delay of 1 + mu samples, scaled by a gain and turned by
+an angle. The bench keeps the last 40 dout samples of each chain. The table
+gives the ranges of the loop parameters.
 
-The offset of 6 cycles puts no observation sample of the captured slot in
-the cycle before ``x[0]`` in either traffic pattern. The choice of ``o[0]``
+==================  =========  ===============  ============  ===============  ==========
+Runs                D_c        mu               Gain          Angle (degrees)  A_c (LSB)
+==================  =========  ===============  ============  ===============  ==========
+every other loop    0 to 5     -0.35 to +0.35   0.80 to 0.95  -25 to +25       2 or 3
+correlate           0 to 30    -0.8, or -0.3    0.60 to 0.95  -170 to +170     0 to 3,500
+                               to +0.3
+banks, chain 10     1          +0.25            0.85          -20              800
+==================  =========  ===============  ============  ===============  ==========
+
+A run can change a chain's loop and its noise, or the noise alone, at the
+chain's next frame start on ``dout``, and the chain's transmit pattern at
+its next frame start on ``din``.
+
+Neither offset puts an observation sample of the captured slot in the cycle
+before ``x[0]``, in any traffic pattern of the bench. The choice of ``o[0]``
 in interface section 3.3 then does not depend on whether the lane compares
-``obs`` at its port or after its input register.
+``obs`` at its port or after its input register. With an offset of 2
+cycles, ``o[k]`` is the loop output of ``x[k]``, so a correlation peaks near
+lag D_c + 1 + mu, and a loop with D_c = 0 and mu = -0.8 reaches lag 0.
 
-The loop also accumulates, for each chain and frame, the error energy
-sum |v[m] - x_in[m - A_c]|^2 against the transmit pattern, where A_c is the
-alignment that the model derives from the loop delay, the DELAY setting and
-the centre tap.
+The loop also accumulates, for each chain and frame, the error energy of
+the observation against the transmit pattern::
+
+    E = sum over the frame of |v[m] - x_in[m - A_c]|^2,
+
+where A_c is the alignment that the model derives from the loop delay, the
+DELAY setting and the centre tap.
 
 
 2. Expected data
@@ -120,28 +142,32 @@ store words of ``model/solver.py``. It adds the observation loop of section
 which the lane model selects ``x`` and ``o`` exactly as the design must. The
 transmit patterns repeat every 512 samples of a chain, so a frame of 2,048
 samples holds one period of each chain and every capture of a chain sees the
-same window while its taps are unchanged. The model follows each run's
-commands in order and carries the taps of each chain from one update to the
-next.
+same window while its taps are unchanged. Where a correlation window starts
+at a change of pattern, the model runs the equalizer and the loop over the
+actual sequence of both patterns. The model follows each run's commands in
+order and carries the taps of each chain from one update to the next.
 
-The files are regenerated by ``python3 model/system.py`` (about 20 s). Each
+The files are regenerated by ``python3 model/system.py`` (about 15 s). Each
 starts with a comment line naming its generator. The table lists them.
 
-=====================  =======  =================================================
-File                   Size     Content
-=====================  =======  =================================================
-``patterns.hex``       88 kB    19 transmit patterns of 512 samples: zero, one
-                                band-limited noise for each chain (50 to 80%
-                                occupancy, 900 to 1,400 rms per part), a
-                                full-scale tone and a tone of 6,000
-``RUN.hex``            3 kB     for each run: traffic, loop offset, the loop
-                                and DELAY setting of each chain, then one
-                                record for each command
-=====================  =======  =================================================
+=====================  =========  =================================================
+File                   Size       Content
+=====================  =========  =================================================
+``patterns.hex``       88 kB      19 transmit patterns of 512 samples: zero, one
+                                  band-limited noise for each chain (50 to 80%
+                                  occupancy, 900 to 1,400 rms per part), a
+                                  full-scale tone and a tone of 6,000
+``RUN.hex``            4 to 8 kB  for each run: traffic, loop offset, the loop,
+                                  the alternate loop and the DELAY setting of
+                                  each chain, then one record for each step
+=====================  =========  =================================================
 
 A record holds the command and chain, the result code and the expected
 tap store words 0 to 2 of an update, the lag and peak of a correlation, or
-the error energies before and after an update. The bench takes the records
+the error energies before and after an update. A correlation record also
+says whether the chain's pattern changes at the start of its window. In
+the correlate run, records also mark where a chain's loop or pattern
+changes, and the bench follows them in order. The bench takes the records
 in order and fails when a record does not match the command it issues.
 
 2.2 What is compared
@@ -152,7 +178,11 @@ tap store window and compares them with the record, word 3 with zero. The
 taps of the record become the checker's pending set, so ``dout`` confirms
 that the lane uses them from the expected frame on. For an aborted update
 the bench reads both sets and compares them with their contents before the
-update. The CHAIN register of the chain is compared after every command.
+update. A host set that the bench writes and loads becomes the pending set
+in the same way. After each correlation the bench compares the lag and the
+exact peak in CORRELATION, and the lag in DELAY, with the record. The CHAIN
+register of the chain is compared after every command, a correlation
+included.
 
 
 3. Checks in every cycle
@@ -160,25 +190,25 @@ update. The CHAIN register of the chain is compared after every command.
 
 The following checks run in every cycle of every run.
 
-===========================  ===============================================================
-Output                       Check
-===========================  ===============================================================
-``dout_valid``               high exactly 9 cycles after each taken ``din`` sample, low
-                             otherwise, never unknown once the first reset has acted, low
-                             from the second ``dfe_clk`` edge of a reset
-``dout_slot``, ``dout_data``  the sample's slot and the reference output while valid, zero
-                             while invalid
-``ahb_hreadyout``            high with OKAY when no data phase is open and from the second
-                             edge of ``ahb_hresetn`` low, no wait state on ID and STATUS,
-                             no data phase longer than 256 cycles
-``ahb_hresp``                ERROR only in the two-cycle form (first cycle with
-                             ``ahb_hreadyout`` low, second with it high)
-``ahb_hrdata``               the ID value on every word read of ID, the expected value on
-                             every read that the scenario checks
-``ahb_irq``                  never unknown, high within 12 ``hclk`` cycles of an enabled
-                             event, low within 12 cycles of its W1C clear, low while
-                             its enable is clear
-===========================  ===============================================================
+==============================  ===============================================================
+Output                          Check
+==============================  ===============================================================
+``dout_valid``                  high exactly 9 cycles after each taken ``din`` sample, low
+                                otherwise, never unknown once the first reset has acted, low
+                                from the second ``dfe_clk`` edge of a reset
+``dout_slot``, ``dout_data``    the sample's slot and the reference output while valid, zero
+                                while invalid
+``ahb_hreadyout``               high with OKAY when no data phase is open and from the second
+                                edge of ``ahb_hresetn`` low, no wait state on ID and STATUS,
+                                no data phase longer than 256 cycles
+``ahb_hresp``                   ERROR only in the two-cycle form (first cycle with
+                                ``ahb_hreadyout`` low, second with it high)
+``ahb_hrdata``                  the ID value on every word read of ID, the expected value on
+                                every read that the scenario checks
+``ahb_irq``                     never unknown, high after each enabled event that a run waits
+                                for, low within 12 cycles of the W1C clear of every set bit,
+                                low while its enable is clear, high after a W1C of other bits
+==============================  ===============================================================
 
 The driver presents junk samples with ``din_valid`` and ``obs_valid`` high
 during a ``dfe_clk`` reset and up to the third edge after its release, so a
@@ -192,7 +222,7 @@ checker reports.
 4.1 List of runs
 ----------------
 
-Ten runs are defined. The table gives their traffic and what each covers.
+Twelve runs are defined. The table gives their traffic and what each covers.
 
 ===========  =========  ===================================================  ============
 Run          Traffic    Checks                                               Covers
@@ -208,25 +238,31 @@ slot         random     slot skipped in lane 1 and repeated in lane 2:       R1
              idles      sticky LANE_ERROR bits, IRQ lane error, outputs
                         under the reloaded counter, host loads of chains
                         4 and 11 that swap on the boundaries of the
-                        reloaded counter, clear
+                        reloaded counter, clear, then a load of chain 4
+                        pending while lane 1 drops the slot-0 sample of
+                        a boundary, which must swap one frame later
 phase        full       5 degree, 0.2 sample loop on chain 6: taps bit for   R3, R4
                         bit, error energy before and after equal to the
                         model and at least 20 dB lower after
 chains       full       chains 9 and 10 of one lane updated in turn with     R5
                         different signals and loops, taps bit for bit
-tone         full       full-scale tone on chain 2 aborts with pivot (2);    R6
+tone         full       full-scale tone on chain 2 aborts with pivot (2),    R6
                         chain 3 updated, then a 6,000 tone aborts and the
                         first taps stay in use and in the store
 rollback     full       rollback refused after reset and with no previous    R7, R12
-                        set, 51 rollbacks refused from 2,500 cycles after
-                        the capture to the swap, one at the swap, rollbacks
-                        accepted after two updates, a second one refused
-                        while the first runs
+                        set, rollbacks back to back from 2,500 cycles
+                        after the capture to the swap all refused, one at
+                        the swap, rollbacks accepted after two updates, a
+                        second one refused while the first runs
 resets       full       section 4.3                                          R8
 quiet        full       chain 13 updated, then din zero with noise on obs    R11
                         aborts with no_signal (4), then an all-zero
                         observation aborts with no_signal, taps kept
 registers    full       section 4.4                                          R7, R8
+correlate    1 idle     36 correlations, section 4.5                         R1
+             in 33
+banks        full       two noisy updates of chain 10, two host sets         R5
+                        loaded into every chain, section 4.6
 ===========  =========  ===================================================  ============
 
 4.2 Commands near their limits
@@ -258,6 +294,9 @@ Case                                   Checks
 ``ahb_hresetn`` for 2 cycles in each   write of DELAY[9] whole or not at all, ID read in
 of cycles 0 to 10 of a write, while    the first cycle after release with no wait state,
 chain 1 updates                        update of chain 1 completes with the model's taps
+``ahb_hresetn`` for 2 cycles in each   in 66 passes, a read of DELAY[3] or a write of
+of cycles 0 to 10 of a write           DELAY[9] in the first cycle after release, its
+                                       data, and the written value read back
 ``ahb_hresetn`` for 2 cycles in each   the 64-bit store word reads either the old or the
 of cycles 0 to 10 of a high-half       new value, ID read in the first cycle after release
 store write
@@ -299,6 +338,48 @@ refused with ERROR and the store unchanged, a command while busy refused,
 and a repeated slot cleared by the clear command.
 
 
+4.5 Correlations
+----------------
+
+The correlate run checks the correlator of every lane. Its loops put the
+peaks of 32 correlations on every lag from 0 to 31 once. Each lane meets
+eight of the 16 positions of the lag sums (lags p and p + 16), four in each
+half, and the size of the peak rises and falls from one correlation of a
+lane to the next (376 to 2,048). A lag sum that is off by one shows only in
+the peak value, which is why the peak moves over every lag. Revision B
+traffic varies the number of cycles between the steps of the correlator.
+The table gives the peak lags by lane, in the order of the run.
+
+======  ================  ================
+Lane    Set 1 peak lags   Set 2 peak lags
+======  ================  ================
+0       0, 17, 2, 19      4, 21, 6, 23
+1       8, 25, 10, 27     12, 29, 14, 31
+2       16, 1, 18, 3      20, 5, 22, 7
+3       24, 9, 26, 11     28, 13, 30, 15
+======  ================  ================
+
+The loops change from set 1 to set 2 at each chain's frame start. Then
+chains 5 and 13 are silenced (zero pattern, no noise), which ties every lag
+at the largest peak of 2,048, so the smallest lag must be reported. The
+next correlation in each of those lanes, of chains 6 and 14, starts at a
+change of the chain's pattern, so a window opened before its boundary
+would see the old pattern.
+
+4.6 Coefficient banks
+---------------------
+
+The banks run first updates chain 10 twice through a loop with 800 LSB of
+observation noise. The noise lets the last vectors of the window move the
+solved taps, and the second update writes store set 0 and bank 0 through
+the solver. The run then loads two host sets into every chain, chains 0 to
+15 in turn, so every tap of both banks of every slot in every lane is
+written. Each tap of a host set differs from the tap that it replaces and
+from the other taps of the set. In the second round tap 1 takes any Q2.8
+value, so its multipliers see every Booth digit. The ``dout`` checker
+confirms each set from the frame in which it must take effect.
+
+
 5. Figures
 ==========
 
@@ -322,37 +403,126 @@ Figure                          Definition                                      
 6. Results
 ==========
 
-The results below are from the bench built by Verilator 5.046 on the RTL
-and run on one thread. The figures of the workload run were 1.0000 samples
-per cycle, latency 9, spread 0 and 4,096 update cycles. The revb run gave
-latency 9, spread 0 and 4,224 update cycles.
+The results below are from the sign-off bench check on the RTL (Verilator
+5.046, one thread for each run). Every run passed. The workload run gave
+1.0000 samples per cycle, a latency of 9 cycles with no spread and an update
+time of 4,096 cycles. The revb run gave a latency of 9 cycles with no spread
+and 4,224 update cycles. The check reported 8.2 s of RTL simulation for the
+twelve runs, against a budget of 40 s. The table gives each run's simulated
+and wall time.
 
 ===========  ================  =============
 Run          Simulated time    Wall time
 ===========  ================  =============
-workload     78 us             1.4 s
-revb         74 us             1.7 s
-slot         14 us             0.3 s
-phase        13 us             0.3 s
+workload     78 us             1.0 s
+revb         74 us             1.0 s
+slot         17 us             0.3 s
+phase        13 us             0.2 s
 chains       15 us             0.3 s
-tone         23 us             0.5 s
+tone         23 us             0.4 s
 rollback     26 us             0.5 s
-resets       55 us             1.2 s
-quiet        25 us             0.4 s
-registers    18 us             0.4 s
+resets       54 us             0.5 s
+quiet        25 us             0.5 s
+registers    18 us             0.2 s
+correlate    241 us            2.5 s
+banks        81 us             0.8 s
 ===========  ================  =============
 
-Each kind of check was shown to fail on a bad input: corrupted expected
-words and lags in copies of the case files, and faults placed at the ports
-of the design in a scratch build (an output bit flipped once, one lane
-delayed a cycle, a slot driven while invalid, a one-cycle ERROR, a wait
-state in reset, the interrupt held low, the first transfer after reset
-dropped, a rollback turned into an ignored opcode, DELAY written wrongly,
-and ready reported late).
+Each kind of check was seen to fail on a bad input: a changed word in a copy
+of the case files, a changed expectation in a scratch copy of the bench, or
+a fault placed in a scratch build of the design, at its ports or as one of
+the mutants of section 7. The table lists the faults and the first check
+that reported each.
+
+=================================================  ==========  ================================
+Fault                                              Run         First report
+=================================================  ==========  ================================
+one tap of chain 0's expected set changed          workload    ``dout`` of chain 0, frame 7
+expected correlation lag plus one                  workload    CORRELATION[0]
+expected correlation peak minus two                workload    CORRELATION[0]
+expected error energy plus one                     phase       error energy against the model
+pivot (2) expected as range (3)                    tone        CHAIN[2]
+no_signal (4) expected as pivot (2)                quiet       CHAIN[13]
+one loop tap of chain 10 changed                   chains      ``dout`` of chain 10
+update count of the second update changed          rollback    store word 2 of chain 5
+one ``dout`` bit inverted once                     workload    ``dout`` of chain 7
+lane 2 output delayed one cycle                    chains      output missing after 9 cycles
+slot driven while ``dout_valid`` is low            slot        stream not zero while invalid
+ERROR response of one cycle                        registers   protocol monitor
+wait state during ``ahb_hresetn``                  resets      protocol monitor
+``ahb_irq`` held low                               tone        no interrupt
+first transfer after ``ahb_hresetn`` lost          resets      ID read
+rollback written as opcode 0                       rollback    refused not reported
+DELAY written with bit 0 inverted                  phase       ``dout`` of chain 6
+``STATUS.dfe_ready`` reported late                 registers   STATUS poll
+every ERROR turned into OKAY                       registers   sub-word write
+result code expected as updated after correlation  correlate   CHAIN[0]
+expected DELAY[3] changed                          resets      first read after ``ahb_hresetn``
+bit 3 of the sums of lags 1 and 17 toggled         correlate   CORRELATION[1]
+peak search in another order of lags               correlate   CORRELATION[5], silent chain
+stale lag sum taken into the peak search           correlate   CORRELATION[1]
+correlation window opened by the command           correlate   CORRELATION[6]
+swap taken at the first sample of a frame          slot        ``dout`` of chain 4
+tap 0 of bank 0 of slot 0 never written            banks       ``dout`` of chain 0
+accumulation ended four vectors early              banks       ``dout`` of chain 10
+one partial product bit of tap 1 lost in lane 0    banks       ``dout`` of chain 1
+=================================================  ==========  ================================
 
 The following are not checked. Scan is held off, and ``scan_out`` is not
-compared. The result code of a chain after a correlation, the reset values
-of DELAY, CORRELATION, IRQ_ENABLE and IRQ_STATUS, and whether the update
-count restarts after a reset are not defined by the interface and are not
-tested. A low-half write to the active set may end with OKAY or ERROR,
-because it only fills the staging register and the interface does not say.
+compared. The reset values of DELAY, CORRELATION and IRQ_ENABLE are not
+read, and whether the update count restarts after a reset is not tested. A
+low-half write to the active set may end with OKAY or ERROR, because it only
+fills the staging register and the interface does not say.
+
+
+7. Mutants
+==========
+
+At each level the sign-off mutants check draws 30 mutants over all modules
+and 20 more in control logic. The lane's are drawn from its RTL and placed
+in all four copies inside the top, and the top's are drawn from the whole
+design, each in one instance. The table gives the catch counts before the
+correlate and banks runs and the checks added to the slot and resets runs,
+and after them.
+
+=======  =======  ========  ========  ========
+Level    Draw     Bar       Before    After
+=======  =======  ========  ========  ========
+lane     all      26 of 30  17        28
+lane     control  14 of 20  14        19
+top      all      26 of 30  25        27
+top      control  14 of 20  14        17
+=======  =======  ========  ========  ========
+
+Each mutant that still survives was run through all twelve runs, which all
+passed, and none can change a port of ``txeq_top`` under the inputs that the
+interface allows. The reasons below follow from the RTL and are not
+equivalence proofs. The table gives the reason for each.
+
+=========  ==========================================  ======================================================
+Mutant     Change                                      Reason it is not seen
+=========  ==========================================  ======================================================
+lane 5     clock of the gate of slot 2, bank 1,        the word is written half a cycle early, into the
+           tap 2 inverted                              inactive bank, which is not read before the next swap,
+                                                       and the top writes no tap of a slot between its swap
+                                                       request and the swap
+lane 28    reset value of the transmit count 256       the count is cleared when a capture is accepted, and
+                                                       the accumulator reads it only after it sees the
+                                                       capture busy
+lane 103   best magnitude of the upper half            the magnitude pipeline is idle in every cycle in which
+           updated in the cycle of a command           a command can be accepted, so the update never happens
+top 3, 96  reset of the accumulator's head unit        the register is loaded again in every cycle, and its
+           register lost or inverted                   value is used only with write flags that reset
+top 12     request wait of three ``hclk`` cycles       the ``dfe_clk`` side arms only after it sees the
+           after ``ahb_hresetn`` dropped               request low, and the shortest legal ``ahb_hresetn``
+                                                       (8 ns) holds it low far longer than the three
+                                                       ``dfe_clk`` cycles that this takes
+top 31     transmit count of lane 0 raised in every    the accumulator is held back for a while but still has
+           cycle without a post                        the taps ready before their swap, and the capture ends
+                                                       up to 256 cycles late, which no later command of the
+                                                       lane meets, since commands do not overlap
+top 93     search flag of lane 3 not cleared at the    the search counter has stopped, the clock gate closes
+           result                                      after done, and the next command clears the flag
+top 101    chain register of the accumulator moved     the register is loaded again by the next command
+           after the last chain                        before any use
+=========  ==========================================  ======================================================

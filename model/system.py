@@ -37,20 +37,22 @@ LOOP_SHIFT     = 14
 GROUP          = 32
 
 MAGIC          = 0x54584551
-HEADER_WORDS   = 4
-CHAIN_WORDS    = 16
-RECORD_WORDS   = 8
 
 RECORD_UPDATE    = 1
 RECORD_CORRELATE = 2
 RECORD_ERROR     = 3
+RECORD_LOOP      = 4
+RECORD_PATTERN   = 5
+
+CORRELATE_LAGS = ([0, 17, 2, 19, 8, 25, 10, 27, 16, 1, 18, 3, 24, 9, 26, 11],
+                  [4, 21, 6, 23, 12, 29, 14, 31, 20, 5, 22, 7, 28, 13, 30, 15])
+
+BANKS_CHAIN    = 10
 
 PATTERN_ZERO   = 0
 PATTERN_FULL   = CHAINS + 1
 PATTERN_TONE   = CHAINS + 2
 PATTERNS       = CHAINS + 3
-
-SWEEP_ORDER    = [SLOTS * (index % 4) + index // 4 for index in range(CHAINS)]
 
 
 # ---- Transmit patterns ----
@@ -92,7 +94,7 @@ def make_patterns():
 # ---- Observation loop ----
 
 def lagrange(delay):
-    """Cubic Lagrange weights of a delay of 1 + mu samples, mu within +-0.5."""
+    """Cubic Lagrange weights of a delay of 1 + mu samples, mu from -0.8 to +0.5."""
     weights = []
     for j in range(LOOP_TAPS):
         w = 1.0
@@ -163,10 +165,12 @@ def cycle_of(traffic, sample):
 class System:
     """Chain state of one bench run and the records it expects."""
 
-    def __init__(self, name, traffic, loops, patterns, pattern_of=None):
-        self.name = name
+    def __init__(self, traffic, loops, patterns, pattern_of=None, obs_offset=OBS_OFFSET):
         self.traffic = traffic
-        self.loops = loops
+        self.obs_offset = obs_offset
+        self.initial_loops = list(loops)
+        self.loops = list(loops)
+        self.alternate_loop = list(loops)
         self.patterns = patterns
         self.pattern = pattern_of or [chain + 1 for chain in range(CHAINS)]
         self.initial_pattern = list(self.pattern)
@@ -189,15 +193,47 @@ class System:
     def obs(self, chain):
         return loop_output(self.loops[chain], chain, self.dout(chain), self.noise[chain])
 
-    def streams(self, lane_index, samples, probe=False):
-        """Cycle streams of one lane as seen at its ports, from reset on.
+    def sequences(self, chain, length, previous=None):
+        """dout and obs of one chain by chain index, from 0 to length - 1.
 
-        With probe set, every sample is replaced by its chain index, so the
-        windows show which samples a capture takes.
+        With previous given, din carries that pattern up to the end of frame 0
+        and the chain's own pattern from frame 1 on, so the equalizer and the
+        loop mix the two patterns at the change. Otherwise the chain is steady.
         """
-        douts = [self.dout(SLOTS * lane_index + slot) for slot in range(SLOTS)]
-        obses = [self.obs(SLOTS * lane_index + slot) for slot in range(SLOTS)]
-        cycles = cycle_of(self.traffic, samples) + LATENCY + OBS_OFFSET + 1
+        loop = self.loops[chain]
+        taps = self.taps[chain]
+        after = self.patterns[self.pattern[chain]]
+        before = after if previous is None else self.patterns[previous]
+        span = loop.integer_delay + LOOP_TAPS + TAPS
+        din = [(before if n < WINDOW else after)[n % WINDOW] for n in range(-span, length)]
+        dout = [None] * (TAPS - 1)
+        dout += [fir.fir_output([din[n - k] for k in range(TAPS)], taps) for n in range(TAPS - 1, len(din))]
+        rounding = 1 << (LOOP_SHIFT - 1)
+        noise = self.noise[chain]
+        dout_seq = dout[span:]
+        obs_seq = []
+        for n in range(length):
+            total_re = 0
+            total_im = 0
+            for j, (c_re, c_im) in enumerate(loop.coefficients):
+                d_re, d_im = dout[span + n - loop.integer_delay - j]
+                total_re += c_re * d_re - c_im * d_im
+                total_im += c_re * d_im + c_im * d_re
+            re = ((total_re + rounding) >> LOOP_SHIFT) + noise_value(chain, n, 0, noise)
+            im = ((total_im + rounding) >> LOOP_SHIFT) + noise_value(chain, n, 1, noise)
+            obs_seq.append((saturate(re), saturate(im)))
+        return dout_seq, obs_seq
+
+    def streams(self, chain, samples, probe=False, previous=None):
+        """Cycle streams of the chain's lane as seen at its ports, from reset on.
+
+        Only the chain's own slot carries data, since a window never takes a
+        sample of another slot. With probe set, every sample is replaced by
+        its chain index, so the windows show which samples a capture takes.
+        """
+        length = samples // SLOTS + 1
+        dout_seq, obs_seq = self.sequences(chain, length, previous)
+        cycles = cycle_of(self.traffic, samples) + LATENCY + self.obs_offset + 1
         din = [(False, False, 0)] * cycles
         index = [0] * cycles
         for sample in range(samples):
@@ -206,28 +242,30 @@ class System:
         flags = lane.din_frames(din)
         dout = [(False, 0, (0, 0), False)] * cycles
         obs = [(False, 0, (0, 0))] * cycles
-        for cycle in range(cycles - LATENCY - OBS_OFFSET):
+        for cycle in range(cycles - LATENCY - self.obs_offset):
             in_reset, valid, slot = din[cycle]
             if not valid:
                 continue
             if probe:
                 x_sample = o_sample = (index[cycle], 0)
+            elif slot == chain % SLOTS:
+                x_sample = dout_seq[index[cycle]]
+                o_sample = obs_seq[index[cycle]]
             else:
-                x_sample = douts[slot][index[cycle] % WINDOW]
-                o_sample = obses[slot][index[cycle] % WINDOW]
+                x_sample = o_sample = (0, 0)
             dout[cycle + LATENCY] = (True, slot, x_sample, flags[cycle][0])
-            obs[cycle + LATENCY + OBS_OFFSET] = (True, slot, o_sample)
+            obs[cycle + LATENCY + self.obs_offset] = (True, slot, o_sample)
         return dout, obs
 
-    def windows(self, chain, x_length, o_length, probe=False):
+    def windows(self, chain, x_length, o_length, probe=False, previous=None):
         """x and o of a capture that starts on the boundary of frame 1."""
         samples = 2 * FRAME_SAMPLES + SLOTS * (x_length + o_length)
-        dout, obs = self.streams(chain // SLOTS, samples, probe)
+        dout, obs = self.streams(chain, samples, probe, previous)
         first = cycle_of(self.traffic, FRAME_SAMPLES) + LATENCY - 64
         return lane.select_windows(dout, obs, chain % SLOTS, first, x_length, o_length)
 
-    def correlate_model(self, chain):
-        x, o, start = self.windows(chain, lane.CORR_SAMPLES, lane.CORR_OBS)
+    def correlate_model(self, chain, previous=None):
+        x, o, start = self.windows(chain, lane.CORR_SAMPLES, lane.CORR_OBS, previous=previous)
         return lane.correlate(x, o)
 
     def observation_start(self, chain):
@@ -253,13 +291,31 @@ class System:
         return result
 
     def sweep(self):
-        for chain in SWEEP_ORDER:
+        for chain in covacc.SWEEP_ORDER:
             self.update(chain)
 
-    def correlate(self, chain):
-        lag, peak = self.correlate_model(chain)
+    def correlate(self, chain, pattern=None):
+        """Correlation of the chain, or with pattern given, one whose window
+        starts at the change to that pattern."""
+        previous = None
+        if pattern is not None:
+            previous = self.pattern[chain]
+            self.switch(chain, pattern=pattern)
+        lag, peak = self.correlate_model(chain, previous)
         self.delay[chain] = lag
-        self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, 0, 0, 0, 0, 0])
+        self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, int(pattern is not None), 0, 0, 0, 0])
+
+    def switch_pattern(self, chain, pattern):
+        """The bench changes the pattern and waits until it is in use."""
+        self.switch(chain, pattern=pattern)
+        self.records.append([RECORD_PATTERN << 8 | chain, 0, 0, 0, 0, 0, 0, 0])
+
+    def switch_loop(self, chain, loop):
+        """The bench changes the loop and its noise at the chain's next frame."""
+        self.loops[chain] = loop
+        self.alternate_loop[chain] = loop
+        self.switch(chain, noise=loop.noise)
+        self.records.append([RECORD_LOOP << 8 | chain, 0, 0, 0, 0, 0, 0, 0])
 
     def error(self, chain):
         """Error energy of obs against din over one steady window."""
@@ -288,21 +344,28 @@ class System:
 
     # Bench file
     def words(self):
-        header = [MAGIC, 1 if self.traffic == "b" else 0, OBS_OFFSET, len(self.records)]
+        header = [MAGIC, 1 if self.traffic == "b" else 0, self.obs_offset, len(self.records)]
         body = []
-        for chain, loop in enumerate(self.loops):
+        for chain, loop in enumerate(self.initial_loops):
             entry = [self.initial_pattern[chain], loop.integer_delay, self.initial_noise[chain], LOOP_SHIFT]
-            for c_re, c_im in loop.coefficients:
-                entry += [c_re & 0xFFFFFFFF, c_im & 0xFFFFFFFF]
+            entry += loop_words(loop)
             entry += [self.setting[chain], self.alternate_pattern[chain], self.alternate_noise[chain],
                       self.alignment(chain)]
+            entry += [self.alternate_loop[chain].integer_delay] + loop_words(self.alternate_loop[chain])
             body += entry
         for record in self.records:
             body += record
         return header + body
 
 
-# ---- Store words ----
+# ---- Record words ----
+
+def loop_words(loop):
+    out = []
+    for c_re, c_im in loop.coefficients:
+        out += [c_re & 0xFFFFFFFF, c_im & 0xFFFFFFFF]
+    return out
+
 
 def split_words(words):
     out = []
@@ -314,7 +377,7 @@ def split_words(words):
 # ---- Runs ----
 
 def run_workload(loops, patterns):
-    system = System("workload", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.correlate(0)
     system.sweep()
     return system
@@ -323,19 +386,19 @@ def run_workload(loops, patterns):
 def run_revb(loops, patterns):
     pattern_of = [chain + 1 for chain in range(CHAINS)]
     pattern_of[14] = PATTERN_ZERO
-    system = System("revb", "b", loops, patterns, pattern_of)
+    system = System("b", loops, patterns, pattern_of)
     system.sweep()
     return system
 
 
 def run_slot(loops, patterns):
-    return System("slot", "a", loops, patterns)
+    return System("a", loops, patterns)
 
 
 def run_phase(loops, patterns):
     loops = list(loops)
     loops[6] = Loop(gain=0.9, degrees=5.0, mu=0.2, integer_delay=2, noise=2)
-    system = System("phase", "a", loops, patterns)
+    system = System("a", loops, patterns)
     before = system.error(6)
     system.update(6)
     system.record_error(6, before)
@@ -343,7 +406,7 @@ def run_phase(loops, patterns):
 
 
 def run_chains(loops, patterns):
-    system = System("chains", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.update(9)
     system.update(10)
     return system
@@ -352,7 +415,7 @@ def run_chains(loops, patterns):
 def run_tone(loops, patterns):
     pattern_of = [chain + 1 for chain in range(CHAINS)]
     pattern_of[2] = PATTERN_FULL
-    system = System("tone", "a", loops, patterns, pattern_of)
+    system = System("a", loops, patterns, pattern_of)
     system.update(2)
     system.update(3)
     system.switch(3, pattern=PATTERN_TONE)
@@ -361,15 +424,64 @@ def run_tone(loops, patterns):
 
 
 def run_rollback(loops, patterns):
-    system = System("rollback", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.update(5)
+    # Another chain's signal makes the second set differ from the first.
     system.switch(5, pattern=12)
     system.update(5)
     return system
 
 
+def correlate_loops(seed, lags, noises):
+    """Loops whose correlation peaks sit at the given lags, for an
+    observation offset of 2 cycles, where a peak lies near D + 1 + mu."""
+    rng = np.random.default_rng(seed)
+    loops = []
+    for chain in range(CHAINS):
+        lag = lags[chain]
+        mu = -0.8 if lag == 0 else rng.uniform(-0.3, 0.3)
+        loops.append(Loop(gain=rng.uniform(0.6, 0.95), degrees=rng.uniform(-170, 170),
+                          mu=mu, integer_delay=max(lag - 1, 0), noise=noises[chain % SLOTS]))
+    return loops
+
+
+def run_correlate(loops, patterns):
+    # Each lane meets eight positions of the lag sums, p and p + 16 in turn,
+    # and the four lanes together meet all 32 lags. Peak sizes rise and fall
+    # from one correlation of a lane to the next. Revision B traffic varies
+    # the cycles between the steps of the correlator.
+    first = correlate_loops(11, CORRELATE_LAGS[0], (0, 2500, 600, 3500))
+    second = correlate_loops(12, CORRELATE_LAGS[1], (1200, 0, 3000, 300))
+    order = [SLOTS * lane_index + slot for slot in range(SLOTS) for lane_index in range(CHAINS // SLOTS)]
+    system = System("b", first, patterns, obs_offset=2)
+    for chain in order:
+        system.correlate(chain)
+    for chain in order:
+        system.switch_loop(chain, second[chain])
+    for chain in order:
+        system.correlate(chain)
+
+    # A silent chain ties every lag at the largest peak. The next correlation
+    # of its lane starts at a change of pattern.
+    for chain in (5, 13):
+        system.switch_pattern(chain, PATTERN_ZERO)
+        system.correlate(chain)
+        system.correlate(chain + 1, pattern=(chain + 8) % CHAINS + 1)
+    return system
+
+
+def run_banks(loops, patterns):
+    # The noise lets the last vectors of a window move the taps.
+    loops = list(loops)
+    loops[BANKS_CHAIN] = Loop(gain=0.85, degrees=-20.0, mu=0.25, integer_delay=1, noise=800)
+    system = System("a", loops, patterns)
+    system.update(BANKS_CHAIN)
+    system.update(BANKS_CHAIN)
+    return system
+
+
 def run_resets(loops, patterns):
-    system = System("resets", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.update(1)
     return system
 
@@ -377,7 +489,7 @@ def run_resets(loops, patterns):
 def run_quiet(loops, patterns):
     loops = list(loops)
     loops[13] = Loop(gain=0.88, degrees=-12.0, mu=-0.15, integer_delay=3, noise=3)
-    system = System("quiet", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.update(13)
     system.switch(13, pattern=PATTERN_ZERO)
     system.update(13)
@@ -387,7 +499,7 @@ def run_quiet(loops, patterns):
 
 
 def run_registers(loops, patterns):
-    system = System("registers", "a", loops, patterns)
+    system = System("a", loops, patterns)
     system.update(7)
     return system
 
@@ -403,6 +515,8 @@ RUNS = {
     "resets":    run_resets,
     "quiet":     run_quiet,
     "registers": run_registers,
+    "correlate": run_correlate,
+    "banks":     run_banks,
 }
 
 

@@ -12,7 +12,7 @@ module txeq_tb;
 
   localparam int          LATENCY          = 9;
   localparam int          LOOP_TAPS        = 4;
-  localparam int          LOOP_HISTORY     = 16;
+  localparam int          LOOP_HISTORY     = 40;
   localparam int          OBS_STAGES       = 16;
   localparam int          RING             = 64;
   localparam int          QUEUE            = 32;
@@ -21,13 +21,13 @@ module txeq_tb;
   localparam int          AHB_TIMEOUT      = 256;
   localparam real         HCLK_PERIOD      = 4.0;
   localparam real         HCLK_PHASE       = 1.371;
-  localparam real         WATCHDOG_NS      = 250000.0;
+  localparam real         WATCHDOG_NS      = 400000.0;
 
   localparam logic [31:0] MAGIC            = 32'h5458_4551;
   localparam int          PATTERN_BASE     = 2;
   localparam int          PATTERN_WORDS    = PATTERN_BASE + 24 * WINDOW;
   localparam int          HEADER_WORDS     = 4;
-  localparam int          CHAIN_WORDS      = 16;
+  localparam int          CHAIN_WORDS      = 25;
   localparam int          RECORD_WORDS     = 8;
   localparam int          RUN_WORDS        = 2048;
   localparam int          RECORD_BASE      = HEADER_WORDS + CHAINS * CHAIN_WORDS;
@@ -35,6 +35,8 @@ module txeq_tb;
   localparam int          RECORD_UPDATE    = 1;
   localparam int          RECORD_CORRELATE = 2;
   localparam int          RECORD_ERROR     = 3;
+  localparam int          RECORD_LOOP      = 4;
+  localparam int          RECORD_PATTERN   = 5;
 
   localparam int          TRAFFIC_FULL     = 0;
   localparam int          TRAFFIC_REVB     = 1;
@@ -193,6 +195,9 @@ module txeq_tb;
   int  alternate_pattern  [CHAINS];
   int  alternate_noise    [CHAINS];
   int  alignment          [CHAINS];
+  int  alternate_delay    [CHAINS];
+  int  alternate_coef_re  [CHAINS][LOOP_TAPS];
+  int  alternate_coef_im  [CHAINS][LOOP_TAPS];
 
   function automatic int signed_word(logic [31:0] word);
     return int'($signed(word));
@@ -224,7 +229,13 @@ module txeq_tb;
       alternate_pattern[c] = int'(run_words[base + 13]);
       alternate_noise[c]   = int'(run_words[base + 14]);
       alignment[c]         = signed_word(run_words[base + 15]);
-      if (loop_delay[c] + LOOP_TAPS > LOOP_HISTORY) fail("loop delay too long for the bench history");
+      alternate_delay[c]   = int'(run_words[base + 16]);
+      for (int j = 0; j < LOOP_TAPS; j++) begin
+        alternate_coef_re[c][j] = signed_word(run_words[base + 17 + 2 * j]);
+        alternate_coef_im[c][j] = signed_word(run_words[base + 18 + 2 * j]);
+      end
+      if (loop_delay[c] + LOOP_TAPS > LOOP_HISTORY || alternate_delay[c] + LOOP_TAPS > LOOP_HISTORY)
+        fail("loop delay too long for the bench history");
     end
   endtask
 
@@ -423,6 +434,7 @@ module txeq_tb;
   longint      loop_index     [CHAINS];
   int          noise_now      [CHAINS];
   int          noise_next     [CHAINS];
+  bit          loop_next      [CHAINS];
   longint      error_sum      [CHAINS];
   longint      error_frame    [CHAINS][FRAME_SLOTS];
   int          error_frames   [CHAINS];
@@ -474,6 +486,7 @@ module txeq_tb;
     foreach (noise_now[c]) begin
       noise_now[c]  = 0;
       noise_next[c] = 0;
+      loop_next[c]  = 1'b0;
     end
     foreach (first_edge[c, f]) first_edge[c][f] = -1;
     foreach (error_frame[c, f]) error_frame[c][f] = -1;
@@ -540,7 +553,15 @@ module txeq_tb;
     end
     hist_re[c][0] = part_re(word);
     hist_im[c][0] = part_im(word);
+
+    // Noise and loop change at the chain's frame start
     if (m == 0) noise_now[c] = noise_next[c];
+    if (m == 0 && loop_next[c]) begin
+      loop_delay[c]   = alternate_delay[c];
+      loop_coef_re[c] = alternate_coef_re[c];
+      loop_coef_im[c] = alternate_coef_im[c];
+      loop_next[c]    = 1'b0;
+    end
     for (int j = 0; j < LOOP_TAPS; j++) begin
       total_re += loop_coef_re[c][j] * hist_re[c][loop_delay[c] + j] - loop_coef_im[c][j] * hist_im[c][loop_delay[c] + j];
       total_im += loop_coef_re[c][j] * hist_im[c][loop_delay[c] + j] + loop_coef_im[c][j] * hist_re[c][loop_delay[c] + j];
@@ -1065,12 +1086,16 @@ module txeq_tb;
     logic [31:0] status;
     take_record(RECORD_CORRELATE, c, base);
     wait_window(c / SLOTS, frame);
+
+    // The new pattern starts with the boundary that opens the window
+    if (run_words[base + 3] != 0) pattern_next[c] = alternate_pattern[c];
     command(OP_CORRELATE, c);
     check_window(c / SLOTS, frame);
     wait_event(IRQ_DONE, 3 * frame_cycles, status);
     expect_register(REG_CORRELATION + 12'(4 * c), {11'h0, run_words[base + 2][12:0], 3'h0, run_words[base + 1][4:0]},
                     32'h001F_FF1F, $sformatf("CORRELATION[%0d]", c));
     expect_register(REG_DELAY + 12'(4 * c), run_words[base + 1], 32'h1F, $sformatf("DELAY[%0d] after correlation", c));
+    check_chain(c);
     $display("correlation of chain %0d: lag %0d peak %0d", c, run_words[base + 1], run_words[base + 2]);
   endtask
 
@@ -1101,6 +1126,51 @@ module txeq_tb;
     check_chain(c);
   endtask
 
+  // Host set with every tap changed from the bank that it replaces. With
+  // wide set, tap 1 takes any Q2.8 value, so its multipliers see every digit.
+  logic [31:0] tap_random = 32'h7A95_5EED;
+
+  task automatic random_part(input int low, input int high, output int value);
+    tap_random = xorshift(tap_random);
+    value = low + int'(tap_random % 32'(high - low + 1));
+  endtask
+
+  task automatic host_load(input int c, input bit wide);
+    int          set = 1 - chain_active[c];
+    int          re;
+    int          im;
+    logic [19:0] old_tap;
+    logic [19:0] tap [TAPS];
+    logic [63:0] words [4];
+    logic        error;
+    for (int k = 0; k < TAPS; k++) begin
+      random_part(k == CENTRE ? 128 : -160, k == CENTRE ? 383 : 159, re);
+      random_part(-160, 159, im);
+      if (wide && k == 1) begin
+        random_part(-512, 511, re);
+        random_part(-512, 511, im);
+      end
+      if (set_known[c][set]) old_tap = set_words[c][set][k / 3][20 * (k % 3) +: 20];
+      else old_tap = (k == CENTRE) ? 20'(1 << (COEF_FRAC + 10)) : 20'h0;
+      tap[k] = {10'(re), 10'(im)};
+      for (int j = 0; j < k; j++)
+        if (tap[k] == tap[j]) tap[k][9:0] = tap[k][9:0] + 10'd1;
+      if (tap[k][19:10] == old_tap[19:10]) tap[k][19:10] = tap[k][19:10] + 10'd1;
+      if (tap[k][9:0] == old_tap[9:0]) tap[k][9:0] = tap[k][9:0] + 10'd1;
+    end
+    words = '{default: 64'h0};
+    for (int k = 0; k < TAPS; k++) words[k / 3][20 * (k % 3) +: 20] = tap[k];
+    words[2] = 64'(32'h0000_0100 | (32'(c) << 16));
+    for (int w = 0; w < 4; w++) begin
+      store_write(c, set, w, words[w], error);
+      if (error) fail($sformatf("store write of word %0d of chain %0d set %0d refused", w, c, set));
+    end
+    set_words[c][set] = words;
+    set_known[c][set] = 1'b1;
+    chain_valid[c][set] = 1'b1;
+    swap_back(c, OP_LOAD);
+  endtask
+
   task automatic write_delays(input int skip_chain);
     for (int c = 0; c < CHAINS; c++)
       if (c != skip_chain) write_register(REG_DELAY + 12'(4 * c), 32'(delay_setting[c]));
@@ -1111,6 +1181,10 @@ module txeq_tb;
     pattern_next[c] = pattern;
     started = pattern_frame[c];
     while (pattern_frame[c] == started) @(posedge dfe_clk);
+  endtask
+
+  task automatic wait_loops();
+    foreach (loop_next[c]) while (loop_next[c]) @(posedge dfe_clk);
   endtask
 
   task automatic set_noise(input int c, input int amplitude);
@@ -1269,6 +1343,46 @@ module txeq_tb;
     finish_run(32'h0);
   endtask
 
+  // Correlations in the order of the records, with loop and pattern changes
+  task automatic run_correlate();
+    int base;
+    int kind;
+    int chain;
+    start_run(TRAFFIC_REVB);
+    while (record_next < record_count) begin
+      base  = RECORD_BASE + record_next * RECORD_WORDS;
+      kind  = int'(run_words[base][15:8]);
+      chain = int'(run_words[base][7:0]);
+      if (kind == RECORD_LOOP) begin
+        take_record(RECORD_LOOP, chain, base);
+        noise_next[chain] = alternate_noise[chain];
+        loop_next[chain]  = 1'b1;
+      end else if (kind == RECORD_PATTERN) begin
+        take_record(RECORD_PATTERN, chain, base);
+        wait_loops();
+        set_pattern(chain, alternate_pattern[chain]);
+      end else begin
+        wait_loops();
+        correlate_chain(chain);
+      end
+    end
+    finish_run(32'h0);
+  endtask
+
+  // Both banks of every chain written with new taps, after two updates of one
+  // chain that also write the solver's set 0
+  task automatic run_banks();
+    int chain;
+    start_run(TRAFFIC_FULL);
+    write_delays(-1);
+    chain = int'(run_words[RECORD_BASE][7:0]);
+    update_chain(chain);
+    update_chain(chain);
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < CHAINS; c++) host_load(c, round == 1);
+    finish_run(32'h0);
+  endtask
+
   task automatic run_chains();
     start_run(TRAFFIC_FULL);
     write_delays(-1);
@@ -1394,6 +1508,8 @@ module txeq_tb;
     logic [63:0] word2;
     logic        error;
     logic [31:0] status;
+    int          set;
+    int          frame;
     start_run(TRAFFIC_RANDOM);
     write_register(REG_IRQ_ENABLE, 32'hF);
     wait_dfe(3000);
@@ -1434,9 +1550,26 @@ module txeq_tb;
     expect_register(REG_LANE_ERROR, 32'h0, 32'hFFF, "LANE_ERROR after clear");
     write_register(REG_IRQ_STATUS, IRQ_LANE);
     wait_irq_low(16);
-    skip_at[1] = stream_count[1] + 700;
-    wait_dfe(1500);
-    wait_event(IRQ_LANE, 64, status);
+
+    // Lane 1 drops the slot-0 sample of the next boundary while a load of
+    // chain 4 is pending. That frame has no boundary sample, so the swap
+    // waits for the following one.
+    set = 1 - chain_active[4];
+    set_words[4][set] = '{word0 ^ 64'h5_0000_0000, word1 ^ 64'h3_0801, word2, 64'h0};
+    for (int w = 0; w < 4; w++) store_write(4, set, w, set_words[4][set][w], error);
+    set_known[4][set]   = 1'b1;
+    chain_valid[4][set] = 1'b1;
+    arm(4, set_words[4][set][0], set_words[4][set][1]);
+    wait_window(1, frame);
+    skip_at[1] = stream_count[1] + (FRAME_SAMPLES - lane_count[1]) % FRAME_SAMPLES;
+    command(OP_LOAD, 4);
+    check_window(1, frame);
+    wait_event(IRQ_DONE | IRQ_LANE, 3 * frame_cycles, status);
+    check_swap(4, frame + 1, "loaded");
+    chain_active[4] = set;
+    chain_result[4] = RESULT_LOADED;
+    check_chain(4);
+    if (slot_events[1] != 2) fail("bench slot event at the boundary not as planned");
     expect_register(REG_LANE_ERROR, 32'h8, 32'hFFF, "LANE_ERROR after a second slot event");
     command(OP_CLEAR, 0);
     wait_dfe(FRAME_SAMPLES);
@@ -1562,7 +1695,8 @@ module txeq_tb;
     // A write of the active set ends with ERROR. The low half only fills the
     // staging register, so either response is taken for it.
     ahb_access(store_address(3, 1, 0, 0), 1'b1, 3'd2, 32'h1234_5678, data, error);
-    $display("low-half write to the active set ended with %s", error ? "ERROR" : "OKAY");
+    if (error) $display("low-half write to the active set ended with ERROR");
+    else $display("low-half write to the active set ended with OKAY");
     expect_error(store_address(3, 1, 0, 1), 1'b1, 3'd2, 32'h0876_5432, "high-half write to the active set");
     check_store(3, 1);
     check_chain(3);
@@ -1671,6 +1805,27 @@ module txeq_tb;
       if (data[4:0] !== old_value[4:0] && data[4:0] !== ~old_value[4:0])
         fail($sformatf("DELAY[9] reads %0h after a reset in cycle %0d of its write", data, k));
     end
+
+    // A transfer behind dfe_clk in the first cycle after the release is
+    // carried out on its own, whatever the reset did to the one before it.
+    // The clocks drift against each other, so the passes meet the crossing
+    // at different phases.
+    write_register(REG_DELAY + 12'(4 * 3), 32'h15);
+    for (int k = 0; k < 66; k++) begin
+      hclk_reset_during_write(k % 11, REG_DELAY + 12'(4 * 9), 32'(k % 16));
+      if (k % 2 == 0) begin
+        ahb_cycle(REG_DELAY + 12'(4 * 3), 1'b0, 3'd2, 32'h0, data, error, waits);
+        if (error !== 1'b0 || data[4:0] !== 5'h15)
+          fail($sformatf("DELAY[3] read in the first cycle after ahb_hresetn gives %0h, error %0b (pass %0d)", data, error, k));
+      end else begin
+        ahb_cycle(REG_DELAY + 12'(4 * 9), 1'b1, 3'd2, 32'(k % 16 + 16), data, error, waits);
+        if (error !== 1'b0) fail($sformatf("first write after ahb_hresetn ended with ERROR (pass %0d)", k));
+        read_register(REG_DELAY + 12'(4 * 9), data);
+        if (data[4:0] !== 5'(k % 16 + 16))
+          fail($sformatf("DELAY[9] reads %0h after a write in the first cycle after ahb_hresetn (pass %0d)", data, k));
+      end
+    end
+
     write_register(REG_DELAY + 12'(4 * 9), 32'(delay_setting[9]));
     wait_event(IRQ_DONE, 4 * frame_cycles / 3, data);
     finish_update(1, base, frame + 1);
@@ -1826,6 +1981,8 @@ module txeq_tb;
       "resets":    run_resets();
       "quiet":     run_quiet();
       "registers": run_registers();
+      "correlate": run_correlate();
+      "banks":     run_banks();
       default:     fail($sformatf("unknown run %s", test));
     endcase
     if (errors == 0) begin
