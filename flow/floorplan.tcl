@@ -126,6 +126,16 @@ if {$level eq "txeq_lane"} {
     $keep setSoft
   }
 
+  # ---- Ceded quarter ----
+  # The northeast quarter belongs to the serializer's lane logic. The router
+  # sees the bounding box, so every routing layer is obstructed there.
+  set notch [list [expr {round($half_w * $dbu)}] [expr {round($half_h * $dbu)}] \
+                  [expr {round($width * $dbu)}]  [expr {round($height * $dbu)}]]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+
   # ---- Top SRAMs ----
   # The SRAMs stand at the arm's east edge with their pins facing west into
   # the logic: the covariance banks low, beside the accumulator, and the tap
