@@ -596,22 +596,34 @@ The L covers 3/4 x 368 x 184 = 50,800 um2.
 9.4 Measured sizes
 ------------------
 
-The measured figures are entered here from the first synthesis and
-placement.
+The measured figures below come from the placed lane (run 002, commit
+b75eb02) and the placed top (run 003, commit f7e7a4c). Cells are placed
+standard cells without taps, and the lane's cell area includes the scan
+flops. They replace the planning estimate, and the outline joins the limits
+once the RTL is frozen.
 
-==========================  ===================  ===========
+==========================  ===================  =====================
 Quantity                    Planning estimate    Measured
-==========================  ===================  ===========
+==========================  ===================  =====================
 TAPS                        5                    4
-lane cells                  26,000               pending
-lane cell area              3,100 um2            pending
-lane core                   113 x 77 um          pending
-lane utilization            52%                  pending
-top cells                   18,000               pending
-top logic region            57 x 88 um           pending
-bounding box W x H          368 x 184 um         pending
-L area                      50,800 um2           pending
-==========================  ===================  ===========
+lane cells                  26,000               30,796
+lane cell area              3,100 um2            4,287 um2
+lane core                   113 x 77 um          113.4 x 97.2 um
+lane die                    --                   115.56 x 99.36 um
+lane utilization            52%                  51.9%
+top cells                   18,000               42,132
+top logic region            57 x 88 um           87 x 104 um arm and 72 x 99 um column
+bounding box W x H          368 x 184 um         438.48 x 219.24 um
+L area                      50,800 um2           72,100 um2
+==========================  ===================  =====================
+
+The lane's core is 0.86 as high as it is wide, so that two lane rows and
+their channel give the box's height (2 x 99.36 + 10 + 2 x 5 = 218.7 um,
+rounded up to 219.24 um). Three lanes then fill 377 um of the lower leg's
+438 um, and the rest, between ``u_lane2`` and ``u_lane3``, holds top logic
+beside the arm. The top's own logic, 39,432 logic cells after synthesis,
+is about twice the plan's estimate and does not fit the arm alone
+(*TXEQ design review*, R14, and run 003).
 
 
 10. Power

@@ -1,57 +1,65 @@
 # ============================================================================
-# layout_picture.py : PNG picture of a placed or routed DEF
+# layout_picture.py : PNG of a placed level, coloured by unit
 # ============================================================================
 #
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
-#        [-rd extra_lefs=A.lef,B.lef,...] [-rd width=PIXELS]
-
-import glob
-import os
+# Usage: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd png=FILE
+# The boxes come from scripts/unit_boxes.tcl.
 
 import klayout.db as db
 import klayout.lay as lay
 
-# ---- Inputs ----
-def_file = globals().get("def")
-png_file = globals().get("png")
-width    = int(globals().get("width", "900"))
-extra    = globals().get("extra_lefs", "")
+# ---- Colours ----
+fixed   = {"macro": 0x404040, "tap": 0xc0c0c0, "top": 0x2080ff, "pin": 0xff0000, "die": 0x000000}
+palette = [0x2ca02c, 0x1f77b4, 0xff7f0e, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22]
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
-lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs += sorted(glob.glob(os.path.join(platform, "fakeram*.lef")))
-lefs += [name for name in extra.split(",") if name]
+# ---- Shapes ----
+layout = db.Layout()
+layout.dbu = 0.001
+cell = layout.create_cell("PICTURE")
+layers = {}
+scale = 1.0
 
-# ---- Read ----
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/0)"
+for line in open(boxes):
+    fields = line.split()
+    group = fields[0]
+    x0, y0, x1, y1 = (int(value) for value in fields[1:5])
+    if group == "die":
+        scale = 1000.0 / int(fields[5])
+    if group not in layers:
+        layers[group] = layout.layer(len(layers) + 1, 0, group)
+    box = db.Box(int(x0 * scale), int(y0 * scale), int(x1 * scale), int(y1 * scale))
+    shapes = cell.shapes(layers[group])
+    if group == "die":
+        corners = [db.Point(box.left, box.bottom), db.Point(box.right, box.bottom),
+                   db.Point(box.right, box.top), db.Point(box.left, box.top),
+                   db.Point(box.left, box.bottom)]
+        shapes.insert(db.Path(corners, 200))
+    elif group == "pin":
+        shapes.insert(box.enlarged(300, 300))
+    else:
+        shapes.insert(box)
 
+# ---- View ----
 view = lay.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
+view.show_layout(layout, False)
+free = 0
+for group, index in layers.items():
+    node = lay.LayerPropertiesNode()
+    node.source_layer_index = index
+    node.source = f"{index + 1}/0"
+    colour = fixed.get(group)
+    if colour is None:
+        colour = palette[free % len(palette)]
+        free += 1
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    node.name = group
+    view.insert_layer(view.end_layers(), node)
+    print(f"{group:12s} #{colour:06x}")
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-
-# Cell outlines only: the power grid and the pins of every layer would hide
-# the placement.
-layers = view.begin_layers()
-while not layers.at_end():
-    node = layers.current().dup()
-    node.visible = node.source_layer == 235
-    node.fill_color = 0x4060c0
-    node.frame_color = 0x203070
-    view.set_layer_properties(layers, node)
-    layers.next()
-
-# ---- Picture ----
-box = view.active_cellview().cell.dbbox()
-height = int(width * box.height() / box.width())
-view.zoom_box(box)
-view.save_image(png_file, width, height)
-print(f"wrote {png_file} ({width} x {height})")
+view.max_hier()
+view.zoom_fit()
+view.save_image(png, 1400, 1000)

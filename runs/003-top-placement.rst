@@ -1,0 +1,83 @@
+.. ============================================================================
+.. 003-top-placement.rst : top synthesis, floorplan and placement trial
+.. ============================================================================
+
+Run 003: top synthesis, floorplan and placement trial
+=====================================================
+
+The top was synthesized with the lane as a black box and placed with the
+placed lane's abstract (``make LEVEL=txeq_top place``, commit f7e7a4c).
+Timing is at SS in functional mode with ideal clocks.
+
+Synthesis and the accumulator
+-----------------------------
+
+The first synthesis at four taps gave 59,009 cells, over the size bar of
+54,000 (1.5 times the planned ceiling of 36,000). The accumulator held
+39,111 of them in four multiply-accumulate units. It was changed to sum only
+row 0 of R and the vector p and to derive the other rows at the window's end
+(review row R14), which left the bank words unchanged.
+
+=========================  ===========  ===========
+Figure                     Before R14   After R14
+=========================  ===========  ===========
+top cells                  59,009       41,562
+logic cells (no buffers)   56,441       39,432
+flops                      5,816        4,704
+accumulator cells          39,111       21,629
+=========================  ===========  ===========
+
+Floorplan
+---------
+
+The outline is an L in a 438.5 x 219.2 um box, with its northeast quarter
+ceded. Its height is two lanes (99.4 um each), the 10 um channel between
+them and the edge margins, and its width twice that. Three lanes in a row
+need only 377 um of the lower leg, so ``u_lane3`` stands at the east end
+under the notch and the 72 um between ``u_lane2`` and ``u_lane3`` is top
+logic, as is the arm east of ``u_lane0`` (about 87 x 104 um). The top's own
+logic, about 5,500 um2 with its SRAMs, does not fit the arm alone at a
+workable density. This departs from the plan, whose estimate of the top
+logic was 2,700 um2.
+
+Placement
+---------
+
+The placement gives the following figures. The first timing is with
+placement parasitics; the second is after the congestion estimate by global
+routing, which the stage runs but does not keep.
+
+=========================================  ============
+Figure                                     Value
+=========================================  ============
+placed cells                               42,132
+scan                                       4,702 flops, chains 0 to 7 of 575 or 576 top flops, chain 8 of 95
+setup WNS, placement parasitics            -32.4 ps
+hold WNS, placement parasitics             +31.9 ps
+setup WNS after the global route estimate  -1,318 ps
+global route overflow                      55,365 (usage 22.3%)
+=========================================  ============
+
+The worst path with placement parasitics runs from the accumulator's
+``index_q`` counter through 24 cells to ``cmd_valid[3]``, the command
+strobe toward ``u_lane3``:
+
+::
+
+    Startpoint: u_covacc/index_q[0]_reg
+    Endpoint: u_covacc/cmd_valid[3]_reg
+         1   16.65   36.84   63.71  967.43 v place3408/Y (BUFx6f_ASAP7_75t_R)
+                                    -32.43   slack (VIOLATED)
+
+The overflow lay mostly in the ceded quarter (x 240 to 300 um, y 120 to
+180 um of the congestion report): nets between the arm and the column were
+routed straight across the notch, which has no rows but had routing tracks
+in the router's view. One multiply-accumulate unit was also split between
+the arm and the column. The floorplan now obstructs every routing layer over
+the ceded quarter. A trial with two placement fences (accumulator and AHB
+slave in the column, the rest in the arm) stopped in global placement with
+GPL-0305 (divergence), so the fences were not kept.
+
+Not run: timing repair, clock tree, routing. The -1,318 ps figure shows
+that the top is not routable as placed, and the floorplan of the top logic
+is the next work.

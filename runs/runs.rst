@@ -1,0 +1,103 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Each row is one run of the project's flow. Slack is at the slow corner in
+functional mode, from the stage's own timing report. A dash marks a figure
+that the stage does not produce. Records of the runs that decided something
+are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - lane
+     - 02cc0a3
+     - synthesis at 4, 5 and 6 taps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 30,868 / 36,453 / 40,947
+     - 5,346 / 6,041 / 6,670
+   * - 002a
+     - lane
+     - first RTL, 5 taps
+     - placement, core aspect 0.68
+     - -4.9
+     - -26.6
+     - +18.2
+     - --
+     - --
+     - 36,261
+     - 13,430 core
+   * - 002b
+     - lane
+     - first RTL, 5 taps
+     - placement, core aspect 0.86
+     - -22.3
+     - -700
+     - +21.8
+     - --
+     - --
+     - 36,219
+     - 12,475 core
+   * - 002c
+     - lane
+     - b75eb02
+     - placement, 4 taps
+     - +174.5
+     - 0
+     - +20.1
+     - 0
+     - --
+     - 30,796
+     - 11,022 core
+   * - 003a
+     - top
+     - first RTL, 5 taps
+     - placement, no repair
+     - -772
+     - -2,688,827
+     - +31.7
+     - --
+     - --
+     - 71,211
+     - 96,820 core
+   * - 003b
+     - top
+     - f7e7a4c
+     - placement, no repair
+     - -32.4 (-1,318 after global route)
+     - -201,835 after global route
+     - +31.9
+     - 55,365
+     - --
+     - 42,132
+     - 94,716 core
+
+The records:
+
+- ``001-first-synthesis.rst``: cell counts at each tap count and the choice of four taps.
+- ``002-lane-placement.rst``: the lane's din port fix and its placement at four taps.
+- ``003-top-placement.rst``: the accumulator's size, the top's floorplan and its placement trial.
+
+Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
+before the tap count was set, so their commit is given as the first RTL.
+Area is the core area of the floorplan, or the synthesized cell area for
+run 001.
