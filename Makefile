@@ -23,7 +23,7 @@ SDC      := $(SDC_FUNC) $(SDC_SHIFT)
 # Every stage keeps its log, and a failing tool fails the stage.
 run = set -o pipefail; $(1) 2>&1 | tee $(BUILD)/$(2).log
 
-.PHONY: synth floorplan pdn place abstract check bench ci ci-group-flow ci-group-signoff clean
+.PHONY: synth floorplan pdn place abstract picture check bench ci ci-group-flow ci-group-signoff clean
 .DELETE_ON_ERROR:
 
 # ---- Stages ----
@@ -53,6 +53,12 @@ $(BUILD)/views/$(LEVEL).lef: flow/abstract.tcl $(BUILD)/$(VIEW_STAGE).odb $(SETT
 	for corner in SS TT FF; do \
 	  $(call run,CORNER=$$corner $(OPENROAD) flow/abstract.tcl,views_$$corner) || exit 1; \
 	done
+
+# ---- Pictures ----
+# The placed level, coloured by unit, for the documents.
+picture: $(BUILD)/place.odb
+	ODB=$(BUILD)/place.odb OUT=$(BUILD)/unit_boxes.txt $(OPENROAD) scripts/unit_boxes.tcl > $(BUILD)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/unit_boxes.txt -rd png=doc/images/$(LEVEL)_place.png
 
 # ---- Checks ----
 check: $(BUILD)/place.odb
