@@ -70,13 +70,19 @@ strobe toward ``u_lane3``:
                                     -32.43   slack (VIOLATED)
 
 The overflow lay mostly in the ceded quarter (x 240 to 300 um, y 120 to
-180 um of the congestion report): nets between the arm and the column were
-routed straight across the notch, which has no rows but had routing tracks
-in the router's view. One multiply-accumulate unit was also split between
+180 um of the congestion report, entries such as ``capacity:0 usage:1``).
+The router gives that area no capacity, yet it routed nets between the arm
+and the column straight across it, because the only legal way between them
+is the 10 um horizontal channel, which also carries ``din``, ``dout`` and
+``u_lane3``'s top bus. One multiply-accumulate unit was also split between
 the arm and the column. The floorplan now obstructs every routing layer over
-the ceded quarter. A trial with two placement fences (accumulator and AHB
+the ceded quarter, so that detailed routing can never use it, but a rerun
+gave the same global route resources, so the obstruction alone does not
+remove the overflow. A trial with two placement fences (accumulator and AHB
 slave in the column, the rest in the arm) stopped in global placement with
-GPL-0305 (divergence), so the fences were not kept.
+GPL-0305 (divergence), so the fences were not kept. The accumulator and the
+solver exchange the covariance banks, so they belong in one region, and the
+next floorplan must give the top logic one connected region.
 
 Not run: timing repair, clock tree, routing. The -1,318 ps figure shows
 that the top is not routable as placed, and the floorplan of the top logic
