@@ -57,10 +57,11 @@ and on the top's netlist. Coverage, gate-level simulation, equivalence,
 crossings, timing with parasitics, layout and the decks have not run.
 
 The top is not routable as placed: the global route estimate overflows,
-mostly where nets between the arm and the lower leg crossed the ceded
-quarter, which is now obstructed. Its floorplan is the next work, followed
-by the clock trees, routing and the first whole sign-off run of both
-levels.
+mostly where nets between the top logic in the arm and in the lower leg
+crossed the ceded quarter, since the 10 um horizontal channel is the only
+legal way between them. The top logic needs one connected region, and that
+floorplan is the next work, followed by the clock trees, routing and the
+first whole sign-off run of both levels.
 
 ## Documents
 
