@@ -560,6 +560,14 @@ read path of ``u_lane3`` runs around the notch. Inside the top logic the
 accumulator lies along the south side, with the covariance SRAMs, the solver
 and the tap store to the north and the AHB slave at the southwest corner.
 
+As built, the top logic is about twice the size planned and does not fit
+the arm alone (section 9.4). ``u_lane2`` and ``u_lane3`` therefore stand
+together at the east end of the lower leg, and the space the lower leg has
+left over, between ``u_lane1`` and ``u_lane2``, lies right below the arm and
+holds the rest of the top logic, with the AHB slave at its south end by its
+pins. The two parts of the top logic join across the horizontal channel,
+so that no net between them has to pass the ceded quarter (run 003).
+
 9.2 Pins and channels
 ---------------------
 
@@ -612,7 +620,7 @@ lane core                   113 x 77 um          113.4 x 97.2 um
 lane die                    --                   115.56 x 99.36 um
 lane utilization            52%                  51.9%
 top cells                   18,000               42,132
-top logic region            57 x 88 um           87 x 104 um arm and 72 x 99 um column
+top logic region            57 x 88 um           87 x 104 um arm and 52 x 99 um below it
 bounding box W x H          368 x 184 um         438.48 x 219.24 um
 L area                      50,800 um2           72,100 um2
 ==========================  ===================  =====================
@@ -620,8 +628,8 @@ L area                      50,800 um2           72,100 um2
 The lane's core is 0.86 as high as it is wide, so that two lane rows and
 their channel give the box's height (2 x 99.36 + 10 + 2 x 5 = 218.7 um,
 rounded up to 219.24 um). Three lanes then fill 377 um of the lower leg's
-438 um, and the rest, between ``u_lane2`` and ``u_lane3``, holds top logic
-beside the arm. The top's own logic, 39,432 logic cells after synthesis,
+438 um, and the rest, between ``u_lane1`` and ``u_lane2``, holds top logic
+below the arm. The top's own logic, 39,432 logic cells after synthesis,
 is about twice the plan's estimate and does not fit the arm alone
 (*TXEQ design review*, R14, and run 003).
 

@@ -79,9 +79,10 @@ if {$level eq "txeq_lane"} {
   # The bounding box is twice as wide as it is high, and its northeast
   # quarter is ceded. Its height is two lanes, the channel between them and
   # the edge margins. u_lane1, u_lane2 and u_lane3 stand along the south
-  # edge with u_lane3 at the east end, and u_lane0 above u_lane1. The top
-  # logic takes the arm east of u_lane0 and the space left between u_lane2
-  # and u_lane3.
+  # edge, u_lane1 at the west end and u_lane2 and u_lane3 at the east end,
+  # and u_lane0 above u_lane1. The top logic takes the arm east of u_lane0
+  # and the space left between u_lane1 and u_lane2, which lies right below
+  # the arm, so that the two parts join across the horizontal channel.
   set lane   [[ord::get_db] findMaster txeq_lane]
   set lane_w [expr {[$lane getWidth] / double($dbu)}]
   set lane_h [expr {[$lane getHeight] / double($dbu)}]
@@ -107,7 +108,7 @@ if {$level eq "txeq_lane"} {
   # ---- Lanes ----
   set lane_places [list \
     u_lane1 $edge $edge \
-    u_lane2 [expr {$edge + $lane_w + $gap}] $edge \
+    u_lane2 [expr {$width - $edge - 2 * $lane_w - $gap}] $edge \
     u_lane3 [expr {$width - $edge - $lane_w}] $edge \
     u_lane0 $edge [expr {$edge + $lane_h + $gap}]]
   foreach {name x y} $lane_places {

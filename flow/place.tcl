@@ -92,12 +92,24 @@ foreach {clock count} [split $::env(SCAN_CLOCKS) " :"] {
     set k [lindex $ports $stripe 1]
     set members [lrange $located [expr {$stripe * $total / $count}] \
                                  [expr {($stripe + 1) * $total / $count - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set order [concat \
-      [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]] \
-      [lsort -integer -increasing -index 1 [lrange $members $half end]]]
-
     set port [$block findBTerm "scan_out\[$k\]"]
+
+    # The chain ends at the stripe's end nearest its scan_out pin: it runs
+    # away from the pin along the west half and back along the east half.
+    set half [expr {[llength $members] / 2}]
+    set port_y [[$port getBBox] yMin]
+    set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    if {$port_y > $centre_y} {
+      set away -decreasing
+      set back -increasing
+    } else {
+      set away -increasing
+      set back -decreasing
+    }
+    set order [concat \
+      [lsort -integer $away -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -integer $back -index 1 [lrange $members $half end]]]
+
     set driver [[$port getNet] getFirstOutput]
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$k]
