@@ -84,6 +84,35 @@ GPL-0305 (divergence), so the fences were not kept. The accumulator and the
 solver exchange the covariance banks, so they belong in one region, and the
 next floorplan must give the top logic one connected region.
 
-Not run: timing repair, clock tree, routing. The -1,318 ps figure shows
-that the top is not routable as placed, and the floorplan of the top logic
-is the next work.
+Second floorplan
+----------------
+
+``u_lane2`` was moved to the east end beside ``u_lane3``, so that the space
+left in the lower leg lies between ``u_lane1`` and ``u_lane2``, right below
+the arm, and the two parts of the top logic join across the horizontal
+channel. The placement then had no overflow. Its worst paths ran from the
+last flop of a scan chain, at the north end of the top logic, to its
+``scan_out`` pin on the south edge (-75.0 ps against the 400 ps that the
+functional SDC gives the scan ports). The stitching was changed to end every
+chain at the end of its stripe nearest its ``scan_out`` pin (the lane's
+order is unchanged, since its pins are on the north edge), and the third
+run met setup at placement.
+
+================================  ============  ============  ============
+Figure                            First         Second        Third
+================================  ============  ============  ============
+``u_lane2`` at x (um)             130.56        192.38        192.38
+chain ends                        north         north         nearest pin
+setup WNS, placement parasitics   -32.4 ps      -75.0 ps      +3.0 ps
+worst path                        accumulator   scan_out[5]   scan_out[5]
+worst path not to a scan port     -32.4 ps      +79.5 ps      +71.6 ps
+hold WNS                          +31.9 ps      +29.5 ps      +31.4 ps
+setup WNS after global route      -1,318 ps     -467.8 ps     -120.1 ps
+global route overflow             55,365        0             0
+global route usage                22.3%         17.4%         17.6%
+================================  ============  ============  ============
+
+The first run used commit f7e7a4c, the second the floorplan of commit
+e42d82c with the earlier stitching, and the third commit e42d82c. Not run: timing repair, clock tree,
+routing. The -120.1 ps after the global route estimate (TNS -1,698 ps) is
+what timing repair has to recover in the next pass.

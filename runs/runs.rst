@@ -90,12 +90,34 @@ are listed below the table.
      - --
      - 42,132
      - 94,716 core
+   * - 003c
+     - top
+     - e42d82c
+     - placement, u_lane2 moved east
+     - -75.0 (scan_out), +79.5 otherwise
+     - --
+     - +29.5
+     - 0
+     - --
+     - 41,513
+     - 94,716 core
+   * - 003d
+     - top
+     - e42d82c
+     - placement, chains end by their pins
+     - +3.0 (-120.1 after global route)
+     - 0 (-1,698 after global route)
+     - +31.4
+     - 0
+     - --
+     - 41,583
+     - 94,716 core
 
 The records:
 
 - ``001-first-synthesis.rst``: cell counts at each tap count and the choice of four taps.
 - ``002-lane-placement.rst``: the lane's din port fix and its placement at four taps.
-- ``003-top-placement.rst``: the accumulator's size, the top's floorplan and its placement trial.
+- ``003-top-placement.rst``: the accumulator's size, the top's floorplans and placements.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -41,8 +41,9 @@ so they are estimates and not sign-off results.
 | Lane hold slack at placement | | +20.1 ps | runs/002-lane-placement.rst |
 | Lane utilization | 52% | 51.9% | runs/002-lane-placement.rst |
 | Lane routing overflow (global route estimate) | none | 0 | runs/002-lane-placement.rst |
-| Top setup slack at placement | period 1,017.25 ps | -32.4 ps with placement parasitics, -1,318 ps after the global route estimate | runs/003-top-placement.rst |
-| Top routing overflow (global route estimate) | none | 55,365 | runs/003-top-placement.rst |
+| Top setup slack at placement | period 1,017.25 ps | +3.0 ps with placement parasitics, -120.1 ps after the global route estimate | runs/003-top-placement.rst (run 003d) |
+| Top hold slack at placement | | +31.4 ps | run 003d |
+| Top routing overflow (global route estimate) | none | 0 (17.6% used) | run 003d |
 | Top own logic cells (synthesis) | at most 54,000 (1.5 x 36,000) | 39,432 | runs/003-top-placement.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (no timing repair yet) | `make targets` on the placed levels |
 | Outline | L in a 2:1 box | 438.5 x 219.2 um box | runs/003-top-placement.rst |
@@ -56,12 +57,11 @@ mutants caught, top 27 of 30 and 17 of 20), and `--early` on the placed lane
 and on the top's netlist. Coverage, gate-level simulation, equivalence,
 crossings, timing with parasitics, layout and the decks have not run.
 
-The top is not routable as placed: the global route estimate overflows,
-mostly where nets between the top logic in the arm and in the lower leg
-crossed the ceded quarter, since the 10 um horizontal channel is the only
-legal way between them. The top logic needs one connected region, and that
-floorplan is the next work, followed by the clock trees, routing and the
-first whole sign-off run of both levels.
+The top logic is about twice the size planned and does not fit the arm
+alone, so it also takes the lower leg's leftover space right below the arm,
+with `u_lane2` and `u_lane3` together at the east end (run 003). The next
+work is timing repair and the clock tree of the top, routing of both
+levels and the first whole sign-off run of each.
 
 ## Documents
 
