@@ -141,3 +141,4 @@ clean:
 
 # ---- Own checks ----
 include flow/checks.mk
+include flow/backend.mk

@@ -80,8 +80,8 @@ SS       306               391               85
 FF       174               231               57
 =======  ================  ================  =========
 
-Detailed routing took five iterations (5,797 violations after the first,
-then 230, 5 and 0 in the last three) and left 144,205 um of signal wire
+Detailed routing took five iterations (5,797, 537, 230, 5 and 0
+violations) and left 144,205 um of signal wire
 and 298,679 vias. The four stages took 18 min 0 s together, of which the
 detailed router took 13 min 46 s and the clock tree about 1.5 min. The
 sign-off run took 4 min 49 s.
@@ -140,7 +140,7 @@ On placement estimates these paths had more than the 6 ps margin, so hold
 repair left them alone. The second pass lowers every input's ``-min``
 delay by 15 ps in the flow's own sessions before each repair, and the
 committed SDC is unchanged. All input hold paths then passed, at a cost
-of 186 more hold buffers and 14 ps of setup at SS.
+of 107 more hold buffers and 12.5 ps of setup at SS.
 
 The table compares the two passes at sign-off.
 

@@ -112,12 +112,24 @@ are listed below the table.
      - --
      - 41,583
      - 94,716 core
+   * - 004
+     - lane
+     - 8cfa8de with flow/cts.tcl, route.tcl, finish.tcl
+     - routed, GDS, sign-off timing and layout
+     - +113.2 (SS, extracted)
+     - 0
+     - -4.1 (FF, 2 endpoints)
+     - 0
+     - 0
+     - 32,950
+     - 11,022 core
 
 The records:
 
 - ``001-first-synthesis.rst``: cell counts at each tap count and the choice of four taps.
 - ``002-lane-placement.rst``: the lane's din port fix and its placement at four taps.
 - ``003-top-placement.rst``: the accumulator's size, the top's floorplans and placements.
+- ``004-lane-backend.rst``: the lane's clock tree, routing, GDS and sign-off of timing and layout.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -1,0 +1,47 @@
+# ============================================================================
+# backend.mk : clock tree, routing and GDS stages of one level
+# ============================================================================
+
+.PHONY: cts route finish gds
+
+# ---- Stages ----
+cts:    $(BUILD)/cts.odb
+route:  $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds:    $(BUILD)/final.gds
+
+$(BUILD)/cts.odb: flow/cts.tcl $(BUILD)/place.odb $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+$(BUILD)/route.odb: flow/route.tcl $(BUILD)/cts.odb $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(SETTINGS)
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# ---- Stream out ----
+# KLayout finds the LEFs through the technology file, so a copy of the
+# platform's is written with absolute paths. The SRAM has no layout and
+# stays an empty cell.
+PYTHON_EXE      ?= python3
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS        := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+SRAMS_txeq_lane := fakeram_256x64
+SRAMS_txeq_top  := fakeram_32x46 fakeram7_128x64
+MACRO_LEFS      := $(foreach sram,$(SRAMS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(sram).lef) \
+                   $(if $(filter txeq_top,$(LEVEL)),build/txeq_lane/views/txeq_lane.lef)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --reference-dir $(BUILD) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,gds)

@@ -24,7 +24,8 @@ placement is in `doc/images/txeq_top_place.png`.
 ## Status
 
 Revision A is at its trial netlist: full-size RTL, testbench and both levels
-placed. Nothing is routed and nothing is signed off. The RTL is not frozen.
+placed, and a first pass of the lane through routing to GDS. Nothing is
+signed off. The RTL is not frozen.
 
 The table gives each target of the specification against what was measured,
 with the run that measured it. Placement figures are at SS in functional
@@ -41,13 +42,15 @@ so they are estimates and not sign-off results.
 | Lane hold slack at placement | | +20.1 ps | runs/002-lane-placement.rst |
 | Lane utilization | 52% | 51.9% | runs/002-lane-placement.rst |
 | Lane routing overflow (global route estimate) | none | 0 | runs/002-lane-placement.rst |
+| Lane after routing, sign-off timing | setup and hold at every corner | setup +113.2 ps SS; hold +8.3 ps SS, -4.1 ps FF at 2 SRAM data pins | runs/004-lane-backend.rst |
+| Lane after routing, sign-off layout | clean | routing 0 violations, IR drop 0.55% (limit 1.0%), power 27.3 mW at TT | runs/004-lane-backend.rst |
 | Top setup slack at placement | period 1,017.25 ps | +3.0 ps with placement parasitics, -120.1 ps after the global route estimate | runs/003-top-placement.rst (run 003d) |
 | Top hold slack at placement | | +31.4 ps | run 003d |
 | Top routing overflow (global route estimate) | none | 0 (17.6% used) | run 003d |
 | Top own logic cells (synthesis) | at most 54,000 (1.5 x 36,000) | 39,432 | runs/003-top-placement.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (no timing repair yet) | `make targets` on the placed levels |
 | Outline | L in a 2:1 box | 438.5 x 219.2 um box | runs/003-top-placement.rst |
-| Clock trees, routing, IR drop, DRC, LVS | | not run | |
+| Top clock tree and routing; DRC and LVS of either level | | not run | |
 | Revision B | 1,013.76 MHz by ECO | not started | |
 
 No whole `signoff run` has been made yet, since neither level is routed, so
@@ -59,9 +62,11 @@ crossings, timing with parasitics, layout and the decks have not run.
 
 The top logic is about twice the size planned and does not fit the arm
 alone, so it also takes the lower leg's leftover space right below the arm,
-with `u_lane2` and `u_lane3` together at the east end (run 003). The next
-work is timing repair and the clock tree of the top, routing of both
-levels and the first whole sign-off run of each.
+with `u_lane2` and `u_lane3` together at the east end (run 003). The lane
+was routed once (run 004): of the timing and layout checks of `signoff`
+only hold fails, by 4.1 ps at two SRAM data pins at FF. The next work is
+the lane's SRAM clock tap, timing repair and the clock tree of the top,
+routing of the top and the first whole sign-off run of each level.
 
 ## Documents
 
