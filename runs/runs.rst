@@ -114,7 +114,7 @@ are listed below the table.
      - 94,716 core
    * - 004
      - lane
-     - 8cfa8de with flow/cts.tcl, route.tcl, finish.tcl
+     - placement of 002c, back end of 609833d
      - routed, GDS, sign-off timing and layout
      - +113.2 (SS, extracted)
      - 0
