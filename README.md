@@ -48,17 +48,18 @@ so they are estimates and not sign-off results.
 | Top hold slack at placement | | +31.4 ps | run 003d |
 | Top routing overflow (global route estimate) | none | 0 (17.6% used) | run 003d |
 | Top own logic cells (synthesis) | at most 54,000 (1.5 x 36,000) | 39,432 | runs/003-top-placement.rst |
-| SLVT share | at most 28% of cells | 0% at both levels (no timing repair yet) | `make targets` on the placed levels |
+| SLVT share | at most 28% of cells | 0% at both levels; the lane's repair after its clock tree needed none | `make targets` on the placed levels, run 004 |
 | Outline | L in a 2:1 box | 438.5 x 219.2 um box | runs/003-top-placement.rst |
 | Top clock tree and routing; DRC and LVS of either level | | not run | |
 | Revision B | 1,013.76 MHz by ECO | not started | |
 
-No whole `signoff run` has been made yet, since neither level is routed, so
+No whole `signoff run` has been made yet, since the top is not routed, so
 `signoff/pending` does not exist yet. What CI runs of `signoff` passes:
 lock, design, bench and mutants on both levels (lane 28 of 30 and 19 of 20
 mutants caught, top 27 of 30 and 17 of 20), and `--early` on the placed lane
-and on the top's netlist. Coverage, gate-level simulation, equivalence,
-crossings, timing with parasitics, layout and the decks have not run.
+and on the top's netlist. The timing and layout groups have run on the
+routed lane only (run 004). Coverage, gate-level simulation, equivalence,
+crossings and the decks (DRC, LVS) have not run at either level.
 
 The top logic is about twice the size planned and does not fit the arm
 alone, so it also takes the lower leg's leftover space right below the arm,
