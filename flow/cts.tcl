@@ -110,6 +110,16 @@ foreach pattern $dont_use {
 # the tree is extracted, the flops behind the input ports are clocked up to
 # 10 ps later than the placement estimate shows.
 set_input_delay {*}[at_mean_arrival dfe_clk] -min -15 [all_inputs -no_clocks]
+
+# The SRAM inputs are repaired against 20 ps more hold uncertainty than the
+# constraints give (28 ps in place of 8). Their clock pins are joined to a
+# leaf after the tree, and routing that leaf took up to 14 ps from the
+# placement estimate of the wd_in paths.
+set sram_clock_pins {}
+foreach entry $sram_pins {
+  lappend sram_clock_pins [[[lindex $entry 0] getInst] getName]/clk
+}
+set_clock_uncertainty -hold 28 [get_pins $sram_clock_pins]
 repair_timing -setup -hold -hold_margin 6 -max_utilization 70 -verbose
 detailed_placement
 

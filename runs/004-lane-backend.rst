@@ -10,11 +10,13 @@ was taken through the clock tree, routing, fill and stream-out with
 ``flow/cts.tcl``, ``flow/route.tcl`` and ``flow/finish.tcl`` (``make cts
 route finish gds``, rules in ``flow/backend.mk``), in a scratch copy of the
 tree at 8 threads. Each result was checked with ``signoff run
-signoff/txeq_lane.toml --only timing,layout``. The lane was run twice. The
-second pass differs only in the input hold allowance described in
-section 4, and its scripts are the ones in ``flow/``. Setup, the clocks,
-the electrical limits, routing, power and IR pass. Hold misses by 4.1 ps at
-two SRAM data pins at FF.
+signoff/txeq_lane.toml --only timing,layout``. The lane was run three times. The
+second pass differs from the first only in the input hold allowance of
+section 4, and the third adds the SRAM hold margin of section 6. The
+scripts in ``flow/`` are those of the third pass. Setup, the clocks,
+the electrical limits, routing, power and IR pass. Hold missed by 4.1 ps at
+two SRAM data pins at FF, and a third pass with a larger hold margin at
+the SRAM inputs (section 6) passes every timing and layout check.
 
 1. Flow
 -------
@@ -181,10 +183,41 @@ well. The next pass can hang the SRAM clock pins on an earlier tap of the
 register tree, or give the SRAM's data and address pins their own hold
 allowance ahead of repair.
 
-6. Open items
+6. Hold at the SRAM inputs, third pass
+--------------------------------------
+
+The SRAM clock pins are joined to their register leaf only after the
+tree, and the routed leaf and data nets reach the SRAM later than the
+placement estimate shows. The estimate of ``wd_in[45]`` after the tree
+read +9.8 ps at FF, while the routed ``wd_in`` pins missed by 4.1 ps. The
+loss of about 14 ps is more than the 6 ps hold margin of the repair.
+
+The third pass sets a hold uncertainty of 28 ps on the two SRAM clock
+pins in the repair session of ``flow/cts.tcl``, in place of the clock's
+8 ps, so that every SRAM input is repaired with 20 ps more margin. The
+committed SDC is unchanged. The tree stage inserted 1,508 and 2 hold
+buffers (1,255 before). Setup at SS fell by 82 ps. The worst setup
+path now runs from the input ``cap_rd_addr[9]`` through six hold buffers
+to ``u_capture/obs_count[9]_reg``.
+
+The table compares the second and third passes at sign-off.
+
+=====================  ===========  ===========
+Figure                 Second pass  Third pass
+=====================  ===========  ===========
+setup SS (ps)          +113.2       +31.3
+setup TT (ps)          +229.8       +228.3
+hold SS (ps)           +8.3         +9.6
+hold TT (ps)           +5.0         +6.2
+hold FF (ps)           -4.1         +2.1
+failing endpoints FF   2            0
+=====================  ===========  ===========
+
+7. Open items
 -------------
 
-* The two hold misses of section 5, at FF only.
+* Hold at FF has 2.1 ps left after the third pass, less than the 4 to
+  6 ps that flat timing at the top can take.
 * ``drc`` and ``lvs`` were not run, nor the function and logic groups.
 * Hold figures of the flow's own sessions read some 7 ps better than a
   fresh session on the same database (+10.1 against +3.4 ps at SS after

@@ -123,6 +123,17 @@ are listed below the table.
      - 0
      - 32,950
      - 11,022 core
+   * - 004b
+     - lane
+     - placement of 002c, back end of the next commit
+     - routed, GDS, sign-off timing and layout
+     - +31.3 (SS, extracted)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - --
+     - 11,022 core
 
 The records:
 

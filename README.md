@@ -42,7 +42,7 @@ so they are estimates and not sign-off results.
 | Lane hold slack at placement | | +20.1 ps | runs/002-lane-placement.rst |
 | Lane utilization | 52% | 51.9% | runs/002-lane-placement.rst |
 | Lane routing overflow (global route estimate) | none | 0 | runs/002-lane-placement.rst |
-| Lane after routing, sign-off timing | setup and hold at every corner | setup +113.2 ps SS; hold +8.3 ps SS, -4.1 ps FF at 2 SRAM data pins | runs/004-lane-backend.rst |
+| Lane after routing, sign-off timing | setup and hold at every corner | setup +31.3 ps SS; hold +9.6 ps SS, +2.1 ps FF | runs/004-lane-backend.rst (third pass) |
 | Lane after routing, sign-off layout | clean | routing 0 violations, IR drop 0.55% (limit 1.0%), power 27.3 mW at TT | runs/004-lane-backend.rst |
 | Top setup slack at placement | period 1,017.25 ps | +3.0 ps with placement parasitics, -120.1 ps after the global route estimate | runs/003-top-placement.rst (run 003d) |
 | Top hold slack at placement | | +31.4 ps | run 003d |
@@ -64,10 +64,12 @@ crossings and the decks (DRC, LVS) have not run at either level.
 The top logic is about twice the size planned and does not fit the arm
 alone, so it also takes the lower leg's leftover space right below the arm,
 with `u_lane2` and `u_lane3` together at the east end (run 003). The lane
-was routed once (run 004): of the timing and layout checks of `signoff`
-only hold fails, by 4.1 ps at two SRAM data pins at FF. The next work is
-the lane's SRAM clock tap, timing repair and the clock tree of the top,
-routing of the top and the first whole sign-off run of each level.
+was routed to GDS (run 004): in its third pass every timing and layout
+check of `signoff` passes (slack, clocks, electrical, sdc, constrained,
+exceptions, corners, parasitics, placement, macros, grid, routing, power,
+IR), with hold at FF only 2.1 ps inside its limit. The next work is timing
+repair and the clock tree of the top, routing of the top, the decks and the
+first whole sign-off run of each level.
 
 ## Documents
 
