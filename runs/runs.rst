@@ -125,7 +125,7 @@ are listed below the table.
      - 11,022 core
    * - 004b
      - lane
-     - placement of 002c, back end of the next commit
+     - placement of 002c, back end of e222a5a
      - routed, GDS, sign-off timing and layout
      - +31.3 (SS, extracted)
      - 0
