@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze: the lane's die at 52% utilization, 115.56 x 99.36 um
+[[goal]]
+figure = "die_area_um2"
+max    = 11500

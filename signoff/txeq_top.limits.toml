@@ -93,3 +93,9 @@ max    = 0
 [[goal]]
 figure = "bench_update_cycles"
 max    = 6000
+
+# Outline at RTL freeze: the L's 2:1 bounding box, 438.48 x 219.24 um, from two
+# lane heights, the channel and the edge margins
+[[goal]]
+figure = "die_area_um2"
+max    = 96200
