@@ -6,13 +6,14 @@ SHELL := /bin/bash
 LEVEL ?= txeq_lane
 include flow/$(LEVEL).mk
 
-export LEVEL
+export LEVEL THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
 
 BUILD    := build/$(LEVEL)
 YOSYS    := yosys
-OPENROAD := openroad -no_init -exit -threads 8
+THREADS  ?= 8
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
 PYTHON   := python3
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1) 2>/dev/null)

@@ -4,7 +4,8 @@
 
 set level     $::env(LEVEL)
 set build_dir build/$level
-set threads   8
+# Runs repeat exactly only at a fixed thread count, 8 unless THREADS is set.
+set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ---- Kit ----
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
