@@ -176,7 +176,7 @@ coef_addr              in     5      bits 4:3 slot, bits 2:0 tap
 coef_data              in     20     ``{hr, hi}``
 coef_swap              in     4      request a bank swap of a slot at the next frame boundary
 cmd_valid              in     1      command strobe, one cycle
-cmd_op                 in     2      0 capture, 1 correlate, 2 clear errors, 3 no operation
+cmd_op                 in     2      0 capture, 1 correlate, 2 clear errors, 3 abort
 cmd_slot               in     2      chain of the capture or correlation
 cmd_delay              in     5      loop delay D of a capture
 sts_cap_busy           out    1      capture accepted and not yet complete
@@ -259,9 +259,9 @@ in the cycle after its word is written. The capture is complete, and
 ``sts_cap_busy`` falls, in the cycle in which the second count reaches 512.
 The windows are then kept until the next capture is accepted.
 
-A capture completes only when both windows are in, and it has no timeout.
-Without ``din`` traffic or observation return in its slot it stays busy
-until a reset of the ``dfe_clk`` domain.
+A capture completes only when both windows are in. Without ``din`` traffic
+or observation return in its slot it stays busy until an abort command
+(section 3.6) or a reset of the ``dfe_clk`` domain.
 
 3.4 Capture read
 ----------------
@@ -303,10 +303,25 @@ sample of the same index in the other stream. With both streams in slot
 rotation, the result is right when ``x[k]`` and ``o[k]`` arrive at most 31
 samples of the chain apart, for every k. A stream that runs further ahead
 can overwrite a sign before it is used. ``sts_err[2]`` is then set, and the
-result is wrong. As with a capture, there is no timeout, and a correlation
-without its samples stays busy until a reset of the ``dfe_clk`` domain.
+result is wrong. As with a capture, a correlation without its samples stays
+busy until an abort command or a reset of the ``dfe_clk`` domain.
 
-3.6 Errors
+3.6 Abort
+---------
+
+An abort command (``cmd_op = 3``) on ``cmd_valid`` in cycle t ends the
+capture and the correlation in progress. ``sts_cap_busy`` and
+``sts_cor_busy`` fall in cycle t+2. No ``sts_cor_done`` pulse is given, even
+for a correlation that would have completed in that cycle, and
+``sts_cor_lag`` and ``sts_cor_peak`` keep their old values. The capture
+counts keep the values reached, and the SRAMs keep every word written before
+cycle t+2. A word assembled but not yet posted is dropped. An abort with
+nothing in progress does nothing, and an abort is never refused, so it sets
+no ``sts_err`` bit. The equalizer, the banks and pending swaps are not
+affected. The top sends an abort only when a command times out
+(section 4.1).
+
+3.7 Errors
 ----------
 
 ``sts_err`` bits are sticky. A sample on ``din`` in cycle t whose slot does

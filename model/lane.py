@@ -15,6 +15,7 @@ SEARCH_CYCLES = 38
 OP_CAPTURE    = 0
 OP_CORRELATE  = 1
 OP_CLEAR      = 2
+OP_ABORT      = 3
 
 
 # ---- Sample and word formats ----
@@ -178,8 +179,15 @@ class Capture:
         self.pending = [False, False]
         self.count = [0, 0]
 
-    def step(self, accept, slot, delay, dout, obs, reads):
+    def step(self, accept, slot, delay, dout, obs, reads, abort=False):
         """One cycle. Returns True when a held word was lost."""
+        lost = self.run(accept, slot, delay, dout, obs, reads)
+        if abort and self.busy:
+            self.busy = False
+            self.pending = [False, False]
+        return lost
+
+    def run(self, accept, slot, delay, dout, obs, reads):
         if accept:
             self.busy = True
             self.armed = True
@@ -263,8 +271,20 @@ class Correlator:
         self.sums = [[0, 0] for _ in range(CORR_LAGS)]
         self.finish_in = None
 
-    def step(self, accept, slot, dout, obs):
+    def step(self, accept, slot, dout, obs, abort=False):
         """One cycle. Returns True when a sign buffer overran."""
+        # An abort keeps the last result and gives no done
+        lag, peak = self.lag, self.peak
+        busy = self.busy
+        overrun = self.run(accept, slot, dout, obs)
+        if abort and busy:
+            self.lag, self.peak = lag, peak
+            self.busy = False
+            self.done = False
+            self.finish_in = None
+        return overrun
+
+    def run(self, accept, slot, dout, obs):
         self.done = False
         if accept:
             self.reset_run(slot)
@@ -425,6 +445,7 @@ class LaneModel:
         capture_cmd = cmd is not None and cmd[0] == OP_CAPTURE
         correlate_cmd = cmd is not None and cmd[0] == OP_CORRELATE
         clear = cmd is not None and cmd[0] == OP_CLEAR
+        abort = cmd is not None and cmd[0] == OP_ABORT
         capture_accept = capture_cmd and not self.capture.busy
         correlate_accept = correlate_cmd and not self.correlator.busy
         refused = (capture_cmd and self.capture.busy) or (correlate_cmd and self.correlator.busy)
@@ -448,8 +469,8 @@ class LaneModel:
         if rst_q:
             slot = cmd[1] if cmd else 0
             delay = cmd[2] if cmd else 0
-            lost = self.capture.step(capture_accept, slot, delay, dout, self.obs, reads)
-            overrun = self.correlator.step(correlate_accept, slot, dout, self.obs)
+            lost = self.capture.step(capture_accept, slot, delay, dout, self.obs, reads, abort)
+            overrun = self.correlator.step(correlate_accept, slot, dout, self.obs, abort)
             self.err_refused = (self.err_refused and not clear) or refused
             self.err_overrun = (self.err_overrun and not clear) or lost or overrun
             arriving = ([mismatch] + self.slot_error_pipe)[-1]

@@ -8,6 +8,7 @@ module txeq_capture (
   input  logic        scan_en,
 
   input  logic        start,
+  input  logic        abort,
   input  logic [1:0]  slot,
   input  logic [4:0]  delay,
 
@@ -85,7 +86,7 @@ module txeq_capture (
       seek  <= 1'b0;
       open  <= 1'b0;
     end else if (busy) begin
-      busy  <= ~finish;
+      busy  <= ~finish & ~abort;
       armed <= armed & ~boundary;
       seek  <= (seek | boundary) & ~first;
       open  <= open | first;
@@ -103,7 +104,8 @@ module txeq_capture (
 
   // ---- Word assembly and posting ----
   // The read port has priority. A complete word waits in word[] until a
-  // cycle without a read of its SRAM, and a newer word overwrites it.
+  // cycle without a read of its SRAM, and a newer word overwrites it. An
+  // abort drops the waiting word, because the writer's clock stops with busy.
   logic [27:0] low     [2];
   logic [55:0] word    [2];
   logic [7:0]  address [2];
@@ -139,7 +141,7 @@ module txeq_capture (
         pending[w] <= 1'b0;
         count[w]   <= '0;
       end else begin
-        pending[w] <= complete[w] | (pending[w] & read[w]);
+        pending[w] <= (complete[w] | (pending[w] & read[w])) & ~abort;
         count[w]   <= count_next[w];
       end
     end

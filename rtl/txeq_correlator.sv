@@ -10,6 +10,7 @@ module txeq_correlator
   input  logic        scan_en,
 
   input  logic        start,
+  input  logic        abort,
   input  logic [1:0]  slot,
 
   input  logic        tx_valid,
@@ -77,13 +78,13 @@ module txeq_correlator
       seek  <= 1'b0;
       open  <= 1'b0;
     end else begin
-      done <= finish;
+      done <= finish & ~abort;
       if (accept) begin
         busy  <= 1'b1;
         armed <= 1'b1;
         seek  <= 1'b0;
         open  <= 1'b0;
-      end else if (finish) begin
+      end else if (finish || abort) begin
         busy <= 1'b0;
       end else if (busy) begin
         armed <= armed & ~boundary;
@@ -270,8 +271,10 @@ module txeq_correlator
   assign issue = searching & ~search_count[RING_BITS];
   assign upper = best_magnitude[1] > best_magnitude[0];
 
+  // An abort also clears finish, which would otherwise wait behind the
+  // stopped clock and pulse done at the next accept.
   always_ff @(posedge clk_corr) begin
-    if (!rst_n || accept) begin
+    if (!rst_n || accept || abort) begin
       searching       <= 1'b0;
       select_valid    <= 1'b0;
       absolute_valid  <= 1'b0;
@@ -328,7 +331,7 @@ module txeq_correlator
     if (!rst_n) begin
       lag  <= '0;
       peak <= '0;
-    end else if (finish) begin
+    end else if (finish && !abort) begin
       lag  <= upper ? best_lag[1] : best_lag[0];
       peak <= 13'({upper ? best_magnitude[1] : best_magnitude[0], 1'b0});
     end

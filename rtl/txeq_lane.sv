@@ -49,6 +49,7 @@ module txeq_lane (
   localparam logic [1:0] CMD_CAPTURE   = 2'd0;
   localparam logic [1:0] CMD_CORRELATE = 2'd1;
   localparam logic [1:0] CMD_CLEAR     = 2'd2;
+  localparam logic [1:0] CMD_ABORT     = 2'd3;
 
   // ---- Reset register ----
   logic rst_n;
@@ -80,11 +81,13 @@ module txeq_lane (
   logic capture_cmd;
   logic correlate_cmd;
   logic clear;
+  logic abort;
   logic refused;
 
   assign capture_cmd   = cmd_valid_q & (cmd_op_q == CMD_CAPTURE);
   assign correlate_cmd = cmd_valid_q & (cmd_op_q == CMD_CORRELATE);
   assign clear         = cmd_valid_q & (cmd_op_q == CMD_CLEAR);
+  assign abort         = cmd_valid_q & (cmd_op_q == CMD_ABORT);
   assign refused       = (capture_cmd & sts_cap_busy) | (correlate_cmd & sts_cor_busy);
 
   // ---- Equalizer ----
@@ -120,6 +123,7 @@ module txeq_lane (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .start     (capture_cmd),
+    .abort     (abort),
     .slot      (cmd_slot_q),
     .delay     (cmd_delay_q),
     .tx_valid  (dout_valid),
@@ -146,6 +150,7 @@ module txeq_lane (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .start     (correlate_cmd),
+    .abort     (abort),
     .slot      (cmd_slot_q),
     .tx_valid  (dout_valid),
     .tx_slot   (dout_slot),
