@@ -20,12 +20,21 @@ if {![info exists ::env(CORNER)]} {
 # The SDC is read without its driving cell, because write_timing_model would
 # add the driver's delay to every arc, and scan_en is left free so that the
 # view keeps the scan arcs.
+#
+# A level with a clock tree is written with propagated clocks, so that its
+# arcs carry the tree's insertion delay, and a routed level from its SPEF.
 read_kit $::env(CORNER)
 read_db $build_dir/$::env(VIEW_STAGE).odb
 set ::txeq_view_sdc 1
+set ::clock_tree_built [expr {$::env(VIEW_STAGE) in {cts route final}}]
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set spef $build_dir/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level \
   $views_dir/${level}_$::env(CORNER).lib
