@@ -23,8 +23,9 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # ---- Stream out ----
 # KLayout finds the LEFs through the technology file, so a copy of the
-# platform's is written with absolute paths. The SRAM has no layout and
-# stays an empty cell.
+# platform's is written with absolute paths. The SRAMs have no layout and
+# stay empty cells. At the top, the lanes are streamed empty from their
+# abstract, and the lane's own GDS is merged in after.
 PYTHON_EXE      ?= python3
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -40,8 +41,20 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --template $< --output $@ --reference-dir $(BUILD) \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
-	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+BLOCK_GDS_txeq_lane :=
+BLOCK_GDS_txeq_top  := build/txeq_lane/final.gds
+BLOCK_GDS           := $(BLOCK_GDS_$(LEVEL))
+STREAM_GDS          := $(if $(BLOCK_GDS),$(BUILD)/stream.gds,$(BUILD)/final.gds)
+EMPTY_CELLS         := fakeram.*$(if $(BLOCK_GDS),|txeq_lane$$)
+
+$(STREAM_GDS): $(BUILD)/final.def $(BUILD)/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY="$(EMPTY_CELLS)" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py,gds)
+	  -r $(FLOW_HOME)/util/def2stream.py,$(if $(BLOCK_GDS),stream,gds))
+
+ifneq ($(BLOCK_GDS),)
+$(BUILD)/final.gds: $(STREAM_GDS) $(BLOCK_GDS) scripts/gds_merge.py
+	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd in_gds=$(STREAM_GDS) -rd blocks="$(BLOCK_GDS)" \
+	  -rd out_gds=$@ -r scripts/gds_merge.py,gds)
+endif

@@ -166,6 +166,32 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# ---- Repair on the global route estimate ----
+# The top's nets between the lanes and the top logic run round the lanes
+# and the ceded quarter, and read far worse on the global route than with
+# placement parasitics (run 003d: +3.0 ps against -120.1 ps). The top is
+# therefore repaired on the global route estimate before the tree.
+if {$level eq "txeq_top"} {
+  set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts [format "global route estimate before repair: setup WNS %.1f ps, TNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin [dict get $margin setup] -max_utilization 70 -verbose
+  detailed_placement
+  optimize_mirroring
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "global route estimate after repair: setup WNS %.1f ps, TNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max]]
+  check_placement -verbose
+  check_macros
+  global_connect
+  check_supplies
+}
+
 # ---- Timing at SS ----
 estimate_parasitics -placement
 check_constrained
@@ -174,7 +200,9 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 > $build_dir/place_hold.rpt
 
 # ---- Congestion ----
-# Global routing here only measures overflow. It is not kept in the database.
+# Global routing here only measures overflow and the timing on its
+# estimate. It is not kept in the database.
+set placement_setup [worst_slack -max]
 write_db $build_dir/place.odb
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
 utl::teeStringBegin
@@ -183,6 +211,7 @@ set routing [utl::teeStringEnd]
 set usage    unknown
 set overflow unknown
 regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing -> usage overflow
+estimate_parasitics -global_routing
 
 # ---- Figures ----
 set dbu [$block getDbUnitsPerMicron]
@@ -199,6 +228,7 @@ foreach inst [$block getInsts] {
 set figures [open $build_dir/place.txt w]
 puts $figures [format "cells           %d" $cells]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $used / [core_area_um2]}]]
+puts $figures [format "place_setup_ps  %.1f" $placement_setup]
 puts $figures [format "setup_wns_ps    %.1f" [worst_slack -max]]
 puts $figures [format "setup_tns_ps    %.1f" [total_negative_slack -max]]
 puts $figures [format "hold_wns_ps     %.1f" [worst_slack -min]]

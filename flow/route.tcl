@@ -36,11 +36,12 @@ foreach corner {SS FF} {
 }
 
 # ---- Repair on routed estimates ----
-# Input hold keeps the extra 15 ps of the clock tree stage.
-set_input_delay {*}[at_mean_arrival dfe_clk] -min -15 [all_inputs -no_clocks]
+# Input hold keeps the margin of the clock tree stage.
+lower_input_hold
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 6 -max_utilization 70 -verbose
+repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
+  -max_utilization 70 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt

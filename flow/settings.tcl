@@ -88,6 +88,25 @@ set tie_low     {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
 set scan_buffer BUFx4_ASAP7_75t_L
 
+# ---- Margins beyond the SDC ----
+# Timing repair aims past the committed constraints by these amounts, in ps,
+# and nowhere else. Sign-off reads the committed SDC alone.
+#
+#   hold        every path. Hold inside a block reads 4 to 6 ps worse in flat
+#               timing than in the block's own run.
+#   input_hold  lowers each input's -min delay. Once the tree is extracted,
+#               the flops behind the input ports are clocked up to 10 ps later
+#               than the placement estimate shows.
+#   sram_hold   added to the hold uncertainty at SRAM clock pins. They are
+#               joined to a leaf after the tree, and routing that leaf took up
+#               to 14 ps from the placement estimate of their input paths.
+#   setup       every path at SS. Revision B takes 30.83 ps from each dfe_clk
+#               path by ECO rounds that touch at most 3% of the instances, so
+#               the top starts those rounds 20 ps past its period.
+set margins(txeq_lane) {hold 6  input_hold 15  sram_hold 20  setup 0}
+set margins(txeq_top)  {hold 6  input_hold 15  sram_hold 20  setup 20}
+set margin [dict create {*}$margins($level)]
+
 # ---- Layers ----
 set min_layer       M2
 set min_clock_layer M4
@@ -115,6 +134,22 @@ proc read_kit {corners} {
       }
     }
   }
+}
+
+# ---- Repair margins ----
+# Lowers the -min delay of every input by the input hold margin, against the
+# clock of its interface.
+proc lower_input_hold {} {
+  global level margin
+  set inputs [all_inputs -no_clocks]
+  if {$level eq "txeq_top"} {
+    set hclk_inputs [get_ports -filter "direction == input" {ahb_* scan_in[8]}]
+    set_input_delay {*}[at_mean_arrival hclk] -min -[dict get $margin input_hold] $hclk_inputs
+    set inputs [get_ports -filter "direction == input" {din_* obs_* dfe_rst_n scan_en scan_in[0]
+                                                          scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                                                          scan_in[5] scan_in[6] scan_in[7]}]
+  }
+  set_input_delay {*}[at_mean_arrival dfe_clk] -min -[dict get $margin input_hold] $inputs
 }
 
 # ---- Checks ----
@@ -175,14 +210,16 @@ proc check_supplies {{stage placed}} {
 # ---- Pins ----
 # Sorts the pins to edges by interface. Lane: din west, dout east, obs south,
 # and the top logic's ports, scan, clock and reset north. Top: samples in,
-# clock and reset west, samples out east, everything else south.
+# clock and reset west, samples out east, everything else south. The top's
+# dfe_clk enters the west edge at the channel between u_lane1 and u_lane0,
+# where the root wire of the top's tree and the trunk to the lanes both run.
 proc constrain_pins {} {
   global level
   set block [ord::get_db_block]
   if {$level eq "txeq_lane"} {
     set edge_of {din_* left dout_* right obs_* bottom * top}
   } else {
-    set edge_of {din_* left dfe_* left dout_* right * bottom}
+    set edge_of {dfe_clk channel din_* left dfe_* left dout_* right * bottom}
   }
   set pins {}
   foreach bterm [$block getBTerms] {
@@ -202,6 +239,13 @@ proc constrain_pins {} {
     set span *
     if {$level eq "txeq_top" && $edge eq "right"} {
       set span 0-$lower_leg
+    }
+    if {$edge eq "channel"} {
+      set dbu  [$block getDbUnitsPerMicron]
+      set low  [expr {[[[$block findInst u_lane1] getBBox] yMax] / double($dbu)}]
+      set high [expr {[[[$block findInst u_lane0] getBBox] yMin] / double($dbu)}]
+      set edge left
+      set span $low-$high
     }
     set_io_pin_constraint -region $edge:$span -pin_names $names
   }
