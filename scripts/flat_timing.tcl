@@ -10,35 +10,62 @@ set corner $::env(CORNER)
 set views_dir [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : "build/checks"}]
 set out_dir $views_dir/$level
 file mkdir $out_dir
-set signoff_corner [dict get {SS slow FF fast TT typical} $corner]
 
 # ---- Views ----
-# Extracted views win: the flow's hand-off netlist and SPEF, else those of
-# the last signoff run. A placed level falls back to its netlist with a SPEF
-# of estimated wires (flat_views.tcl). FLAT_VIEWS names another folder of
-# estimated views and leaves the extracted ones out.
+# A routed level is read from extracted views only: those of its last
+# signoff run (LANE_SIGNOFF or TOP_SIGNOFF name the folder), else the
+# flow's final.v and final.spef, each taken only when newer than the
+# level's database. A level that is not routed yet falls back to its
+# netlist with a SPEF of estimated wires (flat_views.tcl). FLAT_VIEWS names
+# a folder whose views are taken as they stand, for the bad input.
 proc views {name} {
-  global corner signoff_corner views_dir
-  set candidates [list \
-      build/$name/final.v build/$name/final_$corner.spef extracted \
-      build/signoff/$name/layout/final.v build/signoff/$name/parasitics/$signoff_corner.spef extracted]
+  global corner views_dir mode
   if {[info exists ::env(FLAT_VIEWS)]} {
-    set candidates {}
+    set netlist $views_dir/$name/flat.v
+    set spef    $views_dir/$name/flat_$corner.spef
+    if {![file exists $netlist] || ![file exists $spef]} {
+      puts "FLAT FAIL $name $mode $corner: no views in $views_dir/$name"
+      exit 1
+    }
+    return [list $netlist $spef extracted final]
   }
-  lappend candidates $views_dir/$name/flat.v $views_dir/$name/flat_estimate.spef estimated
-  foreach {netlist spef kind} $candidates {
-    if {[file exists $netlist] && [file exists $spef]} {
-      set stage final
-      if {$kind eq "estimated"} {
-        set source [open $views_dir/$name/flat_source.txt]
-        set stage [file rootname [file tail [string trim [read $source]]]]
-        close $source
-      }
-      return [list $netlist $spef $kind $stage]
+
+  set database ""
+  foreach stage {final route cts place} {
+    if {[file exists build/$name/$stage.odb]} {
+      set database build/$name/$stage.odb
+      break
     }
   }
-  puts "FLAT FAIL $name $mode $corner: no netlist with parasitics"
-  exit 1
+  if {$database eq ""} {
+    puts "FLAT FAIL $name $mode $corner: no database in build/$name"
+    exit 1
+  }
+
+  set variable [dict get {txeq_lane LANE_SIGNOFF txeq_top TOP_SIGNOFF} $name]
+  set signoff_dir [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/$name"}]
+  set candidates [list \
+      $signoff_dir/layout/final.v $signoff_dir/parasitics/$corner.spef \
+      build/$name/final.v build/$name/final.spef]
+  foreach {netlist spef} $candidates {
+    if {[file exists $netlist] && [file exists $spef]
+        && [file mtime $netlist] >= [file mtime $database]
+        && [file mtime $spef] >= [file mtime $database]} {
+      return [list $netlist $spef extracted $stage]
+    }
+  }
+  if {$stage in {route final}} {
+    puts "FLAT FAIL $name $mode $corner: $database is routed, and no extracted parasitics are newer"
+    exit 1
+  }
+
+  set netlist build/checks/$name/flat.v
+  set spef    build/checks/$name/flat_estimate.spef
+  if {![file exists $netlist] || ![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    puts "FLAT FAIL $name $mode $corner: no estimated views newer than $database"
+    exit 1
+  }
+  return [list $netlist $spef estimated $stage]
 }
 
 set levels [expr {$level eq "txeq_top" ? {txeq_lane txeq_top} : {txeq_lane}}]
@@ -164,6 +191,57 @@ if {$setup < 0} {
 if {$hold < 0} {
   puts [format "MISS hold slack %.1f ps" $hold]
   incr faults
+}
+
+# ---- Port register clocks ----
+# Across the levels, the port registers of the top are mostly inside the
+# lanes. Each one's insertion delay must lie within the clock's setup
+# uncertainty of the mean, since the port budgets count from that mean.
+set port_skew_limit {dfe_clk 30.0 hclk 120.0}
+if {$mode eq "func" && !$untimed_tree} {
+  set clock_pins {}
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend clock_pins [get_full_name $pin]
+    }
+  }
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      lappend clock_pins [get_full_name $clock_pin]
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+
+  set handle [open $out_dir/flat_${mode}_${corner}_port_clocks.tsv w]
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    set arrivals {}
+    foreach name $clock_pins {
+      set pin [get_pins $name]
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock_name] < 0} continue
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      puts $handle "$clock_name\t$name\t$arrival"
+    }
+    if {[llength $arrivals] == 0} {
+      puts "MISS $clock_name: no port register found"
+      incr faults
+      continue
+    }
+    set low    [tcl::mathfunc::min {*}$arrivals]
+    set high   [tcl::mathfunc::max {*}$arrivals]
+    set mean   [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    set limit  [dict get $port_skew_limit $clock_name]
+    puts [format "port clocks %s: %d registers, insertion %.1f / %.1f / %.1f ps (min, mean, max), %.1f ps from the mean (limit %.0f)" \
+      $clock_name [llength $arrivals] $low $mean $high $spread $limit]
+    if {$spread > $limit} {
+      puts [format "MISS %s: port register %.1f ps from the mean arrival, above %.0f" $clock_name $spread $limit]
+      incr faults
+    }
+  }
+  close $handle
 }
 
 # ---- Verdict ----

@@ -10,18 +10,21 @@ set_thread_count 2
 set out_dir build/checks/$level
 file mkdir $out_dir
 
-if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
-  set odb $::env(CHECK_ODB)
-} else {
-  set odb ""
-  foreach stage {final route cts place} {
-    if {[file exists $build_dir/$stage.odb]} {
-      set odb $build_dir/$stage.odb
-      break
-    }
+# A routed level is timed on extracted parasitics only, so no estimate is
+# written for it, and an old one is removed.
+if {[file exists $build_dir/route.odb] || [file exists $build_dir/final.odb]} {
+  file delete $out_dir/flat.v $out_dir/flat_estimate.spef $out_dir/flat_source.txt
+  puts "views $level: routed, so flat timing reads extracted parasitics"
+  exit 0
+}
+set odb ""
+foreach stage {cts place} {
+  if {[file exists $build_dir/$stage.odb]} {
+    set odb $build_dir/$stage.odb
+    break
   }
 }
-if {$odb eq "" || ![file exists $odb]} {
+if {$odb eq ""} {
   puts "FLAT FAIL $level: no placed database"
   exit 1
 }
