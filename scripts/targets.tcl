@@ -225,8 +225,31 @@ if {$tree} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+
+  # A routed level is read with its extracted parasitics: those of its last
+  # signoff run, else the flow's, each only when newer than the database.
+  # Earlier stages have placement estimates.
+  if {$stage in {route final}} {
+    set variable [dict get {txeq_lane LANE_SIGNOFF txeq_top TOP_SIGNOFF} $level]
+    set signoff_dir [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/$level"}]
+    set spef ""
+    foreach candidate [list $signoff_dir/parasitics/$corner.spef $build_dir/final.spef] {
+      if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
+        set spef $candidate
+        break
+      }
+    }
+    if {$spef eq ""} {
+      puts "TARGETS FAIL $level $corner: $odb is routed, and no extracted parasitics are newer"
+      exit 1
+    }
+    read_spef $spef
+    puts "parasitics    $spef"
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    lappend notes "port register clocks rest on placement estimates of the wires"
+  }
 
   # Port registers: the clock pins of those that a non-clock input reaches
   # or that reach an output, through logic only.
