@@ -137,6 +137,79 @@ ci-early-top:
 	$(MAKE) --no-print-directory LEVEL=txeq_top synth
 	signoff run signoff/txeq_top.toml --early build/txeq_top/synth.v
 
+# ---- Sign-off ----
+# Both levels are rebuilt to GDS, the lane's views from its routed
+# database, then each level is judged by signoff and the project's own
+# checks. The top's run starts only once the lane's has ended PASS or OPEN,
+# because the top's levels check reads it. Every step leaves a log and a
+# result in build/signoff-make.
+SIGNOFF_LOG    := build/signoff-make
+SIGNOFF_BUILD  := build-lane build-top
+SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top lane-feed ir-sum
+signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
+                  then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
+signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
+
+.PHONY: signoff signoff-build-lane signoff-build-top signoff-lane signoff-top
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks
+	@mkdir -p $(SIGNOFF_LOG)
+	@git log -1 --format='commit %H' | tee $(SIGNOFF_LOG)/commit.txt
+	@git status --porcelain | sed 's/^/changed /' | tee -a $(SIGNOFF_LOG)/commit.txt
+	@for step in $(SIGNOFF_BUILD) lane; do $(call signoff_step,$$step); done
+	@if $(call signoff_verdict,lane); then $(call signoff_step,top); \
+	else echo "not run: the lane's sign-off did not end PASS or OPEN" > $(SIGNOFF_LOG)/top.log; \
+	     echo failed > $(SIGNOFF_LOG)/top.result; fi
+	@for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step); done
+	@for step in $(SIGNOFF_BUILD) lane top $(SIGNOFF_CHECKS); do \
+	  result=$$(cat $(SIGNOFF_LOG)/$$step.result); \
+	  printf '%-14s %s\n' $$step $$result; \
+	  if [ $$result = failed ]; then tail -n 15 $(SIGNOFF_LOG)/$$step.log; fi; \
+	done | tee $(SIGNOFF_LOG)/summary.txt
+	@! grep -q ' failed$$' $(SIGNOFF_LOG)/summary.txt
+
+signoff-build-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane gds
+	$(MAKE) --no-print-directory LEVEL=txeq_lane VIEW_STAGE=final abstract
+
+signoff-build-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top gds
+
+# signoff exits 0 on OPEN and PARTIAL too, so the verdict line is read.
+signoff-lane:
+	set -o pipefail; signoff run signoff/txeq_lane.toml --record | tee $(SIGNOFF_LOG)/lane.verdict
+	$(call signoff_verdict,lane)
+
+signoff-top:
+	set -o pipefail; signoff run signoff/txeq_top.toml --record | tee $(SIGNOFF_LOG)/top.verdict
+	$(call signoff_verdict,top)
+
+signoff-xcheck:
+	$(MAKE) --no-print-directory xcheck
+
+signoff-scan-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane scan-sim
+
+signoff-scan-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top scan-sim
+
+signoff-flat-timing:
+	$(MAKE) --no-print-directory LEVEL=txeq_top flat-timing
+
+signoff-targets-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane targets
+
+signoff-targets-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top targets
+
+signoff-lane-feed:
+	$(MAKE) --no-print-directory lane-feed
+
+signoff-ir-sum:
+	$(MAKE) --no-print-directory ir-sum
+
 clean:
 	rm -rf $(BUILD)
 

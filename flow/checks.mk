@@ -10,6 +10,12 @@ CHECK_MAKE  := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 IVERILOG    := iverilog -g2012
 SIM_MODELS  := $(sort $(wildcard sim/*.sv))
 
+# Folders of the last whole signoff run of each level, which the checks on
+# routed levels read.
+LANE_SIGNOFF ?= build/signoff/txeq_lane
+TOP_SIGNOFF  ?= build/signoff/txeq_top
+export LANE_SIGNOFF TOP_SIGNOFF
+
 # A check passes only on its own PASS line. A crash, a time-out or a log
 # without that line fails like a miss.
 check_verdict = grep -q '^$(1) PASS' $(2) && ! grep -q '^$(1) FAIL' $(2)
@@ -155,16 +161,81 @@ endef
 flat-timing: flat-views
 	$(call flat_run,,)
 
-# The lane's estimated SPEF without every other net, which must show as
-# loaded nets without parasitics.
+# The lane's extracted SPEF without every other net, which must show as
+# loaded nets without parasitics. The flow's views are taken, else those
+# of the lane's signoff run.
 flat-timing-bad:
-	$(CHECK_MAKE) LEVEL=txeq_lane flat-views
 	mkdir -p $(CHECKS)/bad/txeq_lane
-	awk '/^\*D_NET/ { net++; skip = (net % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
-	  $(CHECKS)/txeq_lane/flat_estimate.spef > $(CHECKS)/bad/txeq_lane/flat_estimate.spef
-	cp $(CHECKS)/txeq_lane/flat.v $(CHECKS)/txeq_lane/flat_source.txt $(CHECKS)/bad/txeq_lane/
+	for corner in SS FF; do \
+	  if [ -f build/txeq_lane/final.spef ]; then \
+	    netlist=build/txeq_lane/final.v; spef=build/txeq_lane/final.spef; \
+	  else \
+	    netlist=$(LANE_SIGNOFF)/layout/final.v; spef=$(LANE_SIGNOFF)/parasitics/$$corner.spef; \
+	  fi; \
+	  test -f $$netlist && test -f $$spef || { echo "FLAT FAIL: no extracted lane views"; exit 1; }; \
+	  cp $$netlist $(CHECKS)/bad/txeq_lane/flat.v; \
+	  awk '/^\*D_NET/ { net++; skip = (net % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	    $$spef > $(CHECKS)/bad/txeq_lane/flat_$$corner.spef; \
+	done
 	$(CHECK_MAKE) LEVEL=txeq_lane flat-timing-bad-run
 
 .PHONY: flat-timing-bad-run
 flat-timing-bad-run:
 	$(call flat_run,FLAT_VIEWS=$(CHECKS)/bad,_bad)
+
+# ---- Lane feed points ----
+# The lane's IR run is fed where the top's M7 straps cross its M6 pins. The
+# committed sources must be the crossings in the newest top database of
+# LANE_FEED_COPY, the copy with the worst drop of each rail (run 007).
+LANE_FEED_COPY := VDD:u_lane2 VSS:u_lane3
+TOP_ODB        ?= $(firstword $(wildcard $(foreach stage,final route cts place pdn,build/txeq_top/$(stage).odb)))
+LANE_CONFIG    := signoff/txeq_lane.toml
+
+define feed_run
+	mkdir -p $(CHECKS)/lane_feed
+	$(call check_log,TOP_ODB=$(TOP_ODB) FEED_COPY="$(LANE_FEED_COPY)" timeout 600 $(CHECK_ORD) scripts/lane_feed.tcl,$(CHECKS)/lane_feed/feed.log)
+	set -o pipefail; python3 scripts/lane_feed_check.py $(1) $(CHECKS)/lane_feed/sources.toml \
+	  | tee $(CHECKS)/lane_feed/check$(2).log
+	$(call check_verdict,FEED,$(CHECKS)/lane_feed/check$(2).log)
+endef
+
+.PHONY: lane-feed lane-feed-bad
+lane-feed:
+	test -n "$(TOP_ODB)" || { echo "FEED FAIL: no top database"; exit 1; }
+	$(call feed_run,$(LANE_CONFIG),)
+
+# The lane's sources moved east by 5.4 um, half the top's M7 pitch, which
+# puts every one of them between two straps.
+lane-feed-bad:
+	test -n "$(TOP_ODB)" || { echo "FEED FAIL: no top database"; exit 1; }
+	mkdir -p $(CHECKS)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"\[\"M6\", ([0-9.]+),", lambda m: "[\"M6\", %.3f," % (float(m.group(1)) + 5.4), text), end="")' \
+	  $(LANE_CONFIG) > $(CHECKS)/bad/txeq_lane.toml
+	! cmp -s $(LANE_CONFIG) $(CHECKS)/bad/txeq_lane.toml
+	$(call feed_run,$(CHECKS)/bad/txeq_lane.toml,_bad)
+
+# ---- IR drop of both levels ----
+# The lane's and the top's worst static drops add, per rail, against the
+# specification's 3%.
+LANE_REPORT ?= $(LANE_SIGNOFF)/report.json
+TOP_REPORT  ?= $(TOP_SIGNOFF)/report.json
+
+.PHONY: ir-sum ir-sum-bad
+ir-sum:
+	mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/ir_sum.py $(LANE_REPORT) $(TOP_REPORT) | tee $(CHECKS)/ir_sum.log
+	$(call check_verdict,IRSUM,$(CHECKS)/ir_sum.log)
+
+# The lane's report with its VDD drop raised to 3.1%, over the limit on
+# its own, and the top's report without its ir check. Both must fail.
+damage_report = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); $(1); \
+                json.dump(report, open(sys.argv[2], "w"))' $(2) $(3)
+
+ir-sum-bad:
+	mkdir -p $(CHECKS)/bad
+	$(call damage_report,[item.update(text="3.1 % (raised)") for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD"],$(LANE_REPORT),$(CHECKS)/bad/lane_report.json)
+	! cmp -s $(LANE_REPORT) $(CHECKS)/bad/lane_report.json
+	-set -o pipefail; python3 scripts/ir_sum.py $(CHECKS)/bad/lane_report.json $(TOP_REPORT) | tee $(CHECKS)/ir_sum_bad_raise.log
+	-$(call damage_report,report["checks"].pop("ir"),$(TOP_REPORT),$(CHECKS)/bad/top_report.json)
+	set -o pipefail; python3 scripts/ir_sum.py $(LANE_REPORT) $(CHECKS)/bad/top_report.json | tee $(CHECKS)/ir_sum_bad_drop.log
