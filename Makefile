@@ -154,6 +154,7 @@ signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS))
 
 signoff:
+	@test -n "$(THREADS)" || { echo "make signoff needs THREADS=N"; exit 1; }
 	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks
 	@mkdir -p $(SIGNOFF_LOG)
 	@git log -1 --format='commit %H' | tee $(SIGNOFF_LOG)/commit.txt
@@ -179,11 +180,11 @@ signoff-build-top:
 
 # signoff exits 0 on OPEN and PARTIAL too, so the verdict line is read.
 signoff-lane:
-	set -o pipefail; signoff run signoff/txeq_lane.toml --record | tee $(SIGNOFF_LOG)/lane.verdict
+	set -o pipefail; signoff run signoff/txeq_lane.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/lane.verdict
 	$(call signoff_verdict,lane)
 
 signoff-top:
-	set -o pipefail; signoff run signoff/txeq_top.toml --record | tee $(SIGNOFF_LOG)/top.verdict
+	set -o pipefail; signoff run signoff/txeq_top.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/top.verdict
 	$(call signoff_verdict,top)
 
 signoff-xcheck:
