@@ -145,7 +145,7 @@ ci-early-top:
 # result in build/signoff-make.
 SIGNOFF_LOG    := build/signoff-make
 SIGNOFF_BUILD  := build-lane build-top
-SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top lane-feed ir-sum
+SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top feed-points ir-sum
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                   then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
 signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
@@ -205,8 +205,8 @@ signoff-targets-lane:
 signoff-targets-top:
 	$(MAKE) --no-print-directory LEVEL=txeq_top targets
 
-signoff-lane-feed:
-	$(MAKE) --no-print-directory lane-feed
+signoff-feed-points:
+	$(MAKE) --no-print-directory feed-points
 
 signoff-ir-sum:
 	$(MAKE) --no-print-directory ir-sum

@@ -1,17 +1,20 @@
 .. ============================================================================
-.. checks.rst : reset, target, scan and flat timing checks
+.. checks.rst : own checks beside sign-off and the sign-off run
 .. ============================================================================
 
 ===========================
 TXEQ checks beside sign-off
 ===========================
 
-The ``signoff`` command judges each level of TXEQ on its own. Four checks
+The ``signoff`` command judges each level of TXEQ on its own. Six checks
 written for the project cover what it leaves out: a four-state simulation of
 the reset, the targets of *TXEQ specification* that it does not measure, a
-shift through every scan chain, and timing of the top with its four lanes
-flat. They are run by make from the repository root, read what the flow has
-built, and write their logs and scratch files to ``build/checks/``.
+shift through every scan chain, timing of the top with its four lanes flat,
+the feed points of both levels' IR runs, and the sum of the static IR drops of
+the two levels. They are run by make from the repository root, read what the
+flow and the last sign-off run of each level have built, and write their
+logs and scratch files to ``build/checks/``. ``make signoff`` runs them after
+the sign-off runs of both levels (section 7).
 
 The checks and their make targets are listed below. ``LEVEL`` selects
 ``txeq_lane`` or ``txeq_top`` as for the flow.
@@ -26,13 +29,19 @@ Target           Tool          Reads                                            
                  Icarus
 ``flat-timing``  OpenROAD,     netlist and parasitics of ``LEVEL`` and its       ``FLAT PASS`` or ``FAIL``
                  sta           lanes
+``feed-points``  OpenROAD,     newest top database, ``[power]`` of both          ``FEED PASS`` or ``FAIL``
+                 Python        configurations
+``ir-sum``       Python        ``report.json`` of both levels' sign-off runs     ``IRSUM PASS`` or ``FAIL``
 ===============  ============  ================================================  ==========================
 
 A check passes only when its log holds its PASS line and no FAIL line. A
 missing input, a tool error, a time-out or a log without the line fails in
 the same way as a miss. The newest database is ``final.odb``, else
 ``route.odb``, ``cts.odb`` or ``place.odb`` of ``build/LEVEL/``.
-``CHECK_ODB`` names another one.
+``CHECK_ODB`` names another one. The last sign-off run of a level is read
+from ``build/signoff/LEVEL/``, or from the folders that ``LANE_SIGNOFF`` and
+``TOP_SIGNOFF`` name. A routed level is always timed with extracted
+parasitics, never with placement estimates.
 
 
 1. Four-state reset simulation
@@ -138,6 +147,9 @@ later step only adds cells: port buffers, repair buffers, the clock tree and
 hold buffers. The band of 2 points either way is ten times the rounding, and
 takes 250 um2 of such cells on the lane's 12,470 um2 core, which is 4% of
 the area occupied at placement.
+On the routed lane of run 004b those cells took 2.2 points (51.9% at
+placement, 54.1% routed), mostly the 1,255 hold buffers of the clock tree
+stage, so the routed lane misses the band (section 9).
 
 2.3 Channels
 ------------
@@ -154,8 +166,11 @@ from both sides.
 ------------------------
 
 Once the database has a clock tree (``cts``, ``route`` or ``final``, or
-``CLOCK_TREE=1``), the clocks of the level's functional SDC are propagated
-over placement-estimated wires. The port registers are the registers and
+``CLOCK_TREE=1``), the clocks of the level's functional SDC are propagated.
+A routed database is read with the extracted SPEF of the corner from the
+level's last sign-off run, else the flow's ``final.spef``, each only when it
+is newer than the database, and the check fails without one. A database
+from the clock tree stage has placement-estimated wires. The port registers are the registers and
 macros that a non-clock input reaches, or that reach an output, through
 logic alone. For each clock and corner the script prints the smallest,
 mean and largest insertion delay at their clock pins, and fails if any lies
@@ -164,7 +179,8 @@ specification*, section 7.1): 30 ps for ``dfe_clk`` and 120 ps for ``hclk``.
 The port budgets of *TXEQ integration notes*, section 1, count from that
 mean, so a larger spread is taken from a budget that the analyses do not
 see. The mean insertion delay is the figure that the integration notes
-give for each clock.
+give for each clock. At the top the lanes are abstracts here, so the same
+measure across the levels is part of the flat timing (section 4.3).
 
 
 3. Scan shift simulation
@@ -207,22 +223,27 @@ The check passes when no chain has a mismatch.
 
 ``flat-timing`` times ``LEVEL`` with the lanes inside it, each lane copy
 read from the lane's own netlist and SPEF. For each level and corner it
-takes the first of the following views that exists.
+takes the first of the following views that exists and is newer than the
+level's newest database.
 
-================================================  ===================================
-Netlist and parasitics                            Kind
-================================================  ===================================
-``build/LEVEL/final.v``, ``final_SS.spef``        extracted, the flow's hand-off views
-``build/signoff/LEVEL/layout/final.v``,           extracted, the last sign-off run
-``parasitics/slow.spef``
-``build/checks/LEVEL/flat.v``,                    placement estimates
-``flat_estimate.spef``
-================================================  ===================================
+=================================================  ===================================
+Netlist and parasitics                             Kind
+=================================================  ===================================
+``layout/final.v`` and ``parasitics/CORNER.spef``  extracted, the level's last sign-off
+of the level's sign-off folder                     run
+``build/LEVEL/final.v``, ``final.spef``            extracted, the flow's finishing stage
+``build/checks/LEVEL/flat.v``,                     placement estimates, only while the
+``flat_estimate.spef``                             level is not routed
+=================================================  ===================================
 
-The last kind is written by ``scripts/flat_views.tcl`` from the newest
-database with ``estimate_parasitics -placement``. Figures from it rest on
-estimated wires, and each run then prints a note saying so. While a level
+A level with a ``route.odb`` or ``final.odb`` and no extracted views fails
+the check. The estimated views are written by ``scripts/flat_views.tcl``
+from the newest placed or clock tree database with ``estimate_parasitics
+-placement``, and it writes none for a routed level. Figures from them rest
+on estimated wires, and each run then prints a note saying so. While a level
 has no clock tree, clocks stay ideal and a second note says so.
+``FLAT_VIEWS`` names a folder whose views (``LEVEL/flat.v`` and
+``flat_CORNER.spef``) are taken as they stand, which the bad input uses.
 
 4.2 Runs
 --------
@@ -237,40 +258,153 @@ held at 1, so in ``shift`` the constant is put on the SE pins of the scan
 flops, and the clock gates' SE follows ``scan_en`` as data.
 
 A run passes when ``check_setup`` reports nothing, every net with a load
-carries parasitics, and the worst setup and hold slacks are not negative.
+carries parasitics, the worst setup and hold slacks are not negative, and
+in ``func`` the port register clocks of section 4.3 are within their limit.
 Drivers without a load, such as unused SRAM outputs, need no parasitics.
-5. Failures on bad inputs
+
+4.3 Port register clocks across the levels
+------------------------------------------
+
+At the top most port registers lie inside the lanes (the ``din``, ``dout``
+and ``obs`` registers), behind the top's clock tree and the lane's own. In
+``func`` with every clock tree built, each run finds the registers and
+macros that a non-clock input of the level reaches, or that reach an
+output, through logic alone in the flat netlist. It prints the smallest,
+mean and largest insertion delay of each clock at their clock pins and
+fails if any lies further from the mean than the clock's setup uncertainty,
+as in section 2.4. The pins and their arrivals are written to
+``flat_func_CORNER_port_clocks.tsv``.
+
+
+5. IR feed points
+=================
+
+The lane's IR run is fed only where the top's M7 straps cross the lane's M6
+supply pins (*TXEQ specification*, section 10). ``scripts/feed_points.tcl``
+reads the newest top database, takes every M7 strap of each supply net, and
+lists for each lane copy the crossings where a strap covers the whole width
+of one of the lane's M6 pin shapes, in lane coordinates. The four copies sit
+at three phases of the 10.8 um strap pitch, as the table shows for the
+placed top of run 003d.
+
+==========================  ==================  ==================  ==========  ==========
+Copies                      VDD straps, x (um)  VSS straps, x (um)  VDD points  VSS points
+==========================  ==================  ==================  ==========  ==========
+``u_lane0``, ``u_lane1``    10.384 + 10.8 k     8.840 + 10.8 k      180         180
+``u_lane2``                 6.640 + 10.8 k      5.096 + 10.8 k      180         198
+``u_lane3``                 10.672 + 10.8 k     9.128 + 10.8 k      180         180
+==========================  ==================  ==================  ==========  ==========
+
+The lane's sign-off configuration takes for each rail the crossings of the
+copy with the worst drop (``u_lane2`` for VDD, ``u_lane3`` for VSS, run
+007).
+
+The top's run is fed where the chip's grid crosses its M7 straps. The chip's
+straps are taken at the pitch of the M7 straps and at their offsets, turned
+by 90 degrees: a point on every M7 strap at y = 3.080 + 10.8 k um for VSS and
+4.624 + 10.8 k um for VDD, wherever the strap runs (610 points on each net).
+
+The script writes both sets as ``sources.VDD`` and ``sources.VSS`` of the
+``[power]`` table, and ``scripts/feed_points_check.py`` compares them point
+by point, within 1 nm, with those in ``signoff/txeq_lane.toml`` and
+``signoff/txeq_top.toml``. The check fails when a point is missing or extra,
+when a rail has no point, or when the top does not hold four lane copies
+placed R0.
+
+
+6. IR drop of both levels
+=========================
+
+The static drops of the lane and of the top add, so ``scripts/ir_sum.py``
+sums them for each rail and fails above 3% of the supply. It reads the
+``ir`` check of the lane's and the top's sign-off reports (``report.json``),
+whose items ``drop/VDD`` and ``drop/VSS`` give each rail's worst drop in
+percent. The check fails when a report is missing or belongs to another
+level, when its ``ir`` check did not run, or when a rail's figure is absent
+or cannot be read. The lane's share is 1.0% and the top's 2.0%, and each is
+judged by ``signoff`` in its own run. Note that ``signoff`` adds the
+SRAM power of the limits files to what the SRAM's Liberty gives, so each
+``fakeram_256x64`` draws 7.8 mW in the lane's run (2.8 mW from Liberty and
+5 mW added).
+
+
+7. Sign-off run
+===============
+
+``make signoff`` rebuilds both levels from the checkout and judges them. It
+removes ``build/txeq_lane``, ``build/txeq_top``, both sign-off folders and
+``build/checks`` first, and records the commit and any changed files. The
+steps below run in order, each with a log and a result in
+``build/signoff-make/``.
+
+=================  ==============================================================
+Step               Work
+=================  ==============================================================
+``build-lane``     ``make LEVEL=txeq_lane gds``, then the lane's LEF and Liberty
+                   views from ``final.odb`` (``VIEW_STAGE=final``)
+``build-top``      ``make LEVEL=txeq_top gds`` on those views
+``lane``           ``signoff run signoff/txeq_lane.toml --record``
+``top``            ``signoff run signoff/txeq_top.toml --record``, only once the
+                   lane's run has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+``xcheck``         section 1, both levels
+``scan-lane``,     section 3, the lane's 8 chains and the top's 9
+``scan-top``
+``flat-timing``    section 4, the top with its lanes, both modes, SS and FF
+``targets-lane``,  section 2, each level at SS and FF
+``targets-top``
+``feed-points``    section 5
+``ir-sum``         section 6
+=================  ==============================================================
+
+The own checks run whatever the verdicts, so that one run shows every miss.
+``signoff`` exits 0 on ``OPEN`` and ``PARTIAL`` too, so a sign-off step
+passes only on its verdict line. The run writes the result of each step to
+``summary.txt`` and fails if any step failed. With ``--record`` each run
+writes its figures to ``runs/signoff.csv``, which is committed after the
+run. The run takes hours, so it is made outside CI.
+
+
+8. Failures on bad inputs
 =========================
 
 Each check was run on a bad input made by its own make target, and failed
-as the table shows.
+as the table shows (run 007).
 
-===================  ==============================================  ==============================================
-Target               Bad input                                       Result
-===================  ==============================================  ==============================================
-``xcheck-bad``       ``txeq_lane.sv`` without the reset of its       lane: ``sts_err is unknown`` in 72 cycles,
-                     refused-command error bit, in the lane alone    from release to the clear command, and top:
-                     and in the top                                  ``ahb_irq is unknown`` in 1,272 cycles once
-                                                                     IRQ_ENABLE is written, XCHECK FAIL on both
-``targets-bad``      placed lane with every third logic cell         SLVT share 33.3% (12,043 of 36,151), SRAM
-                     turned SLVT and one SRAM turned R90, with       placed R90, port register 4,128 ps from the
-                     clock figures asked of it without a tree        mean, TARGETS FAIL with 3 misses
-``targets-bad``      planned top floorplan with empty lanes of       channel of 14.00 um between ``u_lane2`` and
-                     113 x 77 um and 14 um between ``u_lane2``       ``u_lane3``, TARGETS FAIL
-                     and ``u_lane3``
-``scan-sim-bad``     lane netlist with the SI pin of its             chain 1 wrong in 111 of 258 bits, SCAN FAIL
-                     thousandth scan flop tied low                   on 1 of 8 chains
-``flat-timing-bad``  lane SPEF without every other net               18,134 loaded nets without parasitics in
-                                                                     all four runs, FLAT FAIL
-===================  ==============================================  ==============================================
+=====================  ==============================================  ==============================================
+Target                 Bad input                                       Result
+=====================  ==============================================  ==============================================
+``xcheck-bad``         ``txeq_lane.sv`` without the reset of its       lane: ``sts_err is unknown`` in 72 cycles,
+                       refused-command error bit, in the lane alone    from release to the clear command, and top:
+                       and in the top                                  ``ahb_irq is unknown`` in 1,272 cycles once
+                                                                       IRQ_ENABLE is written, XCHECK FAIL on both
+``targets-bad``        placed lane with every third logic cell         SLVT share 33.3% (10,258 of 30,796), SRAM
+                       turned SLVT and one SRAM turned R90, with       placed R90, port register 5,031 ps from the
+                       clock figures asked of it without a tree        mean, TARGETS FAIL with 3 misses
+``targets-bad``        planned top floorplan with empty lanes of       channel of 14.00 um between ``u_lane2`` and
+                       113 x 77 um and 14 um between ``u_lane2``       ``u_lane3``, TARGETS FAIL
+                       and ``u_lane3``
+``scan-sim-bad``       lane netlist with the SI pin of its             chain 2 wrong in 134 of 258 bits, SCAN FAIL
+                       thousandth scan flop tied low                   on 1 of 8 chains
+``flat-timing-bad``    the lane's extracted SPEF without every other   16,364 loaded nets without parasitics in
+                       net                                             all four runs, FLAT FAIL
+``feed-points-bad``    both configurations with every source moved     lane 180 and top 610 points missing and as
+                       5.4 um east                                     many off the straps on each rail, FEED FAIL
+``ir-sum-bad``         the lane's report with its VDD drop set to      sum 3.991% on VDD, above 3%, IRSUM FAIL
+                       3.1%
+``ir-sum-bad``         the top's report without its ``ir`` check       no ir check that ran, IRSUM FAIL
+=====================  ==============================================  ==============================================
+
+A routed lane without extracted views newer than its database also failed
+the flat timing (``final.odb is routed, and no extracted parasitics are
+newer``).
 
 
-6. Results
+9. Results
 ==========
 
-The table gives the results on the placed databases of both levels (the
-lane's ``place.odb`` and the top's ``place.odb``, built on the lane's
-earlier abstract). No level has a clock tree yet.
+The table gives the results on the routed lane of run 004b, read with the
+views of its whole sign-off run, and on the placed top of run 003d, which
+has no clock tree yet (run 007).
 
 ==================  ===========  ==================================================================
 Check               Level        Result
@@ -278,34 +412,22 @@ Check               Level        Result
 ``xcheck``          lane         PASS, 8,000 cycles, 7,457 samples out, 1 capture, 1 correlation
 ``xcheck``          top          PASS, 5,233 ``dfe_clk`` cycles, 19,438 samples out, 93 AHB
                                  transfers with the one expected ERROR, update of chain 0 ended
-                                 with result 4 (no signal) on random traffic
-``targets``         lane         PASS at SS and FF: SLVT 0 of 36,151 cells, utilization 51.65%,
-                                 2 SRAMs in R0 or MY
-``targets``         top          PASS at SS and FF: SLVT 0 of 71,211 cells, 7 macros in R0 or MY,
-                                 10 channels from 2.16 to 11.54 um
-``scan-sim``        lane         PASS, 8 chains of 593 or 594 flops, 850 shift cycles
-``scan-sim``        top          FAIL, chains 0 to 7 (3,208 to 3,213 flops) wrong in every bit,
-                                 chain 8 (95 flops) right in 3,375 bits
-``flat-timing``     lane         FAIL: func setup -0.2 ps at SS, hold -17.9 ps at FF in both
-                                 modes, shift at SS passes
-``flat-timing``     top          FAIL: func setup -510.1 ps at SS and -26.1 ps at FF, shift setup
-                                 -1,033.6 ps, hold -11.7 ps at FF, 16 nets partly annotated
+``targets``         lane         FAIL: utilization 54.11%; SLVT 0 of 32,950 cells, 2 SRAMs in R0
+                                 or MY, port registers 16.1 ps (SS) and 11.4 ps (FF) from the mean
+``targets``         top          PASS at SS and FF: SLVT 0 of 41,583 cells, 7 macros in R0 or MY,
+                                 9 channels from 2.25 to 10.67 um
+``scan-sim``        lane         PASS, 8 chains of 519 or 520 flops, 776 shift cycles
+``scan-sim``        top          PASS, chains 0 to 7 of 2,651 to 2,656 flops, chain 8 of 95 flops,
+                                 2,912 shift cycles
+``flat-timing``     lane         FAIL: hold -4.1 ps at FF in both modes; setup +113.2 ps at SS;
+                                 port registers within 16.1 ps of the mean
+``flat-timing``     top          FAIL: func setup -171.9 ps at SS, hold -11.8 ps at FF in both
+                                 modes, on the top's placement estimates and ideal clocks
+``feed-points``     both         PASS, 180 lane and 610 top points on each rail
+``ir-sum``          both         FAIL, the top has no sign-off report yet
 ==================  ===========  ==================================================================
 
-The top's scan chains fail in its Verilog netlist, not in its database. The
-net that joins ``scan_out[k]`` of ``u_lane3`` to the top's own segment keeps
-the name ``scan_out[k]`` after the port has moved to the net of its output
-buffer, so the written netlist drives each port bit from both. With that net
-renamed in a scratch copy of the netlist, all nine chains passed (3,469 shift
-cycles). The same two drivers are the 16 partly annotated nets of the flat
-timing.
-
-The shift setup misses come from ``dfe_rst_n``: the shift SDC gives it an
-input delay of 2,000 ps and a maximum delay of 1,017.25 ps to the reset
-synchronizer. The func misses are a Booth multiplier path of the
-accumulator at SS, the ``dout`` route of ``u_lane0`` to the east edge at FF,
-and the tap store's write data for hold. All figures rest on estimated wires
-and ideal clocks.
-
-Port register clocks wait for a clock tree, and flat timing with extracted
-parasitics waits for the routed databases of both levels.
+The lane's hold miss is that of its sign-off run, at two SRAM data pins.
+The top's setup miss is the ``dout`` route of ``u_lane0`` to the east edge
+and its hold miss the tap store's write data. Port register clocks across
+the levels wait for the top's clock tree.

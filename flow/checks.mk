@@ -183,37 +183,42 @@ flat-timing-bad:
 flat-timing-bad-run:
 	$(call flat_run,FLAT_VIEWS=$(CHECKS)/bad,_bad)
 
-# ---- Lane feed points ----
-# The lane's IR run is fed where the top's M7 straps cross its M6 pins. The
-# committed sources must be the crossings in the newest top database of
-# LANE_FEED_COPY, the copy with the worst drop of each rail (run 007).
+# ---- IR feed points ----
+# The lane's IR run is fed where the top's M7 straps cross its M6 pins, and
+# the top's where the chip's grid is taken to cross its M7 straps. The
+# committed sources of both configurations must be those that the newest
+# top database gives. LANE_FEED_COPY is the copy with the worst drop of each
+# rail (run 007).
 LANE_FEED_COPY := VDD:u_lane2 VSS:u_lane3
 TOP_ODB        ?= $(firstword $(wildcard $(foreach stage,final route cts place pdn,build/txeq_top/$(stage).odb)))
-LANE_CONFIG    := signoff/txeq_lane.toml
+FEED_CONFIGS   := signoff/txeq_lane.toml signoff/txeq_top.toml
 
 define feed_run
-	mkdir -p $(CHECKS)/lane_feed
-	$(call check_log,TOP_ODB=$(TOP_ODB) FEED_COPY="$(LANE_FEED_COPY)" timeout 600 $(CHECK_ORD) scripts/lane_feed.tcl,$(CHECKS)/lane_feed/feed.log)
-	set -o pipefail; python3 scripts/lane_feed_check.py $(1) $(CHECKS)/lane_feed/sources.toml \
-	  | tee $(CHECKS)/lane_feed/check$(2).log
-	$(call check_verdict,FEED,$(CHECKS)/lane_feed/check$(2).log)
+	mkdir -p $(CHECKS)/feed_points
+	test -n "$(TOP_ODB)" || { echo "FEED FAIL: no top database"; exit 1; }
+	$(call check_log,TOP_ODB=$(TOP_ODB) FEED_COPY="$(LANE_FEED_COPY)" timeout 600 $(CHECK_ORD) scripts/feed_points.tcl,$(CHECKS)/feed_points/feed.log)
+	set -o pipefail; python3 scripts/feed_points_check.py \
+	  $(word 1,$(1)) $(CHECKS)/feed_points/lane_sources.toml \
+	  $(word 2,$(1)) $(CHECKS)/feed_points/top_sources.toml | tee $(CHECKS)/feed_points/check$(2).log
+	$(call check_verdict,FEED,$(CHECKS)/feed_points/check$(2).log)
 endef
 
-.PHONY: lane-feed lane-feed-bad
-lane-feed:
-	test -n "$(TOP_ODB)" || { echo "FEED FAIL: no top database"; exit 1; }
-	$(call feed_run,$(LANE_CONFIG),)
+.PHONY: feed-points feed-points-bad
+feed-points:
+	$(call feed_run,$(FEED_CONFIGS),)
 
-# The lane's sources moved east by 5.4 um, half the top's M7 pitch, which
-# puts every one of them between two straps.
-lane-feed-bad:
-	test -n "$(TOP_ODB)" || { echo "FEED FAIL: no top database"; exit 1; }
+# Both configurations with every source moved 5.4 um east, half the M7
+# pitch, which puts every lane point between two straps and every top
+# point off its strap.
+feed-points-bad:
 	mkdir -p $(CHECKS)/bad
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  print(re.sub(r"\[\"M6\", ([0-9.]+),", lambda m: "[\"M6\", %.3f," % (float(m.group(1)) + 5.4), text), end="")' \
-	  $(LANE_CONFIG) > $(CHECKS)/bad/txeq_lane.toml
-	! cmp -s $(LANE_CONFIG) $(CHECKS)/bad/txeq_lane.toml
-	$(call feed_run,$(CHECKS)/bad/txeq_lane.toml,_bad)
+	for config in $(FEED_CONFIGS); do \
+	  python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"\[\"(M[67])\", ([0-9.]+),", lambda m: "[\"%s\", %.3f," % (m.group(1), float(m.group(2)) + 5.4), text), end="")' \
+	    $$config > $(CHECKS)/bad/$$(basename $$config); \
+	  ! cmp -s $$config $(CHECKS)/bad/$$(basename $$config) || exit 1; \
+	done
+	$(call feed_run,$(addprefix $(CHECKS)/bad/,$(notdir $(FEED_CONFIGS))),_bad)
 
 # ---- IR drop of both levels ----
 # The lane's and the top's worst static drops add, per rail, against the

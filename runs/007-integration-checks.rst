@@ -149,7 +149,7 @@ with ``--record``.
 ----------------------
 
 Fed along the whole length of its M6 pins, the lane read 0.55% on both
-rails, which leaves out the drop along the pins. ``scripts/lane_feed.tcl``
+rails, which leaves out the drop along the pins. ``scripts/feed_points.tcl``
 found the crossings of the top's M7 straps (10.8 um pitch, VSS at 3.08 um
 and VDD at 4.624 um from the die's west edge, on the placed top of run
 003d) over each lane copy's M6 pins. The four copies sit at three phases of
@@ -196,10 +196,11 @@ Check               Result   Figures
                              registers 16.1 ps (SS) and 11.4 ps (FF) from the mean
 ``targets`` top     PASS     SLVT 0 of 41,583; 7 macros; 9 channels, 2.25 to 10.67 um
 ``scan-sim`` lane   PASS     8 chains of 519 or 520 flops, 776 shift cycles
-``scan-sim`` top    PLACE    PLACEHOLDER
+``scan-sim`` top    PASS     chains 0 to 7 of 2,651 to 2,656 flops through the four
+                             lanes, chain 8 of 95, 2,912 shift cycles (11 min)
 ``flat-timing``     FAIL     lane alone: setup +113.2 ps SS, hold -4.1 ps FF; top with
                              lanes: setup -171.9 ps SS, hold -11.8 ps FF
-``lane-feed``       PASS     180 points on each rail under the straps
+``feed-points``     PASS     180 lane and 610 top points on each rail
 ``ir-sum``          FAIL     no sign-off report of the top yet
 ==================  =======  ===========================================================
 
@@ -222,9 +223,9 @@ Target               Result
                      and ``ahb_hrdata`` in 9, XCHECK FAIL on both
 ``targets-bad``      lane SLVT 33.3%, an SRAM at R90, a port register 5,031 ps from
                      the mean; top channels of 14.00 um; TARGETS FAIL on both
-``scan-sim-bad``     PLACEHOLDER
+``scan-sim-bad``     lane chain 2 wrong in 134 of 258 bits, SCAN FAIL on 1 of 8 chains
 ``flat-timing-bad``  16,364 loaded nets without parasitics in all four runs, FLAT FAIL
-``lane-feed-bad``    every point 5.4 um off its strap on both rails, FEED FAIL
+``feed-points-bad``  every point 5.4 um off its strap in both configurations, FEED FAIL
 ``ir-sum-bad``       lane VDD raised to 3.1% gave a sum of 3.991%, and a top report
                      without its ir check a missing figure, IRSUM FAIL on both
 ===================  ==================================================================

@@ -134,6 +134,28 @@ are listed below the table.
      - 0
      - --
      - 11,022 core
+   * - 007a
+     - lane
+     - database of run 004b's folder (second pass), checks of run 007
+     - whole sign-off, SIGNOFF FAIL (gatesim, rtl, structure, slack, record)
+     - +113.2 (SS, extracted)
+     - 0
+     - -4.1 (FF, 2 endpoints)
+     - --
+     - 0 judged (10,574 stock markers)
+     - 32,950
+     - 11,022 core
+   * - 007b
+     - lane
+     - same database, feed points of run 007
+     - sign-off IR at the top's M7 crossings: 0.89% VDD, 0.87% VSS (0.55% before)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32,950
+     - 11,022 core
 
 The records:
 
@@ -141,6 +163,7 @@ The records:
 - ``002-lane-placement.rst``: the lane's din port fix and its placement at four taps.
 - ``003-top-placement.rst``: the accumulator's size, the top's floorplans and placements.
 - ``004-lane-backend.rst``: the lane's clock tree, routing, GDS and sign-off of timing and layout.
+- ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

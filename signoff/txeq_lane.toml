@@ -94,7 +94,7 @@ reason = "scan flops are swapped in and stitched during placement; the RTL ties 
 # drop along the pins counts in the lane's share. The four copies sit at
 # three phases of the 10.8 um strap pitch, and each rail takes the copy with
 # its worst drop: u_lane2 for VDD, u_lane3 for VSS. The points below are
-# written by scripts/lane_feed.tcl, and make lane-feed checks them against
+# written by scripts/feed_points.tcl, and make feed-points checks them against
 # the top's database.
 [power]
 # VDD: the crossings over u_lane2

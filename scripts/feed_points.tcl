@@ -1,15 +1,17 @@
 # ============================================================================
-# lane_feed.tcl : lane supply feed points under the top's M7 straps
+# feed_points.tcl : IR feed points of both levels from the top's straps
 # ============================================================================
 
 # The lane's IR run is fed where the top's M7 straps cross its M6 supply
 # pins. This reads the top's database, finds those crossings for each lane
 # copy in lane coordinates, and writes them as the sources of the lane's
 # [power] table. FEED_COPY names the copy for each rail (VDD:u_lane2 ...),
-# since the copies sit at different phases of the M7 pitch.
+# since the copies sit at different phases of the M7 pitch. The top's own
+# run is fed where the chip's grid crosses its M7 straps, which is taken as
+# straps at the M7 pitch and offsets, turned by 90 degrees.
 set top_odb   $::env(TOP_ODB)
 set feed_copy [string map {: " "} $::env(FEED_COPY)]
-set out_dir   build/checks/lane_feed
+set out_dir   build/checks/feed_points
 file mkdir $out_dir
 
 if {![file exists $top_odb]} {
@@ -98,14 +100,51 @@ foreach net {VDD VSS} {
 }
 
 # ---- Sources ----
-set handle [open $out_dir/sources.toml w]
-puts $handle "# Written by scripts/lane_feed.tcl from $top_odb"
+set handle [open $out_dir/lane_sources.toml w]
+puts $handle "# Written by scripts/feed_points.tcl from $top_odb"
 foreach net {VDD VSS} {
   set copy [dict get $feed_copy $net]
   puts $handle "# $net: the crossings over $copy"
   set entries [lmap point $feed($copy,$net) {format {["M6", %s, %s]} {*}$point}]
   puts $handle "sources.$net = \["
   foreach {a b c} $entries {
+    puts $handle "  [join [lsearch -all -inline -not [list $a $b $c] {}] {, }],"
+  }
+  puts $handle "\]"
+}
+close $handle
+
+# ---- Top feed points ----
+# The pitch and each net's offset from the die's west edge are those of the
+# M7 straps, and the chip's straps are taken at the same pitch and offsets
+# from the south edge. A point counts where it lies on a strap.
+set die [$block getDieArea]
+set die_x [expr {[$die xMin] / double($dbu)}]
+set die_y [expr {[$die yMin] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set columns [lsort -unique -real [lmap strap $straps(VDD) {lindex $strap 0}]]
+set pitch [format %.3f [expr {[lindex $columns 1] - [lindex $columns 0]}]]
+set handle [open $out_dir/top_sources.toml w]
+puts $handle "# Written by scripts/feed_points.tcl from $top_odb"
+foreach net {VDD VSS} {
+  set first [tcl::mathfunc::min {*}[lmap strap $straps($net) {lindex $strap 0}]]
+  set offset [expr {$first - $die_x}]
+  set points {}
+  foreach strap [lsort -real -index 0 $straps($net)] {
+    lassign $strap x half v0 v1
+    for {set y [expr {$die_y + $offset}]} {$y < $die_y + $die_h} {set y [expr {$y + $pitch}]} {
+      if {$y >= $v0 && $y <= $v1} {
+        lappend points [format {["M7", %.3f, %.3f]} $x $y]
+      }
+    }
+  }
+  puts [format "top      %-3s %3d points, pitch %s um, offset %.3f um" $net [llength $points] $pitch $offset]
+  if {[llength $points] == 0} {
+    puts "FEED FAIL: no top feed point on $net"
+    exit 1
+  }
+  puts $handle "sources.$net = \["
+  foreach {a b c} $points {
     puts $handle "  [join [lsearch -all -inline -not [list $a $b $c] {}] {, }],"
   }
   puts $handle "\]"
@@ -121,4 +160,4 @@ foreach name $copies {
   }
   close $handle
 }
-puts "sources written to $out_dir/sources.toml for [join $::env(FEED_COPY) {, }]"
+puts "sources written to $out_dir for the top and for [join $::env(FEED_COPY) {, }]"
