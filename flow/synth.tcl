@@ -38,6 +38,15 @@ if {$level eq "txeq_top"} {
   }
 }
 
+# ---- Register arrays ----
+# Arrays of registers become flops before any memory pass. memory_share
+# would merge their words into wider ones first, and the flops would then
+# carry other names than the RTL's registers.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ---- Generic synthesis ----
 # Every unit keeps its own module, so its cells keep the unit's name.
 synth -top $top -run :fine

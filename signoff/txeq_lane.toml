@@ -223,3 +223,9 @@ sources.VSS = [
   ["M6", 52.328, 93.393], ["M6", 63.128, 93.393], ["M6", 73.928, 93.393],
   ["M6", 84.728, 93.393], ["M6", 95.528, 93.393], ["M6", 106.328, 93.393],
 ]
+
+# ---- Structure ----
+[[allow]]
+what   = "constant_output"
+names  = ["sts_cap_tx_count[0]", "sts_cap_obs_count[0]", "sts_cor_peak[0]", "sts_cor_peak[12]"]
+reason = "the capture counts step by two samples, and the peak is twice a sum below 2^11, so these bits of the specified port widths are always zero"
