@@ -66,7 +66,7 @@ module txeq_tb;
 
   logic          dfe_clk     = 1'b0;
   logic          hclk        = 1'b0;
-  logic          dfe_rst_n   = 1'b0;
+  logic          dfe_rst_n   = 1'b1;
   logic          ahb_hresetn = 1'b0;
 
   logic [3:0]    din_valid   = '0;
@@ -1193,6 +1193,11 @@ module txeq_tb;
   endtask
 
   // ---- Resets ---------------------------------------------------------------
+
+  // The reset is asserted 2 ps after time zero rather than held from it, so
+  // that the asynchronous clear of the reset synchronizer acts at once from
+  // every start state, as it does in hardware.
+  initial #0.002 dfe_rst_n = 1'b0;
 
   int dfe_reset_cycles = 16;
 
