@@ -90,21 +90,27 @@ set scan_buffer BUFx4_ASAP7_75t_L
 
 # ---- Margins beyond the SDC ----
 # Timing repair aims past the committed constraints by these amounts, in ps,
-# and nowhere else. Sign-off reads the committed SDC alone.
+# and nowhere else. Sign-off and the final report read the committed SDC
+# alone. The lane's figures are derived in the specification's clocking
+# section.
 #
-#   hold        every path. Hold inside a block reads 4 to 6 ps worse in flat
-#               timing than in the block's own run.
-#   input_hold  lowers each input's -min delay. Once the tree is extracted,
-#               the flops behind the input ports are clocked up to 10 ps later
-#               than the placement estimate shows.
-#   sram_hold   added to the hold uncertainty at SRAM clock pins. They are
-#               joined to a leaf after the tree, and routing that leaf took up
-#               to 14 ps from the placement estimate of their input paths.
-#   setup       every path at SS. Revision B takes 30.83 ps from each dfe_clk
-#               path by ECO rounds that touch at most 3% of the instances, so
-#               the top starts those rounds 20 ps past its period.
-set margins(txeq_lane) {hold 6  input_hold 15  sram_hold 20  setup 0}
-set margins(txeq_top)  {hold 6  input_hold 15  sram_hold 20  setup 20}
+#   hold        every hold path. Hold inside a block reads 4 to 6 ps worse in
+#               flat timing than in the block's own run. Lane: the routed
+#               parasitics also take up to 6 ps from the global route
+#               estimate of the last repair.
+#   setup       every setup path at SS. Revision B takes 30.83 ps from each
+#               dfe_clk path by ECO rounds that touch at most 3% of the
+#               instances, so each level starts those rounds 20 ps past its
+#               period.
+#   input_hold  top only, lowers each input's -min delay. Once the tree is
+#               extracted, the flops behind the input ports are clocked up to
+#               10 ps later than the placement estimate shows.
+#   sram_hold   top only, added to the hold uncertainty at SRAM clock pins.
+#               They are joined to a leaf after the tree, and routing that
+#               leaf took up to 14 ps from the placement estimate of their
+#               input paths.
+set margins(txeq_lane) {hold 12  setup 20}
+set margins(txeq_top)  {hold 6   setup 20  input_hold 15  sram_hold 20}
 set margin [dict create {*}$margins($level)]
 
 # ---- Layers ----
@@ -138,9 +144,12 @@ proc read_kit {corners} {
 
 # ---- Repair margins ----
 # Lowers the -min delay of every input by the input hold margin, against the
-# clock of its interface.
+# clock of its interface, at a level that has one.
 proc lower_input_hold {} {
   global level margin
+  if {![dict exists $margin input_hold]} {
+    return
+  }
   set inputs [all_inputs -no_clocks]
   if {$level eq "txeq_top"} {
     set hclk_inputs [get_ports -filter "direction == input" {ahb_* scan_in[8]}]
