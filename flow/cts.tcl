@@ -19,11 +19,116 @@ foreach pattern [concat $dont_use *_ASAP7_75t_SL] {
 set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-$::env(MAX_LAYER)
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ---- Clock wires ----
 # The platform estimates clock wires at M2-like resistance. The tree is
 # routed on M4 to M6, so it is estimated on M5.
 set_wire_rc -clock -layer M5
+
+# ---- Clock gates ----
+# The tree builder puts the clock gates on a tree of their own and delays
+# the register tree to match the deepest gated branch. In the lane, the
+# correlator's gate alone clocks about 1,180 flops over half the block, so
+# each gate with more than GATE_LOADS loads is split by location into
+# copies of that size or less. Every gate is then placed at the centre of
+# its loads, which keeps the gated branches as shallow as the bank gates'.
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Groups the loads into clusters by a few rounds of k-means on their
+# locations, from centres spread along x.
+proc cluster_loads {loads count} {
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set sorted [lsort -integer -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 0 1]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set members [dict create]
+    for {set k 0} {$k < $count} {incr k} {
+      dict set members $k {}
+    }
+    foreach point $points {
+      lassign $point x y
+      set nearest 0
+      set nearest_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $k
+          set nearest_distance $distance
+        }
+      }
+      dict lappend members $nearest [lindex $point 2]
+    }
+    set centres {}
+    dict for {k iterms} $members {
+      lappend centres [expr {[llength $iterms] ? [centre_of $iterms] : [lindex $sorted 0]}]
+    }
+  }
+  return [dict values $members]
+}
+
+if {$level eq "txeq_lane"} {
+  set gate_limit $::env(GATE_LOADS)
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set loads [gate_loads $gate]
+    set count [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
+    if {$count < 2} continue
+    set clusters [cluster_loads $loads $count]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    for {set k 1} {$k < $count} {incr k} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$k]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_$k]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm [lindex $clusters $k] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    puts "[$gate getName] split into $count gates of [lmap cluster $clusters {llength $cluster}] loads"
+  }
+  global_connect
+
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [centre_of [gate_loads $gate]] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 
 # ---- SRAM and lane clock pins ----
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -62,8 +167,10 @@ repair_clock_nets
 # that drives the leaf buffer. Its Liberty asks 50 ps of hold and gives
 # 218 ps from clock to output, and its inputs have over 480 ps of setup
 # slack, so an earlier clock takes hold buffers off its inputs and gives its
-# read paths time.
-foreach entry $sram_pins {
+# read paths time. The lane's SRAMs are tapped once clocks are propagated,
+# below.
+set leaf_sram_pins [expr {$level eq "txeq_lane" ? {} : $sram_pins}]
+foreach entry $leaf_sram_pins {
   lassign $entry pin root_net
   set pin_box [$pin getBBox]
   set pin_x [$pin_box xCenter]
@@ -172,6 +279,151 @@ read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# ---- Gated branches ----
+# The tree builder balances the gated branches from its own delay model,
+# which left some bank gates' flops 30 ps ahead of the mean. In the lane,
+# each gate whose flops lead the mean arrival at SS by more than
+# GATE_SPREAD ps gets clock buffers in front of its clock pin, one for
+# each 28 ps of lead, the delay of one BUFx12 at SS.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    } elseif {[string match *DF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Clock arrival at a pin, midway between early and late, in ps.
+proc clock_arrival_ps {pin corner} {
+  worst_slack -max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals dfe_clk $corner]]
+}
+
+proc mean_sink_arrival {gate corner} {
+  set sum 0.0
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  foreach iterm $sinks {
+    set sum [expr {$sum + [clock_arrival_ps [get_pins [[$iterm getInst] getName]/CLK] $corner]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+if {$level eq "txeq_lane"} {
+  estimate_parasitics -placement
+  set flop_mean [mean_clock_arrival dfe_clk SS]
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set lead [expr {$flop_mean - [mean_sink_arrival $gate SS]}]
+    if {$lead > $::env(GATE_SPREAD)} {
+      lappend early [list $gate $lead]
+    }
+  }
+  foreach entry $early {
+    lassign $entry gate lead
+    set count [expr {max(1, round($lead / 28.0))}]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set k 1} {$k <= $count} {incr k} {
+      set source [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] [$gate getName]_delay_$k]
+      set net [odb::dbNet_create $block [$gate getName]_clock_$k]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -placement
+  foreach entry $early {
+    lassign $entry gate lead
+    puts [format "%s led the mean by %.1f ps at SS, %.1f ps after its delay buffers" [$gate getName] $lead \
+      [expr {[mean_clock_arrival dfe_clk SS] - [mean_sink_arrival $gate SS]}]]
+  }
+}
+
+# ---- Lane SRAM clock taps ----
+# Each SRAM of the lane gets a clock buffer of its own beside its clock
+# pin, fed from the register tree's branch whose arrival at SS best gives
+# the planned lead (SRAM_CLOCK_LEAD) ahead of the mean flop arrival. The
+# lead meets the SRAM's 50 ps hold time by the clock alone, and its
+# derivation is in the specification's clocking section. A 25 fF clock pin
+# on a leaf would also slow every flop of that leaf.
+
+# Nets of the register tree, or of the whole tree where the tree builder
+# made only one.
+proc tree_branches {root_name} {
+  set registers {}
+  set whole {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set name [[$driver getInst] getName]
+    if {[string match clkbuf_*_${root_name}_regs $name] || [string match clkbuf_regs_*_$root_name $name]} {
+      lappend registers $net
+    } elseif {[string match clkbuf_*_$root_name $name]} {
+      lappend whole $net
+    }
+  }
+  return [expr {[llength $registers] ? $registers : $whole}]
+}
+
+if {$level eq "txeq_lane"} {
+  set target [expr {[mean_clock_arrival dfe_clk SS] - $::env(SRAM_CLOCK_LEAD)}]
+  foreach entry $sram_pins {
+    lassign $entry pin root_net
+    set sram   [$pin getInst]
+    set name   [lindex [split [$sram getName] /] end-1]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clock_buffer_$name]
+    set net    [odb::dbNet_create $block clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set pin_box [$pin getBBox]
+    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $buffer setPlacementStatus PLACED
+    set sram_clock [get_pins [$sram getName]/clk]
+
+    # The branches nearest the target less one buffer are tried in turn.
+    set ranked {}
+    foreach branch [tree_branches [$root_net getName]] {
+      set arrival [clock_arrival_ps [get_pins [[[$branch getFirstOutput] getInst] getName]/Y] SS]
+      lappend ranked [list [expr {abs($arrival + 30.0 - $target)}] $branch]
+    }
+    set best ""
+    set best_error inf
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+      set branch [lindex $candidate 1]
+      [$buffer findITerm A] connect $branch
+      estimate_parasitics -placement
+      set error [expr {abs([clock_arrival_ps $sram_clock SS] - $target)}]
+      if {$error < $best_error} {
+        set best $branch
+        set best_error $error
+      }
+    }
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "%s/clk from %s through %s, lead %.1f ps at SS (planned %s), %.1f ps at FF" \
+      [$sram getName] [$best getName] [$buffer getName] \
+      [expr {[mean_clock_arrival dfe_clk SS] - [clock_arrival_ps $sram_clock SS]}] $::env(SRAM_CLOCK_LEAD) \
+      [expr {[mean_clock_arrival dfe_clk FF] - [clock_arrival_ps $sram_clock FF]}]]
+  }
+}
+
 # ---- Lane balance ----
 # The lane's mean insertion at SS is taken midway between the min and max
 # clock tree path arcs of its view. Delay buffers go in front of the top's
@@ -263,7 +515,9 @@ set sram_clock_pins {}
 foreach entry $sram_pins {
   lappend sram_clock_pins [[[lindex $entry 0] getInst] getName]/clk
 }
-set_clock_uncertainty -hold [expr {8 + [dict get $margin sram_hold]}] [get_pins $sram_clock_pins]
+if {[dict exists $margin sram_hold]} {
+  set_clock_uncertainty -hold [expr {8 + [dict get $margin sram_hold]}] [get_pins $sram_clock_pins]
+}
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
   -max_utilization 70 -verbose
 detailed_placement
@@ -296,6 +550,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set used  0.0
 set cells 0
 set slvt  0
+set hold_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -304,10 +559,14 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
+  if {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]} {
+    incr hold_buffers
+  }
 }
 
 set figures [open $build_dir/cts.txt w]
 puts $figures [format "cells           %d" $cells]
+puts $figures [format "hold_buffers    %d" $hold_buffers]
 puts $figures [format "slvt_pct        %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $used / [core_area_um2]}]]
 foreach corner {SS FF} {
