@@ -1,10 +1,97 @@
 # ============================================================================
-# finish.tcl : fill, final database, netlist and DEF of one level
+# finish.tcl : fill, final database, netlist, DEF and SPEF of one level
 # ============================================================================
 
 source flow/settings.tcl
 set_thread_count $threads
-read_kit {SS FF}
+
+# ---- Timing on extracted parasitics ----
+# Each mode and corner is timed in a session of its own, from the committed
+# SDC alone. The SPEF is read ahead of the SDC, so that the register chosen
+# by at_mean_arrival is the one nearest the mean of that corner's extracted
+# tree, and again after it, since a set_load after the first read is not
+# seen until then. With two corners in one session and the SDC read first,
+# the port budgets counted from another register and setup at SS read
+# 5.2 ps better than sign-off.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  set mode   $::env(MODE)
+  read_kit $corner
+  read_db $build_dir/final.odb
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_[string toupper $mode])
+
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, which
+  # would leave the gated flops untimed in shift. The constant is put on
+  # the scan flops' SE pins instead, and scan_en, still a constant in this
+  # mode, starts no path.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+    set_false_path -from [get_ports scan_en]
+  }
+  read_spef $build_dir/final.spef
+
+  set tag ${mode}_$corner
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/final_setup_$tag.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/final_hold_$tag.rpt
+
+  # Clock arrival at the flops, midway between early and late, and at the
+  # SRAM clock pins.
+  set arrivals {}
+  set sram_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {abs($late) > 1e6 || abs($early) > 1e6} continue
+    set arrival [expr {($late + $early) / 2.0}]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend sram_arrivals [format %.1f $arrival]
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set figures [open $build_dir/final_$tag.txt w]
+  puts $figures [format "setup_wns_%s_ps      %.1f" $tag [worst_slack -max]]
+  puts $figures [format "setup_tns_%s_ps      %.1f" $tag [total_negative_slack -max]]
+  puts $figures [format "hold_wns_%s_ps       %.1f" $tag [worst_slack -min]]
+  puts $figures [format "hold_tns_%s_ps       %.1f" $tag [total_negative_slack -min]]
+  puts $figures [format "clock_min_%s_ps      %.1f" $tag [tcl::mathfunc::min {*}$arrivals]]
+  puts $figures [format "clock_mean_%s_ps     %.1f" $tag $mean]
+  puts $figures [format "clock_max_%s_ps      %.1f" $tag [tcl::mathfunc::max {*}$arrivals]]
+  puts $figures [format "clock_skew_%s_ps     %.1f" $tag \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  puts $figures [format "sram_clock_%s_ps     %s" $tag [join $sram_arrivals " "]]
+
+  # Revision B takes 30.83 ps from every dfe_clk path, so the endpoints
+  # under that slack at SS, and the cells on their worst paths, are the
+  # ECO's work.
+  if {$tag eq "func_SS"} {
+    set short [find_timing_paths -path_delay max -slack_max 30.83 -group_path_count 100000 -endpoint_path_count 1]
+    set cells {}
+    foreach path_end $short {
+      foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port]} {
+          dict set cells [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+    puts $figures [format "revb_endpoints       %d" [llength $short]]
+    puts $figures [format "revb_path_cells      %d" [dict size $cells]]
+    set listing [open $build_dir/final_revb_cells.txt w]
+    puts $listing [join [lsort [dict keys $cells]] \n]
+    close $listing
+  }
+  close $figures
+  exit
+}
+
+read_kit SS
 read_db $build_dir/route.odb
 
 # ---- Fill ----
@@ -28,38 +115,28 @@ write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# ---- Timing on extracted parasitics ----
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+# ---- Extraction ----
+# The database keeps the via resistance that setRC.tcl gives (17.2 ohm a
+# cut on V1 to V3), which is the one sign-off extracts with.
 source $platform_dir/setRC.tcl
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/final.spef
-}
 
-foreach corner {SS FF} {
-  report_checks -corner $corner -path_delay max -group_path_count 5 \
-    -format full_clock_expanded > $build_dir/final_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 \
-    -format full_clock_expanded > $build_dir/final_hold_$corner.rpt
+# ---- Reports ----
+set summary {}
+foreach mode {func shift} {
+  foreach corner {SS TT FF} {
+    set ::env(MODE)   $mode
+    set ::env(CORNER) $corner
+    exec openroad -no_init -exit -threads $threads flow/finish.tcl >@ stdout 2>@ stderr
+    set part [open $build_dir/final_${mode}_$corner.txt]
+    append summary [read $part]
+    close $part
+  }
 }
-file delete $build_dir/final_skew.rpt
-foreach corner {SS FF} {
-  report_clock_skew -setup -scenes $corner >> $build_dir/final_skew.rpt
-  report_clock_skew -hold -scenes $corner  >> $build_dir/final_skew.rpt
-  report_clock_latency -scenes $corner     >> $build_dir/final_skew.rpt
-}
-
+unset ::env(MODE) ::env(CORNER)
 set figures [open $build_dir/final.txt w]
-foreach corner {SS FF} {
-  puts $figures [format "setup_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -max]]
-  puts $figures [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
-  puts $figures [format "hold_wns_%s_ps  %.1f" $corner [worst_slack -corner $corner -min]]
-  puts $figures [format "hold_tns_%s_ps  %.1f" $corner [total_negative_slack -corner $corner -min]]
-}
+puts -nonewline $figures $summary
 close $figures
+puts $summary
