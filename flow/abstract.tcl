@@ -22,18 +22,23 @@ if {![info exists ::env(CORNER)]} {
 # view keeps the scan arcs.
 #
 # A level with a clock tree is written with propagated clocks, so that its
-# arcs carry the tree's insertion delay, and a routed level from its SPEF.
+# arcs carry the tree's insertion delay. A routed level is read with its
+# extracted SPEF, ahead of the SDC and again after it, as the final report
+# reads it.
 read_kit $::env(CORNER)
 read_db $build_dir/$::env(VIEW_STAGE).odb
+set spef $build_dir/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+}
 set ::txeq_view_sdc 1
 set ::clock_tree_built [expr {$::env(VIEW_STAGE) in {cts route final}}]
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set spef $build_dir/$::env(VIEW_STAGE).spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
+  source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level \

@@ -27,9 +27,19 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 8
 export SCAN_CLOCKS   = dfe_clk:8
 
+# ---- Clock tree ----
+# A clock gate clocks at most GATE_LOADS flops, and larger ones are split by
+# location. A gate whose flops lead the mean arrival at SS by more than
+# GATE_SPREAD ps is delayed by clock buffers. The SRAM clock pins lead the
+# mean flop arrival at SS by SRAM_CLOCK_LEAD ps, as derived in the
+# specification's clocking section.
+export GATE_LOADS      = 160
+export SRAM_CLOCK_LEAD = 95
+export GATE_SPREAD     = 12
+
 # ---- Routing ----
 export MAX_LAYER = M6
 
 # ---- Views ----
-# The top is planned from the placed lane until the lane is routed.
-export VIEW_STAGE = place
+# The top is built on the routed lane, with its extracted parasitics.
+export VIEW_STAGE = final
