@@ -519,6 +519,65 @@ k = 0-7  ``dfe_clk``  ``scan_in[k]``, lane chain k of ``u_lane0`` to ``u_lane3``
 8        ``hclk``     ``scan_in[8]``, the ``hclk`` flops, ``scan_out[8]``
 =======  ===========  ================================================================
 
+7.5 Lane clock tree
+-------------------
+
+The lane's ``dfe_clk`` tree is built of ``BUFx12_ASAP7_75t_L`` on M4 to
+M6. The tree builder makes one tree for the free flops and one for the
+clock gates, and balances the two by delay buffers. The correlator's gate
+and the capture writer's gate clock about 1,180 and 235 flops across much
+of the block, and behind a single gate each they made the gated branches
+the deepest of the tree. Each gate with more than 160 loads is therefore
+split by location into copies of about that size, with the same enable
+and test enable, and every gate is placed at the centre of its loads
+before the tree is built. The correlator's gate becomes eight copies and
+the capture writer's two.
+
+The two SRAM clock pins are kept off the tree builder, which would give
+the SRAMs a macro tree of their own. Each SRAM gets a clock buffer of its
+own beside its clock pin (25 fF), fed from the branch of the register tree
+that gives the planned lead L of the SRAM clock ahead of the mean flop
+arrival. The lead is derived from the SRAM's Liberty view, whose setup
+and hold times are 50 ps and whose clock-to-output delay is 218 ps at
+every corner (196 ps early and 240 ps late with the 10% derate of its
+typical view), and from the slack of the SRAM's paths with the SRAM
+clocked at the mean. The bounds are listed below. The shortest path into
+the SRAM is a ``word`` register through one inverter, 49 ps at FF, and
+the capture writer's flops that launch it are clocked up to 20 ps before
+the mean.
+
+=======================  =======  ==============================================  ===============
+Bound                    Corner   Condition                                       Lead
+=======================  =======  ==============================================  ===============
+hold at SRAM inputs      FF       50 + 8 + 12 (margin) + 20 (launch early) - 49   at least 41 ps
+setup at SRAM inputs     SS       ``cap_rd_addr`` to ``addr_in``, 290 ps slack    at most 270 ps
+                                  less the 20 ps setup margin
+hold at SRAM outputs     FF       ``rd_out`` to ``rd_data``, 196 ps early          at most 190 ps
+                                  clock-to-output, 202 ps slack less the margin
+=======================  =======  ==============================================  ===============
+
+The lead is set to 95 ps at SS, which the tree gives as about 55 ps at FF,
+so hold at the SRAM inputs is met by the clock alone with 14 ps to spare
+at FF and the SRAM input paths keep about 175 ps of setup slack at SS.
+The SRAMs are left out of the mean clock arrival that the port budgets
+count from, and their early clock is seen by the lane's own timing and
+its timing views.
+
+Timing repair aims past the committed constraints by two margins and no
+others. They are derived in the table below.
+
+===========  =======  ====================================================================
+Margin       Value    Derivation
+===========  =======  ====================================================================
+hold         12 ps    6 ps because flat timing at the top reads hold inside a block 4 to
+                      6 ps worse than the block's own run, and 6 ps because the routed
+                      parasitics took up to 6 ps from the global route estimate of the
+                      last repair at 99% of the lane's hold endpoints (run 004b)
+setup        20 ps    revision B shortens the period by 30.83 ps and its ECO rounds may
+                      touch at most 3% of the instances, so revision A is repaired 20 ps
+                      past its period at SS
+===========  =======  ====================================================================
+
 
 8. Memories
 ===========
