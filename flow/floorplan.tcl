@@ -32,12 +32,20 @@ if {$level eq "txeq_lane"} {
     set cell_area [expr {$cell_area + $area}]
   }
 
+  # The outline is frozen with the RTL, so where DIE_SIZE is given the core
+  # fills that die and the utilization follows the netlist.
   set row_height [expr {[[[ord::get_db] findMaster $tap_cell] getHeight] / double($dbu)}]
-  set utilization [expr {$::env(UTILIZATION) / 100.0}]
-  set core_area   [expr {($cell_area + $macro_area) / ($utilization - $::env(TAP_SHARE) / 100.0)}]
-  set core_width  [expr {0.108 * round(sqrt($core_area / $::env(ASPECT)) / 0.108)}]
-  set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
-  set margin      $::env(CORE_MARGIN)
+  set margin     $::env(CORE_MARGIN)
+  if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+    lassign $::env(DIE_SIZE) die_width die_height
+    set core_width  [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+  } else {
+    set utilization [expr {$::env(UTILIZATION) / 100.0}]
+    set core_area   [expr {($cell_area + $macro_area) / ($utilization - $::env(TAP_SHARE) / 100.0)}]
+    set core_width  [expr {0.108 * round(sqrt($core_area / $::env(ASPECT)) / 0.108)}]
+    set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+  }
 
   initialize_floorplan -site $site \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -18,6 +18,10 @@ export ASPECT      = 0.86
 export CORE_MARGIN = 1.08
 export MACRO_HALO  = 2.0
 
+# The outline joined the limits at RTL freeze: a die of 115.56 x 99.36 um,
+# sized by the rule above for the netlist of run 002.
+export DIE_SIZE = 115.56 99.36
+
 # ---- Power grid ----
 export PDN_PITCH     = 5.4
 export PDN_PIN_LAYER = M6
