@@ -217,3 +217,37 @@ covariance banks.
        1,400 cycles before the swap.
      - the accumulator's model comparison of every bank word, and every
        bench run
+
+
+5. Engine time-out
+==================
+
+A capture or correlation without its observation return was found to hang
+the update engine. The change is listed as R15. It adds the lane's abort
+command and the result code timed_out, and keeps every other function, the
+pipeline and the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - An update, sweep or correlation whose observation return never
+       arrives (the DDC held off, a broken return path) leaves the lane's
+       capture or correlator busy, so the engine waits for ever. ENGINE.busy
+       stays high and every later command is refused. The only way out is a
+       reset of the ``dfe_clk`` domain, which stops the transmit path of all
+       16 chains.
+     - high
+     - The engine times every capture and correlation that it issues. When
+       the lane is still busy 16,384 cycles after the command, it sends the
+       lane the new abort command (``cmd_op = 3``), drops the partial sums
+       and ends the command with result 8 (timed_out) in CHAIN.result,
+       which is widened to bits 7:4, and with IRQ_STATUS.aborted. A sweep
+       goes on with the next chain.
+     - bench, time-out case

@@ -383,7 +383,7 @@ Bits     Field       Meaning
 1        valid0      set 0 holds a tap set that may be loaded
 2        valid1      set 1 holds a tap set that may be loaded
 3        busy        an update or load of the chain is in progress
-6:4      result      result of the chain's last command, table below
+7:4      result      result of the chain's last command, table below
 =======  ==========  ===========================================================
 
 The result codes are as follows.
@@ -399,6 +399,7 @@ Code  Name             Meaning
 5     rolled_back      the previous set is active again
 6     loaded           a host-written set is active
 7     refused          a rollback or load was refused
+8     timed_out        the capture of an update or a correlation timed out
 ====  ===============  =========================================================
 
 4.1 Commands
@@ -445,17 +446,45 @@ reset. A command refused because the engine is busy changes no CHAIN
 register. ENGINE.busy is 1 from a command to its end. CHAIN.busy is set when
 the chain's lane accepts the capture of an update (a few cycles after the
 command, or later in a sweep), or when a rollback or load is accepted, and
-holds until the swap or the abort.
+holds until the swap, the abort or the time-out.
 
 IRQ_STATUS.done is set by each completed update, rollback, load or
-correlation, IRQ_STATUS.aborted by each aborted update. A sweep sets them once
-for each chain. A correlation writes DELAY and CORRELATION of its chain and
-leaves its CHAIN register unchanged. A clear sets no IRQ_STATUS bit.
+correlation, IRQ_STATUS.aborted by each aborted or timed-out update and each
+timed-out correlation. A sweep sets them once for each chain. A completed
+correlation writes DELAY and CORRELATION of its chain and leaves its CHAIN
+register unchanged. A clear sets no IRQ_STATUS bit.
 
-The engine has no timeout. An update, sweep or correlation needs ``din``
-traffic and the observation return of its chain (sections 3.3 and 3.5).
-Without them ENGINE.busy stays 1 and every later command is refused until a
-reset of the ``dfe_clk`` domain.
+An update, sweep or correlation needs ``din`` traffic and the observation
+return of its chain (sections 3.3 and 3.5). The engine bounds its wait on
+each capture and correlation that it issues to a lane. With the command on
+the lane's ``cmd_valid`` in cycle t, which is 2 cycles after the engine
+takes a single update or correlation, the command times out when the
+lane's busy (``sts_cap_busy`` for a capture, ``sts_cor_busy`` for a
+correlation) is still high in cycle t+16,383, that is, 16,384 cycles
+(2^14) after the command. That is eight frames of revision A traffic and
+7.75 of revision B traffic, while a capture normally ends within about
+4,400 cycles and a correlation within about 6,600 in either revision.
+
+On a time-out the engine sends the lane an abort (section 3.6) on
+``cmd_valid`` in cycle t+16,386, and ends the command in cycle t+16,391,
+as follows.
+
+* The accumulator drops the chain's partial sums. No covariance bank is
+  written and the solver gets no job, so the active taps, the tap store and
+  the lane's banks stay as they were.
+* The chain's CHAIN.result reads 8 (timed_out) and CHAIN.busy reads 0.
+  A correlation keeps the old DELAY and CORRELATION of the chain, and this
+  is the only case in which a correlation writes CHAIN.
+* IRQ_STATUS.aborted is set.
+* ENGINE.busy falls and the next command is accepted. In a sweep the engine
+  goes on with the next chain instead, and ENGINE.busy falls after the last
+  chain, as it does after an aborted update. Each chain of a sweep that times
+  out sets IRQ_STATUS.aborted once.
+
+A correlation without its observation return also sets the lane's overrun
+error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
+transmit stream runs more than 31 samples ahead (section 3.5). A reset of
+the ``dfe_clk`` domain still ends every command at once.
 
 4.2 Requests on one resource
 ----------------------------
@@ -476,6 +505,13 @@ The outcomes where requests meet are fixed as follows.
 * DELAY written by the host and by a correlation: the correlation writes at
   its end, and the last write wins. In the same cycle the correlation's lag
   is kept.
+* The time-out against the lane's own end of the command: the command
+  completes when the lane's busy falls in cycle t+16,383 or earlier, and
+  times out otherwise, even if the lane ends it before the abort arrives.
+  A correlation result that the lane gives then is not taken.
+* A time-out in a sweep against the solver's end of the chain before: both
+  are reported, in the same cycle or not, each in its own CHAIN register and
+  IRQ_STATUS bit.
 
 
 5. Tap store
@@ -528,7 +564,7 @@ delay                regs    80     DELAY[c] in bits 5c+4:5c
 eng_busy             top     1      covacc_busy or solver_busy
 eng_done             engine  1      one-cycle pulse, a command or a sweep's chain ended
 eng_done_chain       engine  4
-eng_done_result      engine  3      result code
+eng_done_result      engine  4      result code
 corr_done            covacc  1      one-cycle pulse, a correlation ended
 corr_chain           covacc  4
 corr_lag             covacc  5
@@ -537,7 +573,9 @@ chain_active         solver  16
 chain_valid0         solver  16
 chain_valid1         solver  16
 chain_busy           solver  16
-chain_result         solver  48     result code of chain c in bits 3c+2:3c
+chain_result         solver  64     result code of chain c in bits 4c+3:4c
+timeout              covacc  1      one-cycle pulse, a capture or correlation timed out
+timeout_chain        covacc  4      chain of that command, zero otherwise
 store_req            regs    1      held high until store_ack
 store_we             regs    1
 store_addr           regs    7
@@ -549,6 +587,10 @@ store_err            solver  1      with store_ack, the write was refused
 
 ``eng_done`` comes from the covacc for a correlation (result 1) and from
 the solver otherwise. The top ORs the two, which never pulse in one cycle.
+``timeout`` goes to the solver, which writes result 8 into the chain's
+CHAIN register and clears its busy bit, and to the register file, which sets
+IRQ_STATUS.aborted. It can pulse in the same cycle as the solver's
+``eng_done`` for another chain of a sweep.
 
 6.2 Accumulator to solver (dfe_clk)
 -----------------------------------

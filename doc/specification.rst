@@ -312,6 +312,32 @@ sweep that is every second frame, because the observation window of the
 chain before runs up to 31 samples into the next frame. An aborted chain
 does not stop the sweep.
 
+Each capture and correlation that the engine issues to a lane is timed from
+the cycle of its command. When the lane's busy is still high after 16,384
+cycles (2^14), the command times out, and the engine ends it as follows:
+
+1. The accumulator sends the lane the abort command (lane ``cmd_op`` 3),
+   which ends the lane's capture and correlation within two cycles, and
+   waits until the lane shows both idle.
+2. No covariance bank is marked full, so the chain's partial sums are
+   dropped, the solver gets no job, and the taps, the store and the lane's
+   banks stay as they were. The next chain's first vector clears the
+   multiply-accumulate units.
+3. The accumulator pulses ``timeout`` with the chain. The solver writes
+   result 8 (timed_out) into the chain's CHAIN register and clears its busy
+   bit, and the register file sets IRQ_STATUS.aborted.
+4. A single command ends there. A sweep goes on with the next chain, as it
+   does after an aborted update.
+
+The limit is eight frames of revision A traffic and 7.75 of revision B
+traffic. A capture normally ends within about 4,400 cycles and a
+correlation within about 6,600, so the limit never cuts short a command
+whose samples arrive. The timer counts only while the engine waits on the
+lane, and it is 15 bits wide, so its top bit alone marks the limit. Without
+the time-out a lost observation return kept ENGINE.busy high, and only a
+reset of the ``dfe_clk`` domain, which stops the transmit path of all 16
+chains, could end it (R15).
+
 3.6 AHB slave and crossings
 ---------------------------
 

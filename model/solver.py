@@ -25,6 +25,7 @@ RESULT_UPDATED   = 1
 RESULT_PIVOT     = 2
 RESULT_RANGE     = 3
 RESULT_NO_SIGNAL = 4
+RESULT_TIMED_OUT = 8
 
 
 def centre_of(taps):

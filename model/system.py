@@ -32,6 +32,7 @@ FRAME_SAMPLES  = fir.FRAME_SAMPLES
 LATENCY        = fir.LATENCY
 
 OBS_OFFSET     = 6
+TIMEOUT_CYCLES = 1 << 14
 LOOP_TAPS      = 4
 LOOP_SHIFT     = 14
 GROUP          = 32
@@ -180,6 +181,9 @@ class System:
         self.alternate_noise = [0] * CHAINS
         self.taps = [fir.centre_taps() for _ in range(CHAINS)]
         self.count = [0] * CHAINS
+        self.returned = [True] * CHAINS
+        self.correlation = [(0, 0)] * CHAINS
+        self.result = [0] * CHAINS
         self.records = []
         self.delay = [self.correlate_model(chain)[0] for chain in range(CHAINS)]
         self.setting = list(self.delay)
@@ -278,6 +282,12 @@ class System:
 
     # Commands
     def update(self, chain):
+        # Without its observation return the capture times out and the chain
+        # keeps its taps, count and banks.
+        if not self.returned[chain]:
+            self.result[chain] = solver.RESULT_TIMED_OUT
+            self.records.append([RECORD_UPDATE << 8 | chain, solver.RESULT_TIMED_OUT] + split_words([0, 0, 0]))
+            return solver.RESULT_TIMED_OUT
         x, o, start = self.windows(chain, WINDOW, WINDOW + self.delay[chain])
         y = o[self.delay[chain]:]
         bank = covacc.accumulate(x, y, TAPS)
@@ -287,6 +297,7 @@ class System:
             self.count[chain] += 1
             self.taps[chain] = list(taps)
             words = solver.store_words(taps, exponent, self.count[chain], TAPS)[:3]
+        self.result[chain] = result
         self.records.append([RECORD_UPDATE << 8 | chain, result] + split_words(words))
         return result
 
@@ -301,14 +312,26 @@ class System:
         if pattern is not None:
             previous = self.pattern[chain]
             self.switch(chain, pattern=pattern)
+        # A timed-out correlation keeps DELAY and CORRELATION and writes CHAIN
+        if not self.returned[chain]:
+            lag, peak = self.correlation[chain]
+            self.result[chain] = solver.RESULT_TIMED_OUT
+            self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, int(pattern is not None),
+                                 solver.RESULT_TIMED_OUT, 0, 0, 0])
+            return
         lag, peak = self.correlate_model(chain, previous)
         self.delay[chain] = lag
+        self.correlation[chain] = (lag, peak)
         self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, int(pattern is not None), 0, 0, 0, 0])
 
     def switch_pattern(self, chain, pattern):
         """The bench changes the pattern and waits until it is in use."""
         self.switch(chain, pattern=pattern)
         self.records.append([RECORD_PATTERN << 8 | chain, 0, 0, 0, 0, 0, 0, 0])
+
+    def lose_return(self, chain, lost=True):
+        """The chain's observation return stops (or comes back)."""
+        self.returned[chain] = not lost
 
     def switch_loop(self, chain, loop):
         """The bench changes the loop and its noise at the chain's next frame."""

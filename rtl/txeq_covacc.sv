@@ -17,7 +17,9 @@ module txeq_covacc
   output logic                        covacc_busy,
   output logic                        eng_done,
   output logic [3:0]                  eng_done_chain,
-  output logic [2:0]                  eng_done_result,
+  output logic [RESULT_BITS-1:0]      eng_done_result,
+  output logic                        timeout,
+  output logic [3:0]                  timeout_chain,
   output logic                        corr_done,
   output logic [3:0]                  corr_chain,
   output logic [4:0]                  corr_lag,
@@ -74,6 +76,8 @@ module txeq_covacc
   localparam logic [1:0] LANE_CAPTURE   = 2'd0;
   localparam logic [1:0] LANE_CORRELATE = 2'd1;
   localparam logic [1:0] LANE_CLEAR     = 2'd2;
+  localparam logic [1:0] LANE_ABORT     = 2'd3;
+  localparam int         TIMER_BITS     = $clog2(TIMEOUT_CYCLES) + 1;
 
   localparam logic [1:0] ROUND_SCAN     = 2'd0;
   localparam logic [1:0] ROUND_RESTORE  = 2'd1;
@@ -137,7 +141,9 @@ module txeq_covacc
     COR_ISSUE,
     COR_WAIT,
     COR_FINISH,
-    CLEAR
+    CLEAR,
+    ABORT_ISSUE,
+    ABORT_WAIT
   } state_t;
 
   logic             rst_q;
@@ -275,6 +281,25 @@ module txeq_covacc
   assign cap_rd_en   = cap_rd_en_q;
   assign cap_rd_addr = {LANES{cap_rd_addr_q}};
 
+  // ---- Time-out ----
+
+  // The timer runs from the cycle in which the command is on the lane's
+  // cmd_valid. Its top bit is set 16,384 cycles later, when the lane's busy,
+  // seen one cycle late, has been high for all of them.
+  logic [TIMER_BITS-1:0] timer_q;
+  logic                  waiting;
+  logic                  expired;
+  logic                  lane_idle;
+
+  assign waiting   = state_q == CAP_ACCEPT || state_q == CAP_READ || state_q == COR_WAIT;
+  assign expired   = timer_q[TIMER_BITS-1];
+  assign lane_idle = !cap_busy_q[lane] && !cor_busy_q[lane];
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q || !waiting) timer_q <= '0;
+    else                    timer_q <= timer_q + 1'b1;
+  end
+
   // ---- Sequence ----
 
   logic                 sweep_q;
@@ -282,6 +307,8 @@ module txeq_covacc
   logic [3:0]           sweep_next;
   logic                 last_chain;
   logic                 fill_done;
+  logic                 abort_done;
+  logic                 chain_done;
   logic                 bank_last_q;
   logic [1:0]           bank_full_q;
   logic                 fill_bank_q;
@@ -290,6 +317,8 @@ module txeq_covacc
   assign sweep_next = sweep_index_q + 4'd1;
   assign last_chain = !sweep_q || sweep_index_q == 4'd15;
   assign fill_done  = state_q == CAP_END && bank_last_q;
+  assign abort_done = state_q == ABORT_WAIT && lane_idle;
+  assign chain_done = fill_done || abort_done;
 
   always_comb begin
     state_next = state_q;
@@ -307,16 +336,27 @@ module txeq_covacc
       end
       CAP_SETUP:  if (!bank_full_q[fill_bank_q] && !cap_busy_q[lane]) state_next = CAP_ACCEPT;
       CAP_ACCEPT: if (cap_busy_q[lane]) state_next = CAP_READ;
-      CAP_READ:   if (step && step_last) state_next = CAP_END;
+      CAP_READ: begin
+        if (step && step_last)                state_next = CAP_END;
+        else if (expired && cap_busy_q[lane]) state_next = ABORT_ISSUE;
+      end
       CAP_END: begin
         if (fill_done && last_chain)  state_next = IDLE;
         if (fill_done && !last_chain) state_next = CAP_SETUP;
       end
       COR_ISSUE:  if (!cor_busy_q[lane]) state_next = COR_WAIT;
-      COR_WAIT:   if (cor_done_q[lane]) state_next = COR_FINISH;
-      COR_FINISH: state_next = IDLE;
-      CLEAR:      state_next = IDLE;
-      default:    state_next = IDLE;
+      COR_WAIT: begin
+        if (cor_done_q[lane])                 state_next = COR_FINISH;
+        else if (expired && cor_busy_q[lane]) state_next = ABORT_ISSUE;
+      end
+      COR_FINISH:  state_next = IDLE;
+      CLEAR:       state_next = IDLE;
+      ABORT_ISSUE: state_next = ABORT_WAIT;
+      ABORT_WAIT: begin
+        if (abort_done && last_chain)  state_next = IDLE;
+        if (abort_done && !last_chain) state_next = CAP_SETUP;
+      end
+      default:     state_next = IDLE;
     endcase
   end
 
@@ -333,6 +373,8 @@ module txeq_covacc
   logic [3:0]            corr_chain_q;
   logic [LAG_BITS-1:0]   corr_lag_q;
   logic [PEAK_BITS-1:0]  corr_peak_q;
+  logic                  timeout_q;
+  logic [3:0]            timeout_chain_q;
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_q) begin
@@ -353,6 +395,8 @@ module txeq_covacc
       corr_chain_q    <= '0;
       corr_lag_q      <= '0;
       corr_peak_q     <= '0;
+      timeout_q       <= 1'b0;
+      timeout_chain_q <= '0;
     end else begin
       state_q         <= state_next;
       cmd_valid_q     <= '0;
@@ -362,6 +406,8 @@ module txeq_covacc
       corr_chain_q    <= '0;
       corr_lag_q      <= '0;
       corr_peak_q     <= '0;
+      timeout_q       <= 1'b0;
+      timeout_chain_q <= '0;
 
       // Command taken
       if (state_q == IDLE && eng_cmd_valid) begin
@@ -394,7 +440,7 @@ module txeq_covacc
       if (step) index_q <= index_q + 1'b1;
 
       // The sweep index holds {slot, lane}, for the order 0, 4, 8, 12, 1, 5 and on
-      if (fill_done && !last_chain) begin
+      if (chain_done && !last_chain) begin
         sweep_index_q <= sweep_next;
         chain_q       <= {sweep_next[1:0], sweep_next[3:2]};
       end
@@ -414,6 +460,18 @@ module txeq_covacc
         corr_chain_q <= chain_q;
         corr_lag_q   <= cor_lag_q;
         corr_peak_q  <= cor_peak_q;
+      end
+
+      // Time-out. The partial sums are left behind, since no bank is marked
+      // full and the next chain's first vector clears the units.
+      if (state_q == ABORT_ISSUE) begin
+        cmd_valid_q <= lane_select;
+        cmd_op_q    <= LANE_ABORT;
+      end
+
+      if (abort_done) begin
+        timeout_q       <= 1'b1;
+        timeout_chain_q <= chain_q;
       end
     end
   end
@@ -467,7 +525,7 @@ module txeq_covacc
       busy_q      <= 1'b0;
       dp_enable_q <= 1'b0;
     end else begin
-      busy_q      <= state_next != IDLE || bank_full_next != 2'b00;
+      busy_q      <= state_next != IDLE || bank_full_next != 2'b00 || abort_done;
       dp_enable_q <= (state_next == CAP_READ && obs_count_q != '0) || state_next == CAP_END;
     end
   end
@@ -808,7 +866,9 @@ module txeq_covacc
   assign covacc_busy     = busy_q;
   assign eng_done        = corr_done_q;
   assign eng_done_chain  = corr_chain_q;
-  assign eng_done_result = corr_done_q ? RESULT_UPDATED : 3'd0;
+  assign eng_done_result = corr_done_q ? RESULT_UPDATED : RESULT_NONE;
+  assign timeout         = timeout_q;
+  assign timeout_chain   = timeout_chain_q;
   assign corr_done       = corr_done_q;
   assign corr_chain      = corr_chain_q;
   assign corr_lag        = corr_lag_q;

@@ -31,14 +31,19 @@ package txeq_pkg;
   localparam int MANT_BITS     = 23;
 
   // Result codes
-  localparam logic [2:0] RESULT_NONE        = 3'd0;
-  localparam logic [2:0] RESULT_UPDATED     = 3'd1;
-  localparam logic [2:0] RESULT_PIVOT       = 3'd2;
-  localparam logic [2:0] RESULT_RANGE       = 3'd3;
-  localparam logic [2:0] RESULT_NO_SIGNAL   = 3'd4;
-  localparam logic [2:0] RESULT_ROLLED_BACK = 3'd5;
-  localparam logic [2:0] RESULT_LOADED      = 3'd6;
-  localparam logic [2:0] RESULT_REFUSED     = 3'd7;
+  localparam int         RESULT_BITS        = 4;
+  localparam logic [3:0] RESULT_NONE        = 4'd0;
+  localparam logic [3:0] RESULT_UPDATED     = 4'd1;
+  localparam logic [3:0] RESULT_PIVOT       = 4'd2;
+  localparam logic [3:0] RESULT_RANGE       = 4'd3;
+  localparam logic [3:0] RESULT_NO_SIGNAL   = 4'd4;
+  localparam logic [3:0] RESULT_ROLLED_BACK = 4'd5;
+  localparam logic [3:0] RESULT_LOADED      = 4'd6;
+  localparam logic [3:0] RESULT_REFUSED     = 4'd7;
+  localparam logic [3:0] RESULT_TIMED_OUT   = 4'd8;
+
+  // Engine time-out of a lane command, in dfe_clk cycles
+  localparam int TIMEOUT_CYCLES = 16384;
 
   // Command codes
   localparam logic [2:0] OP_UPDATE    = 3'd1;

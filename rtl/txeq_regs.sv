@@ -27,7 +27,8 @@ module txeq_regs
   input  logic          eng_busy,
   input  logic          eng_done,
   input  logic [3:0]    eng_done_chain,
-  input  logic [2:0]    eng_done_result,
+  input  logic [3:0]    eng_done_result,
+  input  logic          eng_timeout,
   input  logic          corr_done,
   input  logic [3:0]    corr_chain,
   input  logic [4:0]    corr_lag,
@@ -36,7 +37,7 @@ module txeq_regs
   input  logic [15:0]   chain_valid0,
   input  logic [15:0]   chain_valid1,
   input  logic [15:0]   chain_busy,
-  input  logic [47:0]   chain_result,
+  input  logic [63:0]   chain_result,
   input  logic [11:0]   lane_error,
 
   // ---- Tap store ----
@@ -249,7 +250,7 @@ module txeq_regs
   assign result_refused = (eng_done_result == RESULT_REFUSED);
 
   assign irq_set[IRQ_DONE]       = (eng_done & result_done) | corr_done;
-  assign irq_set[IRQ_ABORTED]    = eng_done & result_aborted;
+  assign irq_set[IRQ_ABORTED]    = (eng_done & result_aborted) | eng_timeout;
   assign irq_set[IRQ_REFUSED]    = (eng_done & result_refused) | command_refused;
   assign irq_set[IRQ_LANE_ERROR] = |(lane_error & ~lane_error_q);
 
@@ -325,7 +326,7 @@ module txeq_regs
       read_data[1]   = chain_valid0[index];
       read_data[2]   = chain_valid1[index];
       read_data[3]   = chain_busy[index];
-      read_data[6:4] = chain_result[3*index +: 3];
+      read_data[7:4] = chain_result[4*index +: 4];
     end
     if (is_correlation) begin
       read_data[4:0]  = lag_reg[index];

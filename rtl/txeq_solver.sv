@@ -16,12 +16,12 @@ module txeq_solver
   input  logic                         eng_busy,
   output logic                         eng_done,
   output logic [3:0]                   eng_done_chain,
-  output logic [2:0]                   eng_done_result,
+  output logic [RESULT_BITS-1:0]       eng_done_result,
   output logic [CHAINS-1:0]            chain_active,
   output logic [CHAINS-1:0]            chain_valid0,
   output logic [CHAINS-1:0]            chain_valid1,
   output logic [CHAINS-1:0]            chain_busy,
-  output logic [3*CHAINS-1:0]          chain_result,
+  output logic [RESULT_BITS*CHAINS-1:0] chain_result,
   input  logic                         store_req,
   input  logic                         store_we,
   input  logic [6:0]                   store_addr,
@@ -38,6 +38,8 @@ module txeq_solver
   output logic                         job_ack,
   input  logic                         capture_start,
   input  logic [3:0]                   capture_chain,
+  input  logic                         timeout,
+  input  logic [3:0]                   timeout_chain,
   output logic                         rd_en,
   output logic                         rd_bank,
   output logic [4:0]                   rd_addr,
@@ -160,7 +162,7 @@ module txeq_solver
   logic [3:0]  chain_q;
   logic [1:0]  lane_q;
   logic [1:0]  slot_q;
-  logic [2:0]  result_q;
+  logic [RESULT_BITS-1:0] result_q;
   logic        is_update;
   logic [2:0]  k;
   logic [2:0]  i;
@@ -182,7 +184,7 @@ module txeq_solver
   logic [CHAINS-1:0]    valid0_q;
   logic [CHAINS-1:0]    valid1_q;
   logic [CHAINS-1:0]    busy_q;
-  logic [3*CHAINS-1:0]  result_regs;
+  logic [RESULT_BITS*CHAINS-1:0] result_regs;
   logic                 inactive_set;
 
   assign chain_active   = active_q;
@@ -750,7 +752,7 @@ module txeq_solver
     case (solver_word)
       2'd0:    solver_wdata = {4'b0, taps_q[2], taps_q[1], taps_q[0]};
       2'd1:    solver_wdata = {4'b0, taps_q[5], taps_q[4], taps_q[3]};
-      2'd2:    solver_wdata = {32'b0, count_q, 5'b0, RESULT_UPDATED, 2'b0, exponent_q};
+      2'd2:    solver_wdata = {32'b0, count_q, 5'b0, RESULT_UPDATED[2:0], 2'b0, exponent_q};
       default: solver_wdata = '0;
     endcase
   end
@@ -986,7 +988,7 @@ module txeq_solver
               eng_done_result <= RESULT_REFUSED;
               for (int chain = 0; chain < CHAINS; chain++) begin
                 if (4'(chain) == eng_cmd_chain) begin
-                  result_regs[3*chain +: 3] <= RESULT_REFUSED;
+                  result_regs[RESULT_BITS*chain +: RESULT_BITS] <= RESULT_REFUSED;
                 end
               end
             end
@@ -1207,7 +1209,7 @@ module txeq_solver
           busy_q[chain_q] <= 1'b0;
           for (int chain = 0; chain < CHAINS; chain++) begin
             if (4'(chain) == chain_q) begin
-              result_regs[3*chain +: 3] <= result_q;
+              result_regs[RESULT_BITS*chain +: RESULT_BITS] <= result_q;
             end
           end
           eng_done <= 1'b1;
@@ -1220,6 +1222,17 @@ module txeq_solver
 
       if (capture_start) begin
         busy_q[capture_chain] <= 1'b1;
+      end
+
+      // A timed-out chain never reaches the solver, so it can end here
+      // beside the solver's own chain.
+      if (timeout) begin
+        busy_q[timeout_chain] <= 1'b0;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (4'(chain) == timeout_chain) begin
+            result_regs[RESULT_BITS*chain +: RESULT_BITS] <= RESULT_TIMED_OUT;
+          end
+        end
       end
     end
   end

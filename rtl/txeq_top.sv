@@ -236,15 +236,15 @@ module txeq_top (
   logic         eng_busy;
   logic         eng_done;
   logic [3:0]   eng_done_chain;
-  logic [2:0]   eng_done_result;
+  logic [3:0]   eng_done_result;
   logic         covacc_busy;
   logic         covacc_done;
   logic [3:0]   covacc_done_chain;
-  logic [2:0]   covacc_done_result;
+  logic [3:0]   covacc_done_result;
   logic         solver_busy;
   logic         solver_done;
   logic [3:0]   solver_done_chain;
-  logic [2:0]   solver_done_result;
+  logic [3:0]   solver_done_result;
   logic         corr_done;
   logic [3:0]   corr_chain;
   logic [4:0]   corr_lag;
@@ -253,7 +253,7 @@ module txeq_top (
   logic [15:0]  chain_valid0;
   logic [15:0]  chain_valid1;
   logic [15:0]  chain_busy;
-  logic [47:0]  chain_result;
+  logic [63:0]  chain_result;
   logic         store_req;
   logic         store_we;
   logic [6:0]   store_addr;
@@ -267,6 +267,8 @@ module txeq_top (
   logic         job_ack;
   logic         capture_start;
   logic [3:0]   capture_chain;
+  logic         timeout;
+  logic [3:0]   timeout_chain;
   logic         rd_en;
   logic         rd_bank;
   logic [4:0]   rd_addr;
@@ -291,6 +293,8 @@ module txeq_top (
     .eng_done          (covacc_done),
     .eng_done_chain    (covacc_done_chain),
     .eng_done_result   (covacc_done_result),
+    .timeout           (timeout),
+    .timeout_chain     (timeout_chain),
     .corr_done         (corr_done),
     .corr_chain        (corr_chain),
     .corr_lag          (corr_lag),
@@ -352,6 +356,8 @@ module txeq_top (
     .job_ack           (job_ack),
     .capture_start     (capture_start),
     .capture_chain     (capture_chain),
+    .timeout           (timeout),
+    .timeout_chain     (timeout_chain),
     .rd_en             (rd_en),
     .rd_bank           (rd_bank),
     .rd_addr           (rd_addr),
@@ -395,6 +401,7 @@ module txeq_top (
     .eng_done          (eng_done),
     .eng_done_chain    (eng_done_chain),
     .eng_done_result   (eng_done_result),
+    .eng_timeout       (timeout),
     .corr_done         (corr_done),
     .corr_chain        (corr_chain),
     .corr_lag          (corr_lag),
