@@ -198,8 +198,8 @@ module txeq_covacc
   // ---- Read steps ----
 
   logic [INDEX_BITS-1:0] index_q;
-  logic                  y_ready;
-  logic                  x_ready;
+  logic                  y_ready_q;
+  logic                  x_ready_q;
   logic                  step;
   logic                  step_accumulates;
   logic                  step_first;
@@ -208,11 +208,22 @@ module txeq_covacc
 
   assign x_index          = index_q - INDEX_BITS'(CENTRE);
   assign step_accumulates = index_q >= INDEX_BITS'(TAPS - 1);
-  assign y_ready          = obs_count_q > COUNT_BITS'(index_q);
-  assign x_ready          = !step_accumulates || tx_count_q > COUNT_BITS'(x_index);
-  assign step             = state_q == CAP_READ && phase_q == ISSUE_PHASE && y_ready && x_ready;
+  assign step             = state_q == CAP_READ && phase_q == ISSUE_PHASE && y_ready_q && x_ready_q;
   assign step_first       = index_q == INDEX_BITS'(TAPS - 1);
   assign step_last        = index_q == INDEX_BITS'(WINDOW - 1);
+
+  // The counts are compared a cycle ahead, so that no compare lies in front
+  // of the lane's read and command registers. index_q moves only after a
+  // step, and the counts only rise, so a step is at worst one round late.
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      y_ready_q <= 1'b0;
+      x_ready_q <= 1'b0;
+    end else begin
+      y_ready_q <= state_q == CAP_READ && obs_count_q > COUNT_BITS'(index_q);
+      x_ready_q <= !step_accumulates || tx_count_q > COUNT_BITS'(x_index);
+    end
+  end
 
   logic [VECTOR_STAGE:1] tag_q;
   logic [VECTOR_STAGE:1] tag_accumulate_q;
@@ -249,37 +260,41 @@ module txeq_covacc
 
   // ---- Capture reads ----
 
+  // Each lane has its own read registers, so that they can be placed near
+  // the lane.
   logic [1:0]            x_wait_q;
   logic [INDEX_BITS-1:0] x_index_q;
+  logic                  read_issue;
   logic [LANES-1:0]      cap_rd_en_q;
-  logic [9:0]            cap_rd_addr_q;
+  logic [9:0]            cap_rd_addr_q [LANES];
+
+  assign read_issue = step || x_wait_q[1];
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_q) begin
-      x_wait_q      <= '0;
-      x_index_q     <= '0;
-      cap_rd_en_q   <= '0;
-      cap_rd_addr_q <= '0;
+      x_wait_q    <= '0;
+      x_index_q   <= '0;
+      cap_rd_en_q <= '0;
+      for (int l = 0; l < LANES; l++) cap_rd_addr_q[l] <= '0;
     end else begin
       x_wait_q <= {x_wait_q[0], step && step_accumulates};
       if (step) x_index_q <= x_index;
 
       // Steps are decided on phase 1 and x reads on phase 3. Each capture SRAM
       // is therefore read at most once in four cycles.
-      if (step) begin
-        cap_rd_en_q   <= lane_select;
-        cap_rd_addr_q <= {1'b1, index_q};
-      end else if (x_wait_q[1]) begin
-        cap_rd_en_q   <= lane_select;
-        cap_rd_addr_q <= {1'b0, x_index_q};
-      end else begin
-        cap_rd_en_q   <= '0;
+      cap_rd_en_q <= read_issue ? lane_select : '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (read_issue && lane_select[l])
+          cap_rd_addr_q[l] <= step ? {1'b1, index_q} : {1'b0, x_index_q};
       end
     end
   end
 
-  assign cap_rd_en   = cap_rd_en_q;
-  assign cap_rd_addr = {LANES{cap_rd_addr_q}};
+  assign cap_rd_en = cap_rd_en_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_read_port
+    assign cap_rd_addr[10*l +: 10] = cap_rd_addr_q[l];
+  end
 
   // ---- Time-out ----
 
@@ -312,6 +327,10 @@ module txeq_covacc
   logic                 bank_last_q;
   logic [1:0]           bank_full_q;
   logic                 fill_bank_q;
+  logic                 issue_capture;
+  logic                 issue_correlate;
+  logic                 issue_clear;
+  logic                 issue_abort;
   state_t               state_next;
 
   assign sweep_next = sweep_index_q + 4'd1;
@@ -319,6 +338,12 @@ module txeq_covacc
   assign fill_done  = state_q == CAP_END && bank_last_q;
   assign abort_done = state_q == ABORT_WAIT && lane_idle;
   assign chain_done = fill_done || abort_done;
+
+  // Lane commands are decoded from the state and registered status alone
+  assign issue_capture   = state_q == CAP_SETUP && !bank_full_q[fill_bank_q] && !cap_busy_q[lane];
+  assign issue_correlate = state_q == COR_ISSUE && !cor_busy_q[lane];
+  assign issue_clear     = state_q == IDLE && eng_cmd_valid && eng_cmd_op == OP_CLEAR;
+  assign issue_abort     = state_q == ABORT_ISSUE;
 
   always_comb begin
     state_next = state_q;
@@ -334,7 +359,7 @@ module txeq_covacc
           endcase
         end
       end
-      CAP_SETUP:  if (!bank_full_q[fill_bank_q] && !cap_busy_q[lane]) state_next = CAP_ACCEPT;
+      CAP_SETUP:  if (issue_capture) state_next = CAP_ACCEPT;
       CAP_ACCEPT: if (cap_busy_q[lane]) state_next = CAP_READ;
       CAP_READ: begin
         if (step && step_last)                state_next = CAP_END;
@@ -344,7 +369,7 @@ module txeq_covacc
         if (fill_done && last_chain)  state_next = IDLE;
         if (fill_done && !last_chain) state_next = CAP_SETUP;
       end
-      COR_ISSUE:  if (!cor_busy_q[lane]) state_next = COR_WAIT;
+      COR_ISSUE:  if (issue_correlate) state_next = COR_WAIT;
       COR_WAIT: begin
         if (cor_done_q[lane])                 state_next = COR_FINISH;
         else if (expired && cor_busy_q[lane]) state_next = ABORT_ISSUE;
@@ -362,10 +387,59 @@ module txeq_covacc
 
   // ---- Commands to the lanes ----
 
+  // Each lane has its own command registers. The fields follow the chain
+  // and the state in every cycle and are taken by the lane only with
+  // cmd_valid, so no issue decode lies in front of them. In IDLE every lane
+  // holds the clear command.
   logic [LANES-1:0]      cmd_valid_q;
-  logic [1:0]            cmd_op_q;
-  logic [1:0]            cmd_slot_q;
-  logic [DELAY_BITS-1:0] cmd_delay_q;
+  logic [1:0]            cmd_op_q    [LANES];
+  logic [1:0]            cmd_slot_q  [LANES];
+  logic [DELAY_BITS-1:0] cmd_delay_q [LANES];
+  logic [1:0]            lane_op;
+  logic [DELAY_BITS-1:0] chain_delay;
+
+  always_comb begin
+    unique case (state_q)
+      IDLE:        lane_op = LANE_CLEAR;
+      COR_ISSUE:   lane_op = LANE_CORRELATE;
+      ABORT_ISSUE: lane_op = LANE_ABORT;
+      default:     lane_op = LANE_CAPTURE;
+    endcase
+  end
+
+  assign chain_delay = delay[DELAY_BITS*chain_q +: DELAY_BITS];
+
+  always_ff @(posedge dfe_clk) begin
+    if (!rst_q) begin
+      cmd_valid_q <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        cmd_op_q[l]    <= '0;
+        cmd_slot_q[l]  <= '0;
+        cmd_delay_q[l] <= '0;
+      end
+    end else begin
+      if (issue_clear)
+        cmd_valid_q <= '1;
+      else if (issue_capture || issue_correlate || issue_abort)
+        cmd_valid_q <= lane_select;
+      else
+        cmd_valid_q <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_select[l] || state_q == IDLE) begin
+          cmd_op_q[l]    <= lane_op;
+          cmd_slot_q[l]  <= chain_q[1:0];
+          cmd_delay_q[l] <= chain_delay;
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_command
+    assign cmd_op[2*l +: 2]                      = cmd_op_q[l];
+    assign cmd_slot[2*l +: 2]                    = cmd_slot_q[l];
+    assign cmd_delay[DELAY_BITS*l +: DELAY_BITS] = cmd_delay_q[l];
+  end
+
   logic [3:0]            bank_chain_q [2];
   logic                  capture_start_q;
   logic [3:0]            capture_chain_q;
@@ -383,10 +457,6 @@ module txeq_covacc
       sweep_q         <= 1'b0;
       sweep_index_q   <= '0;
       index_q         <= '0;
-      cmd_valid_q     <= '0;
-      cmd_op_q        <= '0;
-      cmd_slot_q      <= '0;
-      cmd_delay_q     <= '0;
       bank_chain_q[0] <= '0;
       bank_chain_q[1] <= '0;
       capture_start_q <= 1'b0;
@@ -399,7 +469,6 @@ module txeq_covacc
       timeout_chain_q <= '0;
     end else begin
       state_q         <= state_next;
-      cmd_valid_q     <= '0;
       capture_start_q <= 1'b0;
       capture_chain_q <= '0;
       corr_done_q     <= 1'b0;
@@ -416,19 +485,8 @@ module txeq_covacc
         chain_q       <= eng_cmd_op == OP_SWEEP ? 4'd0 : eng_cmd_chain;
       end
 
-      if (state_q == IDLE && state_next == CLEAR) begin
-        cmd_valid_q <= '1;
-        cmd_op_q    <= LANE_CLEAR;
-      end
-
       // Capture into the fill bank
-      if (state_q == CAP_SETUP && state_next == CAP_ACCEPT) begin
-        cmd_valid_q               <= lane_select;
-        cmd_op_q                  <= LANE_CAPTURE;
-        cmd_slot_q                <= chain_q[1:0];
-        cmd_delay_q               <= delay[DELAY_BITS*chain_q +: DELAY_BITS];
-        bank_chain_q[fill_bank_q] <= chain_q;
-      end
+      if (issue_capture) bank_chain_q[fill_bank_q] <= chain_q;
 
       // The counts still show the last capture until busy is seen high
       if (state_q == CAP_ACCEPT && state_next == CAP_READ) begin
@@ -445,14 +503,6 @@ module txeq_covacc
         chain_q       <= {sweep_next[1:0], sweep_next[3:2]};
       end
 
-      // Correlation
-      if (state_q == COR_ISSUE && state_next == COR_WAIT) begin
-        cmd_valid_q <= lane_select;
-        cmd_op_q    <= LANE_CORRELATE;
-        cmd_slot_q  <= chain_q[1:0];
-        cmd_delay_q <= '0;
-      end
-
       // Lag and peak are taken a cycle after done, so that they are right
       // whether the lane updates them with done or a cycle later.
       if (state_q == COR_FINISH) begin
@@ -464,11 +514,6 @@ module txeq_covacc
 
       // Time-out. The partial sums are left behind, since no bank is marked
       // full and the next chain's first vector clears the units.
-      if (state_q == ABORT_ISSUE) begin
-        cmd_valid_q <= lane_select;
-        cmd_op_q    <= LANE_ABORT;
-      end
-
       if (abort_done) begin
         timeout_q       <= 1'b1;
         timeout_chain_q <= chain_q;
@@ -880,8 +925,5 @@ module txeq_covacc
   assign capture_chain   = capture_chain_q;
   assign rd_data         = rd_data_q;
   assign cmd_valid       = cmd_valid_q;
-  assign cmd_op          = {LANES{cmd_op_q}};
-  assign cmd_slot        = {LANES{cmd_slot_q}};
-  assign cmd_delay       = {LANES{cmd_delay_q}};
 
 endmodule

@@ -833,20 +833,25 @@ module txeq_solver
 
   // ---- Lane ports ----
 
+  // Each lane has its own coefficient registers, so that they can be placed
+  // near the lane.
   logic [SLOTS*LANES-1:0]  sts_bank_q;
   logic [SLOTS*LANES-1:0]  sts_pending_q;
   logic                    bank_before;
   logic [LANES-1:0]        coef_we_q;
-  logic [4:0]              coef_addr_q;
-  logic [TAP_BITS-1:0]     coef_data_q;
+  logic [4:0]              coef_addr_q [LANES];
+  logic [TAP_BITS-1:0]     coef_data_q [LANES];
   logic [SLOTS*LANES-1:0]  coef_swap_q;
   logic                    swap_taken;
 
   assign coef_we    = coef_we_q;
-  assign coef_addr  = {LANES{coef_addr_q}};
-  assign coef_data  = {LANES{coef_data_q}};
   assign coef_swap  = coef_swap_q;
   assign swap_taken = sts_bank_q[chain_q] != bank_before && !sts_pending_q[chain_q];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_coef_port
+    assign coef_addr[5*l +: 5]               = coef_addr_q[l];
+    assign coef_data[TAP_BITS*l +: TAP_BITS] = coef_data_q[l];
+  end
 
   always_ff @(posedge dfe_clk) begin
     sts_bank_q <= sts_bank;
@@ -928,8 +933,10 @@ module txeq_solver
       rd_bank <= 1'b0;
       rd_addr <= '0;
       coef_we_q <= '0;
-      coef_addr_q <= '0;
-      coef_data_q <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        coef_addr_q[l] <= '0;
+        coef_data_q[l] <= '0;
+      end
       coef_swap_q <= '0;
     end else begin
       divide_start <= 1'b0;
@@ -1175,8 +1182,8 @@ module txeq_solver
 
         S_LANE: begin
           coef_we_q[lane_q] <= 1'b1;
-          coef_addr_q <= {slot_q, step};
-          coef_data_q <= taps_q[step];
+          coef_addr_q[lane_q] <= {slot_q, step};
+          coef_data_q[lane_q] <= taps_q[step];
           step <= step + 3'd1;
           if (step == 3'(LAST)) begin
             state <= S_SWAP;
