@@ -718,6 +718,46 @@ below the arm. The top's own logic, 39,432 logic cells after synthesis,
 is about twice the plan's estimate and does not fit the arm alone
 (*TXEQ design review*, R14, and run 003).
 
+9.5 Cells by unit
+-----------------
+
+The cell counts below were measured on the synthesized netlists of the RTL
+of commit 231b115 (``make LEVEL=txeq_lane synth`` and ``make LEVEL=txeq_top
+synth``). Synthesis keeps the module of every unit, and its per-module
+statistics (``build/LEVEL/synth_stat.txt``) give the count of each unit with
+its submodules. They count the standard cells of the mapped netlist before
+placement, including the buffers and tie cells that synthesis inserts and
+the clock gates, and without the SRAM macros. Placement adds buffers and
+tap cells to them. Scan replaces every flop by a scan flop and adds no
+cells, so the scan row gives the flops that are swapped. The lane is
+synthesized once, and the total counts it four times.
+The tap store is one SRAM behind its wrapper, which has no cells, and its
+port, the host access and the chain registers are counted in the solver,
+whose module holds them.
+
+=================================  =========  ========  =======  =============
+Unit                               Cells      Flops     SRAMs    Plan estimate
+=================================  =========  ========  =======  =============
+equalizer and coefficient banks    20,403     2,671     --
+capture writer                     1,296      266       2
+correlator                         9,217      1,173     --
+lane edge registers and errors     122        44        --
+**lane**                           31,038     4,154     2        26,000
+covariance accumulator             21,891     2,026     2
+solver                             16,723     2,234     --
+tap store                          0          0         1
+register file and AHB slave        3,647      611       --
+reset synchronizer, top muxes      37         2         --
+**top**                            42,298     4,873     3        18,000
+scan flops, every level            --         21,489    --
+**four lanes and the top**         166,450    21,489    11       122,000
+=================================  =========  ========  =======  =============
+
+Buffers are 945 of the lane's cells and 2,141 of the top's. The four lanes
+and the top hold 36% more cells than the plan's estimate. The top alone is
+about 2.3 times its estimate, mostly in the accumulator, which holds two
+multiply-accumulate units and the row derivation (R14), and in the solver.
+
 
 10. Power
 =========
