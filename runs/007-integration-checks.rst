@@ -86,7 +86,10 @@ In hardware the clear acts on the level at once. The fix lies in the
 testbench: start ``dfe_rst_n`` high and drive it low a few picoseconds
 later, so that the asynchronous assertion of *TXEQ specification*, section
 7.3, happens in every start state. The rule of the bench (low from the
-second rising edge in reset) then holds as specified.
+second rising edge in reset) then holds as specified. A scratch copy of the
+bench with ``dfe_rst_n`` starting high and falling at 1 ps passed ``--only
+gatesim`` on the same netlists, 24 of 24 items in 416 s. The bench in the
+repository is unchanged.
 
 1.2 Netlist against RTL
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -239,6 +242,7 @@ without extracted views newer than its database also failed flat timing
 -------------
 
 * ``gatesim``, ``rtl`` and ``structure`` need the testbench, synthesis and
-  configuration fixes of sections 1.1 to 1.3. None was made here.
+  configuration fixes of sections 1.1 to 1.3. None was made in the
+  repository.
 * The lane's utilization target fails on every routed lane of this size.
 * The IR sum waits for the top's first whole sign-off run.
