@@ -66,8 +66,10 @@ Every data input is X while its strobe is low (``din_data`` while
 ``ahb_hburst`` and ``ahb_hprot`` are X throughout, so that idle data that
 reaches a control output shows. After the reset the lane runs 8,000 cycles
 of samples with about one idle cycle in 16, tap writes and a swap, a capture,
-a correlation, a refused capture, a clear, a read of the capture port every
-fourth cycle and one sample out of slot rotation. The top runs samples on
+a correlation, a refused capture, a clear, an abort of the capture and the
+correlation in progress, a second capture and correlation that run to their
+end, a read of the capture port every fourth cycle and one sample out of
+slot rotation. The top runs samples on
 all four lanes and AHB-Lite transfers: a read in the first cycle after
 ``ahb_hresetn`` rises, STATUS until ``dfe_ready``, register reads and
 writes, a byte read that must end with ERROR, a refused rollback that raises
@@ -94,9 +96,10 @@ Output                              Rule
 ==================================  ==========================================================
 
 A run also fails if it did not reach the logic that it is meant to
-exercise: no sample on ``dout``, no completed capture or correlation in the
-lane, fewer than ten AHB transfers, ``dfe_ready`` never read as 1, or an
-update that never made the engine busy or never ended. Each kind of fault is
+exercise: no sample on ``dout``, no capture completed with both counts at
+512 or no completed correlation in the lane, fewer than ten AHB transfers,
+``dfe_ready`` never read as 1, or an update that never made the engine busy
+or never ended. Each kind of fault is
 printed when first seen and counted.
 
 Icarus judges ``$isunknown`` wrongly on a concatenation of variable

@@ -207,6 +207,22 @@ Check               Result   Figures
 ``ir-sum``          FAIL     no sign-off report of the top yet
 ==================  =======  ===========================================================
 
+The lane abort of the RTL that landed during this run (``cmd_op = 3``,
+until then no operation) made the lane's reset simulation fail:
+
+::
+
+    cycle 8000: no correlation completed
+    XCHECK FAIL txeq_lane: 1 faults
+
+Its bench gave ``cmd_op = 3`` at cycle 200 as a no operation, which now
+ends the capture and the correlation in progress. The bench keeps that
+abort, starts a second capture and correlation at cycles 210 and 214, and
+counts a capture only when both counts reach 512, since an aborted capture
+also drops busy. The second capture ended near cycle 4,450 and the
+correlation near 6,800, and both levels passed again on that RTL. The
+``xcheck`` row above is of the RTL before the abort.
+
 The lane's utilization grew from 51.9% at placement to 54.11% with the
 tree's 1,255 hold buffers, past the band that the checks document derives.
 At the top the flat views mix the lane's extracted SPEF with placement

@@ -170,7 +170,8 @@ module xcheck_lane_tb;
         fault("cap_rd_data not zero in a cycle that returns no sample");
 
       if (dout_valid === 1'b1) valid_outputs++;
-      if (cap_busy_q === 1'b1 && sts_cap_busy === 1'b0) captures++;
+      if (cap_busy_q === 1'b1 && sts_cap_busy === 1'b0 && sts_cap_tx_count == 10'd512
+          && sts_cap_obs_count == 10'd512) captures++;
       if (sts_cor_done === 1'b1) correlations++;
     end
   end
@@ -259,6 +260,8 @@ module xcheck_lane_tb;
         70:   command(2'd0, 2'd3, 5'd1);
         90:   command(2'd2, 2'd0, 5'd0);
         200:  command(2'd3, 2'd0, 5'd0);
+        210:  command(2'd0, 2'd2, 5'd3);
+        214:  command(2'd1, 2'd1, 5'd0);
         default: ;
       endcase
 
