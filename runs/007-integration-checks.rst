@@ -258,7 +258,7 @@ without extracted views newer than its database also failed flat timing
 -------------
 
 * ``gatesim``, ``rtl`` and ``structure`` need the testbench, synthesis and
-  configuration fixes of sections 1.1 to 1.3. None was made in the
-  repository.
+  configuration fixes of sections 1.1 to 1.3. All three landed during this
+  run (commits 8ffbc61 and bd2ad36) and take effect from the final lane on.
 * The lane's utilization target fails on every routed lane of this size.
 * The IR sum waits for the top's first whole sign-off run.
