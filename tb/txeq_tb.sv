@@ -22,6 +22,8 @@ module txeq_tb;
   localparam real         HCLK_PERIOD      = 4.0;
   localparam real         HCLK_PHASE       = 1.371;
   localparam real         WATCHDOG_NS      = 400000.0;
+  localparam int          TIMEOUT_CYCLES   = 16384;
+  localparam int          TIMEOUT_SLACK    = 32;
 
   localparam logic [31:0] MAGIC            = 32'h5458_4551;
   localparam int          PATTERN_BASE     = 2;
@@ -37,6 +39,8 @@ module txeq_tb;
   localparam int          RECORD_ERROR     = 3;
   localparam int          RECORD_LOOP      = 4;
   localparam int          RECORD_PATTERN   = 5;
+
+  localparam int          CODE_TIMED_OUT   = 8;
 
   localparam int          TRAFFIC_FULL     = 0;
   localparam int          TRAFFIC_REVB     = 1;
@@ -668,12 +672,21 @@ module txeq_tb;
     lane_count[l] = (lane_count[l] + 1) % FRAME_SAMPLES;
   endtask
 
+  // Held slots drive no observation return, as a DDC that is held off.
+  logic [SLOTS-1:0] return_held [LANES];
+
+  initial foreach (return_held[l]) return_held[l] = '0;
+
   task automatic drive_obs(input int l);
     if (!dfe_rst_n || rise_edges < 3) begin
       junk_random = xorshift(junk_random);
       obs_valid[l]           = junk_random[1];
       obs_slot[2 * l +: 2]   = junk_random[3:2];
       obs_data[28 * l +: 28] = junk_random[31:4];
+    end else if (obs_pipe_valid[l][obs_offset] && return_held[l][obs_pipe_slot[l][obs_offset]]) begin
+      obs_valid[l]           = 1'b0;
+      obs_slot[2 * l +: 2]   = '0;
+      obs_data[28 * l +: 28] = '0;
     end else begin
       obs_valid[l]           = obs_pipe_valid[l][obs_offset];
       obs_slot[2 * l +: 2]   = obs_pipe_slot[l][obs_offset];
@@ -878,12 +891,17 @@ module txeq_tb;
     repeat (cycles) @(posedge dfe_clk);
   endtask
 
+  int          irq_frame      = 0;
+  int          irq_position   = 0;
+
   task automatic wait_irq(input int cycles, output bit seen);
     seen = 1'b0;
     for (int i = 0; i < cycles && !seen; i++) begin
       @(negedge hclk);
       if (ahb_irq === 1'b1) seen = 1'b1;
     end
+    irq_frame    = in_frame[0];
+    irq_position = in_pos[0];
   endtask
 
   task automatic wait_irq_low(input int cycles);
@@ -961,8 +979,8 @@ module txeq_tb;
 
   task automatic check_chain(input int c);
     logic [31:0] expected;
-    expected = {25'h0, 3'(chain_result[c]), 1'b0, chain_valid[c][1], chain_valid[c][0], 1'(chain_active[c])};
-    expect_register(REG_CHAIN + 12'(4 * c), expected, 32'h7F, $sformatf("CHAIN[%0d]", c));
+    expected = {24'h0, 4'(chain_result[c]), 1'b0, chain_valid[c][1], chain_valid[c][0], 1'(chain_active[c])};
+    expect_register(REG_CHAIN + 12'(4 * c), expected, 32'hFF, $sformatf("CHAIN[%0d]", c));
   endtask
 
   task automatic check_store(input int c, input int set);
@@ -1044,16 +1062,20 @@ module txeq_tb;
     wait_window(c / SLOTS, frame);
     if (result == RESULT_UPDATED) arm(c, record_word(base, 0), record_word(base, 1));
     command(OP_UPDATE, c);
+    release_returns();
     check_window(c / SLOTS, frame);
     wait_event(result == RESULT_UPDATED ? IRQ_DONE : IRQ_ABORTED, 4 * frame_cycles / 3, status);
     finish_update(c, base, frame + 1);
     $display("update of chain %0d: result %0d", c, result);
   endtask
 
+  // A chain whose record is a time-out has its return held off for the
+  // sweep. The next chain captures at the first boundary after the time-out.
   task automatic sweep();
     int          base [CHAINS];
     int          order [CHAINS];
     int          frame;
+    int          capture;
     int          result;
     logic [31:0] status;
     for (int k = 0; k < CHAINS; k++) begin
@@ -1063,6 +1085,7 @@ module txeq_tb;
         arm(order[k], record_word(base[k], 0), record_word(base[k], 1));
         updates_done++;
       end
+      if (run_words[base[k] + 1] == CODE_TIMED_OUT) hold_return(order[k], 1'b0);
     end
     wait_window(0, frame);
     measure_edges   = 0;
@@ -1070,10 +1093,23 @@ module txeq_tb;
     measuring       = 1'b1;
     command(OP_SWEEP, 0);
     check_window(0, frame);
+    capture = frame + 1;
     for (int k = 0; k < CHAINS; k++) begin
       result = int'(run_words[base[k] + 1]);
-      wait_event(result == RESULT_UPDATED ? IRQ_DONE : IRQ_ABORTED, 4 * frame_cycles / 3, status);
-      finish_update(order[k], base[k], frame + 1 + 2 * k);
+      if (result == CODE_TIMED_OUT) begin
+        wait_event(IRQ_ABORTED, int'(real'(TIMEOUT_CYCLES + 3 * frame_cycles) * dfe_period / HCLK_PERIOD), status);
+        if ((status & IRQ_DONE) != 0) fail($sformatf("chain %0d: done reported by a timed-out capture", order[k]));
+        if (irq_frame < capture + 6 || irq_position < 128)
+          fail($sformatf("chain %0d: time-out seen at sample %0d of frame %0d, capture in frame %0d",
+                         order[k], irq_position, irq_frame, capture));
+        finish_update(order[k], base[k], capture);
+        release_returns();
+        capture = irq_frame + 1;
+      end else begin
+        wait_event(result == RESULT_UPDATED ? IRQ_DONE : IRQ_ABORTED, 4 * frame_cycles / 3, status);
+        finish_update(order[k], base[k], capture);
+        capture += 2;
+      end
     end
     measuring = 1'b0;
     expect_register(REG_ENGINE, 32'h0, 32'h1, "ENGINE after the sweep");
@@ -1090,6 +1126,7 @@ module txeq_tb;
     // The new pattern starts with the boundary that opens the window
     if (run_words[base + 3] != 0) pattern_next[c] = alternate_pattern[c];
     command(OP_CORRELATE, c);
+    release_returns();
     check_window(c / SLOTS, frame);
     wait_event(IRQ_DONE, 3 * frame_cycles, status);
     expect_register(REG_CORRELATION + 12'(4 * c), {11'h0, run_words[base + 2][12:0], 3'h0, run_words[base + 1][4:0]},
@@ -1097,6 +1134,120 @@ module txeq_tb;
     expect_register(REG_DELAY + 12'(4 * c), run_words[base + 1], 32'h1F, $sformatf("DELAY[%0d] after correlation", c));
     check_chain(c);
     $display("correlation of chain %0d: lag %0d peak %0d", c, run_words[base + 1], run_words[base + 2]);
+  endtask
+
+  // ---- Time-outs ------------------------------------------------------------
+
+  task automatic hold_return(input int c, input bit whole_lane);
+    return_held[c / SLOTS] = whole_lane ? 4'hF : (return_held[c / SLOTS] | 4'(1 << (c % SLOTS)));
+  endtask
+
+  task automatic release_returns();
+    foreach (return_held[l]) return_held[l] = '0;
+  endtask
+
+  // The lane command goes out after the COMMAND write begins and within a
+  // few cycles of its end. ENGINE.busy must read 1 in every read that ends
+  // within TIMEOUT_CYCLES of the write's start, and 0 in every read that
+  // begins TIMEOUT_CYCLES + TIMEOUT_SLACK after its end.
+  task automatic watch_timeout(input longint begun, input longint ended, input string what);
+    logic [31:0] data;
+    longint      asked;
+    longint      last_busy = -1;
+    bit          busy      = 1'b1;
+    while (dfe_edge < begun + TIMEOUT_CYCLES - 400) @(posedge dfe_clk);
+    while (busy) begin
+      asked = dfe_edge;
+      read_register(REG_ENGINE, data);
+      busy = data[0];
+      if (busy) last_busy = dfe_edge;
+      if (!busy && dfe_edge <= begun + TIMEOUT_CYCLES)
+        fail($sformatf("%s: ENGINE.busy fell %0d cycles after the command, before the time-out", what, dfe_edge - begun));
+      if (busy && asked > ended + TIMEOUT_CYCLES + TIMEOUT_SLACK) begin
+        fail($sformatf("%s: ENGINE.busy still 1 %0d cycles after the command", what, asked - ended));
+        return;
+      end
+    end
+    $display("%s timed out: ENGINE.busy 1 until %0d and 0 from %0d cycles after the command write",
+             what, last_busy - begun, asked - ended);
+  endtask
+
+  // Checks in the middle of a held command: nothing has ended yet.
+  task automatic check_waiting(input int c, input string what);
+    logic [31:0] status;
+    expect_register(REG_ENGINE, 32'h1, 32'h1, $sformatf("ENGINE.busy while %s waits", what));
+    read_register(REG_IRQ_STATUS, status);
+    if ((status & (IRQ_DONE | IRQ_ABORTED)) != 0)
+      fail($sformatf("IRQ_STATUS %0h while %s waits for its return", status, what));
+  endtask
+
+  // An update whose own slot returns nothing. Nothing changes but the result.
+  task automatic update_held(input int c);
+    int          l = c / SLOTS;
+    int          base;
+    int          frame;
+    longint      begun;
+    longint      ended;
+    logic [31:0] expected;
+    logic [31:0] status;
+    take_record(RECORD_UPDATE, c, base);
+    if (run_words[base + 1] != CODE_TIMED_OUT) fail($sformatf("record of the held update of chain %0d is no time-out", c));
+    for (int s = 0; s < 2; s++) if (chain_valid[c][s]) remember_store(c, s);
+    hold_return(c, 1'b0);
+    wait_window(l, frame);
+    begun = dfe_edge;
+    command(OP_UPDATE, c);
+    ended = dfe_edge;
+    check_window(l, frame);
+    wait_dfe(3 * frame_cycles);
+    check_waiting(c, "an update");
+    expected = {24'h0, 4'(chain_result[c]), 1'b1, chain_valid[c][1], chain_valid[c][0], 1'(chain_active[c])};
+    expect_register(REG_CHAIN + 12'(4 * c), expected, 32'hFF, $sformatf("CHAIN[%0d] while its update waits", c));
+    watch_timeout(begun, ended, $sformatf("update of chain %0d", c));
+    wait_event(IRQ_ABORTED, 64, status);
+    if ((status & IRQ_DONE) != 0) fail($sformatf("chain %0d: done reported by a timed-out update", c));
+    finish_update(c, base, frame + 1);
+    expect_register(REG_LANE_ERROR, 32'h0, 32'hFFF, "LANE_ERROR after a capture time-out");
+    $display("update of chain %0d: result %0d", c, CODE_TIMED_OUT);
+  endtask
+
+  // A correlation whose lane returns nothing. DELAY is first written with a
+  // value that no correlation of the lane gives.
+  task automatic correlate_held(input int c);
+    int          l = c / SLOTS;
+    int          base;
+    int          frame;
+    longint      begun;
+    longint      ended;
+    logic [31:0] correlation;
+    logic [31:0] status;
+    take_record(RECORD_CORRELATE, c, base);
+    if (run_words[base + 4] != CODE_TIMED_OUT) fail($sformatf("record of the held correlation of chain %0d is no time-out", c));
+    write_register(REG_DELAY + 12'(4 * c), run_words[base + 1]);
+    read_register(REG_CORRELATION + 12'(4 * c), correlation);
+    hold_return(c, 1'b1);
+    wait_window(l, frame);
+    begun = dfe_edge;
+    command(OP_CORRELATE, c);
+    ended = dfe_edge;
+    check_window(l, frame);
+    wait_dfe(3 * frame_cycles);
+    check_waiting(c, "a correlation");
+    check_chain(c);
+    watch_timeout(begun, ended, $sformatf("correlation of chain %0d", c));
+    wait_event(IRQ_ABORTED, 64, status);
+    if ((status & IRQ_DONE) != 0) fail($sformatf("chain %0d: done reported by a timed-out correlation", c));
+    expect_register(REG_CORRELATION + 12'(4 * c), correlation, 32'hFFFF_FFFF, $sformatf("CORRELATION[%0d] after its time-out", c));
+    expect_register(REG_DELAY + 12'(4 * c), run_words[base + 1], 32'hFFFF_FFFF, $sformatf("DELAY[%0d] after its time-out", c));
+    chain_result[c] = CODE_TIMED_OUT;
+    check_chain(c);
+
+    // The transmit signs ran far ahead of the missing return.
+    expect_register(REG_LANE_ERROR, 32'(4 << (3 * l)), 32'hFFF, "LANE_ERROR after a correlation time-out");
+    command(OP_CLEAR, 0);
+    expect_register(REG_LANE_ERROR, 32'h0, 32'hFFF, "LANE_ERROR after clear");
+    write_register(REG_IRQ_STATUS, IRQ_LANE);
+    $display("correlation of chain %0d: result %0d", c, CODE_TIMED_OUT);
   endtask
 
   // Loads the inactive set into the lane: a rollback, or a load of a set written by the host.
@@ -1251,7 +1402,7 @@ module txeq_tb;
     expect_register(REG_ENGINE, 32'h0, 32'h1, "ENGINE after reset");
     expect_register(REG_LANE_ERROR, 32'h0, 32'hFFF, "LANE_ERROR after reset");
     for (int c = 0; c < CHAINS; c++)
-      expect_register(REG_CHAIN + 12'(4 * c), 32'h0, 32'h7F, $sformatf("CHAIN[%0d] after reset", c));
+      expect_register(REG_CHAIN + 12'(4 * c), 32'h0, 32'hFF, $sformatf("CHAIN[%0d] after reset", c));
   endtask
 
   // ---- Runs -----------------------------------------------------------------
@@ -1420,6 +1571,16 @@ module txeq_tb;
     update_chain(13);
     set_pattern(13, loop_pattern[13]);
     set_pattern(13, loop_pattern[13]);
+
+    // Lane 0 returns nothing: a correlation and an update time out, and the
+    // next command finds the lane free. Each return comes back only after
+    // the next command's write, so a lane still busy would refuse it.
+    correlate_chain(0);
+    correlate_held(3);
+    correlate_chain(3);
+    update_chain(1);
+    update_held(1);
+    update_chain(1);
     finish_run(32'h0);
   endtask
 
@@ -1732,7 +1893,7 @@ module txeq_tb;
     write_register(REG_IRQ_STATUS, IRQ_REFUSED);
     wait_irq_low(16);
     expect_register(store_address(3, 0, 1, 1), value[63:32], 32'hFFFF_FFFF, "store word after the refused write");
-    expect_register(REG_CHAIN + 12'(4 * 2), 32'h0, 32'h7F, "CHAIN[2] after its refused update");
+    expect_register(REG_CHAIN + 12'(4 * 2), 32'h0, 32'hFF, "CHAIN[2] after its refused update");
     wait_event(IRQ_DONE, 4 * frame_cycles / 3, status);
     finish_update(7, base, frame + 1);
 
@@ -1865,12 +2026,12 @@ module txeq_tb;
     released = $realtime;
     dfe_reset_state();
     poll_ready(released);
-    expect_register(REG_CHAIN, 32'h0, 32'h7F, "first access after the dfe_clk reset");
+    expect_register(REG_CHAIN, 32'h0, 32'hFF, "first access after the dfe_clk reset");
     check_reset_state();
     write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ABORTED | IRQ_REFUSED);
     wait_dfe(3 * FRAME_SAMPLES);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after a dropped update");
-    expect_register(REG_CHAIN, 32'h0, 32'h7F, "CHAIN[0] after a dropped update");
+    expect_register(REG_CHAIN, 32'h0, 32'hFF, "CHAIN[0] after a dropped update");
 
     // dfe reset in each cycle of a crossing write
     for (int k = 0; k < 32; k++) begin
