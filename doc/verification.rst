@@ -112,6 +112,11 @@ A run can change a chain's loop and its noise, or the noise alone, at the
 chain's next frame start on ``dout``, and the chain's transmit pattern at
 its next frame start on ``din``.
 
+A run can also hold off the return of one slot or of a whole lane. The
+bench then drives ``obs_valid`` low in the cycles that would carry the held
+samples, and the loop goes on computing them, so the return is in step
+again when it is released.
+
 Neither offset puts an observation sample of the captured slot in the cycle
 before ``x[0]``, in any traffic pattern of the bench. The choice of ``o[0]``
 in interface section 3.3 then does not depend on whether the lane compares
@@ -165,8 +170,10 @@ File                   Size       Content
 A record holds the command and chain, the result code and the expected
 tap store words 0 to 2 of an update, the lag and peak of a correlation, or
 the error energies before and after an update. A correlation record also
-says whether the chain's pattern changes at the start of its window. In
-the correlate run, records also mark where a chain's loop or pattern
+says whether the chain's pattern changes at the start of its window. A
+command whose return is held off has a record with result 8, and for a
+correlation the record also gives the DELAY value that the bench writes
+first (section 4.7). In the correlate run, records also mark where a chain's loop or pattern
 changes, and the bench follows them in order. The bench takes the records
 in order and fails when a record does not match the command it issues.
 
@@ -233,7 +240,8 @@ workload     full       correlation of chain 0, DELAY of the others          R2,
 revb         1 idle     sweep of all 16 chains, update time 4,224 cycles,    R1, R2
              in 33      latency unchanged by idle cycles, chain 14 quiet
                         so that it aborts inside the sweep and the sweep
-                        goes on
+                        goes on, chain 2 without its return so that it
+                        times out and the sweep goes on (section 4.7)
 slot         random     slot skipped in lane 1 and repeated in lane 2:       R1
              idles      sticky LANE_ERROR bits, IRQ lane error, outputs
                         under the reloaded counter, host loads of chains
@@ -257,7 +265,9 @@ rollback     full       rollback refused after reset and with no previous    R7,
 resets       full       section 4.3                                          R8
 quiet        full       chain 13 updated, then din zero with noise on obs    R11
                         aborts with no_signal (4), then an all-zero
-                        observation aborts with no_signal, taps kept
+                        observation aborts with no_signal, taps kept,
+                        then a correlation and an update in lane 0
+                        without their return time out (section 4.7)
 registers    full       section 4.4                                          R7, R8
 correlate    1 idle     36 correlations, section 4.5                         R1
              in 33
@@ -378,6 +388,54 @@ written. Each tap of a host set differs from the tap that it replaces and
 from the other taps of the set. In the second round tap 1 takes any Q2.8
 value, so its multipliers see every Booth digit. The ``dout`` checker
 confirms each set from the frame in which it must take effect.
+
+
+4.7 Time-outs
+-------------
+
+An update, a sweep's capture or a correlation whose observation return
+never arrives must time out 16,384 ``dfe_clk`` cycles after the engine
+sends its lane command. The quiet and revb runs hold off a return in
+lane 0 for the cases below. Each held return is released only once the
+write of the next command has ended, before that command's window opens.
+A lane whose capture or correlation the time-out did not end would then
+refuse the command, and the command would not complete.
+
+The table lists the cases and their checks.
+
+==================  =====  ===============================================================
+Case                Run    Checks
+==================  =====  ===============================================================
+correlation of      quiet  chain 0 is correlated first, so the lane holds another chain's
+chain 3, lane 0            lag and peak, and DELAY[3] is written with a value that no
+returns nothing            correlation of the lane gives. After the time-out DELAY[3] and
+                           CORRELATION[3] read as before, CHAIN[3] reads result 8 with its
+                           other fields unchanged, IRQ_STATUS.aborted is set without done,
+                           and LANE_ERROR holds only lane 0's overrun bit, since the
+                           transmit signs ran far ahead of the return. After a clear, a
+                           correlation of chain 3 gives the model's lag and peak, keeps
+                           CHAIN[3] at result 8 and sets no error.
+update of chain 1,  quiet  chain 1 is updated first, so a store set and its CHAIN fields
+slot 1 of lane 0           are known. While the update waits, ENGINE.busy and CHAIN[1].busy
+returns nothing            read 1 with the other fields unchanged. After the time-out
+                           CHAIN[1] reads result 8 and busy 0 with the active and valid
+                           bits unchanged, both store sets read as before, IRQ_STATUS.aborted
+                           is set without done, LANE_ERROR reads 0, and ``dout`` of chain 1
+                           keeps the old taps. The next update of chain 1 gives the model's
+                           taps.
+sweep, slot 2 of    revb   CHAIN[2] reads result 8, IRQ_STATUS.aborted is set for it and
+lane 0 returns             done is not, and the sweep goes on. The next chain captures at
+nothing                    the first frame boundary after the time-out, the later ones
+                           every second frame, each with its update time of 4,224 cycles.
+==================  =====  ===============================================================
+
+In the two quiet-run cases ENGINE is read without a pause from 400 cycles
+before the time-out until it reads 0. The lane command goes out after the
+COMMAND write begins and within a few cycles of its end. ENGINE.busy must
+therefore read 1 in every read that ends within 16,384 cycles of the start
+of the write, and 0 in every read that begins more than 16,384 + 32 cycles
+after its end. The 32 cycles cover the lane command, the abort, the end of
+the command and the register crossing.
 
 
 5. Figures

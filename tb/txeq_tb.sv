@@ -22,8 +22,8 @@ module txeq_tb;
   localparam real         HCLK_PERIOD      = 4.0;
   localparam real         HCLK_PHASE       = 1.371;
   localparam real         WATCHDOG_NS      = 400000.0;
-  localparam int          TIMEOUT_CYCLES   = 16384;
-  localparam int          TIMEOUT_SLACK    = 32;
+  localparam int          ENGINE_TIMEOUT   = 16384;
+  localparam int          ENGINE_SLACK     = 32;
 
   localparam logic [31:0] MAGIC            = 32'h5458_4551;
   localparam int          PATTERN_BASE     = 2;
@@ -1097,7 +1097,7 @@ module txeq_tb;
     for (int k = 0; k < CHAINS; k++) begin
       result = int'(run_words[base[k] + 1]);
       if (result == CODE_TIMED_OUT) begin
-        wait_event(IRQ_ABORTED, int'(real'(TIMEOUT_CYCLES + 3 * frame_cycles) * dfe_period / HCLK_PERIOD), status);
+        wait_event(IRQ_ABORTED, int'(real'(ENGINE_TIMEOUT + 3 * frame_cycles) * dfe_period / HCLK_PERIOD), status);
         if ((status & IRQ_DONE) != 0) fail($sformatf("chain %0d: done reported by a timed-out capture", order[k]));
         if (irq_frame < capture + 6 || irq_position < 128)
           fail($sformatf("chain %0d: time-out seen at sample %0d of frame %0d, capture in frame %0d",
@@ -1148,22 +1148,22 @@ module txeq_tb;
 
   // The lane command goes out after the COMMAND write begins and within a
   // few cycles of its end. ENGINE.busy must read 1 in every read that ends
-  // within TIMEOUT_CYCLES of the write's start, and 0 in every read that
-  // begins TIMEOUT_CYCLES + TIMEOUT_SLACK after its end.
+  // within ENGINE_TIMEOUT of the write's start, and 0 in every read that
+  // begins ENGINE_TIMEOUT + ENGINE_SLACK after its end.
   task automatic watch_timeout(input longint begun, input longint ended, input string what);
     logic [31:0] data;
     longint      asked;
     longint      last_busy = -1;
     bit          busy      = 1'b1;
-    while (dfe_edge < begun + TIMEOUT_CYCLES - 400) @(posedge dfe_clk);
+    while (dfe_edge < begun + ENGINE_TIMEOUT - 400) @(posedge dfe_clk);
     while (busy) begin
       asked = dfe_edge;
       read_register(REG_ENGINE, data);
       busy = data[0];
       if (busy) last_busy = dfe_edge;
-      if (!busy && dfe_edge <= begun + TIMEOUT_CYCLES)
+      if (!busy && dfe_edge <= begun + ENGINE_TIMEOUT)
         fail($sformatf("%s: ENGINE.busy fell %0d cycles after the command, before the time-out", what, dfe_edge - begun));
-      if (busy && asked > ended + TIMEOUT_CYCLES + TIMEOUT_SLACK) begin
+      if (busy && asked > ended + ENGINE_TIMEOUT + ENGINE_SLACK) begin
         fail($sformatf("%s: ENGINE.busy still 1 %0d cycles after the command", what, asked - ended));
         return;
       end
