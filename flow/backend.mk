@@ -58,3 +58,10 @@ $(BUILD)/final.gds: $(STREAM_GDS) $(BLOCK_GDS) scripts/gds_merge.py
 	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd in_gds=$(STREAM_GDS) -rd blocks="$(BLOCK_GDS)" \
 	  -rd out_gds=$@ -r scripts/gds_merge.py,gds)
 endif
+
+# ---- Pictures ----
+# The routed level's wiring on M2 to M7, for the documents.
+.PHONY: route-picture
+route-picture: $(BUILD)/final.gds
+	klayout -zz -r scripts/route_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd png=doc/images/$(LEVEL)_route.png -rd width=1200 -rd height=640

@@ -173,12 +173,12 @@ check_supplies
 # therefore repaired on the global route estimate before the tree.
 if {$level eq "txeq_top"} {
   set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
-  global_route -allow_congestion
+  global_route -allow_congestion {*}$global_route_args
   estimate_parasitics -global_routing
   puts [format "global route estimate before repair: setup WNS %.1f ps, TNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max]]
   global_route -start_incremental
-  repair_design
+  repair_design {*}$repair_design_args
   repair_timing -setup -setup_margin [dict get $margin setup] -max_utilization 70 -verbose
   detailed_placement
   optimize_mirroring
@@ -206,7 +206,8 @@ set placement_setup [worst_slack -max]
 write_db $build_dir/place.odb
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
 utl::teeStringBegin
-global_route -verbose -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt \
+  {*}$global_route_args
 set routing [utl::teeStringEnd]
 set usage    unknown
 set overflow unknown

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
 utl::teeStringBegin
 global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build_dir/route_congestion.rpt
+  -congestion_report_file $build_dir/route_congestion.rpt {*}$global_route_args
 set routing [utl::teeStringEnd]
 set usage    unknown
 set overflow unknown
@@ -39,7 +39,7 @@ foreach corner {SS FF} {
 # Input hold keeps the margin of the clock tree stage.
 lower_input_hold
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
   -max_utilization 70 -verbose
 detailed_placement

@@ -119,6 +119,13 @@ set min_clock_layer M4
 set io_layer_h      M4
 set io_layer_v      M5
 
+# ---- Global route and buffering ----
+# A level's settings may give the global router more options and the
+# buffering of long wires a shorter length. Without them the tools'
+# defaults hold.
+set global_route_args  [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+set repair_design_args [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : ""}]
+
 # ---- Sessions ----
 # Each OpenROAD stage reads the kit and the level's views the same way.
 proc read_kit {corners} {

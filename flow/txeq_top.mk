@@ -26,7 +26,13 @@ export SCAN_CHAINS   = 9
 export SCAN_CLOCKS   = dfe_clk:8 hclk:1
 
 # ---- Routing ----
-export MAX_LAYER = M7
+# The nets between the lanes and the top logic run hundreds of um, and the
+# channels give the horizontal layers little room. The global router puts
+# the timing-critical nets on the layers of least resistance, and long wires
+# are buffered every 100 um.
+export MAX_LAYER         = M7
+export GLOBAL_ROUTE_ARGS = -resistance_aware -critical_nets_percentage 30
+export MAX_WIRE_LENGTH   = 100
 
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
