@@ -159,11 +159,15 @@ back to ``obs`` must delay a chain by at most 31 of its samples (124 cycles
 in revision A traffic). The correlator's lags and the capture's loop delay
 cover 0 to 31 samples, and a longer loop cannot be aligned.
 
-The update engine has no timeout. An update, sweep or correlation waits for
-``din`` traffic and the observation return of its chain, and without them
-``ENGINE.busy`` stays set until a reset of the ``dfe_clk`` domain (section
-4.1 of the interface document). Software must therefore bound its wait on a
-command and reset the ``dfe_clk`` domain to recover.
+An update, sweep or correlation waits for ``din`` traffic and the
+observation return of its chain. When the return does not arrive, the
+engine ends the command 16,384 ``dfe_clk`` cycles after it reached the lane,
+with result 8 (timed_out) in the chain's CHAIN register and
+IRQ_STATUS.aborted set, and the active taps stay in use (section 4.1 of the
+interface document). Software that sees this result should check the
+observation path of the lane before it retries. The swap of new taps still
+waits for a frame boundary on ``din``, so an update whose taps are loaded
+completes only once ``din`` traffic runs.
 
 
 7. Scan

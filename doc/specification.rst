@@ -157,6 +157,10 @@ once in two, so the held word is always posted before the next one is
 complete. The read timing and the overrun error that flags a broken read
 rule are given in section 3.4 of the interface document.
 
+An abort command (lane ``cmd_op`` 3) ends a capture in progress within two
+cycles and keeps what was written. The top sends it when a capture or a
+correlation times out (section 3.5).
+
 2.6 Correlator
 --------------
 
@@ -165,7 +169,8 @@ the complex signs of 1,024 output samples of the chain with the signs of its
 observation return over lags 0 to 31. It reports the lag with the largest
 ``|Re| + |Im|`` and the peak value, as section 3.5 of the interface document
 defines. Sign products need no multiplier. The top keeps the 16 loop delays
-in the DELAY registers.
+in the DELAY registers. The abort command also ends a correlation in
+progress, with no done pulse and the previous lag and peak kept.
 
 
 3. Top (txeq_top)
