@@ -132,8 +132,10 @@ ci-early-lane:
 ci-check-lane:
 	$(MAKE) --no-print-directory LEVEL=txeq_lane -o build/txeq_lane/place.odb check
 
+# CI has no routed lane, so the top's early check reads views of the placed
+# lane.
 ci-early-top:
-	$(MAKE) --no-print-directory LEVEL=txeq_lane -o build/txeq_lane/place.odb abstract
+	$(MAKE) --no-print-directory LEVEL=txeq_lane VIEW_STAGE=place -o build/txeq_lane/place.odb abstract
 	$(MAKE) --no-print-directory LEVEL=txeq_top synth
 	signoff run signoff/txeq_top.toml --early build/txeq_top/synth.v
 
