@@ -6,13 +6,13 @@ SHELL := /bin/bash
 LEVEL ?= txeq_lane
 include flow/$(LEVEL).mk
 
+THREADS ?= 8
 export LEVEL THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
 
 BUILD    := build/$(LEVEL)
 YOSYS    := yosys
-THREADS  ?= 8
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 PYTHON   := python3
 
@@ -62,8 +62,11 @@ picture: $(BUILD)/place.odb
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/unit_boxes.txt -rd png=doc/images/$(LEVEL)_place.png
 
 # ---- Checks ----
+# The check passes only on its own verdict line, so a session that never ran
+# the script fails too.
 check: $(BUILD)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	set -o pipefail; $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check.log
+	grep -q '^check_floorplan: $(LEVEL) passed' $(BUILD)/check.log
 
 # ---- Bench ----
 # A quick Verilator run of the top's bench, outside sign-off. Each run gets
