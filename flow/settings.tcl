@@ -102,14 +102,17 @@ set scan_buffer BUFx4_ASAP7_75t_L
 #               dfe_clk path by ECO rounds that touch at most 3% of the
 #               instances, so each level starts those rounds 20 ps past its
 #               period.
-#   input_hold  top only, lowers each input's -min delay. Once the tree is
-#               extracted, the flops behind the input ports are clocked up to
-#               10 ps later than the placement estimate shows.
+#   input_hold  lowers each input's -min delay. Once the tree is extracted,
+#               the flops behind the input ports are clocked up to 10 ps
+#               later than the placement estimate shows. Lane: the input
+#               paths also count from a register chosen for SS and FF
+#               together, and obs_data[13] ended at +0.8 ps at FF against a
+#               repair target of 12 ps (run 005c).
 #   sram_hold   top only, added to the hold uncertainty at SRAM clock pins.
 #               They are joined to a leaf after the tree, and routing that
 #               leaf took up to 14 ps from the placement estimate of their
 #               input paths.
-set margins(txeq_lane) {hold 12  setup 20}
+set margins(txeq_lane) {hold 12  setup 20  input_hold 12}
 set margins(txeq_top)  {hold 6   setup 20  input_hold 15  sram_hold 20}
 set margin [dict create {*}$margins($level)]
 
