@@ -426,16 +426,29 @@ if {$level eq "txeq_lane"} {
 
 # ---- Lane balance ----
 # The lane's mean insertion at SS is taken midway between the min and max
-# clock tree path arcs of its view. Delay buffers go in front of the top's
-# root buffer while the latest lane is late, and in front of each lane pin
-# that is early, until every lane's flops meet the top's flops within 10 ps
-# at SS. Arrivals are the late ones at SS, the slowest corner, on both sides.
+# clock tree path arcs of its view. Delay buffers first go on the root wire
+# ahead of the top's tree until no lane's flops are later than the top's by more
+# than 10 ps, and then in front of each lane pin that is early by more than
+# 15 ps, about half the delay of one buffer there. Arrivals are the late
+# ones at SS, the slowest corner, on both sides.
 proc late_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+proc lane_skews {top_pins lane_pins insertion} {
+  set top_arrival [late_arrival $top_pins]
+  set skews {}
+  foreach pin $lane_pins {
+    set lane [[$pin getInst] getName]
+    dict set skews $lane [expr {[late_arrival [get_pins $lane/dfe_clk]] + $insertion - $top_arrival}]
+  }
+  puts "lane balance: top flops [format %.1f $top_arrival] ps, lane insertion [format %.1f $insertion] ps,\
+    skew [dict map {lane skew} $skews {format %+.1f $skew}]"
+  return $skews
 }
 
 if {$level eq "txeq_top"} {
@@ -461,36 +474,38 @@ if {$level eq "txeq_top"} {
   set delay_buffer BUFx4_ASAP7_75t_[dict get $vt_lef_tag [lindex $vt_names 0]]
 
   estimate_parasitics -placement
-  for {set round 0} {$round < 40} {incr round} {
-    set top_arrival [late_arrival $top_clock_pins]
-    set skews {}
-    foreach pin $lane_pins {
-      set lane [[$pin getInst] getName]
-      dict set skews $lane [expr {[late_arrival [get_pins $lane/dfe_clk]] + $lane_insertion - $top_arrival}]
-    }
-    puts "lane balance $round: top flops [format %.1f $top_arrival] ps, lane insertion\
-      [format %.1f $lane_insertion] ps, skew [dict map {lane skew} $skews {format %+.1f $skew}]"
+  set skews [lane_skews $top_clock_pins $lane_pins $lane_insertion]
+  for {set round 0} {$round < 20} {incr round} {
     set latest [tcl::mathfunc::max {*}[dict values $skews]]
-    if {$latest > 10} {
-      set count [expr {max(1, int($latest / 25))}]
-      for {set k 0} {$k < $count} {incr k} {
-        set driver [[[$block findInst clkbuf_0_dfe_clk] findITerm A] getNet]
-        insert_buffer -buffer_cell $delay_buffer -net [$driver getName] -load_pins clkbuf_0_dfe_clk/A \
-          -buffer_name clkbuf_top_delay_${round}_$k
-      }
-    } else {
-      set early [dict filter $skews script {lane skew} {expr {$skew < -10}}]
-      if {![dict size $early]} break
-      dict for {lane skew} $early {
-        set count [expr {max(1, int(-$skew / 25))}]
-        for {set k 0} {$k < $count} {incr k} {
-          set net [[[$block findInst $lane] findITerm dfe_clk] getNet]
-          insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $lane/dfe_clk \
-            -buffer_name clkbuf_${lane}_delay_${round}_$k
+    if {$latest <= 10} break
+    set count [expr {max(1, int($latest / 30))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set loads {}
+      foreach iterm [$root_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clkbuf_lanes"} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
+      }
+      insert_buffer -buffer_cell $delay_buffer -net [$root_net getName] -load_pins $loads \
+        -buffer_name clkbuf_top_delay_${round}_$k
+    }
+    estimate_parasitics -placement
+    set skews [lane_skews $top_clock_pins $lane_pins $lane_insertion]
+  }
+
+  for {set round 0} {$round < 20} {incr round} {
+    set early [dict filter $skews script {lane skew} {expr {$skew < -15}}]
+    if {![dict size $early]} break
+    dict for {lane skew} $early {
+      set count [expr {max(1, int(-$skew / 30))}]
+      for {set k 0} {$k < $count} {incr k} {
+        set net [[[$block findInst $lane] findITerm dfe_clk] getNet]
+        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $lane/dfe_clk \
+          -buffer_name clkbuf_${lane}_delay_${round}_$k
       }
     }
     estimate_parasitics -placement
+    set skews [lane_skews $top_clock_pins $lane_pins $lane_insertion]
   }
 }
 

@@ -156,7 +156,7 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_high /]]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 global_connect
 
 # ---- Legalization ----
@@ -166,26 +166,19 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# ---- Repair on the global route estimate ----
-# The top's nets between the lanes and the top logic run round the lanes
-# and the ceded quarter, and read far worse on the global route than with
-# placement parasitics (run 003d: +3.0 ps against -120.1 ps). The top is
-# therefore repaired on the global route estimate before the tree.
+# ---- Setup repair at the top ----
+# The top's nets between the lanes and the top logic run hundreds of um
+# round the lanes and the ceded quarter, and read far worse on the global
+# route than with placement parasitics (run 003d: +3.0 ps against -120.1 ps).
+# The top is therefore repaired for setup before the tree, against the
+# setup margin, and judged on the global route below. Repair on the global
+# route estimate itself, with incremental routing, had not ended after
+# 12 minutes.
 if {$level eq "txeq_top"} {
-  set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
-  global_route -allow_congestion {*}$global_route_args
-  estimate_parasitics -global_routing
-  puts [format "global route estimate before repair: setup WNS %.1f ps, TNS %.1f ps" \
-    [worst_slack -max] [total_negative_slack -max]]
-  global_route -start_incremental
-  repair_design {*}$repair_design_args
+  estimate_parasitics -placement
   repair_timing -setup -setup_margin [dict get $margin setup] -max_utilization 70 -verbose
   detailed_placement
   optimize_mirroring
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts [format "global route estimate after repair: setup WNS %.1f ps, TNS %.1f ps" \
-    [worst_slack -max] [total_negative_slack -max]]
   check_placement -verbose
   check_macros
   global_connect
