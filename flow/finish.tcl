@@ -16,21 +16,35 @@ set_thread_count $threads
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   set mode   $::env(MODE)
+
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so
+  # the gated flops would be left untimed in shift. The shift sessions read
+  # copies of the flop libraries, in the build folder, without the clock
+  # gates' condition on their clock arc.
+  if {$mode eq "shift"} {
+    file mkdir $build_dir/liberty
+    set liberty($corner) [lmap library $liberty($corner) {
+      if {![string match *_SEQ_* $library]} {
+        set library
+      } else {
+        set source [open $library]
+        set text [read $source]
+        close $source
+        regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text
+        set copy $build_dir/liberty/[file tail $library]
+        set target [open $copy w]
+        puts -nonewline $target $text
+        close $target
+        set copy
+      }
+    }]
+  }
+
   read_kit $corner
   read_db $build_dir/final.odb
   read_spef $build_dir/final.spef
   set ::clock_tree_built 1
   read_constraints $::env(SDC_[string toupper $mode])
-
-  # OpenSTA passes no edge through a clock gate whose SE is held at 1, which
-  # would leave the gated flops untimed in shift. The constant is put on
-  # the scan flops' SE pins instead, and scan_en, still a constant in this
-  # mode, starts no path.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-    set_false_path -from [get_ports scan_en]
-  }
   read_spef $build_dir/final.spef
 
   set tag ${mode}_$corner
