@@ -171,9 +171,9 @@ A record holds the command and chain, the result code and the expected
 tap store words 0 to 2 of an update, the lag and peak of a correlation, or
 the error energies before and after an update. A correlation record also
 says whether the chain's pattern changes at the start of its window. A
-command whose return is held off has a record with result 8, and for a
-correlation the record also gives the DELAY value that the bench writes
-first (section 4.7). In the correlate run, records also mark where a chain's loop or pattern
+command whose return is held off has a record with result 8. For a
+correlation that record also gives the lag and peak that CORRELATION keeps
+and the DELAY value that the bench writes first (section 4.7). In the correlate run, records also mark where a chain's loop or pattern
 changes, and the bench follows them in order. The bench takes the records
 in order and fails when a record does not match the command it issues.
 

@@ -45,8 +45,6 @@ RECORD_ERROR     = 3
 RECORD_LOOP      = 4
 RECORD_PATTERN   = 5
 
-RESULT_TIMED_OUT = solver.RESULT_TIMED_OUT
-
 CORRELATE_LAGS = ([0, 17, 2, 19, 8, 25, 10, 27, 16, 1, 18, 3, 24, 9, 26, 11],
                   [4, 21, 6, 23, 12, 29, 14, 31, 20, 5, 22, 7, 28, 13, 30, 15])
 
@@ -284,11 +282,10 @@ class System:
         return self.observation_start(chain) + self.setting[chain] + CENTRE
 
     # Commands
-    def update(self, chain, returned=True):
-        # Without its observation return, lost for the chain or held off for
-        # this update, the capture times out and the chain keeps its taps,
-        # count and banks.
-        if not returned or not self.returned[chain]:
+    def update(self, chain):
+        # Without its observation return the capture times out and the chain
+        # keeps its taps, count and banks.
+        if not self.returned[chain]:
             self.result[chain] = solver.RESULT_TIMED_OUT
             self.records.append([RECORD_UPDATE << 8 | chain, solver.RESULT_TIMED_OUT] + split_words([0, 0, 0]))
             return solver.RESULT_TIMED_OUT
@@ -305,9 +302,9 @@ class System:
         self.records.append([RECORD_UPDATE << 8 | chain, result] + split_words(words))
         return result
 
-    def sweep(self, missing=None):
+    def sweep(self):
         for chain in covacc.SWEEP_ORDER:
-            self.update(chain, returned=chain != missing)
+            self.update(chain)
 
     def correlate(self, chain, pattern=None):
         """Correlation of the chain, or with pattern given, one whose window
@@ -321,26 +318,24 @@ class System:
             lag, peak = self.correlation[chain]
             self.result[chain] = solver.RESULT_TIMED_OUT
             self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, int(pattern is not None),
-                                 solver.RESULT_TIMED_OUT, 0, 0, 0])
+                                 solver.RESULT_TIMED_OUT, self.delay[chain], 0, 0])
             return
         lag, peak = self.correlate_model(chain, previous)
         self.delay[chain] = lag
         self.correlation[chain] = (lag, peak)
         self.records.append([RECORD_CORRELATE << 8 | chain, lag, peak, int(pattern is not None), 0, 0, 0, 0])
 
-    def correlate_held(self, chain, avoid):
-        """A correlation whose return is held off. The record gives a DELAY
-        value for the bench to write first, unlike the current setting and the
-        lags in avoid, so that a lag written at the time-out shows."""
-        avoid = set(avoid) | {self.delay[chain], self.correlate_model(chain)[0]}
-        held = next(value for value in range(31, -1, -1) if value not in avoid)
-        self.delay[chain] = held
-        self.records.append([RECORD_CORRELATE << 8 | chain, held, 0, 0, RESULT_TIMED_OUT, 0, 0, 0])
-
     def switch_pattern(self, chain, pattern):
         """The bench changes the pattern and waits until it is in use."""
         self.switch(chain, pattern=pattern)
         self.records.append([RECORD_PATTERN << 8 | chain, 0, 0, 0, 0, 0, 0, 0])
+
+    def hold_delay(self, chain, avoid):
+        """The bench writes DELAY with a value unlike the current setting, the
+        chain's own lag and the lags in avoid, so that a lag written by a
+        timed-out correlation shows."""
+        avoid = set(avoid) | {self.delay[chain], self.correlate_model(chain)[0]}
+        self.delay[chain] = next(value for value in range(31, -1, -1) if value not in avoid)
 
     def lose_return(self, chain, lost=True):
         """The chain's observation return stops (or comes back)."""
@@ -423,7 +418,8 @@ def run_revb(loops, patterns):
     pattern_of = [chain + 1 for chain in range(CHAINS)]
     pattern_of[14] = PATTERN_ZERO
     system = System("b", loops, patterns, pattern_of)
-    system.sweep(missing=REVB_MISSING)
+    system.lose_return(REVB_MISSING)
+    system.sweep()
     return system
 
 
@@ -536,10 +532,15 @@ def run_quiet(loops, patterns):
     # and the same command succeeds once the return is back.
     lag, peak = system.correlate_model(0)
     system.correlate(0)
-    system.correlate_held(3, [lag])
+    system.hold_delay(3, [lag])
+    system.lose_return(3)
+    system.correlate(3)
+    system.lose_return(3, lost=False)
     system.correlate(3)
     system.update(1)
-    system.update(1, returned=False)
+    system.lose_return(1)
+    system.update(1)
+    system.lose_return(1, lost=False)
     system.update(1)
     return system
 

@@ -1212,7 +1212,8 @@ module txeq_tb;
   endtask
 
   // A correlation whose lane returns nothing. DELAY is first written with a
-  // value that no correlation of the lane gives.
+  // value that no correlation of the lane gives. The record holds the lag and
+  // peak that CORRELATION keeps, and that DELAY value.
   task automatic correlate_held(input int c);
     int          l = c / SLOTS;
     int          base;
@@ -1223,8 +1224,11 @@ module txeq_tb;
     logic [31:0] status;
     take_record(RECORD_CORRELATE, c, base);
     if (run_words[base + 4] != CODE_TIMED_OUT) fail($sformatf("record of the held correlation of chain %0d is no time-out", c));
-    write_register(REG_DELAY + 12'(4 * c), run_words[base + 1]);
+    write_register(REG_DELAY + 12'(4 * c), run_words[base + 5]);
     read_register(REG_CORRELATION + 12'(4 * c), correlation);
+    if (correlation[20:0] !== {run_words[base + 2][12:0], 3'h0, run_words[base + 1][4:0]})
+      fail($sformatf("CORRELATION[%0d] reads %08h before its held correlation, model gives lag %0d peak %0d",
+                     c, correlation, run_words[base + 1], run_words[base + 2]));
     hold_return(c, 1'b1);
     wait_window(l, frame);
     begun = dfe_edge;
@@ -1238,7 +1242,7 @@ module txeq_tb;
     wait_event(IRQ_ABORTED, 64, status);
     if ((status & IRQ_DONE) != 0) fail($sformatf("chain %0d: done reported by a timed-out correlation", c));
     expect_register(REG_CORRELATION + 12'(4 * c), correlation, 32'hFFFF_FFFF, $sformatf("CORRELATION[%0d] after its time-out", c));
-    expect_register(REG_DELAY + 12'(4 * c), run_words[base + 1], 32'hFFFF_FFFF, $sformatf("DELAY[%0d] after its time-out", c));
+    expect_register(REG_DELAY + 12'(4 * c), run_words[base + 5], 32'hFFFF_FFFF, $sformatf("DELAY[%0d] after its time-out", c));
     chain_result[c] = CODE_TIMED_OUT;
     check_chain(c);
 
