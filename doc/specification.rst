@@ -562,7 +562,9 @@ the deepest of the tree. Each gate with more than 160 loads is therefore
 split by location into copies of about that size, with the same enable
 and test enable, and every gate is placed at the centre of its loads
 before the tree is built. The correlator's gate becomes eight copies and
-the capture writer's two.
+the capture writer's two. Once the tree is built, a gate whose flops lead
+the mean flop arrival by more than 12 ps at SS gets one clock buffer in
+front of its clock pin for each 28 ps of lead.
 
 The two SRAM clock pins are kept off the tree builder, which would give
 the SRAMs a macro tree of their own. Each SRAM gets a clock buffer of its
@@ -590,12 +592,16 @@ hold at SRAM outputs     FF       ``rd_out`` to ``rd_data``, 196 ps early       
 The lead is set to 95 ps at SS, which the tree gives as about 55 ps at FF,
 so hold at the SRAM inputs is met by the clock alone with 14 ps to spare
 at FF and the SRAM input paths keep about 175 ps of setup slack at SS.
+The branch is picked from the six whose arrival is nearest the target, so
+the lead reached differs from the plan. In the routed lane (run 005d) it is
+76 and 115 ps at SS and 45 and 68 ps at FF for the observation and the
+transmit SRAM, inside the bounds above.
 The SRAMs are left out of the mean clock arrival that the port budgets
 count from, and their early clock is seen by the lane's own timing and
 its timing views.
 
-Timing repair aims past the committed constraints by two margins and no
-others. They are derived in the table below.
+Timing repair aims past the committed constraints by the margins below and
+no others. The input hold margin lowers the ``-min`` delay of every input.
 
 ===========  =======  ====================================================================
 Margin       Value    Derivation
@@ -603,7 +609,11 @@ Margin       Value    Derivation
 hold         12 ps    6 ps because flat timing at the top reads hold inside a block 4 to
                       6 ps worse than the block's own run, and 6 ps because the routed
                       parasitics took up to 6 ps from the global route estimate of the
-                      last repair at 99% of the lane's hold endpoints (run 004b)
+                      last repair at 99% of the lane's hold endpoints (run 005a)
+input hold   12 ps    the repair sessions time SS and FF together, so the input budgets
+                      count there from a register chosen for both corners, and the
+                      ``obs_data`` inputs ended 11 ps under their repair target at FF
+                      without it (run 005c)
 setup        20 ps    revision B shortens the period by 30.83 ps and its ECO rounds may
                       touch at most 3% of the instances, so revision A is repaired 20 ps
                       past its period at SS

@@ -134,6 +134,50 @@ are listed below the table.
      - 0
      - --
      - 11,022 core
+   * - 005a
+     - lane
+     - placement of 002c, back end of dff5806 (run 004b's scripts)
+     - routed, GDS, sign-off timing and layout, 1,572 hold buffers
+     - +31.3 (SS, extracted)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 33,207
+     - 11,022 core
+   * - 005b
+     - lane
+     - frozen RTL 5a92b68, new tree and margins without gate delay buffers
+     - routed, views, sign-off timing and layout (die 11,544 um2)
+     - +126.7 (SS, extracted)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 33,191
+     - 11,084 core
+   * - 005c
+     - lane
+     - ba00dac, clean build from synthesis
+     - routed, GDS, views, sign-off timing and layout, 1,420 hold buffers
+     - +145.4 (SS, extracted)
+     - 0
+     - +0.8 (FF, obs_data input)
+     - 0
+     - 0
+     - 33,137
+     - 11,022 core
+   * - 005d
+     - lane
+     - 7da7339, placement of 005c, make from the clock tree
+     - routed, GDS, views, sign-off timing and layout, 1,541 hold buffers
+     - +127.6 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 33,258
+     - 11,022 core
    * - 007a
      - lane
      - database of run 004b's folder (second pass), checks of run 007
@@ -163,6 +207,7 @@ The records:
 - ``002-lane-placement.rst``: the lane's din port fix and its placement at four taps.
 - ``003-top-placement.rst``: the accumulator's size, the top's floorplans and placements.
 - ``004-lane-backend.rst``: the lane's clock tree, routing, GDS and sign-off of timing and layout.
+- ``005-lane-backend-second-pass.rst``: the lane's planned SRAM clock, split clock gates, repair margins, final report and views.
 - ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
