@@ -31,8 +31,8 @@ set_wire_rc -clock -layer M5
 # the register tree to match the deepest gated branch. In the lane, the
 # correlator's gate alone clocks about 1,180 flops over half the block, so
 # each gate with more than GATE_LOADS loads is split by location into
-# copies of that size or less. Every gate is then placed at the centre of
-# its loads, which keeps the gated branches as shallow as the bank gates'.
+# copies of about that size, which share its enable and test enable. Every
+# gate is then placed at the centre of its loads.
 proc gate_loads {gate} {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
