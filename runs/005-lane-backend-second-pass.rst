@@ -19,7 +19,7 @@ Run    Sources                                         Purpose
        without the gate delay buffers                  routing, views and sign-off
 005c   commit ba00dac, frozen RTL, clean build         ``make LEVEL=txeq_lane gds abstract``
        (``rm -rf build/txeq_lane``)                    from synthesis to views
-005d   commit 7da7339, placement of run 005c           the final lane: ``make cts route
+005d   commit 7896876, placement of run 005c           the final lane: ``make cts route
                                                        finish gds abstract`` with the input
                                                        hold margin
 =====  ==============================================  ====================================
@@ -343,6 +343,4 @@ Run 005d took 26 minutes from the tree to the views.
 * The split clock gates add eight gate copies to the final netlist. The
   ``equiv`` and ``gatesim`` checks, which compare the final netlist with
   the synthesized one, were not run, nor ``drc`` and ``lvs``.
-* The CI step ``ci-early-top`` builds the lane's abstract, which now
-  depends on the routed lane, so it would run the lane's whole back end.
 * The repair sessions still load SS and FF together.

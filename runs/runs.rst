@@ -169,7 +169,7 @@ are listed below the table.
      - 11,022 core
    * - 005d
      - lane
-     - 7da7339, placement of 005c, make from the clock tree
+     - 7896876, placement of 005c, make from the clock tree
      - routed, GDS, views, sign-off timing and layout, 1,541 hold buffers
      - +127.6 (SS, extracted)
      - 0
