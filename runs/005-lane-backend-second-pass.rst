@@ -175,14 +175,14 @@ session and times each mode and corner in a session of its own, from the
 committed SDC, with the SPEF read before the SDC and again after it. The
 table compares its WNS with sign-off's on run 005c.
 
-=======  ============  ============  ============  ============
-Corner   Setup, flow   Setup,        Hold, flow    Hold,
-         (ps)          sign-off (ps) (ps)          sign-off (ps)
-=======  ============  ============  ============  ============
-SS       +127.6        +127.64       +24.5         +24.54
-TT       +216.8        +216.84       +14.5         +14.52
-FF       +258.3        +258.31       +6.6          +6.61
-=======  ============  ============  ============  ============
+=======  =============  ==============  =============  ==============
+Corner   Setup, flow    Setup,          Hold, flow     Hold,
+         (ps)           sign-off (ps)   (ps)           sign-off (ps)
+=======  =============  ==============  =============  ==============
+SS       +127.6         +127.64         +24.5          +24.54
+TT       +216.8         +216.84         +14.5          +14.52
+FF       +258.3         +258.31         +6.6           +6.61
+=======  =============  ==============  =============  ==============
 
 Shift mode agrees as well (setup +7,438.4 against +7,438.40 ps at SS,
 hold the same as in func).
