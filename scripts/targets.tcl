@@ -267,6 +267,18 @@ if {$tree} {
   }
   set clock_pins [lsort -unique $clock_pins]
 
+  # Macros (SRAMs, and the lanes at the top) are left out, as sign-off's port
+  # skew leaves them out. The SRAM clocks lead the flops by plan, and the
+  # lanes' registers are judged across the levels by flat timing.
+  set block [ord::get_db_block]
+  set register_pins {}
+  foreach name $clock_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+    lappend register_pins $name
+  }
+  set clock_pins $register_pins
+
   foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
     set arrivals {}
