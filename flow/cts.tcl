@@ -425,12 +425,20 @@ if {$level eq "txeq_lane"} {
 }
 
 # ---- Lane balance ----
-# The lane's mean insertion at SS is taken midway between the min and max
-# clock tree path arcs of its view. Delay buffers first go on the root wire
-# ahead of the top's tree until no lane's flops are later than the top's by more
-# than 10 ps, and then in front of each lane pin that is early by more than
-# 15 ps, about half the delay of one buffer there. Arrivals are the late
-# ones at SS, the slowest corner, on both sides.
+# The lane's mean flop insertion at SS is its view's max_clock_tree_path
+# arc, the latest flop, less the spread between its latest and mean flop
+# in the lane's own final report. The view's min arc belongs to the SRAM
+# clocks, which lead on purpose. Delay buffers first go on the root wire
+# ahead of the top's tree until no lane's flops are later than the target,
+# and then in front of each lane pin that is early of it by more than 15 ps,
+# about half the delay of one buffer there. Arrivals are the late ones at
+# SS on both sides.
+#
+# The target is a lead of 40 ps for the lanes' flops at SS. The trunk to
+# the lanes is mostly wire and slows less from FF to SS than the top's
+# buffers, so balanced at SS the lanes ran 118 ps behind the top at FF and
+# missed hold at their inputs by 30 ps (run 006a). The lead also goes to
+# the samples out, the longest paths of the top.
 proc late_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -455,16 +463,19 @@ if {$level eq "txeq_top"} {
   set view [open build/txeq_lane/views/txeq_lane_SS.lib]
   set liberty_text [read $view]
   close $view
-  set insertion {}
-  foreach side {min max} {
-    set pattern "timing_type : ${side}_clock_tree_path;"
-    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"}
-    if {![regexp $pattern $liberty_text -> value]} {
-      utl::error FLW 11 "the lane's SS view has no ${side}_clock_tree_path arc"
-    }
-    lappend insertion $value
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"}
+  if {![regexp $pattern $liberty_text -> latest_flop]} {
+    utl::error FLW 11 "the lane's SS view has no max_clock_tree_path arc"
   }
-  set lane_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+  set report [open build/txeq_lane/final.txt]
+  set report_text [read $report]
+  close $report
+  if {![regexp -line {^clock_max_func_SS_ps\s+(\S+)} $report_text -> lane_max] ||
+      ![regexp -line {^clock_mean_func_SS_ps\s+(\S+)} $report_text -> lane_mean]} {
+    utl::error FLW 12 "the lane's final report has no clock arrivals at SS"
+  }
+  set lane_insertion [expr {$latest_flop - ($lane_max - $lane_mean)}]
+  set lane_target -40.0
 
   set top_clock_pins {}
   foreach pin [all_registers -clock dfe_clk -clock_pins] {
@@ -476,7 +487,7 @@ if {$level eq "txeq_top"} {
   estimate_parasitics -placement
   set skews [lane_skews $top_clock_pins $lane_pins $lane_insertion]
   for {set round 0} {$round < 20} {incr round} {
-    set latest [tcl::mathfunc::max {*}[dict values $skews]]
+    set latest [expr {[tcl::mathfunc::max {*}[dict values $skews]] - $lane_target}]
     if {$latest <= 10} break
     set count [expr {max(1, int($latest / 30))}]
     for {set k 0} {$k < $count} {incr k} {
@@ -494,10 +505,10 @@ if {$level eq "txeq_top"} {
   }
 
   for {set round 0} {$round < 20} {incr round} {
-    set early [dict filter $skews script {lane skew} {expr {$skew < -15}}]
+    set early [dict filter $skews script {lane skew} {expr {$skew - $lane_target < -15}}]
     if {![dict size $early]} break
     dict for {lane skew} $early {
-      set count [expr {max(1, int(-$skew / 30))}]
+      set count [expr {max(1, int(($lane_target - $skew) / 30))}]
       for {set k 0} {$k < $count} {incr k} {
         set net [[[$block findInst $lane] findITerm dfe_clk] getNet]
         insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $lane/dfe_clk \

@@ -107,13 +107,15 @@ set scan_buffer BUFx4_ASAP7_75t_L
 #               later than the placement estimate shows. Lane: the input
 #               paths also count from a register chosen for SS and FF
 #               together, and obs_data[13] ended at +0.8 ps at FF against a
-#               repair target of 12 ps (run 005c).
+#               repair target of 12 ps (run 005c). Top: the lanes' pins, at
+#               the end of long trunk wires, are clocked up to 25 ps later
+#               (run 006a).
 #   sram_hold   top only, added to the hold uncertainty at SRAM clock pins.
 #               They are joined to a leaf after the tree, and routing that
 #               leaf took up to 14 ps from the placement estimate of their
 #               input paths.
 set margins(txeq_lane) {hold 12  setup 20  input_hold 12}
-set margins(txeq_top)  {hold 6   setup 20  input_hold 15  sram_hold 20}
+set margins(txeq_top)  {hold 6   setup 20  input_hold 30  sram_hold 20}
 set margin [dict create {*}$margins($level)]
 
 # ---- Layers ----
@@ -251,13 +253,15 @@ proc constrain_pins {} {
       }
     }
   }
-  # The top's east edge is the end of the lower leg only.
+  # The top's east edge is the end of the lower leg only. Its pins keep 1 um
+  # from the corner of the ceded quarter, whose obstruction a pin placed at
+  # the corner touched (run 006a).
   set die [$block getDieArea]
   set lower_leg [expr {[$die yMax] / 2.0 / [$block getDbUnitsPerMicron]}]
   dict for {edge names} $pins {
     set span *
     if {$level eq "txeq_top" && $edge eq "right"} {
-      set span 0-$lower_leg
+      set span 0-[expr {$lower_leg - 1.0}]
     }
     if {$edge eq "channel"} {
       set dbu  [$block getDbUnitsPerMicron]
