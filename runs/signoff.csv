@@ -1,0 +1,17 @@
+name,figure,value
+txeq_lane,bench_latency_cycles,9
+txeq_lane,bench_latency_spread_cycles,0
+txeq_lane,bench_samples_per_cycle,1
+txeq_lane,bench_update_cycles,4096
+txeq_lane,cell_area_um2,4535.08
+txeq_lane,core_area_um2,11022.5
+txeq_lane,die_area_um2,11482
+txeq_lane,excepted_endpoints,0
+txeq_lane,exceptions,2
+txeq_lane,hold_slack_ns,0.00661
+txeq_lane,period_ns,1.01725
+txeq_lane,power_mw,27.4969
+txeq_lane,setup_slack_ns,0.127641
+txeq_lane,synth_cells,31038
+txeq_lane,timed_endpoints,17194
+txeq_lane,wire_length_um,146748
