@@ -173,12 +173,15 @@ Once the database has a clock tree (``cts``, ``route`` or ``final``, or
 A routed database is read with the extracted SPEF of the corner from the
 level's last sign-off run, else the flow's ``final.spef``, each only when it
 is newer than the database, and the check fails without one. A database
-from the clock tree stage has placement-estimated wires. The port registers are the registers and
-macros that a non-clock input reaches, or that reach an output, through
-logic alone. For each clock and corner the script prints the smallest,
-mean and largest insertion delay at their clock pins, and fails if any lies
-further from the mean than the clock's setup uncertainty (*TXEQ
-specification*, section 7.1): 30 ps for ``dfe_clk`` and 120 ps for ``hclk``.
+from the clock tree stage has placement-estimated wires. The port
+registers are the flops that a non-clock input reaches, or that reach an
+output, through logic alone. For each clock and corner the script prints
+the smallest, mean and largest insertion delay at their clock pins, and
+fails if any lies further from the mean than the clock's setup uncertainty
+(*TXEQ specification*, section 7.1): 30 ps for ``dfe_clk`` and 120 ps for
+``hclk``. SRAMs and lanes on such paths are printed with their arrival and
+not judged, because the lane's SRAMs are clocked ahead of the flops on
+purpose and are left out of the mean (*TXEQ specification*, section 7.5).
 The port budgets of *TXEQ integration notes*, section 1, count from that
 mean, so a larger spread is taken from a budget that the analyses do not
 see. The mean insertion delay is the figure that the integration notes
@@ -270,9 +273,9 @@ Drivers without a load, such as unused SRAM outputs, need no parasitics.
 
 At the top most port registers lie inside the lanes (the ``din``, ``dout``
 and ``obs`` registers), behind the top's clock tree and the lane's own. In
-``func`` with every clock tree built, each run finds the registers and
-macros that a non-clock input of the level reaches, or that reach an
-output, through logic alone in the flat netlist. It prints the smallest,
+``func`` with every clock tree built, each run finds the flops that a
+non-clock input of the level reaches, or that reach an output, through
+logic alone in the flat netlist, and prints the SRAMs among them apart. It prints the smallest,
 mean and largest insertion delay of each clock at their clock pins and
 fails if any lies further from the mean than the clock's setup uncertainty,
 as in section 2.4. The pins and their arrivals are written to
@@ -405,32 +408,38 @@ newer``).
 9. Results
 ==========
 
-The table gives the results on the routed lane of run 004b, read with the
-views of its whole sign-off run, and on the placed top of run 003d, which
-has no clock tree yet (run 007).
+The table gives the results on the final routed lane (commit 7da7339), read
+with the views of its whole sign-off run, and on the placed top of run
+003d, which has no clock tree yet (run 007). ``xcheck`` ran on the RTL with
+the lane's abort command.
 
 ==================  ===========  ==================================================================
 Check               Level        Result
 ==================  ===========  ==================================================================
-``xcheck``          lane         PASS, 8,000 cycles, 7,457 samples out, 1 capture, 1 correlation
+``xcheck``          lane         PASS, 8,000 cycles, 7,457 samples out, 1 capture and 1 correlation
+                                 to their end after an abort of the first pair
 ``xcheck``          top          PASS, 5,233 ``dfe_clk`` cycles, 19,438 samples out, 93 AHB
                                  transfers with the one expected ERROR, update of chain 0 ended
-``targets``         lane         FAIL: utilization 54.11%; SLVT 0 of 32,950 cells, 2 SRAMs in R0
-                                 or MY, port registers 16.1 ps (SS) and 11.4 ps (FF) from the mean
+``targets``         lane         FAIL: utilization 54.31%; SLVT 0 of 33,258 cells, 2 SRAMs in R0
+                                 or MY, 227 port registers within 21.6 ps (SS) and 14.2 ps (FF)
+                                 of the mean, SRAM clocks 84 to 125 ps ahead of it at SS
 ``targets``         top          PASS at SS and FF: SLVT 0 of 41,583 cells, 7 macros in R0 or MY,
                                  9 channels from 2.25 to 10.67 um
 ``scan-sim``        lane         PASS, 8 chains of 519 or 520 flops, 776 shift cycles
 ``scan-sim``        top          PASS, chains 0 to 7 of 2,651 to 2,656 flops, chain 8 of 95 flops,
-                                 2,912 shift cycles
-``flat-timing``     lane         FAIL: hold -4.1 ps at FF in both modes; setup +113.2 ps at SS;
-                                 port registers within 16.1 ps of the mean
+                                 2,912 shift cycles (lane of run 004b)
+``flat-timing``     lane         PASS: setup +128.2 ps at SS, hold +6.6 ps at FF, port registers
+                                 as for ``targets``
 ``flat-timing``     top          FAIL: func setup -171.9 ps at SS, hold -11.8 ps at FF in both
-                                 modes, on the top's placement estimates and ideal clocks
-``feed-points``     both         PASS, 180 lane and 610 top points on each rail
+                                 modes, on the top's placement estimates and ideal clocks (lane
+                                 of run 004b)
+``feed-points``     both         PASS, 180 lane and 610 top points on each rail, on the top of
+                                 run 003d and on the floorplan of commit ace34e6
 ``ir-sum``          both         FAIL, the top has no sign-off report yet
 ==================  ===========  ==================================================================
 
-The lane's hold miss is that of its sign-off run, at two SRAM data pins.
-The top's setup miss is the ``dout`` route of ``u_lane0`` to the east edge
-and its hold miss the tap store's write data. Port register clocks across
-the levels wait for the top's clock tree.
+The lane's utilization grew from 51.9% at placement to 54.3% after the
+tree and its hold buffers, past the band of section 2.2. The top's setup
+miss is the ``dout`` route of ``u_lane0`` to the east edge and its hold
+miss the tap store's write data. Port register clocks across the levels
+wait for the top's clock tree.

@@ -213,6 +213,21 @@ if {$mode eq "func" && !$untimed_tree} {
   }
   set clock_pins [lsort -unique $clock_pins]
 
+  # Macros are left out of the mean, as the specification's clock tree
+  # section sets: each lane SRAM is clocked ahead of the flops on purpose,
+  # and the level's own timing sees that lead. Their arrivals are printed.
+  set blocks [concat $macros(txeq_lane) $macros(txeq_top) txeq_lane]
+  set macro_pins {}
+  set register_pins {}
+  foreach name $clock_pins {
+    if {[get_property [get_cells -of_objects [get_pins $name]] ref_name] in $blocks} {
+      lappend macro_pins $name
+    } else {
+      lappend register_pins $name
+    }
+  }
+  set clock_pins $register_pins
+
   set handle [open $out_dir/flat_${mode}_${corner}_port_clocks.tsv w]
   foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
@@ -223,6 +238,13 @@ if {$mode eq "func" && !$untimed_tree} {
       set arrival [get_property $pin arrival_max_rise]
       lappend arrivals $arrival
       puts $handle "$clock_name\t$name\t$arrival"
+    }
+    foreach name $macro_pins {
+      set pin [get_pins $name]
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock_name] < 0} continue
+      set arrival [get_property $pin arrival_max_rise]
+      puts $handle "$clock_name\t$name\t$arrival\tmacro"
+      puts [format "port clocks %s: macro %s at %.1f ps, not judged" $clock_name $name $arrival]
     }
     if {[llength $arrivals] == 0} {
       puts "MISS $clock_name: no port register found"

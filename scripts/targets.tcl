@@ -267,15 +267,20 @@ if {$tree} {
   }
   set clock_pins [lsort -unique $clock_pins]
 
-  # Macros (SRAMs, and the lanes at the top) are left out, as sign-off's port
-  # skew leaves them out. The SRAM clocks lead the flops by plan, and the
-  # lanes' registers are judged across the levels by flat timing.
+  # Macros (SRAMs, and the lanes at the top) are left out of the mean, as
+  # the specification's lane clock tree section sets: each lane SRAM is
+  # clocked ahead of the flops on purpose, and the lanes' registers are
+  # judged across the levels by flat timing. Their arrivals are printed.
   set block [ord::get_db_block]
+  set macro_pins {}
   set register_pins {}
   foreach name $clock_pins {
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
-    lappend register_pins $name
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend macro_pins $name
+    } else {
+      lappend register_pins $name
+    }
   }
   set clock_pins $register_pins
 
@@ -287,6 +292,12 @@ if {$tree} {
       set clocks [get_property $pin clocks]
       if {[lsearch -exact [lmap c $clocks {get_name $c}] $clock_name] < 0} continue
       lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    foreach name $macro_pins {
+      set pin [get_pins $name]
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock_name] < 0} continue
+      puts [format "port clocks   %s %s: macro %s at %.1f ps, not judged" \
+        $corner $clock_name $name [get_property $pin arrival_max_rise]]
     }
     if {[llength $arrivals] == 0} {
       miss "$corner $clock_name: no port register found"
