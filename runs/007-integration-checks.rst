@@ -254,11 +254,64 @@ renamed as the top's, since the top has no report yet. A routed lane
 without extracted views newer than its database also failed flat timing
 (``final.odb is routed, and no extracted parasitics are newer``).
 
-5. Open items
+5. Final lane
+-------------
+
+The final lane (commit 7da7339, 33,258 cells) was copied unchanged and
+judged with a whole run (``--out build/so_lane_final``) from the sources of
+commit ace34e6, whose lane RTL, constraints and configuration equal those
+of 7da7339. The run took 24 min 8 s and ended as follows.
+
+::
+
+    SIGNOFF FAIL txeq_lane (not signed off): 28 passed; failed: record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+    error run: runs/signoff.csv has no row for txeq_lane: run once with --record, and commit it
+
+Every check but ``record`` passed, the three of section 1 among them. The
+table compares the two lanes.
+
+=====================  ==============  ==============
+Figure                 Run 004b        Final lane
+=====================  ==============  ==============
+cells                  32,950          33,258
+setup SS (ps)          +113.2          +127.6
+hold SS (ps)           +8.3            +24.5
+hold FF (ps)           -4.1            +6.6
+port skew SS (ps)      15.0            20.5
+clock slew TT (ps)     37.7            21.6
+power TT (mW)          27.3            27.5
+IR VDD / VSS (%)       0.55 / 0.55     0.89 / 0.87
+DRC stock markers      10,574          10,892
+gatesim                0 of 24         24 of 24
+rtl, structure         FAIL            PASS
+mutants survivors      3               4
+=====================  ==============  ==============
+
+The fourth survivor is the new abort condition of the correlator
+(``'finish && !abort' inverted``, ``rtl/txeq_correlator.sv:334``). On this
+lane the own checks gave: ``scan-sim`` PASS (8 chains of 519 or 520 flops),
+``flat-timing`` PASS in all four runs (setup +128.2 ps at SS, hold +6.6 ps
+at FF), and ``targets`` FAIL on utilization alone (54.31%). The SRAM
+clocks arrive 84 and 125 ps ahead of the mean flop arrival at SS, as the
+lead of *TXEQ specification*, section 7.5, intends, so the port register
+measure of ``targets`` and ``flat-timing`` now leaves SRAMs and lanes out of
+the mean and prints them apart, as that section sets. With them counted,
+both checks had failed at 124.6 ps.
+
+A second whole run of the same lane with ``--record`` into
+``build/signoff/txeq_lane`` was started to give ``runs/signoff.csv`` its
+lane row.
+
+6. Open items
 -------------
 
 * ``gatesim``, ``rtl`` and ``structure`` need the testbench, synthesis and
   configuration fixes of sections 1.1 to 1.3. All three landed during this
   run (commits 8ffbc61 and bd2ad36) and take effect from the final lane on.
-* The lane's utilization target fails on every routed lane of this size.
-* The IR sum waits for the top's first whole sign-off run.
+* The lane's utilization target fails on every routed lane of this size
+  (54.11% and 54.31%). Either the target is judged at placement, where the
+  specification sizes the core, or the core is sized so that the routed
+  lane lands within 52 +- 2%.
+* The IR sum and flat timing with extracted parasitics of both levels wait
+  for the top's first whole sign-off run.

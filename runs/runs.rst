@@ -200,6 +200,17 @@ are listed below the table.
      - --
      - 32,950
      - 11,022 core
+   * - 007c
+     - lane
+     - 7da7339 (final lane), sources of ace34e6
+     - whole sign-off, SIGNOFF FAIL (record only)
+     - +127.6 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - 0 judged (10,892 stock markers)
+     - 33,258
+     - 11,022 core
 
 The records:
 
