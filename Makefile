@@ -120,10 +120,10 @@ ci-group-signoff:
 	@for step in $(CI_SIGNOFF); do $(call ci_step,$$step); done
 
 ci-signoff-lane:
-	signoff run signoff/txeq_lane.toml --only lock,design,bench,mutants
+	signoff run signoff/txeq_lane.toml -j $(THREADS) --only lock,design,bench,mutants,coverage
 
 ci-signoff-top:
-	signoff run signoff/txeq_top.toml --only lock,design,bench,mutants
+	signoff run signoff/txeq_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory LEVEL=txeq_lane place

@@ -256,7 +256,9 @@ chains       full       chains 9 and 10 of one lane updated in turn with     R5
                         different signals and loops, taps bit for bit
 tone         full       full-scale tone on chain 2 aborts with pivot (2),    R6
                         chain 3 updated, then a 6,000 tone aborts and the
-                        first taps stay in use and in the store
+                        first taps stay in use and in the store, then a
+                        loop with a gain of 0.45 on chain 8 aborts with
+                        range (3), since its centre tap lies above 2
 rollback     full       rollback refused after reset and with no previous    R7, R12
                         set, rollbacks back to back from 2,500 cycles
                         after the capture to the swap all refused, one at
@@ -461,30 +463,35 @@ Figure                          Definition                                      
 6. Results
 ==========
 
-The results below are from the sign-off bench check on the RTL (Verilator
-5.046, one thread for each run). Every run passed. The workload run gave
-1.0000 samples per cycle, a latency of 9 cycles with no spread and an update
-time of 4,096 cycles. The revb run gave a latency of 9 cycles with no spread
-and 4,224 update cycles. The check reported 8.2 s of RTL simulation for the
-twelve runs, against a budget of 40 s. The table gives each run's simulated
-and wall time.
+The results below are from the sign-off bench check on the RTL with the
+engine time-out (Verilator 5.046, one thread for each run). Every run
+passed. The workload run gave 1.0000 samples per cycle, a latency of 9
+cycles with no spread and an update time of 4,096 cycles. The revb run gave
+a latency of 9 cycles with no spread and 4,224 update cycles. The twelve
+runs took 6.3 s of wall time together, against a budget of 40 s, and the
+whole check with its build 57 s. The table gives each run's simulated and
+wall time.
 
 ===========  ================  =============
 Run          Simulated time    Wall time
 ===========  ================  =============
-workload     78 us             1.0 s
-revb         74 us             1.0 s
-slot         17 us             0.3 s
-phase        13 us             0.2 s
-chains       15 us             0.3 s
-tone         23 us             0.4 s
-rollback     26 us             0.5 s
-resets       54 us             0.5 s
-quiet        25 us             0.5 s
-registers    18 us             0.2 s
-correlate    241 us            2.5 s
-banks        81 us             0.8 s
+workload     78 us             0.66 s
+revb         84 us             0.72 s
+slot         17 us             0.14 s
+phase        13 us             0.14 s
+chains       15 us             0.14 s
+tone         28 us             0.24 s
+rollback     26 us             0.22 s
+resets       54 us             0.45 s
+quiet        86 us             0.75 s
+registers    18 us             0.15 s
+correlate    241 us            2.01 s
+banks        81 us             0.70 s
 ===========  ================  =============
+
+In both time-outs of the quiet run, ENGINE.busy read 1 up to 16,413 and
+16,417 cycles after the start of the COMMAND write and 0 from 16,385 and
+16,390 cycles after its end. Both lie inside the bounds of section 4.7.
 
 Each kind of check was seen to fail on a bad input: a changed word in a copy
 of the case files, a changed expectation in a scratch copy of the bench, or
@@ -524,6 +531,12 @@ swap taken at the first sample of a frame          slot        ``dout`` of chain
 tap 0 of bank 0 of slot 0 never written            banks       ``dout`` of chain 0
 accumulation ended four vectors early              banks       ``dout`` of chain 10
 one partial product bit of tap 1 lost in lane 0    banks       ``dout`` of chain 1
+top without the engine time-out (before R15)       quiet       ENGINE.busy still 1 16,444
+                                                               cycles after the command
+top without the engine time-out (before R15)       revb        no interrupt for chain 2
+range (3) of chain 8 expected as no_signal (4)     tone        CHAIN[8]
+time-out bound of the bench raised by 100 cycles   quiet       ENGINE.busy fell before the
+                                                               time-out
 =================================================  ==========  ================================
 
 The following are not checked. Scan is held off, and ``scan_out`` is not
@@ -584,3 +597,50 @@ top 93     search flag of lane 3 not cleared at the    the search counter has st
 top 101    chain register of the accumulator moved     the register is loaded again by the next command
            after the last chain                        before any use
 =========  ==========================================  ======================================================
+
+8. Coverage
+===========
+
+The sign-off coverage check runs all twelve runs on the RTL and counts
+lines and branches, each module once for all its instances. Code that no
+input can reach is left out with a written reason in the sign-off
+configuration of each level. The table gives the figures on the RTL with
+the engine time-out.
+
+=======  ======================  ======================  ===============
+Level    Lines                   Branches                Points left out
+=======  ======================  ======================  ===============
+lane     382 of 382, 100%        114 of 114, 100%        2
+top      1,580 of 1,580, 100%    627 of 630, 99.5%       13
+=======  ======================  ======================  ===============
+
+The points left out are listed below.
+
+====================  ==================================================================
+Module                Reason no input reaches it
+====================  ==================================================================
+``txeq_capture``      the writer's gated clock runs only while the capture is busy, on a
+                      start or in reset, and a start while idle is accepted, so the last
+                      else of its control needs ``scan_en`` high
+``txeq_ahb``          the default of the slave's state, an unused code
+``txeq_covacc``       the default of the sequence state, an unused code
+``txeq_covacc``       the slot layout's returns for slots of 2 * TAPS and above, which
+                      serve five and six taps only
+``txeq_covacc``       the wait for an idle correlator, since each correlation ends with
+                      its done pulse, in whose cycle busy falls, or with an abort whose
+                      end the engine waits for
+``txeq_regs``         a request withdrawn in the cycle after it is taken, since
+                      ``host_req`` stays high for at least one ``hclk`` cycle, about four
+                      ``dfe_clk`` cycles
+====================  ==================================================================
+
+Three branches are not reached. Two are the stalls of the solver's queue in
+its two convert states. A convert step reads only row k, which no step in
+flight writes, and the divider's wait empties the queue before the first
+one, so these stalls never happen. Both lines read ``if (take) begin``, like
+four reached ones, so no exclusion can name them alone. The third, the
+accumulator's wait in CAP_SETUP, can be reached. A sweep waits there when
+both covariance banks are full, which needs the solver to hold one chain
+for two captures, waiting for a swap in a lane whose ``din`` has stopped
+for four frames. No run stops a lane's ``din`` in a sweep.
+

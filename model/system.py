@@ -50,6 +50,7 @@ CORRELATE_LAGS = ([0, 17, 2, 19, 8, 25, 10, 27, 16, 1, 18, 3, 24, 9, 26, 11],
 
 BANKS_CHAIN    = 10
 REVB_MISSING   = 2
+RANGE_CHAIN    = 8
 
 PATTERN_ZERO   = 0
 PATTERN_FULL   = CHAINS + 1
@@ -445,6 +446,9 @@ def run_chains(loops, patterns):
 
 
 def run_tone(loops, patterns):
+    # A weak loop on chain 8 needs a centre tap above 2, outside Q2.8.
+    loops = list(loops)
+    loops[RANGE_CHAIN] = Loop(gain=0.45, degrees=10.0, mu=0.1, integer_delay=2, noise=2)
     pattern_of = [chain + 1 for chain in range(CHAINS)]
     pattern_of[2] = PATTERN_FULL
     system = System("a", loops, patterns, pattern_of)
@@ -452,6 +456,7 @@ def run_tone(loops, patterns):
     system.update(3)
     system.switch(3, pattern=PATTERN_TONE)
     system.update(3)
+    system.update(RANGE_CHAIN)
     return system
 
 

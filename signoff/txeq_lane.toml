@@ -229,3 +229,12 @@ sources.VSS = [
 what   = "constant_output"
 names  = ["sts_cap_tx_count[0]", "sts_cap_obs_count[0]", "sts_cor_peak[0]", "sts_cor_peak[12]"]
 reason = "the capture counts step by two samples, and the peak is twice a sum below 2^11, so these bits of the specified port widths are always zero"
+
+# ---- Coverage ----
+# The capture's gated clock runs while it is busy, on a start or in reset,
+# and a start while idle is accepted. The last else of that block needs
+# scan_en high.
+[[coverage.exclude]]
+module = "txeq_capture"
+text   = ["end else if (busy) begin"]
+reason = "with scan_en low no edge of the writer's gated clock finds the capture idle, out of reset and not accepting"

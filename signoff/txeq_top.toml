@@ -509,3 +509,42 @@ sources.VSS = [
   ["M7", 435.080, 67.880], ["M7", 435.080, 78.680], ["M7", 435.080, 89.480],
   ["M7", 435.080, 100.280],
 ]
+
+# ---- Coverage ----
+# The capture's gated clock runs while it is busy, on a start or in reset,
+# and a start while idle is accepted. The last else of that block needs
+# scan_en high.
+[[coverage.exclude]]
+module = "txeq_capture"
+text   = ["end else if (busy) begin"]
+reason = "with scan_en low no edge of the writer's gated clock finds the capture idle, out of reset and not accepting"
+
+[[coverage.exclude]]
+module = "txeq_ahb"
+text   = ["default: begin"]
+reason = "no input leads to an unused code of the slave's three-bit state"
+
+[[coverage.exclude]]
+module = "txeq_covacc"
+text   = ["default:     state_next = IDLE;"]
+reason = "no input leads to an unused code of the sequence state"
+
+[[coverage.exclude]]
+module = "txeq_covacc"
+text   = ["if (slot < 2 * TAPS) return slot - TAPS;", "if (slot < 2 * TAPS) return TAPS;"]
+reason = "at four taps the two multiply-accumulate units hold slots 0 to 7, all below 2 * TAPS, and the last return serves five and six taps"
+
+# A correlation ends with its done pulse, in whose cycle the lane's busy
+# falls, or with an abort, after which the engine waits for the lane to show
+# idle. So the correlator is idle whenever the engine is.
+[[coverage.exclude]]
+module = "txeq_covacc"
+text   = ["COR_ISSUE:  if (issue_correlate) state_next = COR_WAIT;"]
+reason = "the lane's correlator is idle whenever the engine takes a correlation"
+
+# host_req is held for at least one hclk cycle, about four dfe_clk cycles,
+# and armed stays clear until the request is seen low.
+[[coverage.exclude]]
+module = "txeq_regs"
+text   = ["end else if (withdrawn) begin"]
+reason = "a request is still seen in the dfe_clk cycle after it is taken, so it cannot be withdrawn there"

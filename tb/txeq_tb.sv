@@ -1561,6 +1561,7 @@ module txeq_tb;
     update_chain(3);
     set_pattern(3, loop_pattern[3]);
     set_pattern(3, loop_pattern[3]);
+    update_chain(8);
     finish_run(32'h0);
   endtask
 

@@ -55,10 +55,11 @@ so they are estimates and not sign-off results.
 
 No whole `signoff run` has been made yet, since the top is not routed, so
 `signoff/pending` does not exist yet. What CI runs of `signoff` passes:
-lock, design, bench and mutants on both levels (lane 28 of 30 and 19 of 20
-mutants caught, top 27 of 30 and 17 of 20), and `--early` on the placed lane
-and on the top's netlist. The timing and layout groups have run on the
-routed lane only (run 004). Coverage, gate-level simulation, equivalence,
+lock, design, bench, mutants and coverage on both levels (lane 28 of 30 and
+18 of 20 mutants caught, top 27 of 30 and 17 of 20; lines and branches 100%
+in the lane, lines 100% and branches 99.5% in the top), and `--early` on the
+placed lane and on the top's netlist. The timing and layout groups have run
+on the routed lane only (run 004). Gate-level simulation, equivalence,
 crossings and the decks (DRC, LVS) have not run at either level.
 
 The top logic is about twice the size planned and does not fit the arm
