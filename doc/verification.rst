@@ -552,17 +552,21 @@ fills the staging register and the interface does not say.
 At each level the sign-off mutants check draws 30 mutants over all modules
 and 20 more in control logic. The lane's are drawn from its RTL and placed
 in all four copies inside the top, and the top's are drawn from the whole
-design, each in one instance. The table gives the catch counts before the
-correlate and banks runs and the checks added to the slot and resets runs,
-and after them.
+design, each in one instance. The table gives the catch counts of the
+earlier bench, on the RTL with the lane's abort but without the engine
+time-out, and of the bench with the time-out cases of section 4.7 and the
+range abort of the tone run, on the RTL with the engine time-out. The two
+lane mutants that the time-out cases add are the abort decode of
+``cmd_op``, stuck at 0 and with its constant changed. The top's draw moved
+with the accumulator's changes, and its survivors are the same in kind.
 
 =======  =======  ========  ========  ========
 Level    Draw     Bar       Before    After
 =======  =======  ========  ========  ========
-lane     all      26 of 30  17        28
-lane     control  14 of 20  14        19
-top      all      26 of 30  25        27
-top      control  14 of 20  14        17
+lane     all      26 of 30  27        28
+lane     control  14 of 20  17        18
+top      all      26 of 30  27        27
+top      control  14 of 20  17        17
 =======  =======  ========  ========  ========
 
 Each mutant that still survives was run through all twelve runs, which all
@@ -577,18 +581,21 @@ lane 5     clock of the gate of slot 2, bank 1,        the word is written half 
            tap 2 inverted                              inactive bank, which is not read before the next swap,
                                                        and the top writes no tap of a slot between its swap
                                                        request and the swap
-lane 28    reset value of the transmit count 256       the count is cleared when a capture is accepted, and
+lane 29    reset value of the transmit count 256       the count is cleared when a capture is accepted, and
                                                        the accumulator reads it only after it sees the
                                                        capture busy
 lane 103   best magnitude of the upper half            the magnitude pipeline is idle in every cycle in which
            updated in the cycle of a command           a command can be accepted, so the update never happens
+lane 109   lag and peak loaded in every cycle but      the search has settled before the result cycle, so
+           the result cycle                            ``sts_cor_lag`` and ``sts_cor_peak`` are right with
+                                                       ``sts_cor_done``, and the top reads them only then
 top 3, 96  reset of the accumulator's head unit        the register is loaded again in every cycle, and its
            register lost or inverted                   value is used only with write flags that reset
 top 12     request wait of three ``hclk`` cycles       the ``dfe_clk`` side arms only after it sees the
            after ``ahb_hresetn`` dropped               request low, and the shortest legal ``ahb_hresetn``
                                                        (8 ns) holds it low far longer than the three
                                                        ``dfe_clk`` cycles that this takes
-top 31     transmit count of lane 0 raised in every    the accumulator is held back for a while but still has
+top 32     transmit count of lane 0 raised in every    the accumulator is held back for a while but still has
            cycle without a post                        the taps ready before their swap, and the capture ends
                                                        up to 256 cycles late, which no later command of the
                                                        lane meets, since commands do not overlap
@@ -597,6 +604,7 @@ top 93     search flag of lane 3 not cleared at the    the search counter has st
 top 101    chain register of the accumulator moved     the register is loaded again by the next command
            after the last chain                        before any use
 =========  ==========================================  ======================================================
+
 
 8. Coverage
 ===========
