@@ -114,17 +114,15 @@ if {$level eq "txeq_lane"} {
   puts [format "outline %.2f x %.2f um, lane %.2f x %.2f um" $width $height $lane_w $lane_h]
 
   # ---- Lanes ----
-  # The lane row stands on the core's south edge, so that the margin of the
-  # outline's height lies between the row and the ceded quarter, where the
-  # buses of u_lane2 and u_lane3 and the samples toward the east edge run
-  # (9.2 um in place of 5.3 um), and above u_lane0, where its north pins
-  # are. The obs pins of the south edge are right below the lanes.
-  set row_y $margin
+  # The lane row keeps the edge margin below it as well as above. Nets
+  # between the west part of the top and the east end run in both margins,
+  # since only M7, which runs north and south, is free over a lane. With the
+  # row on the core's south edge the global route overflowed (run 006b).
   set lane_places [list \
-    u_lane1 $edge $row_y \
-    u_lane2 [expr {$width - $edge - 2 * $lane_w - $gap}] $row_y \
-    u_lane3 [expr {$width - $edge - $lane_w}] $row_y \
-    u_lane0 $edge [expr {$row_y + $lane_h + $gap}]]
+    u_lane1 $edge $edge \
+    u_lane2 [expr {$width - $edge - 2 * $lane_w - $gap}] $edge \
+    u_lane3 [expr {$width - $edge - $lane_w}] $edge \
+    u_lane0 $edge [expr {$edge + $lane_h + $gap}]]
   foreach {name x y} $lane_places {
     place_macro -macro_name $name -location [list $x $y] -orientation R0
   }

@@ -9,8 +9,7 @@ export SDC_SHIFT = flow/sdc/txeq_top_shift.sdc
 # ---- Floorplan ----
 # The outline is an L of bounding box W = 2H. LANE_GAP is the width of the
 # channels between the lanes, EDGE_MARGIN the space between a lane and the
-# west and east die edges. The outline's height holds two edge margins,
-# which the floorplan gives to the space above each lane row.
+# die edge.
 export LANE_GAP    = 10
 export EDGE_MARGIN = 5
 export CORE_MARGIN = 1.08
