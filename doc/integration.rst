@@ -46,8 +46,10 @@ clock                   ``hclk``                                      south
 The external delays count from the mean clock arrival at the block's port
 registers, with a minimum of zero, and hold in both revisions. Inputs are
 assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF.
-The pin layers, the pin positions along each edge and the pin order are
-pending.
+Horizontal pins are on M4 and vertical ones on M5, at least 4 tracks
+apart. ``dfe_clk`` enters the west edge at the channel between the two lane
+rows, and the samples out keep 1 um clear of the corner of the ceded
+quarter. The positions along each edge are those of the delivered LEF.
 
 
 2. Clocks and resets
@@ -83,7 +85,8 @@ The outline is an L in a bounding box of width W = 2H. Its northeast quarter
 is ceded to the serializer's lane logic and holds nothing of the block. The
 samples out leave the east edge of the lower leg, below that quarter. The
 plan's estimate of the bounding box is 368 x 184 um (section 9.3 of the
-specification). The measured outline is pending.
+specification). The outline as built has a bounding box of 438.48 x
+219.24 um (96,133 um2), and the L covers 72,100 um2.
 
 The block routes on M1 to M7, and its lanes on M1 to M6. The chip's grid and
 routing over the block lie above M7.
@@ -116,12 +119,12 @@ them carries a 10% derate, and figures that rest on them are estimates.
 ========
 
 The block's supply pins are the top's M7 straps, which cross the whole
-outline. The chip's grid above M7 must connect to each M7 strap. The
-static IR drop of the block is signed off with feed points where the chip
-grid's straps are assumed to cross the M7 straps, at the pitch of the top's
-M7 straps. That pitch is fixed by the block's power grid script and is
-pending. A chip grid at a coarser pitch would lengthen the current path in
-M7 and is not covered by the block's sign-off.
+outline. The chip's grid above M7 must connect to each M7 strap. The static
+IR drop of the block is signed off with feed points where the chip grid's
+straps are assumed to cross the M7 straps, at the pitch of the top's M7
+straps, 10.8 um, which the block's power grid script fixes. A chip grid at a
+coarser pitch would lengthen the current path in M7 and is not covered by
+the block's sign-off.
 
 The block's limit of 3% per rail is shared out as 1.0% in the lanes and
 2.0% in the top, and counts from the feed points down. The drop in the
@@ -132,7 +135,7 @@ specification). The figures that wait for layout are listed below.
 ==================================  ===========
 Figure                              Value
 ==================================  ===========
-M7 strap pitch (feed-point pitch)   pending
+M7 strap pitch (feed-point pitch)   10.8 um
 block power at the workload         pending
 static drop in a lane               pending
 static drop in the top              pending

@@ -620,6 +620,68 @@ setup        20 ps    revision B shortens the period by 30.83 ps and its ECO rou
 ===========  =======  ====================================================================
 
 
+7.6 Top clock trees
+-------------------
+
+Each lane's flops are clocked its insertion delay after the lane's
+``dfe_clk`` pin, and the lane's budgets toward the top count from the mean
+arrival at its flops as if the top's flops were clocked at the same time.
+The lane pins must therefore be clocked ahead of the top's flops by the
+lane's insertion delay, about 260 ps at SS. The tree builder reads that
+delay from the ``max_clock_tree_path`` arc of the lane's view and balances
+for it, but it put the lanes on one macro tree with the clock gates and
+delayed the whole register tree to meet them: the top's flops came at
+755 ps at SS with 261 ps of skew among them, and hold repair needed 2,592
+buffers (run 006). The lanes are therefore balanced by hand.
+
+The top's ``dfe_clk`` tree is built by the tree builder of
+``BUFx12_ASAP7_75t_L`` with the lanes and the SRAMs taken off the net. A
+``BUFx12_ASAP7_75t_L`` beside the clock port taps the root wire ahead of the
+top's tree and drives one chain of the same buffers to each lane pin,
+evenly spaced at most 100 um apart, along the west margin and the margin on
+the lane's north edge. The lane's insertion is taken from its SS view: the
+``max_clock_tree_path`` arc, which is its latest flop, less the spread
+between its latest and its mean flop in the lane's own final report (the
+view's ``min_clock_tree_path`` arc belongs to its SRAM clocks, which lead
+on purpose). ``BUFx4_ASAP7_75t_L`` delay buffers then go on the root wire
+ahead of the top's tree, and in front of each lane pin that is still early,
+until every lane's mean flop leads the top's mean flop by 40 ps at SS,
+within about half a buffer (15 ps). The lead is chosen because the trunk is
+mostly wire and slows less from FF to SS than the top's buffers: balanced
+at SS, the lanes ran 118 ps behind the top's flops at FF and missed hold at
+their inputs by 30 ps. The lead also goes to the samples out, the top's
+longest paths.
+
+The top's three SRAMs are each clocked one level of the register tree ahead
+of the leaf nearest their clock pin, on the net that drives that leaf's
+buffer. Their Liberty views ask for 50 ps of setup and of hold and give
+218 ps from clock to output (196 ps early, 240 ps late with the 10% derate
+of a typical view). With ideal clocks after placement their input paths
+had at least 488 ps of setup slack and their read paths at least 223 ps,
+while hold at their inputs had 32 ps, so an earlier clock costs no setup
+that matters and takes hold buffers off their inputs.
+
+``hclk`` clocks the 95 flops of the AHB slave, which the tree builder
+balances on a tree of its own.
+
+Timing repair of the top aims past the committed constraints by the
+margins below, and by no others.
+
+===========  =======  ====================================================================
+Margin       Value    Derivation
+===========  =======  ====================================================================
+hold         6 ps     the routed parasitics take a few ps of hold from the estimates that
+                      the repair works on
+setup        20 ps    as for the lane: revision B takes 30.83 ps from every ``dfe_clk``
+                      path by ECO rounds that touch at most 3% of the instances
+input hold   30 ps    lowers the ``-min`` delay of every input: the extracted tree
+                      clocks the port flops up to 10 ps later than the estimate, and the
+                      lane pins, at the end of long trunk wires, up to 25 ps later
+                      (run 006)
+SRAM hold    20 ps    added to the hold uncertainty at the SRAM clock pins, which are
+                      joined to the tree after it is built
+===========  =======  ====================================================================
+
 8. Memories
 ===========
 
@@ -680,10 +742,20 @@ arm's north margin. The pin sides of the block are given in section 1 of
 
 A horizontal channel above the lane row carries ``din`` of ``u_lane2`` and
 ``u_lane3`` from the west edge, ``dout`` of ``u_lane0`` to ``u_lane2`` to the
-east edge, and the top bus of ``u_lane3``. Vertical channels between the
-lanes carry ``din`` down to ``u_lane2`` and ``u_lane3``, and the AHB, scan
-and ``u_lane0`` observation nets up from the south edge. Plain channels are
-at most 12 um wide.
+east edge, and the top buses of ``u_lane2`` and ``u_lane3``. Vertical
+channels between the lanes carry ``din`` down to ``u_lane2`` and
+``u_lane3``, and the AHB, scan and ``u_lane0`` observation nets up from the
+south edge. Plain channels are at most 12 um wide.
+
+Over a lane only M7 is free, and M7 runs north and south, so every net from
+the west part of the top to the east edge or to ``u_lane2`` and ``u_lane3``
+runs east in the 5 um margins above and below the lane row. These nets are
+the longest of the top, and the global router gives the worst 30% of all
+nets the layers of least resistance. A row moved onto the core's south
+edge, which widens the margin above it to 9.2 um, overflowed the global
+route (run 006). ``dfe_clk`` enters the west edge at the horizontal channel
+between ``u_lane1`` and ``u_lane0``, where the top's clock tree and the
+trunk to the lanes start (section 7.6).
 
 9.3 Planning estimate of the sizes
 ----------------------------------
