@@ -299,9 +299,19 @@ measure of ``targets`` and ``flat-timing`` now leaves SRAMs and lanes out of
 the mean and prints them apart, as that section sets. With them counted,
 both checks had failed at 124.6 ps.
 
-A second whole run of the same lane with ``--record`` into
-``build/signoff/txeq_lane`` was started to give ``runs/signoff.csv`` its
-lane row.
+A second whole run of the same lane with ``--record`` (default folder
+``build/signoff/txeq_lane``, sources of commit 81557c0, whose lane sources
+are those above) wrote the lane's row of ``runs/signoff.csv`` and took
+26 min 18 s:
+
+::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txeq_lane: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Its figures equal those of the first run. This is the lane run that the
+top's ``levels`` check reads.
 
 6. Open items
 -------------

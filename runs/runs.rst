@@ -211,6 +211,17 @@ are listed below the table.
      - 0 judged (10,892 stock markers)
      - 33,258
      - 11,022 core
+   * - 007d
+     - lane
+     - 7da7339 (final lane), sources of 81557c0
+     - whole sign-off with --record, SIGNOFF PASS
+     - +127.6 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - 0 judged (10,892 stock markers)
+     - 33,258
+     - 11,022 core
 
 The records:
 
