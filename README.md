@@ -15,62 +15,62 @@ square-root-free Cholesky factorization, keeps the taps in a 128x64 store and
 gives register access over AHB-Lite. Revision B (1,013.76 MHz) is to be
 reached later by timing ECO on revision A's routed databases.
 
-![Placed lane partition: equalizer orange, correlator green, capture blue, SRAMs grey](doc/images/txeq_lane_place.png)
+![Routed lane partition, wiring on M2 to M6](doc/images/txeq_lane_route.png)
 
-The picture shows the lane after placement (run 002c, commit b75eb02), drawn by
-`scripts/unit_boxes.tcl` and `scripts/layout_picture.py`. The top after
-placement is in `doc/images/txeq_top_place.png`.
+The picture shows the routed lane of run 005d (M2 blue, M3 green, M4
+orange, M5 red, M6 purple; the two capture SRAMs are the empty block at the
+top centre), drawn from its GDS by `make LEVEL=txeq_lane route-picture`.
+The placed lane and top are in `doc/images/txeq_lane_place.png` and
+`doc/images/txeq_top_place.png`.
 
 ## Status
 
-Revision A is at its trial netlist: full-size RTL, testbench and both levels
-placed, and a first pass of the lane through routing to GDS. Nothing is
-signed off. The RTL is not frozen.
+Revision A of the lane partition is signed off: a whole `signoff run
+signoff/txeq_lane.toml` on the routed lane of run 005d ended `SIGNOFF PASS
+txeq_lane: 28 passed` (sources at commit 3cd4296, 22 min 29 s at `-j 4`,
+figures in `runs/signoff.csv`). The top level is not signed off. Its clock
+trees and routing are being brought up (run 006), and no whole sign-off run
+of the top has been made, so nothing of the top is signed off and revision
+B has not started.
+
+The RTL is frozen at commit 231b115. Its last changes were the lane's abort
+command, the engine's time-out for a lost observation return (review row
+R15) and the top's lane commands registered at their source, each named in
+its commit. A later change needs a reason from a report, a review or a
+failing test.
 
 The table gives each target of the specification against what was measured,
-with the run that measured it. Placement figures are at SS in functional
-mode with ideal clocks and placement parasitics, before any timing repair,
-so they are estimates and not sign-off results.
+with the run that measured it. Figures marked sign-off come from `signoff`
+on the committed SDC. Figures that rest on the SRAMs' typical-only Liberty
+views (power, IR drop, SRAM paths) are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 sample per cycle per lane | 1.0 | bench, workload run (`signoff --only bench`) |
+| Throughput | 1 sample per cycle per lane | 1.0 | bench, workload run, lane sign-off run |
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | bench, workload run |
 | Update time of a chain | at most 6,000 cycles | 4,096 (revision B traffic 4,224) | bench, workload and revb runs |
-| Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 (29,882 logic cells) | runs/001-first-synthesis.rst |
-| Lane setup slack at placement | period 1,017.25 ps | +174.5 ps | runs/002-lane-placement.rst |
-| Lane hold slack at placement | | +20.1 ps | runs/002-lane-placement.rst |
-| Lane utilization | 52% | 51.9% | runs/002-lane-placement.rst |
-| Lane routing overflow (global route estimate) | none | 0 | runs/002-lane-placement.rst |
-| Lane after routing, sign-off timing | setup and hold at every corner | setup +31.3 ps SS; hold +9.6 ps SS, +2.1 ps FF | runs/004-lane-backend.rst (third pass) |
-| Lane after routing, sign-off layout | clean | routing 0 violations, IR drop 0.55% (limit 1.0%), power 27.3 mW at TT | runs/004-lane-backend.rst |
-| Top setup slack at placement | period 1,017.25 ps | +3.0 ps with placement parasitics, -120.1 ps after the global route estimate | runs/003-top-placement.rst (run 003d) |
-| Top hold slack at placement | | +31.4 ps | run 003d |
-| Top routing overflow (global route estimate) | none | 0 (17.6% used) | run 003d |
-| Top own logic cells (synthesis) | at most 54,000 (1.5 x 36,000) | 39,432 | runs/003-top-placement.rst |
-| SLVT share | at most 28% of cells | 0% at both levels; the lane's repair after its clock tree needed none | `make targets` on the placed levels, run 004 |
-| Outline | L in a 2:1 box | 438.5 x 219.2 um box | runs/003-top-placement.rst |
-| Top clock tree and routing; DRC and LVS of either level | | not run | |
+| Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | runs/001-first-synthesis.rst |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 42,298 / 166,450 synthesized | specification, section 9.5 (commit 231b115) |
+| Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, run 005d |
+| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, run 005d |
+| Lane endpoints under +30.8 ps at SS (revision B) | fixable by ECO in 3% of instances | 0 | run 005d |
+| Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | run 005d |
+| Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | lane sign-off run, goals |
+| Lane utilization | 52% | 51.8% placed, 54.31% routed | run 005d, `make targets` (miss, see below) |
+| Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS, fed at the top's M7 crossings | lane sign-off run, run 007 |
+| Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
+| SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
+| Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
+| Top coverage and mutants | as above | 100% / 99.5%; 27 of 30, 17 of 20 | CI |
+| Top back end and sign-off | every check | not finished | run 006 |
+| Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box | top floorplan, run 006 |
 | Revision B | 1,013.76 MHz by ECO | not started | |
 
-No whole `signoff run` has been made yet, since the top is not routed, so
-`signoff/pending` does not exist yet. What CI runs of `signoff` passes:
-lock, design, bench, mutants and coverage on both levels (lane 28 of 30 and
-18 of 20 mutants caught, top 27 of 30 and 17 of 20; lines and branches 100%
-in the lane, lines 100% and branches 99.5% in the top), and `--early` on the
-placed lane and on the top's netlist. The timing and layout groups have run
-on the routed lane only (run 004). Gate-level simulation, equivalence,
-crossings and the decks (DRC, LVS) have not run at either level.
-
-The top logic is about twice the size planned and does not fit the arm
-alone, so it also takes the lower leg's leftover space right below the arm,
-with `u_lane2` and `u_lane3` together at the east end (run 003). The lane
-was routed to GDS (run 004): in its third pass every timing and layout
-check of `signoff` passes (slack, clocks, electrical, sdc, constrained,
-exceptions, corners, parasitics, placement, macros, grid, routing, power,
-IR), with hold at FF only 2.1 ps inside its limit. The next work is timing
-repair and the clock tree of the top, routing of the top, the decks and the
-first whole sign-off run of each level.
+The items that are not met are listed in `signoff/pending`. For the lane
+these are the project's own checks: the utilization band of the targets
+script, missed by 0.31 points because hold repair after placement adds
+1,541 buffers, and the IR sum and flat timing across the levels, which need
+the top's sign-off run. `make ci` passes (6 steps, see below).
 
 ## Documents
 
@@ -102,8 +102,8 @@ The test command is
 
 `.ci/run` calls it. It runs, in two groups side by side:
 
-- `signoff run --only lock,design,bench,mutants` on `signoff/txeq_lane.toml`
-  and `signoff/txeq_top.toml`;
+- `signoff run --only lock,design,bench,mutants,coverage` on
+  `signoff/txeq_lane.toml` and `signoff/txeq_top.toml`;
 - the lane's flow from synthesis through placement (`make LEVEL=txeq_lane place`),
   which stops on an unconstrained endpoint, a constraint that matches nothing,
   an illegal macro or an unconnected supply;
@@ -111,11 +111,23 @@ The test command is
 - `scripts/check_floorplan.tcl` on the placed lane (utilization, keep-outs,
   pin sides, macro orientation, scan chains, routing layers).
 
-It ends with a line `N passed, N failed`.
+It ends with a line `N passed, N failed`. A clean clone took about 10
+minutes on 15 cores.
 
-Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: `synth`,
-`floorplan`, `pdn`, `place`, `abstract` (LEF and one Liberty view per
-corner), `check`, and the project's own checks `xcheck` (four-state reset
-simulation in Icarus), `targets`, `scan-sim` and `flat-timing`, each with a
-`-bad` twin that shows it failing on a bad input. `make bench` runs the
-testbench outside `signoff`.
+`make signoff THREADS=N` rebuilds both levels from a clean checkout to GDS
+(the lane, its views from the routed database, then the top on those
+views), runs a whole `signoff run --record` of the lane and then of the
+top, and then the project's own checks (section 7 of `doc/checks.rst`). It
+has not yet been run from a clean checkout, so its run time is not known;
+the lane alone took about 35 minutes to GDS at 6 threads (run 005c) and
+22 minutes of sign-off at `-j 4`.
+
+Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
+`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `gds` and
+`abstract` (LEF and one Liberty view per corner, each from a session with
+one corner), `check`, `route-picture`, and the project's own checks
+`xcheck` (four-state reset simulation in Icarus), `targets`, `scan-sim`,
+`flat-timing`, `feed-points` and `ir-sum`, each with a `-bad` twin that
+shows it failing on a bad input. `make bench` runs the testbench outside
+`signoff`. `THREADS` (8 by default) sets every tool's thread count, since
+runs repeat exactly only at a fixed count.
