@@ -20,7 +20,7 @@ set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-
 set block [ord::get_db_block]
 
 # ---- Global route ----
-set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) 0.25
+set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
 utl::teeStringBegin
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build_dir/route_congestion.rpt {*}$global_route_args

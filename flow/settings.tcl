@@ -129,6 +129,7 @@ set io_layer_v      M5
 # buffering of long wires a shorter length. Without them the tools'
 # defaults hold.
 set global_route_args  [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+set route_adjustment   [expr {[info exists ::env(ROUTE_ADJUSTMENT)] ? $::env(ROUTE_ADJUSTMENT) : 0.25}]
 set repair_design_args [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : ""}]
 
 # ---- Sessions ----

@@ -34,5 +34,10 @@ export MAX_LAYER         = M7
 export GLOBAL_ROUTE_ARGS = -resistance_aware -critical_nets_percentage 30
 export MAX_WIRE_LENGTH   = 100
 
+# The global route of the routing stage reserves 15% of each layer in place
+# of 25%. At 25% it left 41 overflows in the margins beside the lanes, where
+# only the horizontal layers of the margin can carry the nets east.
+export ROUTE_ADJUSTMENT  = 0.15
+
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
