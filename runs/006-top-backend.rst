@@ -12,8 +12,12 @@ LEF abstract and one Liberty view for each of SS, TT and FF, each written
 in a session with one corner, from the routed database and its SPEF, with
 propagated clocks and without the driving cell on the ports. Run 006a used
 views of the routed lane of run 004b and the RTL before the lane commands
-were registered at the top. Run 006b used the RTL with the registered lane
-commands and the engine time-out, and views of the routed lane of run 005.
+were registered at the top, and went to GDS with the earlier floorplan.
+Runs 006b and 006c used the RTL with the registered lane commands and the
+engine time-out (commit 7bd495c) and the routed lane of run 005 (commit
+7da7339, unchanged as the final lane). Run 006b moved the lane row onto the
+core's south edge and was stopped after placement. Run 006c is the final
+top.
 
 1. Flow
 -------
@@ -70,17 +74,113 @@ the placement stage now repairs setup on placement parasitics against the
 setup margin, with long wires buffered every 100 um, and is judged on the
 global route.
 
-TBD floorplan change figures.
+Run 006b moved the lane row onto the core's south edge, which widens the
+margin above it from 5.3 to 9.2 um, to give these nets room. The margin
+below the row then vanished, and the nets that had run there went over the
+lanes and into the ceded quarter: the global route at placement ended with
+3,135 overflows (usage 18.5%, 24 minutes), against 0 in run 006a. The row
+went back to the edge margin for run 006c.
+
+The pin of ``dout_data[10]`` was placed at the very corner of the east edge
+and the ceded quarter, and the detailed route of run 006a ended with three
+markers there (metal spacing on M3 and cut spacing on V3 against the
+quarter's obstruction), unchanged through 57 iterations. The east pins now
+keep 1 um from that corner.
+
 
 3. Clock trees
 --------------
 
-TBD
+The tree builder reads a hardened block's insertion delay from the
+``max_clock_tree_path`` arc of its view, and its latency balancer delays
+the other trees to meet it (``-no_insertion_delay`` turns this off). Left
+on the net, the lanes went onto one macro tree with the 26 clock gates,
+their pins were reached at 355 ps at SS, and the balancer put 80 delay
+buffers ahead of the register tree:
+
+::
+
+    lane pins         355 ps      top flops  601 to 818 ps at SS, skew 216 ps
+    before repair:    setup WNS -170.1 ps, hold WNS -173.1 ps
+    [INFO RSZ-0032] Inserted 2592 hold buffers.
+
+With a buffer at the port driving the lane net before the tree, the
+balancer inserted 149 delay buffers and the top's mean flop came at
+1,073 ps. A second ``clock_tree_synthesis -clk_nets`` for the lane net after
+the first stopped with CTS-0065. The lanes were therefore taken off the net
+and given a trunk of their own, balanced by delay buffers (section 7.6 of
+the specification). Tapped behind the top's root buffer, the trunk reached
+the lane pins at 295 to 421 ps; tapped at the port, at 155 to 406 ps.
+Delay buffers in front of the top's root buffer alone delayed only the
+clock gates' branch of the tree, not the register branch beside it, and
+hold repair needed 5,272 buffers; they now go on the root wire ahead of the
+whole tree. The lines below are run 006c's.
+
+::
+
+    lane balance: top flops 383.3 ps, lane insertion 261.5 ps, skew u_lane0 +111.1 u_lane1 +64.9 u_lane2 +172.4 u_lane3 +239.0
+    lane balance: top flops 638.0 ps, lane insertion 261.5 ps, skew u_lane0 -46.7 u_lane1 -41.9 u_lane2 -36.2 u_lane3 -33.6
+
+Run 006a was balanced to no lead at SS. Extracted, its lanes then ran
+118 ps behind the top's flops at FF, since the trunk is mostly wire and
+slows less from FF to SS than the top's delay buffers, and hold at the
+``obs`` inputs of ``u_lane3`` missed by 29.8 ps at FF:
+
+::
+
+     286.20 ^ u_lane3/dfe_clk (txeq_lane)
+     118.66  412.86   library hold time
+                     -29.80   slack (VIOLATED)
+
+Run 006c gives the lanes a lead of 40 ps at SS and repairs input hold
+against 30 ps in place of 15.
+
 
 4. Figures per stage
 --------------------
 
-TBD
+The table gives each stage's own figures. Placement slack is with ideal
+clocks, first with placement parasitics after repair and then on the
+stage's global route estimate. The clock tree stage uses placement
+parasitics, the routing stage its global route, and the routed column the
+extracted parasitics of ``finish.tcl``, one session for each mode and
+corner. Setup is at SS and hold at FF unless marked.
+
+========================  ===========  ===========  ===========
+Figure                    006a         006b         006c
+========================  ===========  ===========  ===========
+lane row                  5 um         on core      5 um
+cells after placement     42,241       42,933       --
+setup, placement (ps)     -4.4         +11.7        -36.0
+setup, global route (ps)  -315.6       -417.9       -589.7
+TNS, global route (ps)    -4,050       -14,514      -17,829
+overflow at placement     0            3,135        3
+top flops, SS (ps)        699.5        --           638.0
+lane skew at SS (ps)      -0.5 to +10  --           -46.7 to -33.6
+hold buffers, tree        981          --           1,204
+setup after tree (ps)     -11.5        --           -2.1
+hold after tree SS/FF     +18.6/+4.6   --           +17.7/+5.2
+SLVT after tree           0.4%         --           0.2%
+overflow, routing stage   0            --           41 at 25%
+setup, global route       -249.7       --           TBD
+router markers            3            --           TBD
+setup, extracted SS       -340.2       --           TBD
+hold, extracted FF        -29.8        --           TBD
+========================  ===========  ===========  ===========
+
+In run 006a every failing setup path after extraction ended at a ``dout``
+pin, led by ``u_lane1`` to ``dout_data[48]`` (-340.2 ps), whose route to the
+east edge took 685 ps against the 345 ps that the budget leaves, with one
+wire of 80 fF between two buffers. Hold failed at FF at the ``obs`` inputs
+of ``u_lane3`` (section 3), and by 31.3 ps on the same inputs in shift mode. The
+detailed route took 31.5 minutes, 57 iterations of it on the three markers
+at the notch corner. The merged GDS held the four lanes
+(``[INFO] block txeq_lane from build/txeq_lane/final.gds: 4 copies in
+txeq_top``, 155 MB).
+
+In run 006c the routing stage's global route left 41 overflows on M2, M4
+and M6 at an adjustment of 25%, mostly in the margins beside the lanes, and
+stopped with GRT-0116. The routing stage now reserves 15% of each layer.
 
 5. Sign-off
 -----------
