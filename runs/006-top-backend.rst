@@ -16,8 +16,9 @@ were registered at the top, and went to GDS with the earlier floorplan.
 Runs 006b and 006c used the RTL with the registered lane commands and the
 engine time-out (commit 7bd495c) and the routed lane of run 005 (commit
 7da7339, unchanged as the final lane). Run 006b moved the lane row onto the
-core's south edge and was stopped after placement. Run 006c is the final
-top.
+core's south edge and was stopped after placement. Run 006c, the final
+RTL on the final lane, reached the clock tree and stopped in the routing
+stage, so the final top is not routed.
 
 1. Flow
 -------
@@ -150,7 +151,7 @@ corner. Setup is at SS and hold at FF unless marked.
 Figure                    006a         006b         006c
 ========================  ===========  ===========  ===========
 lane row                  5 um         on core      5 um
-cells after placement     42,241       42,933       --
+cells after placement     42,241       43,108       42,933
 setup, placement (ps)     -4.4         +11.7        -36.0
 setup, global route (ps)  -315.6       -417.9       -589.7
 TNS, global route (ps)    -4,050       -14,514      -17,829
@@ -161,33 +162,59 @@ hold buffers, tree        981          --           1,204
 setup after tree (ps)     -11.5        --           -2.1
 hold after tree SS/FF     +18.6/+4.6   --           +17.7/+5.2
 SLVT after tree           0.4%         --           0.2%
-overflow, routing stage   0            --           41 at 25%
-setup, global route       -249.7       --           TBD
-router markers            3            --           TBD
-setup, extracted SS       -340.2       --           TBD
-hold, extracted FF        -29.8        --           TBD
+overflow, routing stage   0            --           41 at 25%, 0 at 15%
+setup, global route       -193.5       --           -75.3
+hold, global route FF     +2.0         --           -3.9
+setup after its repair    -249.7       --           --
+router markers            3            --           --
+setup, extracted SS       -340.2       --           --
+hold, extracted FF        -29.8        --           --
 ========================  ===========  ===========  ===========
 
 In run 006a every failing setup path after extraction ended at a ``dout``
 pin, led by ``u_lane1`` to ``dout_data[48]`` (-340.2 ps), whose route to the
 east edge took 685 ps against the 345 ps that the budget leaves, with one
 wire of 80 fF between two buffers. Hold failed at FF at the ``obs`` inputs
-of ``u_lane3`` (section 3), and by 31.3 ps on the same inputs in shift mode. The
-detailed route took 31.5 minutes, 57 iterations of it on the three markers
-at the notch corner. The merged GDS held the four lanes
+of ``u_lane3`` (section 3), and by 31.3 ps on the same inputs in shift
+mode. The detailed route took 31.5 minutes, 57 iterations of it on the
+three markers at the notch corner. The merged GDS held the four lanes
 (``[INFO] block txeq_lane from build/txeq_lane/final.gds: 4 copies in
 txeq_top``, 155 MB).
 
 In run 006c the routing stage's global route left 41 overflows on M2, M4
 and M6 at an adjustment of 25%, mostly in the margins beside the lanes, and
-stopped with GRT-0116. The routing stage now reserves 15% of each layer.
+stopped with GRT-0116. Rerun with 15% reserved, it routed with no overflow
+(usage 15.0%), and the 40 ps lead of the lanes took the global route
+estimate at SS to -75.3 ps, against -193.5 ps in run 006a. The electrical
+repair that follows, under incremental global routing, then stopped after
+ten minutes:
+
+::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: route.tcl, 42 GRT-0232
+
 
 5. Sign-off
 -----------
 
-TBD
+Not run. The final top did not reach a routed database, and the routed
+database of run 006a is of the earlier RTL and lane, so neither was given
+to ``signoff run --only timing,layout``.
 
 6. Open items
 -------------
 
-TBD
+* The final top is not routed. The repair after the routing stage's global
+  route must run without incremental routing, or with the 15% reserve
+  also set for it, before detailed routing can start.
+* The samples out are the top's longest paths: -36.0 ps with placement
+  parasitics and -589.7 ps on the global route estimate of the final
+  placement, so setup is not met before the tree. The nets from
+  ``u_lane0`` and ``u_lane1`` to the east edge must pass the 5 um margins
+  beside the lanes on the horizontal layers.
+* The top's flops are clocked about 640 ps after the port at SS, of which
+  about 255 ps are delay buffers that hold the top back for the lanes'
+  trunk.
+* ``drc``, ``lvs``, the routed picture of the top and the top's own checks
+  (targets, flat timing) were not run on a final top.

@@ -178,6 +178,39 @@ are listed below the table.
      - 0
      - 33,258
      - 11,022 core
+   * - 006a
+     - top
+     - e2f0761 scripts, RTL before 231b115, lane views of 004b
+     - routed, GDS with the four lanes, final report
+     - -340.2 (SS, extracted; -315.6 at placement's global route)
+     - -3,746
+     - -29.8 (FF, obs into u_lane3)
+     - 0
+     - 3 (pin at the notch corner)
+     - 44,180 after the tree
+     - 94,716 core
+   * - 006b
+     - top
+     - RTL 7bd495c, lane of 005, row on the core's south edge
+     - placement, stopped
+     - +11.7 (-417.9 at its global route)
+     - -14,514 at global route
+     - +34.9 (SS, ideal clocks)
+     - 3,135
+     - --
+     - 43,108
+     - 94,716 core
+   * - 006c
+     - top
+     - RTL 7bd495c, lane of 005, row at the edge margin
+     - clock tree; routing stage stopped in repair (GRT-0232)
+     - -2.1 after the tree (-589.7 at placement's global route, -75.3 at routing's)
+     - -2.5 after the tree
+     - +5.2 (FF, after the tree)
+     - 0 at 15% reserve (41 at 25%)
+     - --
+     - 45,148 after the tree
+     - 94,716 core
    * - 007a
      - lane
      - database of run 004b's folder (second pass), checks of run 007
@@ -230,6 +263,7 @@ The records:
 - ``003-top-placement.rst``: the accumulator's size, the top's floorplans and placements.
 - ``004-lane-backend.rst``: the lane's clock tree, routing, GDS and sign-off of timing and layout.
 - ``005-lane-backend-second-pass.rst``: the lane's planned SRAM clock, split clock gates, repair margins, final report and views.
+- ``006-top-backend.rst``: the top's lane trunk and clock balance, placement on the global route, routing and GDS.
 - ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and

@@ -62,7 +62,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
 | Top coverage and mutants | as above | 100% / 99.5%; 27 of 30, 17 of 20 | CI |
-| Top back end and sign-off | every check | not finished | run 006 |
+| Top back end and sign-off | every check | final top not routed (routing stage stopped in repair, GRT-0232); the earlier RTL on run 004b's lane routed to GDS with setup -340.2 ps at SS, hold -29.8 ps at FF, 3 router markers; no sign-off run | run 006 |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box | top floorplan, run 006 |
 | Revision B | 1,013.76 MHz by ECO | not started | |
 
