@@ -195,6 +195,17 @@ ten minutes:
     Error: route.tcl, 42 GRT-0232
 
 
+A further attempt on the same clock tree database (run 006d, 8 threads)
+let the incremental reroute of that repair pass through congestion
+(``global_route -start_incremental -allow_congestion``). Its global route
+gave the same figures as run 006c (overflow 0, setup -75.3 ps at SS, hold
+-3.9 ps at FF), and ``repair_design`` under incremental routing then
+printed no progress beyond its first line for 12 minutes. The run was
+stopped after 20 min 47 s in all, and the change was not kept. Electrical
+repair under incremental routing on this top has now stalled three times
+(placement of run 006a, runs 006c and 006d), so the next attempt repairs on
+the global route estimate without incremental routing and routes again.
+
 5. Sign-off
 -----------
 

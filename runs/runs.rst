@@ -211,6 +211,17 @@ are listed below the table.
      - --
      - 45,148 after the tree
      - 94,716 core
+   * - 006d
+     - top
+     - clock tree database of 006c, incremental reroute allowed congestion
+     - routing stage stopped by hand in repair_design after 20 min 47 s
+     - -75.3 (global route)
+     - --
+     - -3.9 (FF, global route)
+     - 0 at 15% reserve
+     - --
+     - 45,148
+     - 94,716 core
    * - 007a
      - lane
      - database of run 004b's folder (second pass), checks of run 007
@@ -248,6 +259,17 @@ are listed below the table.
      - lane
      - 7da7339 (final lane), sources of 81557c0
      - whole sign-off with --record, SIGNOFF PASS
+     - +127.6 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - 0 judged (10,892 stock markers)
+     - 33,258
+     - 11,022 core
+   * - 007e
+     - lane
+     - 7da7339 (final lane), sources of 3cd4296 (tone run's range abort, coverage exclusions)
+     - whole sign-off with --record, -j 4, 22 min 29 s, SIGNOFF PASS
      - +127.6 (SS, extracted)
      - 0
      - +6.6 (FF)

@@ -28,10 +28,12 @@ The placed lane and top are in `doc/images/txeq_lane_place.png` and
 Revision A of the lane partition is signed off: a whole `signoff run
 signoff/txeq_lane.toml` on the routed lane of run 005d ended `SIGNOFF PASS
 txeq_lane: 28 passed` (sources at commit 3cd4296, 22 min 29 s at `-j 4`,
-figures in `runs/signoff.csv`). The top level is not signed off. Its clock
-trees and routing are being brought up (run 006), and no whole sign-off run
-of the top has been made, so nothing of the top is signed off and revision
-B has not started.
+figures in `runs/signoff.csv`). The top level is not signed off. On the
+frozen RTL and the signed-off lane it reaches its clock trees (setup -2.1 ps
+at SS, hold +5.2 ps at FF on placement parasitics), but the repair after the
+routing stage's global route stalled twice under incremental routing (runs
+006c and 006d), so the final top is not routed and no whole sign-off run of
+the top has been made. Revision B has not started.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -62,7 +64,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
 | Top coverage and mutants | as above | 100% / 99.5%; 27 of 30, 17 of 20 | CI |
-| Top back end and sign-off | every check | final top not routed (routing stage stopped in repair, GRT-0232); the earlier RTL on run 004b's lane routed to GDS with setup -340.2 ps at SS, hold -29.8 ps at FF, 3 router markers; no sign-off run | run 006 |
+| Top back end and sign-off | every check | final top not routed (routing stage stopped in repair, GRT-0232 in run 006c, no progress in run 006d); the earlier RTL on run 004b's lane routed to GDS with setup -340.2 ps at SS, hold -29.8 ps at FF, 3 router markers; no sign-off run | run 006 |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box | top floorplan, run 006 |
 | Revision B | 1,013.76 MHz by ECO | not started | |
 
