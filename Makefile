@@ -222,3 +222,4 @@ clean:
 # ---- Own checks ----
 include flow/checks.mk
 include flow/backend.mk
+include flow/handoff.mk

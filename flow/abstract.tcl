@@ -4,13 +4,17 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-set views_dir $build_dir/views
+
+# The hand-off names its own database, parasitics and folder.
+set view_db   [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/$::env(VIEW_STAGE).odb"}]
+set spef      [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build_dir/$::env(VIEW_STAGE).spef"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 
 # ---- LEF ----
 # With no corner named, the session writes the LEF abstract.
 if {![info exists ::env(CORNER)]} {
   read_kit SS
-  read_db $build_dir/$::env(VIEW_STAGE).odb
+  read_db $view_db
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   exit
 }
@@ -26,8 +30,7 @@ if {![info exists ::env(CORNER)]} {
 # extracted SPEF, ahead of the SDC and again after it, as the final report
 # reads it.
 read_kit $::env(CORNER)
-read_db $build_dir/$::env(VIEW_STAGE).odb
-set spef $build_dir/$::env(VIEW_STAGE).spef
+read_db $view_db
 if {[file exists $spef]} {
   read_spef $spef
 }

@@ -71,13 +71,15 @@ foreach macro $macros($level) {
 }
 
 # The top reads the lane as a hardened block, from views of each corner.
+# The hand-off of a revision names the lane views of that revision.
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/txeq_lane/views"}]
 set block_libs(SS) {}
 set block_libs(FF) {}
 set block_libs(TT) {}
 if {$level eq "txeq_top"} {
-  lappend macro_lefs build/txeq_lane/views/txeq_lane.lef
+  lappend macro_lefs $lane_views/txeq_lane.lef
   foreach corner {SS FF TT} {
-    lappend block_libs($corner) build/txeq_lane/views/txeq_lane_$corner.lib
+    lappend block_libs($corner) $lane_views/txeq_lane_$corner.lib
   }
 }
 
