@@ -244,3 +244,37 @@ ir-sum-bad:
 	-set -o pipefail; python3 scripts/ir_sum.py $(CHECKS)/bad/lane_report.json $(TOP_REPORT) | tee $(CHECKS)/ir_sum_bad_raise.log
 	-$(call damage_report,report["checks"].pop("ir"),$(TOP_REPORT),$(CHECKS)/bad/top_report.json)
 	set -o pipefail; python3 scripts/ir_sum.py $(LANE_REPORT) $(CHECKS)/bad/top_report.json | tee $(CHECKS)/ir_sum_bad_drop.log
+
+# ---- Pin order ----
+# The pins of the routed level are listed again and must match the
+# committed pin order line for line. PIN_SOURCE may name a DEF.
+PIN_ORDER  := doc/pins/$(LEVEL).pins
+PIN_SOURCE ?= $(HANDOFF_DB)
+PIN_DEF    ?= $(HANDOFF_DB:.odb=.def)
+
+define pin_run
+	mkdir -p $(CHECK_LEVEL)
+	$(call check_log,PIN_SOURCE=$(1) PIN_FILE=$(CHECK_LEVEL)/pins$(2).pins timeout 600 $(CHECK_ORD) scripts/pin_order.tcl,$(CHECK_LEVEL)/pins$(2).log)
+	set -o pipefail; \
+	if [ ! -s $(PIN_ORDER) ]; then echo "PINS FAIL $(LEVEL): no committed $(PIN_ORDER)"; \
+	elif diff $(PIN_ORDER) $(CHECK_LEVEL)/pins$(2).pins; then \
+	  echo "PINS PASS $(LEVEL): $$(grep -vc '^#' $(PIN_ORDER)) pins of $(1) as in $(PIN_ORDER)"; \
+	else echo "PINS FAIL $(LEVEL): the pins of $(1) differ from $(PIN_ORDER)"; fi \
+	  | tee -a $(CHECK_LEVEL)/pins$(2).log
+	$(call check_verdict,PINS,$(CHECK_LEVEL)/pins$(2).log)
+endef
+
+.PHONY: pin-check pin-check-bad
+pin-check:
+	$(call pin_run,$(PIN_SOURCE),)
+
+# The level's DEF with din_data[5] moved by four M4 tracks (0.192 um)
+# along the west edge. The check must fail.
+pin-check-bad:
+	mkdir -p $(CHECKS)/bad
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && /^ *- / { name = $$2 } \
+	  pins && name == "din_data[5]" && /PLACED/ { $$5 = $$5 + 192 } 1' \
+	  $(PIN_DEF) > $(CHECKS)/bad/$(LEVEL)_pins.def
+	! cmp -s $(PIN_DEF) $(CHECKS)/bad/$(LEVEL)_pins.def
+	$(call pin_run,$(CHECKS)/bad/$(LEVEL)_pins.def,_bad)
