@@ -236,10 +236,11 @@ tap of a slot between its swap request and the swap.
 
 The ``cmd_`` port is registered at the lane edge, so a command on
 ``cmd_valid`` in cycle t shows its effect in cycle t+2. A capture command
-(``cmd_op = 0``) that finds the capture idle is accepted: ``sts_cap_busy``
-rises in cycle t+2, both counts read 0 from then on, and the command's slot
-``s`` and delay ``D`` are kept. A capture command while the capture is busy
-is refused and sets ``sts_err[1]`` in cycle t+2.
+(``cmd_op = 0``) that finds the capture idle, with ``sts_cap_busy`` low in
+cycle t+1, is accepted: ``sts_cap_busy`` rises in cycle t+2, both counts
+read 0 from then on, and the command's slot ``s`` and delay ``D`` are kept.
+A capture command while the capture is busy is refused and sets
+``sts_err[1]`` in cycle t+2.
 
 The transmit window is the 512 samples ``x[0]`` to ``x[511]`` of slot s on
 ``dout``, starting with the first frame boundary sample on ``dout`` in cycle
@@ -282,8 +283,9 @@ counted returns the SRAM's earlier contents.
 --------------
 
 A correlate command (``cmd_op = 1``) on ``cmd_valid`` in cycle t that finds
-the correlator idle is accepted and raises ``sts_cor_busy`` in cycle t+2.
-Otherwise it is refused and sets ``sts_err[1]`` in cycle t+2. The correlator
+the correlator idle, with ``sts_cor_busy`` low in cycle t+1, is accepted and
+raises ``sts_cor_busy`` in cycle t+2. Otherwise it is refused and sets
+``sts_err[1]`` in cycle t+2. The correlator
 uses ``x[m]`` and ``o[k]`` defined as for a capture of slot s with
 ``D = 0``, 1,024 samples of x and 1,055 of o. With the sign of a part
 taken as -1 when it is negative and +1 otherwise, ``sx[m]`` and ``sy[k]`` are
@@ -336,9 +338,9 @@ mismatch of a ``din`` sample in cycle t, is kept. Reset clears them.
 
 Registers are 32 bits wide at word addresses. Only word accesses
 (``ahb_hsize = 2``) are taken. Any other size ends with ERROR and changes
-nothing. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A read of an address
-that the table does not list returns 0, and a write there is ignored, both
-with OKAY and no wait state at any time.
+nothing. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A word read of an
+address that the table does not list returns 0, and a word write there is
+ignored, both with OKAY and no wait state at any time.
 
 ID and STATUS are in the ``hclk`` domain and answer with no wait state at
 any time. Every other register is behind ``dfe_clk``. An access to one is
@@ -505,6 +507,15 @@ The outcomes where requests meet are fixed as follows.
 * DELAY written by the host and by a correlation: the correlation writes at
   its end, and the last write wins. In the same cycle the correlation's lag
   is kept.
+* DELAY written by the host and read by an update: a capture takes its
+  chain's DELAY as it stands in the cycle before the capture command is on
+  the lane's ``cmd_valid``. A later write applies from the chain's next
+  capture on. In a sweep each chain's DELAY is read when that chain's
+  capture is issued, so a write during the sweep reaches every chain whose
+  capture is still to come.
+* Low-half writes to the tap store: the staging register is shared by
+  every word, so a high-half write stores the low half written last,
+  whichever word it was written for (section 5).
 * The time-out against the lane's own end of the command: the command
   completes when the lane's busy falls in cycle t+16,383 or earlier, and
   times out otherwise, even if the lane ends it before the abort arrives.
