@@ -6,9 +6,10 @@
 
 # ---- Routed database ----
 # Revision A is the flow's finished level. Revision B is the database of
-# its last ECO round, which the ECO's make names in HANDOFF_DB_B. The
-# database is taken as it stands and never rebuilt from here, and every
-# view is written afresh from it.
+# its last ECO round, which the ECO's make names in HANDOFF_DB_B, together
+# with its SDC in SDC_FUNC and SDC_SHIFT. The database is taken as it
+# stands and never rebuilt from here, and every view is written afresh
+# from it.
 REVISION     ?= A
 HANDOFF_DB_A ?= build/$(LEVEL)/final.odb
 HANDOFF_DB_B ?=
