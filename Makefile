@@ -150,7 +150,8 @@ ci-early-top:
 # result in build/signoff-make.
 SIGNOFF_LOG    := build/signoff-make
 SIGNOFF_BUILD  := build-lane build-top
-SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top feed-points ir-sum
+SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top feed-points ir-sum \
+                  pins-lane pins-top
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                   then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
 signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
@@ -215,6 +216,12 @@ signoff-feed-points:
 
 signoff-ir-sum:
 	$(MAKE) --no-print-directory ir-sum
+
+signoff-pins-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane pin-check
+
+signoff-pins-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top pin-check
 
 clean:
 	rm -rf $(BUILD)

@@ -6,12 +6,13 @@
 TXEQ checks beside sign-off
 ===========================
 
-The ``signoff`` command judges each level of TXEQ on its own. Six checks
+The ``signoff`` command judges each level of TXEQ on its own. Seven checks
 written for the project cover what it leaves out: a four-state simulation of
 the reset, the targets of *TXEQ specification* that it does not measure, a
 shift through every scan chain, timing of the top with its four lanes flat,
-the feed points of both levels' IR runs, and the sum of the static IR drops of
-the two levels. They are run by make from the repository root, read what the
+the feed points of both levels' IR runs, the sum of the static IR drops of
+the two levels, and the pin order of each level against its committed
+file. They are run by make from the repository root, read what the
 flow and the last sign-off run of each level have built, and write their
 logs and scratch files to ``build/checks/``. ``make signoff`` runs them after
 the sign-off runs of both levels (section 7).
@@ -32,6 +33,7 @@ Target           Tool          Reads                                            
 ``feed-points``  OpenROAD,     newest top database, ``[power]`` of both          ``FEED PASS`` or ``FAIL``
                  Python        configurations
 ``ir-sum``       Python        ``report.json`` of both levels' sign-off runs     ``IRSUM PASS`` or ``FAIL``
+``pin-check``    OpenROAD      routed database of ``LEVEL``, its pin order file  ``PINS PASS`` or ``FAIL``
 ===============  ============  ================================================  ==========================
 
 A check passes only when its log holds its PASS line and no FAIL line. A
@@ -360,6 +362,8 @@ Step               Work
 ``targets-top``
 ``feed-points``    section 5
 ``ir-sum``         section 6
+``pins-lane``,     section 10, each level's ``final.odb``
+``pins-top``
 =================  ==============================================================
 
 The own checks run whatever the verdicts, so that one run shows every miss.
@@ -443,3 +447,54 @@ tree and its hold buffers, past the band of section 2.2. The top's setup
 miss is the ``dout`` route of ``u_lane0`` to the east edge and its hold
 miss the tap store's write data. Port register clocks across the levels
 wait for the top's clock tree.
+
+
+10. Pin order and hand-off views
+================================
+
+10.1 Pin order
+--------------
+
+The pin order of each level is committed in ``doc/pins/LEVEL.pins``,
+written by ``scripts/pin_order.tcl`` from the routed database
+(``make pin-order``). The script matches every signal pin to the side of the
+outline that it touches, which for the top's L includes the sides of the
+notch, and lists pin, edge, layer and the position of its centre along the
+edge, sorted by edge and position. A pin without a shape, or one that
+touches no side of the outline, fails the script. ``pin-check`` writes the
+list again from the database that ``PIN_SOURCE`` names (``build/LEVEL/final.odb``
+by default, or a DEF) and compares it line for line with the committed
+file. It fails on any difference and when the file is missing. ``make
+handoff`` runs it on the database of each revision, so revision B is held
+to revision A's pins.
+
+10.2 Hand-off views
+-------------------
+
+``make handoff`` writes eleven views of a routed level (section 4 of *TXEQ
+integration notes*) and fails when one is missing or empty, since a tool can
+end without an error and leave its file empty.
+
+10.3 Bad inputs and results
+---------------------------
+
+The table gives each check on a bad input made by its own make target, and
+on the signed-off lane.
+
+=================  ==========================================  =====================================
+Target             Input                                       Result
+=================  ==========================================  =====================================
+``pin-check``      routed lane, ``build/txeq_lane/final.odb``  PINS PASS, 243 pins as in
+                                                               ``doc/pins/txeq_lane.pins``
+``pin-check-bad``  the lane's DEF with ``din_data[5]`` moved   ``din_data[5]`` at 33.180 um in place
+                   by 0.192 um along the west edge             of 32.988 um, PINS FAIL
+``handoff``        routed lane, revision A                     HANDOFF PASS, 11 views
+``handoff-bad``    the lane's views without the LEF and        1 view missing and 1 empty,
+                   with an empty SS SPEF                       HANDOFF FAIL
+=================  ==========================================  =====================================
+
+The lane's hand-off took 8 minutes at 2 threads. Its LEF and its three
+Liberty views are byte for byte those of the signed-off lane's own views,
+and its netlist and DEF those of the flow's finishing stage. Its SS SPEF
+differs from the finishing stage's only in the date line. The top's pin
+order waits for its final database (``signoff/pending``).
