@@ -15,12 +15,16 @@ outline and latency. Function and registers are specified in *TXEQ
 interface: ports, registers, formats*, and the design in *TXEQ
 specification*.
 
-Figures marked pending wait for placement, routing or sign-off and are
-entered here when they are measured.
+The lane partition is signed off in revision A. The top is not yet routed,
+so every figure of the top that needs its final layout is marked as not yet
+measured and is entered here once it is.
 
 
-1. Ports and pin sides
-======================
+1. Ports, pins and budgets
+==========================
+
+1.1 Pin sides
+-------------
 
 The ports are grouped by interface, and each interface has its pins on one
 edge. The table gives the edge and the external delay that the block's
@@ -43,26 +47,142 @@ clock and reset         ``dfe_clk``, ``dfe_rst_n``                    west
 clock                   ``hclk``                                      south
 ======================  ============================================  ======================  ===========  ==================
 
-The external delays count from the mean clock arrival at the block's port
-registers, with a minimum of zero, and hold in both revisions. Inputs are
-assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF.
-Horizontal pins are on M4 and vertical ones on M5, at least 4 tracks
-apart. ``dfe_clk`` enters the west edge at the channel between the two lane
-rows, and the samples out keep 1 um clear of the corner of the ceded
-quarter. The positions along each edge are those of the delivered LEF.
+With these sides the top has 126 pins on the west edge, 124 on the east
+edge of the lower leg and 239 on the south edge, and none on the edges of
+the ceded quarter. Pins on the west and east edges are on M4 and those on
+the south edge on M5, at least 4 tracks (0.192 um) apart. ``dfe_clk``
+enters the west edge at the channel between the two lane rows, and the
+samples out keep 1 um clear of the corner of the ceded quarter.
+
+1.2 Pin order
+-------------
+
+The order and position of every signal pin are committed for each level as
+a pin order file, written from the routed database by
+``scripts/pin_order.tcl`` (``make pin-order LEVEL=...``). Each line gives
+the pin, its edge, its layer and the position of its centre along that
+edge in um, from the south end of a west or east edge and from the west
+end of a south or north edge, in the level's own coordinates. Supply pins
+are the power grid's straps (section 5) and are not listed. The table
+names the files.
+
+=============  ==============================  ====================================================
+Level          File                            State
+=============  ==============================  ====================================================
+``txeq_lane``  ``doc/pins/txeq_lane.pins``     written from the signed-off lane, 243 pins
+``txeq_top``   ``doc/pins/txeq_top.pins``      not yet written, it waits for the final top database
+=============  ==============================  ====================================================
+
+The lane's pins are placed as the table below shows. Its ``dfe_clk`` pin is
+at 113.244 um on the north edge, 2.3 um from the lane's northeast corner.
+
+=====  =====  =====  ==================  ===================================================
+Edge   Layer  Pins   Span (um)           Ports
+=====  =====  =====  ==================  ===================================================
+west   M4     31     21.276 to 53.916    ``din_valid``, ``din_slot``, ``din_data``
+north  M5     150    12.636 to 114.780   ``cap_``, ``coef_``, ``cmd_``, ``sts_``, scan,
+                                         ``dfe_clk``, ``dfe_rst_n``
+east   M4     31     54.876 to 83.676    ``dout_valid``, ``dout_slot``, ``dout_data``
+south  M5     31     31.452 to 97.500    ``obs_valid``, ``obs_slot``, ``obs_data``
+=====  =====  =====  ==================  ===================================================
+
+``make pin-check LEVEL=...`` writes the pin order again from the level's
+routed database and fails on any difference from the committed file.
+Revision B keeps the pins of revision A, so its databases are held to the
+same files.
+
+1.3 Port budgets
+----------------
+
+The external delays of section 1.1 are the budgets that the chip's
+neighbours leave the block: the predistorter on the west edge, the
+JESD204C transport on the east edge and the down-converter of the
+observation return across the die on the south edge. They stand as limits
+in the top's sign-off configuration and count from the mean clock arrival
+at the block's port registers, with a minimum of zero. Inputs are assumed
+to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF. The
+budgets hold in both revisions, so revision B leaves the block 30.83 ps
+less of each ``dfe_clk`` cycle inside.
+
+Most port registers of the top lie in the lanes. Each lane budget is the
+top's budget at its pin plus the top's route to the farthest of the four
+lanes, buffered on M4 and M5 at about 45 ps a 100 um at SS, rounded up. The
+table gives the lane's budgets in functional mode, which count from the
+lane's own mean flop arrival. In shift mode every port has 2.0 ns.
+
+=============================  ===========  =============  ======  ===============
+Lane ports                     Top budget   Farthest lane  Route   Lane budget
+=============================  ===========  =============  ======  ===============
+``din``                        420 ps       ``u_lane3``    340 um  input 600 ps
+``obs``                        520 ps       ``u_lane0``    190 um  input 600 ps
+``dout``                       450 ps       ``u_lane0``    400 um  output 640 ps
+``cmd_``, ``coef_``, ``cap_``  flop, 60 ps  ``u_lane1``    200 um  input 300 ps
+``cap_rd_data``, ``sts_``      flop, 60 ps  ``u_lane1``    200 um  output 400 ps
+``dfe_rst_n``                  flop, 60 ps  ``u_lane3``    330 um  input 400 ps
+scan                           flop, 60 ps  ``u_lane0``    190 um  400 ps each way
+=============================  ===========  =============  ======  ===============
 
 
 2. Clocks and resets
 ====================
 
+2.1 Clocks
+----------
+
 The block takes two clocks, which are asynchronous to each other.
 
 ===========  ===============================  ===========  =======  ========================
-Clock        Frequency                        Shift mode   Edge     Insertion delay
+Clock        Frequency                        Shift mode   Edge     Insertion delay, top
 ===========  ===============================  ===========  =======  ========================
-``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     pending
-``hclk``     250 MHz                          100 MHz      south    pending
+``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     not yet measured
+``hclk``     250 MHz                          100 MHz      south    not yet measured
 ===========  ===============================  ===========  =======  ========================
+
+2.2 Insertion delay of the lane
+-------------------------------
+
+The lane's Liberty views carry its clock tree as two arcs on ``dfe_clk``.
+The ``max_clock_tree_path`` arc is the latest flop, and the
+``min_clock_tree_path`` arc the earliest clock pin, which is an SRAM's,
+since the capture SRAMs are clocked ahead of the flops on purpose. The
+table gives both arcs of the signed-off lane for a rising clock, with the
+falling clock in parentheses, and the mean flop arrival of the lane's
+final report, which times each corner in a session of its own.
+
+======  ======================  ======================  =================
+Corner  max_clock_tree_path     min_clock_tree_path     Mean flop arrival
+======  ======================  ======================  =================
+SS      278.6 ps (305.9)        140.4 ps (154.6)        291.4 ps
+TT      212.7 ps (226.2)        109.6 ps (116.1)        213.3 ps
+FF      175.0 ps (182.4)        91.4 ps (94.8)          170.8 ps
+======  ======================  ======================  =================
+
+2.3 Balance of the top
+----------------------
+
+The lane's port budgets count from its own mean flop arrival as if the top's
+flops were clocked at the same time, so each lane pin must be clocked ahead
+of the top's flops by the lane's insertion delay. The top takes that delay
+from the lane's SS view: the ``max_clock_tree_path`` arc less the spread
+between the latest and the mean flop of the lane's final report, 278.6 -
+(308.5 - 291.4) = 261.5 ps. A buffer beside the ``dfe_clk`` port drives a
+trunk of its own to each lane pin, apart from the top's tree, and delay
+buffers on the root wire ahead of the top's tree and in front of each early
+lane pin bring every lane's mean flop 40 ps ahead of the top's mean flop at
+SS, within about 15 ps. The lead keeps hold at the lane inputs at FF,
+because the trunk is mostly wire and slows less from FF to SS than the
+top's buffers (*TXEQ specification*, section 7.6). ``hclk`` drives only the
+top's 95 slave flops on a tree of its own.
+
+The top's insertion delays at its ``dfe_clk`` and ``hclk`` ports, and the
+lanes' lead at each corner, are not yet measured, since the final top is
+not routed. At its clock tree stage, on placement parasitics, the top's
+flops were clocked 638.0 ps after the port at SS and the lanes' mean flops
+led them by 33.6 to 46.7 ps (run 006c). These are stage figures and not
+the delivered ones.
+
+2.4 Resets
+----------
 
 The chip's reset control must meet the following rules.
 
@@ -97,19 +217,52 @@ routing over the block lie above M7.
 
 The lane is one abstract, placed four times in R0 inside the top. The chip
 uses the views of ``txeq_top``, delivered for each revision with the
-partition abstracts and the instances touched by each ECO round of
-revision B.
+partition's views, the pin order files and the instances touched by each
+ECO round of revision B.
 
-=========  ===========================================================
-View       Content
-=========  ===========================================================
-GDS        layout of the block, lanes included
-LEF        L outline, pins, supply pins and routing obstructions
-Liberty    timing model of the ports at the slow and fast corners
-netlist    Verilog netlist of the top and of the lane
-SPEF       parasitics of the top and of the lane
-SDC        constraints by mode, as used for sign-off
-=========  ===========================================================
+``make handoff LEVEL=txeq_lane`` and then ``make handoff LEVEL=txeq_top``
+write the views of a level from its routed database, each afresh, into
+``build/handoff/LEVEL/REVISION/``. The top's run streams its layout with the
+lane's GDS of the same revision merged in and times its views with the
+lane's Liberty views of that revision, so the lane's hand-off must be made
+first. Each run then checks the pin order (section 1.2) and fails if a view
+is missing or empty. The table lists the views of one level.
+
+==========================  ===========================================================
+File                        Content
+==========================  ===========================================================
+``LEVEL.gds``               layout, lanes included at the top; the SRAMs are empty cells
+``LEVEL.lef``               outline, pins, supply pins and routing obstructions
+``LEVEL_SS.lib``,           timing model of the ports at SS, TT and FF, with the clock
+``LEVEL_TT.lib``,           tree's arcs on ``dfe_clk``
+``LEVEL_FF.lib``
+``LEVEL.v``                 Verilog netlist
+``LEVEL_SS.spef``,          extracted parasitics at each corner
+``LEVEL_TT.spef``,
+``LEVEL_FF.spef``
+``LEVEL_func.sdc``,         constraints of each mode as the timer holds them
+``LEVEL_shift.sdc``
+==========================  ===========================================================
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the functional SDC without its driving cell, and with the extracted
+parasitics of that corner. With several corners in one session every view
+would get the slow corner's clock-to-output, and the fast view would hide
+hold. The driving cell is left out because the timing model would add its
+delay to every arc. ``scan_en`` is left free in these sessions, so the views
+keep the scan arcs.
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same RC values. Each is written by its corner's own extraction, as the flow's
+finishing stage extracts.
+
+The committed SDC of each mode ties the port budgets to the register
+nearest the mean clock arrival, through procedures that the sign-off tools
+provide. The delivered SDC is written by the timer from that SDC on the
+routed database, with every budget tied by ``-reference_pin`` to the
+register that is nearest the mean at SS, TT and FF together. Sign-off
+picks that register for each corner alone, so at a corner the delivered
+SDC can count from another register within the clock's spread.
 
 The Liberty views of the SRAMs are typical only, so the block's timing on
 them carries a 10% derate, and figures that rest on them are estimates.
@@ -119,7 +272,10 @@ them carries a 10% derate, and figures that rest on them are estimates.
 ========
 
 The block's supply pins are the top's M7 straps, which cross the whole
-outline. The chip's grid above M7 must connect to each M7 strap. The static
+outline, lanes included. Each lane has M1 rails and M5 and M6 straps at a
+5.4 um pitch, and its supply pins are its M6 straps. The lanes are fed
+only from the top's M7 straps, through vias where a strap crosses a lane's
+M6 pin. The chip's grid above M7 must connect to each M7 strap. The static
 IR drop of the block is signed off with feed points where the chip grid's
 straps are assumed to cross the M7 straps, at the pitch of the top's M7
 straps, 10.8 um, which the block's power grid script fixes. A chip grid at a
@@ -129,18 +285,24 @@ the block's sign-off.
 The block's limit of 3% per rail is shared out as 1.0% in the lanes and
 2.0% in the top, and counts from the feed points down. The drop in the
 chip's grid above the feed points is outside it and must be budgeted by the
-chip. The sign-off takes 44.5 mW for the eleven SRAMs (section 10 of the
-specification). The figures that wait for layout are listed below.
+chip. The lane's run is fed only where the top's M7 straps cross its M6
+pins, so the drop along those pins is in the lane's share. The four lane
+copies sit at three phases of the M7 pitch, and each rail is run with the
+crossings of the copy where it drops most (``u_lane2`` for VDD, ``u_lane3``
+for VSS). The sign-off takes 44.5 mW for the eleven SRAMs (section 10 of
+the specification). The figures are listed below.
 
-==================================  ===========
+==================================  ==============================================
 Figure                              Value
-==================================  ===========
+==================================  ==============================================
 M7 strap pitch (feed-point pitch)   10.8 um
-block power at the workload         pending
-static drop in a lane               pending
-static drop in the top              pending
-sum of the two, worst rail          pending
-==================================  ===========
+lane power at the workload          27.5 mW, estimate (lane sign-off)
+block power at the workload         not yet measured
+static drop in a lane               0.89% VDD (6.24 mV), 0.87% VSS (6.09 mV),
+                                    worst at the transmit capture SRAM
+static drop in the top              not yet measured
+sum of the two, worst rail          not yet measured
+==================================  ==============================================
 
 
 6. Latency and loop delay
@@ -180,9 +342,38 @@ Scan is full and mux-D, with nine chains. Each chain holds flops of one
 clock domain and shifts at 10 ns. ``scan_en`` is also the test enable of the
 block's clock gates and must be low in functional operation.
 
-=======  ===========  ====================================================  ===========
+=======  ===========  ====================================================  ================
 Chain    Clock        Path                                                  Length
-=======  ===========  ====================================================  ===========
-0 to 7   ``dfe_clk``  chain k of ``u_lane0`` to ``u_lane3``, then the top   pending
-8        ``hclk``     the ``hclk`` flops of the top                         pending
-=======  ===========  ====================================================  ===========
+=======  ===========  ====================================================  ================
+0 to 7   ``dfe_clk``  chain k of ``u_lane0`` to ``u_lane3``, then the top   not yet measured
+8        ``hclk``     the ``hclk`` flops of the top                         not yet measured
+=======  ===========  ====================================================  ================
+
+Each lane chain of the signed-off lane holds 519 or 520 flops.
+
+
+8. Revisions
+============
+
+Revision B raises ``dfe_clk`` by 3.1% and changes nothing else that the
+chip sees. The table gives what differs between the two revisions.
+
+=========================  ============================  ============================
+Item                       Revision A                    Revision B
+=========================  ============================  ============================
+``dfe_clk`` period         1,017.25 ps (983.04 MHz)      986.43 ps (1,013.76 MHz)
+update time of a chain     4,096 cycles                  4,224 cycles in revision B
+                                                         traffic
+database                   the flow's routed database    the last ECO round's
+=========================  ============================  ============================
+
+Function, registers, macros, pins and pin order, partition shapes, outline,
+latency, port budgets, ``hclk``, the shift mode and the power grid are the
+same in both. Revision B is reached by timing ECO rounds on revision A's
+routed databases, which resize, swap Vt, buffer and move cells on at most
+3% of the instances of each partition and of the top. The rounds, their
+scripts and the instances each one touched are kept in ``eco/``. Its views
+are made by ``make handoff REVISION=B``, with ``HANDOFF_DB_B`` naming the
+database of the last round and ``SDC_FUNC`` and ``SDC_SHIFT`` the
+revision's constraints, and are written to ``build/handoff/LEVEL/B/``.
+Revision B has no views yet.
