@@ -142,9 +142,10 @@ Clock        Frequency                        Shift mode   Edge     Insertion de
 -------------------------------
 
 The lane's Liberty views carry its clock tree as two arcs on ``dfe_clk``.
-The ``max_clock_tree_path`` arc is the latest flop, and the
-``min_clock_tree_path`` arc the earliest clock pin, which is an SRAM's,
-since the capture SRAMs are clocked ahead of the flops on purpose. The
+The ``max_clock_tree_path`` arc gives the clock arrival at the latest flop,
+and the ``min_clock_tree_path`` arc that at the earliest clock pin, which
+is an SRAM's, since the capture SRAMs are clocked ahead of the flops on
+purpose. The
 table gives both arcs of the signed-off lane for a rising clock, with the
 falling clock in parentheses, and the mean flop arrival of the lane's
 final report, which times each corner in a session of its own.
@@ -226,7 +227,9 @@ write the views of a level from its routed database, each afresh, into
 lane's GDS of the same revision merged in and times its views with the
 lane's Liberty views of that revision, so the lane's hand-off must be made
 first. Each run then checks the pin order (section 1.2) and fails if a view
-is missing or empty. The table lists the views of one level.
+is missing or empty, so the top's pin order file must be written from its
+final database before its first hand-off. The table lists the views of one
+level.
 
 ==========================  ===========================================================
 File                        Content
