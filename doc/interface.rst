@@ -343,7 +343,7 @@ address that the table does not list returns 0, and a word write there is
 ignored, both with OKAY and no wait state at any time.
 
 ID and STATUS are in the ``hclk`` domain and answer with no wait state at
-any time. Every other register is behind ``dfe_clk``. An access to one is
+any time. A write to either is ignored and ends with OKAY. Every other register is behind ``dfe_clk``. An access to one is
 carried across by a request and acknowledge handshake with held data, and
 ends with OKAY after wait states (about 6 ``hclk`` cycles), or with ERROR if
 the ``dfe_clk`` domain is in reset when it starts or enters reset before it
