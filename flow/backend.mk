@@ -2,13 +2,14 @@
 # backend.mk : clock tree, routing and GDS stages of one level
 # ============================================================================
 
-.PHONY: cts route finish gds
+.PHONY: cts route postroute finish gds
 
 # ---- Stages ----
-cts:    $(BUILD)/cts.odb
-route:  $(BUILD)/route.odb
-finish: $(BUILD)/final.odb
-gds:    $(BUILD)/final.gds
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+postroute: $(BUILD)/postroute.odb
+finish:    $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: flow/cts.tcl $(BUILD)/place.odb $(SETTINGS) $(SDC)
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
@@ -16,8 +17,18 @@ $(BUILD)/cts.odb: flow/cts.tcl $(BUILD)/place.odb $(SETTINGS) $(SDC)
 $(BUILD)/route.odb: flow/route.tcl $(BUILD)/cts.odb $(SETTINGS) $(SDC)
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
+# A level with ROUTE_REPAIR = postroute repairs its timing on the extracted
+# routes before the finish.
+ifeq ($(ROUTE_REPAIR),postroute)
+$(BUILD)/postroute.odb: flow/postroute.tcl $(BUILD)/route.odb $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) flow/postroute.tcl,postroute)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute.odb $(SETTINGS)
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(SETTINGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+endif
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 

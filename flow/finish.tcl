@@ -106,7 +106,11 @@ if {[info exists ::env(CORNER)]} {
 }
 
 read_kit SS
-read_db $build_dir/route.odb
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "postroute"} {
+  read_db $build_dir/postroute.odb
+} else {
+  read_db $build_dir/route.odb
+}
 
 # ---- Fill ----
 # Plain fillers only. Decap cells placed after routing can break spacing

@@ -36,16 +36,23 @@ foreach corner {SS FF} {
 }
 
 # ---- Repair on routed estimates ----
-# Input hold keeps the margin of the clock tree stage.
-lower_input_hold
-global_route -start_incremental
-repair_design {*}$repair_design_args
-repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
-  -max_utilization 70 -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
-global_connect
+# Input hold keeps the margin of the clock tree stage. A level that repairs
+# on its extracted routes instead (ROUTE_REPAIR = postroute) skips this
+# step. At the top, every buffer that repair_design inserts here makes the
+# estimator reroute its nets and scan the whole routing grid for overflow
+# (GlobalRouter::updateDirtyRoutes), and the repair made no progress in
+# 20 minutes, with or without incremental routing.
+if {!([info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "postroute")} {
+  lower_input_hold
+  global_route -start_incremental
+  repair_design {*}$repair_design_args
+  repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
+    -max_utilization 70 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+  global_connect
+}
 
 estimate_parasitics -global_routing
 set global_figures {}

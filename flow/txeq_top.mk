@@ -39,5 +39,9 @@ export MAX_WIRE_LENGTH   = 100
 # only the horizontal layers of the margin can carry the nets east.
 export ROUTE_ADJUSTMENT  = 0.15
 
+# Timing is repaired once the level is routed, on its extracted parasitics
+# (flow/route.tcl gives the reason).
+export ROUTE_REPAIR      = postroute
+
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
