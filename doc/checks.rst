@@ -314,10 +314,10 @@ by 90 degrees: a point on every M7 strap at y = 3.080 + 10.8 k um for VSS and
 
 The script writes both sets as ``sources.VDD`` and ``sources.VSS`` of the
 ``[power]`` table, and ``scripts/feed_points_check.py`` compares them point
-by point, within 1 nm, with those in ``signoff/txeq_lane.toml`` and
-``signoff/txeq_top.toml``. The check fails when a point is missing or extra,
-when a rail has no point, or when the top does not hold four lane copies
-placed R0.
+by point, within 1 nm, with those in ``signoff/txeq_lane_common.toml`` and
+``signoff/txeq_top_common.toml``, which both revisions include. The check
+fails when a point is missing or extra, when a rail has no point, or when
+the top does not hold four lane copies placed R0.
 
 
 6. IR drop of both levels

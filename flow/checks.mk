@@ -186,12 +186,12 @@ flat-timing-bad-run:
 # ---- IR feed points ----
 # The lane's IR run is fed where the top's M7 straps cross its M6 pins, and
 # the top's where the chip's grid is taken to cross its M7 straps. The
-# committed sources of both configurations must be those that the newest
-# top database gives. LANE_FEED_COPY is the copy with the worst drop of each
-# rail (run 007).
+# committed sources of both levels, which both revisions share, must be
+# those that the newest top database gives. LANE_FEED_COPY is the copy with
+# the worst drop of each rail (run 007).
 LANE_FEED_COPY := VDD:u_lane2 VSS:u_lane3
 TOP_ODB        ?= $(firstword $(wildcard $(foreach stage,final route cts place pdn,build/txeq_top/$(stage).odb)))
-FEED_CONFIGS   := signoff/txeq_lane.toml signoff/txeq_top.toml
+FEED_CONFIGS   := signoff/txeq_lane_common.toml signoff/txeq_top_common.toml
 
 define feed_run
 	mkdir -p $(CHECKS)/feed_points
