@@ -230,3 +230,4 @@ clean:
 include flow/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk

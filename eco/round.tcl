@@ -1,0 +1,334 @@
+# ============================================================================
+# round.tcl : one revision B timing ECO round of a level
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set round      $::env(ROUND)
+set start_odb  $::env(START_ODB)
+set parasitics $::env(PARASITICS)
+set round_dir  $::env(ROUND_DIR)
+set touched    $::env(TOUCHED)
+set sdc(func)  $::env(ECO_SDC_FUNC)
+set sdc(shift) $::env(ECO_SDC_SHIFT)
+
+# The top reads the lane's revision B views.
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/txeq_lane_revb/views"}]
+if {$level eq "txeq_top"} {
+  set macro_lefs [lmap lef $macro_lefs {string map [list build/txeq_lane/views $lane_views] $lef}]
+  foreach corner {SS FF TT} {
+    set block_libs($corner) [list $lane_views/txeq_lane_$corner.lib]
+  }
+}
+
+# ---- Timing of one mode and corner ----
+# Each mode and corner is timed in a session of its own, as sign-off times
+# it, with the SPEF read ahead of the SDC and again after it. The session
+# prints one line of figures and exits.
+if {[info exists ::env(ECO_MODE)]} {
+  set mode   $::env(ECO_MODE)
+  set corner $::env(ECO_CORNER)
+
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so
+  # shift is timed on copies of the flop libraries without the gates'
+  # condition on their clock arc, as the final report does.
+  if {$mode eq "shift"} {
+    file mkdir $round_dir/liberty
+    set liberty($corner) [lmap library $liberty($corner) {
+      if {![string match *_SEQ_* $library]} {
+        set library
+      } else {
+        set source [open $library]
+        set text [read $source]
+        close $source
+        regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text
+        set copy $round_dir/liberty/[file tail $library]
+        set target [open $copy w]
+        puts -nonewline $target $text
+        close $target
+        set copy
+      }
+    }]
+  }
+
+  read_kit $corner
+  read_db $::env(ECO_ODB)
+  read_spef $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_constraints $sdc($mode)
+  read_spef $::env(ECO_SPEF)
+
+  set setup_fails [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set hold_fails  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts [format "ECO TIMING %s %s setup %.1f ps %d failing, hold %.1f ps %d failing" $mode $corner \
+    [worst_slack -max] $setup_fails [worst_slack -min] $hold_fails]
+  report_checks -path_delay max -format full_clock_expanded > $round_dir/${::env(ECO_TAG)}_setup_${mode}_$corner.rpt
+  report_checks -path_delay min -format full_clock_expanded > $round_dir/${::env(ECO_TAG)}_hold_${mode}_$corner.rpt
+  exit
+}
+
+# Times the given database in func and shift at SS and FF, and returns the
+# figures as a dict keyed by mode, corner and check.
+proc time_database {odb spef_dir tag} {
+  global threads
+  set figures [dict create]
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      set ::env(ECO_MODE)   $mode
+      set ::env(ECO_CORNER) $corner
+      set ::env(ECO_ODB)    $odb
+      set ::env(ECO_SPEF)   $spef_dir/$corner.spef
+      set ::env(ECO_TAG)    $tag
+      set output [exec openroad -no_init -exit -threads $threads eco/round.tcl 2>@1]
+      if {![regexp -line {^ECO TIMING \S+ \S+ setup (\S+) ps (\d+) failing, hold (\S+) ps (\d+) failing$} \
+              $output line setup setup_fails hold hold_fails]} {
+        utl::error ECO 1 "no timing figures for $mode at $corner:\n[string range $output end-2000 end]"
+      }
+      puts "$tag: [string range $line 11 end]"
+      dict set figures $mode $corner [list setup $setup setup_fails $setup_fails hold $hold hold_fails $hold_fails]
+    }
+  }
+  foreach name {ECO_MODE ECO_CORNER ECO_ODB ECO_SPEF ECO_TAG} {
+    unset ::env($name)
+  }
+  return $figures
+}
+
+proc failing {figures check} {
+  set count 0
+  dict for {mode corners} $figures {
+    dict for {corner values} $corners {
+      incr count [dict get $values ${check}_fails]
+    }
+  }
+  return $count
+}
+
+file mkdir $round_dir
+if {![file exists $start_odb]} {
+  utl::error ECO 5 "no start database $start_odb"
+}
+foreach corner {SS FF} {
+  if {![file exists $parasitics/$corner.spef]} {
+    utl::error ECO 2 "no parasitics $parasitics/$corner.spef"
+  }
+  if {[file mtime $parasitics/$corner.spef] < [file mtime $start_odb]} {
+    utl::error ECO 3 "$parasitics/$corner.spef is older than $start_odb"
+  }
+}
+
+# ---- Failing paths ----
+set before [time_database $start_odb $parasitics before]
+set setup_fails [failing $before setup]
+set hold_fails  [failing $before hold]
+puts "round $round of $level: $setup_fails setup and $hold_fails hold endpoints fail at SS and FF"
+
+# ---- Touched-instance budget ----
+# The limit counts every instance but taps, fill and macros, over all
+# rounds, against the start of the first round.
+proc counted {master} {
+  expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+        && ![string match ENDCAP* [$master getType]]}
+}
+
+read_kit {SS FF}
+read_db $start_odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set instances 0
+set snapshot [dict create]
+foreach inst [$block getInsts] {
+  if {![counted [$inst getMaster]]} continue
+  incr instances
+  dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getPlacementStatus]]
+}
+
+# Buffers added and cells removed by earlier rounds are taken back out of
+# the count, which gives that of the first round's start.
+set earlier {}
+set first_instances $instances
+foreach list_file $::env(EARLIER_TOUCHED) {
+  set handle [open $list_file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name before after action
+    dict set earlier $name 1
+    switch -- $action {
+      buffer { incr first_instances -1 }
+      remove { incr first_instances }
+    }
+  }
+  close $handle
+}
+set budget [expr {int(floor(0.03 * $first_instances)) - [dict size $earlier]}]
+puts "budget: [dict size $earlier] instances touched in earlier rounds, $budget of $first_instances left"
+
+set header [list "# generated by eco/round.tcl, round $round of $level from [file tail $start_odb]" \
+                 "# instance master_before master_after action"]
+
+# ---- Nothing to repair ----
+# The database is written back unchanged, and its parasitics are those of
+# the start.
+if {$setup_fails == 0 && $hold_fails == 0} {
+  puts "round $round of $level: no failing path, no instance touched"
+  write_db      $round_dir/final.odb
+  write_def     $round_dir/final.def
+  write_verilog $round_dir/final.v
+  foreach corner {SS FF TT} {
+    file delete $round_dir/$corner.spef
+    file copy $parasitics/$corner.spef $round_dir/$corner.spef
+    file mtime $round_dir/$corner.spef [clock seconds]
+  }
+  set handle [open $touched w]
+  puts $handle [join $header \n]
+  close $handle
+  exit
+}
+
+# ---- Repair ----
+# Sizing, Vt swaps and buffers only: no gate is cloned, no pin swapped and
+# no buffer removed. SLVT is admitted as in the flow's repair.
+foreach corner {SS FF} {
+  read_spef -corner $corner $parasitics/$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc(func)
+foreach corner {SS FF} {
+  read_spef -corner $corner $parasitics/$corner.spef
+}
+source $platform_dir/setRC.tcl
+
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
+
+remove_fillers
+global_route -start_incremental
+if {$setup_fails > 0} {
+  repair_timing -setup -setup_margin [dict get $margin setup] -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_utilization 70 -verbose
+}
+if {$hold_fails > 0} {
+  repair_timing -hold -hold_margin [dict get $margin hold] -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_utilization 70 -verbose
+}
+
+# ---- Legalize ----
+# Untouched cells are held LOCKED, so that only new and resized cells move,
+# and get their status back after.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Touched instances ----
+set rows {}
+dict for {name was} $snapshot {
+  lassign $was master x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend rows [list $name $master - remove]
+    continue
+  }
+  set now [[$inst getMaster] getName]
+  lassign [$inst getOrigin] now_x now_y
+  if {$now ne $master} {
+    set family_before [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]
+    set family_after  [regsub {_ASAP7_75t_(L|R|SL)$} $now ""]
+    lappend rows [list $name $master $now [expr {$family_before eq $family_after ? "vt_swap" : "resize"}]]
+  } elseif {$now_x != $x || $now_y != $y} {
+    lappend rows [list $name $master $now move]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[counted [$inst getMaster]] && ![dict exists $snapshot [$inst getName]]} {
+    lappend rows [list [$inst getName] - [[$inst getMaster] getName] buffer]
+  }
+}
+set fresh 0
+foreach row $rows {
+  if {![dict exists $earlier [lindex $row 0]]} {
+    incr fresh
+  }
+}
+puts "round $round of $level: [llength $rows] instances touched, $fresh of them for the first time"
+if {$fresh > $budget} {
+  utl::error ECO 4 "$fresh instances touched, over the $budget left of 3% of $first_instances"
+}
+
+# ---- Reroute ----
+# Only the nets of touched instances lose their wires.
+set nets {}
+foreach row $rows {
+  set inst [$block findInst [lindex $row 0]]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "round $round of $level: [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $round_dir/route_congestion.rpt
+detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
+
+# ---- Fill ----
+set fillers {}
+foreach vt [concat $vt_names $repair_vt] {
+  set tag [dict get $vt_lef_tag $vt]
+  lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies routed
+
+# ---- Outputs ----
+write_db      $round_dir/final.odb
+write_def     $round_dir/final.def
+write_verilog $round_dir/final.v
+
+set handle [open $touched w]
+puts $handle [join $header \n]
+foreach row [lsort -index 0 $rows] {
+  puts $handle [join $row " "]
+}
+close $handle
+
+# ---- Extraction ----
+# ASAP7 has one set of extraction rules, so every corner reads one SPEF.
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $round_dir/SS.spef
+foreach corner {FF TT} {
+  file delete $round_dir/$corner.spef
+  file copy $round_dir/SS.spef $round_dir/$corner.spef
+}
+
+# ---- Timing after ----
+set after [time_database $round_dir/final.odb $round_dir after]
+puts "round $round of $level: [failing $after setup] setup and [failing $after hold] hold endpoints fail after the round"

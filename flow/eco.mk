@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.mk : revision B timing ECO rounds of one level
+# ============================================================================
+
+.PHONY: eco revb revb-signoff eco-targets eco-targets-bad
+
+# ---- Rounds ----
+# Revision A is frozen, so its routed database and the parasitics of its
+# last sign-off run are taken as they stand. They are no prerequisite,
+# because make would rebuild revision A whenever a script is newer.
+ECO_DIR         := build/$(LEVEL)_revb
+ECO_ROUNDS_txeq_lane := 1
+ECO_ROUNDS_txeq_top  := 1
+ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
+ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
+ECO_SDC_SHIFT   := $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,$(SDC_SHIFT))
+ECO_START_PARASITICS := $(if $(filter txeq_top,$(LEVEL)),$(TOP_SIGNOFF),$(LANE_SIGNOFF))/parasitics
+ECO_LANE_DIR    := build/txeq_lane_revb
+ECO_LANE_VIEWS  := $(if $(filter txeq_top,$(LEVEL)),$(ECO_LANE_DIR)/views/txeq_lane.lef)
+ECO_LAST        := $(ECO_DIR)/round$(ECO_ROUNDS)
+
+eco_run     = set -o pipefail; $(1) 2>&1 | tee $(ECO_DIR)/$(2).log
+eco_touched = eco/touched/$(LEVEL)_round$(1).txt
+eco_earlier = $(foreach n,$(wordlist 2,$(1),x $(shell seq 1 $(ECO_ROUNDS))),$(call eco_touched,$(n)))
+
+# Round N starts from round N-1, or from revision A for the first round,
+# and reads the parasitics that its start was signed off or extracted with.
+define eco_round
+$(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LANE_VIEWS) \
+    $(if $(filter 1,$(1)),,$(ECO_DIR)/round$(2)/final.odb)
+	mkdir -p $(ECO_DIR)/round$(1) eco/touched
+	$$(call eco_run,ROUND=$(1) ROUND_DIR=$(ECO_DIR)/round$(1) TOUCHED=$(call eco_touched,$(1)) \
+	  START_ODB=$(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO_DIR)/round$(2)/final.odb) \
+	  PARASITICS=$(if $(filter 1,$(1)),$(ECO_START_PARASITICS),$(ECO_DIR)/round$(2)) \
+	  EARLIER_TOUCHED="$(call eco_earlier,$(1))" LANE_VIEWS=$(ECO_LANE_DIR)/views \
+	  ECO_SDC_FUNC=$(ECO_SDC_FUNC) ECO_SDC_SHIFT=$(ECO_SDC_SHIFT) \
+	  $(OPENROAD) eco/round.tcl,round$(1))
+endef
+$(foreach n,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(n),$(shell expr $(n) - 1))))
+
+# The last round gives revision B's database, DEF, netlist and SPEF.
+$(ECO_DIR)/final.odb: $(ECO_LAST)/final.odb
+	cp $(ECO_LAST)/final.def $(ECO_LAST)/final.v $(ECO_DIR)/
+	cp $(ECO_LAST)/SS.spef $(ECO_DIR)/final.spef
+	cp $(ECO_LAST)/final.odb $@
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+
+eco: $(ECO_DIR)/final.odb
+
+# ---- Stream out ----
+# As for revision A, from the ECO folder's own technology file, since
+# KLayout finds the LEFs relative to the DEF. At the top the lanes are
+# those of revision B.
+ECO_MACRO_LEFS := $(foreach sram,$(SRAMS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(sram).lef) $(ECO_LANE_VIEWS)
+ECO_BLOCK_GDS  := $(if $(filter txeq_top,$(LEVEL)),$(ECO_LANE_DIR)/final.gds)
+ECO_STREAM_GDS := $(if $(ECO_BLOCK_GDS),$(ECO_DIR)/stream.gds,$(ECO_DIR)/final.gds)
+
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_LANE_VIEWS)
+	mkdir -p $(ECO_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --reference-dir $(ECO_DIR) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS)
+
+$(ECO_STREAM_GDS): $(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt
+	$(call eco_run,GDS_ALLOW_EMPTY="$(EMPTY_CELLS)" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(if $(ECO_BLOCK_GDS),stream,gds))
+
+ifneq ($(ECO_BLOCK_GDS),)
+$(ECO_DIR)/final.gds: $(ECO_STREAM_GDS) $(ECO_BLOCK_GDS) scripts/gds_merge.py
+	$(call eco_run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd in_gds=$(ECO_STREAM_GDS) -rd blocks="$(ECO_BLOCK_GDS)" \
+	  -rd out_gds=$@ -r scripts/gds_merge.py,gds)
+endif
+
+# ---- Views ----
+# The lane's views, which the top's revision B reads.
+$(ECO_DIR)/views/$(LEVEL).lef: eco/views.tcl $(ECO_DIR)/final.odb $(ECO_SDC_FUNC) $(SETTINGS)
+	mkdir -p $(ECO_DIR)/views
+	$(call eco_run,ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/views.tcl,views_lef)
+	for corner in SS TT FF; do \
+	  $(call eco_run,ECO_DIR=$(ECO_DIR) ECO_SDC_FUNC=$(ECO_SDC_FUNC) CORNER=$$corner $(OPENROAD) eco/views.tcl,views_$$corner) || exit 1; \
+	done
+
+revb: $(ECO_DIR)/final.gds $(if $(filter txeq_lane,$(LEVEL)),$(ECO_DIR)/views/$(LEVEL).lef)
+
+# signoff exits 0 on OPEN and PARTIAL too, so the verdict line is read.
+revb-signoff: revb
+	set -o pipefail; signoff run signoff/$(LEVEL)_revb.toml -j $(THREADS) --record | tee $(ECO_DIR)/signoff.verdict
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(ECO_DIR)/signoff.verdict
+
+# ---- Touched share and SLVT ----
+# Every round's list against the start and revision B databases.
+ECO_CHECK_LOG := $(CHECKS)/$(LEVEL)/eco_targets.log
+
+eco-targets:
+	mkdir -p $(CHECK_LEVEL)
+	$(call check_log,timeout 900 $(CHECK_ORD) scripts/eco_targets.tcl,$(ECO_CHECK_LOG))
+	$(call check_verdict,ECO,$(ECO_CHECK_LOG))
+
+# Revision B with every third counted cell turned SLVT and only the first
+# 1,100 of them listed. The check must fail on the touched share, on the
+# unlisted cells and on the SLVT share.
+eco-targets-bad:
+	mkdir -p $(CHECKS)/bad
+	$(call check_log,timeout 900 $(CHECK_ORD) scripts/eco_targets_bad.tcl,$(CHECKS)/bad/eco_targets_$(LEVEL)_make.log)
+	$(call check_log,ECO_ODB=$(CHECKS)/bad/eco_$(LEVEL).odb TOUCHED_LISTS=$(CHECKS)/bad/eco_$(LEVEL)_round1.txt \
+	  timeout 900 $(CHECK_ORD) scripts/eco_targets.tcl,$(CHECKS)/bad/eco_targets_$(LEVEL).log)
+	$(call check_verdict,ECO,$(CHECKS)/bad/eco_targets_$(LEVEL).log)
