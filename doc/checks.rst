@@ -34,6 +34,8 @@ Target           Tool          Reads                                            
                  Python        configurations
 ``ir-sum``       Python        ``report.json`` of both levels' sign-off runs     ``IRSUM PASS`` or ``FAIL``
 ``pin-check``    OpenROAD      routed database of ``LEVEL``, its pin order file  ``PINS PASS`` or ``FAIL``
+``eco-targets``  OpenROAD      revision A's and B's databases of ``LEVEL``,      ``ECO PASS`` or ``FAIL``
+                               touched lists in ``eco/touched/``
 ===============  ============  ================================================  ==========================
 
 A check passes only when its log holds its PASS line and no FAIL line. A
@@ -189,6 +191,29 @@ mean, so a larger spread is taken from a budget that the analyses do not
 see. The mean insertion delay is the figure that the integration notes
 give for each clock. At the top the lanes are abstracts here, so the same
 measure across the levels is part of the flat timing (section 4.3).
+
+2.5 Revision B touched instances
+--------------------------------
+
+Revision B is built by ECO rounds on revision A's routed database
+(``eco/round.tcl``, ``make LEVEL=... revb``), and each round writes the
+instances that it touched to ``eco/touched/LEVEL_roundN.txt``, one row each
+with the master before, the master after and the action (``resize``,
+``vt_swap``, ``buffer``, ``move`` or ``remove``). ``eco-targets`` reads
+revision A's ``build/LEVEL/final.odb``, revision B's
+``build/LEVEL_revb/final.odb`` and every round's list, and fails when:
+
+* a list is missing, lacks the generator's header or has a row it cannot
+  read;
+* a cell differs between the two databases in master or origin, or exists
+  in only one of them, and no list names it;
+* a listed cell holds another master in revision B than its last row gives;
+* the listed cells exceed 3% of revision A's cells;
+* SLVT cells exceed 28% of revision B's cells.
+
+Cells are counted as for the SLVT share (section 2.1), ties included. The
+same 3% is the goal ``touched_pct`` of the revision B sign-off
+configurations, from the figures of the ``frozen`` check.
 
 
 3. Scan shift simulation
