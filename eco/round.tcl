@@ -153,7 +153,7 @@ foreach list_file $::env(EARLIER_TOUCHED) {
   set handle [open $list_file]
   foreach line [split [read $handle] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line name before after action
+    lassign [regexp -all -inline {\S+} $line] name before after action
     dict set earlier $name 1
     switch -- $action {
       buffer { incr first_instances -1 }

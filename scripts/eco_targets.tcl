@@ -74,14 +74,17 @@ foreach list_file $lists {
   if {![string match "$generator*" [lindex $lines 0]]} {
     miss "$list_file does not begin with the generator's header"
   }
+  # Fields are split at white space, not read as a Tcl list, because the
+  # database escapes the brackets of bus bits in instance names.
   set rows 0
   foreach line $lines {
     if {[string index $line 0] eq "#"} continue
-    if {[llength $line] != 4 || [lindex $line 3] ni $actions} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4 || [lindex $fields 3] ni $actions} {
       miss "$list_file: unparsed line '$line'"
       continue
     }
-    lassign $line name before after action
+    lassign $fields name before after action
     dict set listed $name [list $before $after $action]
     incr rows
   }

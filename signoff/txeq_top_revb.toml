@@ -46,3 +46,9 @@ max    = 0.986427
 figure = "touched_pct"
 value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max    = 3.0
+
+# ---- Power ----
+# The workload runs at revision B's period. The bench takes the first
+# period_ns that it is given, and sign-off adds revision A's after it.
+[power]
+workload = "test=workload +period_ns=0.986426"
