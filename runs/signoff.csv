@@ -15,3 +15,19 @@ txeq_lane,setup_slack_ns,0.127641
 txeq_lane,synth_cells,31038
 txeq_lane,timed_endpoints,17194
 txeq_lane,wire_length_um,146748
+txeq_lane_revb,bench_latency_cycles,9
+txeq_lane_revb,bench_latency_spread_cycles,0
+txeq_lane_revb,bench_samples_per_cycle,1
+txeq_lane_revb,bench_update_cycles,4096
+txeq_lane_revb,cell_area_um2,4535.08
+txeq_lane_revb,core_area_um2,11022.5
+txeq_lane_revb,die_area_um2,11482
+txeq_lane_revb,excepted_endpoints,0
+txeq_lane_revb,exceptions,2
+txeq_lane_revb,hold_slack_ns,0.00661
+txeq_lane_revb,period_ns,0.986426
+txeq_lane_revb,power_mw,28.0381
+txeq_lane_revb,setup_slack_ns,0.096817
+txeq_lane_revb,synth_cells,31038
+txeq_lane_revb,timed_endpoints,17194
+txeq_lane_revb,wire_length_um,146748
