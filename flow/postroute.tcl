@@ -87,7 +87,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
 lower_input_hold
 repair_design {*}$repair_design_args
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
@@ -141,8 +140,15 @@ dict for {name net} $nets {
   incr rerouted
 }
 puts "postroute: [llength $changed] cells new or resized, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/${stage_out}_congestion.rpt
 global_connect
+
+# The whole level is routed globally again for fresh guides, and the
+# detailed router keeps every wire that is left. An incremental global
+# route of the changed nets alone ran for over 45 minutes in maze routing
+# at the top (run 006e) and was stopped.
+set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/${stage_out}_congestion.rpt \
+  {*}$global_route_args
 
 utl::teeStringBegin
 detailed_route -output_drc $build_dir/${stage_out}_drc.rpt -verbose 1

@@ -48,12 +48,15 @@ memory_map
 opt_clean
 
 # ---- Generic synthesis ----
-# Every unit keeps its own module, so its cells keep the unit's name.
-synth -top $top -run :fine
+# Every unit keeps its own module, so its cells keep the unit's name. FSM
+# recoding is left out: it renamed the state registers of four top units,
+# and sign-off's rtl check could then pair 57 registers with none of the
+# RTL's (run 009). The lane has no FSM that Yosys extracts.
+synth -top $top -nofsm -run :fine
 keep_hierarchy
-synth -top $top -flatten -noabc -run coarse:fine \
+synth -top $top -flatten -nofsm -noabc -run coarse:fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -noabc -run fine:check \
+synth -top $top -nofsm -noabc -run fine:check \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 

@@ -39,25 +39,41 @@ from   = ["dfe_rst_n"]
 modes  = ["shift"]
 reason = "the reset synchronizer is outside the scan chains and has no bypass"
 
+# Registers are named by their instances in the final netlist.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.host_req"]
+from   = ["u_ahb.host_req_reg"]
 reason = "register request from hclk, taken by the two-flop synchronizer in txeq_regs"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.host_write", "u_ahb.host_addr", "u_ahb.host_wdata"]
+from   = ["u_ahb.host_write_reg", "u_ahb.host_addr[*]_reg", "u_ahb.host_wdata[*]_reg"]
 reason = "held from the request until the acknowledge, taken after the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.host_ack", "u_regs.dfe_ready", "u_regs.irq_level"]
+from   = ["u_regs.host_ack_reg", "u_regs.dfe_ready_reg", "u_regs.irq_level_reg"]
 reason = "acknowledge, reset state and interrupt level into hclk, each through txeq_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.host_rdata", "u_regs.host_err"]
+from   = ["u_regs.host_rdata[*]_reg", "u_regs.host_err_reg"]
 reason = "held from the acknowledge until the request falls, taken after the synchronized acknowledge"
+
+# The lane's views give these four status bits no timing arc, since the lane
+# ties them low (its constant_output list), so they reach the top as
+# unclocked inputs of the accumulator's status registers.
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.sts_cap_tx_count[0]", "u_lane*.sts_cap_obs_count[0]", "u_lane*.sts_cor_peak[0]",
+          "u_lane*.sts_cor_peak[12]"]
+reason = "tied low inside every lane: the capture counts step by two samples and the peak is twice a sum below 2^11"
+
+# ---- Structure ----
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave takes word accesses only and decodes HADDR[11:2]; IDLE and BUSY both leave HTRANS[1] low; burst and protection attributes do not change a register access"
 
 # ---- Scan ----
 [[inserted]]
