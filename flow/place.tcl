@@ -152,6 +152,137 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
+# ---- Repeaters on the samples out ----
+# Each dout net of u_lane0 to u_lane2 runs 250 to 450 um to the east edge,
+# round the lanes, since only M7 is free over a lane. Placement estimates
+# them straight across the lanes, so repair buffered them too sparsely, and
+# the routed wires reached 80 fF between two buffers (run 006a). Each is
+# therefore given repeaters every REPEATER_PITCH um along its real path:
+# out of the lane's east side to the next passage, along the margin above
+# the lane row (u_lane0) or below it (u_lane1 and u_lane2), and along the
+# east margin to its port, whose band on the edge follows the same order.
+# The margin above the row also carries u_lane3's bus to the top logic.
+# The repeaters are held, so that repair can neither remove nor move them.
+if {$level eq "txeq_top" && [info exists ::env(REPEATER_PITCH)]} {
+  set pitch $::env(REPEATER_PITCH)
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  set lane_box {}
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set box [[$block findInst $name] getBBox]
+    dict set lane_box $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set core [$block getCoreArea]
+  set die  [$block getDieArea]
+  lassign [dict get $lane_box u_lane3] l3_x0 l3_y0 l3_x1 l3_y1
+  lassign [dict get $lane_box u_lane2] l2_x0 l2_y0 l2_x1 l2_y1
+  set north_y [expr {($l3_y1 + [um [$die yMax]] / 2.0 - [um [$core yMin]]) / 2.0}]
+  set south_y [expr {([um [$core yMin]] + $l3_y0) / 2.0}]
+  set east_x  [expr {($l3_x1 + [um [$core xMax]]) / 2.0}]
+
+  # Passage south: the gap west of u_lane3 for u_lane2, the top logic west
+  # of u_lane2 for u_lane0 and u_lane1.
+  set passage [dict create u_lane2 [expr {($l2_x1 + $l3_x0) / 2.0}] \
+                           u_lane1 [expr {$l2_x0 - 3.0}] u_lane0 [expr {$l2_x0 - 3.0}]]
+  set count 0
+  set repeaters {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dout_* [$bterm getName]]} continue
+    set out_buffer [[[$bterm getNet] getFirstOutput] getInst]
+    set in_term [$out_buffer findITerm A]
+
+    # Timing-driven placement keeps the buffers of its own trial repair,
+    # which were spaced by the straight distance. They are taken out.
+    set chain {}
+    set driver [[$in_term getNet] getFirstOutput]
+    while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend chain [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set lane [[$driver getInst] getName]
+    if {[dict exists $passage $lane] && [llength $chain]} {
+      remove_buffers {*}$chain
+      set driver [[$in_term getNet] getFirstOutput]
+    }
+    if {![dict exists $passage $lane]} {
+      set port_box [$bterm getBBox]
+      set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+      set row_y [expr {[$core yMin] + round(($port_y - [$core yMin]) / ($row_height * $dbu)) * round($row_height * $dbu)}]
+      $out_buffer setLocation [expr {[$core xMax] - [[$out_buffer getMaster] getWidth] - round($dbu)}] $row_y
+      continue
+    }
+
+    # The port's own buffer goes next to the port. Placement had left
+    # some beside the lane, driving the whole route (82 fF, run 006e).
+    set port_box [$bterm getBBox]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set row_y [expr {[$core yMin] + round(($port_y - [$core yMin]) / ($row_height * $dbu)) * round($row_height * $dbu)}]
+    $out_buffer setLocation [expr {[$core xMax] - [[$out_buffer getMaster] getWidth] - round($dbu)}] $row_y
+    $out_buffer setPlacementStatus PLACED
+
+    set pin_box [$driver getBBox]
+    lassign [$out_buffer getLocation] ox oy
+    set x0 [um [$pin_box xMax]]
+    set y0 [um [$pin_box yMin]]
+    set x1 [um $ox]
+    set y1 [um $oy]
+    set lane_y [expr {$lane eq "u_lane0" ? $north_y : $south_y}]
+    set px [dict get $passage $lane]
+    set path [list [list $x0 $y0] [list $px $y0] [list $px $lane_y] [list $east_x $lane_y] \
+                   [list $east_x $y1] [list $x1 $y1]]
+
+    # Points every pitch along the path, from the driver, none within a
+    # third of a pitch of the load.
+    set total 0.0
+    for {set k 1} {$k < [llength $path]} {incr k} {
+      lassign [lindex $path [expr {$k - 1}]] ax ay
+      lassign [lindex $path $k] bx by
+      set total [expr {$total + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    set points {}
+    for {set at $pitch} {$at < $total - $pitch / 3.0} {set at [expr {$at + $pitch}]} {
+      set walked 0.0
+      for {set k 1} {$k < [llength $path]} {incr k} {
+        lassign [lindex $path [expr {$k - 1}]] ax ay
+        lassign [lindex $path $k] bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$walked + $length >= $at && $length > 0} {
+          set t [expr {($at - $walked) / $length}]
+          lappend points [list [expr {$ax + $t * ($bx - $ax)}] [expr {$ay + $t * ($by - $ay)}]]
+          break
+        }
+        set walked [expr {$walked + $length}]
+      }
+    }
+
+    puts [format "repeater plan %s %s: %d points over %.0f um, path %s" [$bterm getName] $lane [llength $points] $total $path]
+    # Inserted from the load back to the driver, each driving the last.
+    set load $in_term
+    for {set k [expr {[llength $points] - 1}]} {$k >= 0} {incr k -1} {
+      lassign [lindex $points $k] x y
+      set name repeater_[$bterm getName]_$k
+      regsub -all {[\[\]]} $name _ name
+      set load_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+      insert_buffer -buffer_cell $::env(REPEATER_CELL) -load_pins [get_pins $load_pin] \
+        -location [list $x $y] -buffer_name $name
+      set repeater [[[$load getNet] getFirstOutput] getInst]
+      set load [$repeater findITerm A]
+      lappend repeaters $repeater
+      incr count
+    }
+  }
+  puts "repeaters: $count on the samples out"
+
+  # Supplies first, since global_connect skips a held cell.
+  global_connect
+  foreach repeater $repeaters {
+    set_dont_touch [get_cells [$repeater getName]]
+  }
+}
+
 # ---- Electrical repair ----
 repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 2 [get_lib_pins */[join $tie_high /]]

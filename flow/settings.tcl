@@ -260,7 +260,34 @@ proc constrain_pins {} {
   # from the corner of the ceded quarter, whose obstruction a pin placed at
   # the corner touched (run 006a).
   set die [$block getDieArea]
-  set lower_leg [expr {[$die yMax] / 2.0 / [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set lower_leg [expr {[$die yMax] / 2.0 / $dbu}]
+
+  # Samples out by lane: u_lane3's across from its own pins, u_lane0's above
+  # them, reached along the margin above the lane row, and u_lane2's and
+  # u_lane1's below them, reached along the margin below it.
+  if {$level eq "txeq_top" && [dict exists $pins right]} {
+    set lane3_y {}
+    foreach iterm [[$block findInst u_lane3] getITerms] {
+      if {[string match dout_* [[$iterm getMTerm] getName]]} {
+        lappend lane3_y [expr {[[$iterm getBBox] yMin] / double($dbu)}]
+      }
+    }
+    set low  [expr {[tcl::mathfunc::min {*}$lane3_y] - 0.5}]
+    set high [expr {[tcl::mathfunc::max {*}$lane3_y] + 0.5}]
+    set bands [list 0 $high [expr {$lower_leg - 1.0}] 1 0 [expr {$low / 2}] \
+                    2 [expr {$low / 2}] $low 3 $low $high]
+    set by_lane {}
+    foreach name [dict get $pins right] {
+      regexp {^dout_(\w+)\[(\d+)\]$} $name -> field bit
+      set lane [dict get {valid 1 slot 2 data 28} $field]
+      dict lappend by_lane [expr {$bit / $lane}] $name
+    }
+    foreach {lane from to} $bands {
+      set_io_pin_constraint -region right:$from-$to -pin_names [dict get $by_lane $lane]
+    }
+    dict unset pins right
+  }
   dict for {edge names} $pins {
     set span *
     if {$level eq "txeq_top" && $edge eq "right"} {

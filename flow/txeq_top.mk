@@ -35,6 +35,11 @@ export MAX_LAYER         = M7
 export GLOBAL_ROUTE_ARGS = -resistance_aware -critical_nets_percentage 30
 export MAX_WIRE_LENGTH   = 100
 
+# The samples out of u_lane0 to u_lane2 get repeaters along their path
+# round the lanes (flow/place.tcl gives the reason).
+export REPEATER_PITCH    = 60
+export REPEATER_CELL     = BUFx4f_ASAP7_75t_L
+
 # The global route of the routing stage reserves 15% of each layer in place
 # of 25%. At 25% it left 41 overflows in the margins beside the lanes, where
 # only the horizontal layers of the margin can carry the nets east.
