@@ -41,22 +41,15 @@ if {$level eq "txeq_top"} {
 #
 # The top's SRAMs are 6 um wide, so at the core pitch one strap of each
 # supply crossed a macro, and the covariance banks dropped 4.2% on VDD and
-# 4.9% on VSS (run 009, limit 2%). There the SRAM grid has straps at
-# SRAM_PITCH on M5, and M6 straps of its own across the macro and its halo,
-# which reach the next M7 strap.
+# 4.9% on VSS (run 009a, limit 2%). There the M5 straps come at SRAM_PITCH.
+# M6 straps of the SRAM grid's own, over the pins or over the macro's
+# boundary, left the VSS pins unconnected (run 009f).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros($level) \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
-if {[info exists ::env(SRAM_PITCH)]} {
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_PITCH) -offset 0.3
-  add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(SRAM_PITCH) -offset 0.5
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
-  add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
-} else {
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_PITCH) -offset 1.0
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
-}
+set sram_pitch [expr {[info exists ::env(SRAM_PITCH)] ? $::env(SRAM_PITCH) : $::env(PDN_PITCH)}]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

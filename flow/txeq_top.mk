@@ -19,7 +19,7 @@ export MACRO_HALO  = 2.0
 export PDN_PITCH     = 5.4
 export PDN_M7_PITCH  = 10.8
 export PDN_PIN_LAYER = M7
-export SRAM_PITCH    = 1.62
+export SRAM_PITCH    = 2.7
 
 # ---- Placement ----
 export PLACE_DENSITY = 0.65
