@@ -277,6 +277,72 @@ are listed below the table.
      - 0 judged (10,892 stock markers)
      - 33,258
      - 11,022 core
+   * - 009a
+     - top
+     - 563a226, clock tree database of 006c
+     - routed without repair before detailed routing, finish, GDS; whole sign-off -j 4, 45 min 37 s, SIGNOFF FAIL
+     - -271.6 (SS, extracted)
+     - -2,452.8
+     - -6.4 (FF)
+     - 0
+     - 0 router; 0 judged (59,010 stock markers)
+     - --
+     - 94,716 core
+   * - 009b
+     - top
+     - 563a226
+     - repair on the extracted routes of 009a: 514 cells changed, 996 nets to reroute; incremental global route stopped after 45 min
+     - -266.4 before repair
+     - --
+     - -6.4 (FF) before repair
+     - --
+     - --
+     - --
+     - 94,716 core
+   * - 009c
+     - top
+     - 0ae4046 (first version), power grid of 006c
+     - placement, repeaters to the port buffer where placement left it
+     - -35.9 placed, -614.5 global route
+     - -21,162
+     - --
+     - 9
+     - --
+     - --
+     - 94,716 core
+   * - 009d1
+     - top
+     - 0ae4046 (second version)
+     - placement, port buffers at ports, margin by port height
+     - +13.1 placed, -509.6 global route
+     - -13,775
+     - --
+     - 1,298
+     - --
+     - --
+     - 94,716 core
+   * - 009d2
+     - top
+     - 0ae4046 (third version)
+     - placement, every net below the lane row; stopped before its global route
+     - -150.4 placed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 94,716 core
+   * - 009e
+     - top
+     - 0ae4046
+     - placement, port bands by lane, u_lane0 above the row
+     - +3.5 placed, -255.1 global route
+     - -1,325
+     - +33.1 (SS, ideal clocks)
+     - 122 at 25%
+     - --
+     - 43,174
+     - 94,716 core
 
 The records:
 
@@ -287,6 +353,7 @@ The records:
 - ``005-lane-backend-second-pass.rst``: the lane's planned SRAM clock, split clock gates, repair margins, final report and views.
 - ``006-top-backend.rst``: the top's lane trunk and clock balance, placement on the global route, routing and GDS.
 - ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
+- ``009-top-routed.rst``: the routed top, its first whole sign-off run, the causes of its failures, repair on extracted routes and the repeaters on the samples out.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

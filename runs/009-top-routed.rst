@@ -1,0 +1,206 @@
+.. ============================================================================
+.. 009-top-routed.rst : routed top, its sign-off run and the first fixes
+.. ============================================================================
+
+Run 009: routed top, its sign-off run and the first fixes
+=========================================================
+
+The final top (frozen RTL, lane of run 005d) was routed to GDS for the
+first time in run 009a, from the clock tree database of run 006c, and a
+whole ``signoff run signoff/txeq_top.toml --record`` was made on it. Its
+failures were traced to their causes, and the fixes went into the flow and
+the configuration. Runs 009b to 009e tried the repair after routing and a
+repeater plan for the samples out. Run 009f rebuilds the top from synthesis
+with every fix and had not finished when these records were written.
+
+1. Routing without repair before detailed routing (009a)
+--------------------------------------------------------
+
+Electrical repair on the global route estimate stalled three times in run
+006. A stack of the stalled process showed the cause:
+
+::
+
+    #1  grt::FastRouteCore::getOverflow2D(int*)
+    #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+    #5  est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    #6  rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+    #7  rsz::RepairDesign::makeRepeater(...)
+
+With global routing parasitics active, each inserted buffer reroutes its
+nets and scans the whole routing grid, with or without
+``global_route -start_incremental``. A separate repair stage on the
+estimate (tried first) stalled the same way after 8 minutes and was
+stopped. The top therefore routes without that repair
+(``ROUTE_REPAIR = postroute``), and timing is repaired on the extracted
+routes in a stage of its own (section 4).
+
+=====================================  ================================
+Figure (run 009a, 8 threads)           Value
+=====================================  ================================
+global route overflow, 15% reserved    0 (usage 15.0%, 8 min 25 s)
+global route estimate, setup SS        -75.3 ps
+global route estimate, hold FF         -3.9 ps
+detailed route violations              0
+routing stage                          45 min 36 s
+extracted setup SS / TT / FF           -271.6 / -168.2 / -101.9 ps
+extracted setup TNS, SS                -2,452.8 ps
+extracted hold SS / TT / FF            +4.3 / -2.0 / -6.4 ps
+GDS                                    four lanes merged, 148 MB
+=====================================  ================================
+
+The global route estimate was 196 ps too kind at SS. The worst path after
+extraction ran from ``u_lane0`` to ``dout_data[26]``, and on the path from
+``u_lane2`` to ``dout_data[66]`` the port's own buffer had been placed next
+to the lane and drove the whole route:
+
+::
+
+     1   82.10  274.17   55.70  818.93 ^ output419/Y (BUFx4_ASAP7_75t_L)
+     1   26.85   71.46  362.85 1181.78 ^ wire4675/Y (BUFx12_ASAP7_75t_R)
+
+2. Whole sign-off run of the routed top (009a)
+----------------------------------------------
+
+``signoff run signoff/txeq_top.toml -j 4 --record`` took 45 min 37 s and
+ended ``SIGNOFF FAIL txeq_top (not signed off): 22 passed; failed: rtl,
+structure, crossings, ir, slack, electrical, levels``. DRC passed on 207 of
+1,035 windows (59,010 markers in 15 rules that stock blocks break too, not
+judged), LVS passed, and so did the bench (16 of 16), gate-level runs (24 of
+24), coverage, mutants, equivalence, routing, clocks (port skew 28.7 ps at
+SS against 50.9 ps), power (25.9 mW) and the goals (die 96,132 um2). The
+failures:
+
+::
+
+    FAIL  structure  10 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ...
+    FAIL  crossings  101 crossings with no [[crossing]] entry: u_ahb.host_addr[7]_reg (hclk) to ...
+    FAIL  electrical slew/func/SS: 50 pins over; worst wire4561/A 1.401 ns (at most 0.32)
+    FAIL  slack      setup/func/SS: -0.13819 ns, u_lane3/cap_rd_data[16] to u_covacc/read_word_q[16]_reg/D
+                     output_setup/func/SS: -0.27159 ns, u_lane0/dout_data[26] to dout_data[26]; 19 of 168 miss
+                     hold/func/FF: -0.00643 ns, u_regs/store_wdata[62]_reg/QN to u_regs/store_wdata[53]_reg/SI
+    FAIL  ir         drop/VDD: 4.1786 % (at most 2), 29.2 mV at u_covacc/g_bank[0].u_sram/u_macro
+                     drop/VSS: 4.929 % (at most 2), 34.5 mV at u_covacc/g_bank[1].u_sram/u_macro
+    FAIL  rtl        57 of 4985 registers' next states differ from the RTL: u_ahb.ahb_hreadyout, ...
+                     21 registers of the final netlist have no partner: u_ahb._785_, u_ahb._786_, ...
+    FAIL  levels     txeq_lane: no run of its own has judged this GDS
+
+3. Causes and fixes
+-------------------
+
+=============  ==============================================  ==============================================  ==========================
+Check          Cause                                           Fix                                             Result
+=============  ==============================================  ==============================================  ==========================
+structure      HADDR[1:0], HTRANS[0], HBURST and HPROT are     listed under ``[[allow]]`` with the reason      pass on 009a
+               not read by a word-only AHB-Lite slave
+crossings      entries named output nets, which the final      entries by instance (``u_ahb.host_req_reg``);   pass on 009a (9 of 9)
+               netlist does not keep; the lane ties four       the four bits listed as static
+               status bits low, so its views give them no
+               timing arc and they reach the top unclocked
+levels         the build folder of 009a held no lane run       the lane's run of 007e beside it                pass on 009a
+rtl            Yosys recoded the state machines of u_ahb,      ``synth -nofsm`` (the lane's netlist is         57 -> 38 registers on the
+               u_regs, u_covacc and u_solver                   byte-identical with it)                         synthesized top
+ir             one M5 strap of each supply crossed each        M5 straps of the SRAM grid at 2.7 um at the     not yet measured (009f)
+               6 um wide covariance SRAM                       top (1.62 um with M6 straps of its own left
+                                                               the VSS pins unconnected)
+slack,         port buffers beside the lanes, straight-line    port buffers at their ports, held repeaters     009e below; extracted in
+electrical     estimates across the lanes                      every 60 um along each dout path, repair on     009f
+                                                               extracted routes
+=============  ==============================================  ==============================================  ==========================
+
+The 38 registers that the rtl check still cannot pair are the solver's
+``state``, ``queue_p1_entry``, ``queue_p2_entry`` and ``queue_dest_entry``
+(enumerated and packed types), whose flops leave synthesis as
+``u_solver._16840_`` and the like, and the 26 bits of ``pivot_q`` behind
+them. Listing those registers under ``[[retimed]]`` made 1,477 registers
+unprovable (``u_covacc.cap_rd_en`` lost its partner as well), so the entry
+was dropped. These checks ran ``signoff run --only`` on 009a (structure,
+crossings, levels) and on the synthesized top over a floorplan database
+(rtl), not on a final layout.
+
+4. Repair on the extracted routes (009b)
+----------------------------------------
+
+``flow/postroute.tcl`` extracts the routed top in a session of its own, reads
+the SPEF for SS and FF, repairs design and timing against the margins of
+``flow/settings.tcl``, legalizes with every unchanged cell locked, and takes
+the wires off each net whose pins or cells changed.
+
+::
+
+    extracted SS: setup WNS -266.4 ps, hold WNS 4.3 ps
+    extracted FF: setup WNS -100.7 ps, hold WNS -6.4 ps
+    [INFO RSZ-0038] Inserted 249 buffers in 239 nets.
+    [INFO RSZ-0032] Inserted 258 hold buffers.
+    postroute: 514 cells new or resized, 996 nets rerouted
+
+New nets are estimated as ideal wires there (EST-0027), so the repair's own
+end figure of +20.3 ps is not a result. The incremental global route of the
+996 nets then ran for over 45 minutes in maze routing and was stopped. The
+stage now routes the whole level globally again and lets the detailed
+router keep the remaining wires; that version first runs in 009f.
+
+5. Repeaters on the samples out (009c to 009e)
+----------------------------------------------
+
+Each dout net of ``u_lane0`` to ``u_lane2`` must leave the lane row through
+a margin, since only M7 is free over a lane, and placement estimates it in
+a straight line across the lanes. Each attempt below changed the placement
+stage only, started from the same power grid database, and was judged on
+the placement stage's global route (25% reserved).
+
+======  ===============================================  =========  =========  ==========  ==========  ========
+Run     Plan                                             Repeaters  Placed     Global      TNS         Overflow
+                                                                    WNS (ps)   route (ps)  (ps)
+======  ===============================================  =========  =========  ==========  ==========  ========
+006c    none                                             0          -36.0      -589.7      -17,829     3
+009c    repeaters up to the port buffer where            130        -35.9      -614.5      -21,162     9
+        placement left it
+009d1   port buffers at their ports, the placer's own    415        +13.1      -509.6      -13,775     1,298
+        buffers taken off, margin above or below by
+        the port's height
+009d2   every net below the lane row                     609        -150.4     --          --          --
+009e    ports in bands of the east edge by lane,         489        +3.5       -255.1      -1,325      122
+        u_lane0 above the row, u_lane1 and u_lane2
+        below
+======  ===============================================  =========  =========  ==========  ==========  ========
+
+Timing-driven placement keeps the buffers of its trial repair, spaced by
+the straight distance, so 009c found the lane behind them only for
+``u_lane2``. In 009d1 half the nets ran in the margin above the lane row,
+which also carries ``u_lane3``'s bus, and the global route overflowed at
+the inner corner of the L (first marker at 222.9, 107.7 um). In 009d2 the
+nets of ``u_lane0`` ran 180 um down the top logic before turning east and
+could not meet the budget; it was stopped before its global route. 009e
+keeps the margin above the row for ``u_lane0`` alone and orders the ports
+on the edge to match; its 122 overflows at 25% remain to be seen at the
+routing stage's 15%.
+
+6. Project checks on 009a
+-------------------------
+
+=================  ==============================================================
+Check              Result on run 009a
+=================  ==============================================================
+``feed-points``    FEED PASS: 610 top points a rail and 180 lane points a rail on
+                   the final top's straps
+``ir-sum``         IRSUM FAIL: VDD 0.891 + 4.179 = 5.070%, VSS 0.870 + 4.929 =
+                   5.799% (limit 3.0%)
+``targets``        FAIL at SS: the port registers of ``dfe_clk`` lie 30.1 ps from
+                   the mean arrival (limit 30); FF passes (19.5 ps); channels
+                   2.25 to 10.94 um
+``flat-timing``    FLAT FAIL across the levels: func SS setup -264.9 ps (TNS
+                   -3,232.7 ps), func FF setup -84.1 ps and hold -6.4 ps, shift
+                   FF hold -6.4 ps; shift SS passes. The lane alone passes.
+``scan-sim``       the chains were traced (``chains.txt``), and the Icarus run on
+                   the flat netlist had not ended when this was written
+=================  ==============================================================
+
+7. Open items
+-------------
+
+* Run 009f, the top rebuilt from synthesis with every fix above, had not
+  reached its routed database when the records were written.
+* rtl: 38 solver registers without their names (section 3).
+* The top's IR drop with the new SRAM grid, its setup and slew after repair
+  on extracted routes, and its flat timing are not measured.

@@ -28,12 +28,28 @@ The placed lane and top are in `doc/images/txeq_lane_place.png` and
 Revision A of the lane partition is signed off: a whole `signoff run
 signoff/txeq_lane.toml` on the routed lane of run 005d ended `SIGNOFF PASS
 txeq_lane: 28 passed` (sources at commit 3cd4296, 22 min 29 s at `-j 4`,
-figures in `runs/signoff.csv`). The top level is not signed off. On the
-frozen RTL and the signed-off lane it reaches its clock trees (setup -2.1 ps
-at SS, hold +5.2 ps at FF on placement parasitics), but the repair after the
-routing stage's global route stalled twice under incremental routing (runs
-006c and 006d), so the final top is not routed and no whole sign-off run of
-the top has been made. Revision B has not started.
+figures in `runs/signoff.csv`).
+
+The top level is routed but not signed off. Run 009a routed the final top
+(frozen RTL, lane of run 005d) to GDS with no overflow and no router
+violations, and a whole `signoff run signoff/txeq_top.toml --record` on it
+ended `SIGNOFF FAIL txeq_top: 22 passed; failed: rtl, structure, crossings,
+ir, slack, electrical, levels` (45 min 37 s at `-j 4`, configuration and
+flow at commit 0f0f95a). Structure, crossings and levels pass on the same
+layout with the configuration that is now committed. The rest is open and
+listed in `signoff/pending`: setup (-271.6 ps at SS on the samples out),
+hold (-6.4 ps at FF), slew, static IR drop at the top's SRAMs (4.18% VDD,
+4.93% VSS against 2%) and 38 solver registers that the rtl check cannot
+pair. The fixes found so far (synthesis without FSM recoding, a denser SRAM
+grid, repeaters and port bands for the samples out, timing repair on the
+extracted routes) are in the flow; the top rebuilt with them (run 009f) had
+not been signed off when this was written. Records: `runs/009-top-routed.rst`.
+
+Revision B is under way. The lane's ECO round finds no failing path at
+986.43 ps, so revision B's lane is revision A's database unchanged, with
+setup +96.8 ps at SS in its own sign-off run (`runs/signoff.csv`). The
+checks that an unchanged database cannot feed are listed in
+`signoff/pending`. The top's ECO waits for a closed revision A.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -48,8 +64,8 @@ views (power, IR drop, SRAM paths) are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 sample per cycle per lane | 1.0 | bench, workload run, lane sign-off run |
-| Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | bench, workload run |
+| Throughput | 1 sample per cycle per lane | 1.0 | bench, lane and top sign-off runs |
+| Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | bench, lane and top sign-off runs |
 | Update time of a chain | at most 6,000 cycles | 4,096 (revision B traffic 4,224) | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | runs/001-first-synthesis.rst |
 | Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 42,298 / 166,450 synthesized | specification, section 9.5 (commit 231b115) |
@@ -63,16 +79,22 @@ views (power, IR drop, SRAM paths) are estimates.
 | Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
 | SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
-| Top coverage and mutants | as above | 100% / 99.5%; 27 of 30, 17 of 20 | CI |
-| Top back end and sign-off | every check | final top not routed (routing stage stopped in repair, GRT-0232 in run 006c, no progress in run 006d); the earlier RTL on run 004b's lane routed to GDS with setup -340.2 ps at SS, hold -29.8 ps at FF, 3 router markers; no sign-off run | run 006 |
-| Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box | top floorplan, run 006 |
-| Revision B | 1,013.76 MHz by ECO | not started | |
+| Top coverage and mutants | as above | pass; 6 survivors listed | top sign-off run, run 009a |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | -271.6 ps SS (samples out), -168.2 TT, -101.9 FF; 19 of 168 outputs miss at SS | top sign-off run, run 009a (miss) |
+| Top hold, sign-off | every corner | +4.3 ps SS, -2.0 TT, -6.4 FF (scan input inside u_regs) | top sign-off run, run 009a (miss) |
+| Top slew | at most 320 ps | 50 pins over at SS, worst 1,401 ps on a long wire | top sign-off run, run 009a (miss) |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 28.7 / 2.0 ps | top sign-off run, run 009a |
+| Top IR drop | 2.0% of the 3% per rail | 4.18% VDD, 4.93% VSS at the covariance SRAMs; sum with the lane 5.07% / 5.80% | top sign-off run and `make ir-sum`, run 009a (miss) |
+| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC and LVS pass | top sign-off run, run 009a |
+| Top power | estimate | 25.9 mW at the workload (TT) | top sign-off run, run 009a |
+| Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
+| Revision B | 1,013.76 MHz by ECO | lane: no path fails at 986.43 ps; top not started | runs/008-revb-eco-lane.rst |
 
 The items that are not met are listed in `signoff/pending`. For the lane
-these are the project's own checks: the utilization band of the targets
-script, missed by 0.31 points because hold repair after placement adds
-1,541 buffers, and the IR sum and flat timing across the levels, which need
-the top's sign-off run. `make ci` passes (6 steps, see below).
+they are the utilization band of the targets script, missed by 0.31 points
+because hold repair after placement adds 1,541 buffers, and the checks
+across the levels that the top's misses above leave open (IR sum, flat
+timing). `make ci` passes (6 steps, see below).
 
 ## Documents
 
@@ -120,16 +142,20 @@ cores (commit 3d4ac59).
 (the lane, its views from the routed database, then the top on those
 views), runs a whole `signoff run --record` of the lane and then of the
 top, and then the project's own checks (section 7 of `doc/checks.rst`). It
-has not yet been run from a clean checkout, so its run time is not known;
-the lane alone took about 35 minutes to GDS at 6 threads (run 005c) and
-22 minutes of sign-off at `-j 4`.
+has not yet been run from a clean checkout, so its run time is not known.
+The parts took, at 8 threads: the lane about 35 minutes to GDS (run 005c,
+6 threads) and 22 minutes of sign-off at `-j 4`; the top 46 minutes of
+routing alone (run 009a) and 46 minutes of sign-off at `-j 4`.
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
-`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `gds` and
-`abstract` (LEF and one Liberty view per corner, each from a session with
-one corner), `check`, `route-picture`, and the project's own checks
-`xcheck` (four-state reset simulation in Icarus), `targets`, `scan-sim`,
-`flat-timing`, `feed-points` and `ir-sum`, each with a `-bad` twin that
-shows it failing on a bad input. `make bench` runs the testbench outside
-`signoff`. `THREADS` (8 by default) sets every tool's thread count, since
-runs repeat exactly only at a fixed count.
+`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
+only: timing repair on its extracted routes), `finish`, `gds` and `abstract`
+(LEF and one Liberty view per corner, each from a session with one corner),
+`check`, `route-picture`, `handoff` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC of a routed level under `build/handoff/`), the
+revision B stages of `flow/eco.mk`, and the project's own checks `xcheck`
+(four-state reset simulation in Icarus), `targets`, `scan-sim`,
+`flat-timing`, `feed-points`, `ir-sum`, `pin-check` and `eco-targets`, each
+with a `-bad` twin that shows it failing on a bad input. `make bench` runs
+the testbench outside `signoff`. `THREADS` (8 by default) sets every tool's
+thread count, since runs repeat exactly only at a fixed count.
