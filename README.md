@@ -15,6 +15,13 @@ square-root-free Cholesky factorization, keeps the taps in a 128x64 store and
 gives register access over AHB-Lite. Revision B (1,013.76 MHz) is to be
 reached later by timing ECO on revision A's routed databases.
 
+![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
+
+The picture shows the routed top of run 009a, drawn from its GDS with the
+four lanes merged in by `make LEVEL=txeq_top route-picture` (M7 straps in
+brown over the whole L, the notch at the northeast is ceded). The lane of
+run 005d is below.
+
 ![Routed lane partition, wiring on M2 to M6](doc/images/txeq_lane_route.png)
 
 The picture shows the routed lane of run 005d (M2 blue, M3 green, M4
