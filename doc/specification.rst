@@ -753,7 +753,20 @@ runs east in the 5 um margins above and below the lane row. These nets are
 the longest of the top, and the global router gives the worst 30% of all
 nets the layers of least resistance. A row moved onto the core's south
 edge, which widens the margin above it to 9.2 um, overflowed the global
-route (run 006). ``dfe_clk`` enters the west edge at the horizontal channel
+route (run 006).
+
+The samples out of ``u_lane0`` to ``u_lane2`` have their path planned. Each
+lane's ``dout`` ports take a band of the east edge in lane order:
+``u_lane3``'s across from its own pins, ``u_lane0``'s above them, and
+``u_lane2``'s and ``u_lane1``'s below. The nets of ``u_lane0`` run east in
+the margin above the lane row, which also carries ``u_lane3``'s bus, and
+those of ``u_lane1`` and ``u_lane2`` in the margin below it. Each port's own
+buffer stands at the port, and repeaters (``BUFx4f_ASAP7_75t_L``, held
+against repair) follow each net's path every 60 um. With half of these nets
+above the row, the global route overflowed at the inner corner of the L
+(run 009).
+
+``dfe_clk`` enters the west edge at the horizontal channel
 between ``u_lane1`` and ``u_lane0``, where the top's clock tree and the
 trunk to the lanes start (section 7.6).
 
