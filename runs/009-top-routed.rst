@@ -192,8 +192,8 @@ Check              Result on run 009a
 ``flat-timing``    FLAT FAIL across the levels: func SS setup -264.9 ps (TNS
                    -3,232.7 ps), func FF setup -84.1 ps and hold -6.4 ps, shift
                    FF hold -6.4 ps; shift SS passes. The lane alone passes.
-``scan-sim``       the chains were traced (``chains.txt``), and the Icarus run on
-                   the flat netlist had not ended when this was written
+``scan-sim``       SCAN PASS: 9 chains, 2,933 shift cycles; chains 0 to 7 of 2,673 to
+                   2,677 flops through the four lanes, chain 8 of 95 on hclk
 =================  ==============================================================
 
 7. Open items
