@@ -273,11 +273,14 @@ if {$fresh > $budget} {
 }
 
 # ---- Reroute ----
-# Only the nets of touched instances lose their wires.
+# Only the nets of touched instances lose their wires. A Vt swap in place
+# keeps the cell's layout and pins, so its nets keep theirs.
 set nets {}
 foreach row $rows {
-  set inst [$block findInst [lindex $row 0]]
+  lassign $row name before after action
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
+  if {$action eq "vt_swap" && [$inst getOrigin] eq [lrange [dict get $snapshot $name] 1 2]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -293,7 +296,48 @@ dict for {name net} $nets {
 }
 puts "round $round of $level: [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $round_dir/route_congestion.rpt
-detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
+
+# The detailed router can stop with DRT-1231 on a pin of an untouched
+# net, which then loses its wires too before the next attempt. After three
+# attempts every signal wire is destroyed, and the guides are kept.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set attempt 0
+while {[dict size $nets] > 0} {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1} message]
+  set drt_log [utl::teeStringEnd]
+  if {!$failed} {
+    set violations unknown
+    regexp {.*Number of violations = (\d+)} $drt_log -> violations
+    puts "round $round of $level: detailed route ended with $violations violations"
+    break
+  }
+  set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$drt_log\n$message"]
+  if {[llength $stuck] == 0 || $attempt == 4} {
+    utl::error ECO 6 "detailed route failed: $message"
+  }
+  if {$attempt == 3} {
+    puts "round $round of $level: every signal wire destroyed for attempt 4"
+    destroy_wires [$block getNets]
+    continue
+  }
+  foreach {line pin} $stuck {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net  [[$inst findITerm [file tail $pin]] getNet]
+    puts "round $round of $level: $pin has no access point, [$net getName] rerouted"
+    destroy_wires [list $net]
+  }
+}
 
 # ---- Fill ----
 set fillers {}
