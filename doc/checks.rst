@@ -427,6 +427,9 @@ Target                 Bad input                                       Result
 ``ir-sum-bad``         the lane's report with its VDD drop set to      sum 3.991% on VDD, above 3%, IRSUM FAIL
                        3.1%
 ``ir-sum-bad``         the top's report without its ``ir`` check       no ir check that ran, IRSUM FAIL
+``eco-targets-bad``    the lane's revision B with every third counted  9,986 cells changed and not listed, touched
+                       cell turned SLVT and only the first 1,100 of    share 3.31%, SLVT share 33.33%, ECO FAIL with
+                       them listed (run 008)                           3 misses
 =====================  ==============================================  ==============================================
 
 A routed lane without extracted views newer than its database also failed
@@ -465,6 +468,8 @@ Check               Level        Result
 ``feed-points``     both         PASS, 180 lane and 610 top points on each rail, on the top of
                                  run 003d and on the floorplan of commit ace34e6
 ``ir-sum``          both         FAIL, the top has no sign-off report yet
+``eco-targets``     lane         PASS, revision B of run 008: 0 of 33,258 cells touched in one round,
+                                 SLVT 0%
 ==================  ===========  ==================================================================
 
 The lane's utilization grew from 51.9% at placement to 54.3% after the

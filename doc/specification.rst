@@ -908,3 +908,12 @@ those rounds close to closure, revision A is repaired toward a target tighter
 than its period. Revision B keeps function, macros, pins, partition shapes,
 outline and latency. The RTL and scripts of revision A stay as they are, and
 each ECO round is a script on the routed database.
+
+Each round (``eco/round.tcl``, ``make LEVEL=... revb``) starts from the
+routed database of revision A, or of the round before, with the parasitics
+that it was signed off or extracted with. It times func and shift at SS and
+FF on the revision B SDC, and repairs only when an endpoint fails, by
+sizing, Vt swaps and buffers within what is left of the 3%. Untouched cells
+are held in place and only the nets of changed cells are rerouted. The
+instances touched by each round are committed in ``eco/touched/``. The
+lane's first round found no failing path and touched nothing (run 008).
