@@ -272,6 +272,21 @@ if {$fresh > $budget} {
   utl::error ECO 4 "$fresh instances touched, over the $budget left of 3% of $first_instances"
 }
 
+# ---- SLVT share ----
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  if {![counted [$inst getMaster]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts [format "round %s of %s: SLVT %d of %d cells, %.2f%%" $round $level $slvt $cells [expr {100.0 * $slvt / $cells}]]
+if {100.0 * $slvt > 28.0 * $cells} {
+  utl::error ECO 7 "SLVT share above 28% after the repair"
+}
+
 # ---- Reroute ----
 # Only the nets of touched instances lose their wires. A Vt swap in place
 # keeps the cell's layout and pins, so its nets keep theirs.
