@@ -277,6 +277,39 @@ are listed below the table.
      - 0 judged (10,892 stock markers)
      - 33,258
      - 11,022 core
+   * - 008a
+     - lane
+     - 2a457ee, routed lane of 005d, revision B SDC at 986.426 ps
+     - ECO round 1 (no failing path, nothing touched), sign-off timing and layout, power FAIL (workload at revision A's period)
+     - +96.8 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - --
+     - 33,258
+     - 11,022 core
+   * - 008b
+     - lane
+     - 0ee2fc8, same database, workload at revision B's period
+     - whole sign-off of revision B with --record, SIGNOFF FAIL (frozen, goals on an unchanged database)
+     - +96.8 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - 0 judged (10,892 stock markers)
+     - 33,258
+     - 11,022 core
+   * - 008c
+     - lane
+     - b8e1ea3, database rebuilt by make revb, pending rows of 0f0f95a
+     - whole sign-off of revision B with --record, 24 min, SIGNOFF OPEN (frozen, goals pending)
+     - +96.8 (SS, extracted)
+     - 0
+     - +6.6 (FF)
+     - --
+     - 0 judged (10,892 stock markers)
+     - 33,258
+     - 11,022 core
    * - 009a
      - top
      - 563a226, clock tree database of 006c
@@ -353,6 +386,7 @@ The records:
 - ``005-lane-backend-second-pass.rst``: the lane's planned SRAM clock, split clock gates, repair margins, final report and views.
 - ``006-top-backend.rst``: the top's lane trunk and clock balance, placement on the global route, routing and GDS.
 - ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
+- ``008-revb-eco-lane.rst``: revision B of the lane by ECO round, its sign-off and the touched-share check.
 - ``009-top-routed.rst``: the routed top, its first whole sign-off run, the causes of its failures, repair on extracted routes and the repeaters on the samples out.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
