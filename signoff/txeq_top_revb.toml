@@ -4,6 +4,9 @@
 
 include = ["signoff/txeq_top.limits.toml", "signoff/txeq_top_common.toml"]
 
+# The top's deck and benches run on four lanes' layout and netlists.
+patience = 3
+
 [vars]
 lane = "build/txeq_lane_revb"
 
