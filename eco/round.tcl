@@ -335,6 +335,10 @@ while {[dict size $nets] > 0} {
     set violations unknown
     regexp {.*Number of violations = (\d+)} $drt_log -> violations
     puts "round $round of $level: detailed route ended with $violations violations"
+    if {$violations ne "0"} {
+      write_db $round_dir/unclean.odb
+      utl::error ECO 8 "detailed route left $violations violations ($round_dir/route_drc.rpt, unclean.odb)"
+    }
     break
   }
   set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$drt_log\n$message"]
