@@ -69,7 +69,8 @@ only the generator's header. Revision B's ``final.odb``, ``final.def`` and
 revision A's too. The worst setup path at SS is the one of run 005d, from
 ``din_data[22]`` (600 ps input budget) through six hold buffers to
 ``u_fir/sample[22]_reg``, now with +96.8 ps. Hold does not depend on the
-period and is unchanged: +6.6 ps at FF, on the same path as in run 005d.
+period and is unchanged: +6.6 ps at FF, on the same path as in run 005d
+(``u_correlator/tail_im[10][8]_reg`` to ``u_fir/u_bank/write_data[17]_reg``).
 Revision A's repair toward 20 ps past its period left 127.6 ps, which was
 more than revision B takes.
 
@@ -212,7 +213,19 @@ stopped with DRT-1231 on the same untouched pin as at 875 ps:
     round 1 of txeq_lane: u_fir/u_bank/g_slot\[1\].g_set\[0\].g_word\[0\].word\[18\]_reg/SI has no access point, net2139 rerouted
 
 The round then destroyed that net's wires and started the detailed route
-again. That attempt had not ended when this record was written.
+again. The second attempt ran its 64 iterations without that error, but
+ended with 284 violations: 280 M1 and M2 spacings between clock nets (the
+tree's nets, several with the double-spacing rule) and the rails, and 4
+shorts between signal nets. The router had rerouted clock nets that the
+round did not touch, as ECOs on routed blocks are known to. On the
+extracted result, setup at SS came to +19.8 ps at 850 ps and hold at FF to
++6.5 ps, and ``eco-targets`` found exactly the 140 listed cells changed
+(26 resized and 114 Vt swaps, 0.42%, SLVT 0.41%).
+
+The round now stops when its detailed route leaves a violation (commit
+13dd486), and keeps that database apart as ``unclean.odb``. A clean
+reroute on this block needs more work, for example holding the clock nets'
+wiring as special wires.
 
 6. Open items
 -------------
@@ -222,7 +235,10 @@ again. That attempt had not ended when this record was written.
 * The top's revision B (``make LEVEL=txeq_top revb``,
   ``signoff/txeq_top_revb.toml``) waits for the routed top and its whole
   sign-off run, and was only expanded by ``make -n``.
-* The round's reroute has not yet been seen to end on this block. Both
-  trials met DRT-1231 on the same untouched SI pin (section 5).
+* The round's reroute has not yet been seen to end clean on this block.
+  Both trials met DRT-1231 on the same untouched SI pin, and the trial at
+  850 ps ended with 284 violations around rerouted clock nets (section 5).
+  The lane's revision B needs no reroute, but a top whose round edits cells
+  will.
 * ``make signoff`` does not yet build or judge revision B, and ``ir-sum``
   reads revision A's reports only.
