@@ -19,7 +19,7 @@ Run    Sources                                           Purpose
        run 007e, commit 2a457ee                          layout (``--only timing,layout``)
 008b   the same database, commit 0ee2fc8                 whole sign-off with ``--record``
 008c   the same database, rebuilt by ``make revb`` at    whole sign-off with ``--record`` and
-       commit b8e1ea3, configuration of commit 0f0f95a   the pending rows
+       commit a35de82, configuration of commit 0f0f95a   the pending rows
 =====  ================================================  =======================================
 
 1. Constraints and configuration
@@ -121,7 +121,7 @@ whose path without edits is unchanged, in 24 min:
 
 Its figures equal those of run 008b, so ``runs/signoff.csv`` did not
 change. The round script gained a stop on the SLVT share after that build
-(commit b638765), in the repair path only. The table gives the main
+(commit 174fad6), in the repair path only. The table gives the main
 figures of both revisions.
 
 =======================  ==================  ==================
@@ -223,7 +223,7 @@ extracted result, setup at SS came to +19.8 ps at 850 ps and hold at FF to
 (26 resized and 114 Vt swaps, 0.42%, SLVT 0.41%).
 
 The round now stops when its detailed route leaves a violation (commit
-13dd486), and keeps that database apart as ``unclean.odb``. A clean
+383d3a3), and keeps that database apart as ``unclean.odb``. A clean
 reroute on this block needs more work, for example holding the clock nets'
 wiring as special wires.
 

@@ -301,7 +301,7 @@ are listed below the table.
      - 11,022 core
    * - 008c
      - lane
-     - b8e1ea3, database rebuilt by make revb, pending rows of 0f0f95a
+     - a35de82, database rebuilt by make revb, pending rows of 0f0f95a
      - whole sign-off of revision B with --record, 24 min, SIGNOFF OPEN (frozen, goals pending)
      - +96.8 (SS, extracted)
      - 0
