@@ -134,8 +134,8 @@ The block takes two clocks, which are asynchronous to each other.
 ===========  ===============================  ===========  =======  ========================
 Clock        Frequency                        Shift mode   Edge     Insertion delay, top
 ===========  ===============================  ===========  =======  ========================
-``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     not yet measured
-``hclk``     250 MHz                          100 MHz      south    not yet measured
+``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     559.0 ps SS, 412.8 TT, 328.4 FF
+``hclk``     250 MHz                          100 MHz      south    70.7 ps SS, 51.9 TT, 41.5 FF
 ===========  ===============================  ===========  =======  ========================
 
 2.2 Insertion delay of the lane
@@ -175,12 +175,11 @@ because the trunk is mostly wire and slows less from FF to SS than the
 top's buffers (*TXEQ specification*, section 7.6). ``hclk`` drives only the
 top's 95 slave flops on a tree of its own.
 
-The top's insertion delays at its ``dfe_clk`` and ``hclk`` ports, and the
-lanes' lead at each corner, are not yet measured, since the final top is
-not routed. At its clock tree stage, on placement parasitics, the top's
-flops were clocked 638.0 ps after the port at SS and the lanes' mean flops
-led them by 33.6 to 46.7 ps (run 006c). These are stage figures and not
-the delivered ones.
+The insertion delays in the table above are the mean clock arrival at the
+top's registers in the sign-off run of the first routed top (run 009a),
+which is not yet signed off, so they can still change. Its lane pins were
+clocked at 303.8 to 358.0 ps at SS and 176.9 to 231.8 ps at FF, against a
+mean of 594.0 and 349.3 ps at the top's port registers (``make targets``).
 
 2.4 Resets
 ----------
@@ -300,11 +299,13 @@ Figure                              Value
 ==================================  ==============================================
 M7 strap pitch (feed-point pitch)   10.8 um
 lane power at the workload          27.5 mW, estimate (lane sign-off)
-block power at the workload         not yet measured
+top level at the workload           25.9 mW, estimate (run 009a), with the lanes
+                                    counted only as their Liberty views state
 static drop in a lane               0.89% VDD (6.24 mV), 0.87% VSS (6.09 mV),
                                     worst at the transmit capture SRAM
-static drop in the top              not yet measured
-sum of the two, worst rail          not yet measured
+static drop in the top              4.18% VDD, 4.93% VSS at the covariance SRAMs
+                                    (run 009a, over the 2% share; open)
+sum of the two, worst rail          5.80% on VSS (run 009a, over 3%; open)
 ==================================  ==============================================
 
 
@@ -348,11 +349,12 @@ block's clock gates and must be low in functional operation.
 =======  ===========  ====================================================  ================
 Chain    Clock        Path                                                  Length
 =======  ===========  ====================================================  ================
-0 to 7   ``dfe_clk``  chain k of ``u_lane0`` to ``u_lane3``, then the top   not yet measured
-8        ``hclk``     the ``hclk`` flops of the top                         not yet measured
+0 to 7   ``dfe_clk``  chain k of ``u_lane0`` to ``u_lane3``, then the top   2,673 to 2,677
+8        ``hclk``     the ``hclk`` flops of the top                         95
 =======  ===========  ====================================================  ================
 
-Each lane chain of the signed-off lane holds 519 or 520 flops.
+Each lane chain of the signed-off lane holds 519 or 520 flops. The lengths
+of the top's chains are those traced on run 009a by ``make scan-sim``.
 
 
 8. Revisions
