@@ -176,7 +176,60 @@ keeps the margin above the row for ``u_lane0`` alone and orders the ports
 on the edge to match; its 122 overflows at 25% remain to be seen at the
 routing stage's 15%.
 
-6. Project checks on 009a
+6. The top rebuilt with the fixes (009f)
+----------------------------------------
+
+Run 009f builds the top from synthesis with every fix above, from the
+committed flow, at 8 threads (10 for routing). Its first SRAM grid, with M6
+straps of the SRAM grid's own, stopped at pdngen's connectivity check with
+the covariance SRAMs' VSS pins unconnected, over the pins alone as over the
+macro's boundary; the grid with M5 straps at 2.7 um passed. Its routing
+stage left 6 overflows at 15% reserved, all in the margin above the lane row
+at x = 303 to 307 um, and routed with none at 12%, as the global router
+proposed (GRT-0704).
+
+==================================  ==========  ==========
+Figure                              006c/009a   009f
+==================================  ==========  ==========
+cells after placement               42,933      43,063
+repeaters on the samples out        0           489
+setup after placement (ps)          -36.0       +3.2
+placement global route, setup (ps)  -589.7      -167.1
+placement global route, TNS (ps)    -17,829     -697.6
+placement global route, overflow    3           71 (25% reserved)
+hold buffers at the tree            1,204       1,517
+setup after the tree, SS (ps)       -2.1        -17.3
+hold after the tree, FF (ps)        +5.2        +3.8
+routing stage overflow              0 at 15%    0 at 12%
+routing stage estimate, setup SS    -75.3       -42.8
+routing stage estimate, hold FF     -3.9        -6.5
+router markers                      0           2 (1 in sign-off)
+extracted setup SS / TT / FF        -271.6 /    -117.0 /
+                                    -168.2 /    +31.9 /
+                                    -101.9      +134.8
+extracted setup TNS, SS             -2,452.8    -628.7
+extracted hold FF                   -6.4        -4.8
+outputs missing setup at SS         19 of 168   24 of 168, worst -32.1
+slew over 320 ps at SS (pins)       50          77
+IR drop VDD / VSS                   4.18 /      3.28 /
+                                    4.93%       3.97%
+rtl, registers unpaired             57          38
+==================================  ==========  ==========
+
+The extracted figures of 009f come from its final report, and the last five
+rows from ``signoff run --only`` of the checks rtl, ir, power, slack,
+electrical, clocks, routing, placement, grid, levels, structure, crossings,
+parasitics and corners on its GDS (the routed database without the repair
+of section 4). Structure, crossings, placement, grid, parasitics, corners,
+power, clocks (port skew 6.6 ps at SS) and levels passed. The samples out
+are no longer the worst paths: ``u_lane2``'s capture read now is, since
+``cap_rd_data[27]`` drives 83.4 fF of wire to ``u_covacc`` straight from the
+lane's pin (755 ps to the first buffer), and the same nets carry the worst
+slew. The one router marker left is an M2 spacing to the ceded quarter's
+obstruction at (219.233, 115.065) um, on ``net4377``. The denser SRAM grid
+lowered the drop at the covariance SRAMs by about a fifth, not below 2%.
+
+7. Project checks on 009a
 -------------------------
 
 =================  ==============================================================
@@ -196,7 +249,7 @@ Check              Result on run 009a
                    2,677 flops through the four lanes, chain 8 of 95 on hclk
 =================  ==============================================================
 
-7. Open items
+8. Open items
 -------------
 
 * Run 009f, the top rebuilt from synthesis with every fix above, had not

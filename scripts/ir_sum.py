@@ -26,7 +26,7 @@ def drops(level, name, path):
         print(f"MISS {level}: {path} is the report of {report.get('name')}, not {name}")
         return None
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         print(f"MISS {level}: {path} holds no ir check that ran")
         return None
     print(f"{level}: {path}, run {report.get('verdict', 'without a verdict')}, ir {check['status']}")
