@@ -229,6 +229,15 @@ slew. The one router marker left is an M2 spacing to the ceded quarter's
 obstruction at (219.233, 115.065) um, on ``net4377``. The denser SRAM grid
 lowered the drop at the covariance SRAMs by about a fifth, not below 2%.
 
+On 009f the project's checks gave: ``ir-sum`` FAIL, 4.171% on VDD and
+4.843% on VSS; ``targets`` FAIL, the port registers of ``dfe_clk`` 34.6 ps
+from the mean arrival at SS and 34.7 ps at FF (limit 30); ``flat-timing``
+FAIL, func SS setup -159.5 ps (TNS -1,881 ps) and hold -4.8 ps at FF;
+``pin-check`` PASS against the pin order file written from it (489 pins).
+``ir_sum.py`` first refused the top's report, since sign-off lists an ir
+check under the pending list as open rather than failed; it now reads an
+open check too, and its bad twin still fails on both bad inputs.
+
 7. Project checks on 009a
 -------------------------
 
