@@ -10,8 +10,9 @@ first time in run 009a, from the clock tree database of run 006c, and a
 whole ``signoff run signoff/txeq_top.toml --record`` was made on it. Its
 failures were traced to their causes, and the fixes went into the flow and
 the configuration. Runs 009b to 009e tried the repair after routing and a
-repeater plan for the samples out. Run 009f rebuilds the top from synthesis
-with every fix and had not finished when these records were written.
+repeater plan for the samples out. Run 009f rebuilt the top from synthesis
+with every fix, and run 009g is 009f with its timing repaired on the
+extracted routes, the top as the committed flow now builds it.
 
 1. Routing without repair before detailed routing (009a)
 --------------------------------------------------------
@@ -238,6 +239,54 @@ FAIL, func SS setup -159.5 ps (TNS -1,881 ps) and hold -4.8 ps at FF;
 check under the pending list as open rather than failed; it now reads an
 open check too, and its bad twin still fails on both bad inputs.
 
+Run 009g is 009f's routed database through the repair on extracted routes
+(section 4), now with a fresh global route, then the finish and stream-out,
+all from the committed flow:
+
+::
+
+    extracted SS: setup WNS -117.0 ps, hold WNS 6.1 ps
+    extracted FF: setup WNS 134.8 ps, hold WNS -4.8 ps
+    [INFO RSZ-0038] Inserted 159 buffers in 219 nets.
+    [INFO RSZ-0051] Resized 55 instances: 19 up, 0 up match, 0 down, 36 VT
+    [INFO RSZ-0032] Inserted 74 hold buffers.
+    postroute: 497 cells new or resized, 980 nets rerouted
+
+==================================  ==========  ==========
+Figure, final report                009f        009g
+==================================  ==========  ==========
+setup SS / TT / FF (ps)             -117.0 /    -35.8 /
+                                    +31.9 /     +101.6 /
+                                    +134.8      +181.7
+setup TNS, SS (ps)                  -628.7      -91.3
+hold SS / TT / FF (ps)              +6.1 /      +21.9 /
+                                    +0.9 /      +11.3 /
+                                    -4.8        +2.9
+router markers                      2           2
+endpoints under +30.8 ps at SS      --          53
+==================================  ==========  ==========
+
+The repair and its reroute took 28 minutes at 8 threads, with the detailed
+route keeping the wires of every net that was not changed. The remaining
+setup misses at SS are all samples out of ``u_lane1``, whose nets run
+furthest, down the top logic and along the margin below the lane row
+(worst ``dout_data[36]``). The slews over the limit stay on long wires into
+``u_covacc``, since the repair estimates each new net as an ideal wire
+(EST-0027) and so does not see them.
+
+``signoff run --only`` on 009g (ir, power, slack, electrical, clocks,
+routing, placement, grid, levels, structure, crossings, parasitics,
+corners, constrained, sdc, exceptions, goals) passed 12 and failed
+routing, ir, slack, electrical and goals; goals failed only for the bench
+figures that a run without the bench does not measure. Slack failed on one
+item:
+
+::
+
+    fail output_setup/func/SS: -0.035779 ns (at least 0), u_lane1/dout_data[8] to dout_data[36]; 9 of 168 endpoints miss
+    fail slew/func/SS: 52 pins over; worst u_covacc/_5089_/B2 1.311 ns (at most 0.32)
+    fail drop/VDD: 3.2801 % (at most 2), 23 mV at u_covacc/g_bank[0].u_sram/u_macro (213.088, 121.056)
+
 7. Project checks on 009a
 -------------------------
 
@@ -261,8 +310,12 @@ Check              Result on run 009a
 8. Open items
 -------------
 
-* Run 009f, the top rebuilt from synthesis with every fix above, had not
-  reached its routed database when the records were written.
+* Setup at SS on nine samples out of ``u_lane1`` (-35.8 ps) and slew on 52
+  pins (run 009g); the repair on extracted routes sees no slew on its new
+  nets.
+* IR drop at the covariance SRAMs, 3.28% and 3.97% against 2%.
 * rtl: 38 solver registers without their names (section 3).
-* The top's IR drop with the new SRAM grid, its setup and slew after repair
-  on extracted routes, and its flat timing are not measured.
+* One router marker at the ceded quarter's corner.
+* The whole sign-off run of 009g (DRC, LVS, bench, gate-level runs,
+  mutants, equivalence and rtl were not rerun on it) and ``make signoff``
+  from a clean checkout.

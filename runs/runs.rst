@@ -376,6 +376,28 @@ are listed below the table.
      - --
      - 43,174
      - 94,716 core
+   * - 009f
+     - top
+     - 43630de, from synthesis
+     - placement to GDS with the fixes (nofsm, SRAM grid, port bands and repeaters), no repair after routing; sign-off --only: 9 passed
+     - -117.0 (SS, extracted)
+     - -628.7
+     - -4.8 (FF)
+     - 0 at 12%
+     - 2 router; 1 in sign-off
+     - 43,063 placed
+     - 94,716 core
+   * - 009g
+     - top
+     - as 009f
+     - 009f repaired on its extracted routes (postroute), finish, GDS; sign-off --only: 12 passed
+     - -35.8 (SS, extracted)
+     - -91.3
+     - +2.9 (FF)
+     - 0
+     - 2 router; 1 in sign-off
+     - --
+     - 94,716 core
 
 The records:
 

@@ -17,10 +17,12 @@ reached later by timing ECO on revision A's routed databases.
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 009a, drawn from its GDS with the
+The picture shows the routed top of run 009g, drawn from its GDS with the
 four lanes merged in by `make LEVEL=txeq_top route-picture` (M7 straps in
-brown over the whole L, the notch at the northeast is ceded). The lane of
-run 005d is below.
+brown over the whole L, the notch at the northeast is ceded). The samples
+out of `u_lane1` and `u_lane2` run east on M6 (purple) in the margin below
+the lane row, those of `u_lane0` in the margin above it. The lane of run
+005d is below.
 
 ![Routed lane partition, wiring on M2 to M6](doc/images/txeq_lane_route.png)
 
@@ -42,15 +44,20 @@ The top level is routed but not signed off. Run 009a routed the final top
 violations, and a whole `signoff run signoff/txeq_top.toml --record` on it
 ended `SIGNOFF FAIL txeq_top: 22 passed; failed: rtl, structure, crossings,
 ir, slack, electrical, levels` (45 min 37 s at `-j 4`, configuration and
-flow at commit 0f0f95a). Structure, crossings and levels pass on the same
-layout with the configuration that is now committed. The rest is open and
-listed in `signoff/pending`: setup (-271.6 ps at SS on the samples out),
-hold (-6.4 ps at FF), slew, static IR drop at the top's SRAMs (4.18% VDD,
-4.93% VSS against 2%) and 38 solver registers that the rtl check cannot
-pair. The fixes found so far (synthesis without FSM recoding, a denser SRAM
-grid, repeaters and port bands for the samples out, timing repair on the
-extracted routes) are in the flow; the top rebuilt with them (run 009f) had
-not been signed off when this was written. Records: `runs/009-top-routed.rst`.
+flow at commit 0f0f95a). The fixes found there went into the flow and the
+configuration: names kept through synthesis, a denser SRAM grid, port bands
+and repeaters for the samples out, and timing repair on the extracted
+routes. The top as the committed flow now builds it (run 009g, flow at
+commit 43630de) misses setup at
+SS by 35.8 ps on nine samples out of `u_lane1` and passes every other setup
+and every hold path (+2.9 ps at FF). A `signoff run --only` of 17 checks on
+it passed 12 (structure, crossings and levels among them) and failed on
+that setup miss, 52 pins over the slew limit, static IR drop at the top's
+SRAMs (3.28% VDD, 3.97% VSS against 2%) and one router marker at the ceded
+quarter's corner; the rtl check (run 009f) cannot pair 38 solver registers.
+DRC, LVS, the bench and the other function checks passed on 009a and were
+not rerun. Each open item is listed in `signoff/pending`. Records:
+`runs/009-top-routed.rst`.
 
 Revision B is under way. The lane's ECO round finds no failing path at
 986.43 ps, so revision B's lane is revision A's database unchanged, with
@@ -87,12 +94,12 @@ views (power, IR drop, SRAM paths) are estimates.
 | SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
 | Top coverage and mutants | as above | pass; 6 survivors listed | top sign-off run, run 009a |
-| Top setup, sign-off | 1,017.25 ps at SS, every corner | -271.6 ps SS (samples out), -168.2 TT, -101.9 FF; 19 of 168 outputs miss at SS | top sign-off run, run 009a (miss) |
-| Top hold, sign-off | every corner | +4.3 ps SS, -2.0 TT, -6.4 FF (scan input inside u_regs) | top sign-off run, run 009a (miss) |
-| Top slew | at most 320 ps | 50 pins over at SS, worst 1,401 ps on a long wire | top sign-off run, run 009a (miss) |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 28.7 / 2.0 ps | top sign-off run, run 009a |
-| Top IR drop | 2.0% of the 3% per rail | 4.18% VDD, 4.93% VSS at the covariance SRAMs; sum with the lane 5.07% / 5.80% | top sign-off run and `make ir-sum`, run 009a (miss) |
-| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC and LVS pass | top sign-off run, run 009a |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | -35.8 ps SS (9 of 168 samples out), +101.6 TT, +181.7 FF (final report); -271.6 ps SS on run 009a | `signoff --only`, run 009g (miss) |
+| Top hold, sign-off | every corner | +21.9 ps SS, +11.3 TT, +2.9 FF | `signoff --only`, run 009g |
+| Top slew | at most 320 ps | 52 pins over at SS, worst 1,311 ps on a long wire into u_covacc | `signoff --only`, run 009g (miss) |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 28.7 / 2.0 ps (run 009a); clocks pass on run 009g | top sign-off runs |
+| Top IR drop | 2.0% of the 3% per rail | 3.28% VDD, 3.97% VSS at the covariance SRAMs; sum with the lane 4.17% / 4.84% (4.18% / 4.93% on run 009a) | `signoff --only` and `make ir-sum`, run 009f (miss) |
+| Top routing, DRC, LVS | clean | 0 overflow; 1 router marker at the notch corner (run 009g); DRC and LVS pass on run 009a | `signoff --only`, runs 009a and 009g (miss) |
 | Top power | estimate | 25.9 mW at the workload (TT) | top sign-off run, run 009a |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
 | Revision B | 1,013.76 MHz by ECO | lane: no path fails at 986.43 ps; top not started | runs/008-revb-eco-lane.rst |
