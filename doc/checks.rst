@@ -441,9 +441,9 @@ newer``).
 ==========
 
 The table gives the results on the final routed lane (commit 7da7339), read
-with the views of its whole sign-off run, and on the placed top of run
-003d, which has no clock tree yet (run 007). ``xcheck`` ran on the RTL with
-the lane's abort command.
+with the views of its whole sign-off run, and on the routed tops of runs
+009a and 009f (run 009), each with the sign-off run made on it.
+``xcheck`` ran on the RTL with the lane's abort command.
 
 ==================  ===========  ==================================================================
 Check               Level        Result
@@ -455,28 +455,27 @@ Check               Level        Result
 ``targets``         lane         FAIL: utilization 54.31%; SLVT 0 of 33,258 cells, 2 SRAMs in R0
                                  or MY, 227 port registers within 21.6 ps (SS) and 14.2 ps (FF)
                                  of the mean, SRAM clocks 84 to 125 ps ahead of it at SS
-``targets``         top          PASS at SS and FF: SLVT 0 of 41,583 cells, 7 macros in R0 or MY,
-                                 9 channels from 2.25 to 10.67 um
+``targets``         top          FAIL: the 10 port registers of ``dfe_clk`` lie 34.6 ps (SS) and
+                                 34.7 ps (FF) from the mean arrival on 009f, 30.1 ps (SS) on 009a,
+                                 against 30; channels 2.25 to 10.94 um
 ``scan-sim``        lane         PASS, 8 chains of 519 or 520 flops, 776 shift cycles
-``scan-sim``        top          PASS, chains 0 to 7 of 2,651 to 2,656 flops, chain 8 of 95 flops,
-                                 2,912 shift cycles (lane of run 004b)
+``scan-sim``        top          PASS on 009a, chains 0 to 7 of 2,673 to 2,677 flops, chain 8 of 95
+                                 flops, 2,933 shift cycles
 ``flat-timing``     lane         PASS: setup +128.2 ps at SS, hold +6.6 ps at FF, port registers
                                  as for ``targets``
-``flat-timing``     top          FAIL: func setup -171.9 ps at SS, hold -11.8 ps at FF in both
-                                 modes, on the top's placement estimates and ideal clocks (lane
-                                 of run 004b)
-``feed-points``     both         PASS, 180 lane and 610 top points on each rail, on the top of
-                                 run 003d and on the floorplan of commit ace34e6
-``ir-sum``          both         FAIL, the top has no sign-off report yet
+``flat-timing``     top          FAIL on 009f: func setup -159.5 ps at SS, hold -4.8 ps at FF in
+                                 both modes (009a: -264.9 ps and -6.4 ps)
+``feed-points``     both         PASS on 009a, 180 lane and 610 top points on each rail
+``ir-sum``          both         FAIL on 009f: 4.171% on VDD and 4.843% on VSS against 3% (009a:
+                                 5.070% and 5.799%)
+``pin-check``       both         PASS, lane of run 005d (243 pins) and top of 009f (489 pins)
 ``eco-targets``     lane         PASS, revision B of run 008: 0 of 33,258 cells touched in one round,
                                  SLVT 0%
 ==================  ===========  ==================================================================
 
 The lane's utilization grew from 51.9% at placement to 54.3% after the
-tree and its hold buffers, past the band of section 2.2. The top's setup
-miss is the ``dout`` route of ``u_lane0`` to the east edge and its hold
-miss the tap store's write data. Port register clocks across the levels
-wait for the top's clock tree.
+tree and its hold buffers, past the band of section 2.2. The top's misses
+follow from its own sign-off misses, listed in the pending list.
 
 
 10. Pin order and hand-off views
