@@ -235,6 +235,12 @@ On 009f the project's checks gave: ``ir-sum`` FAIL, 4.171% on VDD and
 from the mean arrival at SS and 34.7 ps at FF (limit 30); ``flat-timing``
 FAIL, func SS setup -159.5 ps (TNS -1,881 ps) and hold -4.8 ps at FF;
 ``pin-check`` PASS against the pin order file written from it (489 pins).
+The worst flat setup path at SS is not the top's own: it is the scan link
+from ``u_lane1``'s chain end to the SI pins of ``u_lane2``, which flat
+timing times at ``dfe_clk`` in functional mode, while the top's run times
+it against the lane view's input budget. Both hold misses at FF lie in the
+top logic (``u_covacc`` to ``u_solver``), and no endpoint inside a lane
+fails, so the lane's hold margin stands (fault 6 of the first full pass).
 ``ir_sum.py`` first refused the top's report, since sign-off lists an ir
 check under the pending list as open rather than failed; it now reads an
 open check too, and its bad twin still fails on both bad inputs.
