@@ -48,13 +48,14 @@ flow at commit 0f0f95a). The fixes found there went into the flow and the
 configuration: names kept through synthesis, a denser SRAM grid, port bands
 and repeaters for the samples out, and timing repair on the extracted
 routes. The top as the committed flow now builds it (run 009g, flow at
-commit 43630de) misses setup at
-SS by 35.8 ps on nine samples out of `u_lane1` and passes every other setup
-and every hold path (+2.9 ps at FF). A `signoff run --only` of 17 checks on
-it passed 12 (structure, crossings and levels among them) and failed on
-that setup miss, 52 pins over the slew limit, static IR drop at the top's
-SRAMs (3.28% VDD, 3.97% VSS against 2%) and one router marker at the ceded
-quarter's corner; the rtl check (run 009f) cannot pair 38 solver registers.
+commit 43630de) misses setup at SS by 35.8 ps on nine samples out of
+`u_lane1` and passes every other setup and every hold path (+2.9 ps at FF).
+A `signoff run --only` of 17 checks on it passed 12 (structure, crossings
+and levels among them) and failed on that setup miss, 52 pins over the slew
+limit, static IR drop at the top's SRAMs (3.28% VDD, 3.97% VSS against 2%),
+one router marker at the ceded quarter's corner, and the goals, whose bench
+figures a run without the bench does not measure. The rtl check (run 009f)
+cannot pair 38 solver registers.
 DRC, LVS, the bench and the other function checks passed on 009a and were
 not rerun. Each open item is listed in `signoff/pending`. Records:
 `runs/009-top-routed.rst`.
