@@ -23,8 +23,18 @@ ifeq ($(ROUTE_REPAIR),postroute)
 $(BUILD)/postroute.odb: flow/postroute.tcl $(BUILD)/route.odb $(SETTINGS) $(SDC)
 	$(call run,$(OPENROAD) flow/postroute.tcl,postroute)
 
+# A second round repairs what the first could only estimate: its new nets,
+# now extracted, and the nets that its router left with a marker.
+ifeq ($(POSTROUTE_ROUNDS),2)
+$(BUILD)/postroute2.odb: flow/postroute.tcl $(BUILD)/postroute.odb $(SETTINGS) $(SDC)
+	$(call run,POSTROUTE_IN=postroute POSTROUTE_OUT=postroute2 $(OPENROAD) flow/postroute.tcl,postroute2)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute2.odb $(SETTINGS)
+	$(call run,FINISH_IN=postroute2 $(OPENROAD) flow/finish.tcl,finish)
+else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute.odb $(SETTINGS)
-	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+	$(call run,FINISH_IN=postroute $(OPENROAD) flow/finish.tcl,finish)
+endif
 else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(SETTINGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

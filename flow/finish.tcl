@@ -106,8 +106,8 @@ if {[info exists ::env(CORNER)]} {
 }
 
 read_kit SS
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "postroute"} {
-  read_db $build_dir/postroute.odb
+if {[info exists ::env(FINISH_IN)]} {
+  read_db $build_dir/$::env(FINISH_IN).odb
 } else {
   read_db $build_dir/route.odb
 }

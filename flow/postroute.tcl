@@ -86,6 +86,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The repeaters on the samples out are held through placement and the tree,
+# so that repair keeps their spacing. Once routed they may be resized.
+set held [get_cells -quiet repeater_*]
+if {[llength $held] > 0} {
+  unset_dont_touch $held
+}
+
 remove_fillers
 lower_input_hold
 repair_design {*}$repair_design_args
@@ -123,6 +130,20 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+# A net that the router of the previous stage left with a marker is routed
+# again as well.
+set markers $build_dir/${stage_in}_drc.rpt
+if {[file exists $markers]} {
+  set handle [open $markers]
+  foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  close $handle
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

@@ -50,6 +50,7 @@ export ROUTE_ADJUSTMENT  = 0.12
 # Timing is repaired once the level is routed, on its extracted parasitics
 # (flow/route.tcl gives the reason).
 export ROUTE_REPAIR      = postroute
+export POSTROUTE_ROUNDS  = 2
 
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
