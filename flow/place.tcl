@@ -152,6 +152,33 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
+# ---- Reset synchronizer ----
+# The placer pulls the synchronizer to dfe_rst_n on the west edge, and the
+# tree then reached its two flops through a 136 um leaf wire, 40 ps after
+# the other port registers (run 009g, limit 30 ps from the mean). The reset
+# input has over 400 ps of recovery slack, so the flops are moved to the
+# middle of the top's own registers.
+if {$level eq "txeq_top"} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set synchronizer {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_reset_sync/* [$inst getName]]} {
+      lappend synchronizer $inst
+    }
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  foreach inst $synchronizer {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  puts [format "reset synchronizer at (%.1f, %.1f) um" [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+}
+
 # ---- Repeaters on the samples out ----
 # Each dout net of u_lane0 to u_lane2 runs 250 to 450 um to the east edge,
 # round the lanes, since only M7 is free over a lane. Placement estimates
