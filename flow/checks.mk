@@ -162,8 +162,9 @@ flat-timing: flat-views
 	$(call flat_run,,)
 
 # The lane's extracted SPEF without every other net, which must show as
-# loaded nets without parasitics. The flow's views are taken, else those
-# of the lane's signoff run.
+# loaded nets without parasitics, and its netlist with one scan flop's SE
+# pin left floating, which must show in functional mode. The flow's views
+# are taken, else those of the lane's signoff run.
 flat-timing-bad:
 	mkdir -p $(CHECKS)/bad/txeq_lane
 	for corner in SS FF; do \
@@ -173,7 +174,7 @@ flat-timing-bad:
 	    netlist=$(LANE_SIGNOFF)/layout/final.v; spef=$(LANE_SIGNOFF)/parasitics/$$corner.spef; \
 	  fi; \
 	  test -f $$netlist && test -f $$spef || { echo "FLAT FAIL: no extracted lane views"; exit 1; }; \
-	  cp $$netlist $(CHECKS)/bad/txeq_lane/flat.v; \
+	  sed '0,/\.SE([^)]*)/s//.SE(bad_free_scan_enable)/' $$netlist > $(CHECKS)/bad/txeq_lane/flat.v; \
 	  awk '/^\*D_NET/ { net++; skip = (net % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
 	    $$spef > $(CHECKS)/bad/txeq_lane/flat_$$corner.spef; \
 	done

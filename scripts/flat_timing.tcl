@@ -134,6 +134,28 @@ if {$mode eq "shift"} {
 # ---- Checks ----
 set faults 0
 
+# In functional mode scan_en holds every scan flop's SE at 0, so no SI pin
+# is observed, and the scan links are timed in shift mode alone. The SDCs
+# time the scan ports in functional mode only so that the flow repairs them
+# while scan_en is released. The constant is confirmed at each SE pin before
+# the SI pins are set false.
+if {$mode eq "func"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  set free {}
+  foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      lappend free [get_full_name $pin]
+    }
+  }
+  if {[llength $scan_flops] == 0 || [llength $free] > 0} {
+    puts "MISS [llength $free] of [llength $scan_flops] scan flops without SE held at 0, first [lrange $free 0 3]"
+    incr faults
+  } else {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+    puts "scan flops: [llength $scan_flops] with SE held at 0, SI pins not timed in func"
+  }
+}
+
 with_output_to_variable setup_text { check_setup -verbose }
 if {[string trim $setup_text] ne ""} {
   set handle [open $out_dir/flat_${mode}_${corner}_check_setup.txt w]
