@@ -52,9 +52,12 @@ opt_clean
 # recoding is left out: it renamed the state registers of four top units,
 # and sign-off's rtl check could then pair 57 registers with none of the
 # RTL's (run 009). The lane has no FSM that Yosys extracts.
-synth -top $top -nofsm -run :fine
+# Flops are kept out of ROM read ports (-nordff). The memory pass turns the
+# solver's entry table into ROMs and moved their address registers behind
+# them, as flops that match no register of the RTL.
+synth -top $top -nofsm -nordff -run :fine
 keep_hierarchy
-synth -top $top -flatten -nofsm -noabc -run coarse:fine \
+synth -top $top -flatten -nofsm -nordff -noabc -run coarse:fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -nofsm -noabc -run fine:check \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
