@@ -47,6 +47,14 @@ memory_collect
 memory_map
 opt_clean
 
+# Register outputs of the top get an attribute of their own, so that a net
+# which is also a register keeps the register's name. The words of register
+# arrays have no hdlname, and the solver's multiplier named two of them
+# after the sum they feed. The signed-off lane is left as it was built.
+if {$level eq "txeq_top"} {
+  setattr -set register_output 1 t:\$dff %co w:* %i
+}
+
 # ---- Generic synthesis ----
 # Every unit keeps its own module, so its cells keep the unit's name. FSM
 # recoding is left out: it renamed the state registers of four top units,
