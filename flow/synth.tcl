@@ -50,7 +50,7 @@ opt_clean
 # Register outputs of the top get an attribute of their own, so that a net
 # which is also a register keeps the register's name. The words of register
 # arrays have no hdlname, and the solver's multiplier named two of them
-# after the sum they feed. The signed-off lane is left as it was built.
+# after the sum they feed (run 010). The signed-off lane is left as built.
 if {$level eq "txeq_top"} {
   setattr -set register_output 1 t:\$dff %co w:* %i
 }
@@ -62,7 +62,7 @@ if {$level eq "txeq_top"} {
 # RTL's (run 009). The lane has no FSM that Yosys extracts.
 # Flops are kept out of ROM read ports (-nordff). The memory pass turns the
 # solver's entry table into ROMs and moved their address registers behind
-# them, as flops that match no register of the RTL.
+# them, as flops that match no register of the RTL (run 010).
 synth -top $top -nofsm -nordff -run :fine
 keep_hierarchy
 synth -top $top -flatten -nofsm -nordff -noabc -run coarse:fine \

@@ -398,6 +398,17 @@ are listed below the table.
      - 2 router; 1 in sign-off
      - --
      - 94,716 core
+   * - 010
+     - top
+     - 03aa5a1
+     - synthesis with -nordff and named register outputs, floorplan; sign-off --only rtl: passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 41,477
+     - 5,526.4 cells
 
 The records:
 
@@ -410,6 +421,7 @@ The records:
 - ``007-integration-checks.rst``: the first whole sign-off of the lane, its IR feed points and the own checks.
 - ``008-revb-eco-lane.rst``: revision B of the lane by ECO round, its sign-off and the touched-share check.
 - ``009-top-routed.rst``: the routed top, its first whole sign-off run, the causes of its failures, repair on extracted routes and the repeaters on the samples out.
+- ``010-top-register-names.rst``: where synthesis hid the names of 38 solver registers, and the fix that lets the rtl check pass.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -54,8 +54,9 @@ A `signoff run --only` of 17 checks on it passed 12 (structure, crossings
 and levels among them) and failed on that setup miss, 52 pins over the slew
 limit, static IR drop at the top's SRAMs (3.28% VDD, 3.97% VSS against 2%),
 one router marker at the ceded quarter's corner, and the goals, whose bench
-figures a run without the bench does not measure. The rtl check (run 009f)
-cannot pair 38 solver registers.
+figures a run without the bench does not measure. The rtl check passes on
+the top as synthesis now builds it (run 010), which keeps the names of the
+38 solver registers that it could not pair on run 009f.
 DRC, LVS, the bench and the other function checks passed on 009a and were
 not rerun. Each open item is listed in `signoff/pending`. Records:
 `runs/009-top-routed.rst`.
