@@ -518,6 +518,52 @@ if {$level eq "txeq_top"} {
     estimate_parasitics -placement
     set skews [lane_skews $top_clock_pins $lane_pins $lane_insertion]
   }
+
+  # ---- Port registers ----
+  # The port budgets count from the mean arrival at the port registers, and
+  # each must lie within 30 ps of it. The tree builder left the reset
+  # synchronizer 40 ps late on a long leaf in run 009g, and 53 ps early
+  # beside the root once it was moved there. A port register that leads the
+  # mean at SS by more than 15 ps gets delay buffers in front of its clock
+  # pin, one for each 26 ps of lead.
+  set port_pins {}
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend port_pins [get_full_name $pin]
+    }
+  }
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      lappend port_pins [get_full_name $clock_pin]
+    }
+  }
+  set port_pins [lmap name [lsort -unique $port_pins] {
+    if {[get_property [get_cells -of_objects [get_pins $name]] ref_name] in [concat txeq_lane $macros($level)]} continue
+    if {"dfe_clk" ni [lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]} continue
+    set name
+  }]
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap name $port_pins {get_property [get_pins $name] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "port registers: %d, arrival %.1f / %.1f / %.1f ps at SS" [llength $port_pins] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    set early 0
+    foreach name $port_pins arrival $arrivals {
+      set lead [expr {$mean - $arrival}]
+      if {$lead <= 15} continue
+      incr early
+      set count [expr {max(1, round($lead / 26.0))}]
+      for {set k 0} {$k < $count} {incr k} {
+        set net [get_nets -of_objects [get_pins $name]]
+        insert_buffer -buffer_cell $delay_buffer -net [get_full_name $net] -load_pins $name \
+          -buffer_name clkbuf_port_delay_${round}_${early}_$k
+      }
+      puts [format "%s led the mean by %.1f ps, %d delay buffers" $name $lead $count]
+    }
+    if {!$early} break
+    estimate_parasitics -placement
+  }
 }
 
 set_placement_padding -global -left 1 -right 1
