@@ -21,6 +21,15 @@ export PDN_M7_PITCH  = 10.8
 export PDN_PIN_LAYER = M7
 export SRAM_PITCH    = 2.7
 
+# The covariance banks get a grid of their own, with denser M5 and M6
+# straps and a ring that carries the M6 straps out to the M7 straps west of
+# the banks (flow/pdn.tcl gives the reason).
+export BANK_CELLS       = fakeram_32x46
+export BANK_M5_PITCH    = 1.35
+export BANK_M6_PITCH    = 0.9
+export BANK_RING_OFFSET = 2.3
+export BANK_HALO        = 3.0
+
 # ---- Placement ----
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS   = 9
