@@ -400,7 +400,7 @@ are listed below the table.
      - 94,716 core
    * - 010
      - top
-     - d4fdd25
+     - 334e425
      - synthesis with -nordff and named register outputs, floorplan; sign-off --only rtl: passed
      - --
      - --
