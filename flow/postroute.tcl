@@ -94,6 +94,177 @@ if {[llength $held] > 0} {
 }
 
 remove_fillers
+
+# ---- Repeaters along long routes ----
+# The margin above the lane row is full, so the router takes some nets from
+# u_lane2 and u_lane3 to u_covacc round the lanes. One ran 410 um for 71 um
+# between its pins and reached 1.3 ns of slew (run 011a), and repair,
+# which estimates each net in a straight line, left all 52 such pins. Each
+# net with one load over the slew limit gets repeaters every REPEATER_PITCH
+# um along its routed path instead.
+proc route_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        lappend segments [concat $last $point]
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                          $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    }
+  }
+  return $segments
+}
+
+# Shortest path along the route between the points nearest two pins, with
+# vias and T-junctions joining the segments.
+proc route_path {segments from to} {
+  set nodes {}
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    dict set nodes "$x0 $y0" 1
+    dict set nodes "$x1 $y1" 1
+  }
+  set nodes [dict keys $nodes]
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on {}
+    foreach node $nodes {
+      lassign $node x y
+      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)
+          && ($x - $x0) * ($y1 - $y0) == ($y - $y0) * ($x1 - $x0)} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
+      }
+    }
+    set on [lsort -real -index 0 $on]
+    for {set k 1} {$k < [llength $on]} {incr k} {
+      lassign [lindex $on [expr {$k - 1}]] da a
+      lassign [lindex $on $k] db b
+      dict lappend edges $a [list $b [expr {$db - $da}]]
+      dict lappend edges $b [list $a [expr {$db - $da}]]
+    }
+  }
+  foreach end {from to} {
+    lassign [set $end] px py
+    set best ""
+    foreach node $nodes {
+      lassign $node x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    set $end $best
+  }
+  set distance [dict create $from 0]
+  set previous [dict create]
+  set open [list $from]
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {$node eq $to} break
+    if {![dict exists $edges $node]} continue
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  if {![dict exists $distance $to]} {
+    return {}
+  }
+  set path [list $to]
+  while {[lindex $path 0] ne $from} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  return $path
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set long_routes 0
+set route_repeaters 0
+if {[info exists ::env(REPEATER_PITCH)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {$::env(REPEATER_PITCH) * $dbu}]
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  set done {}
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} continue
+    set load [$block findITerm $pin_name]
+    if {$load eq "NULL"} continue
+    set net [$load getNet]
+    if {$net eq "NULL" || [$net getName] in $done} continue
+    lappend done [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    set path [route_path [route_segments $net] [pin_centre $driver] [pin_centre $load]]
+    if {[llength $path] < 2} {
+      puts "long route [$net getName]: no path between its pins"
+      continue
+    }
+
+    # Points every pitch along the path, from the driver, none within a
+    # third of a pitch of the load.
+    set points {}
+    set walked 0.0
+    set at $pitch
+    for {set k 1} {$k < [llength $path]} {incr k} {
+      lassign [lindex $path [expr {$k - 1}]] ax ay
+      lassign [lindex $path $k] bx by
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      while {$length > 0 && $walked + $length >= $at} {
+        set t [expr {($at - $walked) / double($length)}]
+        lappend points [list [expr {($ax + $t * ($bx - $ax)) / $dbu}] [expr {($ay + $t * ($by - $ay)) / $dbu}]]
+        set at [expr {$at + $pitch}]
+      }
+      set walked [expr {$walked + $length}]
+    }
+    if {[llength $points] && $walked - ($at - $pitch) < $pitch / 3.0} {
+      set points [lrange $points 0 end-1]
+    }
+    puts [format "long route %s: %.0f um routed, %d repeaters" [$net getName] [expr {$walked / $dbu}] [llength $points]]
+    incr long_routes
+
+    # Inserted from the load back to the driver, each driving the last.
+    set target $load
+    for {set k [expr {[llength $points] - 1}]} {$k >= 0} {incr k -1} {
+      lassign [lindex $points $k] x y
+      set load_pin [[$target getInst] getName]/[[$target getMTerm] getName]
+      insert_buffer -buffer_cell $::env(REPEATER_CELL) -load_pins [get_pins $load_pin] \
+        -location [list $x $y] -buffer_name route_repeater
+      set target [[[[$target getNet] getFirstOutput] getInst] findITerm A]
+      incr route_repeaters
+    }
+  }
+  puts "long routes: $long_routes nets, $route_repeaters repeaters"
+}
+
 lower_input_hold
 repair_design {*}$repair_design_args
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
