@@ -526,6 +526,9 @@ if {$level eq "txeq_top"} {
   # beside the root once it was moved there. A port register that leads the
   # mean at SS by more than 15 ps gets delay buffers in front of its clock
   # pin, one for each 26 ps of lead.
+  # Port registers are found in functional mode, since scan_en reaches every
+  # scan flop while it is released.
+  set_case_analysis 0 [get_ports scan_en]
   set port_pins {}
   foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {![$pin is_top_level_port]} {
@@ -543,6 +546,10 @@ if {$level eq "txeq_top"} {
     if {"dfe_clk" ni [lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]} continue
     set name
   }]
+  unset_case_analysis [get_ports scan_en]
+  if {[llength $port_pins] == 0 || [llength $port_pins] > 100} {
+    utl::error FLW 13 "[llength $port_pins] port registers of dfe_clk"
+  }
   for {set round 0} {$round < 4} {incr round} {
     set arrivals [lmap name $port_pins {get_property [get_pins $name] arrival_max_rise}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
