@@ -87,10 +87,21 @@ foreach net [$block getNets] {
 }
 
 # The repeaters on the samples out are held through placement and the tree,
-# so that repair keeps their spacing. Once routed they may be resized.
+# so that repair keeps their spacing. Once routed they may be resized, and
+# each is swapped to SLVT, which keeps its footprint and its wires. The
+# samples out are the top's longest paths, and each round of repair here
+# left some 13 to 35 ps short after its reroute (runs 009g, 011a, 011b).
+# On 011b the swap of 463 repeaters took the worst of them from -12.9 to
+# +17.9 ps, for 1% of the cells in SLVT.
 set held [get_cells -quiet repeater_*]
 if {[llength $held] > 0} {
   unset_dont_touch $held
+  foreach cell $held {
+    set master [get_property $cell ref_name]
+    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} {
+      replace_cell $cell $fast
+    }
+  }
 }
 
 remove_fillers
