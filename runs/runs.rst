@@ -409,6 +409,28 @@ are listed below the table.
      - --
      - 41,477
      - 5,526.4 cells
+   * - 011a
+     - top
+     - 479525f
+     - 009g through a second repair round on its extracted routes, finish, GDS; sign-off --only: 12 passed
+     - -0.7 (SS, extracted)
+     - -0.7
+     - +2.9 (FF)
+     - 0
+     - 0 router
+     - --
+     - 94,716 core
+   * - 011b
+     - top
+     - 446e664
+     - 011a through a third round with repeaters along long routes, finish, GDS; sign-off --only: slew and routing pass
+     - -12.9 (SS, extracted)
+     - -12.9
+     - +2.7 (FF)
+     - 0
+     - 0 router
+     - --
+     - 94,716 core
 
 The records:
 
@@ -422,6 +444,7 @@ The records:
 - ``008-revb-eco-lane.rst``: revision B of the lane by ECO round, its sign-off and the touched-share check.
 - ``009-top-routed.rst``: the routed top, its first whole sign-off run, the causes of its failures, repair on extracted routes and the repeaters on the samples out.
 - ``010-top-register-names.rst``: where synthesis hid the names of 38 solver registers, and the fix that lets the rtl check pass.
+- ``011-top-closure.rst``: repair rounds on the routed top, repeaters along long routes, port register clocks, the banks' grid and the rebuilt top.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.
