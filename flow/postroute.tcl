@@ -39,6 +39,26 @@ foreach pattern $dont_use {
 set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 
+# The repeaters on the samples out are held through placement and the tree,
+# so that repair keeps their spacing. Once routed they may be resized, and
+# each is swapped to SLVT, which keeps its footprint and its wires. The
+# samples out are the top's longest paths, and each round of repair here
+# left some 13 to 35 ps short after its reroute (runs 009g, 011a, 011b).
+# On 011b the swap of 463 repeaters took the worst of them from -12.9 to
+# +17.9 ps, for 1% of the cells in SLVT. The swap comes before any
+# parasitics are read, since a swap after them left the estimator
+# inconsistent for the buffers inserted next (EST-0104).
+set held [get_cells -quiet repeater_*]
+if {[llength $held] > 0} {
+  unset_dont_touch $held
+  foreach cell $held {
+    set master [get_property $cell ref_name]
+    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} {
+      replace_cell $cell $fast
+    }
+  }
+}
+
 # New and changed nets are estimated from their placement, every other net
 # keeps its extracted parasitics.
 estimate_parasitics -placement
@@ -83,24 +103,6 @@ set net_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set net_before [$net getName] [net_pins $net]
-  }
-}
-
-# The repeaters on the samples out are held through placement and the tree,
-# so that repair keeps their spacing. Once routed they may be resized, and
-# each is swapped to SLVT, which keeps its footprint and its wires. The
-# samples out are the top's longest paths, and each round of repair here
-# left some 13 to 35 ps short after its reroute (runs 009g, 011a, 011b).
-# On 011b the swap of 463 repeaters took the worst of them from -12.9 to
-# +17.9 ps, for 1% of the cells in SLVT.
-set held [get_cells -quiet repeater_*]
-if {[llength $held] > 0} {
-  unset_dont_touch $held
-  foreach cell $held {
-    set master [get_property $cell ref_name]
-    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} {
-      replace_cell $cell $fast
-    }
   }
 }
 
