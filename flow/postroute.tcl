@@ -297,6 +297,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -355,9 +356,26 @@ set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustme
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/${stage_out}_congestion.rpt \
   {*}$global_route_args
 
-utl::teeStringBegin
-detailed_route -output_drc $build_dir/${stage_out}_drc.rpt -verbose 1
-set drt_log [utl::teeStringEnd]
+# The detailed router can stop on a pin without an access point on a net
+# that was not changed (DRT-1231, run 011c). That net loses its wires too,
+# and the route is run again.
+set drt_log ""
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/${stage_out}_drc.rpt -verbose 1} message]
+  append drt_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $drt_log -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  puts "detailed route stopped at $pin_name, its net [[$iterm getNet] getName] is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  set drt_log ""
+}
 set violations unknown
 foreach line [split $drt_log \n] {
   regexp {Number of violations = (\d+)} $line -> violations
