@@ -68,6 +68,39 @@ if {[info exists ::env(ECO_MODE)]} {
   exit
 }
 
+# ---- Outputs of the round ----
+# Read in a session of its own from the round's database, as sign-off reads
+# it. ASAP7 has one set of extraction rules, so every corner reads one SPEF.
+if {[info exists ::env(ECO_FINISH)]} {
+  read_kit SS
+  read_db $round_dir/final.odb
+  set block [ord::get_db_block]
+  check_supplies routed
+
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error ECO 9 "[llength $open] nets without wires, first [lrange $open 0 4]"
+  }
+
+  write_def     $round_dir/final.def
+  write_verilog $round_dir/final.v
+  source $platform_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $round_dir/SS.spef
+  foreach corner {FF TT} {
+    file delete $round_dir/$corner.spef
+    file copy $round_dir/SS.spef $round_dir/$corner.spef
+  }
+  exit
+}
+
 # Times the given database in func and shift at SS and FF, and returns the
 # figures as a dict keyed by mode, corner and check.
 proc time_database {odb spef_dir tag} {
@@ -209,8 +242,20 @@ set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
 
 remove_fillers
+
+# The resizer needs the incremental global route started, or it stops on
+# its first swap (a segmentation fault in the router's callback).
 global_route -start_incremental
+
+# Vt swaps are tried first, because a round of swaps alone needs no
+# detailed route (see Fill). At the top that route runs over the whole die
+# and needs about 20 GB, so sizing and buffers follow only for paths that
+# still fail.
 if {$setup_fails > 0} {
+  repair_timing -setup -setup_margin [dict get $margin setup] -sequence vt_swap -verbose
+  puts [format "round %s of %s: setup %.1f ps after Vt swaps" $round $level [worst_slack -max]]
+}
+if {$setup_fails > 0 && [worst_slack -max] < 0} {
   repair_timing -setup -setup_margin [dict get $margin setup] -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_utilization 70 -verbose
 }
@@ -221,12 +266,19 @@ if {$hold_fails > 0} {
 
 # ---- Legalize ----
 # Untouched cells are held LOCKED, so that only new and resized cells move,
-# and get their status back after.
+# and get their status back after. Vt swaps keep the footprint and are held
+# too. Left free, a few of them were moved in the top's trial, and their
+# nets then needed a detailed route of the whole die.
+proc family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master ""
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $snapshot $name]
+      && [family [lindex [dict get $snapshot $name] 0]] eq [family [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -249,9 +301,7 @@ dict for {name was} $snapshot {
   set now [[$inst getMaster] getName]
   lassign [$inst getOrigin] now_x now_y
   if {$now ne $master} {
-    set family_before [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]
-    set family_after  [regsub {_ASAP7_75t_(L|R|SL)$} $now ""]
-    lappend rows [list $name $master $now [expr {$family_before eq $family_after ? "vt_swap" : "resize"}]]
+    lappend rows [list $name $master $now [expr {[family $master] eq [family $now] ? "vt_swap" : "resize"}]]
   } elseif {$now_x != $x || $now_y != $y} {
     lappend rows [list $name $master $now move]
   }
@@ -310,7 +360,13 @@ dict for {name net} $nets {
   }
 }
 puts "round $round of $level: [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $round_dir/route_congestion.rpt
+
+# The incremental global route ends only when a net lost its wires. It then
+# guides the detailed router over those nets and over the nets of swapped
+# cells, whose wires the resizer took off.
+if {[dict size $nets] > 0} {
+  global_route -end_incremental -congestion_report_file $round_dir/route_congestion.rpt
+}
 
 # The detailed router can stop with DRT-1231 on a pin of an untouched
 # net, which then loses its wires too before the next attempt. After three
@@ -359,20 +415,39 @@ while {[dict size $nets] > 0} {
 }
 
 # ---- Fill ----
-set fillers {}
-foreach vt [concat $vt_names $repair_vt] {
-  set tag [dict get $vt_lef_tag $vt]
-  lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+# The resizer takes the wires off the nets of every cell that it swaps, even
+# in place (375 nets of the top's trial). A round of Vt swaps alone therefore
+# makes its swaps again on the start database, read apart, which keeps its
+# wires and fill, and that copy is the round's database.
+set swaps_alone [expr {[dict size $nets] == 0 && [llength [lsearch -all -inline -not -index 3 $rows vt_swap]] == 0}]
+if {$swaps_alone} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $start_odb
+  set copy_block [[$copy getChip] getBlock]
+  foreach row $rows {
+    lassign $row name before after action
+    if {![[$copy_block findInst $name] swapMaster [$copy findMaster $after]]} {
+      utl::error ECO 10 "$name could not be swapped to $after"
+    }
+  }
+  odb::write_db $copy $round_dir/final.odb
+  puts "round $round of $level: [llength $rows] Vt swaps made on the start database"
+} else {
+  set fillers {}
+  foreach vt [concat $vt_names $repair_vt] {
+    set tag [dict get $vt_lef_tag $vt]
+    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  write_db $round_dir/final.odb
 }
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supplies routed
 
 # ---- Outputs ----
-write_db      $round_dir/final.odb
-write_def     $round_dir/final.def
-write_verilog $round_dir/final.v
+set ::env(ECO_FINISH) 1
+exec openroad -no_init -exit -threads $threads eco/round.tcl >@ stdout 2>@ stderr
+unset ::env(ECO_FINISH)
 
 set handle [open $touched w]
 puts $handle [join $header \n]
@@ -380,17 +455,6 @@ foreach row [lsort -index 0 $rows] {
   puts $handle [join $row " "]
 }
 close $handle
-
-# ---- Extraction ----
-# ASAP7 has one set of extraction rules, so every corner reads one SPEF.
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $round_dir/SS.spef
-foreach corner {FF TT} {
-  file delete $round_dir/$corner.spef
-  file copy $round_dir/SS.spef $round_dir/$corner.spef
-}
 
 # ---- Timing after ----
 set after [time_database $round_dir/final.odb $round_dir after]
