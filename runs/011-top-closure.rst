@@ -146,3 +146,34 @@ stage's database the own script reads 6.8 mV (0.97%) on VDD and 8.2 mV
 rebuilt the same way. Over the banks and their rings the grid takes 13% of
 the M5 tracks (4% before) and 55% of the M6 tracks (7% before), where the
 rows end at the banks' east halo. Sign-off's drop is measured on 011c.
+
+6. Revision B trial on 011a
+---------------------------
+
+The top's revision B round ran for the first time on 011a, to learn early
+whether the 3% of instances suffices. It is a trial only: 011a is not
+revision A's final database, and its touched list is not committed.
+
+At 986.43 ps, 40 endpoints failed setup at SS before the round (worst
+-31.6 ps, TNS -539.3 ps), the same 40 that lie under +30.8 ps at 1,017.25
+ps: 32 samples out of ``u_lane0`` and ``u_lane1`` through their repeaters,
+and eight inputs of ``u_lane3`` through their long-wire buffers. The round
+as committed before sized and swapped 241 cells, 84 of them upsizes, which
+took 173 nets into a detailed route of the whole die. It reached 20 GB and
+was stopped after 29 minutes. The round now swaps Vt first and sizes only
+where a path still fails. Since the resizer takes the wires off each cell's
+nets when it swaps it, a round of swaps alone repeats them on a copy of the
+start database, which keeps every wire and the fill, and the round stops on
+a signal net left without wires.
+
+::
+
+    func SS: setup +3.0 ps, hold +21.9 ps; func FF: setup +183.8 ps, hold +2.9 ps
+    ECO PASS: 248 cells touched of 46,036 (0.54%, limit 3%), SLVT 0.92% (limit 28%)
+
+``signoff run signoff/txeq_top_revb.toml --only slack,electrical`` passed
+slack (setup +2.97 ps, hold +2.89 ps) and failed electrical on 011a's 52
+slew pins. The 248 swaps were 191 repeaters on the samples out, 47
+long-wire buffers and 10 others. Since the repair stage now swaps those
+repeaters to SLVT in revision A already (section 2), revision B will need
+sizing there, and with it a detailed route of the changed nets.
