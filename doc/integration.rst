@@ -134,7 +134,7 @@ The block takes two clocks, which are asynchronous to each other.
 ===========  ===============================  ===========  =======  ========================
 Clock        Frequency                        Shift mode   Edge     Insertion delay, top
 ===========  ===============================  ===========  =======  ========================
-``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     559.0 ps SS, 412.8 TT, 328.4 FF
+``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     553.7 ps SS, 408.6 TT, 325.1 FF
 ``hclk``     250 MHz                          100 MHz      south    70.7 ps SS, 51.9 TT, 41.5 FF
 ===========  ===============================  ===========  =======  ========================
 
@@ -175,11 +175,12 @@ because the trunk is mostly wire and slows less from FF to SS than the
 top's buffers (*TXEQ specification*, section 7.6). ``hclk`` drives only the
 top's 95 slave flops on a tree of its own.
 
-The insertion delays in the table above are the mean clock arrival at the
-top's registers in the sign-off run of the first routed top (run 009a),
-which is not yet signed off, so they can still change. Its lane pins were
-clocked at 303.8 to 358.0 ps at SS and 176.9 to 231.8 ps at FF, against a
-mean of 594.0 and 349.3 ps at the top's port registers (``make targets``).
+The insertion delay of ``dfe_clk`` in the table above is the mean clock
+arrival at the top's flops in the final report of the signed-off top (run
+011c), and that of ``hclk`` comes from the first routed top (run 009a). In
+011c the lane pins were clocked at 300.5 to 355.1 ps at SS and 172.5 to
+228.3 ps at FF, against a mean of 614.7 and 360.2 ps at the top's port
+registers (``make targets``).
 
 2.4 Resets
 ----------
@@ -299,13 +300,13 @@ Figure                              Value
 ==================================  ==============================================
 M7 strap pitch (feed-point pitch)   10.8 um
 lane power at the workload          27.5 mW, estimate (lane sign-off)
-top level at the workload           25.9 mW, estimate (run 009a), with the lanes
-                                    counted only as their Liberty views state
+whole block at the workload         135.5 mW, estimate (run 011c), each lane
+                                    counted with the 27.5 mW of its own run
 static drop in a lane               0.89% VDD (6.24 mV), 0.87% VSS (6.09 mV),
                                     worst at the transmit capture SRAM
-static drop in the top              4.18% VDD, 4.93% VSS at the covariance SRAMs
-                                    (run 009a, over the 2% share; open)
-sum of the two, worst rail          5.80% on VSS (run 009a, over 3%; open)
+static drop in the top              1.51% VDD, 1.53% VSS, worst over the lanes
+                                    (run 011c)
+sum of the two, worst rail          2.405% on VSS (run 011c, limit 3%)
 ==================================  ==============================================
 
 

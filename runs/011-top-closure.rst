@@ -177,3 +177,114 @@ slew pins. The 248 swaps were 191 repeaters on the samples out, 47
 long-wire buffers and 10 others. Since the repair stage now swaps those
 repeaters to SLVT in revision A already (section 2), revision B will need
 sizing there, and with it a detailed route of the changed nets.
+
+7. The rebuilt top (011c)
+-------------------------
+
+Run 011c builds the top from synthesis with the committed flow at commit
+f1e00a2, 8 threads: the synthesis of run 010, the banks' grid, the moved
+reset synchronizer and the port registers' delay buffers, and two repair
+rounds on extracted routes with repeaters along long routes and the
+samples out's repeaters in SLVT. Its first repair round inserted 138
+repeaters on 33 long routes. Its detailed route stopped twice on a pin
+without an access point (DRT-1231 on the SE pin of
+``u_covacc/g_unit[1].u_cmac/carry_q[0][22]_reg``, whose net had not
+changed). The stage routed that net again and ran once more, and ended with
+339 markers, mostly on M1 and M2 round gated clock nets of the solver and
+the clock root's delay buffers. The second round routed every net with a
+marker again, and its detailed route ended clean.
+
+::
+
+    extracted SS: setup WNS -150.2 ps, hold WNS 6.8 ps        (round 1, before repair)
+    long routes: 33 nets, 138 repeaters
+    postroute: 482 cells new or resized, 859 nets rerouted
+    extracted SS: setup WNS 12.4 ps, hold WNS 18.2 ps         (round 2, before repair)
+    extracted FF: setup WNS 205.4 ps, hold WNS 6.0 ps
+    postroute: 83 cells new or resized, 386 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+
+================================  ==========  ==========
+Figure                            009g        011c
+================================  ==========  ==========
+cells after placement             43,063      42,488
+placement global route, setup     -167.1      -292.3
+hold buffers at the tree          1,517       1,200
+setup after the tree, SS (ps)     -17.3       -5.9
+routing stage estimate, setup SS  -42.8       -75.2
+setup SS / TT / FF (ps)           -35.8 /     +26.2 /
+                                  +101.6 /    +142.3 /
+                                  +181.7      +203.6
+hold SS / TT / FF (ps)            +21.9 /     +18.2 /
+                                  +11.3 /     +10.3 /
+                                  +2.9        +4.5
+endpoints under +30.8 ps at SS    53          1
+router markers                    2           0
+================================  ==========  ==========
+
+The figures of 011c come from its stage reports and its final report. The
+placement stage's global route estimate is worse than 009f's, since it
+routes the banks' denser grid and the long routes round the lanes without
+the repeaters that the repair stage adds later.
+
+8. Sign-off of 011c
+-------------------
+
+``signoff run signoff/txeq_top.toml -j 8 --record`` on 011c, with the lane
+run of 007e beside it, at commit c6a1d01, took 22 min 7 s:
+
+::
+
+    PASS  slack        42 of 42 items passed, 95 s
+    PASS  electrical   13 of 13 items passed, 94 s
+    PASS  ir           2 of 2 items passed, 569 s
+    PASS  rtl          7 of 7 items passed, 565 s
+    PASS  drc          3 of 3 items passed, 1282 s
+    SIGNOFF PASS txeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ====================================
+Figure (sign-off run of 011c)       Value
+==================================  ====================================
+worst setup, SS                     +26.2 ps, ``din_data[96]`` into
+                                    ``u_lane3``
+worst hold, FF                      +4.5 ps
+slew, worst pin at SS               300.3 ps (limit 320), 0 pins over
+port skew, ``dfe_clk`` at SS        22.4 ps (limit 50.9)
+static IR drop                      1.51% VDD, 1.53% VSS, over the lanes
+routing                             0 violations, 0 of 45,780 nets open
+DRC, LVS                            258 rules pass; LVS passes
+mutants                             27 of 30 and 17 of 20 caught
+power at the workload, TT           135.5 mW, lanes at 27.5 mW each
+==================================  ====================================
+
+The project's checks on 011c, run one by one in its build folder:
+
+=================  ==============================================================
+Check              Result on run 011c
+=================  ==============================================================
+``targets``        TARGETS PASS at SS and FF: port registers of ``dfe_clk``
+                   9.0 ps from the mean at SS, 5.7 ps at FF; SLVT 1.3%
+``ir-sum``         IRSUM PASS: VDD 0.891 + 1.508 = 2.399%, VSS 0.870 + 1.534 =
+                   2.405% (limit 3.0%)
+``pin-check``      PINS PASS with the pin order file written again from 011c;
+                   against the file of 009f it failed, since the pins move
+                   within their bands with the placement
+``scan-sim``       SCAN PASS: 9 chains, 2,930 shift cycles
+``xcheck``         XCHECK PASS: 5,233 ``dfe_clk`` cycles after reset, no unknown
+                   output
+``feed-points``    FEED PASS
+``flat-timing``    FLAT FAIL in func mode: setup -38.9 ps at SS (TNS -273.4 ps)
+                   on five ``din`` inputs of ``u_lane3``, and the port registers
+                   across the levels 48.6 ps from their mean at SS and 40.5 ps
+                   at FF (limit 30); hold +31.7 ps at SS and +8.7 ps at FF;
+                   shift mode passes at SS and FF
+=================  ==============================================================
+
+The worst setup path of sign-off, ``din_data[96]`` into ``u_lane3``, is
+also the worst of flat timing, where it misses. The top times it against
+the lane view's setup arc. Flat timing follows it into the lane, where the
+lane's input path holds five hold buffers and the first is driven through
+the lane pin's wire at 92 ps, and reads it 65 ps worse. The lane's flops
+are also clocked about 40 ps ahead of the top's, as the tree's lane balance
+sets, so the port registers across the levels lie 48.6 ps from their mean
+at SS, while the check allows 30. Both remain open.

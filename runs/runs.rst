@@ -431,6 +431,17 @@ are listed below the table.
      - 0 router
      - --
      - 94,716 core
+   * - 011c
+     - top
+     - f1e00a2, from synthesis
+     - placement to GDS with the fixes of runs 010 and 011, two repair rounds on extracted routes
+     - +26.2 (SS, extracted)
+     - 0.0
+     - +4.5 (FF)
+     - 0 at 12%
+     - 0 router
+     - 42,488 placed
+     - 94,716 core
 
 The records:
 

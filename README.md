@@ -17,7 +17,7 @@ reached later by timing ECO on revision A's routed databases.
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 009g, drawn from its GDS with the
+The picture shows the routed top of run 011c, drawn from its GDS with the
 four lanes merged in by `make LEVEL=txeq_top route-picture` (M7 straps in
 brown over the whole L, the notch at the northeast is ceded). The samples
 out of `u_lane1` and `u_lane2` run east on M6 (purple) in the margin below
@@ -39,33 +39,44 @@ signoff/txeq_lane.toml` on the routed lane of run 005d ended `SIGNOFF PASS
 txeq_lane: 28 passed` (sources at commit 3cd4296, 22 min 29 s at `-j 4`,
 figures in `runs/signoff.csv`).
 
-The top level is routed but not signed off. Run 009a routed the final top
-(frozen RTL, lane of run 005d) to GDS with no overflow and no router
-violations, and a whole `signoff run signoff/txeq_top.toml --record` on it
-ended `SIGNOFF FAIL txeq_top: 22 passed; failed: rtl, structure, crossings,
-ir, slack, electrical, levels` (45 min 37 s at `-j 4`, configuration and
-flow at commit 0f0f95a). The fixes found there went into the flow and the
-configuration: names kept through synthesis, a denser SRAM grid, port bands
-and repeaters for the samples out, and timing repair on the extracted
-routes. The top as the committed flow now builds it (run 009g, flow at
-commit 43630de) misses setup at SS by 35.8 ps on nine samples out of
-`u_lane1` and passes every other setup and every hold path (+2.9 ps at FF).
-A `signoff run --only` of 17 checks on it passed 12 (structure, crossings
-and levels among them) and failed on that setup miss, 52 pins over the slew
-limit, static IR drop at the top's SRAMs (3.28% VDD, 3.97% VSS against 2%),
-one router marker at the ceded quarter's corner, and the goals, whose bench
-figures a run without the bench does not measure. The rtl check passes on
-the top as synthesis now builds it (run 010), which keeps the names of the
-38 solver registers that it could not pair on run 009f.
-DRC, LVS, the bench and the other function checks passed on 009a and were
-not rerun. Each open item is listed in `signoff/pending`. Records:
-`runs/009-top-routed.rst`.
+The top level as the committed flow builds it is run 011c (flow at commit
+f1e00a2, 8 threads): setup +26.2 ps at SS, +142.3 TT, +203.6 FF and hold
++18.2 ps SS, +10.3 TT, +4.5 FF in its final report, no overflow and no
+router violation. A whole `signoff run signoff/txeq_top.toml -j 8 --record`
+on it, at commit c6a1d01, ended `SIGNOFF PASS txeq_top: 29 passed` (22 min
+7 s; not applicable: frozen, antenna, rebuilt, faults, record; figures in
+`runs/signoff.csv`). The top is signed off as a level, and the checks
+across the levels are not yet all met (below). It is the first top since
+the first routed one (run 009a, `SIGNOFF FAIL`, 22 passed) to be judged
+whole. The fixes between them are recorded in `runs/009-top-routed.rst`,
+`runs/010-top-register-names.rst` and `runs/011-top-closure.rst`: names
+kept through synthesis, a grid of their own for the covariance banks, port
+bands and repeaters for the samples out, the reset synchronizer among the
+top's registers and port registers balanced by the tree stage, and two
+repair rounds on the extracted routes with repeaters along the routes that
+run round the lanes.
+
+The project's own checks on 011c: targets (port registers 9.0 ps from the
+mean at SS, 5.7 ps at FF), pin-check (with the pin order file written again
+from 011c, since pins follow placement within their bands), scan-sim (9
+chains), xcheck and feed-points pass, and the IR sum of both levels is
+2.399% on VDD and 2.405% on VSS (limit 3%). Flat timing across the levels
+fails (`signoff/pending`): five `din` inputs of `u_lane3` miss setup at SS
+by up to 38.9 ps, though the top's own timing on the lane's views passes
+them, and the port registers across the levels lie 48.6 ps from their mean
+at SS (limit 30), since the tree clocks the lanes' flops 40 ps ahead of the
+top's on purpose. Hold passes across the levels at SS and FF, and shift
+mode passes.
 
 Revision B is under way. The lane's ECO round finds no failing path at
 986.43 ps, so revision B's lane is revision A's database unchanged, with
 setup +96.8 ps at SS in its own sign-off run (`runs/signoff.csv`). The
 checks that an unchanged database cannot feed are listed in
-`signoff/pending`. The top's ECO waits for a closed revision A.
+`signoff/pending`; the tool row was run again with `signoff` 1.6d and still
+stops the same way. The top's round was tried on run 011a, which is not
+revision A's final database: 248 Vt swaps (0.54% of the instances) met
+986.43 ps at SS by 3.0 ps. On 011c one endpoint lies under +30.8 ps at SS.
+The top's round on 011c has not been run.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -84,7 +95,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | bench, lane and top sign-off runs |
 | Update time of a chain | at most 6,000 cycles | 4,096 (revision B traffic 4,224) | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 42,298 / 166,450 synthesized | specification, section 9.5 (commit 231b115) |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,470 / 165,622 synthesized | specification, section 9.5; top as synthesized since run 010 |
 | Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, run 005d |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, run 005d |
 | Lane endpoints under +30.8 ps at SS (revision B) | fixable by ECO in 3% of instances | 0 | run 005d |
@@ -93,24 +104,26 @@ views (power, IR drop, SRAM paths) are estimates.
 | Lane utilization | 52% | 51.8% placed, 54.31% routed | run 005d, `make targets` (miss, see below) |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS, fed at the top's M7 crossings | lane sign-off run, run 007 |
 | Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
-| SLVT share | at most 28% of cells | 0% in the lane | lane sign-off run, `make targets` |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.3% in the top (run 011c) | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
-| Top coverage and mutants | as above | pass; 6 survivors listed | top sign-off run, run 009a |
-| Top setup, sign-off | 1,017.25 ps at SS, every corner | -35.8 ps SS (9 of 168 samples out), +101.6 TT, +181.7 FF (final report); -271.6 ps SS on run 009a | `signoff --only`, run 009g (miss) |
-| Top hold, sign-off | every corner | +21.9 ps SS, +11.3 TT, +2.9 FF | `signoff --only`, run 009g |
-| Top slew | at most 320 ps | 52 pins over at SS, worst 1,311 ps on a long wire into u_covacc | `signoff --only`, run 009g (miss) |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 28.7 / 2.0 ps (run 009a); clocks pass on run 009g | top sign-off runs |
-| Top IR drop | 2.0% of the 3% per rail | 3.28% VDD, 3.97% VSS at the covariance SRAMs; sum with the lane 4.17% / 4.84% (4.18% / 4.93% on run 009a) | `signoff --only` and `make ir-sum`, run 009f (miss) |
-| Top routing, DRC, LVS | clean | 0 overflow; 1 router marker at the notch corner (run 009g); DRC and LVS pass on run 009a | `signoff --only`, runs 009a and 009g (miss) |
-| Top power | estimate | 25.9 mW at the workload (TT) | top sign-off run, run 009a |
+| Top coverage and mutants | as above | pass; 27 of 30 and 17 of 20 caught | top sign-off run, run 011c |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | +26.2 ps SS (`din_data[96]` into `u_lane3`), +142.3 TT, +203.6 FF | top sign-off run and final report, run 011c |
+| Top hold, sign-off | every corner | +18.2 ps SS, +10.3 TT, +4.5 FF | top sign-off run and final report, run 011c |
+| Top slew | at most 320 ps | 0 pins over, worst 300.3 ps at SS | top sign-off run, run 011c |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 22.4 / 1.1 ps | top sign-off run, run 011c |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane 2.399% / 2.405% | top sign-off run and `make ir-sum`, run 011c |
+| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 011c |
+| Top power | estimate | 135.5 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 011c |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
-| Revision B | 1,013.76 MHz by ECO | lane: no path fails at 986.43 ps; top not started | runs/008-revb-eco-lane.rst |
+| Revision B | 1,013.76 MHz by ECO | lane: no path fails at 986.43 ps; top: 1 endpoint under +30.8 ps on run 011c, round not run (a trial on 011a met 986.43 ps with 0.54% of the instances touched) | runs/008-revb-eco-lane.rst, runs/011-top-closure.rst |
 
-The items that are not met are listed in `signoff/pending`. For the lane
-they are the utilization band of the targets script, missed by 0.31 points
-because hold repair after placement adds 1,541 buffers, and the checks
-across the levels that the top's misses above leave open (IR sum, flat
-timing). `make ci` passes (6 steps, see below).
+The items that are not met are listed in `signoff/pending`: the lane's
+utilization band of the targets script, missed by 0.31 points because hold
+repair after placement adds 1,541 buffers, flat timing across the levels
+(above), and the revision B checks that an unchanged lane cannot feed.
+`make signoff` from a clean checkout has not been run; its parts were run
+one by one on run 011c as listed above. `make ci` passes (6 steps, see
+below).
 
 ## Documents
 
