@@ -290,6 +290,11 @@ SDC of the mode. OpenSTA passes no rising edge through an ICG whose SE is
 held at 1, so in ``shift`` the constant is put on the SE pins of the scan
 flops, and the clock gates' SE follows ``scan_en`` as data.
 
+In ``func``, ``scan_en`` holds every scan flop's SE pin at 0, so no SI
+pin is observed and the scan links are timed in ``shift`` alone. The
+session confirms the constant at each SE pin and then sets the SI pins
+false. A scan flop whose SE pin is not held at 0 is a miss.
+
 A run passes when ``check_setup`` reports nothing, every net with a load
 carries parasitics, the worst setup and hold slacks are not negative, and
 in ``func`` the port register clocks of section 4.3 are within their limit.
@@ -422,6 +427,9 @@ Target                 Bad input                                       Result
                        thousandth scan flop tied low                   on 1 of 8 chains
 ``flat-timing-bad``    the lane's extracted SPEF without every other   16,364 loaded nets without parasitics in
                        net                                             all four runs, FLAT FAIL
+``flat-timing-bad``    the same, with the SE pin of one scan flop      in ``func``: 1 of 4,154 scan flops without
+                       left floating in the netlist (run 011)          SE held at 0, besides the nets above,
+                                                                       FLAT FAIL
 ``feed-points-bad``    both configurations with every source moved     lane 180 and top 610 points missing and as
                        5.4 um east                                     many off the straps on each rail, FEED FAIL
 ``ir-sum-bad``         the lane's report with its VDD drop set to      sum 3.991% on VDD, above 3%, IRSUM FAIL
@@ -441,8 +449,9 @@ newer``).
 ==========
 
 The table gives the results on the final routed lane (commit 7da7339), read
-with the views of its whole sign-off run, and on the routed tops of runs
-009a and 009f (run 009), each with the sign-off run made on it.
+with the views of its whole sign-off run, and on the routed top of run
+011c, the top signed off, with its whole sign-off run (earlier tops in
+parentheses).
 ``xcheck`` ran on the RTL with the lane's abort command.
 
 ==================  ===========  ==================================================================
@@ -455,20 +464,21 @@ Check               Level        Result
 ``targets``         lane         FAIL: utilization 54.31%; SLVT 0 of 33,258 cells, 2 SRAMs in R0
                                  or MY, 227 port registers within 21.6 ps (SS) and 14.2 ps (FF)
                                  of the mean, SRAM clocks 84 to 125 ps ahead of it at SS
-``targets``         top          FAIL: the 10 port registers of ``dfe_clk`` lie 34.6 ps (SS) and
-                                 34.7 ps (FF) from the mean arrival on 009f, 30.1 ps (SS) on 009a,
-                                 against 30; channels 2.25 to 10.94 um
+``targets``         top          PASS: the 10 port registers of ``dfe_clk`` lie 9.0 ps (SS) and
+                                 5.7 ps (FF) from the mean arrival (009f: 34.6 and 34.7 ps, against
+                                 30); SLVT 1.3%; channels 2.25 to 10.94 um
 ``scan-sim``        lane         PASS, 8 chains of 519 or 520 flops, 776 shift cycles
-``scan-sim``        top          PASS on 009a, chains 0 to 7 of 2,673 to 2,677 flops, chain 8 of 95
-                                 flops, 2,933 shift cycles
+``scan-sim``        top          PASS, 9 chains, 2,930 shift cycles (009a: 2,933)
 ``flat-timing``     lane         PASS: setup +128.2 ps at SS, hold +6.6 ps at FF, port registers
                                  as for ``targets``
-``flat-timing``     top          FAIL on 009f: func setup -159.5 ps at SS, hold -4.8 ps at FF in
-                                 both modes (009a: -264.9 ps and -6.4 ps)
-``feed-points``     both         PASS on 009a, 180 lane and 610 top points on each rail
-``ir-sum``          both         FAIL on 009f: 4.171% on VDD and 4.843% on VSS against 3% (009a:
-                                 5.070% and 5.799%)
-``pin-check``       both         PASS, lane of run 005d (243 pins) and top of 009f (489 pins)
+``flat-timing``     top          FAIL: func setup -38.9 ps at SS on five ``din`` inputs of
+                                 ``u_lane3``, port registers 48.6 ps (SS) and 40.5 ps (FF) from
+                                 their mean; hold +31.7 ps (SS) and +8.7 ps (FF); shift passes
+                                 (009f: -159.5 ps, hold -4.8 ps)
+``feed-points``     both         PASS, 180 lane and 610 top points on each rail
+``ir-sum``          both         PASS: 2.399% on VDD and 2.405% on VSS against 3% (009f: 4.171%
+                                 and 4.843%)
+``pin-check``       both         PASS, lane of run 005d (243 pins) and top of 011c (489 pins)
 ``eco-targets``     lane         PASS, revision B of run 008: 0 of 33,258 cells touched in one round,
                                  SLVT 0%
 ==================  ===========  ==================================================================
