@@ -288,3 +288,35 @@ the lane pin's wire at 92 ps, and reads it 65 ps worse. The lane's flops
 are also clocked about 40 ps ahead of the top's, as the tree's lane balance
 sets, so the port registers across the levels lie 48.6 ps from their mean
 at SS, while the check allows 30. Both remain open.
+
+9. Revision B of the top on 011c
+--------------------------------
+
+The top's round ran on 011c, revision A's signed-off database, with the
+parasitics of its sign-off run and the lane views of revision B (the
+lane's unchanged database), by ``make LEVEL=txeq_top eco`` at 8 threads in
+6 min 46 s. One endpoint failed at 986.43 ps, and Vt swaps alone met it,
+so no net was rerouted:
+
+::
+
+    before: func SS setup -4.6 ps 1 failing, hold 18.2 ps 0 failing
+    round 1 of txeq_top: setup 7.2 ps after Vt swaps
+    round 1 of txeq_top: 45 instances touched, 45 of them for the first time
+    round 1 of txeq_top: SLVT 646 of 45197 cells, 1.43%
+    after: func SS setup 7.0 ps 0 failing, hold 18.2 ps 0 failing
+    after: func FF setup 176.3 ps 0 failing, hold 4.5 ps 0 failing
+
+The 45 swaps are long-wire buffers (21), output and input port buffers
+(21), two repeaters along long routes and one placement buffer, all to
+SLVT. ``make LEVEL=txeq_top eco-targets`` passed: 45 of 45,197 cells
+touched (0.10%, limit 3%) and SLVT 1.43% (limit 28%). The list of the
+round is ``eco/touched/txeq_top_round1.txt``. ``make LEVEL=txeq_top
+handoff`` built the 11 views of revision A from 011c and passed its check.
+
+``signoff run signoff/txeq_top_revb.toml -j 8 --record``, with the lane's
+revision B run beside it, took 22 min 26 s. Frozen, slack (setup +7.0 ps
+at SS, hold +4.5 ps at FF), DRC, LVS, bench, mutants and the goals passed
+(touched 0.0996%), and it ended ``SIGNOFF OPEN txeq_top_revb (not signed
+off): 29 passed; open: levels``. Levels is open only because the lane's
+revision B run is OPEN on its tool row.

@@ -48,3 +48,21 @@ txeq_top,setup_slack_ns,0.026191
 txeq_top,synth_cells,41470
 txeq_top,timed_endpoints,21016
 txeq_top,wire_length_um,351737
+txeq_top_revb,bench_latency_cycles,9
+txeq_top_revb,bench_latency_spread_cycles,0
+txeq_top_revb,bench_samples_per_cycle,1
+txeq_top_revb,bench_update_cycles,4096
+txeq_top_revb,cell_area_um2,5908.36
+txeq_top_revb,core_area_um2,94716.3
+txeq_top_revb,die_area_um2,96132.4
+txeq_top_revb,excepted_endpoints,336
+txeq_top_revb,exceptions,14
+txeq_top_revb,hold_slack_ns,0.004468
+txeq_top_revb,max_delays_ns,0.986426
+txeq_top_revb,period_ns,0.986426
+txeq_top_revb,power_mw,138.304
+txeq_top_revb,setup_slack_ns,0.006994
+txeq_top_revb,synth_cells,41470
+txeq_top_revb,timed_endpoints,21016
+txeq_top_revb,touched_pct,0.0995641
+txeq_top_revb,wire_length_um,351737

@@ -72,11 +72,16 @@ Revision B is under way. The lane's ECO round finds no failing path at
 986.43 ps, so revision B's lane is revision A's database unchanged, with
 setup +96.8 ps at SS in its own sign-off run (`runs/signoff.csv`). The
 checks that an unchanged database cannot feed are listed in
-`signoff/pending`; the tool row was run again with `signoff` 1.6d and still
-stops the same way. The top's round was tried on run 011a, which is not
-revision A's final database: 248 Vt swaps (0.54% of the instances) met
-986.43 ps at SS by 3.0 ps. On 011c one endpoint lies under +30.8 ps at SS.
-The top's round on 011c has not been run.
+`signoff/pending`. The tool row was run again with `signoff` 1.6d and still
+stops the same way, so the lane's revision B ends `SIGNOFF OPEN`. The top's
+round on 011c (`make LEVEL=txeq_top eco`, 6 min 46 s) met 986.43 ps with 45
+Vt swaps, 0.10% of the instances (setup +7.0 ps at SS, hold +4.5 ps at FF),
+and `make LEVEL=txeq_top eco-targets` passes. A whole `signoff run
+signoff/txeq_top_revb.toml -j 8 --record` on it ended `SIGNOFF OPEN
+txeq_top_revb: 29 passed; open: levels` (22 min 26 s), open only because the
+lane's revision B run is OPEN. `make LEVEL=txeq_top handoff` built the 11
+views of revision A from 011c and passed its check. The hand-off of
+revision B has not been run.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -115,7 +120,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 011c |
 | Top power | estimate | 135.5 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 011c |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
-| Revision B | 1,013.76 MHz by ECO | lane: no path fails at 986.43 ps; top: 1 endpoint under +30.8 ps on run 011c, round not run (a trial on 011a met 986.43 ps with 0.54% of the instances touched) | runs/008-revb-eco-lane.rst, runs/011-top-closure.rst |
+| Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top: +7.0 ps at SS with 45 Vt swaps (0.10%), sign-off OPEN on the lane's level only | runs/008-revb-eco-lane.rst, runs/011-top-closure.rst, revision B sign-off runs |
 
 The items that are not met are listed in `signoff/pending`: the lane's
 utilization band of the targets script, missed by 0.31 points because hold
