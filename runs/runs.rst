@@ -442,6 +442,17 @@ are listed below the table.
      - 0 router
      - 42,488 placed
      - 94,716 core
+   * - 011d
+     - top, revision B
+     - ea71166
+     - ECO round 1 on 011c at 986.43 ps: 45 Vt swaps, no reroute; sign-off OPEN on levels only
+     - +7.0 (SS, extracted)
+     - 0.0
+     - +4.5 (FF)
+     - --
+     - 0 router
+     - 45 touched
+     - 94,716 core
 
 The records:
 
