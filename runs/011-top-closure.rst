@@ -10,8 +10,8 @@ at SS, 52 pins over the slew limit, static IR drop at the covariance banks
 over 2%, one router marker, the port registers spread 34.6 ps about their
 mean (limit 30) and flat timing failing on a scan link. Run 011a is a
 second repair round on 009g's routed database, run 011b a third round on
-011a, and run 011c rebuilds the top from synthesis with every fix of this
-record and of run 010.
+011a, run 011c rebuilds the top from synthesis with every fix of this
+record and of run 010, and run 011d is the top's revision B round on 011c.
 
 1. Second repair round on the routed top (011a)
 -----------------------------------------------
