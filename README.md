@@ -169,8 +169,8 @@ The test command is
 - `scripts/check_floorplan.tcl` on the placed lane (utilization, keep-outs,
   pin sides, macro orientation, scan chains, routing layers).
 
-It ends with a line `N passed, N failed`. A clean clone took 10 min 11 s on 15
-cores (commit 9610960, 6 passed, 0 failed).
+It ends with a line `N passed, N failed`. A clean clone took 10 min 40 s on 15
+cores (commit 7ee45d1, 6 passed, 0 failed).
 
 `make signoff THREADS=N` rebuilds both levels from a clean checkout to GDS
 (the lane, its views from the routed database, then the top on those
