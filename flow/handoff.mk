@@ -5,15 +5,19 @@
 .PHONY: handoff handoff-check handoff-bad pin-order
 
 # ---- Routed database ----
-# Revision A is the flow's finished level. Revision B is the database of
-# its last ECO round, which the ECO's make names in HANDOFF_DB_B, together
-# with its SDC in SDC_FUNC and SDC_SHIFT. The database is taken as it
-# stands and never rebuilt from here, and every view is written afresh
-# from it.
+# Revision A is the flow's finished level. Revision B is the database that
+# the last ECO round gave (flow/eco.mk), with revision B's SDC of each
+# mode. The database is taken as it stands and never rebuilt from here,
+# and every view is written afresh from it.
 REVISION     ?= A
 HANDOFF_DB_A ?= build/$(LEVEL)/final.odb
-HANDOFF_DB_B ?=
+HANDOFF_DB_B ?= build/$(LEVEL)_revb/final.odb
 HANDOFF_DB   ?= $(HANDOFF_DB_$(REVISION))
+
+ifeq ($(REVISION),B)
+export SDC_FUNC  = eco/sdc/$(LEVEL)_func.sdc
+export SDC_SHIFT = $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,flow/sdc/txeq_lane_shift.sdc)
+endif
 HANDOFF      := build/handoff/$(LEVEL)/$(REVISION)
 LANE_HANDOFF := build/handoff/txeq_lane/$(REVISION)
 
