@@ -44,7 +44,10 @@ sample with frame count 0 (slot 0) is the frame's boundary sample.
 
 Every valid ``din`` sample is checked against the slot counter. On a mismatch
 the lane sets its sticky slot error, and the counter takes the sample's slot
-(the frame count keeps its upper bits), so the lane follows the source.
+(the frame count keeps its upper bits), so the lane follows the source. The
+sample's own frame count is then the upper bits with its slot. A sample of
+slot 0 that arrives while the upper bits are 0 is therefore a boundary
+sample, whichever slot the counter expected.
 
 1.3 Tap format
 --------------
