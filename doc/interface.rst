@@ -346,12 +346,14 @@ address that the table does not list returns 0, and a word write there is
 ignored, both with OKAY and no wait state at any time.
 
 ID and STATUS are in the ``hclk`` domain and answer with no wait state at
-any time. A write to either is ignored and ends with OKAY. Every other register is behind ``dfe_clk``. An access to one is
-carried across by a request and acknowledge handshake with held data, and
-ends with OKAY after wait states (about 6 ``hclk`` cycles), or with ERROR if
-the ``dfe_clk`` domain is in reset when it starts or enters reset before it
-ends (section 2.1). A write to a read-only register behind ``dfe_clk`` is
-ignored and ends in the same way.
+any time. A write to either is ignored and ends with OKAY. Every other
+register is behind ``dfe_clk``. An access to one is carried across by a
+request and acknowledge handshake with held data, and ends with OKAY after
+wait states (about 6 ``hclk`` cycles), or with ERROR if the ``dfe_clk``
+domain is in reset when it starts or enters reset before it ends (section
+2.1). A high-half TAP_STORE write that the tap store refuses also ends with
+ERROR (section 4.2). A write to a read-only register behind ``dfe_clk`` is
+ignored and ends in the same way as a read.
 
 The registers are listed below. The reset column gives the value after a
 reset of the ``dfe_clk`` domain.
@@ -374,8 +376,9 @@ Offset    Name            Access  Reset        Content
 0x400     TAP_STORE       RW      kept         0x400 to 0x7FC, tap store words, section 5
 ========  ==============  ======  ===========  ===============================================
 
-``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen
-through a two-stage synchronizer into ``hclk``. IRQ_STATUS bit 3 is set when
+``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. The OR
+of the enabled bits is registered once in ``dfe_clk`` and reaches ``hclk``
+through a two-stage synchronizer. IRQ_STATUS bit 3 is set when
 any bit of LANE_ERROR rises. An event in the cycle of a W1C write keeps its
 bit set.
 
@@ -387,8 +390,9 @@ Bits     Field       Meaning
 0        active      set that the lane's active bank holds (0 or 1)
 1        valid0      set 0 holds a tap set that may be loaded
 2        valid1      set 1 holds a tap set that may be loaded
-3        busy        an update or load of the chain is in progress
-7:4      result      result of the chain's last command, table below
+3        busy        an update, rollback or load of the chain is in progress
+7:4      result      result of the chain's last update, rollback or load, or
+                     of a correlation of it that timed out, table below
 =======  ==========  ===========================================================
 
 The result codes are as follows.
@@ -396,16 +400,24 @@ The result codes are as follows.
 ====  ===============  =========================================================
 Code  Name             Meaning
 ====  ===============  =========================================================
-0     none             no command since reset
+0     none             no result since reset
 1     updated          new taps are active
 2     pivot            update aborted, a pivot fell below R00 * 2^-16
-3     range            update aborted, a solved tap lies outside Q2.8
-4     no_signal        update aborted, R00 is zero or the centre tap is below 1/8
+3     range            update aborted, a solved tap lies outside Q2.8 or a value
+                       of the solve overflowed
+4     no_signal        update aborted, the I part of R00 is zero or negative, or
+                       ``|hr| + |hi|`` of the centre tap is below 32 (1/8)
 5     rolled_back      the previous set is active again
 6     loaded           a host-written set is active
 7     refused          a rollback or load was refused
 8     timed_out        the capture of an update or a correlation timed out
 ====  ===============  =========================================================
+
+When more than one abort condition holds, the update ends with the first
+found. R00 is checked on loading, each pivot as it is reached, and the tap
+range and the centre tap after the back substitution, in that order. A
+completed correlation, a command refused because ENGINE.busy is 1 and a
+clear write no result.
 
 4.1 Commands
 ------------
