@@ -479,8 +479,8 @@ takes a single update or correlation, the command times out when the
 lane's busy (``sts_cap_busy`` for a capture, ``sts_cor_busy`` for a
 correlation) is still high in cycle t+16,383, that is, 16,384 cycles
 (2^14) after the command. That is eight frames of revision A traffic and
-7.75 of revision B traffic, while a capture normally ends within about
-4,400 cycles and a correlation within about 6,600 in either revision.
+about 7.76 of revision B traffic, while a capture normally ends within
+about 4,400 cycles and a correlation within about 6,600 in either revision.
 
 On a time-out the engine sends the lane an abort (section 3.6) on
 ``cmd_valid`` in cycle t+16,386, and ends the command in cycle t+16,391,
@@ -536,8 +536,9 @@ The outcomes where requests meet are fixed as follows.
   times out otherwise, even if the lane ends it before the abort arrives.
   A correlation result that the lane gives then is not taken.
 * A time-out in a sweep against the solver's end of the chain before: both
-  are reported, in the same cycle or not, each in its own CHAIN register and
-  IRQ_STATUS bit.
+  are reported, in the same cycle or not, each in its own CHAIN register.
+  Each sets its IRQ_STATUS bit, and when both are aborts they set the same
+  bit once.
 
 
 5. Tap store
@@ -644,6 +645,11 @@ also complete, so that each job is seen as a new request. ``capture_start``
 pulses when the accumulator sees the lane's ``sts_cap_busy`` high, 4 cycles
 after its capture command is on the lane's ``cmd_valid``. The solver sets
 the chain's busy bit on it.
+
+A write of a covariance bank wins over a read of the same bank in the same
+cycle, and the read then does not return the word it addressed. This
+cannot happen in operation, because the accumulator writes only a bank that
+is not complete and the solver reads only the bank offered on ``job_valid``.
 
 6.3 Covariance bank format
 --------------------------
