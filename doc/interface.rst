@@ -503,6 +503,12 @@ error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
 transmit stream runs more than 31 samples ahead (section 3.5). A reset of
 the ``dfe_clk`` domain still ends every command at once.
 
+The engine does not bound its wait for a swap. An update that has loaded its
+new taps, a rollback and a load wait for a boundary sample in the chain's
+lane (section 3.2). Without ``din`` traffic there, they hold ENGINE.busy and
+CHAIN.busy until a boundary sample arrives or the ``dfe_clk`` domain is
+reset.
+
 4.2 Requests on one resource
 ----------------------------
 
