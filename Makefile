@@ -48,7 +48,7 @@ $(BUILD)/place.odb: flow/place.tcl $(BUILD)/pdn.odb $(SETTINGS) $(SDC)
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
 # Views of a hardened level, from its latest database (VIEW_STAGE).
-$(BUILD)/views/$(LEVEL).lef: flow/abstract.tcl $(BUILD)/$(VIEW_STAGE).odb $(SETTINGS) $(SDC)
+$(BUILD)/views/$(LEVEL).lef: flow/abstract.tcl $(BUILD)/$(VIEW_STAGE).odb $(SETTINGS) $(SDC) scripts/view_limits.py
 	mkdir -p $(BUILD)/views
 	$(call run,$(OPENROAD) flow/abstract.tcl,views_lef)
 	for corner in SS TT FF; do \

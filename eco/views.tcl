@@ -18,8 +18,9 @@ if {![info exists ::env(CORNER)]} {
 
 # ---- Liberty ----
 # Written as revision A's views are: one corner a session, the SDC without
-# its driving cell, scan_en free, and the extracted SPEF read ahead of the
-# SDC and again after it.
+# its driving cell, scan_en free, the extracted SPEF read ahead of the
+# SDC and again after it, and write_view's setup at the slew limit and hold
+# at no slew.
 read_kit $::env(CORNER)
 read_db $eco_dir/final.odb
 read_spef $eco_dir/final.spef
@@ -28,5 +29,4 @@ set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 read_spef $eco_dir/final.spef
-write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level \
-  $views_dir/${level}_$::env(CORNER).lib
+write_view $views_dir/${level}_$::env(CORNER).lib

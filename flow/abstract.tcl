@@ -23,7 +23,8 @@ if {![info exists ::env(CORNER)]} {
 # One corner a session, so that each view has that corner's clock-to-output.
 # The SDC is read without its driving cell, because write_timing_model would
 # add the driver's delay to every arc, and scan_en is left free so that the
-# view keeps the scan arcs.
+# view keeps the scan arcs. write_view (flow/settings.tcl) gives the data
+# inputs their setup at the views' slew limit and their hold at no slew.
 #
 # A level with a clock tree is written with propagated clocks, so that its
 # arcs carry the tree's insertion delay. A routed level is read with its
@@ -44,5 +45,4 @@ if {[file exists $spef]} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level \
-  $views_dir/${level}_$::env(CORNER).lib
+write_view $views_dir/${level}_$::env(CORNER).lib

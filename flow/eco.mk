@@ -76,7 +76,7 @@ endif
 
 # ---- Views ----
 # The lane's views, which the top's revision B reads.
-$(ECO_DIR)/views/$(LEVEL).lef: eco/views.tcl $(ECO_DIR)/final.odb $(ECO_SDC_FUNC) $(SETTINGS)
+$(ECO_DIR)/views/$(LEVEL).lef: eco/views.tcl $(ECO_DIR)/final.odb $(ECO_SDC_FUNC) $(SETTINGS) scripts/view_limits.py
 	mkdir -p $(ECO_DIR)/views
 	$(call eco_run,ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/views.tcl,views_lef)
 	for corner in SS TT FF; do \

@@ -61,14 +61,15 @@ $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_shift.sdc: $(HANDOFF)/$(LEVEL)_
 
 # ---- LEF and Liberty ----
 # flow/abstract.tcl writes them as for the top's own build: one corner a
-# session, from the functional SDC without its driving cell.
+# session, from the functional SDC without its driving cell, with setup at
+# the views' input slew limit and hold at no slew.
 $(HANDOFF)/$(LEVEL).lef: flow/abstract.tcl
 	mkdir -p $(HANDOFF)/work
 	$(call handoff_run,$(HANDOFF_ENV) VIEW_STAGE=final VIEW_DB=$(HANDOFF_DB) VIEWS_DIR=$(HANDOFF) \
 	  $(OPENROAD) flow/abstract.tcl,lef)
 
 $(HANDOFF)/$(LEVEL)_SS.lib $(HANDOFF)/$(LEVEL)_TT.lib $(HANDOFF)/$(LEVEL)_FF.lib: $(HANDOFF)/$(LEVEL)_%.lib: \
-    $(HANDOFF)/$(LEVEL)_%.spef flow/abstract.tcl flow/settings.tcl $(SDC_FUNC)
+    $(HANDOFF)/$(LEVEL)_%.spef flow/abstract.tcl flow/settings.tcl $(SDC_FUNC) scripts/view_limits.py
 	$(call handoff_run,$(HANDOFF_ENV) VIEW_STAGE=final VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$< VIEWS_DIR=$(HANDOFF) \
 	  CORNER=$* $(OPENROAD) flow/abstract.tcl,lib_$*)
 

@@ -120,6 +120,39 @@ set margins(txeq_lane) {hold 12  setup 20  input_hold 12}
 set margins(txeq_top)  {hold 6   setup 20  input_hold 30  sram_hold 20}
 set margin [dict create {*}$margins($level)]
 
+# ---- Timing views ----
+# write_timing_model gives each data input of a view one setup and one hold
+# value, taken at the slew that the session gives that input, and no slew
+# limit. A view written at no slew (the SDC without its driving cell) let
+# the top drive lane pins at up to 1.2 ns of slew (run 011c) against setup
+# values that hold only at an ideal edge. Each view is therefore written
+# twice, at the slew limit below and at no slew, and scripts/view_limits.py
+# joins them: setup and recovery from the first, hold and removal from the
+# second (setup grows and hold shrinks with slew in the lane's flops, so
+# each is the bound for any slew up to the limit), and the limit as the
+# max_transition of every data input, which the top's repair then meets.
+# 60 ps costs each lane input path about 20 ps of setup at SS (29 ps at
+# 100 ps); in run 011c, 278 of the lane's 492 data pins were driven within
+# it.
+set view_input_slew 60
+
+proc write_view {lib} {
+  global level view_input_slew
+  set base [file rootname $lib]
+  set data_inputs [all_inputs -no_clocks]
+  set name ${level}_$::env(CORNER)
+  set_input_transition $view_input_slew $data_inputs
+  write_timing_model -library_name $name -cell_name $level ${base}.slew.lib
+  set_input_transition 0 $data_inputs
+  write_timing_model -library_name $name -cell_name $level ${base}.ideal.lib
+  if {[catch {exec python3 scripts/view_limits.py --slew $view_input_slew \
+                --setup-view ${base}.slew.lib --hold-view ${base}.ideal.lib --out $lib} out]} {
+    utl::error FLW 20 "view_limits.py failed: $out"
+  }
+  puts $out
+  file delete ${base}.slew.lib ${base}.ideal.lib
+}
+
 # ---- Layers ----
 set min_layer       M2
 set min_clock_layer M4

@@ -25,7 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # ---- Drivers and loads ----
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for hand-off are written without the driver, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists ::txeq_view_sdc] || !$::txeq_view_sdc} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---- Derates ----
