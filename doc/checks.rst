@@ -537,3 +537,30 @@ Liberty views are byte for byte those of the signed-off lane's own views,
 and its netlist and DEF those of the flow's finishing stage. Its SS SPEF
 differs from the finishing stage's only in the date line. The top's pin
 order waits for its final database (``signoff/pending``).
+
+
+11. Joined timing views
+=======================
+
+``scripts/view_limits.py`` joins the two views that ``write_view`` in
+``flow/settings.tcl`` writes of each corner, at the views' input slew limit
+and at no slew (*TXEQ integration notes*, section 4). It is not a make
+target of its own: every views stage of the flow, of the ECO and of the
+hand-off runs it, and the stage fails with it. It stops on any difference
+between the two views other than setup, recovery, hold and removal values,
+on an input that already has a slew limit, and on a view with no data
+input to limit. Run by hand on bad inputs at commit a4fd772:
+
+=====================================  ==================================================
+Input                                  Result
+=====================================  ==================================================
+the lane's SS view as the view at the  ``line 1 differs outside a setup or hold values
+slew limit and its FF view as the      line (no timing group)``, exit status 1
+view at no slew
+one joined SS view given as both       ``input cap_rd_en already has a max_transition``,
+                                       exit status 1
+=====================================  ==================================================
+
+On the placed lane (``make LEVEL=txeq_lane VIEW_STAGE=place abstract``, as
+CI's early top step runs it) it limited 137 data inputs at each corner and
+took 246 setup values at the limit and 246 hold values at no slew.

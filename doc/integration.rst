@@ -255,6 +255,18 @@ hold. The driving cell is left out because the timing model would add its
 delay to every arc. ``scan_en`` is left free in these sessions, so the views
 keep the scan arcs.
 
+A data input of a view has one setup and one hold value against its clock,
+which the timing model takes at the slew that the session gives the input.
+Each view is therefore written twice, with every data input at 60 ps of
+slew and at no slew, and the two are joined by ``scripts/view_limits.py``:
+setup and recovery come from the first, hold and removal from the second,
+and every data input carries ``max_transition : 60``. The values hold for
+any input slew up to that limit, and the chip must drive each data input of
+a level within it; a slower edge leaves the view's setup value optimistic.
+At the top, the lanes' pins are driven by the top's own repair within the
+limit. Views written before commit a4fd772 had neither the limit nor the
+setup at that slew (``runs/012-lane-view-slew.rst``).
+
 The kit has one set of extraction rules, so the three SPEF files carry the
 same RC values. Each is written by its corner's own extraction, as the flow's
 finishing stage extracts.
@@ -382,4 +394,8 @@ scripts and the instances each one touched are kept in ``eco/``. Its views
 are made by ``make handoff REVISION=B``, with ``HANDOFF_DB_B`` naming the
 database of the last round and ``SDC_FUNC`` and ``SDC_SHIFT`` the
 revision's constraints, and are written to ``build/handoff/LEVEL/B/``.
-Revision B has no views yet.
+At commit 423595c, on run 011d and the lane's revision B database, ``make
+LEVEL=txeq_lane REVISION=B handoff`` and then ``make LEVEL=txeq_top
+REVISION=B handoff`` each ended ``HANDOFF PASS`` with 11 views and the pin
+order check passed; those views predate the slew limit above, and revision
+B has not been built again on the rebuilt revision A.

@@ -131,9 +131,9 @@ set margin [dict create {*}$margins($level)]
 # second (setup grows and hold shrinks with slew in the lane's flops, so
 # each is the bound for any slew up to the limit), and the limit as the
 # max_transition of every data input, which the top's repair then meets.
-# 60 ps costs each lane input path about 20 ps of setup at SS (29 ps at
-# 100 ps); in run 011c, 278 of the lane's 492 data pins were driven within
-# it.
+# 60 ps costs each lane input path 16 to 20 ps of setup at SS (23 to 30 ps
+# at 100 ps, run 012a); in run 011c, 278 of the lane's 492 data pins were
+# driven within it.
 set view_input_slew 60
 
 proc write_view {lib} {
