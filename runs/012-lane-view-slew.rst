@@ -116,9 +116,40 @@ every path from the top into a lane 40 ps of setup at SS, and it is the
 cause of the second flat miss: the port registers across the levels lay
 48.6 ps (SS) and 40.5 ps (FF) from their mean on 011c, against the
 project's limit of 30 ps (the setup uncertainty). A smaller lead trades
-FF hold at the lane inputs and the spread at FF for SS setup; the lasting
-fix is a trunk whose cell and wire share tracks the top's tree across the
-corners. It is not attempted in run 012a.
+FF hold at the lane inputs and the spread at FF for SS setup.
+
+Run 012b measured how far the trunk tracks the top's tree, on the tree
+stage of run 012a and on a copy of that stage with the trunk's buffers at
+most 50 um apart in place of 100 (an environment setting in a separate
+work tree, not committed; 6 threads, from 012a's placement). One OpenSTA
+session a corner read each tree database with the committed SDC and the
+flow's clock wire estimate (M5), and compared the mean arrival at the
+top's 4,751 flops with each lane's pin arrival plus the lane's mean flop
+insertion at that corner (its view's ``max_clock_tree_path`` arc less the
+spread between its latest and mean flop in the lane's own report: 261.5 ps
+at SS and 162.9 ps at FF):
+
+=============================  ==========================  ==========================
+Figure                         012a (100 um)               012b (50 um)
+=============================  ==========================  ==========================
+top flops, mean SS / FF        640.2 / 377.9 ps            718.7 / 423.5 ps
+lanes against the top, SS      -44.2 to -32.6 ps           -47.4 to -29.3 ps
+lanes against the top, FF      -18.3 to +6.1 ps            -15.9 to -9.7 ps
+lanes' shift from SS to FF     +26 to +39 ps               +20 to +38 ps
+setup after the tree, SS       -35.8 ps (TNS -176)         -58.2 ps (TNS -619)
+=============================  ==========================  ==========================
+
+The lanes' flops come about 30 ps later against the top's at FF than at
+SS, not the 118 ps of run 006a, whose trunk and balance differed. Halving
+the buffer pitch added cell delay to the trunk (u_lane3 +304.8 ps against
++241.2 ps before balancing), so the top's root took more delay buffers
+(mean 718.7 ps), and it tracked the corners no better: 012b is not taken.
+With about 30 ps of relative shift between the corners, the lanes' own
+spread of port registers (their flops span 41.3 ps at SS in the lane's
+report) and the top's port registers, no single lead puts every port
+register within 30 ps of the mean at both corners; a lead of about 15 ps
+would centre the lanes (-15 ps at SS, +15 ps at FF) at the cost of about
+25 ps of FF hold at the lane inputs, which the same paths pay in SS setup.
 
 5. Run 012a: make signoff with the fix
 --------------------------------------
