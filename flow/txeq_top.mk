@@ -49,12 +49,15 @@ export MAX_WIRE_LENGTH   = 100
 export REPEATER_PITCH    = 60
 export REPEATER_CELL     = BUFx4f_ASAP7_75t_L
 
-# The global route of the routing stage reserves 12% of each layer in place
+# The global route of the routing stage reserves 10% of each layer in place
 # of 25%. At 25% it left 41 overflows in the margins beside the lanes, where
 # only the horizontal layers of the margin can carry the nets east (run
 # 006c), and with the repeaters of the samples out in those margins 6 were
 # left at 15% (run 009f), all in the margin above the lane row by u_lane3.
-export ROUTE_ADJUSTMENT  = 0.12
+# With the lanes' pins held to 60 ps of slew, repair buffers crowd the same
+# margin, and 12% left one overflow on M6 above u_lane2 at (305, 108) um,
+# capacity 25 and usage 26, where the router suggested 9% (run 012a).
+export ROUTE_ADJUSTMENT  = 0.10
 
 # Timing is repaired once the level is routed, on its extracted parasitics
 # (flow/route.tcl gives the reason).
