@@ -278,6 +278,32 @@ if {[info exists ::env(REPEATER_PITCH)]} {
   puts "long routes: $long_routes nets, $route_repeaters repeaters"
 }
 
+# ---- Lane clock shift ----
+# A round may delay the clock of single lanes (LANE_CLOCK_DELAY, a list of
+# lane:count) by delay buffers in front of the lane's dfe_clk pin, ahead of
+# the repair. The tree stage balances every lane to one lead, but once
+# routed and extracted the leads differ from lane to lane, and paths into a
+# lane that leads too far fail setup at SS where sizing cannot mend them,
+# while the paths out of it and the hold into it still have room (run
+# 012a). Each buffer adds about 23 ps at SS and 14 ps at FF.
+if {[info exists ::env(LANE_CLOCK_DELAY)] && $::env(LANE_CLOCK_DELAY) ne ""} {
+  set delay_buffer BUFx4_ASAP7_75t_[dict get $vt_lef_tag [lindex $vt_names 0]]
+  foreach entry $::env(LANE_CLOCK_DELAY) {
+    lassign [split $entry :] lane count
+    if {[get_cells -quiet $lane] eq "" || ![string is integer -strict $count] || $count < 1} {
+      utl::error FLW 21 "LANE_CLOCK_DELAY entry $entry names no lane and count"
+    }
+    set before_arrival [get_property [get_pins $lane/dfe_clk] arrival_max_rise]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [get_nets -of_objects [get_pins $lane/dfe_clk]]
+      insert_buffer -buffer_cell $delay_buffer -net [get_full_name $net] -load_pins $lane/dfe_clk \
+        -buffer_name clkbuf_${lane}_shift_$k
+    }
+    puts [format "lane clock: %s/dfe_clk delayed by %d buffers, from %.1f to %.1f ps at SS" $lane $count \
+      $before_arrival [get_property [get_pins $lane/dfe_clk] arrival_max_rise]]
+  }
+}
+
 lower_input_hold
 repair_design {*}$repair_design_args
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \

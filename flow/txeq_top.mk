@@ -62,7 +62,15 @@ export ROUTE_ADJUSTMENT  = 0.10
 # Timing is repaired once the level is routed, on its extracted parasitics
 # (flow/route.tcl gives the reason).
 export ROUTE_REPAIR      = postroute
-export POSTROUTE_ROUNDS  = 2
+export POSTROUTE_ROUNDS  = 3
+
+# The third round delays the clocks of u_lane0 and u_lane3 by two delay
+# buffers each. After the second round, extracted at SS, their lanes' flops
+# led the port budgets' reference register by about 65 and 25 ps, the paths
+# into them failed setup by 30.8 and 30.1 ps, and the paths out of them
+# had +55.9 and +96.8 ps at SS and the paths into them +38.4 and +45.4 ps
+# of hold at FF (run 012a).
+LANE_CLOCK_DELAY         = u_lane0:2 u_lane3:2
 
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
