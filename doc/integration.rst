@@ -134,7 +134,7 @@ The block takes two clocks, which are asynchronous to each other.
 ===========  ===============================  ===========  =======  ========================
 Clock        Frequency                        Shift mode   Edge     Insertion delay, top
 ===========  ===============================  ===========  =======  ========================
-``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     553.7 ps SS, 408.6 TT, 325.1 FF
+``dfe_clk``  983.04 MHz (1,013.76 MHz, B)     100 MHz      west     551.4 ps SS, 407.2 TT, 324.3 FF
 ``hclk``     250 MHz                          100 MHz      south    70.7 ps SS, 51.9 TT, 41.5 FF
 ===========  ===============================  ===========  =======  ========================
 
@@ -171,16 +171,27 @@ trunk of its own to each lane pin, apart from the top's tree, and delay
 buffers on the root wire ahead of the top's tree and in front of each early
 lane pin bring every lane's mean flop 40 ps ahead of the top's mean flop at
 SS, within about 15 ps. The lead keeps hold at the lane inputs at FF,
-because the trunk is mostly wire and slows less from FF to SS than the
-top's buffers (*TXEQ specification*, section 7.6). ``hclk`` drives only the
-top's 95 slave flops on a tree of its own.
+because the lanes' flops come about 30 ps later against the top's at FF
+than at SS (*TXEQ specification*, section 7.6; run 012b). Once the top is
+routed and extracted the leads differ from lane to lane, and the third
+repair round on the extracted routes puts two more delay buffers in front
+of the ``dfe_clk`` pins of ``u_lane0`` and ``u_lane3`` (``LANE_CLOCK_DELAY``
+in the top's flow settings), whose input paths failed setup at SS while
+their output paths and input hold had room (run 012c). ``hclk`` drives
+only the top's 95 slave flops on a tree of its own.
 
 The insertion delay of ``dfe_clk`` in the table above is the mean clock
 arrival at the top's flops in the final report of the signed-off top (run
-011c), and that of ``hclk`` comes from the first routed top (run 009a). In
-011c the lane pins were clocked at 300.5 to 355.1 ps at SS and 172.5 to
-228.3 ps at FF, against a mean of 614.7 and 360.2 ps at the top's port
-registers (``make targets``).
+012d), and that of ``hclk`` comes from the first routed top (run 009a). In
+012d the lane pins were clocked at 329.1 (``u_lane1``) to 416.4 ps
+(``u_lane3``) at SS and 192.4 to 261.2 ps at FF, against a mean of 606.6
+and 356.2 ps at the top's ten port registers (``make targets``).
+
+The lanes' flops are not balanced to the top's. In flat timing the port
+budgets of the top count from a lane register (632.5 ps at SS), not from
+the top register of the top's own timing (594.6 ps), and input paths into
+the lanes miss setup at SS by up to 38.7 ps there (run 012d; open in
+``signoff/pending``).
 
 2.4 Resets
 ----------

@@ -154,4 +154,153 @@ would centre the lanes (-15 ps at SS, +15 ps at FF) at the cost of about
 5. Run 012a: make signoff with the fix
 --------------------------------------
 
-To be completed from the run.
+``make signoff THREADS=8`` in a clean clone of commit a4fd772 (started at
+23:03) rebuilt the lane to GDS and its joined views in 29 minutes, with the
+figures of run 005d (setup +127.6 ps at SS, hold +6.6 ps at FF, 1,479 hold
+buffers after the tree, utilization 54.3%), and its sign-off ended
+``SIGNOFF PASS txeq_lane: 27 passed`` (12 minutes at ``-j 8``; the lock
+check was not applicable only because the clone had no copy of the
+specification's limits beside it: run again with them in the revision B
+run below, it passed). Each view stage printed::
+
+    view_limits: build/txeq_lane/views/txeq_lane_SS.lib: 137 input pins and buses
+    limited to 60 ps, 246 setup values at that slew, 246 hold values differing at no slew
+
+The top's placement and tree matched run 012 exactly (43,065 cells, setup
+-243.6 ps at the global route estimate, -35.8 ps after the tree). Its
+routing stage then stopped at the global route::
+
+    M6              487454         36532            7.49%             1 /  0 /  1
+    [WARNING GRT-0704] Try reduce the layer adjustment from 12% to 9%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+one overflow on M6 above ``u_lane2`` at (305, 108) um (capacity 25, usage
+26), in the margin above the lane row that the repair buffers holding the
+lanes' pins to 60 ps now crowd. The rest of ``make signoff`` ran on a
+missing top and was stopped. Commit 5b7c7e6 reserves 10% in place of 12%.
+
+6. Run 012c: the top routed, two repair rounds
+----------------------------------------------
+
+The top was routed from 012a's tree database by make at commit 5b7c7e6 (8
+threads; ``-o`` on the earlier stages, whose inputs that commit does not
+change). The global route left no overflow (usage 14.10%) and the detailed
+route no violation. Figures of each stage, setup at SS and hold at FF:
+
+=============================  ===========  ===========  ===========
+Figure                         011c         012c         012d
+=============================  ===========  ===========  ===========
+setup, global route (ps)       --           -39.8        --
+setup, extracted, round 1 in   --           -62.7        --
+setup, extracted, round 2 in   --           -35.0        --
+setup, extracted, round 3 in   --           --           -39.3
+setup, final SS (ps)           +26.2        -30.8        +6.0
+setup TNS, final SS (ps)       0.0          -115.8       0.0
+setup, final TT / FF (ps)      +142.3 /     +95.9 /      +132.2 /
+                               +203.6       +173.0       +199.8
+hold, final SS / TT / FF (ps)  +18.2 /      +15.6 /      +15.6 /
+                               +10.3 /      +10.0 /      +6.0 /
+                               +4.5         +6.0         +6.0
+endpoints under +30.8 ps, SS   --           32           17
+router violations              0            0            0
+=============================  ===========  ===========  ===========
+
+``signoff run signoff/txeq_top.toml -j 8 --record`` on 012c (29 minutes)
+ended ``SIGNOFF FAIL txeq_top (not signed off): 27 passed; failed: slack,
+electrical``::
+
+    fail setup/func/SS: -0.030768 ns (at least 0), obs_data[3] to u_lane0/obs_data[3];
+         5 of 10338 endpoints miss, by 0.1158 ns in all
+    fail slew/func/SS: 1 pins over; worst u_lane2/obs_data[21] 0.0628 ns (at most 0.06)
+
+The electrical check now judges the lanes' data pins against the views'
+limit. The five setup misses ran into ``u_lane0`` (``obs`` inputs) and
+``u_lane3`` (``din`` inputs); the second round had stopped at its margin
+(``-20.122`` against 20 ps, 124 cells resized). Read on 012c's final
+database with its extracted parasitics, one session a corner, the worst
+slack of the paths into and out of each lane was:
+
+=========  ================  ================  ================  ================
+Lane       into, setup SS    out, setup SS     into, hold FF     out, hold FF
+=========  ================  ================  ================  ================
+u_lane0    -30.8             +55.9             +38.4             +55.4
+u_lane1    +131.6            +11.0             +39.8             +28.5
+u_lane2    +12.3             +84.4             +23.1             +55.8
+u_lane3    -30.1             +96.8             +45.4             +107.3
+=========  ================  ================  ================  ================
+
+Extracted, the lanes' flops led the reference register of the port
+budgets (``u_covacc/bank_last_q_reg``, 594.5 ps at SS) by about 65 ps
+(``u_lane0``) and 25 ps (``u_lane3``), against the tree stage's 40 ps aim,
+so the paths into those two lanes lost what sizing could not give back,
+while the paths out of them and their input hold had room.
+
+7. Run 012d: a third round that shifts two lanes' clocks
+--------------------------------------------------------
+
+Commit 97e6c9c adds a third repair round on extracted routes
+(``POSTROUTE_ROUNDS = 3``) that first puts delay buffers in front of the
+``dfe_clk`` pins of the lanes named in ``LANE_CLOCK_DELAY``, two each for
+``u_lane0`` and ``u_lane3``, and then repairs as the other rounds do. It ran
+by make from 012c's second round (6 threads)::
+
+    lane clock: u_lane0/dfe_clk delayed by 2 buffers, from 300.9 to 351.8 ps at SS
+    lane clock: u_lane3/dfe_clk delayed by 2 buffers, from 345.8 to 410.1 ps at SS
+    [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 135 hold buffers.
+    postroute: 148 cells new or resized, 290 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+
+The hold repair found 62 endpoints under its margins, against 3 in the
+second round; which of them the shift caused was not read. The finishing stage's figures are in
+the table above: setup +6.0 ps at SS, the worst paths now
+``obs_data[19]`` into ``u_lane0`` (+6.0 ps) and ``u_lane0`` to
+``dout_data[6]`` (+11.5 ps), so ``u_lane0``'s clock now sits between its
+inputs and its outputs.
+
+8. Sign-off and the own checks on 012d
+--------------------------------------
+
+``signoff run signoff/txeq_top.toml -j 12 --record`` on 012d at commit
+97e6c9c (21 minutes) ended ``SIGNOFF PASS txeq_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record``: setup +5.98 ps and
+hold +6.0 ps, the lanes' data pins within 60 ps (worst
+``u_lane0/cap_rd_addr[1]`` at 59.99 ps), port skew 19.7 ps at SS (limit
+50.9), IR drop 1.51% (VDD) and 1.53% (VSS), DRC (258 rules) and LVS pass,
+power 135.9 mW. The own checks, each as ``make signoff`` runs it (``make
+signoff-NAME``), on 012d and 012a's lane:
+
+===============  =======  ====================================================
+Check            Result   Figures
+===============  =======  ====================================================
+xcheck           pass     run 012a
+scan-sim lane    pass     8 chains, run 012a
+targets lane     fail     utilization 54.31% (band 52 +- 2), as in run 005d
+targets top      pass     SLVT 877 of 45,967 cells (1.9%); channels at most
+                          11.2 um; the top's 10 port registers 9.9 ps (SS)
+                          and 5.1 ps (FF) from their mean
+feed-points      pass
+pin-check        pass     both levels; the top's 489 pins as committed
+ir-sum           pass     2.399% on VDD, 2.405% on VSS (limit 3%)
+flat-timing      fail     func SS setup -38.7 ps (TNS -82.7 ps); port
+                          registers 67.6 ps (SS) and 53.3 ps (FF) from their
+                          mean (limit 30); hold at SS and FF and shift
+                          mode pass
+===============  =======  ====================================================
+
+The five worst flat setup paths all run from top inputs into lane
+registers (``obs_data[19]`` into ``u_lane0`` -38.66 ps, ``obs_data[3]`` into
+``u_lane0`` -21.37, ``din_data[73]`` into ``u_lane2`` -9.80, ``obs_data[86]``
+into ``u_lane3`` -5.76, ``obs_data[11]`` into ``u_lane0`` -2.77). Their
+budgets count from the register nearest the mean clock arrival of all
+registers: flat, with the lanes' flops most of the registers, that is a
+lane register at 632.5 ps at SS; in the top's own timing, which sees the
+lanes as views, it is ``u_covacc/bank_last_q_reg`` at 594.6 ps. The 38 ps
+between the two is the lanes' lead less the third round's delays, and the
+same lead spreads the port registers across the levels. The third round
+traded the flat spread (48.6 and 40.5 ps on 011c) for the top's own setup.
+The lasting fix is to clock the lanes' flops with the top's, which needs
+the hold at the lanes' inputs at FF met by other means than the lead; it
+is left for the next run.
+
+The scan shift of the top on 012d: SCAN_TOP_RESULT

@@ -453,6 +453,94 @@ are listed below the table.
      - 0 router
      - 45 touched
      - 94,716 core
+   * - 012
+     - top
+     - c13b90b with the joined lane views, from 011c's grid
+     - placement and tree on the lane views with the slew limit, 6 threads; cut off in routing when the machine stopped
+     - -35.8 (SS, tree)
+     - -176
+     - +4.3 (FF, tree)
+     - 71 at placement
+     - --
+     - 45,166 after the tree
+     - 94,716 core
+   * - 012a
+     - lane and top
+     - a4fd772, clean clone, ``make signoff THREADS=8``
+     - lane to GDS and views, its sign-off PASS (27 passed); top through the tree, stopped at the routing stage's global route (GRT-0116)
+     - +127.6 lane; -35.8 top (SS, tree)
+     - 0.0 lane; -176 top
+     - +6.6 lane (FF)
+     - 1 on M6 at 12%
+     - 0 lane router
+     - 33,258 lane; 45,166 top after the tree
+     - 11,022 / 94,716 core
+   * - 012c
+     - top
+     - 5b7c7e6, from 012a's tree
+     - routing at 10%, two repair rounds on extracted routes, finish and GDS; sign-off FAIL on slack and electrical (27 passed)
+     - -30.8 (SS, extracted)
+     - -115.8
+     - +6.0 (FF)
+     - 0 at 10%
+     - 0 router
+     - --
+     - 94,716 core
+   * - 012d
+     - top
+     - 97e6c9c, from 012c's second round
+     - third round: u_lane0 and u_lane3 clocked two delay buffers later, repair, finish and GDS; sign-off PASS (29 passed); flat timing fails
+     - +6.0 (SS, extracted)
+     - 0.0
+     - +6.0 (FF)
+     - --
+     - 0 router
+     - 45,967 logic cells
+     - 94,716 core
+   * - 012b
+     - top
+     - a4fd772, trunk buffers 50 um apart (not committed)
+     - tree stage from 012a's placement, 6 threads: lane balance across the corners
+     - -58.2 (SS, tree)
+     - -619.3
+     - +4.3 (FF, tree)
+     - --
+     - --
+     - 45,180 after the tree
+     - 94,716 core
+   * - 013a
+     - lane
+     - a4fd772, HB delay cells for hold (not committed)
+     - tree stage from 012a's placement, 6 threads: utilization 54.2%
+     - +37.2 (SS, tree)
+     - 0.0
+     - +10.9 (FF, tree)
+     - --
+     - --
+     - 32,749
+     - 11,022 core
+   * - 013b
+     - lane
+     - a4fd772, area recovery after hold repair (not committed)
+     - tree stage from 012a's placement, 6 threads: utilization 54.1%
+     - +60.1 (SS, tree)
+     - 0.0
+     - +10.1 (FF, tree)
+     - --
+     - --
+     - 33,191
+     - 11,022 core
+   * - 013c
+     - lane
+     - a4fd772, 013a and 013b together (not committed)
+     - tree stage from 012a's placement, 6 threads: utilization 54.2%
+     - +15.7 (SS, tree)
+     - 0.0
+     - +10.9 (FF, tree)
+     - --
+     - --
+     - 32,749
+     - 11,022 core
 
 The records:
 
@@ -467,6 +555,8 @@ The records:
 - ``009-top-routed.rst``: the routed top, its first whole sign-off run, the causes of its failures, repair on extracted routes and the repeaters on the samples out.
 - ``010-top-register-names.rst``: where synthesis hid the names of 38 solver registers, and the fix that lets the rtl check pass.
 - ``011-top-closure.rst``: repair rounds on the routed top, repeaters along long routes, port register clocks, the banks' grid and the rebuilt top.
+- ``012-lane-view-slew.rst``: the lane views' input slew behind the flat miss into ``u_lane3``, the joined views, the lane trunk across the corners and the rebuild of both levels by ``make signoff``.
+- ``013-lane-utilization.rst``: three attempts at the lane's utilization band on the tree stage.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -17,12 +17,12 @@ reached later by timing ECO on revision A's routed databases.
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 011c, drawn from its GDS with the
+The picture shows the routed top of run 012d, drawn from its GDS with the
 four lanes merged in by `make LEVEL=txeq_top route-picture` (M7 straps in
 brown over the whole L, the notch at the northeast is ceded). The samples
 out of `u_lane1` and `u_lane2` run east on M6 (purple) in the margin below
 the lane row, those of `u_lane0` in the margin above it. The lane of run
-005d is below.
+012a (the same layout as run 005d) is below.
 
 ![Routed lane partition, wiring on M2 to M6](doc/images/txeq_lane_route.png)
 
@@ -34,54 +34,69 @@ The placed lane and top are in `doc/images/txeq_lane_place.png` and
 
 ## Status
 
-Revision A of the lane partition is signed off: a whole `signoff run
-signoff/txeq_lane.toml` on the routed lane of run 005d ended `SIGNOFF PASS
-txeq_lane: 28 passed` (sources at commit 3cd4296, 22 min 29 s at `-j 4`,
-figures in `runs/signoff.csv`).
+Both levels of revision A are signed off as levels, on the flow of commit
+97e6c9c; flat timing across the levels and the lane's utilization band are
+not met. The figures below come from runs 012a, 012c and 012d
+(`runs/012-lane-view-slew.rst`).
 
-The top level as the committed flow builds it is run 011c (flow at commit
-f1e00a2, 8 threads): setup +26.2 ps at SS, +142.3 TT, +203.6 FF and hold
-+18.2 ps SS, +10.3 TT, +4.5 FF in its final report, no overflow and no
-router violation. A whole `signoff run signoff/txeq_top.toml -j 8 --record`
-on it, at commit c6a1d01, ended `SIGNOFF PASS txeq_top: 29 passed` (22 min
-7 s; not applicable: frozen, antenna, rebuilt, faults, record; figures in
-`runs/signoff.csv`). The top is signed off as a level, and the checks
-across the levels are not yet all met (below). It is the first top since
-the first routed one (run 009a, `SIGNOFF FAIL`, 22 passed) to be judged
-whole. The fixes between them are recorded in `runs/009-top-routed.rst`,
-`runs/010-top-register-names.rst` and `runs/011-top-closure.rst`: names
-kept through synthesis, a grid of their own for the covariance banks, port
-bands and repeaters for the samples out, the reset synchronizer among the
-top's registers and port registers balanced by the tree stage, and two
-repair rounds on the extracted routes with repeaters along the routes that
-run round the lanes.
+`make signoff THREADS=8` was run in a clean clone of commit a4fd772 (run
+012a). It rebuilt the lane to GDS and its views in 29 minutes, with the
+same layout and figures as run 005d, and the lane's sign-off ended
+`SIGNOFF PASS txeq_lane: 27 passed` (12 minutes at `-j 8`). Its lock check
+was not applicable in that clone, which had no locked limits beside it;
+`signoff run signoff/txeq_lane.toml --only lock` passed on the same files
+afterwards. The top's routing stage then stopped with one global route
+overflow, so that run did not finish. Commit 5b7c7e6 reserves less of
+each layer for the global route, and the top was built on from 012a's
+tree database by make, stage by stage (run 012c, then run 012d for the
+third repair round of commit 97e6c9c). These stages' inputs from before
+the tree are unchanged by those commits, so a clean run of 97e6c9c should
+repeat them, but `make signoff` has not yet run from a clean checkout to
+its end: its run time is not known.
 
-The project's own checks on 011c: targets (port registers 9.0 ps from the
-mean at SS, 5.7 ps at FF), pin-check (with the pin order file written again
-from 011c, since pins follow placement within their bands), scan-sim (9
-chains), xcheck and feed-points pass, and the IR sum of both levels is
-2.399% on VDD and 2.405% on VSS (limit 3%). Flat timing across the levels
-fails (`signoff/pending`): five `din` inputs of `u_lane3` miss setup at SS
-by up to 38.9 ps, though the top's own timing on the lane's views passes
-them, and the port registers across the levels lie 48.6 ps from their mean
-at SS (limit 30), since the tree clocks the lanes' flops 40 ps ahead of the
-top's on purpose. Hold passes across the levels at SS and FF, and shift
-mode passes.
+The top (run 012d): setup +6.0 ps at SS, +132.2 TT, +199.8 FF and hold
++15.6 ps SS, +10.0 TT, +6.0 FF in its final report, no overflow and no
+router violation. `signoff run signoff/txeq_top.toml -j 12 --record` on it,
+at commit 97e6c9c, ended `SIGNOFF PASS txeq_top: 29 passed` (not
+applicable: frozen, antenna, rebuilt, faults, record; figures in
+`runs/signoff.csv`). Its worst paths are `obs_data[19]` into `u_lane0`
+(+6.0 ps) and `u_lane0` to `dout_data[6]` (+11.5 ps): the clock of
+`u_lane0` now sits between its inputs and its outputs, and what limits
+both is the lead of the lanes' clocks against the register that the port
+budgets count from.
 
-Revision B is under way. The lane's ECO round finds no failing path at
-986.43 ps, so revision B's lane is revision A's database unchanged, with
-setup +96.8 ps at SS in its own sign-off run (`runs/signoff.csv`). The
-checks that an unchanged database cannot feed are listed in
-`signoff/pending`. The tool row was run again with `signoff` 1.6d and still
-stops the same way, so the lane's revision B ends `SIGNOFF OPEN`. The top's
-round on 011c (`make LEVEL=txeq_top eco`, 6 min 46 s) met 986.43 ps with 45
-Vt swaps, 0.10% of the instances (setup +7.0 ps at SS, hold +4.5 ps at FF),
-and `make LEVEL=txeq_top eco-targets` passes. A whole `signoff run
-signoff/txeq_top_revb.toml -j 8 --record` on it ended `SIGNOFF OPEN
-txeq_top_revb: 29 passed; open: levels` (22 min 26 s), open only because the
-lane's revision B run is OPEN. `make LEVEL=txeq_top handoff` built the 11
-views of revision A from 011c and passed its check. The hand-off of
-revision B has not been run.
+Since commit a4fd772 the lane's timing views limit the slew at each data
+input to 60 ps and give its setup at that slew (run 012). The earlier
+views had no limit and gave setup at an ideal edge, so the top of run
+011c, signed off on them, drove lane pins at up to 1.2 ns of slew, and
+flat timing missed by 38.9 ps where the top's own timing passed. The top
+is now repaired and signed off against the limit (one pin over it failed
+sign-off in run 012c). Against run 011c that cost 57 ps of setup at SS
+after two repair rounds (+26.2 to -30.8 ps); a third round that delays the
+clocks of `u_lane0` and `u_lane3` by two buffers each brought it to +6.0
+ps.
+
+The project's own checks on 012d, each as `make signoff` runs it: scan-sim
+of the lane (8 chains) and xcheck (run 012a), targets of the top (SLVT
+1.9%, channels at most 11.2 um, port
+registers 9.9 ps from their mean at SS and 5.1 ps at FF), feed-points,
+pin-check of both levels (the top's 489 pins as in `doc/pins/txeq_top.pins`)
+and the IR sum (2.399% on VDD, 2.405% on VSS, limit 3%) pass. The lane's
+targets fail on utilization alone (54.31%, band 52 +- 2; three attempts in
+`runs/013-lane-utilization.rst`). Flat timing fails in functional mode at
+SS (setup -38.7 ps, TNS -82.7 ps, all five worst paths from top inputs into
+lane registers) and on the port registers across the levels, 67.6 ps from
+their mean at SS and 53.3 ps at FF (limit 30). The cause is the lanes'
+clock lead: the port budgets count from the register nearest the mean
+clock arrival, which flat is a lane register (632.5 ps at SS) and in the
+top's own timing a top register (594.6 ps). Hold and shift mode pass
+across the levels. SCAN_TOP_RESULT
+
+Revision B is not yet rebuilt on these databases. REVB_RESULT
+The figures of the earlier revision B, on run 011c and views without the
+slew limit, are in `runs/011-top-closure.rst`: the top met 986.43 ps with
+45 Vt swaps, and the lane's revision B run ends `SIGNOFF OPEN` on a tool
+row, as it does again on run 012a's lane (`signoff/pending`).
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -101,34 +116,36 @@ views (power, IR drop, SRAM paths) are estimates.
 | Update time of a chain | at most 6,000 cycles | 4,096 (revision B traffic 4,224) | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | runs/001-first-synthesis.rst |
 | Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,470 / 165,622 synthesized | specification, section 9.5; top as synthesized since run 010 |
-| Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, run 005d |
-| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, run 005d |
+| Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, run 005d and again 012a |
+| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, run 005d and again 012a |
 | Lane endpoints under +30.8 ps at SS (revision B) | fixable by ECO in 3% of instances | 0 | run 005d |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | run 005d |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | lane sign-off run, goals |
-| Lane utilization | 52% | 51.8% placed, 54.31% routed | run 005d, `make targets` (miss, see below) |
+| Lane utilization | 52% | 51.8% placed, 54.31% routed | runs 005d and 012a, `make targets` (miss, three attempts in run 013) |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS, fed at the top's M7 crossings | lane sign-off run, run 007 |
 | Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.3% in the top (run 011c) | lane sign-off run, `make targets` |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.9% in the top (877 of 45,967, run 012d) | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
-| Top coverage and mutants | as above | pass; 27 of 30 and 17 of 20 caught | top sign-off run, run 011c |
-| Top setup, sign-off | 1,017.25 ps at SS, every corner | +26.2 ps SS (`din_data[96]` into `u_lane3`), +142.3 TT, +203.6 FF | top sign-off run and final report, run 011c |
-| Top hold, sign-off | every corner | +18.2 ps SS, +10.3 TT, +4.5 FF | top sign-off run and final report, run 011c |
-| Top slew | at most 320 ps | 0 pins over, worst 300.3 ps at SS | top sign-off run, run 011c |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 22.4 / 1.1 ps | top sign-off run, run 011c |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane 2.399% / 2.405% | top sign-off run and `make ir-sum`, run 011c |
-| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 011c |
-| Top power | estimate | 135.5 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 011c |
+| Top coverage and mutants | as above | pass | top sign-off run, run 012d |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | +6.0 ps SS (`obs_data[19]` into `u_lane0`), +132.2 TT, +199.8 FF | top sign-off run and final report, run 012d |
+| Top hold, sign-off | every corner | +15.6 ps SS, +10.0 TT, +6.0 FF | top sign-off run and final report, run 012d |
+| Top slew | at most 320 ps, 60 ps at the lanes' data pins | 0 pins over, worst 59.99 ps at `u_lane0/cap_rd_addr[1]` (SS) | top sign-off run, run 012d |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.7 / 1.5 ps | top sign-off run, run 012d |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane 2.399% / 2.405% | top sign-off run and `make ir-sum`, run 012d |
+| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 012d |
+| Top power | estimate | 135.9 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 012d |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.7 ps, port registers 67.6 ps (SS) and 53.3 ps (FF) from their mean (limit 30): misses; hold and shift mode pass | `make flat-timing`, run 012d |
 | Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top: +7.0 ps at SS with 45 Vt swaps (0.10%), sign-off OPEN on the lane's level only | runs/008-revb-eco-lane.rst, runs/011-top-closure.rst, revision B sign-off runs |
 
 The items that are not met are listed in `signoff/pending`: the lane's
-utilization band of the targets script, missed by 0.31 points because hold
-repair after placement adds 1,541 buffers, flat timing across the levels
-(above), and the revision B checks that an unchanged lane cannot feed.
-`make signoff` from a clean checkout has not been run; its parts were run
-one by one on run 011c as listed above. `make ci` passes (6 steps, see
-below).
+utilization band of the targets script, missed by 0.31 points because the
+tree, hold repair and repair after placement add 2.5 points (three
+attempts in run 013), flat timing across the levels (above), and the
+revision B checks that an unchanged lane cannot feed. `make signoff` from
+a clean checkout has run only up to the top's routing stage (run 012a,
+above); the rest was run stage by stage on its databases. `make ci` passes
+(6 steps, see below).
 
 ## Documents
 
@@ -176,10 +193,13 @@ cores (commit 7ee45d1, 6 passed, 0 failed).
 (the lane, its views from the routed database, then the top on those
 views), runs a whole `signoff run --record` of the lane and then of the
 top, and then the project's own checks (section 7 of `doc/checks.rst`). It
-has not yet been run from a clean checkout, so its run time is not known.
-The parts took, at 8 threads: the lane about 35 minutes to GDS (run 005c,
-6 threads) and 22 minutes of sign-off at `-j 4`; the top 46 minutes of
-routing alone (run 009a) and 46 minutes of sign-off at `-j 4`.
+has not yet run to its end from a clean checkout, so its run time is not
+known. The parts took: the lane 29 minutes to GDS and views at 8 threads
+and 12 minutes of sign-off at `-j 8` (run 012a); the top 23 minutes from
+synthesis to the tree at 8 threads (012a), 38 minutes of routing and 53
+minutes for two repair rounds, the finish and the GDS at 8 threads (012c),
+37 minutes for the third round, the finish and the GDS at 6 threads
+(012d), and 21 minutes of sign-off at `-j 12` (012d).
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
