@@ -303,4 +303,45 @@ The lasting fix is to clock the lanes' flops with the top's, which needs
 the hold at the lanes' inputs at FF met by other means than the lead; it
 is left for the next run.
 
-The scan shift of the top on 012d: SCAN_TOP_RESULT
+The scan shift of the top on 012d (``make signoff-scan-top``, 24 minutes,
+most of it in Icarus) ended ``SCAN PASS txeq_top: 9 chains, 2930 shift
+cycles``, every chain of the lanes and the top with none wrong.
+
+9. Revision B on the rebuilt databases
+--------------------------------------
+
+``make LEVEL=txeq_lane revb-signoff`` at commit 5b7c7e6 (4 threads) ran the
+lane's ECO round on 012a's lane: no path fails at 986.43 ps (setup
++96.8 ps at SS), nothing was touched, and the sign-off ended ``SIGNOFF OPEN
+txeq_lane_revb: 27 passed; open: frozen, goals`` on the tool row, as on
+run 005d's lane.
+
+``make LEVEL=txeq_top revb-signoff`` at commit 97e6c9c (8 threads) ran the
+top's round 1 on 012d with sign-off's parasitics (46 minutes to the GDS,
+most of it in detailed routing, which went from 1,893 markers after its
+first pass to 0)::
+
+    before: func SS setup -24.8 ps 17 failing, hold 15.6 ps 0 failing
+    [INFO RSZ-0051] Resized 168 instances: 80 up, 19 up match, 0 down, 69 VT
+    round 1 of txeq_top: 140 instances touched, 140 of them for the first time
+    round 1 of txeq_top: SLVT 944 of 45967 cells, 2.05%
+    after: func SS setup -15.4 ps 1 failing, hold 15.5 ps 0 failing
+    after: func FF setup 166.2 ps 0 failing, hold 4.0 ps 0 failing
+
+The one endpoint left is ``u_lane0`` to ``dout_data[6]``, which had +11.5 ps
+in revision A after the third round had delayed ``u_lane0``'s clock by
+about 51 ps at SS. Its sign-off run fails on it::
+
+    fail output_setup/func/SS: -0.015407 ns (at least 0), u_lane0/dout_data[6] to dout_data[6];
+         1 of 168 endpoints miss, by 0.01541 ns in all
+
+The run ended ``SIGNOFF FAIL txeq_top_revb (not signed off): 28 passed;
+failed: slack, levels`` (touched 0.37% by sign-off's count, goal 3%).
+levels failed with ``txeq_lane: no run of its own has judged this GDS``:
+the lane's revision B sign-off had run in another work tree's build
+folder, linked into this one, so its report was not where the top's run
+looks, and the top's power (26.7 mW) counts no lane for the same reason.
+Those two are artefacts of the split work trees; the revision B rows of
+``runs/signoff.csv`` are left as run 011d recorded them. The touched list
+is ``eco/touched/txeq_top_round1.txt`` (written by ``eco/round.tcl``). A second round, or a smaller delay on ``u_lane0`` in
+revision A's third round, was not tried.

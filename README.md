@@ -49,10 +49,11 @@ afterwards. The top's routing stage then stopped with one global route
 overflow, so that run did not finish. Commit 5b7c7e6 reserves less of
 each layer for the global route, and the top was built on from 012a's
 tree database by make, stage by stage (run 012c, then run 012d for the
-third repair round of commit 97e6c9c). These stages' inputs from before
-the tree are unchanged by those commits, so a clean run of 97e6c9c should
-repeat them, but `make signoff` has not yet run from a clean checkout to
-its end: its run time is not known.
+third repair round of commit 97e6c9c). Those commits leave the stages up
+to the tree unchanged, and the first two repair rounds run the same code
+without `LANE_CLOCK_DELAY`, so a clean run of 97e6c9c is expected to give
+the same databases; that is not shown until `make signoff` runs from a
+clean checkout to its end, and its run time is not known.
 
 The top (run 012d): setup +6.0 ps at SS, +132.2 TT, +199.8 FF and hold
 +15.6 ps SS, +10.0 TT, +6.0 FF in its final report, no overflow and no
@@ -90,13 +91,28 @@ their mean at SS and 53.3 ps at FF (limit 30). The cause is the lanes'
 clock lead: the port budgets count from the register nearest the mean
 clock arrival, which flat is a lane register (632.5 ps at SS) and in the
 top's own timing a top register (594.6 ps). Hold and shift mode pass
-across the levels. SCAN_TOP_RESULT
+across the levels. The top's scan shift through its 9 chains passes on
+012d (`SCAN PASS txeq_top: 9 chains, 2930 shift cycles`).
 
-Revision B is not yet rebuilt on these databases. REVB_RESULT
-The figures of the earlier revision B, on run 011c and views without the
-slew limit, are in `runs/011-top-closure.rst`: the top met 986.43 ps with
-45 Vt swaps, and the lane's revision B run ends `SIGNOFF OPEN` on a tool
-row, as it does again on run 012a's lane (`signoff/pending`).
+Revision B was built again on these databases, and its top misses by
+15.4 ps. The lane's ECO round on 012a's lane found no failing path at
+986.43 ps, so its revision B is revision A's database unchanged, and its
+sign-off ended `SIGNOFF OPEN txeq_lane_revb: 27 passed; open: frozen, goals`
+on the tool row (`signoff/pending`). The top's round 1 on 012d (`make
+LEVEL=txeq_top revb-signoff` at 97e6c9c, 8 threads, 46 minutes, most of it
+in detailed routing) started from 17 failing endpoints (-24.8 ps at SS)
+and touched 140 instances (0.30%, SLVT 2.05%). It left one:
+`u_lane0` to `dout_data[6]` at -15.4 ps, the path that revision A's third
+round took time from when it delayed `u_lane0`'s clock. Its sign-off run
+ended `SIGNOFF FAIL txeq_top_revb (not signed off): 28 passed; failed:
+slack, levels`, with touched 0.37% and every check but those two passing.
+levels failed because the lane's revision B run lay in another build
+folder than the top's in this session's work trees ("no run of its own has
+judged this GDS"), and its power figure counts no lane for the same
+reason, so `runs/signoff.csv` keeps the revision B rows of run 011d. A
+second round was not run. The
+earlier revision B on run 011c, which met 986.43 ps with 45 Vt swaps, is
+in `runs/011-top-closure.rst`.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -136,7 +152,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | Top power | estimate | 135.9 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 012d |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
 | Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.7 ps, port registers 67.6 ps (SS) and 53.3 ps (FF) from their mean (limit 30): misses; hold and shift mode pass | `make flat-timing`, run 012d |
-| Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top: +7.0 ps at SS with 45 Vt swaps (0.10%), sign-off OPEN on the lane's level only | runs/008-revb-eco-lane.rst, runs/011-top-closure.rst, revision B sign-off runs |
+| Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top: -15.4 ps at SS after round 1 on 012d, 140 instances touched (0.30%), one endpoint (miss) | runs/012-lane-view-slew.rst, revision B sign-off runs |
 
 The items that are not met are listed in `signoff/pending`: the lane's
 utilization band of the targets script, missed by 0.31 points because the
@@ -186,8 +202,9 @@ The test command is
 - `scripts/check_floorplan.tcl` on the placed lane (utilization, keep-outs,
   pin sides, macro orientation, scan chains, routing layers).
 
-It ends with a line `N passed, N failed`. A clean clone took 10 min 40 s on 15
-cores (commit 7ee45d1, 6 passed, 0 failed).
+It ends with a line `N passed, N failed`. A clean clone with an empty HOME
+took 15 min 48 s on 15 cores with other runs beside it (commit ba038d1, 6
+passed, 0 failed), and 12 min 12 s at commit a4fd772.
 
 `make signoff THREADS=N` rebuilds both levels from a clean checkout to GDS
 (the lane, its views from the routed database, then the top on those
