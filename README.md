@@ -107,7 +107,7 @@ round took time from when it delayed `u_lane0`'s clock. Its sign-off run
 ended `SIGNOFF FAIL txeq_top_revb (not signed off): 28 passed; failed:
 slack, levels`, with touched 0.37% and every check but those two passing.
 levels failed because the lane's revision B run lay in another build
-folder than the top's in this session's work trees ("no run of its own has
+folder than the top's in the work trees that built them ("no run of its own has
 judged this GDS"), and its power figure counts no lane for the same
 reason, so `runs/signoff.csv` keeps the revision B rows of run 011d. A
 second round was not run. The
