@@ -105,7 +105,7 @@ ci:
 	@$(MAKE) --no-print-directory -j2 ci-group-flow ci-group-signoff
 	@for step in $(CI_FLOW) $(CI_SIGNOFF); do \
 	  result=$$(cat build/ci/$$step.result); \
-	  printf '%-14s %s\n' $$step $$result; \
+	  printf '%-18s %s\n' $$step $$result; \
 	  if [ $$result = failed ]; then tail -n 15 build/ci/$$step.log; fi; \
 	done
 	@passed=$$(grep -lx passed build/ci/*.result | wc -l); \
@@ -152,16 +152,22 @@ SIGNOFF_LOG    := build/signoff-make
 SIGNOFF_BUILD  := build-lane build-top
 SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top feed-points ir-sum \
                   pins-lane pins-top
+SIGNOFF_REVB   := revb-lane revb-top eco-targets-lane eco-targets-top flat-timing-revb
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                   then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
 signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
 
 .PHONY: signoff signoff-build-lane signoff-build-top signoff-lane signoff-top
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS) $(SIGNOFF_REVB))
 
+# Revision A's own checks run in the background while revision B is built
+# from revision A's routed databases and judged: the two share no file.
+# Revision B's top starts only once its lane's sign-off has ended PASS or
+# OPEN, because the top's levels check reads it.
 signoff:
 	@test -n "$(THREADS)" || { echo "make signoff needs THREADS=N"; exit 1; }
-	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks
+	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks \
+	  build/txeq_lane_revb build/txeq_top_revb build/signoff/txeq_lane_revb build/signoff/txeq_top_revb
 	@mkdir -p $(SIGNOFF_LOG)
 	@git log -1 --format='commit %H' | tee $(SIGNOFF_LOG)/commit.txt
 	@git status --porcelain | sed 's/^/changed /' | tee -a $(SIGNOFF_LOG)/commit.txt
@@ -169,10 +175,16 @@ signoff:
 	@if $(call signoff_verdict,lane); then $(call signoff_step,top); \
 	else echo "not run: the lane's sign-off did not end PASS or OPEN" > $(SIGNOFF_LOG)/top.log; \
 	     echo failed > $(SIGNOFF_LOG)/top.result; fi
-	@for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step); done
-	@for step in $(SIGNOFF_BUILD) lane top $(SIGNOFF_CHECKS); do \
+	@( for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step); done ) & \
+	for step in revb-lane; do $(call signoff_step,$$step); done; \
+	if $(call signoff_verdict,revb-lane); then $(call signoff_step,revb-top); \
+	else echo "not run: the lane's revision B sign-off did not end PASS or OPEN" > $(SIGNOFF_LOG)/revb-top.log; \
+	     echo failed > $(SIGNOFF_LOG)/revb-top.result; fi; \
+	for step in eco-targets-lane eco-targets-top flat-timing-revb; do $(call signoff_step,$$step); done; \
+	wait
+	@for step in $(SIGNOFF_BUILD) lane top $(SIGNOFF_CHECKS) $(SIGNOFF_REVB); do \
 	  result=$$(cat $(SIGNOFF_LOG)/$$step.result); \
-	  printf '%-14s %s\n' $$step $$result; \
+	  printf '%-18s %s\n' $$step $$result; \
 	  if [ $$result = failed ]; then tail -n 15 $(SIGNOFF_LOG)/$$step.log; fi; \
 	done | tee $(SIGNOFF_LOG)/summary.txt
 	@! grep -q ' failed$$' $(SIGNOFF_LOG)/summary.txt
@@ -192,6 +204,27 @@ signoff-lane:
 signoff-top:
 	set -o pipefail; signoff run signoff/txeq_top.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/top.verdict
 	$(call signoff_verdict,top)
+
+# Revision B: the ECO rounds, views and GDS of each level by make, then its
+# own sign-off configuration.
+signoff-revb-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane revb
+	set -o pipefail; signoff run signoff/txeq_lane_revb.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/revb-lane.verdict
+	$(call signoff_verdict,revb-lane)
+
+signoff-revb-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top revb
+	set -o pipefail; signoff run signoff/txeq_top_revb.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/revb-top.verdict
+	$(call signoff_verdict,revb-top)
+
+signoff-eco-targets-lane:
+	$(MAKE) --no-print-directory LEVEL=txeq_lane eco-targets
+
+signoff-eco-targets-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top eco-targets
+
+signoff-flat-timing-revb:
+	$(MAKE) --no-print-directory LEVEL=txeq_top flat-timing-revb
 
 signoff-xcheck:
 	$(MAKE) --no-print-directory xcheck

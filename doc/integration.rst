@@ -70,7 +70,7 @@ names the files.
 Level          File                            State
 =============  ==============================  ====================================================
 ``txeq_lane``  ``doc/pins/txeq_lane.pins``     written from the signed-off lane, 243 pins
-``txeq_top``   ``doc/pins/txeq_top.pins``      not yet written, it waits for the final top database
+``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 011c, 489 pins
 =============  ==============================  ====================================================
 
 The lane's pins are placed as the table below shows. Its ``dfe_clk`` pin is

@@ -249,13 +249,16 @@ global_route -start_incremental
 
 # Vt swaps are tried first, because a round of swaps alone needs no
 # detailed route (see Fill). At the top that route runs over the whole die
-# and needs about 20 GB, so sizing and buffers follow only for paths that
-# still fail.
+# and needs about 20 GB, so sizing and buffers follow only where the swaps
+# leave a path short of the setup margin. The nets of swapped cells are
+# estimated, not extracted, from here on: in the top's first round on run
+# 012d the swaps read +0.4 ps, short of the 20 ps margin but above zero,
+# and extraction then gave -15.4 ps on one of the paths.
 if {$setup_fails > 0} {
   repair_timing -setup -setup_margin [dict get $margin setup] -sequence vt_swap -verbose
   puts [format "round %s of %s: setup %.1f ps after Vt swaps" $round $level [worst_slack -max]]
 }
-if {$setup_fails > 0 && [worst_slack -max] < 0} {
+if {$setup_fails > 0 && [worst_slack -max] < [dict get $margin setup]} {
   repair_timing -setup -setup_margin [dict get $margin setup] -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_utilization 70 -verbose
 }

@@ -161,6 +161,13 @@ endef
 flat-timing: flat-views
 	$(call flat_run,,)
 
+# Revision B across the levels at 986.43 ps, from the sign-off runs of
+# both revision B configurations.
+.PHONY: flat-timing-revb
+flat-timing-revb:
+	mkdir -p $(CHECK_LEVEL)
+	$(call flat_run,REVISION=B,_revb)
+
 # The lane's extracted SPEF without every other net, which must show as
 # loaded nets without parasitics, and its netlist with one scan flop's SE
 # pin left floating, which must show in functional mode. The flow's views

@@ -10,7 +10,7 @@
 # because make would rebuild revision A whenever a script is newer.
 ECO_DIR         := build/$(LEVEL)_revb
 ECO_ROUNDS_txeq_lane := 1
-ECO_ROUNDS_txeq_top  := 1
+ECO_ROUNDS_txeq_top  := 2
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
 ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
 ECO_SDC_SHIFT   := $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,$(SDC_SHIFT))
@@ -38,13 +38,14 @@ $(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_
 endef
 $(foreach n,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(n),$(shell expr $(n) - 1))))
 
-# The last round gives revision B's database, DEF, netlist and SPEF.
-$(ECO_DIR)/final.odb: $(ECO_LAST)/final.odb
+# The last round gives revision B's database, DEF, netlist and SPEF, as one
+# grouped target: with the DEF left a target without a recipe, make kept
+# the DEF's old date within the run that remade the rounds, and streamed no
+# new GDS.
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_LAST)/final.odb
 	cp $(ECO_LAST)/final.def $(ECO_LAST)/final.v $(ECO_DIR)/
 	cp $(ECO_LAST)/SS.spef $(ECO_DIR)/final.spef
-	cp $(ECO_LAST)/final.odb $@
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+	cp $(ECO_LAST)/final.odb $(ECO_DIR)/final.odb
 
 eco: $(ECO_DIR)/final.odb
 

@@ -11,6 +11,17 @@ set views_dir [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : "bui
 set out_dir $views_dir/$level
 file mkdir $out_dir
 
+# Revision B (REVISION=B) reads the databases of the last ECO round and
+# their sign-off runs, with revision B's SDC, and its reports are named
+# flat_revb_*.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+if {$revision ni {A B}} {
+  puts "FLAT FAIL $level $mode $corner: no revision $revision"
+  exit 1
+}
+set suffix [expr {$revision eq "B" ? "_revb" : ""}]
+set report_tag [expr {$revision eq "B" ? "flat_revb" : "flat"}]
+
 # ---- Views ----
 # A routed level is read from extracted views only: those of its last
 # signoff run (LANE_SIGNOFF or TOP_SIGNOFF name the folder), else the
@@ -30,23 +41,30 @@ proc views {name} {
     return [list $netlist $spef extracted final]
   }
 
+  global suffix revision
   set database ""
   foreach stage {final route cts place} {
-    if {[file exists build/$name/$stage.odb]} {
-      set database build/$name/$stage.odb
+    if {[file exists build/$name$suffix/$stage.odb]} {
+      set database build/$name$suffix/$stage.odb
       break
     }
   }
   if {$database eq ""} {
-    puts "FLAT FAIL $name $mode $corner: no database in build/$name"
+    puts "FLAT FAIL $name $mode $corner: no database in build/$name$suffix"
     exit 1
   }
 
-  set variable [dict get {txeq_lane LANE_SIGNOFF txeq_top TOP_SIGNOFF} $name]
-  set signoff_dir [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/$name"}]
-  set candidates [list \
-      $signoff_dir/layout/final.v $signoff_dir/parasitics/$corner.spef \
-      build/$name/final.v build/$name/final.spef]
+  # Revision B takes only its sign-off run's views, since the ECO folder
+  # keeps the SPEF of SS alone.
+  if {$revision eq "B"} {
+    set candidates [list build/signoff/$name$suffix/layout/final.v build/signoff/$name$suffix/parasitics/$corner.spef]
+  } else {
+    set variable [dict get {txeq_lane LANE_SIGNOFF txeq_top TOP_SIGNOFF} $name]
+    set signoff_dir [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/$name"}]
+    set candidates [list \
+        $signoff_dir/layout/final.v $signoff_dir/parasitics/$corner.spef \
+        build/$name/final.v build/$name/final.spef]
+  }
   foreach {netlist spef} $candidates {
     if {[file exists $netlist] && [file exists $spef]
         && [file mtime $netlist] >= [file mtime $database]
@@ -120,7 +138,14 @@ if {$level eq "txeq_top"} {
 if {!$untimed_tree} {
   set ::clock_tree_built 1
 }
-read_sdc flow/sdc/${level}_$mode.sdc
+# Revision B's SDCs are those of its sign-off configurations: its own in
+# functional mode, and in shift mode the top's own and the lane's of
+# revision A, whose shift period is not raised.
+if {$revision eq "B" && ($mode eq "func" || $level eq "txeq_top")} {
+  read_sdc eco/sdc/${level}_$mode.sdc
+} else {
+  read_sdc flow/sdc/${level}_$mode.sdc
+}
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
 # leaves every gated flop unclocked in shift. The scan flops' SE pins take
@@ -158,7 +183,7 @@ if {$mode eq "func"} {
 
 with_output_to_variable setup_text { check_setup -verbose }
 if {[string trim $setup_text] ne ""} {
-  set handle [open $out_dir/flat_${mode}_${corner}_check_setup.txt w]
+  set handle [open $out_dir/${report_tag}_${mode}_${corner}_check_setup.txt w]
   puts $handle $setup_text
   close $handle
   puts [join [lrange [split $setup_text "\n"] 0 9] "\n"]
@@ -202,8 +227,8 @@ if {[llength $loose]} {
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 set tns   [total_negative_slack -max]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/flat_${mode}_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/flat_${mode}_${corner}_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/${report_tag}_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/${report_tag}_${mode}_${corner}_hold.rpt
 
 puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
 if {$setup < 0} {
@@ -250,7 +275,7 @@ if {$mode eq "func" && !$untimed_tree} {
   }
   set clock_pins $register_pins
 
-  set handle [open $out_dir/flat_${mode}_${corner}_port_clocks.tsv w]
+  set handle [open $out_dir/${report_tag}_${mode}_${corner}_port_clocks.tsv w]
   foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
     set arrivals {}
@@ -295,8 +320,9 @@ if {$estimated} {
 if {$untimed_tree} {
   puts "note: no clock tree yet, so clocks are ideal"
 }
+set label [expr {$revision eq "B" ? "$level revision B" : $level}]
 if {$faults} {
-  puts "FLAT FAIL $level $mode $corner: $faults misses"
+  puts "FLAT FAIL $label $mode $corner: $faults misses"
   exit 1
 }
-puts "FLAT PASS $level $mode $corner"
+puts "FLAT PASS $label $mode $corner"
