@@ -99,6 +99,10 @@ scan_in            in     9       --      chains 0 to 7 on dfe_clk, chain 8 on h
 scan_out           out    9       --
 =================  =====  ======  ======  ==============================================
 
+The scan chains of the top and of the lane are stitched by the flow after
+synthesis. In the RTL every ``scan_out`` bit is tied low and ``scan_in``
+drives no flop.
+
 2.1 Reset of the dfe_clk domain
 -------------------------------
 
@@ -142,6 +146,10 @@ is high and ``ahb_hresp`` is OKAY. The slave takes an address phase in the
 first ``hclk`` cycle after ``ahb_hresetn`` rises. A register access that was
 crossing into ``dfe_clk`` when ``ahb_hresetn`` fell is completed or dropped
 by the ``dfe_clk`` side as a whole. A write is never half done.
+
+A reset of the ``hclk`` domain alone changes no register, because every
+register other than ID and STATUS is held in the ``dfe_clk`` domain.
+``ahb_irq`` keeps following IRQ_STATUS and IRQ_ENABLE through it.
 
 2.3 Both resets together
 ------------------------
@@ -205,11 +213,14 @@ that chain,
 
     y[n] = sum over k = 0 .. TAPS-1 of h[k] * x[n-k]
 
-where ``x[n-k]`` is the chain's own sample k samples earlier (4k valid
-samples back in the lane's stream) and ``h`` the taps of the chain's active
-bank. The product is complex, without conjugation. Samples from before the
-first sample after reset count as zero. With the full-precision sum ``S`` of
-each part (an exact integer, in units of 2^-8), the output part is
+where ``x[n-k]`` is the chain's own sample k samples earlier and ``h`` the
+taps of the chain's active bank. The delay line steps on valid samples only,
+so ``x[n-k]`` is taken 4k valid samples back in the lane's stream, and the
+taps are those of the slot that ``x[n]`` carries on ``din_slot``. The two
+descriptions agree while the slots keep their rotation (section 1.2). The
+product is complex, without conjugation. Samples from before the first
+sample after reset count as zero. With the full-precision sum ``S`` of each
+part (an exact integer, in units of 2^-8), the output part is
 
     out = saturate(floor((S + 128) / 256)), saturated to -8192 .. 8191.
 
@@ -221,18 +232,23 @@ each part (an exact integer, in units of 2^-8), the output part is
 
 Each chain has two banks of ``TAPS`` taps. The ``coef_`` port is registered
 at the lane edge like ``din``. A ``coef_we`` in cycle t writes ``coef_data``
-into tap ``coef_addr[2:0]`` of the bank that is inactive for slot
-``coef_addr[4:3]`` in cycle t+1. A tap index of ``TAPS`` (4) or more is
-ignored.
+into tap ``coef_addr[2:0]`` of slot s = ``coef_addr[4:3]``, in the bank that
+``sts_bank[s]`` names as inactive in cycle t+1. A tap index of ``TAPS`` (4)
+or more is ignored.
 
-A 1 on ``coef_swap[s]`` in cycle t sets the swap pending for slot s, and if
-none was pending ``sts_swap_pending[s]`` rises in cycle t+2. A pending swap is
-taken at the first boundary sample that enters ``din`` after cycle t. That
-sample's output, and every later one, uses the other bank. With the boundary
-sample on ``din`` in cycle b, the slot's active bank changes in cycle b+1, and
-``sts_bank[s]`` toggles and ``sts_swap_pending[s]`` clears in cycle b+2. A
-second request while one is pending has no further effect. The top writes no
-tap of a slot between its swap request and the swap.
+A 1 on ``coef_swap[s]`` in cycle t is registered in the same way. If
+``sts_swap_pending[s]`` is low in cycle t+1, the swap becomes pending and
+``sts_swap_pending[s]`` rises in cycle t+2. If it is high in cycle t+1, the
+request has no further effect, even when a boundary sample on ``din`` in
+cycle t takes the pending swap. A pending swap is taken at the first boundary
+sample that enters ``din`` after cycle t. From that sample on, every output of slot s uses the
+other bank. With the boundary sample on ``din`` in cycle b, ``sts_bank[s]``
+toggles and ``sts_swap_pending[s]`` clears in cycle b+2.
+
+A tap written with ``coef_we`` in cycle b or earlier is therefore in the bank
+that slot s uses from the swap on, and one written in cycle b+1 or later goes
+to the bank that the swap has left. The top writes no tap of a slot between
+its swap request and the swap.
 
 3.3 Capture
 -----------
@@ -442,8 +458,10 @@ An update captures the chain's windows with its DELAY, accumulates the normal
 equations, solves them and, unless the solve aborts, writes the new set into
 the inactive store set, loads it into the lane's inactive bank and requests a
 swap. The swap happens at the lane's next frame boundary. Then the store's
-active bit flips and the set becomes valid. An aborted update writes neither
-the store nor the bank, and the active taps stay in use.
+active bit flips and the set becomes valid. The valid bit of the inactive
+set clears when the solver starts to write that set, so CHAIN shows the set
+as not valid from the store write until the swap. An aborted update writes
+neither the store nor the bank, and the active taps stay in use.
 
 The update count in store word 2 is one more than the larger count in word 2
 of the chain's valid sets, or 1 when neither set is valid, and wraps at
@@ -518,7 +536,12 @@ The outcomes where requests meet are fixed as follows.
 * The AHB and the solver on the tap store: the solver goes first, and the
   AHB access waits. A high-half store write from the AHB while ENGINE.busy
   is 1, or to the active set of a chain, ends with ERROR and changes
-  nothing. A low-half write always ends with OKAY (section 5).
+  nothing. A low-half write always ends with OKAY (section 5). A read is
+  never refused and returns the word as the store holds it when the read
+  is carried out. The solver writes the four words of a set in consecutive
+  cycles, and no read is carried out between them, so a read of the set
+  under update returns the old word before that write and the new word
+  after it.
 * A rollback or load against an update: refused by the engine rule. A
   rollback of one chain against another chain's load in the same lane cannot
   happen, since commands do not overlap.
