@@ -150,20 +150,23 @@ ci-early-top:
 # result in build/signoff-make.
 SIGNOFF_LOG    := build/signoff-make
 SIGNOFF_BUILD  := build-lane build-top
-SIGNOFF_CHECKS := xcheck scan-lane scan-top flat-timing targets-lane targets-top feed-points ir-sum \
-                  pins-lane pins-top
+SIGNOFF_LANE   := xcheck scan-lane targets-lane pins-lane
+SIGNOFF_TOP    := scan-top flat-timing targets-top feed-points ir-sum pins-top
+SIGNOFF_CHECKS := $(SIGNOFF_LANE) $(SIGNOFF_TOP)
 SIGNOFF_REVB   := revb-lane revb-top eco-targets-lane eco-targets-top flat-timing-revb
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                   then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
-signoff_verdict = grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
+signoff_verdict = grep -qs '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
+signoff_skip    = echo "not run: $(2)" > $(SIGNOFF_LOG)/$(1).log; echo failed > $(SIGNOFF_LOG)/$(1).result
 
 .PHONY: signoff signoff-build-lane signoff-build-top signoff-lane signoff-top
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS) $(SIGNOFF_REVB))
 
-# Revision A's own checks run in the background while revision B is built
-# from revision A's routed databases and judged: the two share no file.
-# Revision B's top starts only once its lane's sign-off has ended PASS or
-# OPEN, because the top's levels check reads it.
+# Two branches run side by side after the lane is built: the top's build,
+# and the lane's sign-off, own checks and revision B. Once the top is built
+# and judged, its own checks run beside its revision B. A top or revision B
+# run starts only once the lane's run of the same revision has ended PASS
+# or OPEN, because its levels check reads that run.
 signoff:
 	@test -n "$(THREADS)" || { echo "make signoff needs THREADS=N"; exit 1; }
 	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks \
@@ -171,16 +174,20 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@git log -1 --format='commit %H' | tee $(SIGNOFF_LOG)/commit.txt
 	@git status --porcelain | sed 's/^/changed /' | tee -a $(SIGNOFF_LOG)/commit.txt
-	@for step in $(SIGNOFF_BUILD) lane; do $(call signoff_step,$$step); done
+	@$(call signoff_step,build-lane)
+	@( $(call signoff_step,build-top) ) & \
+	$(call signoff_step,lane); \
+	for step in $(SIGNOFF_LANE); do $(call signoff_step,$$step); done; \
+	if $(call signoff_verdict,lane); then $(call signoff_step,revb-lane); \
+	else $(call signoff_skip,revb-lane,the lane's sign-off did not end PASS or OPEN); fi; \
+	$(call signoff_step,eco-targets-lane); \
+	wait
 	@if $(call signoff_verdict,lane); then $(call signoff_step,top); \
-	else echo "not run: the lane's sign-off did not end PASS or OPEN" > $(SIGNOFF_LOG)/top.log; \
-	     echo failed > $(SIGNOFF_LOG)/top.result; fi
-	@( for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step); done ) & \
-	for step in revb-lane; do $(call signoff_step,$$step); done; \
+	else $(call signoff_skip,top,the lane's sign-off did not end PASS or OPEN); fi
+	@( for step in $(SIGNOFF_TOP); do $(call signoff_step,$$step); done ) & \
 	if $(call signoff_verdict,revb-lane); then $(call signoff_step,revb-top); \
-	else echo "not run: the lane's revision B sign-off did not end PASS or OPEN" > $(SIGNOFF_LOG)/revb-top.log; \
-	     echo failed > $(SIGNOFF_LOG)/revb-top.result; fi; \
-	for step in eco-targets-lane eco-targets-top flat-timing-revb; do $(call signoff_step,$$step); done; \
+	else $(call signoff_skip,revb-top,the lane's revision B sign-off did not end PASS or OPEN); fi; \
+	for step in eco-targets-top flat-timing-revb; do $(call signoff_step,$$step); done; \
 	wait
 	@for step in $(SIGNOFF_BUILD) lane top $(SIGNOFF_CHECKS) $(SIGNOFF_REVB); do \
 	  result=$$(cat $(SIGNOFF_LOG)/$$step.result); \

@@ -99,3 +99,21 @@ signoff/txeq_lane_revb.toml -j 3 --record``) ended ``SIGNOFF OPEN
 txeq_lane_revb (not signed off): 27 passed; open: frozen, goals`` on the
 tool row of ``signoff/pending``, as in run 012d section 9; the tool row was
 tried again with signoff 1.6d and stops the same way.
+
+The top's revision B sign-off on the round's new GDS (``make LEVEL=txeq_top
+THREADS=6 revb-signoff``, 45 minutes beside two other runs) ended::
+
+    SIGNOFF OPEN txeq_top_revb (not signed off): 29 passed; open: levels;
+    not applicable: antenna, rebuilt, faults, record
+
+    fail txeq_lane: .../signoff/txeq_lane_revb/report.json says OPEN
+         [open: listed at the block's level]
+
+with setup +6.8 ps and hold +4.0 ps (``setup_slack_ns=0.006833``,
+``hold_slack_ns=0.004001``), touched 0.385% by sign-off's count (goal at
+most 3%), power 138.8 mW and LVS and DRC passing. The only open item is
+the lane's own OPEN (its frozen tool row), which the top's levels check
+carries up. Run 012d's databases are no longer what the committed flow
+gives (see run 014), so the figures of this record stand for the change
+of method; revision B of the release is built again from the clean run's
+databases.
