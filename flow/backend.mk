@@ -25,27 +25,18 @@ $(BUILD)/postroute.odb: flow/postroute.tcl $(BUILD)/route.odb $(SETTINGS) $(SDC)
 
 # A second round repairs what the first could only estimate: its new nets,
 # now extracted, and the nets that its router left with a marker. A third
-# round shifts the clocks of single lanes (LANE_CLOCK_DELAY) and repairs,
-# and a fourth repairs on the third's extraction.
-ifneq ($(filter 2 3 4,$(POSTROUTE_ROUNDS)),)
+# round shifts the clocks of single lanes (LANE_CLOCK_DELAY) and repairs.
+ifneq ($(filter 2 3,$(POSTROUTE_ROUNDS)),)
 $(BUILD)/postroute2.odb: flow/postroute.tcl $(BUILD)/postroute.odb $(SETTINGS) $(SDC)
 	$(call run,POSTROUTE_IN=postroute POSTROUTE_OUT=postroute2 $(OPENROAD) flow/postroute.tcl,postroute2)
 
-ifneq ($(filter 3 4,$(POSTROUTE_ROUNDS)),)
+ifeq ($(POSTROUTE_ROUNDS),3)
 $(BUILD)/postroute3.odb: flow/postroute.tcl $(BUILD)/postroute2.odb $(SETTINGS) $(SDC)
 	$(call run,POSTROUTE_IN=postroute2 POSTROUTE_OUT=postroute3 LANE_CLOCK_DELAY="$(LANE_CLOCK_DELAY)" \
 	  $(OPENROAD) flow/postroute.tcl,postroute3)
 
-ifeq ($(POSTROUTE_ROUNDS),4)
-$(BUILD)/postroute4.odb: flow/postroute.tcl $(BUILD)/postroute3.odb $(SETTINGS) $(SDC)
-	$(call run,POSTROUTE_IN=postroute3 POSTROUTE_OUT=postroute4 $(OPENROAD) flow/postroute.tcl,postroute4)
-
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute4.odb $(SETTINGS)
-	$(call run,FINISH_IN=postroute4 $(OPENROAD) flow/finish.tcl,finish)
-else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute3.odb $(SETTINGS)
 	$(call run,FINISH_IN=postroute3 $(OPENROAD) flow/finish.tcl,finish)
-endif
 else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute2.odb $(SETTINGS)
 	$(call run,FINISH_IN=postroute2 $(OPENROAD) flow/finish.tcl,finish)

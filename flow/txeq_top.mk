@@ -62,7 +62,7 @@ export ROUTE_ADJUSTMENT  = 0.10
 # Timing is repaired once the level is routed, on its extracted parasitics
 # (flow/route.tcl gives the reason).
 export ROUTE_REPAIR      = postroute
-export POSTROUTE_ROUNDS  = 4
+export POSTROUTE_ROUNDS  = 3
 
 # The third round delays the clocks of u_lane0 and u_lane3 by two delay
 # buffers each. After the second round, extracted at SS, their lanes' flops
@@ -71,11 +71,6 @@ export POSTROUTE_ROUNDS  = 4
 # had +55.9 and +96.8 ps at SS and the paths into them +38.4 and +45.4 ps
 # of hold at FF (run 012a).
 LANE_CLOCK_DELAY         = u_lane0:2 u_lane3:2
-
-# The fourth round repairs on the third's extraction. From a clean checkout
-# the third round's repair read +21.0 ps, and its 134 hold buffers on the
-# shifted lanes' inputs and the estimates of its new nets then left
-# obs_data[19] into u_lane0 at -3.1 ps in the final report (run 014).
 
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
