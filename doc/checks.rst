@@ -278,6 +278,11 @@ has no clock tree, clocks stay ideal and a second note says so.
 ``FLAT_VIEWS`` names a folder whose views (``LEVEL/flat.v`` and
 ``flat_CORNER.spef``) are taken as they stand, which the bad input uses.
 
+With ``REVISION=B`` (``make flat-timing-revb``) each level is read from the
+sign-off folder of its revision B configuration alone, with revision B's
+SDC in ``func`` and the top's in ``shift``, and the reports are named
+``flat_revb_*``. A missing view or an unknown revision fails the run.
+
 4.2 Runs
 --------
 
@@ -369,32 +374,45 @@ SRAM power of the limits files to what the SRAM's Liberty gives, so each
 7. Sign-off run
 ===============
 
-``make signoff`` rebuilds both levels from the checkout and judges them. It
-removes ``build/txeq_lane``, ``build/txeq_top``, both sign-off folders and
-``build/checks`` first, and records the commit and any changed files. The
-steps below run in order, each with a log and a result in
-``build/signoff-make/``.
+``make signoff`` rebuilds both levels from the checkout, builds revision B
+from them, and judges both revisions. It removes the build and sign-off
+folders of both levels and both revisions and ``build/checks`` first, and
+records the commit and any changed files. Each step has a log and a result
+in ``build/signoff-make/``. The steps run in two branches at a time, as the
+table gives them: after ``build-lane``, the top's build runs beside the
+lane's branch, and after ``top``, the top's own checks run beside its
+revision B.
 
-=================  ==============================================================
-Step               Work
-=================  ==============================================================
-``build-lane``     ``make LEVEL=txeq_lane gds``, then the lane's LEF and Liberty
-                   views from ``final.odb`` (``VIEW_STAGE=final``)
-``build-top``      ``make LEVEL=txeq_top gds`` on those views
-``lane``           ``signoff run signoff/txeq_lane.toml --record``
-``top``            ``signoff run signoff/txeq_top.toml --record``, only once the
-                   lane's run has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
-``xcheck``         section 1, both levels
-``scan-lane``,     section 3, the lane's 8 chains and the top's 9
-``scan-top``
-``flat-timing``    section 4, the top with its lanes, both modes, SS and FF
-``targets-lane``,  section 2, each level at SS and FF
-``targets-top``
-``feed-points``    section 5
-``ir-sum``         section 6
-``pins-lane``,     section 10, each level's ``final.odb``
-``pins-top``
-=================  ==============================================================
+=====================  ==============================================================
+Step                   Work
+=====================  ==============================================================
+``build-lane``         ``make LEVEL=txeq_lane gds``, then the lane's LEF and Liberty
+                       views from ``final.odb`` (``VIEW_STAGE=final``)
+``build-top``          ``make LEVEL=txeq_top gds`` on those views, beside the steps
+                       from ``lane`` to ``eco-targets-lane``
+``lane``               ``signoff run signoff/txeq_lane.toml --record``
+``xcheck``             section 1, both levels
+``scan-lane``          section 3, the lane's 8 chains
+``targets-lane``       section 2, the lane at SS and FF
+``pins-lane``          section 10, the lane's ``final.odb``
+``revb-lane``          ``make LEVEL=txeq_lane revb`` and ``signoff run
+                       signoff/txeq_lane_revb.toml --record``, once ``lane`` has
+                       ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+``eco-targets-lane``   section 2.5, the lane
+``top``                ``signoff run signoff/txeq_top.toml --record``, once ``lane``
+                       has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+``scan-top``           section 3, the top's 9 chains, beside the revision B steps
+``flat-timing``        section 4, the top with its lanes, both modes, SS and FF
+``targets-top``        section 2, the top at SS and FF
+``feed-points``        section 5
+``ir-sum``             section 6
+``pins-top``           section 10, the top's ``final.odb``
+``revb-top``           ``make LEVEL=txeq_top revb`` and ``signoff run
+                       signoff/txeq_top_revb.toml --record``, once ``revb-lane``
+                       has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+``eco-targets-top``    section 2.5, the top
+``flat-timing-revb``   section 4 on revision B (``REVISION=B``)
+=====================  ==============================================================
 
 The own checks run whatever the verdicts, so that one run shows every miss.
 ``signoff`` exits 0 on ``OPEN`` and ``PARTIAL`` too, so a sign-off step

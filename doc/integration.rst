@@ -408,5 +408,6 @@ revision's constraints, and are written to ``build/handoff/LEVEL/B/``.
 At commit 423595c, on run 011d and the lane's revision B database, ``make
 LEVEL=txeq_lane REVISION=B handoff`` and then ``make LEVEL=txeq_top
 REVISION=B handoff`` each ended ``HANDOFF PASS`` with 11 views and the pin
-order check passed; those views predate the slew limit above, and revision
-B has not been built again on the rebuilt revision A.
+order check passed. Those views predate the slew limit above. Revision B
+was built again on run 012d (run 015, +6.8 ps at SS at 986.43 ps with 144
+instances of the top touched), and its views were not made again from it.

@@ -9,11 +9,39 @@ Run 014: make signoff from a clean checkout, and the bound on flat timing
 ----------
 
 ``make signoff THREADS=8`` ran in a clean clone of commit 372ac99 with an
-empty build folder, from 04:52 UTC. At that commit ``make signoff`` builds
-and judges revision A only; revision B was built afterwards from the same
-build folder at commit 453346c and later (section 4).
+empty build folder and the locked limits beside it. At that commit ``make
+signoff`` builds and judges revision A only, one step after another. Other
+runs shared the machine for most of it.
 
-RESULTS
+===================  ============  ==========================================================
+Step                 Time          Result
+===================  ============  ==========================================================
+``build-lane``       35 min        GDS and views, the same layout as runs 005d and 012a
+``build-top``        3 h 4 min     synthesis to the tree 32 min, routing 41 min, repair
+                                   rounds 53, 28 and 24 min, finish and GDS 7 min
+``lane``             15 min        ``SIGNOFF PASS txeq_lane: 28 passed``
+``top``              27 min        ``SIGNOFF FAIL txeq_top (not signed off): 28 passed;
+                                   failed: slack``
+===================  ============  ==========================================================
+
+The top's sign-off fails on one endpoint::
+
+    fail setup/func/SS: -0.00307 ns (at least 0), obs_data[19] to u_lane0/obs_data[19];
+         1 of 10338 endpoints miss, by 0.00307 ns in all
+
+Its final report agrees (setup -3.1 ps at SS, +126.0 TT, +201.7 FF; hold
++16.2 SS, +10.5 TT, +5.7 FF), and every other check of the top passes:
+slew, capacitance, clocks, port skew, routing, DRC, LVS, IR drop and the
+function and logic groups. The own checks that followed are in section 5.
+
+The repair rounds read, after extraction at SS, -107.6 ps before the
+first round, -27.9 ps before the second and -32.6 ps before the third.
+The first round's detailed route ended with 356 markers, mostly on M1 and
+M2 between clock nets and the rails, and the second round routed those
+nets again to none. The third round delayed ``u_lane0`` by 2 buffers (301.0
+to 351.9 ps at SS) and ``u_lane3`` by 2 (363.5 to 427.9 ps), as in run
+012d, and then inserted 134 hold buffers, most of them on the inputs of
+the two shifted lanes at FF.
 
 2. What differs from runs 012c and 012d
 ---------------------------------------
@@ -89,3 +117,49 @@ trunk's buffers at 50 um in place of 100 um, so that the lanes track the
 top across the corners (run 012b, no better); and the third round's lane
 clock shifts (run 012d, 67.6 / 53.3 ps), which met the top's own setup at
 the cost of the flat spread.
+
+4. Run 014a: a fourth repair round
+----------------------------------
+
+A fourth repair round on the third round's extraction was tried from run
+014's third round, by make in a separate work tree and build folder
+(commit d343477, 6 threads). It made the miss worse::
+
+    extracted SS: setup WNS -7.5 ps, hold WNS 16.2 ps
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [INFO RSZ-0094] Found 4 endpoints with setup violations.
+       0* | ... |    0.415 | ... | u_covacc/read_word_q\[14\]_reg/D
+    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+    final report: setup_wns_func_SS_ps -16.0
+
+The path is the same in both, and reads as follows in the final reports:
+
+==================================  ===============  ===============
+Stage of ``obs_data[19]`` path      Run 014 (ps)     Run 014a (ps)
+==================================  ===============  ===============
+``input198`` (BUFx4)                52.5             52.5
+first wire buffer (BUFx6f)          107.6            104.2
+wire buffers after it               63.3 (3)         78.2 (4)
+``place5291`` (BUFx2) to the pin    37.7             37.6
+slack at SS                         -3.1             -16.0
+==================================  ===============  ===============
+
+Between its extraction and its repair each round runs ``repair_design``,
+which found 4 long wires and put a buffer on each. On this path the new
+buffer (``wire8811``) joined the chain of earlier ones (``wire8674``,
+``wire8627``, ``wire8237``, ``wire6699``, one a round), while the segment
+from the input buffer to the first of them, 38 fF and about 104 ps, stayed
+whole. The resizer then timed the new nets on placement estimates, read
++0.4 ps where extraction had just given -7.5 ps, and did not work on the
+path. The round was reverted (commit 5868187). The cause is the long first
+segment, which the repeaters along long routes (``REPEATER_PITCH``) do not
+take, because they look only for nets over the slew limit, and that
+segment's slew (103 ps) is under the top's 320 ps. Splitting it along its
+routed path, and keeping ``repair_design`` from adding long-wire buffers to
+nets that are already routed and extracted, are the next changes; neither
+has been run.
+
+5. The own checks
+-----------------
+
+OWNCHECKS

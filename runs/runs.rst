@@ -541,6 +541,50 @@ are listed below the table.
      - --
      - 32,749
      - 11,022 core
+   * - 014
+     - lane
+     - 372ac99, ``make signoff`` from a clean checkout
+     - GDS and views, then sign-off PASS (28 passed)
+     - +127.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - 0 router
+     - --
+     - 11,022 core
+   * - 014
+     - top
+     - 372ac99, ``make signoff`` from a clean checkout
+     - three repair rounds, finish and GDS; sign-off FAIL on slack (28 passed)
+     - -3.1 (SS, sign-off)
+     - -3.1
+     - +5.7 (FF)
+     - 0
+     - 0 router
+     - 46,018 placed
+     - 94,716 core
+   * - 014a
+     - top
+     - d343477, from 014's third round (reverted)
+     - fourth repair round, finish and GDS
+     - -16.0 (SS, final report)
+     - --
+     - +6.0 (FF)
+     - --
+     - 0 router
+     - --
+     - 94,716 core
+   * - 015
+     - top, revision B
+     - 453346c, on 012d and 012a's lane
+     - ECO round 1 with sizing after the swaps, round 2 empty; sign-off OPEN on levels (29 passed)
+     - +6.8 (SS, sign-off, 986.43 ps)
+     - 0.0
+     - +4.0 (FF)
+     - --
+     - 0 router
+     - 144 touched (0.31%)
+     - 94,716 core
 
 The records:
 
@@ -557,6 +601,8 @@ The records:
 - ``011-top-closure.rst``: repair rounds on the routed top, repeaters along long routes, port register clocks, the banks' grid and the rebuilt top.
 - ``012-lane-view-slew.rst``: the lane views' input slew behind the flat miss into ``u_lane3``, the joined views, the lane trunk across the corners and the rebuild of both levels by ``make signoff``.
 - ``013-lane-utilization.rst``: three attempts at the lane's utilization band on the tree stage.
+- ``014-clean-signoff.rst``: ``make signoff`` from a clean checkout, the bound on flat timing, and a fourth repair round.
+- ``015-revb-sizing.rst``: the top's revision B round with sizing after Vt swaps, and its sign-off.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -34,85 +34,56 @@ The placed lane and top are in `doc/images/txeq_lane_place.png` and
 
 ## Status
 
-Both levels of revision A are signed off as levels, on the flow of commit
-97e6c9c; flat timing across the levels and the lane's utilization band are
-not met. The figures below come from runs 012a, 012c and 012d
-(`runs/012-lane-view-slew.rst`).
+Revision A is not signed off from a clean checkout. `make signoff
+THREADS=8` ran from a clean clone of commit 372ac99 (run 014,
+`runs/014-clean-signoff.rst`). The lane ended `SIGNOFF PASS txeq_lane: 28
+passed`, with the same layout as runs 005d and 012a. The top ended
+`SIGNOFF FAIL txeq_top (not signed off): 28 passed; failed: slack`, on one
+endpoint: `obs_data[19]` into `u_lane0` at -3.1 ps at SS. Every other check
+of the top passed. The own checks of that run are listed below.
 
-`make signoff THREADS=8` was run in a clean clone of commit a4fd772 (run
-012a). It rebuilt the lane to GDS and its views in 29 minutes, with the
-same layout and figures as run 005d, and the lane's sign-off ended
-`SIGNOFF PASS txeq_lane: 27 passed` (12 minutes at `-j 8`). Its lock check
-was not applicable in that clone, which had no locked limits beside it;
-`signoff run signoff/txeq_lane.toml --only lock` passed on the same files
-afterwards. The top's routing stage then stopped with one global route
-overflow, so that run did not finish. Commit 5b7c7e6 reserves less of
-each layer for the global route, and the top was built on from 012a's
-tree database by make, stage by stage (run 012c, then run 012d for the
-third repair round of commit 97e6c9c). Those commits leave the stages up
-to the tree unchanged, and the first two repair rounds run the same code
-without `LANE_CLOCK_DELAY`, so a clean run of 97e6c9c is expected to give
-the same databases; that is not shown until `make signoff` runs from a
-clean checkout to its end, and its run time is not known.
+The top of run 012d, which passed sign-off (`SIGNOFF PASS txeq_top: 29
+passed`, `runs/signoff.csv`), was built by make on run 012a's tree. The
+committed flow no longer gives that layout: commit 5b7c7e6 lowered the
+global route's reserve, which the placement stage reads too, so the
+placement changed. A fourth repair round (run 014a) made the miss worse
+(-16.0 ps) and was reverted. Its cause is the first segment of the
+`obs_data[19]` route, from the input buffer to the first wire buffer (38
+fF, about 104 ps), which each repair round leaves whole while its
+long-wire repair adds one more buffer further along. That segment is
+under the slew limit, so the flow's repeaters along long routes do not
+take it. Splitting it is the next change, and it has not been run.
 
-The top (run 012d): setup +6.0 ps at SS, +132.2 TT, +199.8 FF and hold
-+15.6 ps SS, +10.0 TT, +6.0 FF in its final report, no overflow and no
-router violation. `signoff run signoff/txeq_top.toml -j 12 --record` on it,
-at commit 97e6c9c, ended `SIGNOFF PASS txeq_top: 29 passed` (not
-applicable: frozen, antenna, rebuilt, faults, record; figures in
-`runs/signoff.csv`). Its worst paths are `obs_data[19]` into `u_lane0`
-(+6.0 ps) and `u_lane0` to `dout_data[6]` (+11.5 ps): the clock of
-`u_lane0` now sits between its inputs and its outputs, and what limits
-both is the lead of the lanes' clocks against the register that the port
-budgets count from.
+Flat timing across the levels fails, and it cannot pass on this floorplan
+by clock placement alone. The port registers of each lane span 29 ps, so
+the flat limit of 30 ps about the mean leaves at most 31 ps between the
+lanes' clock pins. The top's own setup needs `u_lane3` (whose `din` comes
+from the west edge) at least 35.8 ps after `u_lane1` (whose samples out go
+to the east edge). Three attempts are recorded in runs 011c, 012b and
+012d; the bound is in run 014, section 3. The lane's utilization band is
+missed by 0.31 points after three attempts (run 013). Both items are in
+`signoff/pending`.
 
-Since commit a4fd772 the lane's timing views limit the slew at each data
-input to 60 ps and give its setup at that slew (run 012). The earlier
-views had no limit and gave setup at an ideal edge, so the top of run
-011c, signed off on them, drove lane pins at up to 1.2 ns of slew, and
-flat timing missed by 38.9 ps where the top's own timing passed. The top
-is now repaired and signed off against the limit (one pin over it failed
-sign-off in run 012c). Against run 011c that cost 57 ps of setup at SS
-after two repair rounds (+26.2 to -30.8 ps); a third round that delays the
-clocks of `u_lane0` and `u_lane3` by two buffers each brought it to +6.0
-ps.
+Revision B is closed at the top on run 012d's databases (run 015,
+`runs/015-revb-sizing.rst`). The ECO round now sizes and buffers whenever
+the Vt swaps leave a path short of the setup margin. Round 1 touched 144
+instances (0.31%, SLVT 2.05%) and reached +6.8 ps at SS at 986.43 ps, and
+round 2 found nothing to do. Its sign-off ended `SIGNOFF OPEN
+txeq_top_revb (not signed off): 29 passed; open: levels`. The only open
+item is carried up from the lane, whose revision B is revision A's
+database unchanged. That lane stays `SIGNOFF OPEN txeq_lane_revb: 27
+passed; open: frozen, goals` on the `tool:` row of `signoff/pending`
+(signoff 1.6d, tried again). Flat timing of revision B (`make
+flat-timing-revb`) fails as revision A's does (func SS -31.6 ps, port
+registers 67.6 / 53.3 ps from their mean), and shift mode passes.
+Revision B was not built again on run 014's databases, and its hand-off
+views were last made at commit 423595c on run 011d.
 
-The project's own checks on 012d, each as `make signoff` runs it: scan-sim
-of the lane (8 chains) and xcheck (run 012a), targets of the top (SLVT
-1.9%, channels at most 11.2 um, port
-registers 9.9 ps from their mean at SS and 5.1 ps at FF), feed-points,
-pin-check of both levels (the top's 489 pins as in `doc/pins/txeq_top.pins`)
-and the IR sum (2.399% on VDD, 2.405% on VSS, limit 3%) pass. The lane's
-targets fail on utilization alone (54.31%, band 52 +- 2; three attempts in
-`runs/013-lane-utilization.rst`). Flat timing fails in functional mode at
-SS (setup -38.7 ps, TNS -82.7 ps, all five worst paths from top inputs into
-lane registers) and on the port registers across the levels, 67.6 ps from
-their mean at SS and 53.3 ps at FF (limit 30). The cause is the lanes'
-clock lead: the port budgets count from the register nearest the mean
-clock arrival, which flat is a lane register (632.5 ps at SS) and in the
-top's own timing a top register (594.6 ps). Hold and shift mode pass
-across the levels. The top's scan shift through its 9 chains passes on
-012d (`SCAN PASS txeq_top: 9 chains, 2930 shift cycles`).
-
-Revision B was built again on these databases, and its top misses by
-15.4 ps. The lane's ECO round on 012a's lane found no failing path at
-986.43 ps, so its revision B is revision A's database unchanged, and its
-sign-off ended `SIGNOFF OPEN txeq_lane_revb: 27 passed; open: frozen, goals`
-on the tool row (`signoff/pending`). The top's round 1 on 012d (`make
-LEVEL=txeq_top revb-signoff` at 97e6c9c, 8 threads, 46 minutes, most of it
-in detailed routing) started from 17 failing endpoints (-24.8 ps at SS)
-and touched 140 instances (0.30%, SLVT 2.05%). It left one:
-`u_lane0` to `dout_data[6]` at -15.4 ps, the path that revision A's third
-round took time from when it delayed `u_lane0`'s clock. Its sign-off run
-ended `SIGNOFF FAIL txeq_top_revb (not signed off): 28 passed; failed:
-slack, levels`, with touched 0.37% and every check but those two passing.
-levels failed because the lane's revision B run lay in another build
-folder than the top's in the work trees that built them ("no run of its own has
-judged this GDS"), and its power figure counts no lane for the same
-reason, so `runs/signoff.csv` keeps the revision B rows of run 011d. A
-second round was not run. The
-earlier revision B on run 011c, which met 986.43 ps with 45 Vt swaps, is
-in `runs/011-top-closure.rst`.
+`make signoff` now also builds and judges revision B. It runs the lane's
+sign-off, checks and revision B beside the top's build, and the top's
+checks beside its revision B (commit 8b9bb0a). That sequence has not run
+whole. Release 1.0 is not named. It waits for a clean `make signoff` in
+which the top passes.
 
 The RTL is frozen at commit 231b115. Its last changes were the lane's abort
 command, the engine's time-out for a lost observation return (review row
@@ -132,8 +103,8 @@ views (power, IR drop, SRAM paths) are estimates.
 | Update time of a chain | at most 6,000 cycles | 4,096 (revision B traffic 4,224) | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | runs/001-first-synthesis.rst |
 | Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,470 / 165,622 synthesized | specification, section 9.5; top as synthesized since run 010 |
-| Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, run 005d and again 012a |
-| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, run 005d and again 012a |
+| Lane setup, sign-off | 1,017.25 ps at SS, every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | lane sign-off run, runs 005d, 012a and 014 |
+| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | lane sign-off run, runs 005d, 012a and 014 |
 | Lane endpoints under +30.8 ps at SS (revision B) | fixable by ECO in 3% of instances | 0 | run 005d |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | run 005d |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | lane sign-off run, goals |
@@ -142,26 +113,25 @@ views (power, IR drop, SRAM paths) are estimates.
 | Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
 | SLVT share | at most 28% of cells | 0% in the lane, 1.9% in the top (877 of 45,967, run 012d) | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
-| Top coverage and mutants | as above | pass | top sign-off run, run 012d |
-| Top setup, sign-off | 1,017.25 ps at SS, every corner | +6.0 ps SS (`obs_data[19]` into `u_lane0`), +132.2 TT, +199.8 FF | top sign-off run and final report, run 012d |
-| Top hold, sign-off | every corner | +15.6 ps SS, +10.0 TT, +6.0 FF | top sign-off run and final report, run 012d |
-| Top slew | at most 320 ps, 60 ps at the lanes' data pins | 0 pins over, worst 59.99 ps at `u_lane0/cap_rd_addr[1]` (SS) | top sign-off run, run 012d |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.7 / 1.5 ps | top sign-off run, run 012d |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane 2.399% / 2.405% | top sign-off run and `make ir-sum`, run 012d |
-| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 012d |
-| Top power | estimate | 135.9 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 012d |
+| Top coverage and mutants | as above | pass | top sign-off run, run 014 |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | -3.1 ps SS (`obs_data[19]` into `u_lane0`, miss), +126.0 TT, +201.7 FF; run 012d on 012a's tree: +6.0 SS | top sign-off run and final report, run 014 (372ac99) |
+| Top hold, sign-off | every corner | +16.2 ps SS, +10.5 TT, +5.7 FF | top sign-off run and final report, run 014 |
+| Top slew | at most 320 ps, 60 ps at the lanes' data pins | 0 pins over, worst 59.82 ps at `u_lane0/cap_rd_addr[1]` (SS) | top sign-off run, run 014 |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.3 / 1.5 ps | top sign-off run, run 014 |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane IRSUM | top sign-off run and `make ir-sum`, run 014 |
+| Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 014 |
+| Top power | estimate | 135.9 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 014 |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
 | Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.7 ps, port registers 67.6 ps (SS) and 53.3 ps (FF) from their mean (limit 30): misses; hold and shift mode pass | `make flat-timing`, run 012d |
-| Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top: -15.4 ps at SS after round 1 on 012d, 140 instances touched (0.30%), one endpoint (miss) | runs/012-lane-view-slew.rst, revision B sign-off runs |
+| Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top on 012d: +6.8 ps SS, +4.0 ps hold FF, 144 instances touched (0.31%, sign-off 0.385%), OPEN on levels only | runs/015-revb-sizing.rst, revision B sign-off runs |
 
-The items that are not met are listed in `signoff/pending`: the lane's
-utilization band of the targets script, missed by 0.31 points because the
-tree, hold repair and repair after placement add 2.5 points (three
-attempts in run 013), flat timing across the levels (above), and the
-revision B checks that an unchanged lane cannot feed. `make signoff` from
-a clean checkout has run only up to the top's routing stage (run 012a,
-above); the rest was run stage by stage on its databases. `make ci` passes
-(6 steps, see below).
+The items that are not met: the top's setup in run 014 (above, not in
+`signoff/pending`, since it is being worked on), and in `signoff/pending`
+the lane's utilization band (missed by 0.31 points, three attempts in run
+013), flat timing across the levels (three attempts and the bound of run
+014), and the revision B checks that an unchanged lane cannot feed (a
+`tool:` row and the goal that rests on it). `make ci` passes (6 steps, see
+below).
 
 ## Documents
 
@@ -208,15 +178,16 @@ passed, 0 failed), and 12 min 12 s at commit a4fd772.
 
 `make signoff THREADS=N` rebuilds both levels from a clean checkout to GDS
 (the lane, its views from the routed database, then the top on those
-views), runs a whole `signoff run --record` of the lane and then of the
-top, and then the project's own checks (section 7 of `doc/checks.rst`). It
-has not yet run to its end from a clean checkout, so its run time is not
-known. The parts took: the lane 29 minutes to GDS and views at 8 threads
-and 12 minutes of sign-off at `-j 8` (run 012a); the top 23 minutes from
-synthesis to the tree at 8 threads (012a), 38 minutes of routing and 53
-minutes for two repair rounds, the finish and the GDS at 8 threads (012c),
-37 minutes for the third round, the finish and the GDS at 6 threads
-(012d), and 21 minutes of sign-off at `-j 12` (012d).
+views), builds revision B of both by ECO, runs a whole `signoff run
+--record` of each level and revision, and the project's own checks
+(section 7 of `doc/checks.rst`). The lane's sign-off, checks and revision
+B run beside the top's build, and the top's checks beside its revision B.
+In the earlier, sequential form (run 014, commit 372ac99, 8 threads, other
+runs on the machine) the lane took 35 minutes to GDS and views, the top 3 h
+4 min (32 minutes to the tree, 41 of routing, 1 h 45 min for three repair
+rounds, 7 for the finish and GDS), the lane's sign-off 15 minutes and the
+top's 27. The own checks took TCHECKS. Revision B's rounds and sign-off
+took about 1 h 40 min at the top in run 015 (6 threads, beside other runs).
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
