@@ -162,4 +162,31 @@ has been run.
 5. The own checks
 -----------------
 
-OWNCHECKS
+The own checks ran after the top's sign-off, from 09:13 to 09:35 (22
+minutes, 15 of them the top's scan shift in Icarus). The whole run took
+4 h 43 min and ended with ``make: *** [Makefile:172: signoff] Error 1``
+on three failed steps (top, flat-timing, targets-lane).
+
+================  ======  ========================================================
+Step              Result  Figures
+================  ======  ========================================================
+xcheck            pass    both levels
+scan-lane         pass    ``SCAN PASS txeq_lane: 8 chains, 776 shift cycles``
+scan-top          pass    ``SCAN PASS txeq_top: 9 chains, 2930 shift cycles``
+flat-timing       fail    func SS setup -46.3 ps (TNS -293.3 ps); port registers
+                          across the levels 80.5 ps (SS) and 64.2 ps (FF) from
+                          their mean (limit 30); hold and shift mode pass
+targets-lane      fail    utilization 54.31% (band 52 +- 2), the rest passes
+targets-top       pass    SLVT 838 of 46,018 cells (1.8%), port registers 9.2 ps
+                          (SS) and 5.1 ps (FF) from their mean
+feed-points       pass
+ir-sum            pass    2.399% on VDD, 2.405% on VSS (limit 3%)
+pins-lane         pass
+pins-top          pass
+================  ======  ========================================================
+
+At SS the lanes' pins arrived at 354.9, 329.6, 345.2 and 433.7 ps
+(``u_lane0`` to ``u_lane3``), which spread the port registers across the
+levels further than in run 012d (``u_lane3`` at 416.4 ps there). The flat
+setup miss is the same kind as in run 012d: a top input into a lane
+register, counted from a lane register as the reference.

@@ -40,7 +40,7 @@ THREADS=8` ran from a clean clone of commit 372ac99 (run 014,
 passed`, with the same layout as runs 005d and 012a. The top ended
 `SIGNOFF FAIL txeq_top (not signed off): 28 passed; failed: slack`, on one
 endpoint: `obs_data[19]` into `u_lane0` at -3.1 ps at SS. Every other check
-of the top passed. The own checks of that run are listed below.
+of the top passed. Of the own checks in that run, xcheck, the scan shift of both levels (8 and 9 chains), the targets of the top (SLVT 1.8%, port registers 9.2 ps from their mean at SS), feed-points, the IR sum (2.399% on VDD, 2.405% on VSS) and the pin order of both levels pass. The lane's targets fail on utilization alone (54.31%), and flat timing fails (func SS -46.3 ps, port registers 80.5 ps from their mean at SS and 64.2 ps at FF, limit 30).
 
 The top of run 012d, which passed sign-off (`SIGNOFF PASS txeq_top: 29
 passed`, `runs/signoff.csv`), was built by make on run 012a's tree. The
@@ -111,18 +111,18 @@ views (power, IR drop, SRAM paths) are estimates.
 | Lane utilization | 52% | 51.8% placed, 54.31% routed | runs 005d and 012a, `make targets` (miss, three attempts in run 013) |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS, fed at the top's M7 crossings | lane sign-off run, run 007 |
 | Lane routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | lane sign-off run |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.9% in the top (877 of 45,967, run 012d) | lane sign-off run, `make targets` |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% in the top (838 of 46,018, run 014) | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
 | Top coverage and mutants | as above | pass | top sign-off run, run 014 |
 | Top setup, sign-off | 1,017.25 ps at SS, every corner | -3.1 ps SS (`obs_data[19]` into `u_lane0`, miss), +126.0 TT, +201.7 FF; run 012d on 012a's tree: +6.0 SS | top sign-off run and final report, run 014 (372ac99) |
 | Top hold, sign-off | every corner | +16.2 ps SS, +10.5 TT, +5.7 FF | top sign-off run and final report, run 014 |
 | Top slew | at most 320 ps, 60 ps at the lanes' data pins | 0 pins over, worst 59.82 ps at `u_lane0/cap_rd_addr[1]` (SS) | top sign-off run, run 014 |
 | Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.3 / 1.5 ps | top sign-off run, run 014 |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane IRSUM | top sign-off run and `make ir-sum`, run 014 |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS, worst over the lanes; sum with the lane 2.399% / 2.405% | top sign-off run and `make ir-sum`, run 014 |
 | Top routing, DRC, LVS | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | top sign-off run, run 014 |
 | Top power | estimate | 135.9 mW at the workload (TT), each lane counted with the 27.5 mW of its own run | top sign-off run, run 014 |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | top sign-off run, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.7 ps, port registers 67.6 ps (SS) and 53.3 ps (FF) from their mean (limit 30): misses; hold and shift mode pass | `make flat-timing`, run 012d |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -46.3 ps, port registers 80.5 ps (SS) and 64.2 ps (FF) from their mean (limit 30): misses; hold and shift mode pass | `make flat-timing`, run 014 |
 | Revision B | 1,013.76 MHz by ECO, at most 3% of instances | lane: no path fails at 986.43 ps (OPEN on a tool row); top on 012d: +6.8 ps SS, +4.0 ps hold FF, 144 instances touched (0.31%, sign-off 0.385%), OPEN on levels only | runs/015-revb-sizing.rst, revision B sign-off runs |
 
 The items that are not met: the top's setup in run 014 (above, not in
@@ -186,7 +186,7 @@ In the earlier, sequential form (run 014, commit 372ac99, 8 threads, other
 runs on the machine) the lane took 35 minutes to GDS and views, the top 3 h
 4 min (32 minutes to the tree, 41 of routing, 1 h 45 min for three repair
 rounds, 7 for the finish and GDS), the lane's sign-off 15 minutes and the
-top's 27. The own checks took TCHECKS. Revision B's rounds and sign-off
+top's 27. The own checks took 22 minutes, 15 of them the top's scan shift, and the whole run 4 h 43 min. Revision B's rounds and sign-off
 took about 1 h 40 min at the top in run 015 (6 threads, beside other runs).
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
