@@ -304,8 +304,13 @@ if {[info exists ::env(LANE_CLOCK_DELAY)] && $::env(LANE_CLOCK_DELAY) ne ""} {
   }
 }
 
+# The routed nets are not buffered for length here. Each round of run 014
+# put one more long-wire buffer on the input of obs_data[19], left its long
+# first segment whole, and timed the new nets on placement estimates, so
+# that repair read +0.4 ps on a path that extraction gave -7.5 ps (run
+# 014a). Slew, capacitance and fanout are still repaired.
 lower_input_hold
-repair_design {*}$repair_design_args
+repair_design -max_wire_length 10000
 repair_timing -setup -hold -setup_margin [dict get $margin setup] -hold_margin [dict get $margin hold] \
   -max_utilization 80 -verbose
 
