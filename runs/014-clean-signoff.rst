@@ -154,12 +154,53 @@ whole. The resizer then timed the new nets on placement estimates, read
 path. The round was reverted (commit 5868187). The cause is the long first
 segment, which the repeaters along long routes (``REPEATER_PITCH``) do not
 take, because they look only for nets over the slew limit, and that
-segment's slew (103 ps) is under the top's 320 ps. Splitting it along its
-routed path, and keeping ``repair_design`` from adding long-wire buffers to
-nets that are already routed and extracted, are the next changes; neither
-has been run.
+segment's slew (103 ps) is under the top's 320 ps. Run 014b keeps
+``repair_design`` from adding long-wire buffers to nets that are already
+routed and extracted. Splitting the segment along its routed path was not
+tried.
 
-5. The own checks
+5. Run 014b: no long-wire buffering of routed nets
+--------------------------------------------------
+
+Commit 0d1bbcd calls ``repair_design`` in the repair rounds with a maximum
+wire length of 10,000 um, so that nets that are already routed and
+extracted get no long-wire buffers; slew, capacitance and fanout are still
+repaired. The third round was run again with it on run 014's second round
+(separate work tree and build folder, 8 threads)::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0094] Found 6 endpoints with setup violations.
+          12* | ... |   20.723 | ... | u_lane0/obs_data[19]
+    [INFO RSZ-0051] Resized 6 instances: 1 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 134 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The resizer now sees ``obs_data[19]`` into ``u_lane0`` among the failing
+endpoints and mends it. The final report:
+
+============================  =====================  =====================
+Figure (final report)         Run 014                Run 014b
+============================  =====================  =====================
+setup, func SS (ps)           -3.1                   +4.5
+setup, func TT (ps)           +126.0                 +139.0
+setup, func FF (ps)           +201.7                 +205.9
+hold, func SS / TT / FF (ps)  +16.2 / +10.5 / +5.7   +16.2 / +10.5 / +5.8
+============================  =====================  =====================
+
+The worst path is now ``u_lane3`` to ``u_covacc/read_word_q[14]_reg``
+(+4.5 ps), then ``obs_data[105]`` into ``u_lane3`` (+8.3 ps). The change
+also applies to the first two rounds, which were not run again, so a clean
+build of commit 0d1bbcd will not give this layout exactly.
+
+``signoff run signoff/txeq_top.toml -j 12 --record`` on it (27 minutes,
+with the lane's sign-off run of run 014 beside it in the build folder)
+ended ``SIGNOFF PASS txeq_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``, with ``setup_slack_ns=0.004476`` and
+``hold_slack_ns=0.005757``. Its figures replace run 012d's top rows in
+``runs/signoff.csv``. The routed picture in the README is of this run.
+
+6. The own checks
 -----------------
 
 The own checks ran after the top's sign-off, from 09:13 to 09:35 (22

@@ -574,6 +574,17 @@ are listed below the table.
      - 0 router
      - --
      - 94,716 core
+   * - 014b
+     - top
+     - 0d1bbcd, from 014's second round
+     - third repair round without long-wire buffering of routed nets, finish and GDS; sign-off PASS (29 passed)
+     - +4.5 (SS, final report)
+     - 0.0
+     - +5.8 (FF)
+     - --
+     - 0 router
+     - --
+     - 94,716 core
    * - 015
      - top, revision B
      - 453346c, on 012d and 012a's lane
@@ -601,7 +612,7 @@ The records:
 - ``011-top-closure.rst``: repair rounds on the routed top, repeaters along long routes, port register clocks, the banks' grid and the rebuilt top.
 - ``012-lane-view-slew.rst``: the lane views' input slew behind the flat miss into ``u_lane3``, the joined views, the lane trunk across the corners and the rebuild of both levels by ``make signoff``.
 - ``013-lane-utilization.rst``: three attempts at the lane's utilization band on the tree stage.
-- ``014-clean-signoff.rst``: ``make signoff`` from a clean checkout, the bound on flat timing, and a fourth repair round.
+- ``014-clean-signoff.rst``: ``make signoff`` from a clean checkout, the bound on flat timing, a fourth repair round and the repair rounds without long-wire buffering.
 - ``015-revb-sizing.rst``: the top's revision B round with sizing after Vt swaps, and its sign-off.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and

@@ -35,19 +35,19 @@ txeq_top,bench_latency_cycles,9
 txeq_top,bench_latency_spread_cycles,0
 txeq_top,bench_samples_per_cycle,1
 txeq_top,bench_update_cycles,4096
-txeq_top,cell_area_um2,5984.74
+txeq_top,cell_area_um2,5985.13
 txeq_top,core_area_um2,94716.3
 txeq_top,die_area_um2,96132.4
 txeq_top,excepted_endpoints,336
 txeq_top,exceptions,14
-txeq_top,hold_slack_ns,0.006003
+txeq_top,hold_slack_ns,0.005757
 txeq_top,max_delays_ns,1.01725
 txeq_top,period_ns,1.01725
-txeq_top,power_mw,135.912
-txeq_top,setup_slack_ns,0.005976
+txeq_top,power_mw,135.878
+txeq_top,setup_slack_ns,0.004476
 txeq_top,synth_cells,41470
 txeq_top,timed_endpoints,21016
-txeq_top,wire_length_um,359155
+txeq_top,wire_length_um,360169
 txeq_top_revb,bench_latency_cycles,9
 txeq_top_revb,bench_latency_spread_cycles,0
 txeq_top_revb,bench_samples_per_cycle,1

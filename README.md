@@ -17,7 +17,7 @@ reached later by timing ECO on revision A's routed databases.
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 012d, drawn from its GDS with the
+The picture shows the routed top of run 014b, drawn from its GDS with the
 four lanes merged in by `make LEVEL=txeq_top route-picture` (M7 straps in
 brown over the whole L, the notch at the northeast is ceded). The samples
 out of `u_lane1` and `u_lane2` run east on M6 (purple) in the margin below
@@ -40,19 +40,29 @@ THREADS=8` ran from a clean clone of commit 372ac99 (run 014,
 passed`, with the same layout as runs 005d and 012a. The top ended
 `SIGNOFF FAIL txeq_top (not signed off): 28 passed; failed: slack`, on one
 endpoint: `obs_data[19]` into `u_lane0` at -3.1 ps at SS. Every other check
-of the top passed. Of the own checks in that run, xcheck, the scan shift of both levels (8 and 9 chains), the targets of the top (SLVT 1.8%, port registers 9.2 ps from their mean at SS), feed-points, the IR sum (2.399% on VDD, 2.405% on VSS) and the pin order of both levels pass. The lane's targets fail on utilization alone (54.31%), and flat timing fails (func SS -46.3 ps, port registers 80.5 ps from their mean at SS and 64.2 ps at FF, limit 30).
+of the top passed. Of the own checks in that run, xcheck, the scan shift
+of both levels (8 and 9 chains), the targets of the top (SLVT 1.8%, port
+registers 9.2 ps from their mean at SS), feed-points, the IR sum (2.399%
+on VDD, 2.405% on VSS) and the pin order of both levels pass. The lane's
+targets fail on utilization alone (54.31%), and flat timing fails (func SS
+-46.3 ps, port registers 80.5 ps from their mean at SS and 64.2 ps at FF,
+limit 30).
 
 The top of run 012d, which passed sign-off (`SIGNOFF PASS txeq_top: 29
-passed`, `runs/signoff.csv`), was built by make on run 012a's tree. The
+passed`), was built by make on run 012a's tree. The
 committed flow no longer gives that layout: commit 5b7c7e6 lowered the
 global route's reserve, which the placement stage reads too, so the
 placement changed. A fourth repair round (run 014a) made the miss worse
-(-16.0 ps) and was reverted. Its cause is the first segment of the
-`obs_data[19]` route, from the input buffer to the first wire buffer (38
-fF, about 104 ps), which each repair round leaves whole while its
-long-wire repair adds one more buffer further along. That segment is
-under the slew limit, so the flow's repeaters along long routes do not
-take it. Splitting it is the next change, and it has not been run.
+(-16.0 ps) and was reverted. It showed the cause: each round's
+`repair_design` put one more long-wire buffer on the `obs_data[19]` input,
+and `repair_timing` then timed those nets on placement estimates and read
+the path as passing. Commit 0d1bbcd stops the long-wire buffering of
+routed nets in the repair rounds. With it, the third round run again on
+run 014's second round (run 014b) ends at +4.5 ps at SS in the final
+report (hold +5.8 ps at FF), and its sign-off ended `SIGNOFF PASS
+txeq_top: 29 passed` (setup +4.5 ps, hold +5.8 ps; its figures are in
+`runs/signoff.csv`). A clean `make signoff` of that commit has not been
+run, and the change applies to the first two rounds too.
 
 Flat timing across the levels fails, and it cannot pass on this floorplan
 by clock placement alone. The port registers of each lane span 29 ps, so
@@ -114,7 +124,7 @@ views (power, IR drop, SRAM paths) are estimates.
 | SLVT share | at most 28% of cells | 0% in the lane, 1.8% in the top (838 of 46,018, run 014) | lane sign-off run, `make targets` |
 | Lane coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | lane sign-off run |
 | Top coverage and mutants | as above | pass | top sign-off run, run 014 |
-| Top setup, sign-off | 1,017.25 ps at SS, every corner | -3.1 ps SS (`obs_data[19]` into `u_lane0`, miss), +126.0 TT, +201.7 FF; run 012d on 012a's tree: +6.0 SS | top sign-off run and final report, run 014 (372ac99) |
+| Top setup, sign-off | 1,017.25 ps at SS, every corner | -3.1 ps SS (`obs_data[19]` into `u_lane0`, miss), +126.0 TT, +201.7 FF in the clean run; +4.5 SS, +139.0 TT, +205.9 FF with the third round run again at 0d1bbcd | top sign-off run and final report, runs 014 (372ac99) and 014b |
 | Top hold, sign-off | every corner | +16.2 ps SS, +10.5 TT, +5.7 FF | top sign-off run and final report, run 014 |
 | Top slew | at most 320 ps, 60 ps at the lanes' data pins | 0 pins over, worst 59.82 ps at `u_lane0/cap_rd_addr[1]` (SS) | top sign-off run, run 014 |
 | Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.3 / 1.5 ps | top sign-off run, run 014 |
@@ -173,8 +183,9 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 15 min 48 s on 15 cores with other runs beside it (commit ba038d1, 6
-passed, 0 failed), and 12 min 12 s at commit a4fd772.
+took 19 min 51 s at `THREADS=4` beside a sign-off run (commit 0d1bbcd, 6
+passed, 0 failed), 15 min 39 s at 8 threads beside two runs (commit
+d343477), and 12 min 12 s at commit a4fd772.
 
 `make signoff THREADS=N` rebuilds both levels from a clean checkout to GDS
 (the lane, its views from the routed database, then the top on those
