@@ -199,6 +199,9 @@ ended ``SIGNOFF PASS txeq_top: 29 passed; not applicable: frozen, antenna,
 rebuilt, faults, record``, with ``setup_slack_ns=0.004476`` and
 ``hold_slack_ns=0.005757``. Its figures replace run 012d's top rows in
 ``runs/signoff.csv``. The routed picture in the README is of this run.
+``make LEVEL=txeq_top flat-timing`` on it fails as on run 014: func SS
+setup -31.3 ps (TNS -250.3 ps), port registers 79.4 ps (SS) and 63.3 ps
+(FF) from their mean; shift mode passes.
 
 6. The own checks
 -----------------
