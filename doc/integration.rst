@@ -411,3 +411,8 @@ REVISION=B handoff`` each ended ``HANDOFF PASS`` with 11 views and the pin
 order check passed. Those views predate the slew limit above. Revision B
 was built again on run 012d (run 015, +6.8 ps at SS at 986.43 ps with 144
 instances of the top touched), and its views were not made again from it.
+Revision A's views were made again at commit 3044cbe, on run 014's lane
+and run 014b's top: ``make LEVEL=txeq_lane handoff`` and then ``make
+LEVEL=txeq_top handoff`` each ended ``HANDOFF PASS`` with 11 views, and the
+pin order check passed for both (243 and 489 pins), in 14 minutes at 8
+threads.

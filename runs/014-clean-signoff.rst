@@ -201,7 +201,11 @@ rebuilt, faults, record``, with ``setup_slack_ns=0.004476`` and
 ``runs/signoff.csv``. The routed picture in the README is of this run.
 ``make LEVEL=txeq_top flat-timing`` on it fails as on run 014: func SS
 setup -31.3 ps (TNS -250.3 ps), port registers 79.4 ps (SS) and 63.3 ps
-(FF) from their mean; shift mode passes.
+(FF) from their mean; shift mode passes. ``make LEVEL=txeq_lane handoff``
+and then ``make LEVEL=txeq_top handoff`` on run 014's lane and this top
+ended ``HANDOFF PASS txeq_lane A: 11 views`` and ``HANDOFF PASS txeq_top A:
+11 views``, with ``PINS PASS`` for 243 and 489 pins (14 minutes, 8
+threads).
 
 6. The own checks
 -----------------

@@ -87,7 +87,9 @@ passed; open: frozen, goals` on the `tool:` row of `signoff/pending`
 flat-timing-revb`) fails as revision A's does (func SS -31.6 ps, port
 registers 67.6 / 53.3 ps from their mean), and shift mode passes.
 Revision B was not built again on run 014's databases, and its hand-off
-views were last made at commit 423595c on run 011d.
+views were last made at commit 423595c on run 011d. Revision A's hand-off
+views (`make handoff`, 11 views a level, pin order checked) were made on
+run 014's lane and run 014b's top at commit 3044cbe.
 
 `make signoff` now also builds and judges revision B. It runs the lane's
 sign-off, checks and revision B beside the top's build, and the top's
