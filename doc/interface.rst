@@ -314,10 +314,12 @@ the complex signs of ``x[m]`` and ``o[k]``, and for each lag ``l`` from 0 to
     P(l) = sum over m = 0 .. 1023 of sx[m] * conj(sy[m+l]).
 
 The peak is the largest ``|Re P(l)| + |Im P(l)|`` over the 32 lags, and the
-lag is the smallest l that reaches it. When every term is in,
-``sts_cor_done`` pulses for one cycle and ``sts_cor_busy`` falls. In that
-same cycle ``sts_cor_lag`` and ``sts_cor_peak`` show the result, and they
-hold it until the next correlation completes. Reset sets both to 0.
+lag is the smallest l that reaches it. With ``o[1054]`` on the lane's
+``obs`` port in cycle c, ``sts_cor_done`` pulses for one cycle in cycle c+42
+and ``sts_cor_busy`` falls in the same cycle. The 42 cycles hold while both
+streams keep their slot rotation. In that same cycle ``sts_cor_lag`` and
+``sts_cor_peak`` show the result, and they hold it until the next
+correlation completes. Reset sets both to 0.
 
 The correlator keeps up to 32 signs of either stream that wait for the
 sample of the same index in the other stream. With both streams in slot
@@ -461,7 +463,11 @@ swap. The swap happens at the lane's next frame boundary. Then the store's
 active bit flips and the set becomes valid. The valid bit of the inactive
 set clears when the solver starts to write that set, so CHAIN shows the set
 as not valid from the store write until the swap. An aborted update writes
-neither the store nor the bank, and the active taps stay in use.
+neither the store nor the bank, and the active taps stay in use. The taps
+and the result code are fixed bit for bit by the covariance bank (section
+6.3) and the solver's integer arithmetic. Its widths, rounding, saturation
+and order of steps are given in *TXEQ tap solver: number formats and steps*,
+sections 2 and 3.
 
 The update count in store word 2 is one more than the larger count in word 2
 of the chain's valid sets, or 1 when neither set is valid, and wraps at
@@ -469,11 +475,21 @@ of the chain's valid sets, or 1 when neither set is valid, and wraps at
 valid bits, so the count restarts at 1 after a reset of the ``dfe_clk``
 domain although the store keeps its words.
 
-A capture starts on the first frame boundary after the engine is ready for
-it. In a sweep the captures follow every second frame. The update time of a
-chain, from ``x[0]`` of its capture to the first output computed with its
-new taps, is exactly two frames (4,096 cycles in revision A traffic, 4,224
-in revision B traffic).
+A capture starts at the first boundary sample on its lane's ``dout`` from
+two cycles after its capture command on (section 3.3). In a sweep the engine
+puts the next chain's capture command on that chain's lane 152 to 155 cycles
+after the capture of the chain before completes and its ``sts_cap_busy``
+falls. The spread comes from the accumulator's four-cycle read schedule.
+Successive chains of a sweep are in different lanes, and each lane counts
+its own frames (section 1.2), so the spacing of the captures depends on how
+the lanes' frames line up. When every lane takes its boundary samples in the
+same cycle, the command always comes after the next boundary of the next
+lane, and the captures follow every second frame. When the lanes' frames are
+offset, that boundary can come after the command, and the captures are then
+between one and two frames apart. In either case the update time of a chain,
+from ``x[0]`` of its capture to the first output computed with its new taps,
+is exactly two frames of its own lane (4,096 cycles in revision A traffic,
+4,224 in revision B traffic).
 
 A rollback or load is refused, with result 7 and IRQ_STATUS.refused, when
 the chain's inactive set is not valid. The inactive set is never valid after
