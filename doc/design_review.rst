@@ -44,8 +44,8 @@ The first review found ten faults, R1 to R10.
        the limit of 6,000.
      - high
      - The accumulator reads each vector while the window is captured, and
-       captures start every second frame. An update takes two frames,
-       4,096 or 4,224 cycles.
+       a capture starts on a frame boundary of its lane. An update takes two
+       frames of that lane, 4,096 or 4,224 cycles.
      - workload, revb
    * - R3
      - R and p were formed with the conjugate on the wrong side, so the

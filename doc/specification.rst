@@ -242,10 +242,11 @@ The accumulator then hands the bank to the solver as a job (section 3.5).
 
 The solver factors R in place by Cholesky, solves the two triangular systems,
 checks the range of the taps and rounds them to Q2.8. Its internal formats,
-its rounding and the order of its checks are specified in *TXEQ solver
-numerics*. It never saturates or wraps a tap. When a check fails it aborts
-the update, writes neither the store nor the bank, keeps the active taps in
-use and reports a result code of section 4 of the interface document.
+its rounding and the order of its checks are specified in *TXEQ tap
+solver: number formats and steps*. It never saturates or wraps a tap. When a
+check fails it aborts the update, writes neither the store nor the bank,
+keeps the active taps in use and reports a result code of section 4 of the
+interface document.
 
 The following guards end an update without a swap.
 
@@ -312,10 +313,20 @@ An update or a sweep runs as follows:
 
 A sweep updates all 16 chains in the order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6,
 10, 14, 3, 7, 11, 15, which is slot 0 of lanes 0 to 3, then slot 1 and so
-on. A capture starts on a frame boundary when the accumulator is free. In a
-sweep that is every second frame, because the observation window of the
-chain before runs up to 31 samples into the next frame. An aborted chain
-does not stop the sweep.
+on. A capture starts at the first frame boundary of its lane after its
+capture command. In a sweep the accumulator first writes the bank of the
+chain before, and then puts the next chain's capture command on that chain's
+lane, 152 to 155 cycles after the capture of the chain before completes. The
+spread comes from the accumulator's four-cycle read schedule. Successive
+chains of a sweep are in different lanes, and each lane counts its own
+frames, so the spacing of the captures depends on how the lanes' frames
+line up. When every lane takes its boundary samples in the same cycle, the
+next lane's boundary always comes before the command, and the captures
+follow every second frame. When the lanes' frames are offset, that boundary
+can come after the command, and the captures are then between one and two
+frames apart. Each chain's update still takes exactly two frames of its own
+lane (section 4.1 of the interface document). An aborted chain does not stop
+the sweep.
 
 Each capture and correlation that the engine issues to a lane is timed from
 the cycle of its command. When the lane's busy is still high after 16,384
@@ -363,7 +374,7 @@ section 2.1 of the interface document.
 =================
 
 The following formats are used between the units. The solver's internal
-formats are specified in *TXEQ solver numerics*.
+formats are specified in *TXEQ tap solver: number formats and steps*.
 
 ======================  ==========================================  =================================
 Quantity                Format                                      Range
@@ -440,10 +451,10 @@ limit on update time       6,000 cycles  6,000 cycles
 
 The update time of a chain is counted from ``x[0]`` of its capture on
 ``dout`` to the first output computed with its new taps. The capture starts
-on a frame boundary, and the swap is taken at the second frame boundary after
-it, so an update takes two frames. That is 4,096 cycles in revision A and
-4,224 in revision B, which leaves 1,904 and 1,776 cycles against the limit of
-6,000. The wait for the first boundary after a command is not counted.
+on a frame boundary of the chain's lane, and the swap is taken at that
+lane's second frame boundary after it, so an update takes two frames of that
+lane. That is 4,096 cycles in revision A and 4,224 in revision B, which
+leaves 1,904 and 1,776 cycles against the limit of 6,000. The wait for the first boundary after a command is not counted.
 
 The swap is taken at that boundary only if the taps stand in the inactive
 bank and the swap is requested before the boundary sample enters ``din``,
@@ -467,15 +478,19 @@ in both revisions. As built, with the rows derived at the window's end, the
 bank is written 154 cycles after the capture ends, and the worst chain of a
 sweep hands its bank to the solver 2,322 cycles after ``x[0]`` (2,391 in
 revision B). At four taps the solver reaches its first store write
-in about a third of the 900 cycles estimated (*TXEQ solver numerics*,
-section 4).
+in about a third of the 900 cycles estimated (*TXEQ tap solver: number
+formats and steps*, section 4).
 
 6.3 Sweeps and correlations
 ---------------------------
 
-In a sweep the captures are two frames apart, so the last chain swaps
-32 frames after the first capture starts. That is 65,536 cycles in revision A
-and 67,584 in revision B. A correlation takes 1,024 samples of its chain,
+When the lanes' frames are aligned, the captures of a sweep are two frames
+apart, so the last chain swaps 32 frames after the first capture starts.
+That is 65,536 cycles in revision A and 67,584 in revision B. When the
+frames are offset, the spacing of each of the 15 later captures depends on
+the offset between its lane and the lane before (section 3.5), so the time
+of the sweep changes with the offsets. The last chain's update still takes
+two frames of its own lane. A correlation takes 1,024 samples of its chain,
 which is two frames and the span of the lags.
 
 

@@ -283,9 +283,11 @@ banks        full       two noisy updates of chain 10, two host sets         R5
 Commands that start a capture or a swap are written while the lane is
 between samples 128 and 1,023 of a frame, so the command takes effect at the
 next frame boundary. The bench fails a run if a command write ends later
-than sample 1,919. An update's capture starts at the next boundary, its
-swap two boundaries later, and a sweep's chain k in the order of interface
-section 4.1 captures 2k frames after the first.
+than sample 1,919. An update's capture starts at the next boundary and its
+swap two boundaries later. In full and revision B traffic the bench drives
+the four lanes in step, so their frames are aligned and a sweep's chain k in
+the order of interface section 4.1 captures 2k frames after the first. No
+run sweeps with offset lanes.
 
 In the rollback run one rollback is written so that it reaches the engine
 within a few cycles of the swap of an update. The interface allows either
