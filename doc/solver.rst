@@ -42,9 +42,16 @@ V: R, p, their updates and the pivots d     26     2         mantissa times 4 on
 U: converted rows, w = D^-1 z in column p   26     20        -32 to 32 - 2^-20
 h: taps before rounding, stored over w      26     20        -32 to 32 - 2^-20
 Reciprocal r of a normalized pivot          25     none      2^24 to 2^25 - 1, unsigned
-Accumulator                                 53     22 or 40  wraps modulo 2^53
+Accumulator                                 53     (1)       wraps modulo 2^53
 Tap                                         10     8         Q2.8, -512 to 511
 ==========================================  =====  ========  ==================================
+
+(1) 22 in the row updates of section 3.2, 40 in the back substitution, and
+20 + s in a conversion, with l and s of section 3.2. A conversion forms a
+part of ``A[k][j]`` times r, which is that part divided by d with 20 + s
+fraction bits, and the shift by s leaves the 20 of U. A pivot that passes
+the check lies between 1 and 2^25 - 1 as an integer, so l runs from 0 to 24
+and s from 29 down to 5.
 
 Every right shift is arithmetic and so rounds toward minus infinity. Rounding
 to nearest adds half an LSB of the result before the shift, so halves round
