@@ -485,8 +485,11 @@ its own frames (section 1.2), so the spacing of the captures depends on how
 the lanes' frames line up. When every lane takes its boundary samples in the
 same cycle, the command always comes after the next boundary of the next
 lane, and the captures follow every second frame. When the lanes' frames are
-offset, that boundary can come after the command, and the captures are then
-between one and two frames apart. In either case the update time of a chain,
+offset, that boundary can come after the command, and the capture then
+follows the one before by more than one frame and less than two. When the
+boundary comes shortly before the command, the capture waits for the
+boundary after it, and follows the one before by two frames plus the lanes'
+offset. In every case the update time of a chain,
 from ``x[0]`` of its capture to the first output computed with its new taps,
 is exactly two frames of its own lane (4,096 cycles in revision A traffic,
 4,224 in revision B traffic).

@@ -323,8 +323,10 @@ frames, so the spacing of the captures depends on how the lanes' frames
 line up. When every lane takes its boundary samples in the same cycle, the
 next lane's boundary always comes before the command, and the captures
 follow every second frame. When the lanes' frames are offset, that boundary
-can come after the command, and the captures are then between one and two
-frames apart. Each chain's update still takes exactly two frames of its own
+can come after the command, and the capture then follows the one before by
+more than one frame and less than two. When it comes shortly before the
+command, the capture waits for the boundary after it, two frames plus the
+lanes' offset after the one before. Each chain's update still takes exactly two frames of its own
 lane (section 4.1 of the interface document). An aborted chain does not stop
 the sweep.
 
