@@ -106,6 +106,9 @@ every other loop    0 to 5     -0.35 to +0.35   0.80 to 0.95  -25 to +25       2
 correlate           0 to 30    -0.8, or -0.3    0.60 to 0.95  -170 to +170     0 to 3,500
                                to +0.3
 banks, chain 10     1          +0.25            0.85          -20              800
+quiet, chains 10    3 and 0    0                0             0                3,000
+and 12, switched
+loop
 ==================  =========  ===============  ============  ===============  ==========
 
 A run can change a chain's loop and its noise, or the noise alone, at the
@@ -268,8 +271,10 @@ resets       full       section 4.3                                          R8
 quiet        full       chain 13 updated, then din zero with noise on obs    R11
                         aborts with no_signal (4), then an all-zero
                         observation aborts with no_signal, taps kept,
-                        then a correlation and an update in lane 0
-                        without their return time out (section 4.7)
+                        then open returns on chains 10 and 12 abort
+                        with no_signal (section 4.8), then a
+                        correlation and an update in lane 0 without
+                        their return time out (section 4.7)
 registers    full       section 4.4                                          R7, R8
 correlate    1 idle     36 correlations, section 4.5                         R1
              in 33
@@ -440,6 +445,31 @@ therefore read 1 in every read that ends within 16,384 cycles of the start
 of the write, and 0 in every read that begins more than 16,384 + 32 cycles
 after its end. The 32 cycles cover the lane command, the abort, the end of
 the command and the register crossing.
+
+
+4.8 Open returns
+----------------
+
+The quiet run switches the loops of chains 10 and 12 to a gain of 0 with
+3,000 LSB of noise, as a return path that is open, and then updates each
+chain. The solved taps are small, so each update must abort with
+no_signal (4) by the centre-tap check of *TXEQ tap solver: number formats
+and steps*, section 3.4. The two chains were chosen because exactly one
+part of each centre tap is negative, and ``|hr| + |hi|`` must be formed
+from the magnitude of each part. A tap with both parts of one sign does not
+show whether it is. The table gives the centre taps that the model solves
+before the check, in units of 1/256.
+
+=====  ====  ====
+Chain  hr    hi
+=====  ====  ====
+10     0     -3
+12     -3    3
+=====  ====  ====
+
+Both store sets of the chain are read before the update. After the abort
+they must read the same, CHAIN must show result 4 with no valid set, and
+``dout`` must keep the taps in use.
 
 
 5. Figures

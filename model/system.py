@@ -51,6 +51,8 @@ CORRELATE_LAGS = ([0, 17, 2, 19, 8, 25, 10, 27, 16, 1, 18, 3, 24, 9, 26, 11],
 BANKS_CHAIN    = 10
 REVB_MISSING   = 2
 RANGE_CHAIN    = 8
+OPEN_CHAINS    = (10, 12)
+OPEN_NOISE     = 3000
 
 PATTERN_ZERO   = 0
 PATTERN_FULL   = CHAINS + 1
@@ -532,6 +534,14 @@ def run_quiet(loops, patterns):
     system.update(13)
     system.switch(13, noise=0)
     system.update(13)
+
+    # Open returns carry noise alone, so the solved taps are small. These
+    # chains are chosen for a centre tap with exactly one negative part, the
+    # imaginary one on chain 10 and the real one on chain 12.
+    for chain in OPEN_CHAINS:
+        system.switch_loop(chain, Loop(gain=0.0, degrees=0.0, mu=0.0,
+                                       integer_delay=loops[chain].integer_delay, noise=OPEN_NOISE))
+        system.update(chain)
 
     # Lane 0 with its return held off: a correlation and an update time out,
     # and the same command succeeds once the return is back.

@@ -618,8 +618,9 @@ module txeq_tb;
             fail($sformatf("lane %0d: dout_slot %0d, expected %0d", l, slot, pending_slot[l][head]));
           expected_output(l, pending_slot[l][head], pending_seq[l][head], pending_frame[l][head], data, expected);
           if (data !== expected)
-            fail($sformatf("lane %0d chain %0d frame %0d: dout %07h, expected %07h",
-                           l, SLOTS * l + pending_slot[l][head], pending_frame[l][head], data, expected));
+            fail($sformatf("lane %0d chain %0d frame %0d: dout %07h, expected %07h%s",
+                           l, SLOTS * l + pending_slot[l][head], pending_frame[l][head], data, expected,
+                           armed[SLOTS * l + pending_slot[l][head]] ? "" : " (no new set pending)"));
           pending_head[l] = (head + 1) % QUEUE;
           pending_size[l]--;
         end
@@ -1566,6 +1567,7 @@ module txeq_tb;
   endtask
 
   task automatic run_quiet();
+    int base;
     start_run(TRAFFIC_FULL);
     write_delays(-1);
     update_chain(13);
@@ -1576,6 +1578,18 @@ module txeq_tb;
     update_chain(13);
     set_pattern(13, loop_pattern[13]);
     set_pattern(13, loop_pattern[13]);
+
+    // Open returns on chains 10 and 12 carry noise alone. The small centre
+    // tap has exactly one negative part and must still abort the update.
+    for (int i = 0; i < 2; i++) begin
+      int c = (i == 0) ? 10 : 12;
+      take_record(RECORD_LOOP, c, base);
+      noise_next[c] = alternate_noise[c];
+      loop_next[c]  = 1'b1;
+      wait_loops();
+      for (int s = 0; s < 2; s++) remember_store(c, s);
+      update_chain(c);
+    end
 
     // Lane 0 returns nothing: a correlation and an update time out, and the
     // next command finds the lane free. Each return comes back only after
