@@ -525,6 +525,18 @@ In both time-outs of the quiet run, ENGINE.busy read 1 up to 16,413 and
 16,417 cycles after the start of the COMMAND write and 0 from 16,385 and
 16,390 cycles after its end. Both lie inside the bounds of section 4.7.
 
+The open-return case of section 4.8 was added later, and the twelve runs
+were then repeated on the RTL as it stands and on a copy whose centre-tap
+check forms the magnitude of each part in 10 bits. On the RTL the quiet run
+fails and the other eleven pass. The check there widens each part to 11 bits
+before it negates it, so a negative part counts as 1,024 plus its magnitude
+and a centre tap with exactly one negative part never falls below 32. The
+update of chain 10 therefore swaps in its small taps, and the first report
+is ``dout`` of chain 10 in frame 15 with no new set pending. On the copy
+every run passed. The quiet run took 98 us of simulated time, and its
+time-outs read ENGINE.busy 1 up to 16,413 and 16,397 cycles after the start
+of the COMMAND write and 0 from 16,385 and 16,370 cycles after its end.
+
 Each kind of check was seen to fail on a bad input: a changed word in a copy
 of the case files, a changed expectation in a scratch copy of the bench, or
 a fault placed in a scratch build of the design, at its ports or as one of
