@@ -869,8 +869,10 @@ module txeq_solver
 
   assign centre_re        = taps_q[CENTRE][TAP_BITS-1:COEF_BITS];
   assign centre_im        = taps_q[CENTRE][COEF_BITS-1:0];
-  assign centre_sum       = 11'(centre_re[9] ? -centre_re : centre_re)
-                          + 11'(centre_im[9] ? -centre_im : centre_im);
+  // Each magnitude is negated at 10 bits. Negated inside the 11-bit cast,
+  // the zero-extended part would come out 1,024 too large.
+  assign centre_sum       = 11'(centre_re[9] ? 10'(-centre_re) : centre_re)
+                          + 11'(centre_im[9] ? 10'(-centre_im) : centre_im);
   assign centre_small     = centre_sum < 11'(CENTRE_MIN);
   assign count_read       = sram_rdata[31:16];
   assign store_word_ready = step >= 3'd2;
