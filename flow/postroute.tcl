@@ -382,9 +382,10 @@ global_connect
 # The whole level is routed globally again for fresh guides, and the
 # detailed router keeps every wire that is left. An incremental global
 # route of the changed nets alone ran for over 45 minutes in maze routing
-# at the top (run 006e) and was stopped.
+# at the top (run 006e) and was stopped. Rip-up runs up to 100 rounds, as
+# in the routing stage.
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/${stage_out}_congestion.rpt \
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/${stage_out}_congestion.rpt \
   {*}$global_route_args
 
 # The detailed router can stop on a pin without an access point on a net

@@ -20,9 +20,13 @@ set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-
 set block [ord::get_db_block]
 
 # ---- Global route ----
+# The router may take up to 100 rounds of rip-up to clear its overflow. It
+# stops as soon as none is left, so a level that clears within 30 routes as
+# before. At the top with the solver's centre-tap fix, 30 left 3 overflows
+# on M4 and M6 above u_lane2 at (301, 108) um, and 35 cleared them (run 016).
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
 utl::teeStringBegin
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/route_congestion.rpt {*}$global_route_args
 set routing [utl::teeStringEnd]
 set usage    unknown
