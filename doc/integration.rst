@@ -345,7 +345,12 @@ sample pin and its register.
 
 Samples must arrive in slot rotation, and idle cycles are allowed anywhere.
 The block counts frames from the first valid sample after reset and needs no
-frame strobe.
+frame strobe. Each lane counts its own frames. When the four lanes take
+their first samples in the same cycle, a sweep captures one chain every
+second frame and takes 32 frames. With the lanes' frames offset, the
+captures of a sweep come between one and just over two frames apart
+(section 4.1 of the interface document), while each chain's update still
+takes two frames of its own lane.
 
 The loop from ``dout`` through the transmitter and the observation receiver
 back to ``obs`` must delay a chain by at most 31 of its samples (124 cycles
@@ -409,8 +414,14 @@ At commit 423595c, on run 011d and the lane's revision B database, ``make
 LEVEL=txeq_lane REVISION=B handoff`` and then ``make LEVEL=txeq_top
 REVISION=B handoff`` each ended ``HANDOFF PASS`` with 11 views and the pin
 order check passed. Those views predate the slew limit above. Revision B
-was built again on run 012d (run 015, +6.8 ps at SS at 986.43 ps with 144
-instances of the top touched), and its views were not made again from it.
+was built again on run 012d (run 015) and then by ``make signoff`` from a
+clean checkout (run 016, commit 2ace454, 152 instances of the top
+touched). On run 016's databases ``make LEVEL=txeq_lane REVISION=B
+handoff`` and then ``make LEVEL=txeq_top REVISION=B handoff`` each ended
+``HANDOFF PASS`` with 11 views, and the pin order check passed for both
+(243 and 489 pins). That top carries the solver's centre-tap fault, which
+was fixed after the run (commit 6339ca4), so these views do not stand for
+a release.
 Revision A's views were made again at commit 3044cbe, on run 014's lane
 and run 014b's top: ``make LEVEL=txeq_lane handoff`` and then ``make
 LEVEL=txeq_top handoff`` each ended ``HANDOFF PASS`` with 11 views, and the

@@ -596,6 +596,28 @@ are listed below the table.
      - 0 router
      - 144 touched (0.31%)
      - 94,716 core
+   * - 016
+     - lane
+     - 2ace454, ``make signoff`` from a clean checkout
+     - GDS and views, then sign-off PASS (28 passed); revision B round touches nothing, OPEN on the ``tool:`` row
+     - +127.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - 0 router
+     - 33,258 placed
+     - 11,022 core
+   * - 016
+     - top
+     - 2ace454, ``make signoff`` from a clean checkout
+     - three repair rounds without long-wire buffering, finish and GDS; sign-off PASS (29 passed)
+     - +3.1 (SS, sign-off)
+     - 0.0
+     - +6.0 (FF)
+     - 0
+     - 0 router
+     - 45,781 placed
+     - 94,716 core
 
 The records:
 
@@ -614,6 +636,7 @@ The records:
 - ``013-lane-utilization.rst``: three attempts at the lane's utilization band on the tree stage.
 - ``014-clean-signoff.rst``: ``make signoff`` from a clean checkout, the bound on flat timing, a fourth repair round and the repair rounds without long-wire buffering.
 - ``015-revb-sizing.rst``: the top's revision B round with sizing after Vt swaps, and its sign-off.
+- ``016-clean-signoff-revb.rst``: ``make signoff`` with revision B from a clean checkout, the solver fix found beside it and the routing stage's rip-up rounds.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.
