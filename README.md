@@ -49,11 +49,14 @@ Open:
 
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013, `signoff/pending`).
-- Flat timing across the levels fails: func SS setup -35.8 ps into `u_lane3`, and the port registers lie 77.6 ps (SS) and 62.2 ps (FF) from their mean against a limit of 30, while shift mode and hold pass. On this floorplan it
-  cannot pass by clock placement alone, because each lane's port registers
-  span 29 ps, so the lanes' pins may lie at most 31 ps apart, while the
-  top's own setup needs `u_lane3` at least 35.8 ps after `u_lane1` (run 014
-  section 3, three attempts in runs 011c, 012b and 012d, `signoff/pending`).
+- Flat timing across the levels fails: func SS setup -35.8 ps into
+  `u_lane3`, and the port registers lie 77.6 ps (SS) and 62.2 ps (FF) from
+  their mean against a limit of 30, while shift mode and hold pass. On this
+  floorplan it cannot pass by clock placement alone. Each lane's port
+  registers span 29 ps, so the lanes' pins may lie at most 31 ps apart,
+  while the top's own setup needs `u_lane3` at least 35.8 ps after
+  `u_lane1` (run 014 section 3, three attempts in runs 011c, 012b and 012d,
+  `signoff/pending`).
 - Revision B of the lane is revision A's database unchanged, because no
   lane path fails at 986.43 ps. signoff's frozen check stops on it
   ("frozen.start is the final layout itself"), so the lane's revision B
