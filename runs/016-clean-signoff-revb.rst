@@ -254,9 +254,20 @@ detailed route violations     0                   0
 ============================  ==================  ==================
 
 The fixed RTL's top starts its repair rounds 18.5 ps further behind at
-global route than this run's top did. Its first repair round was started at
-low priority near the end of the session and had not ended when this
-record was written.
+global route than this run's top did. Its first repair round ran at 4
+threads at low priority, and the second round's extraction was read before
+that round was stopped:
+
+=======================  ==================  ==================
+Extracted at SS          Run 016 (ps)        Fixed RTL (ps)
+=======================  ==================  ==================
+before round 1           -119.7              -155.5
+before round 2           -17.9               -50.3
+=======================  ==================  ==================
+
+The worst endpoints of the first round are the same kind as in this run,
+``din_data`` into ``u_lane3`` and ``obs_data`` into ``u_lane0``. Whether
+two more rounds close the fixed top was not seen.
 
 7. Not done
 -----------

@@ -68,7 +68,10 @@ Open:
   passed; open: levels`, the lane's OPEN carried up. Flat timing of
   revision B fails as revision A's does (func SS -39.2 ps), and shift
   mode passes.
-- The top of the fixed RTL has not been signed off (run 016 section 6).
+- The top of the fixed RTL has not been signed off. Built by make beside
+  run 016, it read -50.3 ps at SS after its first repair round, against
+  -17.9 ps in run 016, and the later rounds were not run (run 016 section
+  6).
 
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
