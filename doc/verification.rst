@@ -471,6 +471,15 @@ Both store sets of the chain are read before the update. After the abort
 they must read the same, CHAIN must show result 4 with no valid set, and
 ``dout`` must keep the taps in use.
 
+The generator of the expected results (``model/system.py``) stops with an
+error when the quiet run no longer reaches this case: when either chain's
+update is not the no_signal abort, when a centre tap does not have exactly
+one negative part, or when the two chains do not give one tap with only the
+real part negative and one with only the imaginary part negative. The
+committed cases come out unchanged from it. Given chains (10, 10), (10, 11)
+or (9, 12) in a copy, it stopped on each; chain 11's centre tap is (0, 6)
+and chain 9's (-4, -3).
+
 
 5. Figures
 ==========

@@ -27,6 +27,9 @@ RESULT_RANGE     = 3
 RESULT_NO_SIGNAL = 4
 RESULT_TIMED_OUT = 8
 
+# The centre tap of the last solve that reached the no-signal check, or None.
+last_centre = None
+
 
 def centre_of(taps):
     return (taps - 1) // 2
@@ -75,6 +78,8 @@ def solve(words, taps=5):
     last. Returns (result_code, taps_list, exponent), where taps_list holds
     (hr, hi) pairs in Q2.8 on success and is empty after an abort.
     """
+    global last_centre
+    last_centre = None
     n = taps
     exponent = words[r_entries(n) + n] & 0x3F
 
@@ -167,6 +172,9 @@ def solve(words, taps=5):
     if overflow or out_of_range:
         return RESULT_RANGE, [], exponent
     hr, hi = tap_list[centre_of(n)]
+    # The centre tap that the no-signal check judged, for the generators'
+    # own checks that a run reaches the case it is written for.
+    last_centre = (hr, hi)
     if abs(hr) + abs(hi) < CENTRE_MIN:
         return RESULT_NO_SIGNAL, [], exponent
     return RESULT_UPDATED, tap_list, exponent

@@ -538,10 +538,22 @@ def run_quiet(loops, patterns):
     # Open returns carry noise alone, so the solved taps are small. These
     # chains are chosen for a centre tap with exactly one negative part, the
     # imaginary one on chain 10 and the real one on chain 12.
+    # The run must reach both cases, or it no longer tests what it is for.
+    negative = set()
     for chain in OPEN_CHAINS:
         system.switch_loop(chain, Loop(gain=0.0, degrees=0.0, mu=0.0,
                                        integer_delay=loops[chain].integer_delay, noise=OPEN_NOISE))
-        system.update(chain)
+        result = system.update(chain)
+        centre = solver.last_centre
+        if result != solver.RESULT_NO_SIGNAL or centre is None:
+            sys.exit(f"run quiet: chain {chain} gives result {result}, not the no-signal abort")
+        parts = tuple(part < 0 for part in centre)
+        if parts not in ((True, False), (False, True)):
+            sys.exit(f"run quiet: chain {chain} has centre tap {centre}, not exactly one negative part")
+        negative.add(parts)
+    if len(negative) != 2:
+        sys.exit("run quiet: the open chains do not give one centre tap with only the real part"
+                 " negative and one with only the imaginary part negative")
 
     # Lane 0 with its return held off: a correlation and an update time out,
     # and the same command succeeds once the return is back.
