@@ -70,7 +70,7 @@ names the files.
 Level          File                            State
 =============  ==============================  ====================================================
 ``txeq_lane``  ``doc/pins/txeq_lane.pins``     written from the signed-off lane, 243 pins
-``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 011c, 489 pins
+``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 017, 489 pins
 =============  ==============================  ====================================================
 
 The lane's pins are placed as the table below shows. Its ``dfe_clk`` pin is
@@ -90,6 +90,11 @@ south  M5     31     31.452 to 97.500    ``obs_valid``, ``obs_slot``, ``obs_data
 routed database and fails on any difference from the committed file.
 Revision B keeps the pins of revision A, so its databases are held to the
 same files.
+
+The top's pins are placed by the flow beside the logic that serves them,
+after a first placement, so they follow the RTL. The solver fix moved 88 of
+them (run 017 section 6), and the file was written again from that run. The
+lane's pins have not moved since its file was written.
 
 1.3 Port budgets
 ----------------
