@@ -432,3 +432,8 @@ and run 014b's top: ``make LEVEL=txeq_lane handoff`` and then ``make
 LEVEL=txeq_top handoff`` each ended ``HANDOFF PASS`` with 11 views, and the
 pin order check passed for both (243 and 489 pins), in 14 minutes at 8
 threads.
+On the fixed RTL, revision A's views were made from run 017's databases
+(``make signoff`` at commit 27823b8) with the top's pin order file written
+from that run: both ended ``HANDOFF PASS`` with 11 views and the pin order
+check passed (243 and 489 pins), in 17 minutes at 8 threads. Revision B's
+top of that run misses setup by 15.3 ps at SS, so its views were not made.

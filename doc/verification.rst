@@ -666,7 +666,9 @@ The sign-off coverage check runs all twelve runs on the RTL and counts
 lines and branches, each module once for all its instances. Code that no
 input can reach is left out with a written reason in the sign-off
 configuration of each level. The table gives the figures on the RTL with
-the engine time-out.
+the engine time-out. The top's sign-off in run 017 (commit 27823b8, the
+RTL with the centre-tap fix and the quiet run's open returns) gave the same
+figures, with 27 of 30 mutants caught (17 of 20 in control logic).
 
 =======  ======================  ======================  ===============
 Level    Lines                   Branches                Points left out

@@ -618,6 +618,39 @@ are listed below the table.
      - 0 router
      - 45,781 placed
      - 94,716 core
+   * - 017
+     - lane
+     - 27823b8, ``make signoff`` from a clean checkout
+     - GDS and views, byte for byte run 016's database; sign-off PASS (28 passed); revision B round touches nothing, OPEN on the ``tool:`` row
+     - +127.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - 0 router
+     - 33,258 placed
+     - 11,022 core
+   * - 017
+     - top
+     - 27823b8, ``make signoff`` from a clean checkout
+     - fixed RTL: three repair rounds, finish and GDS; sign-off PASS (29 passed); pin order moved
+     - +5.9 (SS, sign-off)
+     - 0.0
+     - +5.9 (FF)
+     - 0
+     - 0 router
+     - 46,065 placed
+     - 94,716 core
+   * - 017
+     - top, revision B
+     - 27823b8, ``make signoff`` from a clean checkout
+     - ECO rounds 1 and 2 on 017's top; sign-off FAIL on setup (28 passed), ``din_data[86]`` into ``u_lane3``
+     - -15.3 (SS, sign-off, 986.43 ps)
+     - -20.6
+     - +5.8 (FF)
+     - --
+     - 0 router
+     - 201 touched (0.44%)
+     - 94,716 core
 
 The records:
 
@@ -637,6 +670,7 @@ The records:
 - ``014-clean-signoff.rst``: ``make signoff`` from a clean checkout, the bound on flat timing, a fourth repair round and the repair rounds without long-wire buffering.
 - ``015-revb-sizing.rst``: the top's revision B round with sizing after Vt swaps, and its sign-off.
 - ``016-clean-signoff-revb.rst``: ``make signoff`` with revision B from a clean checkout, the solver fix found beside it and the routing stage's rip-up rounds.
+- ``017-release-signoff.rst``: ``make signoff`` of the fixed RTL from a clean checkout, the top's moved pin order and revision B's miss on the inputs into ``u_lane3``.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

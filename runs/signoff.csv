@@ -35,34 +35,34 @@ txeq_top,bench_latency_cycles,9
 txeq_top,bench_latency_spread_cycles,0
 txeq_top,bench_samples_per_cycle,1
 txeq_top,bench_update_cycles,4096
-txeq_top,cell_area_um2,5951.02
+txeq_top,cell_area_um2,5990.43
 txeq_top,core_area_um2,94716.3
 txeq_top,die_area_um2,96132.4
 txeq_top,excepted_endpoints,336
 txeq_top,exceptions,14
-txeq_top,hold_slack_ns,0.005983
+txeq_top,hold_slack_ns,0.005906
 txeq_top,max_delays_ns,1.01725
 txeq_top,period_ns,1.01725
-txeq_top,power_mw,135.813
-txeq_top,setup_slack_ns,0.003069
-txeq_top,synth_cells,41470
+txeq_top,power_mw,135.884
+txeq_top,setup_slack_ns,0.00593
+txeq_top,synth_cells,41455
 txeq_top,timed_endpoints,21016
-txeq_top,wire_length_um,358502
+txeq_top,wire_length_um,368771
 txeq_top_revb,bench_latency_cycles,9
 txeq_top_revb,bench_latency_spread_cycles,0
 txeq_top_revb,bench_samples_per_cycle,1
 txeq_top_revb,bench_update_cycles,4096
-txeq_top_revb,cell_area_um2,5955
+txeq_top_revb,cell_area_um2,6002.29
 txeq_top_revb,core_area_um2,94716.3
 txeq_top_revb,die_area_um2,96132.4
 txeq_top_revb,excepted_endpoints,336
 txeq_top_revb,exceptions,14
-txeq_top_revb,hold_slack_ns,0.005967
+txeq_top_revb,hold_slack_ns,0.005789
 txeq_top_revb,max_delays_ns,0.986426
 txeq_top_revb,period_ns,0.986426
-txeq_top_revb,power_mw,138.682
-txeq_top_revb,setup_slack_ns,0.001102
-txeq_top_revb,synth_cells,41470
+txeq_top_revb,power_mw,138.845
+txeq_top_revb,setup_slack_ns,-0.015327
+txeq_top_revb,synth_cells,41455
 txeq_top_revb,timed_endpoints,21016
-txeq_top_revb,touched_pct,0.373517
-txeq_top_revb,wire_length_um,358494
+txeq_top_revb,touched_pct,0.573103
+txeq_top_revb,wire_length_um,368801

@@ -17,7 +17,7 @@ gives register access over AHB-Lite. Revision B raises `dfe_clk` to
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 016 (commit 2ace454), drawn from
+The picture shows the routed top of run 017 (commit 27823b8), drawn from
 its GDS with the four lanes merged in by `make LEVEL=txeq_top
 route-picture`. The lane row fills the lower leg of the L, with `u_lane0`
 above `u_lane1` in the upper leg. The accumulator's two bank SRAMs and the
@@ -27,51 +27,58 @@ is ceded.
 ## Status
 
 Release 1.0 is not named. The last whole `make signoff` from a clean
-checkout (run 016, commit 2ace454, `runs/016-clean-signoff-revb.rst`)
-ended `SIGNOFF PASS` for revision A at both levels. After it started, a
-fault was found in the solver's centre-tap check: a centre tap with exactly
-one negative part never aborted the update with `no_signal`. The bench's
-quiet run now reaches that case (commit 9d4edd5), and the RTL is fixed
-(commit 6339ca4). The top of the fixed RTL stopped in global routing with 3
-overflows at 30 rounds of rip-up, and routed with none at 35. The routing
-stage now allows 100 rounds (commit ad66030). Release 1.0 waits for a
-clean `make signoff` of the fixed RTL. The lane does not contain the
-solver, so its layout and figures stand.
+checkout is run 017 (commit 27823b8, `runs/017-release-signoff.rst`), the
+first of the fixed RTL: it carries the fix of the solver's centre-tap check
+(commit 6339ca4), found after run 016 began. It ran with no other run on
+the machine and took 5 h 58 min.
 
-Signed off, in run 016 (commit 2ace454, before the fix):
+Signed off, in run 017 (commit 27823b8):
 
-- `SIGNOFF PASS txeq_lane: 28 passed`, the same layout as runs 005d, 012a
-  and 014.
-- `SIGNOFF PASS txeq_top: 29 passed`, setup +3.1 ps at SS on `obs_data[106]`
-  into `u_lane3`, hold +6.0 ps at FF.
+- `SIGNOFF PASS txeq_lane: 28 passed`. The lane does not contain the
+  solver, and its routed database is byte for byte that of run 016.
+- `SIGNOFF PASS txeq_top: 29 passed`, setup +5.9 ps at SS on
+  `obs_data[109]` into `u_lane3`, hold +5.9 ps at FF.
 
-Open:
+Open, and what stands between the design and release 1.0:
 
+- **Revision B of the top misses setup.** After two ECO rounds (201 instances
+  resized or swapped, 0.57% by sign-off's count), `SIGNOFF FAIL
+  txeq_top_revb: 28 passed; failed: slack; open: levels`: setup -15.3 ps
+  at SS at 986.43 ps on `din_data[86]` into `u_lane3`, 2 endpoints, while
+  every other check of the top's own passes (hold +5.8 ps at FF; frozen
+  logic, pins and outline unchanged). The path crosses `u_lane1` and
+  `u_lane2`, where no buffer can stand (231 ps of its 359), and in the
+  channel between them three single-load buffers in series run back
+  19 um and add about 54 ps. Sizing and Vt swaps cannot mend it. A third
+  round that removes that chain is the next step; it is not written (run
+  017 section 4). In run 016, on the RTL before the fix, revision B's top
+  passed every check of its own at +1.1 ps.
+- **The top's pin order moved.** The flow places the top's pins beside the
+  logic that serves them after a first placement, so the solver fix moved
+  88 of its 489 pins (`dfe_rst_n` by 0.38 um on the west edge, and the host
+  interface's pins within their span on the south edge). `pins-top` failed
+  in run 017. The pin order file was written again from run 017's routed
+  top (commit fbb583c), and `make pin-check LEVEL=txeq_top` then passed
+  on that database. The files that build the layout did not change, but no
+  `make signoff` has yet run at a commit with that file.
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013, `signoff/pending`).
-- Flat timing across the levels fails: func SS setup -35.8 ps into
-  `u_lane3`, and the port registers lie 77.6 ps (SS) and 62.2 ps (FF) from
-  their mean against a limit of 30, while shift mode and hold pass. On this
-  floorplan it cannot pass by clock placement alone. Each lane's port
-  registers span 29 ps, so the lanes' pins may lie at most 31 ps apart,
-  while the top's own setup needs `u_lane3` at least 35.8 ps after
-  `u_lane1` (run 014 section 3, three attempts in runs 011c, 012b and 012d,
-  `signoff/pending`).
+- Flat timing across the levels fails: func SS setup -28.2 ps on
+  `obs_data[109]` into `u_lane3`, and the port registers lie 51.3 ps (SS)
+  and 44.4 ps (FF) from their mean against a limit of 30, while shift mode
+  and hold pass. On this floorplan it cannot pass by clock placement
+  alone: each lane's port registers span 29 ps, so the lanes' pins may lie
+  at most 31 ps apart, while the top's own setup needs the lanes that the
+  crossing inputs reach clocked later (run 014 section 3, three attempts in
+  runs 011c, 012b and 012d, `signoff/pending`). Revision B's flat timing
+  fails too (func SS -51.2 ps on `din_data[86]` into `u_lane3`, the path
+  of its own miss).
 - Revision B of the lane is revision A's database unchanged, because no
   lane path fails at 986.43 ps. signoff's frozen check stops on it
   ("frozen.start is the final layout itself"), so the lane's revision B
   stays `SIGNOFF OPEN` on a `tool:` row of `signoff/pending`, tried again
-  with signoff 1.6d in run 016. `make eco-targets` stands in (0 cells
-  touched). The top's revision B passes every check of its own at 986.43
-  ps (setup +1.1 ps at SS, hold +6.0 ps at FF, 152 instances touched,
-  0.37% by sign-off's count) and ends `SIGNOFF OPEN txeq_top_revb: 29
-  passed; open: levels`, the lane's OPEN carried up. Flat timing of
-  revision B fails as revision A's does (func SS -39.2 ps), and shift
-  mode passes.
-- The top of the fixed RTL has not been signed off. Built by make beside
-  run 016, it read -50.3 ps at SS after its first repair round, against
-  -17.9 ps in run 016, and the later rounds were not run (run 016 section
-  6).
+  with signoff 1.6d in run 017. `make eco-targets` stands in (0 cells
+  touched).
 
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
@@ -80,7 +87,7 @@ needs a reason from a report, a review or a failing test.
 ## Targets
 
 The table gives each target of the specification against what was measured
-in run 016 (`make signoff` at commit 2ace454), unless another run is named.
+in run 017 (`make signoff` at commit 27823b8, the fixed RTL), unless another run is named.
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -91,32 +98,32 @@ paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
 | Update time of a chain | at most 6,000 cycles | 4,096 | 4,224 in revision B traffic | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,470 / 165,622 synthesized; 33,258 / 45,781 placed | as revision A, 152 instances of the top resized or swapped | lane and top sign-off |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A, 201 instances of the top resized or swapped | lane and top sign-off |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | as revision A | lane sign-off |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | as revision A | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
 | Lane utilization | 52% | 54.31% routed (miss) | as revision A | `make targets`; three attempts in run 013 |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | as revision A | lane sign-off |
-| Top setup, sign-off | every corner | +3.1 ps SS, +129.0 TT, +198.5 FF | +1.1 ps SS, +110.6 TT, +171.0 FF at 986.43 ps | top sign-off |
-| Top hold, sign-off | every corner | +15.4 ps SS, +9.9 TT, +6.0 FF | +15.4 ps SS, +9.9 TT, +6.0 FF | top sign-off |
-| Top slew at the lanes' data pins | at most 60 ps | 59.83 ps at `u_lane0/cap_rd_addr[1]` | 59.83 ps at `u_lane0/cap_rd_addr[1]` | top sign-off |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 19.7 / 1.6 ps | 19.8 / 1.6 ps (dfe_clk limit 49.3) | top sign-off |
+| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | -15.3 ps SS (miss, `din_data[86]` into `u_lane3`), +105.6 TT, +161.5 FF at 986.43 ps | top sign-off |
+| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +19.0 ps SS, +11.8 TT, +5.8 FF | top sign-off |
+| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | within 60 ps (sign-off's electrical check passes) | top sign-off |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.2 / 1.2 ps (dfe_clk limit 49.3) | top sign-off |
 | Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS | top sign-off, `make ir-sum` |
-| Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the round; DRC and LVS pass | sign-off |
-| Top power | estimate | 135.8 mW at the workload (TT) | 138.7 mW at the workload (TT) | top sign-off |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (805 of 45,781) in the top | lane 0%, top 1.97% (904 of 45,781) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 152 (0.33%; 0.37% by sign-off's count) | `make eco-targets`, revision B sign-off goals |
+| Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the rounds; DRC and LVS pass | sign-off |
+| Top power | estimate | 135.9 mW at the workload (TT) | 138.8 mW at the workload (TT) | top sign-off |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 2.01% (928 of 46,065) | `make targets`, `make eco-targets` |
+| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 201 (0.44%; 0.57% by sign-off's count) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 100% / 99.5%; 27 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -35.8 ps, port registers 77.6 ps (SS) and 62.2 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -39.2 ps, port registers as revision A: miss; hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (`tool:` row), top OPEN (levels only) | run 016 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -51.2 ps on `din_data[86]` into `u_lane3`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (`tool:` row), top FAIL (setup -15.3 ps at SS) | run 017 |
 
 ## Layout
 
-The routed lane is below (run 005d, the same layout as runs 012a, 014 and
-016). M2 is blue, M3 green, M4 orange, M5 red and M6 purple, and the two
+The routed lane is below (run 005d, the same layout as runs 012a, 014, 016
+and 017). M2 is blue, M3 green, M4 orange, M5 red and M6 purple, and the two
 capture SRAMs are the empty block at the top centre. It is drawn from the
 GDS by `make LEVEL=txeq_lane route-picture`. The placed lane and top are in
 `doc/images/txeq_lane_place.png` and `doc/images/txeq_top_place.png`.
@@ -173,16 +180,16 @@ views), builds revision B of both by ECO, runs a whole `signoff run
 --record` of each level and revision, and the project's own checks
 (section 7 of `doc/checks.rst`). The lane's sign-off, checks and revision
 B run beside the top's build, and the top's checks beside its revision B.
-In run 016 (commit 2ace454, 8 threads, a CI run and a preview beside it at
-low priority) the lane took 31 minutes to GDS and views, the top 2 h 52
-min (8 minutes of placement, 21 of tree, 37 of routing, 1 h 37 min for
-three repair rounds, 7 for the finish and GDS) and the top's sign-off 29
-minutes. The lane's sign-off, checks and revision B took 34 minutes
-beside the top's build, the top's checks 26 minutes and its revision B 1 h
-11 min (round 1 with its detailed route, round 2, GDS and sign-off), and
-the whole run 5 h 8 min. It exits with an error, since three own checks
-fail (targets-lane, flat-timing and flat-timing-revb, each listed in
-`signoff/pending`).
+In run 017 (commit 27823b8, 8 threads, no other run beside it) the lane
+took 37 minutes to GDS and views, the top 3 h 4 min (8 minutes of
+placement, 29 of tree, 50 of routing, 1 h 26 min for three repair rounds,
+9 for the finish and GDS) and the top's sign-off 29 minutes. The lane's
+sign-off, checks and revision B took 35 minutes beside the top's build,
+the top's checks 23 minutes and its revision B 1 h 45 min (two rounds,
+each with its detailed route, GDS and sign-off), and the whole run 5 h 58
+min. It exits with an error, since five steps fail: targets-lane,
+flat-timing and flat-timing-revb (each listed in `signoff/pending`), and
+pins-top and revb-top (see Status).
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
