@@ -102,8 +102,8 @@ xcheck, the scan shift of both levels (lane 8 chains; top 9 chains, 2,930
 shift cycles), the lane's pin order, the top's targets (SLVT 842 of 46,065
 cells, 1.8%; port registers 8.3 ps from their mean at SS and 4.9 ps at FF),
 feed-points and the IR sum (2.399% VDD, 2.405% VSS against 3%) pass. The
-lane's targets fail on utilization alone (54.31%), as in every run since
-005d.
+lane's targets fail on utilization alone (54.31%), as in runs 005d, 014
+and 016.
 
 Flat timing fails in func mode, as in runs 014 and 016, but by less::
 
