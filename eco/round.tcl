@@ -221,8 +221,9 @@ if {$setup_fails == 0 && $hold_fails == 0} {
 }
 
 # ---- Repair ----
-# Sizing, Vt swaps and buffers only: no gate is cloned, no pin swapped and
-# no buffer removed. SLVT is admitted as in the flow's repair.
+# Series buffers removed as below, then sizing, Vt swaps and buffers: no
+# gate is cloned, no pin swapped, and the resizer removes no buffer of its
+# own accord. SLVT is admitted as in the flow's repair.
 foreach corner {SS FF} {
   read_spef -corner $corner $parasitics/$corner.spef
 }
@@ -240,6 +241,169 @@ foreach pattern $dont_use {
 }
 set_routing_layers -signal $min_layer-$::env(MAX_LAYER) -clock $min_clock_layer-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $min_layer-$::env(MAX_LAYER) $route_adjustment
+
+# ---- Series buffers ----
+# A failing path can run through buffers in series that stand a few
+# micrometres apart. In run 017 the worst path of revision B at the top
+# crossed the channel between u_lane1 and u_lane2 through three buffers,
+# each the single load of the one before, that ran back 19 um and added
+# about 54 ps; sizing and Vt swaps cannot mend that. On each path within the
+# setup margin, a buffer that is the single load of its input net and drives
+# a single load is removed when the cell that would then drive that load
+# stands within series_reach of it, so that the wire left behind stays
+# short. Buffers at ports are kept, since their nets reach a port. A buffer
+# is also kept where the hold slack of the paths through it, less its own
+# delay and that of the buffers removed before it on the path, would fall
+# below the larger of the hold and input hold margins (see the margins in
+# flow/settings.tcl): the hold buffers that the flow put on input paths
+# stay unless the input hold margin is kept without them. Delays are read
+# as the path's arrival steps at its slow corner, which for the hold guard
+# errs towards keeping a buffer.
+# The removal comes ahead of the incremental global route, whose callback
+# stopped on a removed buffer (GRT-0703) in a trial. The merged nets lose
+# their wires and are routed with the others below.
+set series_reach 30.0
+
+proc single_load {net} {
+  expr {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 2}
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc distance_um {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}
+}
+proc is_buffer {inst} {
+  regexp {^BUFx\d+f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The cells of a path in order, each with the arrival step at its output.
+proc path_stages {path} {
+  set block [ord::get_db_block]
+  set stages {}
+  set last_arrival ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+      set step [expr {$last_arrival eq "" ? 0.0 : $arrival - $last_arrival}]
+      lappend stages [list [$iterm getInst] $step]
+    }
+    set last_arrival $arrival
+  }
+  return $stages
+}
+
+proc hold_slack_through {inst} {
+  set pin [get_pins -quiet [$inst getName]/[[[input_iterm $inst] getMTerm] getName]]
+  if {[llength $pin] != 1} {
+    utl::error ECO 12 "no pin for the input of [$inst getName]"
+  }
+  set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+
+# The stages of every path are read before the first hold query, since a
+# new query frees the paths of the one before (an assertion in the trial).
+set series_guard [expr {max([dict get $margin hold],
+                            [dict exists $margin input_hold] ? [dict get $margin input_hold] : 0)}]
+set series [dict create]
+set series_stages [lmap path [find_timing_paths -path_delay max -slack_max [dict get $margin setup] \
+                                -group_path_count 100000 -endpoint_path_count 1] {path_stages $path}]
+foreach stages $series_stages {
+  set removed 0.0
+  set kept ""
+  for {set i 0} {$i < [llength $stages]} {incr i} {
+    lassign [lindex $stages $i] inst step
+    set name [$inst getName]
+    if {[dict exists $series $name]} {
+      set removed [expr {$removed + $step}]
+      continue
+    }
+    set next [lindex $stages [expr {$i + 1}] 0]
+    set candidate [expr {$kept ne "" && $next ne "" && [is_buffer $inst]
+                         && [single_load [[input_iterm $inst] getNet]]
+                         && [single_load [[output_iterm $inst] getNet]]}]
+    if {$candidate && [distance_um $kept $next] <= $series_reach} {
+      set hold [hold_slack_through $inst]
+      if {$hold - $removed - $step >= $series_guard} {
+        dict set series $name [list [$kept getName] [[$inst getMaster] getName] $step $hold]
+        set removed [expr {$removed + $step}]
+        continue
+      }
+      puts [format "series buffer %s kept: hold slack %.1f ps" $name $hold]
+    }
+    set kept $inst
+  }
+}
+
+set merged_nets [dict create]
+if {[dict size $series] > 0} {
+  dict for {name facts} $series {
+    lassign $facts driver master step hold
+    puts [format "series buffer %s (%s) removed, %.1f ps on its path, hold slack %.1f ps, driven from %s" \
+            $name $master $step $hold $driver]
+  }
+  # The cell that drove each removed buffer, directly or through removed
+  # ones, drives the merged net afterwards.
+  set drivers [lsort -unique [lmap facts [dict values $series] {lindex $facts 0}]]
+  # The resizer's remove_buffers refused every one of these buffers in a
+  # trial (RSZ-0097, "constrained"), and takes every buffer of the design
+  # when its list matches nothing. The buffers are therefore taken out in
+  # the database: the load moves onto the buffer's input net, and the
+  # buffer and its output net are destroyed.
+  foreach name [dict keys $series] {
+    set inst    [$block findInst $name]
+    set in_net  [[input_iterm $inst] getNet]
+    set out_net [[output_iterm $inst] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [$out_net getBTermCount] != 0} {
+      utl::error ECO 11 "series buffer $name no longer drives a single load"
+    }
+    foreach iterm [concat $loads [$inst getITerms]] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    [lindex $loads 0] connect $in_net
+    odb::dbNet_destroy $out_net
+  }
+  foreach driver $drivers {
+    set net [[output_iterm [$block findInst $driver]] getNet]
+    dict set merged_nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "round %s of %s: %d series buffers removed, %d nets merged, setup %.1f ps" \
+          $round $level [dict size $series] [dict size $merged_nets] [worst_slack -max]]
+}
 
 remove_fillers
 
@@ -341,9 +505,10 @@ if {100.0 * $slvt > 28.0 * $cells} {
 }
 
 # ---- Reroute ----
-# Only the nets of touched instances lose their wires. A Vt swap in place
-# keeps the cell's layout and pins, so its nets keep theirs.
-set nets {}
+# Only the nets of touched instances lose their wires, and the nets merged
+# where series buffers were removed. A Vt swap in place keeps the cell's
+# layout and pins, so its nets keep theirs.
+set nets $merged_nets
 foreach row $rows {
   lassign $row name before after action
   set inst [$block findInst $name]
