@@ -409,8 +409,9 @@ database                   the flow's routed database    the last ECO round's
 Function, registers, macros, pins and pin order, partition shapes, outline,
 latency, port budgets, ``hclk``, the shift mode and the power grid are the
 same in both. Revision B is reached by timing ECO rounds on revision A's
-routed databases, which resize, swap Vt, buffer and move cells on at most
-3% of the instances of each partition and of the top. The rounds, their
+routed databases, which take out series buffers, resize, swap Vt, buffer
+and move cells on at most 3% of the instances of each partition and of the
+top. The rounds, their
 scripts and the instances each one touched are kept in ``eco/``. Its views
 are made by ``make handoff REVISION=B``, with ``HANDOFF_DB_B`` naming the
 database of the last round and ``SDC_FUNC`` and ``SDC_SHIFT`` the
@@ -437,3 +438,11 @@ On the fixed RTL, revision A's views were made from run 017's databases
 from that run: both ended ``HANDOFF PASS`` with 11 views and the pin order
 check passed (243 and 489 pins), in 17 minutes at 8 threads. Revision B's
 top of that run misses setup by 15.3 ps at SS, so its views were not made.
+Revision B's views were made on run 018 (commit 80c4c24: the top's rounds
+with series buffers taken out, by make on copies of run 017's databases,
+top revision B sign-off OPEN with 29 passed and setup +12.3 ps at SS):
+``make LEVEL=txeq_lane REVISION=B THREADS=4 handoff`` and then ``make
+LEVEL=txeq_top REVISION=B THREADS=4 handoff`` each ended ``HANDOFF PASS``
+with 11 views, and the pin order check passed for both (243 and 489 pins),
+in 7 and 12 minutes. They stand for a release only once a whole ``make
+signoff`` from a clean checkout gives the same databases.

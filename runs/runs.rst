@@ -651,6 +651,17 @@ are listed below the table.
      - 0 router
      - 201 touched (0.44%)
      - 94,716 core
+   * - 018
+     - top, revision B
+     - 80c4c24, make on copies of run 017's databases
+     - ECO round 1 with series buffers taken out, round 2 touches nothing; sign-off OPEN (29 passed; open: levels, from the lane's ``tool:`` row)
+     - +12.3 (SS, sign-off, 986.43 ps)
+     - 0.0
+     - +5.7 (FF)
+     - --
+     - 0 router
+     - 171 touched (0.37%)
+     - 94,716 core
 
 The records:
 
@@ -671,6 +682,7 @@ The records:
 - ``015-revb-sizing.rst``: the top's revision B round with sizing after Vt swaps, and its sign-off.
 - ``016-clean-signoff-revb.rst``: ``make signoff`` with revision B from a clean checkout, the solver fix found beside it and the routing stage's rip-up rounds.
 - ``017-release-signoff.rst``: ``make signoff`` of the fixed RTL from a clean checkout, the top's moved pin order and revision B's miss on the inputs into ``u_lane3``.
+- ``018-revb-series-buffers.rst``: the top's revision B round with series buffers taken out, its sign-off, checks and the hand-off of revision B.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -41,26 +41,31 @@ Signed off, in run 017 (commit 27823b8):
 
 Open, and what stands between the design and release 1.0:
 
-- **Revision B of the top misses setup.** After two ECO rounds (201 instances
-  resized or swapped, 0.57% by sign-off's count), `SIGNOFF FAIL
-  txeq_top_revb: 28 passed; failed: slack; open: levels`: setup -15.3 ps
-  at SS at 986.43 ps on `din_data[86]` into `u_lane3`, 2 endpoints, while
-  every other check of the top's own passes (hold +5.8 ps at FF; frozen
-  logic, pins and outline unchanged). The path crosses `u_lane1` and
-  `u_lane2`, where no buffer can stand (231 ps of its 359), and in the
-  channel between them three single-load buffers in series run back
-  19 um and add about 54 ps. Sizing and Vt swaps cannot mend it. A third
-  round that removes that chain is the next step; it is not written (run
-  017 section 4). In run 016, on the RTL before the fix, revision B's top
-  passed every check of its own at +1.1 ps.
+- **Revision B of the top closes setup, but not yet in a whole `make
+  signoff`.** Run 017's two rounds of sizing and Vt swaps left -15.3 ps at
+  SS on `din_data[86]` into `u_lane3`: the path crosses `u_lane1` and
+  `u_lane2`, and in the channel between them three single-load buffers in
+  series ran back 19 um and added about 54 ps. The ECO round now takes such
+  series buffers out of the paths within the setup margin before it sizes,
+  with hold guarded by the input hold margin (commit 80c4c24). Run 018
+  (`runs/018-revb-series-buffers.rst`) ran the top's rounds by make on
+  copies of run 017's databases: round 1 removed 24 buffers and touched 171
+  instances (0.37%; 0.46% by sign-off's count), round 2 found nothing to
+  repair, and `SIGNOFF OPEN txeq_top_revb: 29 passed; open: levels` with
+  setup +12.3 ps at SS (`u_lane0` to `dout_valid[0]`), hold +5.7 ps at FF.
+  Every check of the top's own passes; `levels` is open only through the
+  lane's `tool:` row below. Release 1.0 waits for one `make signoff` from a
+  clean checkout at or after commit 80c4c24 (about 5 h 35 min), which has
+  not been run.
 - **The top's pin order moved.** The flow places the top's pins beside the
   logic that serves them after a first placement, so the solver fix moved
   88 of its 489 pins (`dfe_rst_n` by 0.38 um on the west edge, and the host
   interface's pins within their span on the south edge). `pins-top` failed
   in run 017. The pin order file was written again from run 017's routed
   top (commit fbb583c), and `make pin-check LEVEL=txeq_top` then passed
-  on that database. The files that build the layout did not change, but no
-  `make signoff` has yet run at a commit with that file.
+  on that database, and on run 018's revision B of the top in its
+  hand-off. The files that build the layout did not change, but no `make
+  signoff` has yet run at a commit with that file.
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013, `signoff/pending`).
 - Flat timing across the levels fails: func SS setup -28.2 ps on
@@ -71,14 +76,16 @@ Open, and what stands between the design and release 1.0:
   at most 31 ps apart, while the top's own setup needs the lanes that the
   crossing inputs reach clocked later (run 014 section 3, three attempts in
   runs 011c, 012b and 012d, `signoff/pending`). Revision B's flat timing
-  fails too (func SS -51.2 ps on `din_data[86]` into `u_lane3`, the path
-  of its own miss).
+  fails too: func SS -14.9 ps on `din_data[82]` into `u_lane2` in run 018
+  (-51.2 ps in run 017, before series buffers were taken out), with the
+  same port register spread.
 - Revision B of the lane is revision A's database unchanged, because no
   lane path fails at 986.43 ps. signoff's frozen check stops on it
   ("frozen.start is the final layout itself"), so the lane's revision B
   stays `SIGNOFF OPEN` on a `tool:` row of `signoff/pending`, tried again
   with signoff 1.6d in run 017. `make eco-targets` stands in (0 cells
-  touched).
+  touched). Since the top's revision B sign-off reads the lane's, its
+  `levels` check stays open on the same row.
 
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
@@ -88,6 +95,8 @@ needs a reason from a report, a review or a failing test.
 
 The table gives each target of the specification against what was measured
 in run 017 (`make signoff` at commit 27823b8, the fixed RTL), unless another run is named.
+Run 018 is revision B of the top by make on copies of run 017's databases
+at commit 80c4c24, not a whole `make signoff`.
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -98,27 +107,27 @@ paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
 | Update time of a chain | at most 6,000 cycles | 4,096 | 4,224 in revision B traffic | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A, 201 instances of the top resized or swapped | lane and top sign-off |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 46,041 placed after run 018's round removed 24 buffers | lane and top sign-off |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | as revision A | lane sign-off |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | as revision A | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
 | Lane utilization | 52% | 54.31% routed (miss) | as revision A | `make targets`; three attempts in run 013 |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | as revision A | lane sign-off |
-| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | -15.3 ps SS (miss, `din_data[86]` into `u_lane3`), +105.6 TT, +161.5 FF at 986.43 ps | top sign-off |
-| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +19.0 ps SS, +11.8 TT, +5.8 FF | top sign-off |
-| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | within 60 ps (sign-off's electrical check passes) | top sign-off |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.2 / 1.2 ps (dfe_clk limit 49.3) | top sign-off |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS | top sign-off, `make ir-sum` |
+| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | +12.3 ps SS, +121.2 TT, +183.1 FF at 986.43 ps (run 018) | top sign-off |
+| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.9 ps SS, +12.1 TT, +5.7 FF (run 018) | top sign-off |
+| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | 52.22 ps at `u_lane2/obs_data[21]` (run 018) | top sign-off |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.1 / 1.2 ps (dfe_clk limit 49.3, run 018) | top sign-off |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS (run 018) | top sign-off, `make ir-sum` |
 | Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the rounds; DRC and LVS pass | sign-off |
-| Top power | estimate | 135.9 mW at the workload (TT) | 138.8 mW at the workload (TT) | top sign-off |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 2.01% (928 of 46,065) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 201 (0.44%; 0.57% by sign-off's count) | `make eco-targets`, revision B sign-off goals |
+| Top power | estimate | 135.9 mW at the workload (TT) | 138.8 mW at the workload (TT, run 018) | top sign-off |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 1.94% (891 of 46,041, run 018) | `make targets`, `make eco-targets` |
+| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 171 (0.37%; 0.46% by sign-off's count: 24 removed, 147 resized, 42 moved; run 018) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 100% / 99.5%; 27 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -51.2 ps on `din_data[86]` into `u_lane3`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (`tool:` row), top FAIL (setup -15.3 ps at SS) | run 017 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -14.9 ps on `din_data[82]` into `u_lane2`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass (run 018) | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (`tool:` row, run 017), top OPEN (29 passed; `levels` open through the lane, run 018) | runs 017 and 018 |
 
 ## Layout
 
