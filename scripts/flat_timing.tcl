@@ -215,7 +215,9 @@ foreach line [split $annotation "\n"] {
     lappend loose $name
     continue
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  # A pin without a net gives the string NULL, which get_pins took for a
+  # name (about 1,800 warnings "object 'NULL' not found" per session).
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend loose $name
   }
 }
