@@ -55,8 +55,9 @@ Open, and what stands between the design and release 1.0:
   setup +12.3 ps at SS (`u_lane0` to `dout_valid[0]`), hold +5.7 ps at FF.
   Every check of the top's own passes; `levels` is open only through the
   lane's `tool:` row below. Release 1.0 waits for one `make signoff` from a
-  clean checkout at or after commit 80c4c24 (about 5 h 35 min), which has
-  not been run.
+  clean checkout at or after commit 80c4c24, which has not been run (run
+  017 took 5 h 58 min with two rounds of 37 minutes each; run 018's round
+  1 took 45 minutes and its round 2 five).
 - **The top's pin order moved.** The flow places the top's pins beside the
   logic that serves them after a first placement, so the solver fix moved
   88 of its 489 pins (`dfe_rst_n` by 0.38 um on the west edge, and the host
@@ -179,8 +180,9 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 17 min 11 s at `THREADS=6` beside a hand-off run (commit fbb583c, 6
-passed, 0 failed), 13 min 35 s at `THREADS=8` beside one run at low priority (commit
+took 17 min 13 s at `THREADS=8` beside four flat timing sessions (commit
+61e0e97, 6 passed, 0 failed), 17 min 11 s at `THREADS=6` beside a hand-off
+run (commit fbb583c, 6 passed, 0 failed), 13 min 35 s at `THREADS=8` beside one run at low priority (commit
 164701b, 6 passed, 0 failed), 23 min 4 s at `THREADS=4` at low priority beside two runs (commit
 6339ca4, 6 passed, 0 failed) and 19 min 51 s beside one (commit 0d1bbcd).
 
