@@ -933,7 +933,8 @@ FF on the revision B SDC, and repairs only when an endpoint fails, within
 what is left of the 3%: first it takes out buffers in series on the paths
 within the setup margin, where each is the single load of the one before
 and the cell that then drives the load stands within 30 um of it, unless
-the hold slack through it would fall below the input hold margin; then it
+the hold slack through it would fall below the larger of the hold and
+input hold margins; then it
 swaps Vt, sizes and buffers. Untouched cells are held in place and only the
 nets of changed cells, and those merged where a buffer was taken out, are
 rerouted. The
