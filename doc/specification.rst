@@ -931,12 +931,11 @@ routed database of revision A, or of the round before, with the parasitics
 that it was signed off or extracted with. It times func and shift at SS and
 FF on the revision B SDC, and repairs only when an endpoint fails, within
 what is left of the 3%: first it takes out buffers in series on the paths
-within the setup margin, where each is the single load of the one before
-and the cell that then drives the load stands within 30 um of it, unless
-the hold slack through it would fall below the larger of the hold and
-input hold margins; then it
-swaps Vt, sizes and buffers. Untouched cells are held in place and only the
-nets of changed cells, and those merged where a buffer was taken out, are
-rerouted. The
-instances touched by each round are committed in ``eco/touched/``. The
-lane's first round found no failing path and touched nothing (run 008).
+within the setup margin, where each is the single load of the one before and
+the cell that then drives the load stands within 30 um of it, unless the
+hold slack through it would fall below the larger of the hold and input hold
+margins; then it swaps Vt, sizes and buffers. Untouched cells are held in
+place and only the nets of changed cells, and those merged where a buffer
+was taken out, are rerouted. The instances touched by each round are
+committed in ``eco/touched/``. The lane's first round found no failing path
+and touched nothing (run 008).
