@@ -153,7 +153,7 @@ SIGNOFF_BUILD  := build-lane build-top
 SIGNOFF_LANE   := xcheck scan-lane targets-lane pins-lane
 SIGNOFF_TOP    := scan-top flat-timing targets-top feed-points ir-sum pins-top
 SIGNOFF_CHECKS := $(SIGNOFF_LANE) $(SIGNOFF_TOP)
-SIGNOFF_REVB   := revb-lane revb-top eco-targets-lane eco-targets-top flat-timing-revb
+SIGNOFF_REVB   := revb-lane eco-top revb-top eco-targets-lane eco-targets-top flat-timing-revb
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                   then echo passed > $(SIGNOFF_LOG)/$(1).result; else echo failed > $(SIGNOFF_LOG)/$(1).result; fi
 signoff_verdict = grep -qs '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOG)/$(1).verdict
@@ -163,14 +163,17 @@ signoff_skip    = echo "not run: $(2)" > $(SIGNOFF_LOG)/$(1).log; echo failed > 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CHECKS) $(SIGNOFF_REVB))
 
 # Two branches run side by side after the lane is built: the top's build,
-# and the lane's sign-off, own checks and revision B. Once the top is built
-# and judged, its own checks run beside its revision B. A top or revision B
+# and the lane's sign-off, own checks and revision B. Once the top is
+# built, its sign-off and own checks run beside its revision B, whose ECO
+# rounds read parasitics of their own (flow/eco.mk). A top or revision B
 # run starts only once the lane's run of the same revision has ended PASS
-# or OPEN, because its levels check reads that run.
+# or OPEN, because its levels check reads that run. The top's revision B
+# sign-off waits for the top's, since both write runs/signoff.csv.
 signoff:
 	@test -n "$(THREADS)" || { echo "make signoff needs THREADS=N"; exit 1; }
 	@rm -rf $(SIGNOFF_LOG) build/txeq_lane build/txeq_top build/signoff/txeq_lane build/signoff/txeq_top build/checks \
-	  build/txeq_lane_revb build/txeq_top_revb build/signoff/txeq_lane_revb build/signoff/txeq_top_revb
+	  build/txeq_lane_revb build/txeq_top_revb build/signoff/txeq_lane_revb build/signoff/txeq_top_revb \
+	  build/signoff/txeq_lane_eco build/signoff/txeq_top_eco
 	@mkdir -p $(SIGNOFF_LOG)
 	@git log -1 --format='commit %H' | tee $(SIGNOFF_LOG)/commit.txt
 	@git status --porcelain | sed 's/^/changed /' | tee -a $(SIGNOFF_LOG)/commit.txt
@@ -182,11 +185,17 @@ signoff:
 	else $(call signoff_skip,revb-lane,the lane's sign-off did not end PASS or OPEN); fi; \
 	$(call signoff_step,eco-targets-lane); \
 	wait
-	@if $(call signoff_verdict,lane); then $(call signoff_step,top); \
-	else $(call signoff_skip,top,the lane's sign-off did not end PASS or OPEN); fi
-	@( for step in $(SIGNOFF_TOP); do $(call signoff_step,$$step); done ) & \
-	if $(call signoff_verdict,revb-lane); then $(call signoff_step,revb-top); \
-	else $(call signoff_skip,revb-top,the lane's revision B sign-off did not end PASS or OPEN); fi; \
+	@( if $(call signoff_verdict,lane); then $(call signoff_step,top); \
+	  else $(call signoff_skip,top,the lane's sign-off did not end PASS or OPEN); fi; \
+	  for step in $(SIGNOFF_TOP); do $(call signoff_step,$$step); done ) & \
+	if $(call signoff_verdict,revb-lane); then \
+	  $(call signoff_step,eco-top); \
+	  while [ ! -f $(SIGNOFF_LOG)/top.result ]; do sleep 20; done; \
+	  $(call signoff_step,revb-top); \
+	else \
+	  $(call signoff_skip,eco-top,the lane's revision B sign-off did not end PASS or OPEN); \
+	  $(call signoff_skip,revb-top,the lane's revision B sign-off did not end PASS or OPEN); \
+	fi; \
 	for step in eco-targets-top flat-timing-revb; do $(call signoff_step,$$step); done; \
 	wait
 	@for step in $(SIGNOFF_BUILD) lane top $(SIGNOFF_CHECKS) $(SIGNOFF_REVB); do \
@@ -218,6 +227,9 @@ signoff-revb-lane:
 	$(MAKE) --no-print-directory LEVEL=txeq_lane revb
 	set -o pipefail; signoff run signoff/txeq_lane_revb.toml -j $(THREADS) --record | tee $(SIGNOFF_LOG)/revb-lane.verdict
 	$(call signoff_verdict,revb-lane)
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory LEVEL=txeq_top revb
 
 signoff-revb-top:
 	$(MAKE) --no-print-directory LEVEL=txeq_top revb

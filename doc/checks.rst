@@ -380,8 +380,12 @@ folders of both levels and both revisions and ``build/checks`` first, and
 records the commit and any changed files. Each step has a log and a result
 in ``build/signoff-make/``. The steps run in two branches at a time, as the
 table gives them: after ``build-lane``, the top's build runs beside the
-lane's branch, and after ``top``, the top's own checks run beside its
-revision B.
+lane's branch, and after ``build-top``, the top's sign-off and own checks
+run beside its revision B. The ECO rounds of each level start from
+parasitics of their own, from ``signoff run --only parasitics`` on
+revision A in ``build/signoff/LEVEL_eco`` (``flow/eco.mk``), so the top's
+rounds need not wait for its whole sign-off; its revision B sign-off waits
+for the top's to end, since both write ``runs/signoff.csv``.
 
 =====================  ==============================================================
 Step                   Work
@@ -400,16 +404,19 @@ Step                   Work
                        ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
 ``eco-targets-lane``   section 2.5, the lane
 ``top``                ``signoff run signoff/txeq_top.toml --record``, once ``lane``
-                       has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+                       has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``, beside
+                       ``eco-top``
 ``scan-top``           section 3, the top's 9 chains, beside the revision B steps
 ``flat-timing``        section 4, the top with its lanes, both modes, SS and FF
 ``targets-top``        section 2, the top at SS and FF
 ``feed-points``        section 5
 ``ir-sum``             section 6
 ``pins-top``           section 10, the top's ``final.odb``
-``revb-top``           ``make LEVEL=txeq_top revb`` and ``signoff run
-                       signoff/txeq_top_revb.toml --record``, once ``revb-lane``
-                       has ended ``SIGNOFF PASS`` or ``SIGNOFF OPEN``
+``eco-top``            ``make LEVEL=txeq_top revb``: the top's ECO rounds, GDS,
+                       once ``revb-lane`` has ended ``SIGNOFF PASS`` or
+                       ``SIGNOFF OPEN``
+``revb-top``           ``signoff run signoff/txeq_top_revb.toml --record``, once
+                       ``eco-top`` and ``top`` have ended
 ``eco-targets-top``    section 2.5, the top
 ``flat-timing-revb``   section 4 on revision B (``REVISION=B``)
 =====================  ==============================================================

@@ -5,16 +5,17 @@
 .PHONY: eco revb revb-signoff eco-targets eco-targets-bad
 
 # ---- Rounds ----
-# Revision A is frozen, so its routed database and the parasitics of its
-# last sign-off run are taken as they stand. They are no prerequisite,
-# because make would rebuild revision A whenever a script is newer.
+# Revision A is frozen, so its routed database is taken as it stands. It is
+# no prerequisite, because make would rebuild revision A whenever a script
+# is newer.
 ECO_DIR         := build/$(LEVEL)_revb
 ECO_ROUNDS_txeq_lane := 1
 ECO_ROUNDS_txeq_top  := 2
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
 ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
 ECO_SDC_SHIFT   := $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,$(SDC_SHIFT))
-ECO_START_PARASITICS := $(if $(filter txeq_top,$(LEVEL)),$(TOP_SIGNOFF),$(LANE_SIGNOFF))/parasitics
+ECO_PARASITICS_RUN   := build/signoff/$(LEVEL)_eco
+ECO_START_PARASITICS := $(ECO_PARASITICS_RUN)/parasitics
 ECO_LANE_DIR    := build/txeq_lane_revb
 ECO_LANE_VIEWS  := $(if $(filter txeq_top,$(LEVEL)),$(ECO_LANE_DIR)/views/txeq_lane.lef)
 ECO_LAST        := $(ECO_DIR)/round$(ECO_ROUNDS)
@@ -23,11 +24,27 @@ eco_run     = set -o pipefail; $(1) 2>&1 | tee $(ECO_DIR)/$(2).log
 eco_touched = eco/touched/$(LEVEL)_round$(1).txt
 eco_earlier = $(foreach n,$(wordlist 2,$(1),x $(shell seq 1 $(ECO_ROUNDS))),$(call eco_touched,$(n)))
 
+# ---- Start parasitics ----
+# The first round reads revision A's routed database with the parasitics
+# that sign-off extracts from it. They come from a sign-off run of the
+# parasitics check alone, in a folder of its own, so that the rounds can
+# start beside the level's whole sign-off run instead of after it. On run
+# 017's databases that run gave the whole run's SPEF byte for byte but for
+# the date line, at both levels (run 018). The rule has no
+# prerequisite, for the reason above; round.tcl stops on parasitics older
+# than the database that it starts from.
+$(ECO_START_PARASITICS)/SS.spef:
+	mkdir -p $(ECO_DIR)
+	set -o pipefail; signoff run signoff/$(LEVEL).toml -j $(or $(THREADS),8) --only parasitics \
+	  --out $(ECO_PARASITICS_RUN) 2>&1 | tee $(ECO_DIR)/parasitics.log
+	grep -q '^PASS  parasitics' $(ECO_DIR)/parasitics.log
+	test -s $(ECO_START_PARASITICS)/SS.spef && test -s $(ECO_START_PARASITICS)/FF.spef
+
 # Round N starts from round N-1, or from revision A for the first round,
 # and reads the parasitics that its start was signed off or extracted with.
 define eco_round
 $(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LANE_VIEWS) \
-    $(if $(filter 1,$(1)),,$(ECO_DIR)/round$(2)/final.odb)
+    $(if $(filter 1,$(1)),$(ECO_START_PARASITICS)/SS.spef,$(ECO_DIR)/round$(2)/final.odb)
 	mkdir -p $(ECO_DIR)/round$(1) eco/touched
 	$$(call eco_run,ROUND=$(1) ROUND_DIR=$(ECO_DIR)/round$(1) TOUCHED=$(call eco_touched,$(1)) \
 	  START_ODB=$(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO_DIR)/round$(2)/final.odb) \

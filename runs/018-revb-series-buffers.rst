@@ -147,7 +147,34 @@ The rows of ``txeq_top_revb`` in ``runs/signoff.csv`` are this run's
   build/txeq_top_revb/final.odb as in doc/pins/txeq_top.pins`` (12
   minutes).
 
-5. What this run does not show
+5. The top's rounds beside its sign-off
+---------------------------------------
+
+``make signoff`` ran the top's revision B only after the top's whole
+sign-off (29 minutes in run 017), because the first round read that run's
+parasitics. Two trials on the same copies:
+
+* ``signoff run signoff/txeq_top.toml --only parasitics --out ...`` took
+  2 min 35 s and gave SPEF files equal to run 017's sign-off run's but for
+  the ``*DATE`` line, at SS, TT and FF; the same for the lane. A second one
+  beside a whole sign-off run of the top gave the same.
+* Round 1 was made again while ``signoff run signoff/txeq_top.toml -j 8``
+  ran beside it (``SIGNOFF PASS txeq_top: 30 passed``; its figures matched
+  ``runs/signoff.csv``, so ``record`` passed). The round's database, DEF,
+  SPEF and touched list came out byte for byte those of the round above.
+  Memory in use peaked at 36.7 GB of 47 GB (sampled every 10 s), with the
+  round's detailed route at 20.5 GB.
+
+So the rounds now read parasitics of their own, from such a run into
+``build/signoff/LEVEL_eco`` (``flow/eco.mk``), and ``make signoff`` starts
+the top's rounds as soon as the top is built, beside its sign-off and own
+checks. The top's revision B sign-off waits for the top's to end, since
+both write ``runs/signoff.csv``. Run 017's order would have taken about
+5 h 50 min with this round; the new one is expected to save the 26 minutes
+of the top's sign-off after its parasitics. Neither figure has been
+measured.
+
+6. What this run does not show
 ------------------------------
 
 The figures above come from make on copies of run 017's databases, not from
