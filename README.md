@@ -191,7 +191,9 @@ run (commit fbb583c, 6 passed, 0 failed), 13 min 35 s at `THREADS=8` beside one 
 views), builds revision B of both by ECO, runs a whole `signoff run
 --record` of each level and revision, and the project's own checks
 (section 7 of `doc/checks.rst`). The lane's sign-off, checks and revision
-B run beside the top's build, and the top's checks beside its revision B.
+B run beside the top's build, and the top's sign-off and checks beside its
+revision B, whose ECO rounds start from parasitics of their own (since
+commit e2caea8; before it, the rounds waited for the top's sign-off).
 In run 017 (commit 27823b8, 8 threads, no other run beside it) the lane
 took 37 minutes to GDS and views, the top 3 h 4 min (8 minutes of
 placement, 29 of tree, 50 of routing, 1 h 26 min for three repair rounds,
