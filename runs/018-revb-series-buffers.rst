@@ -82,11 +82,11 @@ seven din inputs into ``u_lane3`` (``din_data[86]``: three; ``[89]``,
 ``input132``), two are in the accumulator's logic and five are hold buffers
 on input paths that carry five to seven of them in series, one taken from
 each path (65 to 70 ps of hold slack before; ``hold8697`` is the one on
-``obs_data[109]`` into ``u_lane3``, the worst path at the round's start). The log names each one with its
-delay, its hold slack and its driver. The touched list
-``eco/touched/txeq_top_round1.txt`` has 171 rows: 24 ``remove``, 86
-``resize``, 61 ``vt_swap``. Round 2 found no failing path and touched
-nothing (5 minutes).
+``obs_data[109]`` into ``u_lane3``, the worst path at the round's start).
+The log names each one with its delay, its hold slack and its driver. The
+touched list ``eco/touched/txeq_top_round1.txt`` has 171 rows: 24
+``remove``, 86 ``resize``, 61 ``vt_swap``. Round 2 found no failing path and
+touched nothing (5 minutes).
 
 The worst path after the round is ``u_lane0`` to ``dout_valid[0]`` at
 +12.3 ps (SS, extracted by the round); ``din_data[86]`` no longer limits.
@@ -160,8 +160,9 @@ parasitics. Two trials on the same copies:
   beside a whole sign-off run of the top gave the same.
 * Round 1 was made again while ``signoff run signoff/txeq_top.toml -j 8``
   ran beside it (``SIGNOFF PASS txeq_top: 30 passed``; its figures matched
-  ``runs/signoff.csv``, so ``record`` passed). The round's database, DEF,
-  SPEF and touched list came out byte for byte those of the round above.
+  ``runs/signoff.csv``, so ``record`` passed). The round's database, DEF and
+  touched list came out byte for byte those of the round above, and its
+  SPEF too but for the date line.
   Memory in use peaked at 36.7 GB of 47 GB (sampled every 10 s), with the
   round's detailed route at 20.5 GB.
 
@@ -179,6 +180,10 @@ measured.
 
 The figures above come from make on copies of run 017's databases, not from
 a ``make signoff`` of a clean checkout. The ECO flow reads only revision A's
-databases and sign-off parasitics, and runs 016 and 017 rebuilt revision A
-byte for byte at the same scripts, so a clean run is expected to give the
-same round; that is to be shown by the next ``make signoff``.
+databases and their extracted parasitics. The lane's routed database came
+out byte for byte in runs 016 and 017, and the top's placement and tree in
+run 017 byte for byte those of a preview made before it, so a clean run is
+expected to give the same rounds; that is to be shown by the next ``make
+signoff``. The new order of ``make signoff`` was tried with stub steps
+only (each step an echo and a sleep): ``eco-top`` ran beside ``top``, and
+``revb-top`` began after both had ended.
