@@ -166,6 +166,13 @@ parasitics. Two trials on the same copies:
   Memory in use peaked at 36.7 GB of 47 GB (sampled every 10 s), with the
   round's detailed route at 20.5 GB.
 
+* With the rule of ``flow/eco.mk`` that makes those parasitics (commit
+  c276d47), ``make LEVEL=txeq_lane THREADS=8 revb`` on the same copies ran
+  the parasitics step (2 min 23 s at 4 threads, alone), a round that found
+  no failing path, and the views and GDS (10 minutes): the database and the
+  LEF and three Liberty views came out byte for byte run 017's, and the GDS
+  of the same size with 880 bytes apart, in its date stamps.
+
 So the rounds now read parasitics of their own, from such a run into
 ``build/signoff/LEVEL_eco`` (``flow/eco.mk``), and ``make signoff`` starts
 the top's rounds as soon as the top is built, beside its sign-off and own
