@@ -182,7 +182,45 @@ both write ``runs/signoff.csv``. Run 017's order would have taken about
 of the top's sign-off after its parasitics. Neither figure has been
 measured.
 
-6. What this run does not show
+6. The back half of the new order
+---------------------------------
+
+The steps of ``make signoff`` after ``build-top`` were run by a script
+that calls the Makefile's own step targets in the new order
+(``make signoff-STEP THREADS=8``), in a clone of commit e6a93f9 on the same
+copies, with the lane's verdict files of run 017. Nothing else ran beside
+it.
+
+=====================  ==========  =========================================
+Step                   Time        Result
+=====================  ==========  =========================================
+``top``                37 min      ``SIGNOFF PASS txeq_top: 29 passed``,
+                                   beside ``eco-top``
+``eco-top``            55 min      parasitics, rounds 1 and 2 and GDS; round
+                                   1's database byte for byte that above
+top checks             29 min      after ``top``: scan-top, targets-top,
+                                   feed-points, ir-sum and pins-top pass
+                                   (``PINS PASS`` against the committed pin
+                                   file on run 017's top); flat-timing fails
+                                   as listed
+``revb-top``           36 min      ``SIGNOFF FAIL txeq_top_revb: 29 passed;
+                                   failed: levels``, setup +12.3 ps,
+                                   hold +5.7 ps, touched_pct 0.463%
+revision B checks      --          eco-targets-top passes (171 cells,
+                                   0.37%); flat-timing-revb fails at once
+=====================  ==========  =========================================
+
+Memory in use peaked at 32.1 GB (sampled every 10 s). The back half took 1 h
+31 min (03:14 to 04:45), against 2 h 18 min for the same steps in run 017.
+Both failures of revision B here come from this trial's setup, not from the
+order: the lane's revision B had been made again in the same build folder
+(section 5), which wrote its GDS with new date stamps and its database anew,
+so ``levels`` found no lane run that judged that GDS ("no run of its own has
+judged this GDS") and flat-timing-revb found the lane's database newer than
+its parasitics. In ``make signoff`` the lane's revision B sign-off runs
+after its build. Setup, hold and touched_pct equal those of section 3.
+
+7. What this run does not show
 ------------------------------
 
 The figures above come from make on copies of run 017's databases, not from

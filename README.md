@@ -57,7 +57,9 @@ Open, and what stands between the design and release 1.0:
   lane's `tool:` row below. Release 1.0 waits for one `make signoff` from a
   clean checkout at or after commit 80c4c24, which has not been run (run
   017 took 5 h 58 min with two rounds of 37 minutes each; run 018's round
-  1 took 45 minutes and its round 2 five).
+  1 took 45 minutes and its round 2 five). With the top's rounds now beside
+  its sign-off, the steps after the top's build took 1 h 31 min on run
+  017's copies against 2 h 18 min in run 017 (run 018 section 6).
 - **The top's pin order moved.** The flow places the top's pins beside the
   logic that serves them after a first placement, so the solver fix moved
   88 of its 489 pins (`dfe_rst_n` by 0.38 um on the west edge, and the host
