@@ -178,9 +178,8 @@ So the rounds now read parasitics of their own, from such a run into
 the top's rounds as soon as the top is built, beside its sign-off and own
 checks. The top's revision B sign-off waits for the top's to end, since
 both write ``runs/signoff.csv``. Run 017's order would have taken about
-5 h 50 min with this round; the new one is expected to save the 26 minutes
-of the top's sign-off after its parasitics. Neither figure has been
-measured.
+5 h 50 min with this round (an estimate from the step times); section 6
+measures the steps after the top's build in the new order.
 
 6. The back half of the new order
 ---------------------------------
