@@ -662,6 +662,39 @@ are listed below the table.
      - 0 router
      - 171 touched (0.37%)
      - 94,716 core
+   * - 019
+     - lane
+     - 9767bb6, ``make signoff`` from a clean checkout (release 1.0)
+     - GDS and views, byte for byte run 017's database; sign-off PASS (28 passed); revision B round touches nothing, OPEN on the ``tool:`` rows (27 passed)
+     - +127.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - 0 router
+     - 33,258 placed
+     - 11,022 core
+   * - 019
+     - top
+     - 9767bb6, ``make signoff`` from a clean checkout (release 1.0)
+     - three repair rounds, finish and GDS, byte for byte run 017's database; sign-off PASS (29 passed); pin order passes
+     - +5.9 (SS, sign-off)
+     - 0.0
+     - +5.9 (FF)
+     - 0
+     - 0 router
+     - 46,065 placed
+     - 94,716 core
+   * - 019
+     - top, revision B
+     - 9767bb6, ``make signoff`` from a clean checkout (release 1.0)
+     - ECO round 1 with series buffers taken out, round 2 touches nothing, byte for byte run 018's database; sign-off OPEN (29 passed; open: levels, from the lane's ``tool:`` row)
+     - +12.3 (SS, sign-off, 986.43 ps)
+     - 0.0
+     - +5.7 (FF)
+     - --
+     - 0 router
+     - 171 touched (0.37%)
+     - 94,716 core
 
 The records:
 
@@ -683,6 +716,7 @@ The records:
 - ``016-clean-signoff-revb.rst``: ``make signoff`` with revision B from a clean checkout, the solver fix found beside it and the routing stage's rip-up rounds.
 - ``017-release-signoff.rst``: ``make signoff`` of the fixed RTL from a clean checkout, the top's moved pin order and revision B's miss on the inputs into ``u_lane3``.
 - ``018-revb-series-buffers.rst``: the top's revision B round with series buffers taken out, its sign-off, checks and the hand-off of revision B.
+- ``019-release-signoff.rst``: ``make signoff`` of release 1.0 from a clean checkout, compared with the README.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -17,7 +17,8 @@ gives register access over AHB-Lite. Revision B raises `dfe_clk` to
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 017 (commit 27823b8), drawn from
+The picture shows the routed top of run 017 (commit 27823b8), whose
+database run 019 (release 1.0) rebuilt byte for byte, drawn from
 its GDS with the four lanes merged in by `make LEVEL=txeq_top
 route-picture`. The lane row fills the lower leg of the L, with `u_lane0`
 above `u_lane1` in the upper leg. The accumulator's two bank SRAMs and the
@@ -26,69 +27,51 @@ is ceded.
 
 ## Status
 
-Release 1.0 is not named. The last whole `make signoff` from a clean
-checkout is run 017 (commit 27823b8, `runs/017-release-signoff.rst`), the
-first of the fixed RTL: it carries the fix of the solver's centre-tap check
-(commit 6339ca4), found after run 016 began. It ran with no other run on
-the machine and took 5 h 58 min.
+**Release 1.0 is commit 9767bb6.** `make signoff THREADS=8` ran on it from
+a clean checkout with no other run on the machine (run 019,
+`runs/019-release-signoff.rst`) and took 5 h 33 min. The commits after it add
+only that run's record and figures and this README. What it printed
+matches the figures below, which are of run 019 unless another run is
+named.
 
-Signed off, in run 017 (commit 27823b8):
+Signed off in run 019 (commit 9767bb6):
 
-- `SIGNOFF PASS txeq_lane: 28 passed`. The lane does not contain the
-  solver, and its routed database is byte for byte that of run 016.
+- `SIGNOFF PASS txeq_lane: 28 passed`, setup +127.6 ps at SS, hold +6.6
+  ps at FF.
 - `SIGNOFF PASS txeq_top: 29 passed`, setup +5.9 ps at SS on
   `obs_data[109]` into `u_lane3`, hold +5.9 ps at FF.
 
-Open, and what stands between the design and release 1.0:
+The own checks of revision A pass (xcheck, scan shift of both levels, pin
+order of both levels, the top's targets, feed points, the IR sum), except
+the two below.
 
-- **Revision B of the top closes setup, but not yet in a whole `make
-  signoff`.** Run 017's two rounds of sizing and Vt swaps left -15.3 ps at
-  SS on `din_data[86]` into `u_lane3`: the path crosses `u_lane1` and
-  `u_lane2`, and in the channel between them three single-load buffers in
-  series ran back 19 um and added about 54 ps. The ECO round now takes such
-  series buffers out of the paths within the setup margin before it sizes,
-  with hold guarded by the input hold margin (commit 80c4c24). Run 018
-  (`runs/018-revb-series-buffers.rst`) ran the top's rounds by make on
-  copies of run 017's databases: round 1 removed 24 buffers and touched 171
-  instances (0.37%; 0.46% by sign-off's count), round 2 found nothing to
-  repair, and `SIGNOFF OPEN txeq_top_revb: 29 passed; open: levels` with
-  setup +12.3 ps at SS (`u_lane0` to `dout_valid[0]`), hold +5.7 ps at FF.
-  Every check of the top's own passes; `levels` is open only through the
-  lane's `tool:` row below. Release 1.0 waits for one `make signoff` from a
-  clean checkout at or after commit 80c4c24, which has not been run (run
-  017 took 5 h 58 min with two rounds of 37 minutes each; run 018's round
-  1 took 45 minutes and its round 2 five). With the top's rounds now beside
-  its sign-off, the steps after the top's build took 1 h 31 min on run
-  017's copies against 2 h 18 min in run 017 (run 018 section 6).
-- **The top's pin order moved.** The flow places the top's pins beside the
-  logic that serves them after a first placement, so the solver fix moved
-  88 of its 489 pins (`dfe_rst_n` by 0.38 um on the west edge, and the host
-  interface's pins within their span on the south edge). `pins-top` failed
-  in run 017. The pin order file was written again from run 017's routed
-  top (commit fbb583c), and `make pin-check LEVEL=txeq_top` then passed
-  on that database, and on run 018's revision B of the top in its
-  hand-off. The files that build the layout did not change, but no `make
-  signoff` has yet run at a commit with that file.
-- The lane's utilization is 54.31% against the specification's 52 +- 2
-  (three attempts in run 013, `signoff/pending`).
-- Flat timing across the levels fails: func SS setup -28.2 ps on
-  `obs_data[109]` into `u_lane3`, and the port registers lie 51.3 ps (SS)
-  and 44.4 ps (FF) from their mean against a limit of 30, while shift mode
-  and hold pass. On this floorplan it cannot pass by clock placement
+Open in release 1.0, each in `signoff/pending` with its figure, cause and
+attempts:
+
+- **Revision B is not signed off at either level, though no path of
+  either fails at 986.43 ps.** The lane's revision B is revision A's
+  database unchanged, because no lane path fails at 986.43 ps (setup +96.8
+  ps at SS). signoff's frozen check stops on it ("frozen.start is the
+  final layout itself"), so it stays `SIGNOFF OPEN` on `tool:` rows of
+  `signoff/pending`, tried again with signoff 1.6d in runs 017 and 019.
+  `make eco-targets` stands in (0 cells touched). The top's
+  revision B sign-off reads the lane's, so it ends `SIGNOFF OPEN txeq_top_revb: 29 passed; open: levels`, with setup
+  +12.3 ps at SS (`u_lane0` to `dout_valid[0]`) and hold +5.7 ps at FF,
+  after one ECO round that took out 24 series buffers and touched 171
+  instances (0.37%; commit 80c4c24, first run in run 018). Every check
+  of the top's own passes at 986.43 ps.
+- **Flat timing across the levels fails in func mode**: setup -28.2 ps at
+  SS on `obs_data[109]` into `u_lane3`, and the port registers lie 51.3 ps
+  (SS) and 44.4 ps (FF) from their mean against a limit of 30, while shift
+  mode and hold pass. On this floorplan it cannot pass by clock placement
   alone: each lane's port registers span 29 ps, so the lanes' pins may lie
   at most 31 ps apart, while the top's own setup needs the lanes that the
   crossing inputs reach clocked later (run 014 section 3, three attempts in
-  runs 011c, 012b and 012d, `signoff/pending`). Revision B's flat timing
-  fails too: func SS -14.9 ps on `din_data[82]` into `u_lane2` in run 018
-  (-51.2 ps in run 017, before series buffers were taken out), with the
-  same port register spread.
-- Revision B of the lane is revision A's database unchanged, because no
-  lane path fails at 986.43 ps. signoff's frozen check stops on it
-  ("frozen.start is the final layout itself"), so the lane's revision B
-  stays `SIGNOFF OPEN` on a `tool:` row of `signoff/pending`, tried again
-  with signoff 1.6d in run 017. `make eco-targets` stands in (0 cells
-  touched). Since the top's revision B sign-off reads the lane's, its
-  `levels` check stays open on the same row.
+  runs 011c, 012b and 012d). Revision B's flat timing fails too: func SS -14.9 ps on `din_data[82]` into `u_lane2`
+  (-51.2 ps in run 017, before series buffers were taken out),
+  with the same port register spread.
+- The lane's utilization is 54.31% against the specification's 52 +- 2
+  (three attempts in run 013).
 
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
@@ -97,9 +80,10 @@ needs a reason from a report, a review or a failing test.
 ## Targets
 
 The table gives each target of the specification against what was measured
-in run 017 (`make signoff` at commit 27823b8, the fixed RTL), unless another run is named.
-Run 018 is revision B of the top by make on copies of run 017's databases
-at commit 80c4c24, not a whole `make signoff`.
+in run 019 (`make signoff` from a clean checkout of commit 9767bb6, release
+1.0), for both revisions, unless another run is named. Run 019 rebuilt the
+databases of run 017 (revision A) and run 018 (revision B) byte for byte,
+with the same figures.
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -110,27 +94,27 @@ paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
 | Update time of a chain | at most 6,000 cycles | 4,096 | 4,224 in revision B traffic | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 46,041 placed after run 018's round removed 24 buffers | lane and top sign-off |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 46,041 placed after the ECO round removed 24 buffers | lane and top sign-off |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | as revision A | lane sign-off |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | as revision A | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
 | Lane utilization | 52% | 54.31% routed (miss) | as revision A | `make targets`; three attempts in run 013 |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | as revision A | lane sign-off |
-| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | +12.3 ps SS, +121.2 TT, +183.1 FF at 986.43 ps (run 018) | top sign-off |
-| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.9 ps SS, +12.1 TT, +5.7 FF (run 018) | top sign-off |
-| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | 52.22 ps at `u_lane2/obs_data[21]` (run 018) | top sign-off |
+| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | +12.3 ps SS, +121.2 TT, +183.1 FF at 986.43 ps | top sign-off |
+| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.9 ps SS, +12.1 TT, +5.7 FF | top sign-off |
+| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | 52.22 ps at `u_lane2/obs_data[21]` | top sign-off |
 | Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.1 / 1.2 ps (dfe_clk limit 49.3, run 018) | top sign-off |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS (run 018) | top sign-off, `make ir-sum` |
+| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS | top sign-off, `make ir-sum` |
 | Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the rounds; DRC and LVS pass | sign-off |
 | Top power | estimate | 135.9 mW at the workload (TT) | 138.8 mW at the workload (TT, run 018) | top sign-off |
 | SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 1.94% (891 of 46,041, run 018) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 171 (0.37%; 0.46% by sign-off's count: 24 removed, 147 resized, 42 moved; run 018) | `make eco-targets`, revision B sign-off goals |
+| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 171 (0.37%; 0.46% by sign-off's count: 24 removed, 147 resized, 42 moved) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 100% / 99.5%; 27 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -14.9 ps on `din_data[82]` into `u_lane2`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass (run 018) | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (`tool:` row, run 017), top OPEN (29 passed; `levels` open through the lane, run 018) | runs 017 and 018 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -14.9 ps on `din_data[82]` into `u_lane2`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (27 passed; `tool:` rows), top OPEN (29 passed; `levels` open through the lane) | run 019 |
 
 ## Layout
 
@@ -197,16 +181,16 @@ views), builds revision B of both by ECO, runs a whole `signoff run
 B run beside the top's build, and the top's sign-off and checks beside its
 revision B, whose ECO rounds start from parasitics of their own (since
 commit e2caea8; before it, the rounds waited for the top's sign-off).
-In run 017 (commit 27823b8, 8 threads, no other run beside it) the lane
-took 37 minutes to GDS and views, the top 3 h 4 min (8 minutes of
-placement, 29 of tree, 50 of routing, 1 h 26 min for three repair rounds,
-9 for the finish and GDS) and the top's sign-off 29 minutes. The lane's
-sign-off, checks and revision B took 35 minutes beside the top's build,
-the top's checks 23 minutes and its revision B 1 h 45 min (two rounds,
-each with its detailed route, GDS and sign-off), and the whole run 5 h 58
-min. It exits with an error, since five steps fail: targets-lane,
-flat-timing and flat-timing-revb (each listed in `signoff/pending`), and
-pins-top and revb-top (see Status).
+In run 019 (commit 9767bb6, 8 threads, no other run beside it) the lane
+took 36 minutes to GDS and views, the top 3 h 19 min (11 minutes of
+placement, 38 of tree, 51 of routing, 1 h 26 min for three repair rounds,
+11 for the finish and GDS) and the top's sign-off 38 minutes. The lane's
+sign-off, checks and revision B took 43 minutes beside the top's build.
+The top's revision B rounds took 58 minutes beside its sign-off and
+checks, and its revision B sign-off 35 minutes. The whole run took
+5 h 33 min. It exits with an error, since three steps fail: targets-lane,
+flat-timing and flat-timing-revb, each listed in `signoff/pending`. Run 017, with the top's revision B after its sign-off,
+took 5 h 58 min.
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
