@@ -444,5 +444,7 @@ top revision B sign-off OPEN with 29 passed and setup +12.3 ps at SS):
 ``make LEVEL=txeq_lane REVISION=B THREADS=4 handoff`` and then ``make
 LEVEL=txeq_top REVISION=B THREADS=4 handoff`` each ended ``HANDOFF PASS``
 with 11 views, and the pin order check passed for both (243 and 489 pins),
-in 7 and 12 minutes. They stand for a release only once a whole ``make
-signoff`` from a clean checkout gives the same databases.
+in 7 and 12 minutes. Release 1.0's ``make signoff`` from a clean checkout
+(run 019, commit 9767bb6) rebuilt run 017's databases of revision A and run
+018's of revision B byte for byte, so these views are release 1.0's; they
+were not made again from run 019.
