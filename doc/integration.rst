@@ -15,9 +15,13 @@ outline and latency. Function and registers are specified in *TXEQ
 interface: ports, registers, formats*, and the design in *TXEQ
 specification*.
 
-The lane partition is signed off in revision A. The top is not yet routed,
-so every figure of the top that needs its final layout is marked as not yet
-measured and is entered here once it is.
+The block is not signed off. In release 1.0 (commit 9767bb6, run 019)
+``signoff`` passed both levels of revision A, but flat timing across the
+levels and the lane's utilization fail, and revision B is open at both
+levels, so the specification's rule (one ``make signoff`` with ``SIGNOFF
+PASS`` at every level and the project's own checks passing) is not met.
+The README lists what is open, and the hand-off views below are those of
+that release's routed databases.
 
 
 1. Ports, pins and budgets

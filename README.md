@@ -34,16 +34,19 @@ only that run's record and figures and this README. What it printed
 matches the figures below, which are of run 019 unless another run is
 named.
 
-Signed off in run 019 (commit 9767bb6):
+**The design is not signed off.** The specification's rule is one `make
+signoff` with `SIGNOFF PASS` at every level and the project's own checks
+passing. In run 019 the command passed both levels of revision A:
 
 - `SIGNOFF PASS txeq_lane: 28 passed`, setup +127.6 ps at SS, hold +6.6
   ps at FF.
 - `SIGNOFF PASS txeq_top: 29 passed`, setup +5.9 ps at SS on
   `obs_data[109]` into `u_lane3`, hold +5.9 ps at FF.
 
-The own checks of revision A pass (xcheck, scan shift of both levels, pin
-order of both levels, the top's targets, feed points, the IR sum), except
-the two below.
+but flat timing across the levels and the lane's utilization fail, and
+revision B is open at both levels. The own checks of revision A pass
+(xcheck, scan shift of both levels, pin order of both levels, the top's
+targets, feed points, the IR sum), except the two below.
 
 Open in release 1.0, each in `signoff/pending` with its figure, cause and
 attempts:
