@@ -928,7 +928,13 @@ each ECO round is a script on the routed database.
 
 Each round (``eco/round.tcl``, ``make LEVEL=... revb``) starts from the
 routed database of revision A, or of the round before, with the parasitics
-that it was signed off or extracted with. It times func and shift at SS and
+that it was signed off or extracted with. The top takes one round, judged
+by flat timing across the levels. It first moves the clocks of the lanes
+and of its own tree by their delay buffers (``eco/balance.tcl``), so that
+the top's registers and the lanes' share one mean arrival at SS, each lane
+sits at its offset inside the window that its port registers leave, and
+the top's own timing counts the port budgets from the same mean as flat
+timing does. It times func and shift at SS and
 FF on the revision B SDC, and repairs only when an endpoint fails, within
 what is left of the 3%: first it takes out buffers in series on the paths
 within the setup margin, where each is the single load of the one before and

@@ -9,8 +9,11 @@
 # no prerequisite, because make would rebuild revision A whenever a script
 # is newer.
 ECO_DIR         := build/$(LEVEL)_revb
+# The top takes one round. A second round on run 020d's first lost 10 ps
+# of flat setup: the nets that its series buffers merge are timed without
+# parasitics until they are routed and extracted.
 ECO_ROUNDS_txeq_lane := 1
-ECO_ROUNDS_txeq_top  := 2
+ECO_ROUNDS_txeq_top  := 1
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
 ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
 ECO_SDC_SHIFT   := $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,$(SDC_SHIFT))
@@ -42,11 +45,16 @@ $(ECO_START_PARASITICS)/SS.spef:
 
 # Round N starts from round N-1, or from revision A for the first round,
 # and reads the parasitics that its start was signed off or extracted with.
+# The top's first round balances the clocks first (eco/balance.tcl).
+ECO_BALANCE_ROUND = $(if $(and $(filter txeq_top,$(LEVEL)),$(filter 1,$(1))),1)
+
 define eco_round
-$(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LANE_VIEWS) \
+$(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(if $(call ECO_BALANCE_ROUND,$(1)),eco/balance.tcl) \
+    $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LANE_VIEWS) \
     $(if $(filter 1,$(1)),$(ECO_START_PARASITICS)/SS.spef,$(ECO_DIR)/round$(2)/final.odb)
 	mkdir -p $(ECO_DIR)/round$(1) eco/touched
 	$$(call eco_run,ROUND=$(1) ROUND_DIR=$(ECO_DIR)/round$(1) TOUCHED=$(call eco_touched,$(1)) \
+	  $(if $(call ECO_BALANCE_ROUND,$(1)),ECO_CLOCK_BALANCE=1) \
 	  START_ODB=$(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO_DIR)/round$(2)/final.odb) \
 	  PARASITICS=$(if $(filter 1,$(1)),$(ECO_START_PARASITICS),$(ECO_DIR)/round$(2)) \
 	  EARLIER_TOUCHED="$(call eco_earlier,$(1))" LANE_VIEWS=$(ECO_LANE_DIR)/views \
@@ -126,3 +134,23 @@ eco-targets-bad:
 	$(call check_log,ECO_ODB=$(CHECKS)/bad/eco_$(LEVEL).odb TOUCHED_LISTS=$(CHECKS)/bad/eco_$(LEVEL)_round1.txt \
 	  timeout 900 $(CHECK_ORD) scripts/eco_targets.tcl,$(CHECKS)/bad/eco_targets_$(LEVEL).log)
 	$(call check_verdict,ECO,$(CHECKS)/bad/eco_targets_$(LEVEL).log)
+
+# ---- Flat timing of a round ----
+# Each round is judged by flat timing across the levels at 986.43 ps: the
+# round's database as the round extracted it, with the lane's revision B
+# netlist and SPEF (one SPEF serves every corner, as in the rounds).
+# make LEVEL=txeq_top ROUND=N flat-round. The sign-off figure is still make
+# flat-timing-revb, on the views of both revision B sign-off runs.
+ECO_FLAT_DIR = $(ECO_DIR)/flat_round$(ROUND)
+
+.PHONY: flat-round
+flat-round:
+	test -n "$(ROUND)" && test -f $(ECO_DIR)/round$(ROUND)/final.v && test -f $(ECO_LANE_DIR)/final.spef
+	mkdir -p $(ECO_FLAT_DIR)/txeq_top $(ECO_FLAT_DIR)/txeq_lane
+	ln -sfn $(abspath $(ECO_DIR)/round$(ROUND)/final.v) $(ECO_FLAT_DIR)/txeq_top/flat.v
+	ln -sfn $(abspath $(ECO_LANE_DIR)/final.v) $(ECO_FLAT_DIR)/txeq_lane/flat.v
+	for corner in SS FF; do \
+	  ln -sfn $(abspath $(ECO_DIR)/round$(ROUND)/$$corner.spef) $(ECO_FLAT_DIR)/txeq_top/flat_$$corner.spef; \
+	  ln -sfn $(abspath $(ECO_LANE_DIR)/final.spef) $(ECO_FLAT_DIR)/txeq_lane/flat_$$corner.spef; \
+	done
+	$(call flat_run,REVISION=B FLAT_VIEWS=$(ECO_FLAT_DIR),_round$(ROUND))

@@ -695,6 +695,39 @@ are listed below the table.
      - 0 router
      - 171 touched (0.37%)
      - 94,716 core
+   * - 020a
+     - top, revision B
+     - scratch clone on run 019's databases, first round only
+     - clock balance, series buffers, repeaters on long routes; flat timing fails at SS, port registers within 30 ps
+     - -92.6 (SS, flat, 986.43 ps)
+     - -1,157.7
+     - +6.4 (FF, flat)
+     - --
+     - 0 router
+     - 296 touched
+     - 94,716 core
+   * - 020d
+     - top, revision B
+     - scratch clone on run 019's databases, first round only
+     - clock balance with the last delay buffer of each chain kept, series buffers, 8 channel buffers moved; best flat setup of run 020
+     - -36.1 (SS, flat, 986.43 ps)
+     - -301.7
+     - +6.3 (FF, flat)
+     - --
+     - 0 router
+     - 236 touched
+     - 94,716 core
+   * - 020g
+     - top, revision B
+     - scratch clone on run 019's databases, the committed first round
+     - clock balance and series buffers
+     - -36.1 (SS, flat, 986.43 ps)
+     - -352.0
+     - +6.3 (FF, flat)
+     - --
+     - 0 router
+     - 232 touched
+     - 94,716 core
 
 The records:
 
@@ -717,6 +750,7 @@ The records:
 - ``017-release-signoff.rst``: ``make signoff`` of the fixed RTL from a clean checkout, the top's moved pin order and revision B's miss on the inputs into ``u_lane3``.
 - ``018-revb-series-buffers.rst``: the top's revision B round with series buffers taken out, its sign-off, checks and the hand-off of revision B.
 - ``019-release-signoff.rst``: ``make signoff`` of release 1.0 from a clean checkout, compared with the README.
+- ``020-revb-flat-balance.rst``: revision B's rounds judged by flat timing, the clock balance of the lanes and the top, and the bound on the din bus into ``u_lane3``.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -76,6 +76,32 @@ attempts:
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013).
 
+**Release 1.1 is in progress.** Its revision B rounds on release 1.0's
+routed top are now judged by flat timing across the levels at 986.43 ps.
+Run 020 (`runs/020-revb-flat-balance.rst`, rounds in scratch clones on run
+019's databases, not a `make signoff`) made the first round balance the
+clocks (`eco/balance.tcl`): the top's registers and the lanes' now share
+one mean arrival, so that the top's own timing counts the port budgets as
+flat timing does, and every port register lies within 30 ps of their mean
+(24.5 ps at SS and 27.5 ps at FF, against 52.6 and 45.3 ps in release 1.0).
+Flat timing of revision B then passes at FF and in shift mode and fails at
+SS, by -36.1 ps on the din bus into `u_lane3`. That path needs `u_lane3`'s
+registers about 90 ps after the budgets' reference, where the port
+registers' window allows about 15, and the two lane crossings on its way
+did not get shorter by buffering (run 020 section 4, seven attempts). With
+the references in agreement the top's own revision B timing reads the same
+miss (-28.8 ps after the round), so its sign-off is expected to fail on setup
+as well as carry `levels` from the lane. The setup miss stands in
+`signoff/pending` beside `flat-timing-revb`.
+`make signoff` has not yet been run on these scripts.
+
+Release history:
+
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows; flat timing and the lane's utilization fail. |
+| 1.1 | not yet | Revision B's rounds judged by flat timing, with the clock balance of run 020. |
+
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
 needs a reason from a report, a review or a failing test.
@@ -201,7 +227,8 @@ only: timing repair on its extracted routes), `finish`, `gds` and `abstract`
 (LEF and one Liberty view per corner, each from a session with one corner),
 `check`, `route-picture`, `handoff` (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and SDC of a routed level under `build/handoff/`), the
-revision B stages of `flow/eco.mk`, and the project's own checks `xcheck`
+revision B stages of `flow/eco.mk` (with `flat-round ROUND=N`, flat
+timing of one ECO round from its own extraction), and the project's own checks `xcheck`
 (four-state reset simulation in Icarus), `targets`, `scan-sim`,
 `flat-timing`, `feed-points`, `ir-sum`, `pin-check` and `eco-targets`, each
 with a `-bad` twin that shows it failing on a bad input. `make bench` runs
