@@ -195,7 +195,8 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 16 min 8 s at `THREADS=8` with nothing beside it at release 1.0
+took 14 min 38 s at `THREADS=8` with nothing beside it at commit 8648e56
+(6 passed, 0 failed), 16 min 8 s at release 1.0
 (commit 9767bb6, 6 passed, 0 failed), 16 min 9 s at commit b21bd0f, 17 min 13 s at `THREADS=8` beside four flat timing
 sessions (commit 61e0e97, 6 passed, 0 failed), 17 min 11 s at `THREADS=6` beside a hand-off
 run (commit fbb583c, 6 passed, 0 failed), 13 min 35 s at `THREADS=8` beside one run at low priority (commit
