@@ -154,3 +154,19 @@ flat-round:
 	  ln -sfn $(abspath $(ECO_LANE_DIR)/final.spef) $(ECO_FLAT_DIR)/txeq_lane/flat_$$corner.spef; \
 	done
 	$(call flat_run,REVISION=B FLAT_VIEWS=$(ECO_FLAT_DIR),_round$(ROUND))
+
+# ---- Clock insertion ----
+# The top's revision B clock insertion delay at SS, TT and FF, one corner a
+# session, from the last round's database and its extraction of that
+# corner (eco/insertion.tcl), for the integration notes. The lane's figure
+# from its pin is its final report's, since revision B keeps the lane's
+# database.
+.PHONY: insertion
+insertion:
+	test "$(LEVEL)" = txeq_top
+	for corner in SS TT FF; do \
+	  $(call eco_run,CORNER=$$corner INSERTION_ODB=$(ECO_DIR)/final.odb INSERTION_SPEF=$(ECO_LAST)/$$corner.spef \
+	    INSERTION_OUT=$(ECO_DIR)/insertion_$$corner.txt LANE_VIEWS=$(ECO_LANE_DIR)/views \
+	    LANE_REPORT=build/txeq_lane/final.txt ECO_SDC_FUNC=$(ECO_SDC_FUNC) \
+	    $(OPENROAD) eco/insertion.tcl,insertion_$$corner) || exit 1; \
+	done
