@@ -15,13 +15,16 @@ outline and latency. Function and registers are specified in *TXEQ
 interface: ports, registers, formats*, and the design in *TXEQ
 specification*.
 
-The block is not signed off. In release 1.0 (commit 9767bb6, run 019)
-``signoff`` passed both levels of revision A, but flat timing across the
-levels and the lane's utilization fail, and revision B is open at both
-levels, so the specification's rule (one ``make signoff`` with ``SIGNOFF
-PASS`` at every level and the project's own checks passing) is not met.
-The README lists what is open, and the hand-off views below are those of
-that release's routed databases.
+The block is not signed off. In release 1.1 (commit 130c890, run 021), as
+in release 1.0 (commit 9767bb6, run 019), ``signoff`` passed both levels of
+revision A, but flat timing across the levels and the lane's utilization
+fail, and revision B is open at both levels: the lane on ``tool:`` rows,
+and the top on setup at SS (-28.8 ps on the din bus into ``u_lane3``) and
+on the lane's verdict. The specification's rule (one ``make signoff`` with
+``SIGNOFF PASS`` at every level and the project's own checks passing) is
+therefore not met. The README lists what is open. Revision A's hand-off
+views are those of release 1.0's databases, which release 1.1 rebuilt byte
+for byte, and revision B's those of release 1.1 (section 8).
 
 
 1. Ports, pins and budgets
@@ -196,13 +199,81 @@ arrival at the top's flops in the final report of the signed-off top (run
 (``u_lane3``) at SS and 192.4 to 261.2 ps at FF, against a mean of 606.6
 and 356.2 ps at the top's ten port registers (``make targets``).
 
-The lanes' flops are not balanced to the top's. In flat timing the port
+In revision A the lanes' flops are not balanced to the top's (revision B
+balances them, section 2.4). In flat timing the port
 budgets of the top count from a lane register (632.5 ps at SS), not from
 the top register of the top's own timing (594.6 ps), and input paths into
 the lanes miss setup at SS by up to 38.7 ps there (run 012d; open in
 ``signoff/pending``).
 
-2.4 Resets
+2.4 Revision B: insertion delay and balance
+--------------------------------------------
+
+Revision B keeps the lane's database of revision A, so the lane's own
+insertion delay is that of section 2.2 at every corner. At the top, the
+first ECO round of revision B (``eco/balance.tcl``, release 1.1) moves the
+clocks before it reads any path, because the chip's tree balances the
+block as one sink and flat timing across the levels counts the port
+budgets from the register nearest the mean arrival of all registers,
+most of them in the lanes. Release 1.0 had the top's own registers about
+38 ps ahead of the lanes' at SS, so the top's own timing read every input
+into a lane that much better than flat timing.
+
+- The top's own registers and the lanes' registers are brought to one
+  mean late arrival at SS. A lane's register mean is its pin's arrival plus
+  the lane's mean flop arrival from its pin (291.4 ps at SS, 170.8 at FF),
+  less the excess with which the lane's view loads its pin against the
+  lane's netlist (10.3 ps at SS and 0.9 at FF, read off flat timing of
+  release 1.0).
+- Each lane sits at an offset from that mean inside the window that the
+  port registers leave (each within 30 ps of their mean): ``u_lane1``
+  -9 ps, ``u_lane0`` and ``u_lane2`` -3 ps and ``u_lane3`` +15 ps at SS,
+  since the din bus reaches ``u_lane3`` across two lanes and the samples
+  out leave ``u_lane1`` across two. At FF each lane is only held inside
+  its window.
+- The means move by removing and adding the BUFx4 delay buffers of the
+  chains in front of each lane pin and at the root of the top's tree (the
+  last buffer of each chain stays), and by Vt swaps of those buffers and
+  of the lane trunks' BUFx12, each timed in place and kept only if it
+  brings its chain nearer its target at both corners.
+
+The table gives the late rising arrival of ``dfe_clk`` at revision B,
+from the release run's last round and its extraction at each corner, one
+corner a session (``make LEVEL=txeq_top insertion``, ``eco/insertion.tcl``,
+run 021, release 1.1). The lane's registers are its pin's arrival plus the lane's
+own mean of section 2.2; at SS and FF flat timing reads them 10.3 and 0.9
+ps earlier (the view's excess above), and at TT that excess was not
+measured.
+
+=================================  =======================  =======================  =======================
+Point                              SS                       TT                       FF
+=================================  =======================  =======================  =======================
+top's registers, min / mean / max  615.0 / 651.5 / 694.8    452.9 / 479.8 / 511.2    358.7 / 380.5 / 405.7
+``u_lane0`` pin / its registers    370.3 / 661.7            272.1 / 485.4            216.0 / 386.8
+``u_lane1`` pin / its registers    365.9 / 657.3            270.2 / 483.5            214.9 / 385.7
+``u_lane2`` pin / its registers    370.9 / 662.3            278.7 / 492.0            225.9 / 396.7
+``u_lane3`` pin / its registers    382.5 / 673.9            293.8 / 507.1            243.5 / 414.3
+lane, pin to its mean flop         291.4                    213.3                    170.8
+top's SRAM clock pins              608.0 to 622.5           449.9 to 463.1           358.6 to 371.2
+=================================  =======================  =======================  =======================
+
+Flat timing of the same databases gives the port registers of all levels
+(387 ``dfe_clk`` registers) at 634.6 / 659.1 / 680.8 ps at SS and 377.3 /
+398.7 / 426.2 ps at FF (min, mean, max), each within 30 ps of their mean
+(24.5 and 27.5 ps). Release 1.0's revision B had the top's registers at
+614.7 ps and the lanes' at 625.8 to 692.9 ps at SS, as the round's own
+timing read them before the balance, with the port registers 52.6 ps (SS)
+and 45.3 ps (FF) from their mean.
+
+``hclk`` drives only the top's slave flops, whose late arrival is 75.9 ps
+(mean) at SS, 55.5 at TT and 44.2 at FF, the same as on revision A's routed
+top in run 021 (``make targets``: 75.9 and 44.2 ps at SS and FF; the table
+of section 2.1 gives run 009a's). The chip should balance ``dfe_clk`` of
+the block as one sink, at the mean arrival of its port registers across the
+levels (659.1 ps at SS and 398.7 ps at FF in revision B), since the port
+budgets count from it.
+
+2.5 Resets
 ----------
 
 The chip's reset control must meet the following rules.
@@ -452,3 +523,49 @@ in 7 and 12 minutes. Release 1.0's ``make signoff`` from a clean checkout
 (run 019, commit 9767bb6) rebuilt run 017's databases of revision A and run
 018's of revision B byte for byte, so these views are release 1.0's; they
 were not made again from run 019.
+
+8.1 What changed in release 1.1
+-------------------------------
+
+Release 1.1 (commit 130c890, run 021) changes revision B's top only.
+Revision A of both levels, and revision B of the lane, are release 1.0's
+databases byte for byte. What the chip sees at revision B:
+
+- ``dfe_clk`` insertion: the top's first ECO round balances the top's
+  registers and the lanes' to one mean (section 2.4). The top's registers
+  now arrive at 651.5 ps at SS (614.7 ps in release 1.0), and the lanes'
+  from 4.5 ps before to 12.1 ps after them as flat timing reads them
+  (section 2.4, less the view's excess); the port registers
+  across the levels lie within 24.5 ps (SS) and 27.5 ps (FF) of their mean
+  in flat timing, against 52.6 and 45.3 ps.
+- Timing: the top's own timing now counts the port budgets from the same
+  mean as flat timing, and both read setup at SS short on the din bus into
+  ``u_lane3``: -28.8 ps in the top's sign-off and -36.1 ps flat (release
+  1.0: +12.3 ps in the top's sign-off and -14.9 ps flat). Setup at TT and
+  FF, hold at every corner, and shift mode pass in both. The miss is a
+  bound of the floorplan: the din bus into ``u_lane3`` crosses two lanes in
+  a 5 um margin, and a register stage on that bus at the west edge, one
+  cycle more of latency, would remove it in a later derivative.
+- ECO: one round, 232 instances touched (0.50%: 2 buffers added, 80
+  removed, 37 resized, 113 Vt swaps; ``eco/touched/txeq_top_round1.txt``),
+  SLVT 2.00% of the top's cells. Release 1.0 had two rounds and 171
+  instances.
+- Power at the workload 138.7 mW (138.8 mW in release 1.0), IR drop of the
+  top 1.54% VDD and 1.56% VSS; pins, outline, views and their format are
+  unchanged.
+
+Release 1.1's views of revision B were made from run 021's databases
+(``make signoff`` at commit 130c890): ``make LEVEL=txeq_lane REVISION=B
+THREADS=8 handoff`` and then ``make LEVEL=txeq_top REVISION=B THREADS=8
+handoff`` each ended ``HANDOFF PASS`` with 11 views, and the pin order
+check passed for both (243 and 489 pins), in 5 and 9 minutes. Revision A's
+views stay those of release 1.0 (runs 017 and 019, the same databases).
+
+The ``dfe_clk`` arcs of the top's Liberty views of revision B do not give
+the block's insertion delay. Their rising ``max_clock_tree_path`` reads
+638.0 ps at SS, 265.3 at TT and 222.2 at FF, where the top's registers
+arrive at 651.5, 479.8 and 380.5 ps on average and no earlier than 615.0,
+452.9 and 358.7 ps (section 2.4), and at TT the falling arc reads 510.4 ps.
+The cause is not traced. Take the insertion delay from the table of
+section 2.4, not from these arcs. The lane's views carry the arcs of
+section 2.2.

@@ -728,6 +728,39 @@ are listed below the table.
      - 0 router
      - 232 touched
      - 94,716 core
+   * - 021
+     - lane
+     - 130c890, ``make signoff`` from a clean checkout (release 1.1)
+     - GDS and views, byte for byte run 019's database; sign-off PASS (28 passed); revision B round touches nothing, OPEN on the ``tool:`` rows (27 passed)
+     - +127.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - 0 router
+     - 33,258 placed
+     - 11,022 core
+   * - 021
+     - top
+     - 130c890, ``make signoff`` from a clean checkout (release 1.1)
+     - three repair rounds, finish and GDS, byte for byte run 019's database; sign-off PASS (29 passed); pin order passes
+     - +5.9 (SS, sign-off)
+     - 0.0
+     - +5.9 (FF)
+     - 0
+     - 0 router
+     - 46,065 placed
+     - 94,716 core
+   * - 021
+     - top, revision B
+     - 130c890, ``make signoff`` from a clean checkout (release 1.1)
+     - one ECO round with the clock balance, byte for byte 020g's; sign-off OPEN (28 passed; open: slack on setup at SS, levels); flat timing -36.1 ps at SS, port registers within 30 ps; hand-off of revision B
+     - -28.8 (SS, sign-off, 986.43 ps)
+     - -246.9
+     - +5.7 (FF)
+     - --
+     - 0 router
+     - 232 touched (0.50%)
+     - 94,716 core
 
 The records:
 
@@ -751,6 +784,7 @@ The records:
 - ``018-revb-series-buffers.rst``: the top's revision B round with series buffers taken out, its sign-off, checks and the hand-off of revision B.
 - ``019-release-signoff.rst``: ``make signoff`` of release 1.0 from a clean checkout, compared with the README.
 - ``020-revb-flat-balance.rst``: revision B's rounds judged by flat timing, the clock balance of the lanes and the top, and the bound on the din bus into ``u_lane3``.
+- ``021-release-signoff.rst``: ``make signoff`` of release 1.1 from a clean checkout, revision B's clock insertion and its hand-off.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

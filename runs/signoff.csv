@@ -52,17 +52,17 @@ txeq_top_revb,bench_latency_cycles,9
 txeq_top_revb,bench_latency_spread_cycles,0
 txeq_top_revb,bench_samples_per_cycle,1
 txeq_top_revb,bench_update_cycles,4096
-txeq_top_revb,cell_area_um2,5994.61
+txeq_top_revb,cell_area_um2,5985
 txeq_top_revb,core_area_um2,94716.3
 txeq_top_revb,die_area_um2,96132.4
 txeq_top_revb,excepted_endpoints,336
 txeq_top_revb,exceptions,14
-txeq_top_revb,hold_slack_ns,0.005732
+txeq_top_revb,hold_slack_ns,0.005733
 txeq_top_revb,max_delays_ns,0.986426
 txeq_top_revb,period_ns,0.986426
-txeq_top_revb,power_mw,138.763
-txeq_top_revb,setup_slack_ns,0.012338
+txeq_top_revb,power_mw,138.697
+txeq_top_revb,setup_slack_ns,-0.028837
 txeq_top_revb,synth_cells,41455
 txeq_top_revb,timed_endpoints,21016
-txeq_top_revb,touched_pct,0.462631
-txeq_top_revb,wire_length_um,368730
+txeq_top_revb,touched_pct,0.534934
+txeq_top_revb,wire_length_um,368209

@@ -18,7 +18,7 @@ gives register access over AHB-Lite. Revision B raises `dfe_clk` to
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
 The picture shows the routed top of run 017 (commit 27823b8), whose
-database run 019 (release 1.0) rebuilt byte for byte, drawn from
+database runs 019 (release 1.0) and 021 (release 1.1) rebuilt byte for byte, drawn from
 its GDS with the four lanes merged in by `make LEVEL=txeq_top
 route-picture`. The lane row fills the lower leg of the L, with `u_lane0`
 above `u_lane1` in the upper leg. The accumulator's two bank SRAMs and the
@@ -27,80 +27,88 @@ is ceded.
 
 ## Status
 
-**Release 1.0 is commit 9767bb6.** `make signoff THREADS=8` ran on it from
-a clean checkout with no other run on the machine (run 019,
-`runs/019-release-signoff.rst`) and took 5 h 33 min. The commits after it add
-only that run's record and figures and this README. What it printed
-matches the figures below, which are of run 019 unless another run is
-named.
+**Release 1.1 is commit 130c890.** `make signoff THREADS=8` ran on it from
+a clean checkout with no other run on the machine (run 021,
+`runs/021-release-signoff.rst`) and took 4 h 21 min. The commits after it
+add that run's record and figures, the touched list and sign-off records
+that the run wrote, the hand-off of revision B on its databases, a report
+of revision B's clock insertion (`make LEVEL=txeq_top insertion`,
+`eco/insertion.tcl`, which reads the databases and changes none), the
+integration notes and this README. The figures below are of run 021 unless
+another run is named.
+
+What release 1.1 changed from release 1.0:
+
+- Revision A is unchanged: run 021 rebuilt release 1.0's databases of both
+  levels byte for byte (the lane's `final.odb`, the top's `route.odb` and
+  `final.odb`), with the same sign-off figures.
+- Revision B's top is built by one ECO round that first balances the
+  clocks (`eco/balance.tcl`, run 020): the top's registers and the lanes'
+  at one mean arrival, so that the top's own timing counts the port
+  budgets from the same mean as flat timing across the levels, and every
+  port register within 30 ps of their mean (24.5 ps at SS and 27.5 ps at
+  FF, against 52.6 and 45.3 ps in release 1.0). Each round is judged by
+  flat timing (`make flat-round`).
+- With the references in agreement, the top's own revision B sign-off reads
+  the miss that flat timing reads, on the din bus into `u_lane3`: setup at
+  SS -28.8 ps in the sign-off and -36.1 ps flat, where release 1.0 read
+  +12.3 and -14.9 ps. Release 1.0's top passed its own sign-off only
+  because its budgets counted from the top's registers, 38 ps ahead of the
+  lanes'. Run 020 found the miss to be a bound of this floorplan (seven
+  attempts); a register stage on the din bus at the west edge would remove
+  it, which is an RTL change.
 
 **The design is not signed off.** The specification's rule is one `make
 signoff` with `SIGNOFF PASS` at every level and the project's own checks
-passing. In run 019 the command passed both levels of revision A:
+passing. In run 021 the command passed both levels of revision A:
 
 - `SIGNOFF PASS txeq_lane: 28 passed`, setup +127.6 ps at SS, hold +6.6
   ps at FF.
 - `SIGNOFF PASS txeq_top: 29 passed`, setup +5.9 ps at SS on
   `obs_data[109]` into `u_lane3`, hold +5.9 ps at FF.
 
-but flat timing across the levels and the lane's utilization fail, and
-revision B is open at both levels. The own checks of revision A pass
-(xcheck, scan shift of both levels, pin order of both levels, the top's
-targets, feed points, the IR sum), except the two below.
+and left revision B open at both levels:
 
-Open in release 1.0, each in `signoff/pending` with its figure, cause and
+- `SIGNOFF OPEN txeq_lane_revb (not signed off): 27 passed; open: frozen, goals`
+- `SIGNOFF OPEN txeq_top_revb (not signed off): 28 passed; open: slack, levels`
+
+The own checks pass (xcheck, scan shift of both levels, pin order of both
+levels, the top's targets, feed points, the IR sum, the touched share and
+SLVT of both levels' revision B), except flat timing at both revisions and
+the lane's utilization, below.
+
+Open in release 1.1, each in `signoff/pending` with its figure, cause and
 attempts:
 
-- **Revision B is not signed off at either level, though no path of
-  either fails at 986.43 ps.** The lane's revision B is revision A's
-  database unchanged, because no lane path fails at 986.43 ps (setup +96.8
-  ps at SS). signoff's frozen check stops on it ("frozen.start is the
-  final layout itself"), so it stays `SIGNOFF OPEN` on `tool:` rows of
-  `signoff/pending`, tried again with signoff 1.6d in runs 017 and 019.
-  `make eco-targets` stands in (0 cells touched). The top's
-  revision B sign-off reads the lane's, so it ends `SIGNOFF OPEN txeq_top_revb: 29 passed; open: levels`, with setup
-  +12.3 ps at SS (`u_lane0` to `dout_valid[0]`) and hold +5.7 ps at FF,
-  after one ECO round that took out 24 series buffers and touched 171
-  instances (0.37%; commit 80c4c24, first run in run 018). Every check
-  of the top's own passes at 986.43 ps.
-- **Flat timing across the levels fails in func mode**: setup -28.2 ps at
-  SS on `obs_data[109]` into `u_lane3`, and the port registers lie 51.3 ps
-  (SS) and 44.4 ps (FF) from their mean against a limit of 30, while shift
-  mode and hold pass. On this floorplan it cannot pass by clock placement
-  alone: each lane's port registers span 29 ps, so the lanes' pins may lie
-  at most 31 ps apart, while the top's own setup needs the lanes that the
-  crossing inputs reach clocked later (run 014 section 3, three attempts in
-  runs 011c, 012b and 012d). Revision B's flat timing fails too: func SS -14.9 ps on `din_data[82]` into `u_lane2`
-  (-51.2 ps in run 017, before series buffers were taken out),
-  with the same port register spread.
+- **Revision B of the top misses setup at SS**: -28.8 ps in its sign-off
+  (`din_data[86]` to `u_lane3/din_data[2]`, 16 of 10,338 endpoints) and
+  -36.1 ps in flat timing (`din_data[86]` into `u_lane3`, TNS -352.0 ps),
+  while FF, TT, hold and shift mode pass and the port registers lie within
+  30 ps of their mean. The path needs `u_lane3`'s registers about 90 ps
+  after the budgets' reference, where the port registers' window allows
+  about 15, and its two lane crossings run in a 5 um margin that buffering
+  did not shorten (run 020, seven attempts).
+- **Revision B of the lane is not signed off, though no lane path fails at
+  986.43 ps.** The lane's revision B is revision A's database unchanged
+  (setup +96.8 ps at SS), and signoff's frozen check stops on it
+  ("frozen.start is the final layout itself"), so it stays `SIGNOFF OPEN`
+  on `tool:` rows, tried again with signoff 1.6d in runs 017, 019 and 021.
+  `make eco-targets` stands in (0 cells touched). The top's revision B
+  carries that verdict up through `levels`.
+- **Flat timing of revision A fails in func mode**: setup -28.2 ps at SS
+  on `obs_data[109]` into `u_lane3`, and the port registers 51.3 ps (SS)
+  and 44.4 ps (FF) from their mean against a limit of 30 (run 014 section
+  3, three attempts); shift mode and hold pass. Revision A is release
+  1.0's and was not reworked.
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013).
-
-**Release 1.1 is in progress.** Its revision B rounds on release 1.0's
-routed top are now judged by flat timing across the levels at 986.43 ps.
-Run 020 (`runs/020-revb-flat-balance.rst`, rounds in scratch clones on run
-019's databases, not a `make signoff`) made the first round balance the
-clocks (`eco/balance.tcl`): the top's registers and the lanes' now share
-one mean arrival, so that the top's own timing counts the port budgets as
-flat timing does, and every port register lies within 30 ps of their mean
-(24.5 ps at SS and 27.5 ps at FF, against 52.6 and 45.3 ps in release 1.0).
-Flat timing of revision B then passes at FF and in shift mode and fails at
-SS, by -36.1 ps on the din bus into `u_lane3`. That path needs `u_lane3`'s
-registers about 90 ps after the budgets' reference, where the port
-registers' window allows about 15, and the two lane crossings on its way
-did not get shorter by buffering (run 020 section 4, seven attempts). With
-the references in agreement the top's own revision B timing reads the same
-miss (-28.8 ps after the round), so its sign-off is expected to fail on setup
-as well as carry `levels` from the lane. The setup miss stands in
-`signoff/pending` beside `flat-timing-revb`.
-`make signoff` has not yet been run on these scripts.
 
 Release history:
 
 | Release | Commit | What it holds |
 |---|---|---|
-| 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows; flat timing and the lane's utilization fail. |
-| 1.1 | not yet | Revision B's rounds judged by flat timing, with the clock balance of run 020. |
+| 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows (top's own setup +12.3 ps); flat timing fails at both revisions (-28.2 / -14.9 ps) and the lane's utilization misses. |
+| 1.1 | 130c890 | Revision A as 1.0, byte for byte (run 021). Revision B's top balances its clocks with the lanes' (one ECO round, 232 instances): port registers within 30 ps of their mean, and its own sign-off and flat timing read the same setup miss at SS (-28.8 / -36.1 ps). |
 
 The RTL was frozen at commit 231b115 and changed once after that, for the
 centre-tap check (commit 6339ca4, on the failing quiet run). A later change
@@ -109,10 +117,10 @@ needs a reason from a report, a review or a failing test.
 ## Targets
 
 The table gives each target of the specification against what was measured
-in run 019 (`make signoff` from a clean checkout of commit 9767bb6, release
-1.0), for both revisions, unless another run is named. Run 019 rebuilt the
-databases of run 017 (revision A) and run 018 (revision B) byte for byte,
-with the same figures.
+in run 021 (`make signoff` from a clean checkout of commit 130c890, release
+1.1), for both revisions, unless another run is named. Run 021 rebuilt the
+databases of revision A of runs 017 and 019 byte for byte, with the same
+figures; revision B's top is release 1.1's.
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -123,27 +131,27 @@ paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
 | Update time of a chain | at most 6,000 cycles | 4,096 | 4,224 in revision B traffic | bench, workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 46,041 placed after the ECO round removed 24 buffers | lane and top sign-off |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 45,987 placed after the ECO round (80 buffers removed, 2 added) | lane and top sign-off |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | as revision A | lane sign-off |
 | Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | as revision A | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
 | Lane utilization | 52% | 54.31% routed (miss) | as revision A | `make targets`; three attempts in run 013 |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | as revision A | lane sign-off |
-| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | +12.3 ps SS, +121.2 TT, +183.1 FF at 986.43 ps | top sign-off |
-| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.9 ps SS, +12.1 TT, +5.7 FF | top sign-off |
+| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | -28.8 ps SS (miss, `din_data[86]` into `u_lane3`), +98.5 TT, +170.1 FF at 986.43 ps | top sign-off |
+| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.8 ps SS, +12.1 TT, +5.7 FF | top sign-off |
 | Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | 52.22 ps at `u_lane2/obs_data[21]` | top sign-off |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.1 / 1.2 ps (dfe_clk limit 49.3, run 018) | top sign-off |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.0 / 1.2 ps (dfe_clk limit 49.3) | top sign-off |
 | Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS | top sign-off, `make ir-sum` |
-| Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the rounds; DRC and LVS pass | sign-off |
-| Top power | estimate | 135.9 mW at the workload (TT) | 138.8 mW at the workload (TT, run 018) | top sign-off |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 1.94% (891 of 46,041, run 018) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 171 (0.37%; 0.46% by sign-off's count: 24 removed, 147 resized, 42 moved) | `make eco-targets`, revision B sign-off goals |
+| Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the round; DRC and LVS pass | sign-off |
+| Top power | estimate | 135.9 mW at the workload (TT) | 138.7 mW at the workload (TT) | top sign-off |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 2.00% (920 of 45,987) | `make targets`, `make eco-targets` |
+| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 232 in one round (0.50%; 0.53% by sign-off's count: 2 buffers added, 80 removed, 37 resized, 113 Vt swaps) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 100% / 99.5%; 27 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -14.9 ps on `din_data[82]` into `u_lane2`, port registers 52.6 ps (SS) and 45.3 ps (FF): miss; hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (27 passed; `tool:` rows), top OPEN (29 passed; `levels` open through the lane) | run 019 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -36.1 ps (TNS -352.0) on `din_data[86]` into `u_lane3`: miss; port registers 24.5 ps (SS) and 27.5 ps (FF) from their mean: pass; FF, hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (27 passed; `tool:` rows), top OPEN (28 passed; `slack` on setup at SS, and `levels` through the lane) | run 021 |
 
 ## Layout
 
@@ -211,16 +219,18 @@ views), builds revision B of both by ECO, runs a whole `signoff run
 B run beside the top's build, and the top's sign-off and checks beside its
 revision B, whose ECO rounds start from parasitics of their own (since
 commit e2caea8; before it, the rounds waited for the top's sign-off).
-In run 019 (commit 9767bb6, 8 threads, no other run beside it) the lane
-took 36 minutes to GDS and views, the top 3 h 19 min (11 minutes of
-placement, 38 of tree, 51 of routing, 1 h 26 min for three repair rounds,
-11 for the finish and GDS) and the top's sign-off 38 minutes. The lane's
-sign-off, checks and revision B took 43 minutes beside the top's build.
-The top's revision B rounds took 58 minutes beside its sign-off and
-checks, and its revision B sign-off 35 minutes. The whole run took
-5 h 33 min. It exits with an error, since three steps fail: targets-lane,
-flat-timing and flat-timing-revb, each listed in `signoff/pending`. Run 017, with the top's revision B after its sign-off,
-took 5 h 58 min.
+In run 021 (commit 130c890, 8 threads, no other run beside it) the lane
+took 36 minutes to GDS and views, the top 2 h 26 min (9 minutes of
+placement, 28 of tree, 35 of routing, 64 for three repair rounds, 8 for
+the finish and GDS) and the top's sign-off 32 minutes. The lane's
+sign-off, checks and revision B took 35 minutes beside the top's build.
+The top's revision B round took 48 minutes beside its sign-off and
+checks, and its revision B sign-off 28 minutes. The whole run took
+4 h 21 min. It exits with an error, since three steps fail: targets-lane,
+flat-timing and flat-timing-revb, each listed in `signoff/pending`; the
+top's revision B sign-off ends OPEN on its pending setup row. Run 019, on
+the same databases of revision A, took 5 h 33 min, its top's build 3 h 19
+min; the difference was not traced.
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
@@ -229,7 +239,8 @@ only: timing repair on its extracted routes), `finish`, `gds` and `abstract`
 `check`, `route-picture`, `handoff` (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and SDC of a routed level under `build/handoff/`), the
 revision B stages of `flow/eco.mk` (with `flat-round ROUND=N`, flat
-timing of one ECO round from its own extraction), and the project's own checks `xcheck`
+timing of one ECO round from its own extraction, and `insertion`, the
+top's revision B clock insertion at SS, TT and FF), and the project's own checks `xcheck`
 (four-state reset simulation in Icarus), `targets`, `scan-sim`,
 `flat-timing`, `feed-points`, `ir-sum`, `pin-check` and `eco-targets`, each
 with a `-bad` twin that shows it failing on a bad input. `make bench` runs
