@@ -566,6 +566,8 @@ the block's insertion delay. Their rising ``max_clock_tree_path`` reads
 638.0 ps at SS, 265.3 at TT and 222.2 at FF, where the top's registers
 arrive at 651.5, 479.8 and 380.5 ps on average and no earlier than 615.0,
 452.9 and 358.7 ps (section 2.4), and at TT the falling arc reads 510.4 ps.
-The cause is not traced. Take the insertion delay from the table of
+Revision A's views (release 1.0's databases, made again from run 021's)
+read 370.3 ps at SS, 287.1 at TT and 238.5 at FF, near the lane pins'
+arrival and well before the top's registers. The cause is not traced. Take the insertion delay from the table of
 section 2.4, not from these arcs. The lane's views carry the arcs of
 section 2.2.

@@ -204,10 +204,16 @@ in ps, read off the views::
 At TT and FF the rising ``max_clock_tree_path`` lies some 190 and 140 ps
 before the top's earliest register (452.9 and 358.7 ps, section 5), and at
 TT it is half the falling arc; at SS it lies 13 ps before the registers'
-mean. The cause was not traced, and no earlier hand-off of the top was
-read for these arcs. The integration notes give the registers' arrivals of
-section 5 as the block's insertion and name the arcs as not to be used for
-it. The lane's views carry the arcs of section 2.2 of the integration
+mean. The cause was not traced. Revision A's views, made again from this
+run's databases for the comparison (``make LEVEL=txeq_lane REVISION=A
+THREADS=6 handoff`` and then ``LEVEL=txeq_top``, both ``HANDOFF PASS`` with
+11 views and the pin order check passing, beside the CI rehearsal), read
+302.4 / 370.3 ps at SS, 225.4 / 287.1 at TT and 180.3 / 238.5 at FF (min /
+max, rising), near the lane pins' arrival (329 to 416 ps at SS in
+section 2.3 of the integration notes) and far before the top's registers,
+so the arcs did not give the registers' insertion in release 1.0 either.
+The integration notes give the registers' arrivals of section 5 as the
+block's insertion and name the arcs as not to be used for it. The lane's views carry the arcs of section 2.2 of the integration
 notes, as in release 1.0.
 
 7. Release 1.1

@@ -103,6 +103,14 @@ attempts:
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013).
 
+Found and not fixed: the `dfe_clk` clock tree arcs of the top's Liberty
+views read near the lane pins' arrival, not the registers' (revision B
+`max_clock_tree_path` 638.0 ps at SS, 265.3 at TT, 222.2 at FF, against the
+registers' mean of 651.5, 479.8 and 380.5 ps; revision A's views likewise),
+so the integration notes give the block's insertion from the registers
+(section 2.4) and say not to take it from the arcs. The cause is not traced
+(run 021 section 6).
+
 Release history:
 
 | Release | Commit | What it holds |
@@ -203,7 +211,8 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 14 min 38 s at `THREADS=8` with nothing beside it at commit 8648e56
+took 12 min 15 s at `THREADS=8` beside a hand-off run at commit ef9d420
+(release 1.1's record, 6 passed, 0 failed), 14 min 38 s at `THREADS=8` with nothing beside it at commit 8648e56
 (6 passed, 0 failed), 16 min 8 s at release 1.0
 (commit 9767bb6, 6 passed, 0 failed), 16 min 9 s at commit b21bd0f, 17 min 13 s at `THREADS=8` beside four flat timing
 sessions (commit 61e0e97, 6 passed, 0 failed), 17 min 11 s at `THREADS=6` beside a hand-off
