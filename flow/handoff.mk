@@ -73,6 +73,21 @@ $(HANDOFF)/$(LEVEL)_SS.lib $(HANDOFF)/$(LEVEL)_TT.lib $(HANDOFF)/$(LEVEL)_FF.lib
 	$(call handoff_run,$(HANDOFF_ENV) VIEW_STAGE=final VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$< VIEWS_DIR=$(HANDOFF) \
 	  CORNER=$* $(OPENROAD) flow/abstract.tcl,lib_$*)
 
+# ---- Clock tree arcs of revision B ----
+# write_timing_model picks a view's latest and earliest clock sink with a
+# lane's own clock tree arc added to the lane's pin, and then writes only
+# the pin's arrival, so the top's arcs read a lane pin wherever a lane holds
+# that sink. Revision B's arcs are written again from every sink of each
+# corner's view session (flow/handoff_arcs.tcl). flow/abstract.tcl is left
+# as it is, since the top's tree stage reads the lane's views.
+ifeq ($(REVISION),B)
+HANDOFF_ARCS := $(addprefix $(HANDOFF)/work/arcs_,SS.txt TT.txt FF.txt)
+handoff-views: $(HANDOFF_ARCS)
+
+$(HANDOFF)/work/arcs_%.txt: $(HANDOFF)/$(LEVEL)_%.lib $(HANDOFF)/$(LEVEL)_%.spef flow/handoff_arcs.tcl
+	$(call handoff_run,$(HANDOFF_ENV) CORNER=$* ARCS_REPORT=$@ $(OPENROAD) flow/handoff_arcs.tcl,arcs_$*)
+endif
+
 # ---- Stream out ----
 # The stream-out rules of backend.mk run on the DEF above in the hand-off's
 # own folder. At the top the lane's layout of the same revision is merged in.
@@ -113,6 +128,53 @@ handoff-bad:
 	done
 	touch $(CHECKS)/bad/handoff/$(LEVEL)_SS.spef
 	$(call handoff_check_run,$(CHECKS)/bad/handoff,$(CHECKS)/bad/handoff_check.log)
+
+# ---- Clock tree arcs against insertion ----
+# Each view's rising dfe_clk arcs against the clock arrivals that the level's
+# own reports give: the lane's final report, and the top's insertion report
+# of revision B (make LEVEL=txeq_top insertion) with the lane's views of the
+# same hand-off.
+.PHONY: handoff-arcs handoff-arcs-bad
+ARCS_LANE_REPORT ?= build/txeq_lane/final.txt
+ARCS_INSERTION   ?= build/txeq_top_revb/insertion_{corner}.txt
+ARCS_ARGS_txeq_lane = --final-report $(ARCS_LANE_REPORT)
+ARCS_ARGS_txeq_top  = --insertion $(ARCS_INSERTION) --lane-views $(LANE_HANDOFF)
+
+define arcs_run
+	mkdir -p $(dir $(3))
+	test "$(REVISION)" = B || { echo "ARCS FAIL $(LEVEL) $(REVISION): the insertion reports are revision B's" | tee $(3); exit 1; }
+	set -o pipefail; python3 scripts/view_arcs.py --level $(LEVEL) --revision $(REVISION) --views $(1) $(2) | tee $(3)
+	$(call check_verdict,ARCS,$(3))
+endef
+
+handoff-arcs:
+	$(call arcs_run,$(HANDOFF),$(ARCS_ARGS_$(LEVEL)),$(CHECK_LEVEL)/arcs.log)
+
+# The level's views with the TT view's rising max_clock_tree_path set to its
+# min_clock_tree_path, and the FF reference with the figure of one line
+# unreadable. The check must fail on both.
+ARCS_BAD := $(CHECKS)/bad/arcs
+ARCS_BAD_REFERENCE = $(if $(filter txeq_top,$(LEVEL)),$(subst {corner},FF,$(ARCS_INSERTION)),$(ARCS_LANE_REPORT))
+ARCS_BAD_ARGS_txeq_lane = --final-report $(ARCS_BAD)/$(notdir $(ARCS_LANE_REPORT))
+ARCS_BAD_ARGS_txeq_top  = --insertion $(ARCS_BAD)/$(notdir $(ARCS_INSERTION)) --lane-views $(LANE_HANDOFF)
+
+handoff-arcs-bad:
+	rm -rf $(ARCS_BAD) && mkdir -p $(ARCS_BAD)
+	for corner in SS FF; do ln -s $(CURDIR)/$(HANDOFF)/$(LEVEL)_$$corner.lib $(ARCS_BAD)/; done
+	awk '/^    pin\("dfe_clk"\)/ { clock = 1 } \
+	  clock && /min_clock_tree_path/ { kind = "min" } clock && /max_clock_tree_path/ { kind = "max" } \
+	  clock && kind && /cell_rise/ { rise = 1 } \
+	  rise && /values/ { if (kind == "min") { match($$0, /"[^"]*"/); earliest = substr($$0, RSTART, RLENGTH) } \
+	                     else { sub(/"[^"]*"/, earliest); clock = 0 } rise = 0 } 1' \
+	  $(HANDOFF)/$(LEVEL)_TT.lib > $(ARCS_BAD)/$(LEVEL)_TT.lib
+	! cmp -s $(HANDOFF)/$(LEVEL)_TT.lib $(ARCS_BAD)/$(LEVEL)_TT.lib
+ifeq ($(LEVEL),txeq_top)
+	for corner in SS TT; do ln -s $(CURDIR)/$(subst {corner},$$corner,$(ARCS_INSERTION)) $(ARCS_BAD)/; done
+endif
+	sed '0,/^\(clock_max_func_FF_ps\|u_lane3_pin\)\( \+\)[0-9.]\+/s//\1\2n\/a/' $(ARCS_BAD_REFERENCE) \
+	  > $(ARCS_BAD)/$(notdir $(ARCS_BAD_REFERENCE))
+	! cmp -s $(ARCS_BAD_REFERENCE) $(ARCS_BAD)/$(notdir $(ARCS_BAD_REFERENCE))
+	$(call arcs_run,$(ARCS_BAD),$(ARCS_BAD_ARGS_$(LEVEL)),$(CHECKS)/bad/arcs_$(LEVEL).log)
 
 # ---- Pin order ----
 # Writes the committed pin order of the level from its routed database.
