@@ -286,3 +286,33 @@ pin-check-bad:
 	  $(PIN_DEF) > $(CHECKS)/bad/$(LEVEL)_pins.def
 	! cmp -s $(PIN_DEF) $(CHECKS)/bad/$(LEVEL)_pins.def
 	$(call pin_run,$(CHECKS)/bad/$(LEVEL)_pins.def,_bad)
+
+# ---- Lane crossings ----
+# The top's nets that pass a lane, with their layers, lengths and wire
+# delays at SS, and the tracks left beside the lanes, in each revision's
+# final database and extraction. It reads the databases and changes none.
+# CROSSINGS_TRACE names ports whose chains are listed net by net.
+CROSSINGS_TRACE ?= din_data[86]
+
+define crossings_run
+	mkdir -p $(CHECKS)/txeq_top
+	$(call check_log,CROSSINGS_ODB=$(1) CROSSINGS_SPEF=$(2) CROSSINGS_SDC=$(3) LANE_VIEWS=$(4) \
+	  CROSSINGS_REPORT=$(CHECKS)/txeq_top/crossings$(5).rpt CROSSINGS_TRACE='$(CROSSINGS_TRACE)' \
+	  timeout 1800 $(CHECK_ORD) scripts/crossings.tcl,$(CHECKS)/txeq_top/crossings$(5).log)
+	grep -q '^CROSSINGS DONE' $(CHECKS)/txeq_top/crossings$(5).log
+endef
+
+.PHONY: crossings crossings-bad
+crossings:
+	test "$(LEVEL)" = txeq_top || { echo "CROSSINGS FAIL $(LEVEL): run with LEVEL=txeq_top"; exit 1; }
+	$(call crossings_run,build/txeq_top/final.odb,build/txeq_top/final.spef,$(SDC_FUNC),build/txeq_lane/views,)
+	$(call crossings_run,build/txeq_top_revb/final.odb,build/txeq_top_revb/final.spef,eco/sdc/txeq_top_func.sdc,build/txeq_lane_revb/views,_revb)
+
+# Revision B's database without the wire of net6898 (the crossing of
+# u_lane2 on din_data[86]), and with u_lane2 renamed. Both must fail.
+crossings-bad:
+	test "$(LEVEL)" = txeq_top || { echo "CROSSINGS FAIL $(LEVEL): run with LEVEL=txeq_top"; exit 1; }
+	mkdir -p $(CHECKS)/bad
+	$(call check_log,timeout 900 $(CHECK_ORD) scripts/crossings_bad.tcl,$(CHECKS)/bad/crossings_make.log)
+	-$(call crossings_run,$(CHECKS)/bad/crossings_lane.odb,,,build/txeq_lane_revb/views,_bad_lane)
+	$(call crossings_run,$(CHECKS)/bad/crossings_wire.odb,,,build/txeq_lane_revb/views,_bad_wire)

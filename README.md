@@ -249,7 +249,11 @@ only: timing repair on its extracted routes), `finish`, `gds` and `abstract`
 netlist, SPEF and SDC of a routed level under `build/handoff/`), the
 revision B stages of `flow/eco.mk` (with `flat-round ROUND=N`, flat
 timing of one ECO round from its own extraction, and `insertion`, the
-top's revision B clock insertion at SS, TT and FF), and the project's own checks `xcheck`
+top's revision B clock insertion at SS, TT and FF), `crossings` (the top's
+nets that pass a lane, with their layers, lengths and wire delays at SS,
+and the free tracks beside the lanes, in both revisions' final databases,
+which it reads and changes none, with `crossings-bad` showing it stop on a
+database that lacks a lane or a net's wire), and the project's own checks `xcheck`
 (four-state reset simulation in Icarus), `targets`, `scan-sim`,
 `flat-timing`, `feed-points`, `ir-sum`, `pin-check` and `eco-targets`, each
 with a `-bad` twin that shows it failing on a bad input. `make bench` runs
