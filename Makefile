@@ -151,7 +151,7 @@ ci-early-top:
 SIGNOFF_LOG    := build/signoff-make
 SIGNOFF_BUILD  := build-lane build-top
 SIGNOFF_LANE   := xcheck scan-lane targets-lane pins-lane
-SIGNOFF_TOP    := scan-top flat-timing targets-top feed-points ir-sum pins-top
+SIGNOFF_TOP    := revision-a scan-top flat-timing targets-top feed-points ir-sum pins-top
 SIGNOFF_CHECKS := $(SIGNOFF_LANE) $(SIGNOFF_TOP)
 SIGNOFF_REVB   := revb-lane eco-top revb-top eco-targets-lane eco-targets-top flat-timing-revb
 signoff_step    = if $(MAKE) --no-print-directory signoff-$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
@@ -247,6 +247,9 @@ signoff-flat-timing-revb:
 
 signoff-xcheck:
 	$(MAKE) --no-print-directory xcheck
+
+signoff-revision-a:
+	$(MAKE) --no-print-directory revision-a
 
 signoff-scan-lane:
 	$(MAKE) --no-print-directory LEVEL=txeq_lane scan-sim

@@ -589,3 +589,53 @@ one joined SS view given as both       ``input cap_rd_en already has a max_trans
 On the placed lane (``make LEVEL=txeq_lane VIEW_STAGE=place abstract``, as
 CI's early top step runs it) it limited 137 data inputs at each corner and
 took 246 setup values at the limit and 246 hold values at no slew.
+
+
+12. Revision A byte for byte
+============================
+
+Revision A is delivered as it was built, so every rebuild must give the
+same databases and lane views. ``revision-a`` compares the md5 sums of the
+lane's ``final.odb`` and its four views (LEF and Liberty at SS, TT and FF)
+and of the top's ``route.odb`` and ``final.odb`` with
+``runs/revision_a.md5``, whose sums ``md5sum`` wrote from run 021. It
+fails on any difference and on a missing file. ``make signoff`` runs it
+after the top is built. ``revision-a-bad`` changes the first sum and must
+fail.
+
+==================  ============================================  =====================================
+Target              Input                                         Result
+==================  ============================================  =====================================
+``revision-a``      run 021's databases and lane views            7 files OK, REVISION A PASS
+``revision-a-bad``  the first sum changed                         ``final.odb: FAILED``,
+                                                                  REVISION A FAIL
+==================  ============================================  =====================================
+
+
+13. Clock tree arcs of revision B's views
+=========================================
+
+The ``dfe_clk`` arcs that ``write_timing_model`` gives the top's views are
+corrected in the hand-off of revision B (*TXEQ integration notes*,
+section 4). ``handoff-arcs`` holds each view's rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` to the level's own
+figures: the lane's final report for the lane, and for the top the
+insertion report of ``make LEVEL=txeq_top insertion`` divided by its late
+derate of 1.05, with each lane pin counted with the lane view's own arc.
+An arc may lie from 40 ps before to 5 ps after its figure, because both
+reports time the clock from the SDC's driving cell, which the views leave
+out (up to 36.5 ps at SS), and the final report's figure lies midway
+between early and late arrival. It fails on a missing file or figure and
+on a line it cannot read, and runs only for revision B. Falling arcs are
+not compared, since neither report gives them.
+
+======================  ==============================================  ======================================
+Target                  Input                                           Result
+======================  ==============================================  ======================================
+``handoff-arcs``        the lane's views of revision B, run 021         6 arcs within -40 to +5 ps, ARCS PASS
+``handoff-arcs``        the top's views of revision B, corrected        6 arcs within -40 to +5 ps, ARCS PASS
+``handoff-arcs``        the top's views of revision B as written        5 of 6 arcs outside, ARCS FAIL
+                        before the correction
+``handoff-arcs-bad``    TT rising max set to the min, one figure of     1 arc outside and 2 figures not
+                        the FF report unreadable                        read, ARCS FAIL at both levels
+======================  ==============================================  ======================================

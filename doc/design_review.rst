@@ -251,3 +251,78 @@ pipeline and the latency.
        which is widened to bits 7:4, and with IRQ_STATUS.aborted. A sweep
        goes on with the next chain.
      - bench, time-out case
+
+
+6. Release 1.2 plan
+===================
+
+The plan to close revision B through the lane's own part of the ``din``
+path was read once against the requirements, the run records and the ECO
+scripts, for steps that would fail when carried out. Four faults were found
+and fixed before any build, R16 to R19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The lane's new ``din`` minimum is set in functional mode only. The
+       sign-off holds an SDC's ``-min`` to at most the first value of the
+       port budget, and the lane's common configuration gave both
+       revisions ``[0.0, 0.600]``, so the lane's revision B fails its
+       constraint check. Shift mode keeps a minimum of 0 while the scan
+       flops' D pins carry a hold arc that does not depend on SE, so a hold
+       buffer taken out on the functional SDC alone can fail hold in shift
+       at FF.
+     - high
+     - The lane's port budgets move into each revision's configuration.
+       Revision B gets its own shift SDC with the same ``din`` minimum, and
+       the lane round's hold guard times both modes at FF in sessions of
+       their own.
+     - the lane's revision B sign-off, constraint and slack items of both
+       modes
+   * - R17
+     - A ``din`` minimum read off the top's shortest share frees almost
+       nothing and is circular. u_lane1's share at FF is under 17 ps, its
+       registers lead the budgets' reference, and flat timing charges the
+       5% derates on both clock paths without reconvergence credit, so the
+       minimum would be under 9 ps and free at most one hold buffer against
+       the two or three that the failing paths need. Read after the top's
+       hold buffers exist, the same minimum needs the top's round, which
+       needs the lane's views.
+     - high
+     - The ``din`` minimum is a chosen budget of 40 ps, three hold buffers
+       at FF on the failing paths (specification, section 7.7), and the
+       top's round buys it back in front of the near copies.
+     - flat timing of revision B at FF, func and shift
+   * - R18
+     - Moving the lane's port flops. The ECO round takes the wires off
+       every net of a moved cell, the clock net included, so a moved port
+       flop reroutes a whole clock leaf. The clock balance leaves under
+       1 ps at SS (u_lane3 at +15 against +15.3 ps) and 2.5 ps at FF, so a
+       few ps of shift in the shared layout either takes setup off ``din``
+       or ``dout`` or breaks the port-register window.
+     - high
+     - The lane's flops are not touched by the round. It takes out hold
+       buffers and swaps, sizes and places the other cells, and the spans
+       of the port registers are measured on the lane's revision B before
+       the top's round uses them.
+     - flat timing's port-register figures at SS and FF
+   * - R19
+     - Correcting the hand-off views' clock arcs in the shared view
+       scripts. The lane's views are written by the same scripts as the
+       top's, and the top's tree stage takes the lane's insertion from the
+       lane's SS view, so a change there moves revision A's top tree,
+       routed and final databases, which the byte-for-byte comparison did
+       not cover through the views.
+     - medium
+     - The arcs are corrected in a revision B hand-off step that no build
+       reads, and the md5 of the lane's revision A views joins the
+       byte-for-byte comparison. Where the arcs are not corrected, an own
+       check compares them with the insertion report.
+     - the release run's md5 comparison and the hand-off of revision B

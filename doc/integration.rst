@@ -134,6 +134,28 @@ Lane ports                     Top budget   Farthest lane  Route   Lane budget
 scan                           flop, 60 ps  ``u_lane0``    190 um  400 ps each way
 =============================  ===========  =============  ======  ===============
 
+Revision B's lane budgets are measured on the routed top of release 1.1,
+since the routes that cross a lane cannot be buffered and took about twice
+the estimate (*TXEQ specification*, section 7.7). Each is the top's share
+of the path to the copy that takes longest, counted in the lane's own clock
+frame, rounded up. The table gives the budgets that differ from revision
+A's. The inputs from the top's logic, the outputs to its flops and the
+scan ports keep revision A's budgets.
+
+==============  =========  ============  ============  ============
+Lane ports      Copy       Share (ps)    Revision A    Revision B
+==============  =========  ============  ============  ============
+``din``         u_lane3    769.2         input 600     input 770, minimum 40
+``obs``         u_lane0    764.6         input 600     input 770
+``dout``        u_lane1    803.5         output 640    output 810
+``dfe_rst_n``   u_lane3    637.2         input 400     input 640
+==============  =========  ============  ============  ============
+
+The ``din`` minimum of 40 ps holds in functional and shift mode. It lets
+the lane carry less hold padding on ``din``, which its slowest copy pays
+for at SS, and the top adds hold buffers in front of ``u_lane0`` and
+``u_lane1``, whose own share at FF is shorter.
+
 
 2. Clocks and resets
 ====================
@@ -357,6 +379,38 @@ a level within it; a slower edge leaves the view's setup value optimistic.
 At the top, the lanes' pins are driven by the top's own repair within the
 limit. Views written before commit a4fd772 had neither the limit nor the
 setup at that slew (``runs/012-lane-view-slew.rst``).
+
+The Liberty views carry the block's clock tree as two arcs on
+``dfe_clk``, at nominal delay from an ideal edge at the pin like every
+other arc. ``max_clock_tree_path`` gives the arrival at the latest sink and
+``min_clock_tree_path`` that at the earliest. The timing model picks those
+sinks with each lane's own arcs (section 2.2) added to the lane's pin, but
+then writes the lane pin's arrival alone, so the top's arcs as written read
+a lane pin wherever a lane holds the latest or the earliest sink. The
+hand-off of revision B therefore writes both arcs again from every sink of
+each corner's view session, a lane pin counting with the lane's own arc
+(``flow/handoff_arcs.tcl``), and ``make handoff-arcs`` holds them to the
+insertion reports. The earliest sink is a lane's transmit capture SRAM at
+every corner, and the latest is a top register at SS and the latest flop of
+``u_lane3`` at TT and FF. On run 021's databases the top's rising arcs of
+revision B came out as follows, with the falling arcs in parentheses.
+
+======  ======================  ======================  ==========================
+Corner  min_clock_tree_path     max_clock_tree_path     As first written (min / max)
+======  ======================  ======================  ==========================
+SS      460.4 ps (512.2)        638.0 ps (732.2)        320.0 / 638.0 ps
+TT      349.3 ps (373.0)        478.0 ps (510.4)        239.7 / 265.3 ps
+FF      283.8 ps (294.4)        397.2 ps (418.9)        192.5 / 222.2 ps
+======  ======================  ======================  ==========================
+
+The arcs bound the block's sinks and do not give their mean, so the chip
+should balance the block at the mean arrival of its port registers
+(section 2.4). The arcs of revision A's top views are not corrected, since
+revision A is delivered as built: they read a lane pin's arrival (302.4 /
+370.3 ps at SS, 225.4 / 287.1 at TT and 180.3 / 238.5 at FF, min / max)
+and must not be used. Written by the same rule they would read 442.8 /
+648.9, 335.0 / 499.8 and 271.7 / 413.5 ps. The lane's views of both
+revisions are right as written.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same RC values. Each is written by its corner's own extraction, as the flow's

@@ -699,6 +699,67 @@ SRAM hold    20 ps    added to the hold uncertainty at the SRAM clock pins, whic
                       joined to the tree after it is built
 ===========  =======  ====================================================================
 
+
+7.7 Lane port budgets
+---------------------
+
+The lane is timed alone against port budgets that stand for the top. Each
+budget is the top's budget at the block's pin plus the top's share of the
+path to the copy that takes longest, rounded up to 10 ps. In revision A the
+shares were planning estimates of buffered routes (section 1.3 of *TXEQ
+integration notes*). In revision B they are measured on the routed top of
+release 1.1 in flat timing at SS (``make LEVEL=txeq_top REVISION=B
+shares``), because the routes that cross a lane cannot be buffered and took
+about twice the estimate.
+
+A share is counted in the frame that the lane's own timing uses, whose
+budgets count from its register nearest the mean. For an input it is the
+late arrival at the lane's first cell, less the copy's early clock arrival
+at its ``dfe_clk`` pin and the lane's own late insertion to its register
+mean. The derates that flat timing charges on the top's part of the clock
+path are then inside the budget. For an output to a port it is the port's
+budget, plus the late delay from the lane's driver to the port, plus the
+copy's late clock arrival at its pin and the lane's own late insertion,
+less the late arrival of the top's reference register. The table lists the
+measured shares of the copy that takes longest and the budgets set.
+
+================  =========  ===========  ===========  ==========  ==========
+Interface         Copy       Top budget   Share (ps)   Revision A  Revision B
+================  =========  ===========  ===========  ==========  ==========
+``din``           u_lane3    input 420    769.2        600         770
+``obs``           u_lane0    input 520    764.6        600         770
+``dout``          u_lane1    output 450   803.5        640         810
+``dfe_rst_n``     u_lane3    flop         637.2        400         640
+================  =========  ===========  ===========  ==========  ==========
+
+The inputs from the top's logic (``cap_rd_en``, ``cap_rd_addr``, ``coef_``
+and ``cmd_``) keep 300 ps. Their shares run from 139 to 497 ps by pin and
+copy, so one budget at the worst pin would fail lane paths by up to 115 ps
+that flat timing passes. The outputs to the top's flops and the scan ports
+keep their revision A budgets, and flat timing judges all of these paths.
+
+The ``din`` inputs take a minimum of 40 ps in both modes. The lane then
+needs less hold padding on ``din``, which its slowest copy pays for at SS,
+and the top adds hold buffers in front of the copies whose own share at FF
+is shorter. The failing ``din`` paths of u_lane3 carry three to six hold
+buffers of 11.5 to 12.8 ps each at FF and 30 to 37 ps at SS, so 40 ps lets
+the lane take off up to three of them while the hold guard of section 11 is
+kept. The measured share at FF, in both modes, is the largest minimum that
+each copy allows without help from the top.
+
+===========  =========  =========  ==========
+Copy         ``din``    ``obs``    Top adds
+===========  =========  =========  ==========
+u_lane0      9.8 ps     47.2 ps    ``din``
+u_lane1      -11.0 ps   -0.6 ps    ``din``
+u_lane2      61.9 ps    9.7 ps     none
+u_lane3      90.1 ps    13.1 ps    none
+===========  =========  =========  ==========
+
+The figures are those of functional mode. Shift mode reads 2.7 ps more on
+every copy.
+
+
 8. Memories
 ===========
 

@@ -14,27 +14,40 @@
 # trunks' BUFx12. The common mean is as early as the buffers allow, since a
 # shorter insertion takes less derate from every path.
 
-# Offsets of each lane's register mean from the common mean, in ps at SS.
-# Flat timing judges every port register within 30 ps of their mean. On
-# release 1.0 (run 019, late arrivals in flat timing) each lane's port
-# registers lay from 11.5 ps before to 17.3 ps after the lane's register
-# mean at SS, and from 8.1 ps before to 12.7 ps after it at FF, and their
-# mean 5.6 ps (SS) and 4.0 ps (FF) after it; the top's ten lay from 3.5 ps
-# before to 9.8 ps after the top's register mean at SS, and from 1.9 ps
-# before to 6.3 ps after it at FF. The lane is frozen, so these spans hold.
-# With 3 ps kept as margin, a lane's register mean may therefore lie from
-# 9.9 ps before to 15.3 ps after the lanes' mean at SS, and from 14.7 ps
-# before to 18.5 ps after it at FF; the top's from 17.9 ps before to 22.8
-# ps after it at SS, and from 20.9 ps before to 24.9 ps after it at FF.
-# The din bus reaches u_lane3 across u_lane1 and u_lane2, and the samples
-# out of u_lane1 leave across u_lane2 and u_lane3 (the specification's
-# floorplan section), so u_lane3 sits at the late end of the window at SS
-# and u_lane1 at the early end. The targets at SS lie inside the window by
-# these offsets; at FF each chain is only held inside it.
-set balance_offsets [expr {[info exists ::env(ECO_LANE_OFFSETS)] ? $::env(ECO_LANE_OFFSETS)
-                           : "u_lane0 -3 u_lane1 -9 u_lane2 -3 u_lane3 15"}]
-set window_ff_lane {-14.7 18.5}
-set window_ff_top  {-20.9 24.9}
+# Flat timing judges every port register within 30 ps of their mean. Each
+# lane's port registers lie about the lane's register mean as eco/spans.tcl
+# measures them on the lane's revision B, and the top's about the top's
+# register mean as this session times them (below). With 3 ps kept as
+# margin, a register mean may lie from the port registers' mean less 27 ps
+# plus the span before it, to that mean plus 27 ps less the span after it.
+# The port registers' mean is taken as the lanes' own, since the lanes hold
+# all but about ten of them. The din bus reaches u_lane3 across u_lane1 and
+# u_lane2, and the samples out of u_lane1 leave across u_lane2 and u_lane3
+# (the specification's floorplan section), so u_lane3 sits at the late end
+# of the window at SS and u_lane1 at the early end, and the other two
+# balance them, so that the lanes' targets average to the common mean. At
+# FF each chain is only held inside its window.
+set window_margin 3.0
+set lane_spans_dir [file dirname $lane_views]
+foreach corner {SS FF} {
+  set spans_file $lane_spans_dir/spans_$corner.txt
+  if {![file exists $spans_file]} {
+    utl::error ECO 26 "no lane spans $spans_file"
+  }
+  set handle [open $spans_file]
+  set found 0
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq $corner && [llength $line] == 6} {
+      lassign $line - - - before after port_mean
+      dict set lane_spans $corner [list $before $after $port_mean]
+      set found 1
+    }
+  }
+  close $handle
+  if {!$found} {
+    utl::error ECO 27 "$spans_file has no line for $corner"
+  }
+}
 # The lane's view loads its clock pin more than the lane's netlist does, so
 # that the top's own timing reads each lane pin 10.3 ps later at SS and
 # 0.9 ps later at FF than flat timing does (run 019, all four lanes within
@@ -172,6 +185,50 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort $lanes]
+
+# ---- Windows ----
+# The top's port registers are its own registers on the block's ports, as
+# flat timing finds them in functional mode, where scan_en is held at 0.
+set top_port_pins {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    lappend top_port_pins [get_full_name $pin]
+  }
+}
+foreach pin [get_fanout -from [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]] -endpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+    lappend top_port_pins [get_full_name $clock_pin]
+  }
+}
+set top_port_pins [lsort -unique [lmap name $top_port_pins {expr {$name in $balance_top_pins ? $name : [continue]}}]]
+if {[llength $top_port_pins] == 0} {
+  utl::error ECO 28 "no port registers among the top's own"
+}
+foreach corner {SS FF} {
+  set top_mean [balance_top_mean $corner]
+  set offsets [lmap name $top_port_pins {expr {[balance_late $name $corner] - $top_mean}}]
+  lassign [dict get $lane_spans $corner] lane_before lane_after port_mean
+  set top_before [expr {-[tcl::mathfunc::min {*}$offsets]}]
+  set top_after  [tcl::mathfunc::max {*}$offsets]
+  set reach [expr {30.0 - $window_margin}]
+  set window($corner,lane) [list [expr {$port_mean - $reach + $lane_before}] [expr {$port_mean + $reach - $lane_after}]]
+  set window($corner,top)  [list [expr {$port_mean - $reach + $top_before}] [expr {$port_mean + $reach - $top_after}]]
+  puts [format "clock balance %s: lane port registers %.1f ps before to %.1f after the lane's mean, top's %d %.1f before to %.1f after; windows lane %.1f to %.1f, top %.1f to %.1f ps" \
+          $corner $lane_before $lane_after [llength $top_port_pins] $top_before $top_after {*}$window($corner,lane) {*}$window($corner,top)]
+}
+set window_ff_lane $window(FF,lane)
+set window_ff_top  $window(FF,top)
+if {[info exists ::env(ECO_LANE_OFFSETS)]} {
+  set balance_offsets $::env(ECO_LANE_OFFSETS)
+} else {
+  lassign $window(SS,lane) low high
+  set late_end  [expr {floor($high)}]
+  set early_end [expr {ceil($low)}]
+  set middle    [expr {-($late_end + $early_end) / 2.0}]
+  set balance_offsets [list u_lane0 $middle u_lane1 $early_end u_lane2 $middle u_lane3 $late_end]
+}
+puts "clock balance: offsets at SS $balance_offsets"
 foreach lane $lanes {
   if {![dict exists $balance_offsets $lane]} {
     utl::error ECO 23 "no balance offset for $lane"

@@ -168,6 +168,17 @@ flat-timing-revb:
 	mkdir -p $(CHECK_LEVEL)
 	$(call flat_run,REVISION=B,_revb)
 
+# The top's share of every lane pin in both modes, late at SS and early at
+# FF, from the same sessions as flat timing (make LEVEL=txeq_top shares,
+# REVISION=B for revision B), for the lane's port budgets. The sessions'
+# verdicts are those of flat timing.
+.PHONY: shares
+shares:
+	test "$(LEVEL)" = txeq_top
+	mkdir -p $(CHECK_LEVEL)
+	-$(call flat_run,REVISION=$(or $(REVISION),A) SHARES=$(CHECK_LEVEL)/shares$(if $(filter B,$(REVISION)),_revb)_$${mode}_$${corner}.txt,_shares)
+	$(PYTHON_EXE) scripts/lane_shares.py $(CHECK_LEVEL)/shares$(if $(filter B,$(REVISION)),_revb)
+
 # The lane's extracted SPEF without every other net, which must show as
 # loaded nets without parasitics, and its netlist with one scan flop's SE
 # pin left floating, which must show in functional mode. The flow's views
@@ -190,6 +201,28 @@ flat-timing-bad:
 .PHONY: flat-timing-bad-run
 flat-timing-bad-run:
 	$(call flat_run,FLAT_VIEWS=$(CHECKS)/bad,_bad)
+
+# ---- Revision A byte for byte ----
+# Revision A is delivered as built, so every rebuild must give its
+# databases and the lane's views byte for byte. runs/revision_a.md5 holds
+# their md5 sums as md5sum wrote them from run 021 (release 1.1), whose
+# databases were those of runs 017 and 019. The bad input changes one sum.
+.PHONY: revision-a revision-a-bad
+define revision_a_run
+	mkdir -p $(CHECKS)
+	set -o pipefail; { md5sum --strict -c $(1) && echo "REVISION A PASS: $$(grep -c . $(1)) files as released" \
+	  || echo "REVISION A FAIL: a file differs from the release or is missing"; } 2>&1 | tee $(2)
+	$(call check_verdict,REVISION A,$(2))
+endef
+
+revision-a:
+	$(call revision_a_run,runs/revision_a.md5,$(CHECKS)/revision_a.log)
+
+revision-a-bad:
+	mkdir -p $(CHECKS)/bad
+	sed '1s/^./0/; 1s/^00/10/' runs/revision_a.md5 > $(CHECKS)/bad/revision_a.md5
+	! cmp -s runs/revision_a.md5 $(CHECKS)/bad/revision_a.md5
+	$(call revision_a_run,$(CHECKS)/bad/revision_a.md5,$(CHECKS)/bad/revision_a.log)
 
 # ---- IR feed points ----
 # The lane's IR run is fed where the top's M7 straps cross its M6 pins, and

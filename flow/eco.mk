@@ -16,11 +16,12 @@ ECO_ROUNDS_txeq_lane := 1
 ECO_ROUNDS_txeq_top  := 1
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
 ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
-ECO_SDC_SHIFT   := $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,$(SDC_SHIFT))
+ECO_SDC_SHIFT   := eco/sdc/$(LEVEL)_shift.sdc
 ECO_PARASITICS_RUN   := build/signoff/$(LEVEL)_eco
 ECO_START_PARASITICS := $(ECO_PARASITICS_RUN)/parasitics
 ECO_LANE_DIR    := build/txeq_lane_revb
 ECO_LANE_VIEWS  := $(if $(filter txeq_top,$(LEVEL)),$(ECO_LANE_DIR)/views/txeq_lane.lef)
+ECO_LANE_SPANS  := $(if $(filter txeq_top,$(LEVEL)),$(ECO_LANE_DIR)/spans_SS.txt)
 ECO_LAST        := $(ECO_DIR)/round$(ECO_ROUNDS)
 
 eco_run     = set -o pipefail; $(1) 2>&1 | tee $(ECO_DIR)/$(2).log
@@ -49,7 +50,7 @@ $(ECO_START_PARASITICS)/SS.spef:
 ECO_BALANCE_ROUND = $(if $(and $(filter txeq_top,$(LEVEL)),$(filter 1,$(1))),1)
 
 define eco_round
-$(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(if $(call ECO_BALANCE_ROUND,$(1)),eco/balance.tcl) \
+$(ECO_DIR)/round$(1)/final.odb: eco/round.tcl $(if $(call ECO_BALANCE_ROUND,$(1)),eco/balance.tcl $(ECO_LANE_SPANS)) \
     $(SETTINGS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LANE_VIEWS) \
     $(if $(filter 1,$(1)),$(ECO_START_PARASITICS)/SS.spef,$(ECO_DIR)/round$(2)/final.odb)
 	mkdir -p $(ECO_DIR)/round$(1) eco/touched
@@ -109,7 +110,15 @@ $(ECO_DIR)/views/$(LEVEL).lef: eco/views.tcl $(ECO_DIR)/final.odb $(ECO_SDC_FUNC
 	  $(call eco_run,ECO_DIR=$(ECO_DIR) ECO_SDC_FUNC=$(ECO_SDC_FUNC) CORNER=$$corner $(OPENROAD) eco/views.tcl,views_$$corner) || exit 1; \
 	done
 
-revb: $(ECO_DIR)/final.gds $(if $(filter txeq_lane,$(LEVEL)),$(ECO_DIR)/views/$(LEVEL).lef)
+# ---- Port-register spans ----
+# The lane's port registers about its register mean, at SS and FF, which
+# the top's clock balance reads.
+$(ECO_DIR)/spans_SS.txt $(ECO_DIR)/spans_FF.txt &: eco/spans.tcl $(ECO_DIR)/final.odb $(ECO_SDC_FUNC) $(SETTINGS)
+	for corner in SS FF; do \
+	  $(call eco_run,ECO_DIR=$(ECO_DIR) ECO_SDC_FUNC=$(ECO_SDC_FUNC) CORNER=$$corner $(OPENROAD) eco/spans.tcl,spans_$$corner) || exit 1; \
+	done
+
+revb: $(ECO_DIR)/final.gds $(if $(filter txeq_lane,$(LEVEL)),$(ECO_DIR)/views/$(LEVEL).lef $(ECO_DIR)/spans_SS.txt)
 
 # signoff exits 0 on OPEN and PARTIAL too, so the verdict line is read.
 revb-signoff: revb

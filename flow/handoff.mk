@@ -16,7 +16,7 @@ HANDOFF_DB   ?= $(HANDOFF_DB_$(REVISION))
 
 ifeq ($(REVISION),B)
 export SDC_FUNC  = eco/sdc/$(LEVEL)_func.sdc
-export SDC_SHIFT = $(if $(filter txeq_top,$(LEVEL)),eco/sdc/txeq_top_shift.sdc,flow/sdc/txeq_lane_shift.sdc)
+export SDC_SHIFT = eco/sdc/$(LEVEL)_shift.sdc
 endif
 HANDOFF      := build/handoff/$(LEVEL)/$(REVISION)
 LANE_HANDOFF := build/handoff/txeq_lane/$(REVISION)

@@ -11,14 +11,73 @@ odb   = "build/txeq_lane_revb/final.odb"
 gds   = "build/txeq_lane_revb/final.gds"
 
 # ---- Modes ----
-# Shift mode is revision A's, since its period is not raised.
+# Shift mode keeps revision A's period, with revision B's din minimum.
 [[mode]]
 name = "func"
 sdc  = ["eco/sdc/txeq_lane_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/sdc/txeq_lane_shift.sdc"]
+sdc  = ["eco/sdc/txeq_lane_shift.sdc"]
+
+# ---- Port budgets ----
+# From the routed top of release 1.1 (the table in txeq_lane_func.sdc). The
+# din minimum holds in both modes.
+[[timing.port]]
+name     = ["din_*"]
+modes    = ["func"]
+input_ns = [0.040, 0.770]
+
+[[timing.port]]
+name     = ["obs_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.770]
+
+[[timing.port]]
+name      = ["dout_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.810]
+
+[[timing.port]]
+name     = ["cap_rd_en", "cap_rd_addr*", "coef_*", "cmd_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["cap_rd_data*", "sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["dfe_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["din_*"]
+modes    = ["shift"]
+input_ns = [0.040, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # ---- Frozen design ----
 [frozen]

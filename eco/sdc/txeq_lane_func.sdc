@@ -39,37 +39,43 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ---- Port budgets ----
-# Each budget is the top's own budget at its pin plus the top's route to the
-# farthest of the four lanes, rounded up.
+# Revision A's budgets were planning estimates of the top's routes. These
+# are taken from the routed top of release 1.1 in flat timing at SS: each
+# input's late arrival at the lane's first cell, less the copy's early clock
+# at its pin and the lane's own late insertion to its register mean, for the
+# copy that takes longest, rounded up to 10 ps. An output to a port is the
+# mirror image, with the port's budget added. The derivation is in the
+# specification's section on the lane's port budgets.
 #
-#   interface        top budget  farthest lane  route (um)  route (ps)  lane
-#   din              420         u_lane3        340         150         600
-#   obs              520         u_lane0        190          80         600
-#   dout             450         u_lane0        400         180         640
-#   cmd_ coef_ cap_  flop 60     u_lane1        200          90         300
-#   cap_ sts_ out    flop 60     u_lane1        200          90         400
-#   dfe_rst_n        flop 60     u_lane3        330         200         400
-#   scan_            flop 60     u_lane0        190         100         400
+#   interface        copy      top budget  measured  lane
+#   din              u_lane3   420         769.2     770
+#   obs              u_lane0   520         764.6     770
+#   dout             u_lane1   450         803.5     810
+#   dfe_rst_n        u_lane3   flop        637.2     640
 #
-# Routes are buffered on M4 and M5 at about 45 ps a 100 um at SS, over the
-# top's floorplan: u_lane3 at the east end of the lower leg, u_lane0 in the
-# arm, the top logic east of u_lane0 and between u_lane2 and u_lane3.
+# The inputs from the top's logic keep revision A's budget. Their shares
+# run from 139 to 497 ps by pin and copy, so one budget at the worst pin
+# failed paths by up to 115 ps that flat timing passes; flat timing judges
+# them instead. The outputs to the top's flops and the scan ports keep
+# revision A's budgets too. The din minimum lets the lane take out hold
+# buffers that its slowest copy pays for at SS, and the top adds hold
+# buffers in front of the copies whose own share at FF is shorter.
 source /opt/signoff/sdc.tcl
 set dfe [at_mean_arrival dfe_clk]
 
 # ---- Samples in, west edge ----
 set din [get_ports {din_valid din_slot* din_data*}]
-set_input_delay {*}$dfe -max 600 $din
-set_input_delay {*}$dfe -min 0   $din
+set_input_delay {*}$dfe -max 770 $din
+set_input_delay {*}$dfe -min 40  $din
 
 # ---- Observation return, south edge ----
 set obs [get_ports {obs_valid obs_slot* obs_data*}]
-set_input_delay {*}$dfe -max 600 $obs
+set_input_delay {*}$dfe -max 770 $obs
 set_input_delay {*}$dfe -min 0   $obs
 
 # ---- Samples out, east edge ----
 set dout [get_ports {dout_valid dout_slot* dout_data*}]
-set_output_delay {*}$dfe -max 640 $dout
+set_output_delay {*}$dfe -max 810 $dout
 set_output_delay {*}$dfe -min 0   $dout
 
 # ---- Top logic, north edge ----
@@ -83,7 +89,7 @@ set_output_delay {*}$dfe -min 0   $to_top
 
 # ---- Reset, north edge ----
 # dfe_rst_n is already synchronized at the top and is registered again here.
-set_input_delay {*}$dfe -max 400 [get_ports dfe_rst_n]
+set_input_delay {*}$dfe -max 640 [get_ports dfe_rst_n]
 set_input_delay {*}$dfe -min 0   [get_ports dfe_rst_n]
 
 # ---- Scan, north edge ----
