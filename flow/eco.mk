@@ -155,7 +155,7 @@ ECO_FLAT_DIR = $(ECO_DIR)/flat_round$(ROUND)
 .PHONY: flat-round
 flat-round:
 	test -n "$(ROUND)" && test -f $(ECO_DIR)/round$(ROUND)/final.v && test -f $(ECO_LANE_DIR)/final.spef
-	mkdir -p $(ECO_FLAT_DIR)/txeq_top $(ECO_FLAT_DIR)/txeq_lane
+	mkdir -p $(ECO_FLAT_DIR)/txeq_top $(ECO_FLAT_DIR)/txeq_lane $(CHECK_LEVEL)
 	ln -sfn $(abspath $(ECO_DIR)/round$(ROUND)/final.v) $(ECO_FLAT_DIR)/txeq_top/flat.v
 	ln -sfn $(abspath $(ECO_LANE_DIR)/final.v) $(ECO_FLAT_DIR)/txeq_lane/flat.v
 	for corner in SS FF; do \

@@ -63,16 +63,23 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.400]
 
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
+# In shift mode every port has 2.0 ns, with the din minimum of functional
+# mode. A named entry after "*" may only tighten it, so the ports are
+# named by group.
 [[timing.port]]
 name     = ["din_*"]
 modes    = ["shift"]
 input_ns = [0.040, 2.0]
+
+[[timing.port]]
+name     = ["obs_*", "cap_rd_en", "cap_rd_addr*", "coef_*", "cmd_*", "dfe_rst_n", "scan_en", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["dout_*", "cap_rd_data*", "sts_*", "scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name    = ["*"]
