@@ -24,7 +24,9 @@ on the lane's verdict. The specification's rule (one ``make signoff`` with
 ``SIGNOFF PASS`` at every level and the project's own checks passing) is
 therefore not met. The README lists what is open. Revision A's hand-off
 views are those of release 1.0's databases, which release 1.1 rebuilt byte
-for byte, and revision B's those of release 1.1 (section 8).
+for byte, and revision B's those of release 1.1 (section 8). The changes
+toward release 1.2, which close revision B in a trial build, are in
+section 8.2.
 
 
 1. Ports, pins and budgets
@@ -622,6 +624,32 @@ arrive at 651.5, 479.8 and 380.5 ps on average and no earlier than 615.0,
 452.9 and 358.7 ps (section 2.4), and at TT the falling arc reads 510.4 ps.
 Revision A's views (release 1.0's databases, made again from run 021's)
 read 370.3 ps at SS, 287.1 at TT and 238.5 at FF, near the lane pins'
-arrival and well before the top's registers. The cause is not traced. Take the insertion delay from the table of
+arrival and well before the top's registers. The cause was traced after
+the release (section 4). Take the insertion delay from the table of
 section 2.4, not from these arcs. The lane's views carry the arcs of
 section 2.2.
+
+8.2 Changes toward release 1.2
+------------------------------
+
+The changes below are committed and were built on copies of release 1.1's
+databases (run 022). They are not yet a release: release 1.2 needs its
+``make signoff`` from a clean checkout, and its views of revision B are
+made on that run's databases.
+
+- Lane budgets: revision B's lane is timed against budgets measured on the
+  routed top (section 1.3 and *TXEQ specification*, section 7.7), with a
+  ``din`` minimum of 40 ps in both modes. Revision A's are unchanged.
+- Lane ECO: one round takes hold buffers off the lane's failing ``din`` and
+  ``obs`` paths and swaps and sizes cells on its slowest ``dout`` paths,
+  224 instances (0.68%), with no flop touched, so the lane's clock and its
+  views' clock pin are as in revision A. Its pins, outline and function
+  are revision A's, and its own sign-off of the trial passed.
+- Top ECO: the round reads the lane's new views and adds 14 hold buffers
+  where the near copies' ``din`` needed them at FF, 60 instances in all.
+  Flat timing of revision B passes in both modes at SS and FF (setup
+  +4.9 ps at SS, hold +6.3 ps at FF, port registers within 24.8 and
+  27.8 ps of their mean).
+- Views: the top's ``dfe_clk`` clock tree arcs of revision B are written
+  again from every sink (section 4). The insertion of section 2.4 is that
+  of release 1.1 and is measured again in the release run.

@@ -1004,5 +1004,15 @@ hold slack through it would fall below the larger of the hold and input hold
 margins; then it swaps Vt, sizes and buffers. Untouched cells are held in
 place and only the nets of changed cells, and those merged where a buffer
 was taken out, are rerouted. The instances touched by each round are
-committed in ``eco/touched/``. The lane's first round found no failing path
-and touched nothing (run 008).
+committed in ``eco/touched/``. The lane's round found no failing path
+against revision A's budgets and touched nothing (runs 008 to 021). Against
+the budgets of section 7.7 it takes hold buffers off each failing path, the
+first one after a pin and the input buffers aside, only until the path has
+its deficit back, and only where the hold slack through the buffer at FF,
+less the steps already taken off the path, keeps the hold margin in both
+modes, each timed in a session of its own. It then swaps Vt and sizes,
+with every flop held, since a moved flop reroutes its clock leaf. The top's
+clock balance reads the lane's port-register spans as ``eco/spans.tcl``
+measures them on the lane's revision B. Where the detailed route leaves
+violations, the round goes on only if the router's own checker finds no
+more of any kind than in the start database (run 022 section 4).

@@ -761,6 +761,28 @@ are listed below the table.
      - 0 router
      - 232 touched (0.50%)
      - 94,716 core
+   * - 022
+     - lane, revision B
+     - commits da15841 and a604b36, copies of run 021's databases
+     - budgets from the routed top; ECO round takes 105 hold buffers off, 17 resized, 102 Vt swaps; trial sign-off PASS (29 passed)
+     - +16.8 (SS, sign-off, 986.43 ps)
+     - 0.0
+     - +6.5 (FF)
+     - --
+     - 283 router, checker as revision A; DRC pass
+     - 224 touched (0.68%)
+     - 11,022 core
+   * - 022
+     - top, revision B
+     - commits da15841 and a604b36, copies of run 021's databases
+     - one ECO round on the lane's new views (clock balance, 20 series buffers, 14 hold buffers, Vt); flat timing passes, func SS +4.9 ps
+     - +18.7 (SS, round's own, 986.43 ps)
+     - 0.0
+     - +5.7 (FF)
+     - --
+     - 0 router
+     - 60 touched (0.13%)
+     - 94,716 core
 
 The records:
 
@@ -785,6 +807,7 @@ The records:
 - ``019-release-signoff.rst``: ``make signoff`` of release 1.0 from a clean checkout, compared with the README.
 - ``020-revb-flat-balance.rst``: revision B's rounds judged by flat timing, the clock balance of the lanes and the top, and the bound on the din bus into ``u_lane3``.
 - ``021-release-signoff.rst``: ``make signoff`` of release 1.1 from a clean checkout, revision B's clock insertion and its hand-off.
+- ``022-revb-lane-budgets.rst``: the lane's revision B budgets from the routed top, the lane's ECO round, the top's round on its views, flat timing passing, the crossings' wires and the views' clock arcs.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -27,6 +27,49 @@ is ceded.
 
 ## Status
 
+**Release 1.2 is in progress and not yet made.** Its changes are
+committed, and run 022 (`runs/022-revb-lane-budgets.rst`) built revision
+B from them on copies of release 1.1's databases in scratch clones, at 8
+threads. No `make signoff` from a clean checkout has run on them yet, so
+the release figures below are still release 1.1's. What run 022 changed
+and found:
+
+- The lane's revision B budgets are measured on the routed top in flat
+  timing (`make LEVEL=txeq_top REVISION=B shares`, specification section
+  7.7): `din` 770 ps with a minimum of 40 ps in both modes, `obs` 770,
+  `dout` 810 and `dfe_rst_n` 640 ps, against revision A's planning
+  estimates of 600, 600, 640 and 400 ps. Revision A's budgets, SDCs and
+  databases are unchanged (`make revision-a`: 7 files as released).
+- The lane's ECO round takes hold buffers off its failing paths, guarded
+  by the hold slack of both modes at FF, and swaps and sizes the rest,
+  with the flops untouched: 224 instances (0.68%: 105 hold buffers
+  removed, 17 resized, 102 Vt swaps), SLVT 0.35%, own setup +16.8 ps at
+  SS. Its trial sign-off ended `SIGNOFF PASS txeq_lane_revb: 29 passed`,
+  with frozen and touched_pct judged on a changed database, so the two
+  `tool:` rows are gone.
+- The top's round on the lane's new views (60 instances, 0.13%; 14 hold
+  buffers for the near copies' `din` at FF) gives flat timing of revision
+  B passing in func and shift at SS and FF: func SS setup +4.9 ps (release
+  1.1: -36.1), hold +6.3 ps at FF, port registers 24.8 / 27.8 ps from their
+  mean. The top's own setup at SS is +18.7 ps (release 1.1: -28.8).
+  Its trial sign-off passed 29 checks, slack and levels among them, and
+  failed one: `macros` on `lef/txeq_lane`, since the top's database keeps
+  the lane's master from revision A's LEF, which lacks the SLVT implant
+  obstructions of revision B's (run 022 section 7, pending row).
+- The hand-off of revision B writes the top's `dfe_clk` clock tree arcs
+  again from every sink (`flow/handoff_arcs.tcl`, `make handoff-arcs`):
+  `write_timing_model` wrote a lane pin's arrival where a lane holds the
+  latest or earliest sink. On run 021's databases the top's rising max
+  arc is 638.0 / 478.0 / 397.2 ps at SS / TT / FF (was 638.0 / 265.3 /
+  222.2). Revision A's views keep the fault and are not to be used for
+  the arcs.
+- `make LEVEL=txeq_top crossings` reads the lane crossings' layers and the
+  margin's tracks; no routing change was needed.
+
+Release 1.2 still needs its `make signoff` from a clean checkout, the
+hand-off of revision B on that run's databases and this README's figures
+from it.
+
 **Release 1.1 is commit 130c890.** `make signoff THREADS=8` ran on it from
 a clean checkout with no other run on the machine (run 021,
 `runs/021-release-signoff.rst`) and took 4 h 21 min. The commits after it
@@ -77,8 +120,9 @@ levels, the top's targets, feed points, the IR sum, the touched share and
 SLVT of both levels' revision B), except flat timing at both revisions and
 the lane's utilization, below.
 
-Open in release 1.1, each in `signoff/pending` with its figure, cause and
-attempts:
+Open in release 1.1, with its figure, cause and attempts (run 022's trial
+removed from `signoff/pending` the rows of the two revision B items below,
+and added the top's `macros` row):
 
 - **Revision B of the top misses setup at SS**: -28.8 ps in its sign-off
   (`din_data[86]` to `u_lane3/din_data[2]`, 16 of 10,338 endpoints) and
@@ -103,13 +147,11 @@ attempts:
 - The lane's utilization is 54.31% against the specification's 52 +- 2
   (three attempts in run 013).
 
-Found and not fixed: the `dfe_clk` clock tree arcs of the top's Liberty
-views read near the lane pins' arrival, not the registers' (revision B
-`max_clock_tree_path` 638.0 ps at SS, 265.3 at TT, 222.2 at FF, against the
-registers' mean of 651.5, 479.8 and 380.5 ps; revision A's views likewise),
-so the integration notes give the block's insertion from the registers
-(section 2.4) and say not to take it from the arcs. The cause is not traced
-(run 021 section 6).
+Found in release 1.1 and fixed after it for revision B (run 022 section
+9): the `dfe_clk` clock tree arcs of the top's Liberty views read a lane
+pin's arrival (revision B `max_clock_tree_path` 638.0 ps at SS, 265.3 at
+TT, 222.2 at FF in release 1.1's views). Revision A's views keep the fault,
+and the integration notes say not to take the insertion from them.
 
 Release history:
 
