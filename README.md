@@ -253,7 +253,9 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 12 min 15 s at `THREADS=8` beside a hand-off run at commit ef9d420
+took 24 min 26 s at `THREADS=4` beside run 022's trial sign-offs at commit
+a604b36 (6 passed, 0 failed), 22 min 39 s at `THREADS=4` beside the lane's
+round at commit da15841 (6 passed, 0 failed), 12 min 15 s at `THREADS=8` beside a hand-off run at commit ef9d420
 (release 1.1's record, 6 passed, 0 failed), 14 min 38 s at `THREADS=8` with nothing beside it at commit 8648e56
 (6 passed, 0 failed), 16 min 8 s at release 1.0
 (commit 9767bb6, 6 passed, 0 failed), 16 min 9 s at commit b21bd0f, 17 min 13 s at `THREADS=8` beside four flat timing
