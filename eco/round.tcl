@@ -220,6 +220,26 @@ read_db $start_odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# ---- Lane master ----
+# The start database holds revision A's lane master, whose obstructions
+# lack the implant layers of the lane's SLVT cells. The lanes are moved to
+# a master read from revision B's LEF, under a library name of its own,
+# since a library of the old name exists.
+if {$level eq "txeq_top"} {
+  set old_master [$db findMaster txeq_lane]
+  file mkdir $round_dir/lef
+  file copy -force $lane_views/txeq_lane.lef $round_dir/lef/txeq_lane_revb.lef
+  read_lef -library $round_dir/lef/txeq_lane_revb.lef
+  set new_master [[$db findLib txeq_lane_revb] findMaster txeq_lane]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $old_master && ![$inst swapMaster $new_master]} {
+      error "lane master: [$inst getName] cannot take revision B's master"
+    }
+  }
+  odb::dbMaster_destroy $old_master
+  puts "lane master: read from $lane_views/txeq_lane.lef"
+}
+
 set instances 0
 set snapshot [dict create]
 foreach inst [$block getInsts] {

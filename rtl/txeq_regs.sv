@@ -212,10 +212,21 @@ module txeq_regs
   logic command_write;
   logic command_known;
   logic command_refused;
+  logic command_held;
+
+  // A chain that waits for its lane's swap takes no command that could
+  // write its taps, and a sweep waits for every chain.
+  always_comb begin
+    case (wdata_q[10:8])
+      OP_UPDATE, OP_ROLLBACK, OP_LOAD: command_held = chain_busy[wdata_q[3:0]];
+      OP_SWEEP:                        command_held = |chain_busy;
+      default:                         command_held = 1'b0;
+    endcase
+  end
 
   assign command_write   = access_write & is_command;
   assign command_known   = (wdata_q[10:8] != 3'd0) & (wdata_q[10:8] != 3'd7);
-  assign command_refused = command_write & command_known & eng_busy;
+  assign command_refused = command_write & command_known & (eng_busy | command_held);
 
   always_ff @(posedge dfe_clk) begin
     if (!rst_q) begin
@@ -223,7 +234,7 @@ module txeq_regs
       eng_cmd_op    <= 3'd0;
       eng_cmd_chain <= 4'd0;
     end else begin
-      eng_cmd_valid <= command_write & command_known & ~eng_busy;
+      eng_cmd_valid <= command_write & command_known & ~eng_busy & ~command_held;
       if (command_write) begin
         eng_cmd_op    <= wdata_q[10:8];
         eng_cmd_chain <= wdata_q[3:0];

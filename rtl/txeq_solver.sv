@@ -40,6 +40,7 @@ module txeq_solver
   input  logic [3:0]                   capture_chain,
   input  logic                         timeout,
   input  logic [3:0]                   timeout_chain,
+  input  logic                         covacc_done,
   output logic                         rd_en,
   output logic                         rd_bank,
   output logic [4:0]                   rd_addr,
@@ -153,7 +154,6 @@ module txeq_solver
     S_WRITE,
     S_LANE,
     S_SWAP,
-    S_WAIT,
     S_FETCH,
     S_FINISH
   } state_t;
@@ -172,7 +172,6 @@ module txeq_solver
   logic [2:0]  step;
   logic        overflow_flag;
   logic        range_flag;
-  logic        swapped;
 
   assign gate_enable = (state != S_IDLE) | ~rst_q;
   assign lane_q      = chain_q[3:2];
@@ -782,7 +781,7 @@ module txeq_solver
   logic   host_write;
 
   assign host_set    = store_addr[2];
-  assign host_refuse = eng_busy | solver_busy | (state != S_IDLE) | (|busy_q)
+  assign host_refuse = eng_busy | solver_busy | (state != S_IDLE) | busy_q[store_addr[6:3]]
                      | (active_q[store_addr[6:3]] == host_set);
   assign host_grant  = host == H_IDLE && store_req && !solver_ce;
   assign host_write  = host_grant && store_we && !host_refuse;
@@ -837,16 +836,13 @@ module txeq_solver
   // near the lane.
   logic [SLOTS*LANES-1:0]  sts_bank_q;
   logic [SLOTS*LANES-1:0]  sts_pending_q;
-  logic                    bank_before;
   logic [LANES-1:0]        coef_we_q;
   logic [4:0]              coef_addr_q [LANES];
   logic [TAP_BITS-1:0]     coef_data_q [LANES];
   logic [SLOTS*LANES-1:0]  coef_swap_q;
-  logic                    swap_taken;
 
   assign coef_we    = coef_we_q;
   assign coef_swap  = coef_swap_q;
-  assign swap_taken = sts_bank_q[chain_q] != bank_before && !sts_pending_q[chain_q];
 
   for (genvar l = 0; l < LANES; l++) begin : g_coef_port
     assign coef_addr[5*l +: 5]               = coef_addr_q[l];
@@ -857,6 +853,41 @@ module txeq_solver
     sts_bank_q <= sts_bank;
     sts_pending_q <= sts_swap_pending;
   end
+
+  // ---- Swap wait ----
+
+  // A request whose taps are in its lane ends at the lane's swap, which
+  // needs the lane's next boundary sample. Each chain waits in a record of
+  // its own, so that the sequencer goes on with the other chains and a lane
+  // without traffic holds only its own requests.
+  logic [CHAINS-1:0]  wait_q;
+  logic [CHAINS-1:0]  wait_bank_q;
+  logic [CHAINS-1:0]  wait_update_q;
+  logic [CHAINS-1:0]  wait_load_q;
+  logic [CHAINS-1:0]  swap_taken;
+  logic [3:0]         swap_chain;
+  logic               swap_done;
+  logic               set_valid;
+  logic               sequencer_done;
+
+  assign swap_taken = wait_q & (sts_bank_q ^ wait_bank_q) & ~sts_pending_q;
+
+  always_comb begin
+    swap_chain = '0;
+    for (int chain = CHAINS - 1; chain >= 0; chain--) begin
+      if (swap_taken[chain]) begin
+        swap_chain = 4'(chain);
+      end
+    end
+  end
+
+  // The sequencer's and the accumulator's results go first. A taken swap
+  // stays taken, so its end only moves to a later cycle.
+  assign set_valid      = active_q[eng_cmd_chain] ? valid0_q[eng_cmd_chain] : valid1_q[eng_cmd_chain];
+  assign sequencer_done = state == S_FINISH
+                        || (state == S_IDLE && !job_valid && eng_cmd_valid && !set_valid
+                            && (eng_cmd_op == OP_ROLLBACK || eng_cmd_op == OP_LOAD));
+  assign swap_done      = |swap_taken && !sequencer_done && !covacc_done;
 
   // ---- Sequencer ----
 
@@ -919,8 +950,10 @@ module txeq_solver
       range_flag <= 1'b0;
       divide_start <= 1'b0;
       count_q <= '0;
-      bank_before <= 1'b0;
-      swapped <= 1'b0;
+      wait_q <= '0;
+      wait_bank_q <= '0;
+      wait_update_q <= '0;
+      wait_load_q <= '0;
       active_q <= '0;
       valid0_q <= '0;
       valid1_q <= '0;
@@ -968,9 +1001,33 @@ module txeq_solver
         end
       end
 
+      // End of a swap wait
+      if (swap_done) begin
+        wait_q[swap_chain] <= 1'b0;
+        active_q[swap_chain] <= ~active_q[swap_chain];
+        if (wait_update_q[swap_chain] && active_q[swap_chain]) begin
+          valid0_q[swap_chain] <= 1'b1;
+        end
+        if (wait_update_q[swap_chain] && !active_q[swap_chain]) begin
+          valid1_q[swap_chain] <= 1'b1;
+        end
+        busy_q[swap_chain] <= 1'b0;
+        eng_done <= 1'b1;
+        eng_done_chain <= swap_chain;
+        eng_done_result <= wait_update_q[swap_chain] ? RESULT_UPDATED
+                         : wait_load_q[swap_chain]   ? RESULT_LOADED
+                         :                             RESULT_ROLLED_BACK;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (4'(chain) == swap_chain) begin
+            result_regs[RESULT_BITS*chain +: RESULT_BITS] <= wait_update_q[chain] ? RESULT_UPDATED
+                                                           : wait_load_q[chain]   ? RESULT_LOADED
+                                                           :                        RESULT_ROLLED_BACK;
+          end
+        end
+      end
+
       case (state)
         S_IDLE: begin
-          swapped <= 1'b0;
           if (job_valid) begin
             solver_busy <= 1'b1;
             chain_q <= job_chain;
@@ -986,7 +1043,7 @@ module txeq_solver
             chain_q <= eng_cmd_chain;
             is_update <= 1'b0;
             result_q <= (eng_cmd_op == OP_ROLLBACK) ? RESULT_ROLLED_BACK : RESULT_LOADED;
-            if ((active_q[eng_cmd_chain] ? valid0_q[eng_cmd_chain] : valid1_q[eng_cmd_chain])) begin
+            if (set_valid) begin
               busy_q[eng_cmd_chain] <= 1'b1;
               solver_busy <= 1'b1;
               step <= '0;
@@ -1194,27 +1251,15 @@ module txeq_solver
 
         S_SWAP: begin
           coef_swap_q[chain_q] <= 1'b1;
-          bank_before <= sts_bank_q[chain_q];
-          state <= S_WAIT;
+          wait_q[chain_q] <= 1'b1;
+          wait_bank_q[chain_q] <= sts_bank_q[chain_q];
+          wait_update_q[chain_q] <= is_update;
+          wait_load_q[chain_q] <= result_q == RESULT_LOADED;
+          solver_busy <= 1'b0;
+          state <= S_IDLE;
         end
 
-        S_WAIT: begin
-          if (swap_taken) begin
-            swapped <= 1'b1;
-            state <= S_FINISH;
-          end
-        end
-
-        default: begin
-          if (swapped) begin
-            active_q[chain_q] <= inactive_set;
-          end
-          if (swapped && is_update && inactive_set) begin
-            valid1_q[chain_q] <= 1'b1;
-          end
-          if (swapped && is_update && !inactive_set) begin
-            valid0_q[chain_q] <= 1'b1;
-          end
+        S_FINISH: begin
           busy_q[chain_q] <= 1'b0;
           for (int chain = 0; chain < CHAINS; chain++) begin
             if (4'(chain) == chain_q) begin
@@ -1225,6 +1270,10 @@ module txeq_solver
           eng_done_chain <= chain_q;
           eng_done_result <= result_q;
           solver_busy <= 1'b0;
+          state <= S_IDLE;
+        end
+
+        default: begin
           state <= S_IDLE;
         end
       endcase

@@ -358,6 +358,7 @@ module txeq_top (
     .capture_chain     (capture_chain),
     .timeout           (timeout),
     .timeout_chain     (timeout_chain),
+    .covacc_done       (covacc_done),
     .rd_en             (rd_en),
     .rd_bank           (rd_bank),
     .rd_addr           (rd_addr),
