@@ -63,7 +63,6 @@
       "+test=revb",
       "+test=slot",
       "+test=phase",
-      "+test=chains",
       "+test=tone",
       "+test=rollback",
       "+test=resets",

@@ -437,11 +437,8 @@ def run_phase(loops, patterns):
     before = system.error(6)
     system.update(6)
     system.record_error(6, before)
-    return system
 
-
-def run_chains(loops, patterns):
-    system = System("a", loops, patterns)
+    # Two chains of one lane in turn, with different signals and loops
     system.update(9)
     system.update(10)
     return system
@@ -583,7 +580,6 @@ RUNS = {
     "revb":      run_revb,
     "slot":      run_slot,
     "phase":     run_phase,
-    "chains":    run_chains,
     "tone":      run_tone,
     "rollback":  run_rollback,
     "resets":    run_resets,

@@ -1501,6 +1501,10 @@ module txeq_tb;
       fail($sformatf("error energy %0d and %0d, model gives %0d and %0d", energy_before, energy_after,
                      {run_words[base + 3], run_words[base + 2]}, {run_words[base + 5], run_words[base + 4]}));
     if (energy_after * 100 > energy_before) fail("update did not reduce the loop error by 20 dB");
+
+    // Two chains of one lane in turn, with different signals and loops
+    update_chain(9);
+    update_chain(10);
     finish_run(32'h0);
   endtask
 
@@ -1541,14 +1545,6 @@ module txeq_tb;
     update_chain(chain);
     for (int round = 0; round < 2; round++)
       for (int c = 0; c < CHAINS; c++) host_load(c, round == 1);
-    finish_run(32'h0);
-  endtask
-
-  task automatic run_chains();
-    start_run(TRAFFIC_FULL);
-    write_delays(-1);
-    update_chain(9);
-    update_chain(10);
     finish_run(32'h0);
   endtask
 
@@ -2160,7 +2156,6 @@ module txeq_tb;
       "revb":      run_revb();
       "slot":      run_slot();
       "phase":     run_phase();
-      "chains":    run_chains();
       "tone":      run_tone();
       "rollback":  run_rollback();
       "resets":    run_resets();
