@@ -69,7 +69,8 @@
       "+test=quiet",
       "+test=registers",
       "+test=correlate",
-      "+test=banks"
+      "+test=banks",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,7 @@ RECORD_CORRELATE = 2
 RECORD_ERROR     = 3
 RECORD_LOOP      = 4
 RECORD_PATTERN   = 5
+RECORD_TRAFFIC   = 6
 
 CORRELATE_LAGS = ([0, 17, 2, 19, 8, 25, 10, 27, 16, 1, 18, 3, 24, 9, 26, 11],
                   [4, 21, 6, 23, 12, 29, 14, 31, 20, 5, 22, 7, 28, 13, 30, 15])
@@ -53,6 +54,13 @@ REVB_MISSING   = 2
 RANGE_CHAIN    = 8
 OPEN_CHAINS    = (10, 12)
 OPEN_NOISE     = 3000
+COMMAND_CHAIN  = 0
+COMMAND_STEPS  = 20
+COMMAND_OTHER  = 12
+SLOW_LANE      = 0
+SLOW_PERIODS   = (3,)
+STOP_UPDATES   = (5, 9, 13, 6, 10, 14, 7, 11, 15, 4)
+STOP_WAITING   = 5
 
 PATTERN_ZERO   = 0
 PATTERN_FULL   = CHAINS + 1
@@ -162,9 +170,14 @@ def make_loops(seed):
 
 # ---- Lane streams ----
 
-def cycle_of(traffic, sample):
-    """Cycle of a lane's valid sample, counted from the first one after reset."""
-    return sample + sample // GROUP if traffic == "b" else sample
+def cycle_of(traffic, sample, period=1):
+    """Cycle of a lane's valid sample, counted from the first one after reset.
+
+    A lane with a period above 1 carries one valid sample in that many cycles.
+    """
+    if traffic == "b":
+        return sample + sample // GROUP
+    return sample * period
 
 
 class System:
@@ -189,6 +202,7 @@ class System:
         self.correlation = [(0, 0)] * CHAINS
         self.result = [0] * CHAINS
         self.records = []
+        self.period = [1] * (CHAINS // SLOTS)
         self.delay = [self.correlate_model(chain)[0] for chain in range(CHAINS)]
         self.setting = list(self.delay)
 
@@ -241,12 +255,13 @@ class System:
         """
         length = samples // SLOTS + 1
         dout_seq, obs_seq = self.sequences(chain, length, previous)
-        cycles = cycle_of(self.traffic, samples) + LATENCY + self.obs_offset + 1
+        period = self.period[chain // SLOTS]
+        cycles = cycle_of(self.traffic, samples, period) + LATENCY + self.obs_offset + 1
         din = [(False, False, 0)] * cycles
         index = [0] * cycles
         for sample in range(samples):
-            din[cycle_of(self.traffic, sample)] = (False, True, sample % SLOTS)
-            index[cycle_of(self.traffic, sample)] = sample // SLOTS
+            din[cycle_of(self.traffic, sample, period)] = (False, True, sample % SLOTS)
+            index[cycle_of(self.traffic, sample, period)] = sample // SLOTS
         flags = lane.din_frames(din)
         dout = [(False, 0, (0, 0), False)] * cycles
         obs = [(False, 0, (0, 0))] * cycles
@@ -269,7 +284,7 @@ class System:
         """x and o of a capture that starts on the boundary of frame 1."""
         samples = 2 * FRAME_SAMPLES + SLOTS * (x_length + o_length)
         dout, obs = self.streams(chain, samples, probe, previous)
-        first = cycle_of(self.traffic, FRAME_SAMPLES) + LATENCY - 64
+        first = cycle_of(self.traffic, FRAME_SAMPLES, self.period[chain // SLOTS]) + LATENCY - 64
         return lane.select_windows(dout, obs, chain % SLOTS, first, x_length, o_length)
 
     def correlate_model(self, chain, previous=None):
@@ -333,12 +348,24 @@ class System:
         self.switch(chain, pattern=pattern)
         self.records.append([RECORD_PATTERN << 8 | chain, 0, 0, 0, 0, 0, 0, 0])
 
+    def use_pattern(self, chain, pattern):
+        """The bench changes the pattern, named in the record, and waits
+        until it is in use. The alternate pattern of the header is kept."""
+        self.pattern[chain] = pattern
+        self.records.append([RECORD_PATTERN << 8 | chain, pattern, 0, 0, 0, 0, 0, 0])
+
     def hold_delay(self, chain, avoid):
         """The bench writes DELAY with a value unlike the current setting, the
         chain's own lag and the lags in avoid, so that a lag written by a
         timed-out correlation shows."""
         avoid = set(avoid) | {self.delay[chain], self.correlate_model(chain)[0]}
         self.delay[chain] = next(value for value in range(31, -1, -1) if value not in avoid)
+
+    def slow_lane(self, lane_index, period):
+        """The bench drives one valid sample in period cycles on the lane
+        from here on, well before the lane's next capture."""
+        self.period[lane_index] = period
+        self.records.append([RECORD_TRAFFIC << 8 | lane_index, period, 0, 0, 0, 0, 0, 0])
 
     def lose_return(self, chain, lost=True):
         """The chain's observation return stops (or comes back)."""
@@ -410,10 +437,21 @@ def split_words(words):
 
 # ---- Runs ----
 
+def command_steps(system):
+    """Updates of one chain whose COMMAND write ends at steps across its
+    lane's frame boundary. The chain's pattern alternates, so that each set
+    differs from the one it replaces and its swap shows on dout."""
+    own = system.pattern[COMMAND_CHAIN]
+    for step in range(COMMAND_STEPS):
+        system.use_pattern(COMMAND_CHAIN, COMMAND_OTHER if step % 2 == 0 else own)
+        system.update(COMMAND_CHAIN)
+
+
 def run_workload(loops, patterns):
     system = System("a", loops, patterns)
-    system.correlate(0)
+    system.correlate(COMMAND_CHAIN)
     system.sweep()
+    command_steps(system)
     return system
 
 
@@ -423,6 +461,9 @@ def run_revb(loops, patterns):
     system = System("b", loops, patterns, pattern_of)
     system.lose_return(REVB_MISSING)
     system.sweep()
+    system.lose_return(REVB_MISSING, lost=False)
+    system.correlate(COMMAND_CHAIN)
+    command_steps(system)
     return system
 
 
@@ -569,6 +610,37 @@ def run_quiet(loops, patterns):
     return system
 
 
+def run_lanes_pause(loops, patterns):
+    # Lane 1 starts late and lane 0 pauses inside the sweep. Neither gap
+    # falls in a window, so every chain sees its steady streams.
+    system = System("a", loops, patterns)
+    system.sweep()
+    return system
+
+
+def run_lanes_slow(loops, patterns):
+    system = System("a", loops, patterns)
+    for period in SLOW_PERIODS:
+        system.slow_lane(SLOW_LANE, period)
+        system.sweep()
+    return system
+
+
+def run_lanes_stop(loops, patterns):
+    # The load of the stopped chain is a host set, which no record holds.
+    # Chain STOP_WAITING is updated again and waits for its swap on a
+    # stopped lane while another lane updates. A second update of a chain
+    # runs on another pattern, or its set equals the first and its swap
+    # does not show on dout.
+    system = System("a", loops, patterns)
+    for chain in STOP_UPDATES:
+        system.update(chain)
+    for chain in (STOP_WAITING, 9, 15):
+        system.use_pattern(chain, (chain + 8) % CHAINS + 1)
+        system.update(chain)
+    return system
+
+
 def run_registers(loops, patterns):
     system = System("a", loops, patterns)
     system.update(7)
@@ -576,17 +648,20 @@ def run_registers(loops, patterns):
 
 
 RUNS = {
-    "workload":  run_workload,
-    "revb":      run_revb,
-    "slot":      run_slot,
-    "phase":     run_phase,
-    "tone":      run_tone,
-    "rollback":  run_rollback,
-    "resets":    run_resets,
-    "quiet":     run_quiet,
-    "registers": run_registers,
-    "correlate": run_correlate,
-    "banks":     run_banks,
+    "workload":    run_workload,
+    "revb":        run_revb,
+    "slot":        run_slot,
+    "phase":       run_phase,
+    "tone":        run_tone,
+    "rollback":    run_rollback,
+    "resets":      run_resets,
+    "quiet":       run_quiet,
+    "registers":   run_registers,
+    "correlate":   run_correlate,
+    "banks":       run_banks,
+    "lanes_pause": run_lanes_pause,
+    "lanes_slow":  run_lanes_slow,
+    "lanes_stop":  run_lanes_stop,
 }
 
 

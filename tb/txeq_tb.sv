@@ -24,6 +24,12 @@ module txeq_tb;
   localparam real         WATCHDOG_NS      = 400000.0;
   localparam int          ENGINE_TIMEOUT   = 16384;
   localparam int          ENGINE_SLACK     = 32;
+  localparam int          SEQ_RING         = 16384;
+  localparam int          OBS_RING         = 2048;
+  localparam int          COMMAND_LATENCY  = 4;
+  localparam int          CAPTURE_MIN      = 150;
+  localparam int          CAPTURE_MAX      = 170;
+  localparam int          COMMAND_STEPS    = 20;
 
   localparam logic [31:0] MAGIC            = 32'h5458_4551;
   localparam int          PATTERN_BASE     = 2;
@@ -39,6 +45,7 @@ module txeq_tb;
   localparam int          RECORD_ERROR     = 3;
   localparam int          RECORD_LOOP      = 4;
   localparam int          RECORD_PATTERN   = 5;
+  localparam int          RECORD_TRAFFIC   = 6;
 
   localparam int          CODE_TIMED_OUT   = 8;
 
@@ -162,8 +169,9 @@ module txeq_tb;
 
   // ---- Reporting ------------------------------------------------------------
 
-  string test   = "workload";
-  int    errors = 0;
+  string test      = "workload";
+  string case_name = "workload";
+  int    errors    = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -174,8 +182,11 @@ module txeq_tb;
     end
   endtask
 
+  real watchdog_ns = WATCHDOG_NS;
+
   initial begin
     #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("ERROR %0.3f ns: watchdog, run did not finish", $realtime);
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -212,12 +223,13 @@ module txeq_tb;
     foreach (pattern_words[i]) pattern_words[i] = '0;
     foreach (run_words[i]) run_words[i] = '0;
     $readmemh("tests/cases/patterns.hex", pattern_words);
-    $readmemh({"tests/cases/", test, ".hex"}, run_words);
+    $readmemh({"tests/cases/", case_name, ".hex"}, run_words);
     if (pattern_words[0] !== MAGIC) fail("tests/cases/patterns.hex missing or not written by model/system.py");
-    if (run_words[0] !== MAGIC) fail($sformatf("tests/cases/%s.hex missing or not written by model/system.py", test));
+    if (run_words[0] !== MAGIC) fail($sformatf("tests/cases/%s.hex missing or not written by model/system.py", case_name));
     if (run_words[1] != 32'(traffic_expected == TRAFFIC_REVB)) fail("traffic of the scenario data differs from the run");
     obs_offset   = int'(run_words[2]);
     record_count = int'(run_words[3]);
+    record_next  = 0;
     if (obs_offset < 2 || obs_offset >= OBS_STAGES) fail("observation offset out of range");
     for (int c = 0; c < CHAINS; c++) begin
       base = HEADER_WORDS + c * CHAIN_WORDS;
@@ -315,6 +327,26 @@ module txeq_tb;
   logic [31:0] idle_random    = 32'h1234_5678;
   logic [31:0] junk_random    = 32'h2468_ACE1;
 
+  // Lanes that leave the run's traffic: one valid sample in lane_period
+  // cycles, none for lane_delay cycles after reset, none while stopped
+  int          lane_period    [LANES];
+  int          lane_delay     [LANES];
+  bit          lane_stopped   [LANES];
+  longint      lane_gap_edge  [LANES];
+
+  task automatic clear_lanes();
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l]   = 0;
+      lane_delay[l]    = 0;
+      lane_stopped[l]  = 1'b0;
+      lane_gap_edge[l] = -1;
+    end
+  endtask
+
+  function automatic int lane_frame(int l);
+    return (lane_period[l] > 1) ? FRAME_SAMPLES * lane_period[l] : frame_cycles;
+  endfunction
+
   function automatic logic [31:0] xorshift(logic [31:0] x);
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
@@ -323,6 +355,7 @@ module txeq_tb;
   endfunction
 
   initial begin
+    clear_lanes();
     foreach (stream_cycle[l]) begin
       stream_cycle[l] = 0;
       stream_count[l] = 0;
@@ -367,6 +400,12 @@ module txeq_tb;
       end
       default: valid = 1'b1;
     endcase
+    if (lane_stopped[l] || stream_cycle[l] < lane_delay[l]) begin
+      valid            = 1'b0;
+      lane_gap_edge[l] = dfe_edge;
+    end else if (lane_period[l] > 1) begin
+      valid = ((stream_cycle[l] - lane_delay[l]) % lane_period[l]) == 0;
+    end
     stream_cycle[l]++;
     if (!valid) begin
       din_valid[l]           = 1'b0;
@@ -409,6 +448,7 @@ module txeq_tb;
   longint      pending_seq    [LANES][QUEUE];
   int          pending_slot   [LANES][QUEUE];
   int          pending_frame  [LANES][QUEUE];
+  int          pending_pos    [LANES][QUEUE];
   int          pending_head   [LANES];
   int          pending_size   [LANES];
 
@@ -423,6 +463,16 @@ module txeq_tb;
   longint      swap_edge      [CHAINS];
   int          out_frame      [CHAINS];
   longint      first_edge     [CHAINS][FRAME_SLOTS];
+
+  // Frame boundaries on din and dout, valid samples taken before each
+  // cycle, and the observation samples of every chain
+  longint      din_boundary   [LANES][FRAME_SLOTS];
+  longint      out_boundary   [LANES][FRAME_SLOTS];
+  int          out_last_frame [LANES];
+  longint      seq_before     [LANES][SEQ_RING];
+  longint      obs_count      [CHAINS];
+  longint      obs_edge       [CHAINS][OBS_RING];
+  longint      first_obs      [CHAINS][FRAME_SLOTS];
 
   // Figures
   int          latency_min    = 1 << 30;
@@ -460,12 +510,17 @@ module txeq_tb;
 
   task automatic restart_lanes();
     for (int l = 0; l < LANES; l++) begin
-      lane_count[l]   = 0;
-      lane_seq[l]     = 0;
-      in_frame[l]     = -1;
-      in_pos[l]       = 0;
-      pending_head[l] = 0;
-      pending_size[l] = 0;
+      lane_count[l]     = 0;
+      lane_seq[l]       = 0;
+      in_frame[l]       = -1;
+      in_pos[l]         = 0;
+      pending_head[l]   = 0;
+      pending_size[l]   = 0;
+      out_last_frame[l] = -1;
+      for (int f = 0; f < FRAME_SLOTS; f++) begin
+        din_boundary[l][f] = -1;
+        out_boundary[l][f] = -1;
+      end
       for (int i = 0; i < OBS_STAGES; i++) begin
         obs_pipe_valid[l][i] = 1'b0;
         obs_pipe_slot[l][i]  = '0;
@@ -474,6 +529,7 @@ module txeq_tb;
     end
     for (int c = 0; c < CHAINS; c++) begin
       clear_taps(c);
+      obs_count[c]    = 0;
       loop_index[c]   = 0;
       error_sum[c]    = 0;
       error_frames[c] = 0;
@@ -525,6 +581,7 @@ module txeq_tb;
     if (out_frame[c] != frame) begin
       out_frame[c] = frame;
       first_edge[c][frame % FRAME_SLOTS] = dfe_edge;
+      first_obs[c][frame % FRAME_SLOTS]  = obs_count[c];
     end
     expected = fir_reference(l, seq, c, 1'b0);
     if (armed[c] && decided_frame[c] != frame) begin
@@ -616,6 +673,10 @@ module txeq_tb;
             fail($sformatf("lane %0d: latency %0d cycles, not %0d", l, latency, LATENCY));
           if (slot !== 2'(pending_slot[l][head]))
             fail($sformatf("lane %0d: dout_slot %0d, expected %0d", l, slot, pending_slot[l][head]));
+          if (pending_pos[l][head] == 0) begin
+            out_boundary[l][pending_frame[l][head] % FRAME_SLOTS] = dfe_edge;
+            out_last_frame[l] = pending_frame[l][head];
+          end
           expected_output(l, pending_slot[l][head], pending_seq[l][head], pending_frame[l][head], data, expected);
           if (data !== expected)
             fail($sformatf("lane %0d chain %0d frame %0d: dout %07h, expected %07h%s",
@@ -652,12 +713,16 @@ module txeq_tb;
   // The sample on din now is taken at the next rising edge, if the lane is out of reset.
   task automatic take_input(input int l);
     int head;
+    seq_before[l][dfe_edge % SEQ_RING] = lane_seq[l];
     if (!(dfe_rst_n && rise_edges >= 3 && din_valid[l] === 1'b1)) return;
     if (din_slot[2 * l +: 2] != 2'(lane_count[l] % SLOTS)) begin
       lane_count[l] = (lane_count[l] & ~3) | int'(din_slot[2 * l +: 2]);
       slot_events[l]++;
     end
-    if (lane_count[l] == 0) in_frame[l]++;
+    if (lane_count[l] == 0) begin
+      in_frame[l]++;
+      din_boundary[l][in_frame[l] % FRAME_SLOTS] = dfe_edge;
+    end
     in_pos[l] = lane_count[l];
     ring[l][lane_seq[l] % RING] = din_data[28 * l +: 28];
     if (pending_size[l] == QUEUE) fail("bench queue overflow");
@@ -667,6 +732,7 @@ module txeq_tb;
       pending_seq[l][head]   = lane_seq[l];
       pending_slot[l][head]  = int'(din_slot[2 * l +: 2]);
       pending_frame[l][head] = in_frame[l];
+      pending_pos[l][head]   = in_pos[l];
       pending_size[l]++;
     end
     lane_seq[l]++;
@@ -692,6 +758,11 @@ module txeq_tb;
       obs_valid[l]           = obs_pipe_valid[l][obs_offset];
       obs_slot[2 * l +: 2]   = obs_pipe_slot[l][obs_offset];
       obs_data[28 * l +: 28] = obs_pipe_data[l][obs_offset];
+      if (obs_pipe_valid[l][obs_offset]) begin
+        int c = SLOTS * l + int'(obs_pipe_slot[l][obs_offset]);
+        obs_edge[c][obs_count[c] % OBS_RING] = dfe_edge;
+        obs_count[c]++;
+      end
     end
   endtask
 
@@ -790,6 +861,15 @@ module txeq_tb;
   // ---- AHB-Lite master ------------------------------------------------------
 
   realtime     ahb_end_time   = 0;
+  longint      ahb_end_edge   = 0;
+
+  // dfe_clk cycle that holds a time: the number of rising edges up to it
+  function automatic longint edge_at(realtime moment);
+    longint low_ps    = longint'($rtoi(dfe_low * 1000.0 + 0.5));
+    longint period_ps = low_ps + longint'($rtoi(dfe_high * 1000.0 + 0.5));
+    longint moment_ps = longint'($rtoi(moment * 1000.0 + 0.5));
+    return (moment_ps < low_ps) ? 0 : (moment_ps - low_ps) / period_ps + 1;
+  endfunction
 
   task automatic ahb_drive_point();
     @(posedge hclk);
@@ -822,6 +902,7 @@ module txeq_tb;
     rdata        = ahb_hrdata;
     error        = ahb_hresp;
     ahb_end_time = $realtime + HCLK_PERIOD / 2.0;
+    ahb_end_edge = edge_at(ahb_end_time);
     ahb_drive_point();
   endtask
 
@@ -933,6 +1014,7 @@ module txeq_tb;
         return;
       end
       write_register(REG_IRQ_STATUS, bits);
+      irq_cleared = dfe_edge;
       status = status | bits;
       repeat (12) @(negedge hclk);
       if (ahb_irq === 1'b1) begin
@@ -952,12 +1034,16 @@ module txeq_tb;
   int          update_worst   = 0;
   int          updates_timed  = 0;
   int          updates_done   = 0;
+  int          command_worst  = 0;
+  int          commands_timed = 0;
+  int          delay_now      [CHAINS];
 
   task automatic forget_chains();
     for (int c = 0; c < CHAINS; c++) begin
       chain_active[c]  = 0;
       chain_valid[c]   = '{1'b0, 1'b0};
       chain_result[c]  = RESULT_NONE;
+      delay_now[c]     = 0;
     end
   endtask
 
@@ -1025,18 +1111,23 @@ module txeq_tb;
 
   // ---- Commands -------------------------------------------------------------
 
+  // Two frames in cycles hold only where the lane carried its traffic from
+  // before x[0] to the swap.
   task automatic finish_update(input int c, input int base, input int capture_frame);
     int          result = int'(run_words[base + 1]);
+    int          l      = c / SLOTS;
     int          set;
     int          cycles;
+    longint      start;
     if (result == RESULT_UPDATED) begin
       check_swap(c, capture_frame + 2, "updated");
-      if (swap_frame[c] == capture_frame + 2 && first_edge[c][capture_frame % FRAME_SLOTS] >= 0) begin
-        cycles = int'(swap_edge[c] - first_edge[c][capture_frame % FRAME_SLOTS]);
+      start = first_edge[c][capture_frame % FRAME_SLOTS];
+      if (swap_frame[c] == capture_frame + 2 && start >= 0) begin
+        cycles = int'(swap_edge[c] - start);
         if (cycles > update_worst) update_worst = cycles;
         updates_timed++;
-        if (traffic != TRAFFIC_RANDOM && cycles != 2 * frame_cycles)
-          fail($sformatf("chain %0d: update took %0d cycles, expected %0d", c, cycles, 2 * frame_cycles));
+        if (traffic != TRAFFIC_RANDOM && lane_gap_edge[l] < start - 64 && cycles != 2 * lane_frame(l))
+          fail($sformatf("chain %0d: update took %0d cycles, expected %0d", c, cycles, 2 * lane_frame(l)));
       end
       set = 1 - chain_active[c];
       for (int w = 0; w < 3; w++) set_words[c][set][w] = record_word(base, w);
@@ -1133,6 +1224,7 @@ module txeq_tb;
     expect_register(REG_CORRELATION + 12'(4 * c), {11'h0, run_words[base + 2][12:0], 3'h0, run_words[base + 1][4:0]},
                     32'h001F_FF1F, $sformatf("CORRELATION[%0d]", c));
     expect_register(REG_DELAY + 12'(4 * c), run_words[base + 1], 32'h1F, $sformatf("DELAY[%0d] after correlation", c));
+    delay_now[c] = int'(run_words[base + 1]);
     check_chain(c);
     $display("correlation of chain %0d: lag %0d peak %0d", c, run_words[base + 1], run_words[base + 2]);
   endtask
@@ -1291,7 +1383,7 @@ module txeq_tb;
     value = low + int'(tap_random % 32'(high - low + 1));
   endtask
 
-  task automatic host_load(input int c, input bit wide);
+  task automatic host_set(input int c, input bit wide);
     int          set = 1 - chain_active[c];
     int          re;
     int          im;
@@ -1324,12 +1416,19 @@ module txeq_tb;
     set_words[c][set] = words;
     set_known[c][set] = 1'b1;
     chain_valid[c][set] = 1'b1;
+  endtask
+
+  task automatic host_load(input int c, input bit wide);
+    host_set(c, wide);
     swap_back(c, OP_LOAD);
   endtask
 
   task automatic write_delays(input int skip_chain);
     for (int c = 0; c < CHAINS; c++)
-      if (c != skip_chain) write_register(REG_DELAY + 12'(4 * c), 32'(delay_setting[c]));
+      if (c != skip_chain) begin
+        write_register(REG_DELAY + 12'(4 * c), 32'(delay_setting[c]));
+        delay_now[c] = delay_setting[c];
+      end
   endtask
 
   task automatic set_pattern(input int c, input int pattern);
@@ -1346,6 +1445,330 @@ module txeq_tb;
   task automatic set_noise(input int c, input int amplitude);
     noise_next[c] = amplitude;
     while (noise_now[c] != amplitude) @(posedge dfe_clk);
+  endtask
+
+  // ---- Captures placed by the engine ----------------------------------------
+
+  int          capture_low    [CHAINS];
+  int          capture_high   [CHAINS];
+  bit          capture_known  [CHAINS];
+  longint      command_edge   [CHAINS];
+  int          sweep_order    [CHAINS];
+  longint      irq_cleared    = 0;
+
+  initial begin
+    foreach (sweep_order[k]) sweep_order[k] = SLOTS * (k % LANES) + k / LANES;
+    foreach (command_edge[c]) begin
+      command_edge[c]  = -1;
+      capture_known[c] = 1'b0;
+    end
+  end
+
+  // Frame of the first boundary sample on dout of lane l in cycle `from` or
+  // later. Called once that cycle has passed, so a boundary not yet seen
+  // belongs to the next frame.
+  function automatic int boundary_from(int l, longint from);
+    int frame = out_last_frame[l] + 1;
+    for (int f = out_last_frame[l]; f >= 0 && f > out_last_frame[l] - FRAME_SLOTS / 2; f--) begin
+      if (out_boundary[l][f % FRAME_SLOTS] < from) break;
+      frame = f;
+    end
+    return frame;
+  endfunction
+
+  // Cycle in which o[D+511] of a capture of chain c from frame f is on obs
+  task automatic window_end(input int c, input int f, output longint last);
+    longint index;
+    while (out_frame[c] < f) @(posedge dfe_clk);
+    index = first_obs[c][f % FRAME_SLOTS] + delay_now[c] + WINDOW - 1;
+    while (obs_count[c] <= index) @(posedge dfe_clk);
+    last = obs_edge[c][index % OBS_RING];
+  endtask
+
+  // With o[D+511] of one capture on obs in cycle e, the capture completes 2
+  // to 6 cycles later (input register, word, a posting cycle without a
+  // read), the next capture command follows 152 to 155 cycles after that,
+  // and its window opens at the first boundary on dout from two cycles after
+  // the command: 156 to 163 cycles after e. A boundary between CAPTURE_MIN
+  // and CAPTURE_MAX cycles after e may be taken or missed.
+  task automatic next_capture(input int c, input int f, input int next, output int low, output int high);
+    longint last;
+    window_end(c, f, last);
+    while (dfe_edge < last + CAPTURE_MAX) @(posedge dfe_clk);
+    low  = boundary_from(next / SLOTS, last + CAPTURE_MIN);
+    high = boundary_from(next / SLOTS, last + CAPTURE_MAX);
+  endtask
+
+  task automatic predict_captures();
+    for (int k = 0; k + 1 < CHAINS; k++) begin
+      int c    = sweep_order[k];
+      int next = sweep_order[k + 1];
+      int low  = 1 << 30;
+      int high = -1;
+      while (!capture_known[c]) @(posedge dfe_clk);
+      for (int f = capture_low[c]; f <= capture_high[c]; f++) begin
+        int a;
+        int b;
+        next_capture(c, f, next, a, b);
+        if (a < low) low = a;
+        if (b > high) high = b;
+      end
+      capture_low[next]   = low;
+      capture_high[next]  = high;
+      capture_known[next] = 1'b1;
+      if (high > low) $display("capture of chain %0d may start in frame %0d or %0d", next, low, high);
+    end
+  endtask
+
+  // The engine takes a COMMAND write before the write ends on the bus, since
+  // the dfe_clk side carries it out before it acknowledges, and its lane
+  // command follows 2 cycles later. A capture therefore starts at a
+  // boundary on dout in or after the write's first cycle, and at the latest
+  // at the first one from COMMAND_LATENCY cycles after the write's end.
+  task automatic command_frames(input int l, input longint begun, input longint ended,
+                                output int low, output int high);
+    while (dfe_edge < ended + COMMAND_LATENCY) @(posedge dfe_clk);
+    low  = boundary_from(l, begun);
+    high = boundary_from(l, ended + COMMAND_LATENCY);
+  endtask
+
+  task automatic timed_command(input logic [2:0] op, input int chain, output longint begun, output longint ended);
+    logic [31:0] unused;
+    logic        error;
+    int          waits;
+    begun = dfe_edge;
+    ahb_cycle(REG_COMMAND, 1'b1, 3'd2, {21'h0, op, 4'h0, 4'(chain)}, unused, error, waits);
+    ended = ahb_end_edge;
+    if (error !== 1'b0) fail("write of COMMAND ended with ERROR");
+  endtask
+
+  // IRQ_STATUS after a swap on dout: done is set unless the bench cleared it
+  // after the swap.
+  task automatic take_done(input int c, inout logic [31:0] seen);
+    logic [31:0] status;
+    read_register(REG_IRQ_STATUS, status);
+    if ((status & IRQ_DONE) == 0 && irq_cleared < swap_edge[c] - 16)
+      fail($sformatf("chain %0d: IRQ_STATUS %0h after its swap, done not set", c, status));
+    if ((status & IRQ_REFUSED) != 0) fail($sformatf("IRQ_STATUS %0h: a command was refused", status));
+    seen = seen | status;
+    if (status != 0) write_register(REG_IRQ_STATUS, status);
+    irq_cleared = dfe_edge;
+  endtask
+
+  // A swap seen on dout: frame, time from the command, IRQ, CHAIN and store
+  task automatic end_update(input int c, input int base, inout logic [31:0] seen);
+    int l     = c / SLOTS;
+    int first = swap_frame[c] - 2;
+    int bound;
+    int cycles;
+    if (swap_frame[c] < capture_low[c] + 2 || swap_frame[c] > capture_high[c] + 2)
+      fail($sformatf("chain %0d: new taps reached dout in frame %0d, expected %0d to %0d", c, swap_frame[c],
+                     capture_low[c] + 2, capture_high[c] + 2));
+    if (command_edge[c] >= 0 && out_boundary[l][first % FRAME_SLOTS] >= 0) begin
+      cycles = int'(swap_edge[c] - command_edge[c]);
+      bound  = 3 * lane_frame(l) + COMMAND_LATENCY - 1
+             + int'(first_edge[c][first % FRAME_SLOTS] - out_boundary[l][first % FRAME_SLOTS]);
+      if (cycles > bound)
+        fail($sformatf("chain %0d: first output with new taps %0d cycles after the COMMAND write, limit %0d",
+                       c, cycles, bound));
+      command_edge[c] = -1;
+    end
+    take_done(c, seen);
+    finish_update(c, base, first);
+  endtask
+
+  task automatic wait_engine_idle(input int cycles, input string what);
+    logic [31:0] data;
+    longint      limit = dfe_edge + cycles;
+    do begin
+      read_register(REG_ENGINE, data);
+    end while (data[0] !== 1'b0 && dfe_edge < limit);
+    if (data[0] !== 1'b0) fail($sformatf("ENGINE.busy still 1 %0d cycles after %s", cycles, what));
+  endtask
+
+  // ---- Sweeps over lanes whose frames differ --------------------------------
+
+  // Lane l carries nothing for `cycles` cycles once the windows of the
+  // sweep's first chain are in.
+  task automatic pause_after_first(input int l, input int cycles);
+    longint last;
+    while (!capture_known[sweep_order[0]]) @(posedge dfe_clk);
+    window_end(sweep_order[0], capture_low[sweep_order[0]], last);
+    while (dfe_edge < last + 8) @(posedge dfe_clk);
+    lane_stopped[l] = 1'b1;
+    wait_dfe(cycles);
+    lane_stopped[l] = 1'b0;
+    $display("lane %0d carried no sample for %0d cycles from cycle %0d", l, cycles, last + 8);
+  endtask
+
+  // Each capture is expected where the engine must place it, and each swap
+  // two frames of its lane later. A chain that waits for its swap reads busy
+  // while another chain ends.
+  task automatic sweep_lanes(input int pause_lane, input int pause_cycles);
+    int          base   [CHAINS];
+    int          result [CHAINS];
+    bit          ended  [CHAINS];
+    int          frame;
+    int          left    = 0;
+    int          aborts  = 0;
+    longint      limit;
+    logic [31:0] status;
+    logic [31:0] seen    = '0;
+    for (int k = 0; k < CHAINS; k++) begin
+      int c = sweep_order[k];
+      take_record(RECORD_UPDATE, c, base[c]);
+      result[c] = int'(run_words[base[c] + 1]);
+      ended[c]  = result[c] != RESULT_UPDATED;
+      capture_known[c] = 1'b0;
+      command_edge[c]  = -1;
+      if (result[c] == RESULT_UPDATED) begin
+        arm(c, record_word(base[c], 0), record_word(base[c], 1));
+        left++;
+      end else begin
+        aborts++;
+      end
+    end
+    wait_window(sweep_order[0] / SLOTS, frame);
+    command(OP_SWEEP, 0);
+    check_window(sweep_order[0] / SLOTS, frame);
+    capture_low[sweep_order[0]]   = frame + 1;
+    capture_high[sweep_order[0]]  = frame + 1;
+    capture_known[sweep_order[0]] = 1'b1;
+    fork
+      predict_captures();
+    join_none
+    if (pause_cycles > 0) begin
+      fork
+        pause_after_first(pause_lane, pause_cycles);
+      join_none
+    end
+
+    limit = dfe_edge + 40 * FRAME_SAMPLES * (lane_period[0] > 1 ? lane_period[0] : 2);
+    while (left > 0) begin
+      @(posedge dfe_clk);
+      if (dfe_edge > limit) begin
+        fail($sformatf("sweep not ended after %0d cycles, %0d chains left", limit, left));
+        break;
+      end
+      for (int k = 0; k < CHAINS; k++) begin
+        int c = sweep_order[k];
+        if (ended[c] || !capture_known[c]) continue;
+        if (!armed[c]) begin
+          for (int w = 0; w < CHAINS; w++) begin
+            int o  = sweep_order[w];
+            int ol = o / SLOTS;
+            if (o != c && !ended[o] && capture_known[o] && armed[o] && out_frame[o] >= capture_low[o]
+                && (in_frame[ol] <= capture_low[o] || (in_frame[ol] == capture_low[o] + 1 && in_pos[ol] < FRAME_SAMPLES - 128)))
+              expect_register(REG_CHAIN + 12'(4 * o), 32'h8, 32'h8,
+                              $sformatf("CHAIN[%0d] while it waits and chain %0d ends", o, c));
+          end
+          end_update(c, base[c], seen);
+          $display("chain %0d: captured from frame %0d of lane %0d, new taps from frame %0d", c,
+                   swap_frame[c] - 2, c / SLOTS, swap_frame[c]);
+          ended[c] = 1'b1;
+          left--;
+        end else if (out_frame[c] > capture_high[c] + 2) begin
+          fail($sformatf("chain %0d: new taps not on dout by frame %0d", c, capture_high[c] + 2));
+          ended[c] = 1'b1;
+          left--;
+        end
+      end
+    end
+
+    // Aborted chains and the end of the sweep
+    wait_engine_idle(8 * FRAME_SAMPLES, "the last swap of the sweep");
+    read_register(REG_IRQ_STATUS, status);
+    seen = seen | status;
+    if (status != 0) write_register(REG_IRQ_STATUS, status);
+    if (aborts > 0 && (seen & IRQ_ABORTED) == 0) fail("no aborted interrupt in a sweep with aborts");
+    if ((seen & IRQ_REFUSED) != 0) fail("refused interrupt in a sweep");
+    for (int k = 0; k < CHAINS; k++) begin
+      int c = sweep_order[k];
+      if (result[c] != RESULT_UPDATED) finish_update(c, base[c], 0);
+    end
+    $display("sweep of 16 chains done at frame %0d of lane 0", in_frame[0]);
+  endtask
+
+  // ---- Update time from the command -----------------------------------------
+
+  // Updates of one chain whose COMMAND write ends k valid samples before
+  // its lane's boundary sample enters din, k from 48 down to -28. The
+  // engine takes the command some 10 cycles before the write ends, so the
+  // capture misses the boundary near k = -17, where the time from the
+  // write is longest. The pattern changes between updates, so that every
+  // set differs from the one it replaces.
+  task automatic command_steps(input int c);
+    int          l        = c / SLOTS;
+    int          base;
+    int          target;
+    int          aimed;
+    int          placed;
+    int          first;
+    int          cycles;
+    longint      boundary;
+    longint      finish;
+    longint      begun;
+    longint      ended;
+    longint      last;
+    real         duration = 0.0;
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic        error;
+    int          waits;
+
+    // Length of a COMMAND write, from writes of an ignored opcode
+    for (int i = 0; i < 4; i++) begin
+      ahb_drive_point();
+      timed_command(3'd0, c, begun, ended);
+      duration += real'(ended - begun) / 4.0;
+    end
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after ignored opcodes");
+
+    take_record(RECORD_PATTERN, c, base);
+    set_pattern(c, int'(run_words[base + 1]));
+    target = in_frame[l] + 1;
+    for (int step = 0; step < COMMAND_STEPS; step++) begin
+      aimed = 48 - 4 * step;
+      take_record(RECORD_UPDATE, c, base);
+      if (run_words[base + 1] != RESULT_UPDATED) fail($sformatf("record of update %0d of chain %0d is no update", step, c));
+      arm(c, record_word(base, 0), record_word(base, 1));
+      updates_done++;
+
+      // The write starts at the hclk cycle whose expected end lies nearest
+      do begin
+        boundary = din_boundary[l][in_frame[l] % FRAME_SLOTS] + longint'(target - in_frame[l]) * frame_cycles;
+        finish   = boundary - (aimed * frame_cycles) / FRAME_SAMPLES;
+        if (real'(finish) - duration < real'(dfe_edge) + 16.0) target++;
+      end while (real'(finish) - duration < real'(dfe_edge) + 16.0);
+      do ahb_drive_point(); while (real'(dfe_edge) + duration < real'(finish) - 2.0);
+      timed_command(OP_UPDATE, c, begun, ended);
+      duration        = 0.75 * duration + 0.25 * real'(ended - begun);
+      command_edge[c] = ended;
+      command_frames(l, begun, ended, capture_low[c], capture_high[c]);
+      while (din_boundary[l][target % FRAME_SLOTS] < boundary - 4) @(posedge dfe_clk);
+      placed = int'(seq_before[l][din_boundary[l][target % FRAME_SLOTS] % SEQ_RING] - seq_before[l][ended % SEQ_RING]);
+
+      // The next pattern starts once this window is in
+      window_end(c, capture_high[c], last);
+      if (step + 1 < COMMAND_STEPS) begin
+        int next;
+        take_record(RECORD_PATTERN, c, next);
+        pattern_next[c] = int'(run_words[next + 1]);
+      end
+      wait_event(IRQ_DONE, 4 * frame_cycles / 3, status);
+      if ((status & IRQ_REFUSED) != 0) fail($sformatf("update %0d of chain %0d refused", step, c));
+      while (armed[c] && out_frame[c] <= capture_high[c] + 2) @(posedge dfe_clk);
+      wait_dfe(LATENCY + 2);
+      if (armed[c]) fail($sformatf("chain %0d: new taps not on dout by frame %0d", c, capture_high[c] + 2));
+      first  = swap_frame[c] - 2;
+      cycles = int'(swap_edge[c] - ended);
+      end_update(c, base, status);
+      if (cycles > command_worst) command_worst = cycles;
+      commands_timed++;
+      $display("update %2d of chain %0d: write ends %3d samples before the boundary (aimed at %3d), capture %0s, %0d cycles from the write",
+               step, c, placed, aimed, first == target ? "at it" : "one frame later", cycles);
+      target = capture_high[c] + 3;
+    end
   endtask
 
   // ---- Resets ---------------------------------------------------------------
@@ -1412,8 +1835,19 @@ module txeq_tb;
 
   // ---- Runs -----------------------------------------------------------------
 
+  // A run of several cases resets the dfe_clk domain between them. The
+  // caller sets the lanes' own traffic first.
+  bit run_started = 1'b0;
+
   task automatic start_run(input int run_traffic);
     realtime released;
+    if (run_started) begin
+      @(posedge dfe_clk);
+      #(dfe_period / 4.0);
+      dfe_rst_n = 1'b0;
+      dfe_reset_state();
+    end
+    run_started = 1'b1;
     traffic = run_traffic;
     case (run_traffic)
       TRAFFIC_REVB:   frame_cycles = FRAME_SAMPLES + FRAME_SAMPLES / 32;
@@ -1453,7 +1887,8 @@ module txeq_tb;
       $display("FIGURE samples_per_cycle %0.4f", real'(measure_samples) / real'(LANES * measure_edges));
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
-    if (updates_timed > 0) $display("FIGURE update_cycles %0d", update_worst);
+    if (updates_timed > 0) $display("update time from x[0]: %0d cycles at most, over %0d updates", update_worst, updates_timed);
+    if (commands_timed > 0) $display("FIGURE update_cycles %0d", command_worst);
   endtask
 
   task automatic run_workload();
@@ -1461,6 +1896,7 @@ module txeq_tb;
     write_delays(0);
     correlate_chain(0);
     sweep();
+    command_steps(0);
     finish_run(32'h0);
     if (updates_timed != updates_done) fail($sformatf("%0d of %0d update times measured", updates_timed, updates_done));
     print_figures(1'b1);
@@ -1470,6 +1906,8 @@ module txeq_tb;
     start_run(TRAFFIC_REVB);
     write_delays(-1);
     sweep();
+    correlate_chain(0);
+    command_steps(0);
     finish_run(32'h0);
     if (updates_timed != updates_done) fail($sformatf("%0d of %0d update times measured", updates_timed, updates_done));
     print_figures(1'b0);
@@ -1680,6 +2118,222 @@ module txeq_tb;
     check_chain(5);
     check_store(5, chain_active[5]);
     finish_run(32'h0);
+  endtask
+
+  // ---- Lanes that lag, pause, run slow or stop ------------------------------
+
+  localparam int          LAG_CYCLES       = 262;
+  localparam real         PAUSE_NS         = 3000.0;
+  localparam int          STOP_CHAIN       = 2;
+  localparam int          WAIT_CHAIN       = 5;
+  localparam int          STOP_SPACING     = 5000;
+  localparam int          STOP_UPDATES     = 10;
+
+  string part = "all";
+
+  // Lane 1 starts 262 cycles after the others, so its frames lag, and lane 0
+  // pauses for 3 us once chain 0's windows are in. Chain 0 then waits for
+  // its swap while chain 4 must still swap at its own second boundary.
+  task automatic case_pause();
+    clear_lanes();
+    lane_delay[1] = LAG_CYCLES;
+    case_name = "lanes_pause";
+    start_run(TRAFFIC_FULL);
+    write_delays(-1);
+    sweep_lanes(0, $rtoi(PAUSE_NS / dfe_period + 0.5));
+    if (swap_edge[4] >= swap_edge[0]) fail("chain 4 did not swap before chain 0, whose lane paused");
+    finish_run(32'h0);
+  endtask
+
+  // Lane 0 carries one valid sample in three cycles, so each of its chains
+  // waits two long frames for its swap.
+  task automatic case_slow();
+    int base;
+    clear_lanes();
+    case_name = "lanes_slow";
+    start_run(TRAFFIC_FULL);
+    write_delays(-1);
+    while (record_next < record_count) begin
+      int lane_index = int'(run_words[RECORD_BASE + record_next * RECORD_WORDS][7:0]);
+      take_record(RECORD_TRAFFIC, lane_index, base);
+      lane_period[lane_index] = int'(run_words[base + 1]);
+      $display("lane %0d carries one valid sample in %0d cycles", lane_index, lane_period[lane_index]);
+      sweep_lanes(0, 0);
+    end
+    finish_run(32'h0);
+  endtask
+
+  // Updates every STOP_SPACING cycles, each ended when its swap shows on dout
+  task automatic spaced_updates(input int chains [STOP_UPDATES], input string what);
+    int          base   [CHAINS];
+    bit          active [CHAINS];
+    int          left;
+    longint      start;
+    longint      begun;
+    longint      ended;
+    longint      limit;
+    logic [31:0] seen = '0;
+    foreach (active[c]) active[c] = 1'b0;
+    start = dfe_edge;
+    left  = 0;
+    for (int i = 0; i <= STOP_UPDATES; i++) begin
+      limit = (i < STOP_UPDATES) ? start + longint'(i) * STOP_SPACING : dfe_edge + 4 * frame_cycles;
+      while (dfe_edge < limit && (i < STOP_UPDATES || left > 0)) begin
+        @(posedge dfe_clk);
+        foreach (active[c]) begin
+          if (!active[c]) continue;
+          if (!armed[c]) begin
+            end_update(c, base[c], seen);
+            $display("update of chain %0d %s: captured from frame %0d, new taps from frame %0d", c, what,
+                     swap_frame[c] - 2, swap_frame[c]);
+            active[c] = 1'b0;
+            left--;
+          end else if (out_frame[c] > capture_high[c] + 2) begin
+            fail($sformatf("chain %0d: new taps not on dout by frame %0d", c, capture_high[c] + 2));
+            active[c] = 1'b0;
+            left--;
+          end
+        end
+      end
+      if (i == STOP_UPDATES) break;
+      take_record(RECORD_UPDATE, chains[i], base[chains[i]]);
+      arm(chains[i], record_word(base[chains[i]], 0), record_word(base[chains[i]], 1));
+      ahb_drive_point();
+      timed_command(OP_UPDATE, chains[i], begun, ended);
+      command_edge[chains[i]] = ended;
+      command_frames(chains[i] / SLOTS, begun, ended, capture_low[chains[i]], capture_high[chains[i]]);
+      active[chains[i]] = 1'b1;
+      left++;
+    end
+    if (left > 0) fail($sformatf("%0d updates %s not ended", left, what));
+  endtask
+
+  // Chain c is still held by a request that waits for its swap.
+  task automatic check_held(input int c, input string what);
+    logic [31:0] expected;
+    expected = {24'h0, 4'(chain_result[c]), 1'b1, chain_valid[c][1], chain_valid[c][0], 1'(chain_active[c])};
+    expect_register(REG_CHAIN + 12'(4 * c), expected, 32'hFF, $sformatf("CHAIN[%0d] %s", c, what));
+  endtask
+
+  task automatic refuse_held(input int c, input logic [2:0] op, input string why);
+    logic [31:0] status;
+    command(op, c);
+    wait_dfe(60);
+    read_register(REG_IRQ_STATUS, status);
+    if (status[3:0] != IRQ_REFUSED[3:0]) fail($sformatf("%s: IRQ_STATUS %0h, expected refused alone", why, status));
+    write_register(REG_IRQ_STATUS, status);
+    irq_cleared = dfe_edge;
+  endtask
+
+  // A request of chain c whose lane stops once its taps are in the lane:
+  // the engine falls idle, another lane's update ends, and the swap comes
+  // with the lane's next boundary sample.
+  task automatic stop_after_load(input int c, input int swap, input int other, input string what);
+    int l = c / SLOTS;
+    int base;
+    wait_engine_idle(4 * frame_cycles, $sformatf("the %s of chain %0d", what, c));
+    if (in_frame[l] != swap - 1 || !armed[c])
+      fail($sformatf("chain %0d: lane %0d at sample %0d of frame %0d, past the boundary of frame %0d, before the %s was in the lane",
+                     c, l, in_pos[l], in_frame[l], swap, what));
+    lane_stopped[l] = 1'b1;
+    wait_dfe(LATENCY + 8);
+    check_held(c, $sformatf("while its %s waits for a stopped lane", what));
+    take_record(RECORD_PATTERN, other, base);
+    set_pattern(other, int'(run_words[base + 1]));
+    update_chain(other);
+    check_held(c, $sformatf("after chain %0d's update", other));
+    lane_stopped[l] = 1'b0;
+  endtask
+
+  // Lane 0 stops with a load of chain 2 pending. Commands of other lanes go
+  // on, while those that would write chain 2's taps are refused.
+  task automatic case_stop();
+    int          l = STOP_CHAIN / SLOTS;
+    int          stop_frame;
+    int          frame;
+    int          base;
+    int          set;
+    logic [63:0] value;
+    logic [31:0] status;
+    logic        error;
+    clear_lanes();
+    case_name = "lanes_stop";
+    start_run(TRAFFIC_FULL);
+    write_delays(-1);
+
+    // Host set of chain 2, then its lane stops and the load waits
+    host_set(STOP_CHAIN, 1'b0);
+    check_chain(STOP_CHAIN);
+    wait_window(l, stop_frame);
+    lane_stopped[l] = 1'b1;
+    wait_dfe(LATENCY + 8);
+    arm(STOP_CHAIN, set_words[STOP_CHAIN][1][0], set_words[STOP_CHAIN][1][1]);
+    command(OP_LOAD, STOP_CHAIN);
+    wait_engine_idle(1000, "a load into a stopped lane");
+    check_held(STOP_CHAIN, "while its load waits");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS while the load waits");
+    refuse_held(STOP_CHAIN, OP_UPDATE, "update of the waiting chain");
+    refuse_held(STOP_CHAIN, OP_ROLLBACK, "rollback of the waiting chain");
+    refuse_held(STOP_CHAIN, OP_LOAD, "load of the waiting chain");
+    refuse_held(0, OP_SWEEP, "sweep while a chain waits");
+    check_held(STOP_CHAIN, "after refused commands");
+    store_read(STOP_CHAIN, 1, 3, value);
+    expect_error(store_address(STOP_CHAIN, 1, 3, 1), 1'b1, 3'd2, ~value[63:32], "store write to the waiting chain");
+    check_store(STOP_CHAIN, 1);
+    store_write(6, 1, 3, 64'h0123_4567_89AB_CDEF, error);
+    if (error) fail("store write to another chain refused while chain 2 waits");
+    store_read(6, 1, 3, value);
+    if (value !== 64'h0123_4567_89AB_CDEF) fail($sformatf("store word of chain 6 reads %016h", value));
+
+    // Ten updates of the other lanes, one every STOP_SPACING cycles
+    spaced_updates('{5, 9, 13, 6, 10, 14, 7, 11, 15, 4}, "beside the stopped lane");
+    check_held(STOP_CHAIN, "after the other lanes' updates");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS before the stopped lane resumes");
+
+    // The lane resumes, and the load ends at its next boundary sample
+    lane_stopped[l] = 1'b0;
+    wait_event(IRQ_DONE, 2 * frame_cycles, status);
+    check_swap(STOP_CHAIN, stop_frame + 1, "loaded");
+    chain_active[STOP_CHAIN] = 1;
+    chain_result[STOP_CHAIN] = RESULT_LOADED;
+    check_chain(STOP_CHAIN);
+
+    // An update whose lane stops between the load of its taps and the swap.
+    // Each second update runs on another pattern, so that its set differs.
+    take_record(RECORD_PATTERN, WAIT_CHAIN, base);
+    set_pattern(WAIT_CHAIN, int'(run_words[base + 1]));
+    take_record(RECORD_UPDATE, WAIT_CHAIN, base);
+    wait_window(WAIT_CHAIN / SLOTS, frame);
+    arm(WAIT_CHAIN, record_word(base, 0), record_word(base, 1));
+    command(OP_UPDATE, WAIT_CHAIN);
+    check_window(WAIT_CHAIN / SLOTS, frame);
+    while (out_frame[WAIT_CHAIN] < frame + 1) @(posedge dfe_clk);
+    stop_after_load(WAIT_CHAIN, frame + 3, 9, "update");
+    wait_event(IRQ_DONE, 2 * frame_cycles, status);
+    finish_update(WAIT_CHAIN, base, frame + 1);
+
+    // A rollback in the same place
+    set = 1 - chain_active[WAIT_CHAIN];
+    arm(WAIT_CHAIN, set_words[WAIT_CHAIN][set][0], set_words[WAIT_CHAIN][set][1]);
+    wait_window(WAIT_CHAIN / SLOTS, frame);
+    command(OP_ROLLBACK, WAIT_CHAIN);
+    check_window(WAIT_CHAIN / SLOTS, frame);
+    stop_after_load(WAIT_CHAIN, frame + 1, 15, "rollback");
+    wait_event(IRQ_DONE, 2 * frame_cycles, status);
+    check_swap(WAIT_CHAIN, frame + 1, "rolled-back");
+    chain_active[WAIT_CHAIN] = set;
+    chain_result[WAIT_CHAIN] = RESULT_ROLLED_BACK;
+    check_chain(WAIT_CHAIN);
+    check_store(WAIT_CHAIN, set);
+    finish_run(32'h0);
+  endtask
+
+  task automatic run_lanes();
+    void'($value$plusargs("part=%s", part));
+    watchdog_ns = 800000.0;
+    if (part == "all" || part == "pause") case_pause();
+    if (part == "all" || part == "slow") case_slow();
+    if (part == "all" || part == "stop") case_stop();
   endtask
 
   // Slot errors, counter reload and host loads under random idle cycles
@@ -2150,6 +2804,7 @@ module txeq_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    case_name = test;
     $display("run %s", test);
     case (test)
       "workload":  run_workload();
@@ -2163,6 +2818,7 @@ module txeq_tb;
       "registers": run_registers();
       "correlate": run_correlate();
       "banks":     run_banks();
+      "lanes":     run_lanes();
       default:     fail($sformatf("unknown run %s", test));
     endcase
     if (errors == 0) begin
