@@ -1561,9 +1561,14 @@ module txeq_tb;
     int first = swap_frame[c] - 2;
     int bound;
     int cycles;
-    if (swap_frame[c] < capture_low[c] + 2 || swap_frame[c] > capture_high[c] + 2)
-      fail($sformatf("chain %0d: new taps reached dout in frame %0d, expected %0d to %0d", c, swap_frame[c],
-                     capture_low[c] + 2, capture_high[c] + 2));
+    if (swap_frame[c] < capture_low[c] + 2 || swap_frame[c] > capture_high[c] + 2) begin
+      if (capture_high[c] > capture_low[c])
+        fail($sformatf("chain %0d: new taps reached dout in frame %0d, expected %0d or %0d", c, swap_frame[c],
+                       capture_low[c] + 2, capture_high[c] + 2));
+      else
+        fail($sformatf("chain %0d: new taps reached dout in frame %0d, expected %0d", c, swap_frame[c],
+                       capture_low[c] + 2));
+    end
     if (command_edge[c] >= 0 && out_boundary[l][first % FRAME_SLOTS] >= 0) begin
       cycles = int'(swap_edge[c] - command_edge[c]);
       bound  = 3 * lane_frame(l) + COMMAND_LATENCY - 1
