@@ -31,7 +31,7 @@ repository root, once for each run of section 4, with the run named by
 passes when its last line is ``BENCH PASS``. Any failed check prints a line
 starting with ``ERROR`` and the simulation time, and the run then ends with
 ``BENCH FAIL``. A run stops after 20 errors, and a watchdog ends any run
-at 400 us.
+at 400 us, the lanes run at 800 us.
 
 The parts of the bench are listed below.
 
@@ -41,7 +41,9 @@ Part                    Function
 clocks                  ``dfe_clk`` at ``+period_ns``, ``hclk`` at 4.0 ns starting
                         1.371 ns later, so the two never keep a fixed phase
 sample driver           ``din`` of each lane from the transmit patterns, with full,
-                        revision B or random idle cycles, and slot events
+                        revision B or random idle cycles, and slot events. A
+                        lane can also start late, pause, stop or carry one
+                        valid sample in N cycles
 lane model              frame and slot counter of each lane, as interface
                         section 1.2 defines it, including the reload on a mismatch
 output checker          ``dout`` of every lane against a reference equalizer
@@ -176,9 +178,14 @@ the error energies before and after an update. A correlation record also
 says whether the chain's pattern changes at the start of its window. A
 command whose return is held off has a record with result 8. For a
 correlation that record also gives the lag and peak that CORRELATION keeps
-and the DELAY value that the bench writes first (section 4.7). In the correlate run, records also mark where a chain's loop or pattern
-changes, and the bench follows them in order. The bench takes the records
-in order and fails when a record does not match the command it issues.
+and the DELAY value that the bench writes first (section 4.7). In the
+correlate run, records also mark where a chain's loop or pattern changes,
+and the bench follows them in order. In the workload, revb and lanes runs a
+pattern record names the chain's new pattern, and in the lanes run a
+traffic record gives a lane one valid sample in N cycles. The bench takes
+the records in order and fails when a record does not match the command it
+issues. The lanes run has one file for each of its three cases
+(``lanes_pause.hex``, ``lanes_slow.hex``, ``lanes_stop.hex``).
 
 2.2 What is compared
 --------------------
@@ -239,12 +246,16 @@ Run          Traffic    Checks                                               Cov
 ===========  =========  ===================================================  ============
 workload     full       correlation of chain 0, DELAY of the others          R2, R3,
                         written, sweep of all 16 chains with taps, swap      R4, R5
-                        frames and update times, figures of section 5
+                        frames and update times, then 20 updates of
+                        chain 0 placed across its boundary (section
+                        4.9), figures of section 5
 revb         1 idle     sweep of all 16 chains, update time 4,224 cycles,    R1, R2
              in 33      latency unchanged by idle cycles, chain 14 quiet
                         so that it aborts inside the sweep and the sweep
                         goes on, chain 2 without its return so that it
-                        times out and the sweep goes on (section 4.7)
+                        times out and the sweep goes on (section 4.7),
+                        then a correlation of chain 0 and its 20 placed
+                        updates (section 4.9)
 slot         random     slot skipped in lane 1 and repeated in lane 2:       R1
              idles      sticky LANE_ERROR bits, IRQ lane error, outputs
                         under the reloaded counter, host loads of chains
@@ -252,10 +263,10 @@ slot         random     slot skipped in lane 1 and repeated in lane 2:       R1
                         reloaded counter, clear, then a load of chain 4
                         pending while lane 1 drops the slot-0 sample of
                         a boundary, which must swap one frame later
-phase        full       5 degree, 0.2 sample loop on chain 6: taps bit for   R3, R4
-                        bit, error energy before and after equal to the
-                        model and at least 20 dB lower after
-chains       full       chains 9 and 10 of one lane updated in turn with     R5
+phase        full       5 degree, 0.2 sample loop on chain 6: taps bit for   R3, R4,
+                        bit, error energy before and after equal to the      R5
+                        model and at least 20 dB lower after, then
+                        chains 9 and 10 of one lane updated in turn with
                         different signals and loops, taps bit for bit
 tone         full       full-scale tone on chain 2 aborts with pivot (2),    R6
                         chain 3 updated, then a 6,000 tone aborts and the
@@ -280,7 +291,15 @@ correlate    1 idle     36 correlations, section 4.5                         R1
              in 33
 banks        full       two noisy updates of chain 10, two host sets         R5
                         loaded into every chain, section 4.6
+lanes        full,      a sweep with lane 1 lagging and lane 0 paused, a     R12
+             one lane   sweep with lane 0 at one sample in three cycles,
+             slow or    then a load waiting on a stopped lane while the
+             stopped    other lanes update, and an update and a rollback
+                        whose lane stops before the swap (section 4.10)
 ===========  =========  ===================================================  ============
+
+Sign-off takes twelve runs at most, so the updates of chains 9 and 10,
+once a run of their own, end the phase run with the same records.
 
 4.2 Commands near their limits
 ------------------------------
@@ -291,8 +310,9 @@ next frame boundary. The bench fails a run if a command write ends later
 than sample 1,919. An update's capture starts at the next boundary and its
 swap two boundaries later. In full and revision B traffic the bench drives
 the four lanes in step, so their frames are aligned and a sweep's chain k in
-the order of interface section 4.1 captures 2k frames after the first. No
-run sweeps with offset lanes.
+the order of interface section 4.1 captures 2k frames after the first. Only
+the lanes run sweeps with lanes whose frames are offset (section 4.10), and
+only the placed updates of section 4.9 write a command near a boundary.
 
 In the rollback run one rollback is written so that it reaches the engine
 within a few cycles of the swap of an update. The interface allows either
@@ -481,6 +501,127 @@ or (9, 12) in a copy, it stopped on each; chain 11's centre tap is (0, 6)
 and chain 9's (-4, -3).
 
 
+4.9 Update time from the command
+--------------------------------
+
+The host sees an update run from its COMMAND write to the first output
+computed with the new taps. The write ends at the rising edge of ``hclk`` at
+which ``ahb_hreadyout`` is sampled high in its data phase. The bench counts
+from the ``dfe_clk`` cycle that holds this edge (the number of rising edges
+of ``dfe_clk`` up to and including it) to the cycle in which the chain's
+first output with the new taps is on ``dout``.
+
+The ``dfe_clk`` side carries out a write before it acknowledges it, so the
+engine takes the update no later than the cycle in which the write ends, and
+its lane command follows 2 cycles later (interface section 4.1). The capture
+starts at the first boundary sample on ``dout`` from two cycles after the
+lane command (interface section 3.3), so at the latest at the first boundary
+from 4 cycles after the write's end. With boundaries F cycles apart and s
+cycles from the boundary sample to the chain's first sample, the new taps
+reach ``dout`` two frames after that sample, which bounds the time from the
+command to 3F + s + 3 cycles. For chain 0 (s = 0) that is 6,147 cycles in
+revision A traffic and 6,339 in revision B traffic. A capture can also not
+start at a boundary on ``dout`` before the write's first cycle. Between the
+two limits either boundary is accepted.
+
+After its sweep, the workload run updates chain 0 twenty times, and the revb
+run does the same after a correlation of chain 0. Each COMMAND write is
+placed so that it ends k valid samples of lane 0 before the lane's boundary
+sample enters ``din``, for k from 48 down to -28 in steps of 4. The length of
+a write is first taken from four writes of the ignored opcode 0 and then
+from each update. The write starts in the ``hclk`` cycle whose expected end
+lies nearest, so the k reached can differ from the aim by about one ``hclk``
+cycle, and the bench prints the k reached. The range goes past -12 because
+the engine takes the command about 10 cycles before the write ends, so the
+capture first misses the boundary between k = -16 and k = -20, where the
+time from the command is longest. The chain's pattern alternates between
+its own and pattern 12 from one update to the next. It changes once the
+window of the update before is in, so that every set differs from the one
+it replaces and its swap shows on ``dout``.
+
+Each placed update must be accepted and set IRQ_STATUS.done, write the
+model's taps into the store, start its capture between the two limits above,
+swap exactly two frames after ``x[0]`` (4,096 cycles in revision A traffic,
+4,224 in revision B traffic) and stay within 3F + s + 3 cycles of the
+write's end. The largest time from the write's end is the figure
+``update_cycles`` of section 5. The run does not fail on the figure.
+
+
+4.10 Lanes that lag, pause, run slow or stop
+--------------------------------------------
+
+A chain whose taps are in its lane waits for the lane's next boundary sample
+before it swaps. The lanes run checks that this wait holds only the chain's
+own requests, while the engine and the chains of the other lanes go on. It
+runs three cases, each from a reset of the ``dfe_clk`` domain and with its
+own case file, in the order below. ``+part=pause``, ``+part=slow`` or
+``+part=stop`` runs one case alone.
+
+In the sweeps of this run the bench places each chain's capture from the
+observation samples that it drives itself. With ``o[D+511]`` of one chain's
+window on ``obs`` in cycle e, that capture completes a few cycles later, the
+engine puts the next chain's capture command on its lane 152 to 155 cycles
+after that (interface section 4.1), and the next window opens at the first
+boundary on ``dout`` from two cycles after the command, 156 to 163 cycles
+after e. A boundary of the next lane between 150 and 170 cycles after e may
+be taken or missed. Any other boundary fixes the frame of ``x[0]``. Each
+chain must then swap exactly two frames of its own lane after ``x[0]``.
+After every swap the bench reads IRQ_STATUS.done, CHAIN and the store words,
+and every chain of the sweep that still waits for its swap must read
+CHAIN.busy 1. A capture held back by the engine shows as a swap one frame
+late.
+
+The table lists the cases and their checks.
+
+=====  =================================================  ==========================================================
+Case   Traffic                                            Checks
+=====  =================================================  ==========================================================
+pause  full, lane 1 without a sample for its first 262    sweep of all 16 chains. Chain 0 waits 2,949 cycles longer
+       cycles, lane 0 without a sample for 3 us (2,949    for its swap, while chain 4 (lane 1), whose capture
+       cycles) once chain 0's windows are in              follows by less than two frames, must swap at lane 1's
+                                                          second boundary after its ``x[0]`` and before chain 0
+slow   full, lane 0 one valid sample in three cycles      sweep of all 16 chains. Each chain of lane 0 waits for a
+       from the start (frames of 6,144 cycles)            boundary of the slow lane while the chains of the other
+                                                          lanes swap at their own second boundary. Chains 2 and 3
+                                                          abort with no_signal (4) as the model gives, since at
+                                                          this rate ``o[0]`` lies one sample later against ``x[0]``
+                                                          than in the full traffic from which DELAY was set
+stop   full, lane 0 stopped in mid-frame, later lane 1    section 4.10.1
+=====  =================================================  ==========================================================
+
+4.10.1 Stopped lanes
+^^^^^^^^^^^^^^^^^^^^
+
+The host writes words 0 to 3 of set 1 of chain 2. Lane 0 then stops between
+samples 128 and 1,023 of a frame, and a load of chain 2 is written. The load
+is accepted, ENGINE.busy reads 0 within 1,000 cycles, CHAIN[2] reads busy 1
+with set 1 valid and result 0, and IRQ_STATUS reads 0. An update, a
+rollback and a load of chain 2 and a sweep are each refused, with
+IRQ_STATUS.refused alone and CHAIN[2] unchanged. A high-half store write to
+chain 2 ends with ERROR and leaves the set as it was, and one to the
+inactive set of chain 6 ends with OKAY and is read back.
+
+The bench then writes an update of chains 5, 9, 13, 6, 10, 14, 7, 11, 15 and
+4 in turn, one COMMAND write every 5,000 cycles, so 45,000 cycles pass
+between the first and the last write. That is more than twice the capture
+time-out of 16,384 cycles. Each update is written while the one before
+still waits for its swap. Each must be accepted, set IRQ_STATUS.done, give
+the model's store words and CHAIN register, and swap two frames after its
+``x[0]``. Chain 2 must still read busy, and IRQ_STATUS 0, after the last
+one. Lane 0 then resumes, and the load must end at its next boundary sample
+with result loaded (6).
+
+Next, chain 5 is updated on another pattern, so that its second set differs
+from its first. Once ENGINE.busy reads 0, which is when the solver has
+loaded the taps into lane 1 and requested the swap (about 2,600 cycles after
+``x[0]``, before lane 1's second boundary), lane 1 stops. CHAIN[5] must read
+busy, an update of chain 9 in lane 2 must complete, and after lane 1
+resumes chain 5 must swap at its second boundary after ``x[0]``. A rollback
+of chain 5 is then stopped in the same place, while chain 15 in lane 3 is
+updated, and must swap at lane 1's next boundary with result rolled_back
+(5).
+
+
 5. Figures
 ==========
 
@@ -495,10 +636,18 @@ Figure                          Definition                                      
                                 the sweep command to its last result
 ``latency_cycles``              largest ``din`` to ``dout`` latency seen          <= 10
 ``latency_spread_cycles``       largest minus smallest latency over the run       0
-``update_cycles``               largest time over the chains from ``x[0]`` of a   <= 6,000
-                                capture to the chain's first output with the
-                                new taps
+``update_cycles``               largest time over the placed updates of           <= 6,000
+                                section 4.9 from the end of the COMMAND write to
+                                the chain's first output with the new taps
 ==============================  ================================================  ============
+
+The time from the command is longest when the write ends just too late for
+the capture to take the next boundary. The capture then waits a frame and
+the update takes two more, so ``update_cycles`` lies above its goal in both
+revisions (section 6) and stands as a miss in the sign-off configuration's
+pending list. The runs do not fail on it. Every update is still required to
+swap exactly two frames of its lane after ``x[0]``, and the workload and revb
+runs print the largest such time as a line of text.
 
 
 6. Results
@@ -507,7 +656,8 @@ Figure                          Definition                                      
 The results below are from the sign-off bench check on the RTL with the
 engine time-out (Verilator 5.046, one thread for each run). Every run
 passed. The workload run gave 1.0000 samples per cycle, a latency of 9
-cycles with no spread and an update time of 4,096 cycles. The revb run gave
+cycles with no spread and an update time of 4,096 cycles, then counted from
+``x[0]``. The revb run gave
 a latency of 9 cycles with no spread and 4,224 update cycles. The twelve
 runs took 6.3 s of wall time together, against a budget of 40 s, and the
 whole check with its build 57 s. The table gives each run's simulated and
@@ -590,13 +740,100 @@ top without the engine time-out (before R15)       revb        no interrupt for 
 range (3) of chain 8 expected as no_signal (4)     tone        CHAIN[8]
 time-out bound of the bench raised by 100 cycles   quiet       ENGINE.busy fell before the
                                                                time-out
+top before the repair of the swap wait             lanes       ``dout`` of chain 4 one frame
+                                                               late
+engine command delayed by 40 cycles                workload    ``dout`` of chain 0 one frame
+                                                               late, 6,171 cycles after the
+                                                               COMMAND write (limit 6,147)
 =================================================  ==========  ================================
+
+The chains run named in the table has since become the end of the phase run.
+
+The lanes run and the placed updates of section 4.9 were added with the
+repair of the solver's swap wait, and the twelve runs were then run one at a
+time from a bench built by the recipe of ``make bench`` (Verilator 5.046,
+``-O1``), on the RTL with the repair. Every run passed. The table gives
+each run's simulated and wall time, the wall times on a machine shared with
+a layout run. Together the runs took 10.5 s.
+
+===========  ================  =============
+Run          Simulated time    Wall time
+===========  ================  =============
+workload     217 us            2.02 s
+revb         235 us            1.73 s
+slot         17 us             0.13 s
+phase        26 us             0.20 s
+tone         28 us             0.22 s
+rollback     26 us             0.20 s
+resets       54 us             0.41 s
+quiet        98 us             0.79 s
+registers    18 us             0.14 s
+correlate    241 us            1.95 s
+banks        81 us             0.78 s
+lanes        235 us            1.88 s
+===========  ================  =============
+
+The lanes run's cases alone took 63 us (pause), 88 us (slow) and 84 us
+(stop) of simulated time. The same bench was also built, with ``-O0``, on
+the RTL before the repair, which differs in the solver, the register file
+and the top. There the lanes run failed in every case, and the workload and
+revb runs passed, since their placed updates do not depend on the swap
+wait. The table gives the first reports of each case before the repair.
+
+=====  ==================================================================
+Case   First reports before the repair
+=====  ==================================================================
+pause  chain 4's new taps on ``dout`` in frame 6 of lane 1, expected 5,
+       and chain 4 not swapped before chain 0
+slow   chain 4's new taps in frame 12, expected 11, and chain 5's in frame
+       21, expected 20
+stop   ENGINE.busy still 1 1,000 cycles after the load into the stopped
+       lane, a store write to chain 6 refused, then no update of the other
+       lanes reaching ``dout``
+=====  ==================================================================
+
+The placed updates gave the times below, in cycles from the end of the
+COMMAND write to the first output with the new taps. A capture took its
+boundary up to k = -16 (-15 in revision B traffic) and missed it from
+k = -20 on. The largest times, 6,133 cycles in revision A traffic and
+6,325 in revision B traffic, are the figure ``update_cycles``. Every update
+swapped exactly two frames after its ``x[0]``. The workload run at the
+revision B period of 0.986 ns gave 6,131.
+
+=====  ==========  ==========  ==========  ==========
+k      Rev. A k    Rev. A      Rev. B k    Rev. B
+aimed  reached     cycles      reached     cycles
+=====  ==========  ==========  ==========  ==========
+   48          50       4,155          46       4,281
+   44          47       4,152          42       4,277
+   40          39       4,144          38       4,273
+   36          36       4,141          38       4,273
+   32          32       4,137          33       4,268
+   28          29       4,134          26       4,260
+   24          25       4,130          22       4,256
+   20          18       4,123          22       4,256
+   16          14       4,119          14       4,248
+   12          11       4,116           9       4,243
+    8           7       4,112           5       4,239
+    4           4       4,109           5       4,239
+    0           1       4,106           1       4,235
+   -4          -3       4,102          -3       4,230
+   -8          -6       4,099          -7       4,226
+  -12         -11       4,094         -11       4,222
+  -16         -16       4,089         -15       4,218
+  -20         -20       6,133         -20       6,325
+  -24         -25       6,128         -24       6,321
+  -28         -30       6,123         -28       6,317
+=====  ==========  ==========  ==========  ==========
 
 The following are not checked. Scan is held off, and ``scan_out`` is not
 compared. The reset values of DELAY, CORRELATION and IRQ_ENABLE are not
 read, and whether the update count restarts after a reset is not tested. A
 low-half write to the active set may end with OKAY or ERROR, because it only
-fills the staging register and the interface does not say.
+fills the staging register and the interface does not say. The lanes run
+does not drive a lane at one sample in six cycles, which would add about
+125 us to its 235 us. The time from the command is measured for chain 0
+only, at the write positions of section 4.9.
 
 
 7. Mutants
@@ -702,8 +939,10 @@ its two convert states. A convert step reads only row k, which no step in
 flight writes, and the divider's wait empties the queue before the first
 one, so these stalls never happen. Both lines read ``if (take) begin``, like
 four reached ones, so no exclusion can name them alone. The third, the
-accumulator's wait in CAP_SETUP, can be reached. A sweep waits there when
-both covariance banks are full, which needs the solver to hold one chain
-for two captures, waiting for a swap in a lane whose ``din`` has stopped
-for four frames. No run stops a lane's ``din`` in a sweep.
+accumulator's wait in CAP_SETUP, waits while both covariance banks are
+full. Before the repair of the swap wait the solver held a chain until its
+swap, and a sweep reached it when a lane's ``din`` stopped for four frames.
+The solver now hands the taps to the lane and takes the next job, so no run
+fills both banks, although the lanes run pauses and slows a lane's ``din``
+in its sweeps. Coverage has not been measured again since the repair.
 
