@@ -531,7 +531,7 @@ sample enters ``din``, for k from 48 down to -28 in steps of 4. The length of
 a write is first taken from four writes of the ignored opcode 0 and then
 from each update. The write starts in the ``hclk`` cycle whose expected end
 lies nearest, so the k reached can differ from the aim by about one ``hclk``
-cycle, and the bench prints the k reached. The range goes past -12 because
+cycle, and the bench prints the k reached. The range reaches -28 because
 the engine takes the command about 10 cycles before the write ends, so the
 capture first misses the boundary between k = -16 and k = -20, where the
 time from the command is longest. The chain's pattern alternates between
