@@ -45,8 +45,11 @@ The first review found ten faults, R1 to R10.
      - high
      - The accumulator reads each vector while the window is captured, and
        a capture starts on a frame boundary of its lane. An update takes two
-       frames of that lane, 4,096 or 4,224 cycles.
-     - workload, revb
+       frames of that lane from ``x[0]``, 4,096 or 4,224 cycles. Counted
+       from the command, which can wait up to a frame for the boundary, it
+       takes up to 6,133 or 6,325 cycles, still past the limit (open, a
+       listed miss).
+     - workload, revb (placed updates)
    * - R3
      - R and p were formed with the conjugate on the wrong side, so the
        solution was the conjugate of the taps that the FIR applies. A loop

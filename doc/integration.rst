@@ -532,8 +532,9 @@ chip sees. The table gives what differs between the two revisions.
 Item                       Revision A                    Revision B
 =========================  ============================  ============================
 ``dfe_clk`` period         1,017.25 ps (983.04 MHz)      986.43 ps (1,013.76 MHz)
-update time of a chain     4,096 cycles                  4,224 cycles in revision B
-                                                         traffic
+update time of a chain     up to 6,133 cycles from the   up to 6,325 cycles in
+                           command, 4,096 from ``x[0]``  revision B traffic, 4,224
+                                                         from ``x[0]``
 database                   the flow's routed database    the last ECO round's
 =========================  ============================  ============================
 

@@ -444,19 +444,32 @@ Quantity                   Revision A    Revision B
 period                     1,017.25 ps   986.43 ps
 valid samples per cycle    1             32 in 33
 frame (2,048 samples)      2,048 cycles  2,112 cycles
-update time                4,096 cycles  4,224 cycles
+update time from ``x[0]``   4,096 cycles  4,224 cycles
+update time from command   6,133 cycles  6,325 cycles
 limit on update time       6,000 cycles  6,000 cycles
 =========================  ============  ============
 
 6.2 Update time
 ---------------
 
-The update time of a chain is counted from ``x[0]`` of its capture on
-``dout`` to the first output computed with its new taps. The capture starts
-on a frame boundary of the chain's lane, and the swap is taken at that
-lane's second frame boundary after it, so an update takes two frames of that
-lane. That is 4,096 cycles in revision A and 4,224 in revision B, which
-leaves 1,904 and 1,776 cycles against the limit of 6,000. The wait for the first boundary after a command is not counted.
+The update time of a chain is counted from the end of its COMMAND write on
+the bus to the first output computed with its new taps. The capture starts
+at the first frame boundary of the chain's lane on ``dout`` after the lane's
+command, and the swap is taken at that lane's second frame boundary after
+it. From ``x[0]`` an update therefore takes exactly two frames of the lane,
+4,096 cycles in revision A and 4,224 in revision B. Before ``x[0]`` comes
+the wait for the boundary, which is up to one frame. The engine takes a
+command some 10 cycles before the write ends on the bus, and the boundary
+sample reaches ``dout`` 9 cycles after ``din``. A command whose write ends
+at most 16 valid samples after the boundary sample enters ``din`` is
+therefore captured from that boundary, and takes 4,089 to 4,155 cycles in
+revision A. One that ends 20 or more samples after it waits for the next
+boundary, so the worst case is 6,133 cycles in revision A and 6,325 in
+revision B (*TXEQ verification plan*, section 4.9). Both exceed the limit of
+6,000 cycles. The design does not meet the limit counted from the command,
+and the miss is listed in the sign-off's pending items. Meeting it would
+need a capture that starts without waiting for a boundary, since only the
+swap needs one.
 
 The swap is taken at that boundary only if the taps stand in the inactive
 bank and the swap is requested before the boundary sample enters ``din``,

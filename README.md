@@ -179,7 +179,7 @@ paths) are estimates.
 |---|---|---|---|---|
 | Throughput | 1 sample per cycle per lane | 1.0 | 1.0 | bench in every sign-off run |
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
-| Update time of a chain | at most 6,000 cycles | 4,096 | 4,224 in revision B traffic | bench, workload and revb runs |
+| Update time of a chain, from the COMMAND write | at most 6,000 cycles | 6,133, **miss** (4,096 from `x[0]`) | 6,325 in revision B traffic, **miss** (4,224 from `x[0]`) | bench, placed updates of the workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
 | Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 45,987 placed after the ECO round (80 buffers removed, 2 added) | lane and top sign-off |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
