@@ -214,13 +214,14 @@ module txeq_regs
   logic command_refused;
   logic command_held;
 
-  // A chain that waits for its lane's swap takes no command that could
-  // write its taps, and a sweep waits for every chain.
+  // A chain that waits for its lane's swap takes no command of its own,
+  // since a correlation's time-out would end the chain's request early, and
+  // a sweep waits for every chain.
   always_comb begin
     case (wdata_q[10:8])
-      OP_UPDATE, OP_ROLLBACK, OP_LOAD: command_held = chain_busy[wdata_q[3:0]];
-      OP_SWEEP:                        command_held = |chain_busy;
-      default:                         command_held = 1'b0;
+      OP_UPDATE, OP_CORRELATE, OP_ROLLBACK, OP_LOAD: command_held = chain_busy[wdata_q[3:0]];
+      OP_SWEEP:                                      command_held = |chain_busy;
+      default:                                       command_held = 1'b0;
     endcase
   end
 
