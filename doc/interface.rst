@@ -434,15 +434,17 @@ Code  Name             Meaning
 When more than one abort condition holds, the update ends with the first
 found. R00 is checked on loading, each pivot as it is reached, and the tap
 range and the centre tap after the back substitution, in that order. A
-completed correlation, a command refused because ENGINE.busy is 1 and a
-clear write no result.
+completed correlation, a command refused because ENGINE.busy or CHAIN.busy
+is 1 and a clear write no result.
 
 4.1 Commands
 ------------
 
-A write to COMMAND starts one command. The engine runs one command at a
-time. A command written while ENGINE.busy is 1 is refused: it does nothing
-and sets IRQ_STATUS.refused.
+A write to COMMAND starts one command, and the engine runs one command at a
+time. A command is refused while ENGINE.busy is 1. An update, rollback or
+load of a chain whose CHAIN.busy is 1 is refused as well, and so is a sweep
+while any chain is busy. A correlation or a clear is not held by busy
+chains. A refused command does nothing but set IRQ_STATUS.refused.
 
 ====  ===========  ===================================================================
 Op    Name         Action
@@ -496,11 +498,19 @@ is exactly two frames of its own lane (4,096 cycles in revision A traffic,
 
 A rollback or load is refused, with result 7 and IRQ_STATUS.refused, when
 the chain's inactive set is not valid. The inactive set is never valid after
-reset. A command refused because the engine is busy changes no CHAIN
-register. ENGINE.busy is 1 from a command to its end. CHAIN.busy is set when
-the chain's lane accepts the capture of an update (a few cycles after the
-command, or later in a sweep), or when a rollback or load is accepted, and
-holds until the swap, the abort or the time-out.
+reset. A command refused because ENGINE.busy or CHAIN.busy is 1 changes no
+CHAIN register.
+
+ENGINE.busy reads 1 from the second cycle after the COMMAND write that
+starts a command is carried out. For a correlation or a clear it falls at
+the command's end. For an update, rollback or load it falls in the cycle in
+which the solver puts the swap request on the lane's ``coef_swap``, or when
+the update aborts or times out, and in a sweep it does so at the last chain.
+A rollback or load therefore holds it for 9 cycles, and one that is refused
+because its set is not valid does not set it. CHAIN.busy stays 1 from the
+start of the request until the request ends at the swap, the abort or the
+time-out, so a chain that waits for its lane's swap reads busy while
+ENGINE.busy is 0.
 
 IRQ_STATUS.done is set by each completed update, rollback, load or
 correlation, IRQ_STATUS.aborted by each aborted or timed-out update and each
@@ -540,30 +550,42 @@ error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
 transmit stream runs more than 31 samples ahead (section 3.5). A reset of
 the ``dfe_clk`` domain still ends every command at once.
 
-The engine does not bound its wait for a swap. An update that has loaded its
-new taps, a rollback and a load wait for a boundary sample in the chain's
-lane (section 3.2). Without ``din`` traffic there, they hold ENGINE.busy and
-CHAIN.busy until a boundary sample arrives or the ``dfe_clk`` domain is
-reset.
+The wait for a swap is not timed. An update that has loaded its new taps, a
+rollback and a load wait for a boundary sample in the chain's lane
+(section 3.2) with CHAIN.busy 1, while the engine takes other commands. A
+lane without ``din`` traffic therefore holds only the requests of its own
+chains, until its next boundary sample or a reset of the ``dfe_clk``
+domain, and the engine and the chains of the other lanes go on. A sweep is
+refused until then.
 
 4.2 Requests on one resource
 ----------------------------
 
 The outcomes where requests meet are fixed as follows.
 
-* Two commands: the second is refused while the first runs (4.1).
+* Two commands: the second is refused while ENGINE.busy is 1. An update,
+  rollback or load of a chain that waits for its swap, and a sweep while
+  any chain waits, are refused as well (4.1).
+* Ends of requests in one cycle: the engine reports at most one end in a
+  cycle. An aborted update, a refused rollback or load and a completed
+  correlation go first. Swaps taken in the same cycle follow in order of
+  chain number, lowest first, one cycle apart. An end that waits is
+  delayed, never lost.
 * The AHB and the solver on the tap store: the solver goes first, and the
   AHB access waits. A high-half store write from the AHB while ENGINE.busy
-  is 1, or to the active set of a chain, ends with ERROR and changes
-  nothing. A low-half write always ends with OKAY (section 5). A read is
-  never refused and returns the word as the store holds it when the read
-  is carried out. The solver writes the four words of a set in consecutive
+  is 1, to a chain whose CHAIN.busy is 1, or to the active set of a chain,
+  ends with ERROR and changes nothing. A low-half write always ends with
+  OKAY (section 5). A read is never refused and returns the word as the
+  store holds it when the read is carried out. The solver writes the four words of a set in consecutive
   cycles, and no read is carried out between them, so a read of the set
   under update returns the old word before that write and the new word
   after it.
-* A rollback or load against an update: refused by the engine rule. A
-  rollback of one chain against another chain's load in the same lane cannot
-  happen, since commands do not overlap.
+* A rollback or load against an update of the same chain: refused, by
+  ENGINE.busy during the capture and solve and by CHAIN.busy until the
+  swap. Requests of different chains of one lane can wait for the same
+  boundary. The solver loads their taps through the lane's ``coef_`` port
+  one request at a time, each into its own slot, and each slot swaps its
+  own bank at that boundary (3.2).
 * A swap request against a frame boundary: 3.2.
 * A capture read against a capture write: 3.4.
 * A command to a busy capture or correlator: 3.3 and 3.5.
@@ -632,7 +654,8 @@ synchronized reset ``rst_n`` and registers the reset once more.
 ===================  ======  =====  ======================================================
 Signal               From    Width  Function
 ===================  ======  =====  ======================================================
-eng_cmd_valid        regs    1      one-cycle command strobe, only while eng_busy is low
+eng_cmd_valid        regs    1      one-cycle command strobe, only while eng_busy is low and
+                                    no busy chain holds the command
 eng_cmd_op           regs    3      COMMAND op
 eng_cmd_chain        regs    4      COMMAND chain
 delay                regs    80     DELAY[c] in bits 5c+4:5c
@@ -683,6 +706,7 @@ rd_en              solver  1      covariance read request
 rd_bank            solver  1
 rd_addr            solver  5
 rd_data            covacc  46     the word, in the second cycle after rd_en, else zero
+covacc_done        covacc  1      the accumulator's ``eng_done``, ahead of a swap's end
 =================  ======  =====  ========================================================
 
 A complete bank is offered on ``job_valid`` from the cycle after its last

@@ -279,13 +279,25 @@ and a load does the same for a set that the host wrote. Either is refused
 while the chain's inactive set is not valid.
 
 The busy bit of a chain is held from the lane's acceptance of the capture
-of an update, or from the acceptance of a rollback or load, until the swap or
-the abort. The engine runs one command at a time and refuses any command that
-arrives while it is busy. The four chains of a lane share one ``coef_``
-port, so a busy bit for each chain alone could not keep a rollback of one
-chain from loading through the port while another chain of the lane was
-updated (R12). With one command at a time, one request owns both the store
-words of a chain and the ``coef_`` port of its lane.
+of an update, or from the acceptance of a rollback or load, until the swap,
+the abort or the time-out. The engine runs one command at a time and refuses
+any command while it is busy, which covers the capture and solve of an
+update (R12). Once the solver has loaded a chain's taps into the lane and
+requested the swap, it keeps a wait record for that chain (the bank before
+the swap and the kind of request) and returns to idle, so ENGINE.busy falls
+while the chain stays busy. The chain's update, rollback and load, a sweep,
+and host writes to the chain's store words are refused while its busy bit
+is set. One request therefore owns the store words and the banks of a
+chain until its swap, and the lane's ``coef_`` port is written only by the
+solver, for one request at a time.
+
+The record ends the request when the swap is seen taken, with the lane's
+bank changed from the recorded one and no swap pending. The active bit then
+flips, an update marks its set valid, the busy bit clears and the result is
+written. At most one end is reported in a cycle. The solver's own aborts and
+refusals and the accumulator's correlation results take the cycle first, so
+a taken swap waits for a free cycle, and swaps of several chains taken in
+one cycle end in order of chain number.
 
 3.5 Update engine
 -----------------
@@ -308,7 +320,9 @@ An update or a sweep runs as follows:
 4. The accumulator takes the other bank for the next chain, so a chain that
    waits for the solver does not hold up the accumulator.
 5. The solver writes the store, loads the lane's inactive bank and requests
-   the swap, or aborts. The busy bit clears when the swap is taken or at the
+   the swap, or aborts. After the swap request it takes the next job or
+   command, and the chain waits for its lane's boundary in its wait record
+   (section 3.4). The busy bit clears when the swap is taken or at the
    abort, and the result is reported then.
 
 A sweep updates all 16 chains in the order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6,
@@ -355,6 +369,13 @@ lane, and it is 15 bits wide, so its top bit alone marks the limit. Without
 the time-out a lost observation return kept ENGINE.busy high, and only a
 reset of the ``dfe_clk`` domain, which stops the transmit path of all 16
 chains, could end it (R15).
+
+The wait for a swap is not timed. A lane without traffic holds the requests
+of its own chains until its next boundary sample or a reset of the
+``dfe_clk`` domain, while the engine and the chains of the other lanes go
+on. This wait leaves the update time unchanged. It is exactly two frames
+from ``x[0]``, because the solve ends well inside the second frame
+(section 6.2).
 
 3.6 AHB slave and crossings
 ---------------------------
