@@ -99,6 +99,9 @@ scan_in            in     9       --      chains 0 to 7 on dfe_clk, chain 8 on h
 scan_out           out    9       --
 =================  =====  ======  ======  ==============================================
 
+``hclk`` may stop while no transfer is in progress. ``ahb_irq`` then holds
+its last value.
+
 The scan chains of the top and of the lane are stitched by the flow after
 synthesis. In the RTL every ``scan_out`` bit is tied low and ``scan_in``
 drives no flop.
@@ -115,9 +118,11 @@ reset:
   the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls.
 * An AHB access to a register behind ``dfe_clk`` (section 4) ends with ERROR.
 * The coefficient banks return to the centre tap, the tap store's valid and
-  active bits clear, and every command in progress is dropped.
+  active bits clear, and every command in progress and every wait for a
+  swap is dropped.
 * Every register behind ``dfe_clk`` returns to its reset value (section 4).
-  The tap store keeps its words.
+  The tap store keeps its words. A set that the solver is writing when the
+  reset acts can hold some old and some new words.
 
 The ``dfe_clk`` side stops answering at the second rising edge of
 ``dfe_clk`` after ``dfe_rst_n`` falls, and its acknowledge and
@@ -126,9 +131,9 @@ behind ``dfe_clk`` whose data phase ends within 2 ``dfe_clk`` cycles plus 4
 ``hclk`` cycles after ``dfe_rst_n`` falls may therefore still end with OKAY.
 Such an access was carried out before the reset took effect, and the reset
 may have returned the register to its reset value since. Every later access
-behind ``dfe_clk`` ends with ERROR. A high-half TAP_STORE write that is
-under way when ``dfe_rst_n`` falls can reach the store and still end with
-ERROR.
+behind ``dfe_clk`` ends with ERROR. STATUS.dfe_ready reads 0 within the
+same bound. A high-half TAP_STORE write that is under way when
+``dfe_rst_n`` falls can reach the store and still end with ERROR.
 
 After release, a lane takes its first ``din`` sample at the fourth rising
 edge of ``dfe_clk`` after ``dfe_rst_n`` rises (two synchronizer stages, one
@@ -371,10 +376,15 @@ wait states (about 6 ``hclk`` cycles), or with ERROR if the ``dfe_clk``
 domain is in reset when it starts or enters reset before it ends (section
 2.1). A high-half TAP_STORE write that the tap store refuses also ends with
 ERROR (section 4.2). A write to a read-only register behind ``dfe_clk`` is
-ignored and ends in the same way as a read.
+ignored and ends in the same way as a read. A write takes effect in the
+``dfe_clk`` domain before its OKAY. A read that follows the OKAY of a
+COMMAND write therefore finds ENGINE.busy set by an update, sweep or
+correlation, CHAIN.busy set (or the result written) by an accepted rollback
+or load, and IRQ_STATUS.refused set by a refused command.
 
 The registers are listed below. The reset column gives the value after a
-reset of the ``dfe_clk`` domain.
+reset of the ``dfe_clk`` domain. Bits outside the listed fields read 0, and
+writes to them are ignored.
 
 ========  ==============  ======  ===========  ===============================================
 Offset    Name            Access  Reset        Content
@@ -405,7 +415,9 @@ The CHAIN registers hold the following fields.
 =======  ==========  ===========================================================
 Bits     Field       Meaning
 =======  ==========  ===========================================================
-0        active      set that the lane's active bank holds (0 or 1)
+0        active      set that the lane's active bank holds (0 or 1). After reset
+                     it reads 0 while the lane holds the centre tap, so set 0
+                     counts as the active set and the host writes set 1 first
 1        valid0      set 0 holds a tap set that may be loaded
 2        valid1      set 1 holds a tap set that may be loaded
 3        busy        an update, rollback or load of the chain is in progress
