@@ -282,7 +282,10 @@ transmit SRAM holds ``x[2w]`` in bits 27:0 and ``x[2w+1]`` in bits 55:28,
 bits 63:56 zero. The observation SRAM holds ``y`` alike. A count rises by 2
 in the cycle after its word is written. The capture is complete, and
 ``sts_cap_busy`` falls, in the cycle in which the second count reaches 512.
-The windows are then kept until the next capture is accepted.
+That is 2 cycles after ``x[511]`` is on ``dout`` or 3 cycles after
+``o[D+511]`` is on ``obs``, whichever is later, and one cycle later when a
+capture read delays the last word (section 3.4). The windows are then kept
+until the next capture is accepted.
 
 A capture completes only when both windows are in. Without ``din`` traffic
 or observation return in its slot it stays busy until an abort command
@@ -327,12 +330,14 @@ streams keep their slot rotation. In that same cycle ``sts_cor_lag`` and
 correlation completes. Reset sets both to 0.
 
 The correlator keeps up to 32 signs of either stream that wait for the
-sample of the same index in the other stream. With both streams in slot
-rotation, the result is right when ``x[k]`` and ``o[k]`` arrive at most 31
-samples of the chain apart, for every k. A stream that runs further ahead
-can overwrite a sign before it is used. ``sts_err[2]`` is then set, and the
-result is wrong. As with a capture, a correlation without its samples stays
-busy until an abort command or a reset of the ``dfe_clk`` domain.
+sample of the same index in the other stream. A stream that runs 32 samples
+of the chain ahead of the other overwrites a sign before it is used and sets
+``sts_err[2]``, and the result must then be discarded. With both streams in
+slot rotation this happens when some ``x[k+32]`` is on ``dout`` no later
+than one cycle after ``o[k]`` is on ``obs``, or some ``o[k+32]`` is on
+``obs`` in a cycle before ``x[k]`` is on ``dout``. Otherwise the result is
+right. As with a capture, a correlation without its samples stays busy
+until an abort command or a reset of the ``dfe_clk`` domain.
 
 3.6 Abort
 ---------
@@ -559,7 +564,7 @@ as follows.
 
 A correlation without its observation return also sets the lane's overrun
 error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
-transmit stream runs more than 31 samples ahead (section 3.5). A reset of
+transmit stream runs 32 samples ahead (section 3.5). A reset of
 the ``dfe_clk`` domain still ends every command at once.
 
 The wait for a swap is not timed. An update that has loaded its new taps, a
