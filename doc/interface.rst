@@ -523,11 +523,22 @@ starts a command is carried out. For a correlation or a clear it falls at
 the command's end. For an update, rollback or load it falls in the cycle in
 which the solver puts the swap request on the lane's ``coef_swap``, or when
 the update aborts or times out, and in a sweep it does so at the last chain.
-A rollback or load therefore holds it for 9 cycles, and one that is refused
-because its set is not valid does not set it. CHAIN.busy stays 1 from the
-start of the request until the request ends at the swap, the abort or the
-time-out, so a chain that waits for its lane's swap reads busy while
-ENGINE.busy is 0.
+A single update that swaps drops it at most 478 cycles after its capture
+ends and ``sts_cap_busy`` falls. A rollback or load holds it for 9 cycles,
+and one that is refused because its set is not valid does not set it.
+
+CHAIN.busy reads 1 from cycle t+5 for an update whose capture command is on
+its lane's ``cmd_valid`` in cycle t, and from the second cycle after the
+COMMAND write of an accepted rollback or load. It stays 1 until the request
+ends at the swap, the abort or the time-out, so a chain that waits for its
+lane's swap reads busy while ENGINE.busy is 0. A swap taken at a boundary
+sample on the lane's ``din`` in cycle b (section 3.2) ends its request in
+cycle b+4, or later when ends meet (section 4.2). In that cycle CHAIN.active
+flips, an update marks its set valid, CHAIN.busy clears and CHAIN.result is
+written, and IRQ_STATUS.done is set in the next cycle. An aborted update
+ends at most 466 cycles after its capture ends. CHAIN.busy, CHAIN.result
+and, for a single update, ENGINE.busy change in one cycle, and
+IRQ_STATUS.aborted is set in the next.
 
 IRQ_STATUS.done is set by each completed update, rollback, load or
 correlation, IRQ_STATUS.aborted by each aborted or timed-out update and each
@@ -558,9 +569,10 @@ as follows.
   is the only case in which a correlation writes CHAIN.
 * IRQ_STATUS.aborted is set.
 * ENGINE.busy falls and the next command is accepted. In a sweep the engine
-  goes on with the next chain instead, and ENGINE.busy falls after the last
-  chain, as it does after an aborted update. Each chain of a sweep that times
-  out sets IRQ_STATUS.aborted once.
+  goes on with the next chain instead, whose capture command is on its
+  lane's ``cmd_valid`` in cycle t+16,391, and ENGINE.busy falls after the
+  last chain, as it does after an aborted update. Each chain of a sweep
+  that times out sets IRQ_STATUS.aborted once.
 
 A correlation without its observation return also sets the lane's overrun
 error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
