@@ -377,15 +377,34 @@ ID and STATUS are in the ``hclk`` domain and answer with no wait state at
 any time. A write to either is ignored and ends with OKAY. Every other
 register is behind ``dfe_clk``. An access to one is carried across by a
 request and acknowledge handshake with held data, and ends with OKAY after
-wait states (about 6 ``hclk`` cycles), or with ERROR if the ``dfe_clk``
-domain is in reset when it starts or enters reset before it ends (section
-2.1). A high-half TAP_STORE write that the tap store refuses also ends with
-ERROR (section 4.2). A write to a read-only register behind ``dfe_clk`` is
-ignored and ends in the same way as a read. A write takes effect in the
-``dfe_clk`` domain before its OKAY. A read that follows the OKAY of a
-COMMAND write therefore finds ENGINE.busy set by an update, sweep or
-correlation, CHAIN.busy set (or the result written) by an accepted rollback
-or load, and IRQ_STATUS.refused set by a refused command.
+the wait states given below, or with ERROR if the ``dfe_clk`` domain is in
+reset when it starts or enters reset before it ends (section 2.1). A
+high-half TAP_STORE write that the tap store refuses also ends with ERROR
+(section 4.2). A write to a read-only register behind ``dfe_clk`` is ignored
+and ends in the same way as a read. A write takes effect in the ``dfe_clk``
+domain before its OKAY. A read that follows the OKAY of a COMMAND write
+therefore finds ENGINE.busy set by an update, sweep or correlation,
+CHAIN.busy set (or the result written) by an accepted rollback or load, and
+IRQ_STATUS.refused set by a refused command.
+
+At the rated clocks (``hclk`` at 250 MHz, ``dfe_clk`` at 983.04 or
+1,013.76 MHz) an access behind ``dfe_clk`` that meets no reset has at most
+the wait states below, with the first cycle of an ERROR response counted as
+one. The last column applies when the address phase is in the last cycle of
+an earlier access behind ``dfe_clk`` that ended with OKAY. With one idle
+cycle between them, or after an ERROR response of such an access, the access
+takes at most one more than the middle column. A TAP_STORE read or refused
+write can wait up to 4 cycles while the solver writes the store, which the
+figures include.
+
+==================================================  =====  ===================
+Access                                              Alone  After such access
+==================================================  =====  ===================
+any register but TAP_STORE, low-half store write    5      7
+TAP_STORE read                                      7      9
+high-half TAP_STORE write, OKAY                     6      8
+high-half TAP_STORE write, ERROR                    7      9
+==================================================  =====  ===================
 
 The registers are listed below. The reset column gives the value after a
 reset of the ``dfe_clk`` domain. Bits outside the listed fields read 0, and

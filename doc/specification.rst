@@ -392,6 +392,35 @@ reset accepts a transfer. Only an access that was carried out just before
 the reset took effect can still end with OKAY, within the bound given in
 section 2.1 of the interface document.
 
+The wait states of an access behind ``dfe_clk`` follow from the crossing. The
+slave raises the request on the ``hclk`` edge after the address phase. The
+request passes the two stages of ``txeq_sync`` and the register file takes it
+on the third ``dfe_clk`` edge after it rises. The acknowledge is raised on the
+n-th edge, and the first edge comes up to one period after the rise. The
+acknowledge passes two ``hclk`` stages, and the slave's state register raises
+``ahb_hreadyout`` on the edge after that. An OKAY access therefore has at most
+4 + floor(n T_dfe / T_hclk) wait states, and an ERROR response adds its first
+cycle. The table gives n and the result at revision A's period of 1,017.25 ps
+against 4.0 ns. Revision B's 986.43 ps gives no more.
+
+===========================================  ========  ===========
+Access                                       n         Wait states
+===========================================  ========  ===========
+register, or low-half tap store write        4         5
+tap store read                               8 to 12   6 to 7
+high-half tap store write, OKAY              8         6
+high-half tap store write, refused (ERROR)   6 to 10   6 to 7
+===========================================  ========  ===========
+
+A tap store access goes on to the solver's store port and back. A read can
+wait up to 4 more edges while the solver writes a set into the store, and so
+can a write, which is then refused because the solver is busy. A write that is
+granted never waits, because the solver is idle then. A new request is raised
+only when the previous one has been low for three ``hclk`` cycles, so that a
+low acknowledge still on its way back is not taken for the new one. That adds
+up to 2 wait states when the address phase follows an earlier access behind
+``dfe_clk`` with no idle cycle between them.
+
 
 4. Number formats
 =================
