@@ -361,10 +361,14 @@ cycles (2^14), the command times out, and the engine ends it as follows:
 4. A single command ends there. A sweep goes on with the next chain, as it
    does after an aborted update.
 
-The limit is eight frames of revision A traffic and 7.75 of revision B
-traffic. A capture normally ends within about 4,400 cycles and a
-correlation within about 6,600, so the limit never cuts short a command
-whose samples arrive. The timer counts only while the engine waits on the
+The limit is eight frames of revision A traffic and about 7.76 of revision B
+traffic. After its command a capture needs up to about 4,220 valid samples
+of its lane (the wait for a boundary, the window and an observation tail of
+31 samples) and a correlation about 6,270. A capture therefore ends within
+about 4,400 cycles and a correlation within about 6,600, so the limit never
+cuts short a command whose samples arrive at the rates of revision A or B
+traffic. A lane with fewer than about one valid sample in 3.9 cycles (for a
+capture) or in 2.6 cycles (for a correlation) can time out. The timer counts only while the engine waits on the
 lane, and it is 15 bits wide, so its top bit alone marks the limit. Without
 the time-out a lost observation return kept ENGINE.busy high, and only a
 reset of the ``dfe_clk`` domain, which stops the transmit path of all 16
