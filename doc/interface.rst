@@ -595,8 +595,8 @@ as follows.
 
 A correlation without its observation return also sets the lane's overrun
 error (LANE_ERROR bit 3L+2, and IRQ_STATUS.lane_error), because its
-transmit stream runs 32 samples ahead (section 3.5). A reset of
-the ``dfe_clk`` domain still ends every command at once.
+transmit stream runs 32 samples ahead (section 3.5). A reset of the
+``dfe_clk`` domain still ends every command at once.
 
 The wait for a swap is not timed. An update that has loaded its new taps, a
 rollback and a load wait for a boundary sample in the chain's lane
@@ -624,10 +624,10 @@ The outcomes where requests meet are fixed as follows.
   is 1, to a chain whose CHAIN.busy is 1, or to the active set of a chain,
   ends with ERROR and changes nothing. A low-half write always ends with
   OKAY (section 5). A read is never refused and returns the word as the
-  store holds it when the read is carried out. The solver writes the four words of a set in consecutive
-  cycles, and no read is carried out between them, so a read of the set
-  under update returns the old word before that write and the new word
-  after it.
+  store holds it when the read is carried out. The solver writes the four
+  words of a set in consecutive cycles, and no read is carried out between
+  them, so a read of the set under update returns the old word before that
+  write and the new word after it.
 * A rollback or load against an update of the same chain: refused, by
   ENGINE.busy during the capture and solve and by CHAIN.busy until the
   swap. Requests of different chains of one lane can wait for the same
