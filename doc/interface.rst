@@ -477,10 +477,10 @@ is 1 and a clear write no result.
 ------------
 
 A write to COMMAND starts one command, and the engine runs one command at a
-time. A command is refused while ENGINE.busy is 1. An update, rollback or
-load of a chain whose CHAIN.busy is 1 is refused as well, and so is a sweep
-while any chain is busy. A correlation or a clear is not held by busy
-chains. A refused command does nothing but set IRQ_STATUS.refused.
+time. A command is refused while ENGINE.busy is 1. An update, correlation,
+rollback or load of a chain whose CHAIN.busy is 1 is refused as well, and so
+is a sweep while any chain is busy. A clear is not held by busy chains. A
+refused command does nothing but set IRQ_STATUS.refused.
 
 ====  ===========  ===================================================================
 Op    Name         Action

@@ -278,18 +278,19 @@ and the set become valid. A rollback loads the previous set in the same way,
 and a load does the same for a set that the host wrote. Either is refused
 while the chain's inactive set is not valid.
 
-The busy bit of a chain is held from the lane's acceptance of the capture
-of an update, or from the acceptance of a rollback or load, until the swap,
-the abort or the time-out. The engine runs one command at a time and refuses
-any command while it is busy, which covers the capture and solve of an
-update (R12). Once the solver has loaded a chain's taps into the lane and
-requested the swap, it keeps a wait record for that chain (the bank before
-the swap and the kind of request) and returns to idle, so ENGINE.busy falls
-while the chain stays busy. The chain's update, rollback and load, a sweep,
-and host writes to the chain's store words are refused while its busy bit
-is set. One request therefore owns the store words and the banks of a
-chain until its swap, and the lane's ``coef_`` port is written only by the
-solver, for one request at a time.
+The busy bit of a chain is held from the lane's acceptance of the capture of
+an update, or from the acceptance of a rollback or load, until the swap, the
+abort or the time-out. The engine runs one command at a time and refuses any
+command while it is busy, which covers the capture and solve of an update
+(R12). Once the solver has loaded a chain's taps into the lane and requested
+the swap, it keeps a wait record for that chain (the bank before the swap
+and the kind of request) and returns to idle, so ENGINE.busy falls while the
+chain stays busy. The chain's update, correlation, rollback and load, a
+sweep, and host writes to the chain's store words are refused while its busy
+bit is set, since a correlation's time-out would otherwise end the chain's
+request before its swap. One request therefore owns the store words and the
+banks of a chain until its swap, and the lane's ``coef_`` port is written
+only by the solver, for one request at a time.
 
 The record ends the request when the swap is seen taken, with the lane's
 bank changed from the recorded one and no swap pending. The active bit then
