@@ -2258,6 +2258,7 @@ module txeq_tb;
     int          frame;
     int          base;
     int          set;
+    longint      correlated;
     logic [63:0] value;
     logic [31:0] status;
     logic        error;
@@ -2290,10 +2291,27 @@ module txeq_tb;
     store_read(6, 1, 3, value);
     if (value !== 64'h0123_4567_89AB_CDEF) fail($sformatf("store word of chain 6 reads %016h", value));
 
+    // Correlation of the waiting chain
+    correlated = dfe_edge;
+    refuse_held(STOP_CHAIN, OP_CORRELATE, "correlation of the waiting chain");
+    expect_register(REG_ENGINE, 32'h0, 32'h1, "ENGINE after a correlation of the waiting chain");
+    check_held(STOP_CHAIN, "after a correlation of it");
+
     // Ten updates of the other lanes, one every STOP_SPACING cycles
     spaced_updates('{5, 9, 13, 6, 10, 14, 7, 11, 15, 4}, "beside the stopped lane");
     check_held(STOP_CHAIN, "after the other lanes' updates");
     expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS before the stopped lane resumes");
+
+    // The taps are written only after the correlation's time-out, because a
+    // correlation taken by the engine would by then have cleared CHAIN.busy.
+    while (dfe_edge < correlated + ENGINE_TIMEOUT + ENGINE_SLACK) @(posedge dfe_clk);
+    store_read(STOP_CHAIN, 1, 0, value);
+    write_register(store_address(STOP_CHAIN, 1, 0, 0), ~value[31:0]);
+    expect_error(store_address(STOP_CHAIN, 1, 0, 1), 1'b1, 3'd2, ~value[63:32],
+                 "store write to the waiting chain's taps");
+    check_store(STOP_CHAIN, 1);
+    $display("store write to chain %0d tried %0d cycles after its correlation", STOP_CHAIN,
+             dfe_edge - correlated);
 
     // The lane resumes, and the load ends at its next boundary sample
     lane_stopped[l] = 1'b0;
@@ -2302,6 +2320,7 @@ module txeq_tb;
     chain_active[STOP_CHAIN] = 1;
     chain_result[STOP_CHAIN] = RESULT_LOADED;
     check_chain(STOP_CHAIN);
+    check_store(STOP_CHAIN, 1);
 
     // An update whose lane stops between the load of its taps and the swap.
     // Each second update runs on another pattern, so that its set differs.
