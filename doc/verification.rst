@@ -599,7 +599,8 @@ with set 1 valid and result 0, and IRQ_STATUS reads 0. An update, a
 rollback and a load of chain 2 and a sweep are each refused, with
 IRQ_STATUS.refused alone and CHAIN[2] unchanged. A high-half store write to
 chain 2 ends with ERROR and leaves the set as it was, and one to the
-inactive set of chain 6 ends with OKAY and is read back.
+inactive set of chain 6 ends with OKAY and is read back. A correlation of
+chain 2 is then refused in the same way, and ENGINE.busy reads 0 after it.
 
 The bench then writes an update of chains 5, 9, 13, 6, 10, 14, 7, 11, 15 and
 4 in turn, one COMMAND write every 5,000 cycles, so 45,000 cycles pass
@@ -608,8 +609,12 @@ time-out of 16,384 cycles. Each update is written while the one before
 still waits for its swap. Each must be accepted, set IRQ_STATUS.done, give
 the model's store words and CHAIN register, and swap two frames after its
 ``x[0]``. Chain 2 must still read busy, and IRQ_STATUS 0, after the last
-one. Lane 0 then resumes, and the load must end at its next boundary sample
-with result loaded (6).
+one. An accepted correlation would have timed out by then and cleared
+CHAIN[2].busy, so once 16,416 cycles have passed since the correlation, a
+high-half write of word 0 of chain 2's set 1 must still end with ERROR and
+leave the set as it was. Lane 0 then resumes, and the load must end at its
+next boundary sample with result loaded (6), set 1 active and valid, the
+host's words in the store and its taps on ``dout``.
 
 Next, chain 5 is updated on another pattern, so that its second set differs
 from its first. Once ENGINE.busy reads 0, which is when the solver has
