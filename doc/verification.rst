@@ -750,6 +750,9 @@ top before the repair of the swap wait             lanes       ``dout`` of chain
 engine command delayed by 40 cycles                workload    ``dout`` of chain 0 one frame
                                                                late, 6,171 cycles after the
                                                                COMMAND write (limit 6,147)
+correlation of a waiting chain taken (register      lanes       IRQ_STATUS without refused
+file before the correlation refusal)                           after the correlation of the
+                                                               waiting chain
 =================================================  ==========  ================================
 
 The chains run named in the table has since become the end of the phase run.
@@ -796,6 +799,14 @@ stop   ENGINE.busy still 1 1,000 cycles after the load into the stopped
        lane, a store write to chain 6 refused, then no update of the other
        lanes reaching ``dout``
 =====  ==================================================================
+
+The stop case's correlation of the waiting chain was added with the
+register file's refusal of it. On a bench whose register file lacks the
+refusal, the stop case fails first on IRQ_STATUS without refused after the
+correlation, and then on CHAIN[2] after the time-out (busy 0 and result
+timed_out), a host write to the pending set ending with OKAY, and CHAIN[2]
+after the swap with its new set active but not valid. On the RTL with the
+refusal all twelve runs pass, and the stop case still takes 84 us.
 
 The placed updates gave the times below, in cycles from the end of the
 COMMAND write to the first output with the new taps. A capture took its
