@@ -783,6 +783,28 @@ are listed below the table.
      - 0 router
      - 60 touched (0.13%)
      - 94,716 core
+   * - 023
+     - top, revision A
+     - 0d6e742, ``make signoff`` from a clean checkout
+     - the solver's per-chain swap wait; SIGNOFF PASS txeq_top, 29 passed; flat timing and the pin order fail
+     - +5.6 (SS)
+     - 0.0
+     - +6.0 (FF)
+     - --
+     - DRC pass
+     - --
+     - 94,716 core
+   * - 023
+     - top, revision B
+     - 0d6e742, ``make signoff`` from a clean checkout
+     - one round on the new top (clock balance, 26 series buffers, Vt); lane master from revision B's LEF, macros pass; SIGNOFF FAIL on slack; flat func SS -26.1 ps
+     - -10.4 (SS, sign-off, 986.43 ps)
+     - -10.4
+     - +6.1 (FF)
+     - --
+     - DRC pass
+     - 67 touched (0.14%)
+     - 94,716 core
 
 The records:
 
@@ -808,6 +830,7 @@ The records:
 - ``020-revb-flat-balance.rst``: revision B's rounds judged by flat timing, the clock balance of the lanes and the top, and the bound on the din bus into ``u_lane3``.
 - ``021-release-signoff.rst``: ``make signoff`` of release 1.1 from a clean checkout, revision B's clock insertion and its hand-off.
 - ``022-revb-lane-budgets.rst``: the lane's revision B budgets from the routed top, the lane's ECO round, the top's round on its views, flat timing passing, the crossings' wires and the views' clock arcs.
+- ``023-swap-wait-signoff.rst``: ``make signoff`` of the solver's swap-wait repair from a clean checkout, the lane master in the top's round and revision B's miss into ``u_lane3``.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -27,48 +27,53 @@ is ceded.
 
 ## Status
 
-**Release 1.2 is in progress and not yet made.** Its changes are
-committed, and run 022 (`runs/022-revb-lane-budgets.rst`) built revision
-B from them on copies of release 1.1's databases in scratch clones, at 8
-threads. No `make signoff` from a clean checkout has run on them yet, so
-the release figures below are still release 1.1's. What run 022 changed
-and found:
+**Release 1.2 is not made, and the current RTL has not been laid out.**
+After release 1.1 the top's RTL changed twice in the update engine:
 
-- The lane's revision B budgets are measured on the routed top in flat
-  timing (`make LEVEL=txeq_top REVISION=B shares`, specification section
-  7.7): `din` 770 ps with a minimum of 40 ps in both modes, `obs` 770,
-  `dout` 810 and `dfe_rst_n` 640 ps, against revision A's planning
-  estimates of 600, 600, 640 and 400 ps. Revision A's budgets, SDCs and
-  databases are unchanged (`make revision-a`: 7 files as released).
-- The lane's ECO round takes hold buffers off its failing paths, guarded
-  by the hold slack of both modes at FF, and swaps and sizes the rest,
-  with the flops untouched: 224 instances (0.68%: 105 hold buffers
-  removed, 17 resized, 102 Vt swaps), SLVT 0.35%, own setup +16.8 ps at
-  SS. Its trial sign-off ended `SIGNOFF PASS txeq_lane_revb: 29 passed`,
-  with frozen and touched_pct judged on a changed database, so the two
-  `tool:` rows are gone.
-- The top's round on the lane's new views (60 instances, 0.13%; 14 hold
-  buffers for the near copies' `din` at FF) gives flat timing of revision
-  B passing in func and shift at SS and FF: func SS setup +4.9 ps (release
-  1.1: -36.1), hold +6.3 ps at FF, port registers 24.8 / 27.8 ps from their
-  mean. The top's own setup at SS is +18.7 ps (release 1.1: -28.8).
-  Its trial sign-off passed 29 checks, slack and levels among them, and
-  failed one: `macros` on `lef/txeq_lane`, since the top's database keeps
-  the lane's master from revision A's LEF, which lacks the SLVT implant
-  obstructions of revision B's (run 022 section 7, pending row).
-- The hand-off of revision B writes the top's `dfe_clk` clock tree arcs
-  again from every sink (`flow/handoff_arcs.tcl`, `make handoff-arcs`):
-  `write_timing_model` wrote a lane pin's arrival where a lane holds the
-  latest or earliest sink. On run 021's databases the top's rising max
-  arc is 638.0 / 478.0 / 397.2 ps at SS / TT / FF (was 638.0 / 265.3 /
-  222.2). Revision A's views keep the fault and are not to be used for
-  the arcs.
-- `make LEVEL=txeq_top crossings` reads the lane crossings' layers and the
-  margin's tracks; no routing change was needed.
+- The solver no longer waits for a lane's swap (commit 0d6e742). Once a
+  chain's taps are in its lane, the chain waits in a record of its own and
+  ENGINE.busy falls, so a paused or slow lane no longer delays another
+  lane's chain by a frame, and a lane without traffic holds only its own
+  chains' requests. Commands that would write a waiting chain's taps, and
+  a sweep while any chain waits, are refused (interface section 4.1).
+- A correlation of a waiting chain is refused as well (commit b883a21):
+  its time-out cleared the chain's busy bit while the swap was pending.
 
-Release 1.2 still needs its `make signoff` from a clean checkout, the
-hand-off of revision B on that run's databases and this README's figures
-from it.
+The testbench's `lanes` run (a sweep behind a paused lane and beside a
+slow one, a load and a correlation on a lane without traffic) fails on the
+RTL before each change and passes on the current RTL, and all twelve runs
+pass (verification plan, sections 4.10 and 6). `make signoff THREADS=8`
+ran from a clean checkout of 0d6e742, before the second change (run 023,
+`runs/023-swap-wait-signoff.rst`, 4 h 20 min):
+
+- `SIGNOFF PASS txeq_lane: 28 passed` and `SIGNOFF PASS txeq_lane_revb:
+  29 passed` (the lane's RTL is unchanged and its databases came out as
+  release 1.1's; revision B's round touched 224 instances, 0.67%).
+- `SIGNOFF PASS txeq_top: 29 passed`, setup +5.6 ps at SS, hold +6.0 ps
+  at FF.
+- `SIGNOFF FAIL txeq_top_revb: 29 passed; failed: slack`: setup -10.4 ps
+  at SS on `u_covacc/cap_rd_en[3]_reg` to `u_lane3/cap_rd_en`, one
+  endpoint. The round now moves the lanes to a master read from revision
+  B's LEF, and `macros`, which failed in run 022's trial, passes.
+- Own checks: flat timing fails at both revisions (func SS -14.4 ps and
+  -26.1 ps), the top's pin order fails (88 pins moved by the flow with the
+  new logic), the lane's utilization misses as before, and
+  `revision-a` fails because the top's databases changed with the RTL. The
+  rest pass.
+
+These figures are of 0d6e742's layout, not of the current RTL's. The next
+`make signoff` from a clean checkout lays out the current RTL, and
+`runs/revision_a.md5` is then written again from it.
+
+**The update time counted from the COMMAND write misses the requirement**:
+up to 6,133 cycles in revision A traffic and 6,325 in revision B traffic,
+against at most 6,000 (specification section 6.2). From `x[0]` of the
+capture an update still takes exactly two frames (4,096 and 4,224 cycles);
+the wait of up to one frame for the capture's boundary comes before it.
+The testbench's `update_cycles` now counts from the command, so sign-off's
+goal `bench_update_cycles` fails at the top of both revisions, a row of
+`signoff/pending`. Meeting the limit needs a capture that starts without a
+boundary, a change of the lane not made.
 
 **Release 1.1 is commit 130c890.** `make signoff THREADS=8` ran on it from
 a clean checkout with no other run on the machine (run 021,
@@ -121,8 +126,8 @@ SLVT of both levels' revision B), except flat timing at both revisions and
 the lane's utilization, below.
 
 Open in release 1.1, with its figure, cause and attempts (run 022's trial
-removed from `signoff/pending` the rows of the two revision B items below,
-and added the top's `macros` row):
+removed from `signoff/pending` the rows of the two revision B items below;
+run 023 put a row for revision B's setup at SS back, on its new endpoint):
 
 - **Revision B of the top misses setup at SS**: -28.8 ps in its sign-off
   (`din_data[86]` to `u_lane3/din_data[2]`, 16 of 10,338 endpoints) and
@@ -253,7 +258,8 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 24 min 26 s at `THREADS=4` beside run 022's trial sign-offs at commit
+took 27 min 32 s at `THREADS=3` beside run 023 at commit 7844cd0 (the
+lanes run and the placed updates, 6 passed, 0 failed), 24 min 26 s at `THREADS=4` beside run 022's trial sign-offs at commit
 a604b36 (6 passed, 0 failed), 22 min 39 s at `THREADS=4` beside the lane's
 round at commit da15841 (6 passed, 0 failed), 12 min 15 s at `THREADS=8` beside a hand-off run at commit ef9d420
 (release 1.1's record, 6 passed, 0 failed), 14 min 38 s at `THREADS=8` with nothing beside it at commit 8648e56
