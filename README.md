@@ -165,8 +165,12 @@ Release history:
 | 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows (top's own setup +12.3 ps); flat timing fails at both revisions (-28.2 / -14.9 ps) and the lane's utilization misses. |
 | 1.1 | 130c890 | Revision A as 1.0, byte for byte (run 021). Revision B's top balances its clocks with the lanes' (one ECO round, 232 instances): port registers within 30 ps of their mean, and its own sign-off and flat timing read the same setup miss at SS (-28.8 / -36.1 ps). |
 
-The RTL was frozen at commit 231b115 and changed once after that, for the
-centre-tap check (commit 6339ca4, on the failing quiet run). A later change
+The RTL was frozen at commit 231b115 and changed after that for the
+centre-tap check (commit 6339ca4, on the failing quiet run), for the
+solver's wait for a swap (commit 0d6e742, a reported hang of the engine
+behind a lane without traffic, now the lanes run) and for the correlation
+of a waiting chain (commit b883a21, a failing simulation with a stopped
+lane). A later change
 needs a reason from a report, a review or a failing test.
 
 ## Targets
