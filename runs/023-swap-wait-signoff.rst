@@ -117,3 +117,28 @@ top's long routes into ``u_lane3``. Neither the hand-off views nor the
 layout picture were made from this run, and ``runs/signoff.csv`` and the
 touched lists keep release 1.1's, since the layout is not the current
 RTL's.
+
+5. Pins from the committed order
+--------------------------------
+
+After the run, a scratch build of the current RTL (commit 0cd85c1 with a
+change of ``flow/place.tcl`` that places each of the top's pins with
+``place_pin`` at its position in ``doc/pins/txeq_top.pins``) was taken to
+placement at 4 threads. Its pins matched the committed order (``PINS PASS
+txeq_top: 489 pins of build/txeq_top/place.odb``), but placement came out
+worse than run 023's with the flow's own pins:
+
+===================  ==========  =====================
+Figure               Run 023     pins from the order
+===================  ==========  =====================
+setup WNS (ps)       -163.4      -192.4
+setup TNS (ps)       -2,650.8    -3,593.6
+global route usage   17.88%      18.38%
+overflow             238         720
+===================  ==========  =====================
+
+The change was not committed. The committed order comes from the layout of
+release 1.0's RTL, and the new solver logic wants some pins elsewhere, so
+the pin order of the next layout will still differ from the file unless the
+file is written again from it (a change of the top's pins that chip
+integration must be told of).

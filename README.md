@@ -57,7 +57,8 @@ ran from a clean checkout of 0d6e742, before the second change (run 023,
   B's LEF, and `macros`, which failed in run 022's trial, passes.
 - Own checks: flat timing fails at both revisions (func SS -14.4 ps and
   -26.1 ps), the top's pin order fails (88 pins moved by the flow with the
-  new logic), the lane's utilization misses as before, and
+  new logic; placing them from the committed order made placement worse,
+  run 023 section 5), the lane's utilization misses as before, and
   `revision-a` fails because the top's databases changed with the RTL. The
   rest pass.
 
@@ -262,7 +263,8 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 27 min 32 s at `THREADS=3` beside run 023 at commit 7844cd0 (the
+took 14 min 8 s at `THREADS=8` beside a placement at 4 threads at commit
+0cd85c1 (6 passed, 0 failed), 27 min 32 s at `THREADS=3` beside run 023 at commit 7844cd0 (the
 lanes run and the placed updates, 6 passed, 0 failed), 24 min 26 s at `THREADS=4` beside run 022's trial sign-offs at commit
 a604b36 (6 passed, 0 failed), 22 min 39 s at `THREADS=4` beside the lane's
 round at commit da15841 (6 passed, 0 failed), 12 min 15 s at `THREADS=8` beside a hand-off run at commit ef9d420
