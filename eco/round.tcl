@@ -224,8 +224,9 @@ set db    [ord::get_db]
 # The start database holds revision A's lane master, whose obstructions
 # lack the implant layers of the lane's SLVT cells. The lanes are moved to
 # a master read from revision B's LEF, under a library name of its own,
-# since a library of the old name exists.
-if {$level eq "txeq_top"} {
+# since a library of the old name exists. A later round starts from a round's
+# database, which holds that master already.
+if {$level eq "txeq_top" && [$db findLib txeq_lane_revb] eq "NULL"} {
   set old_master [$db findMaster txeq_lane]
   file mkdir $round_dir/lef
   file copy -force $lane_views/txeq_lane.lef $round_dir/lef/txeq_lane_revb.lef
@@ -346,7 +347,17 @@ if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
 # The removal comes ahead of the incremental global route, whose callback
 # stopped on a removed buffer (GRT-0703) in a trial. The merged nets lose
 # their wires and are routed with the others below.
+#
+# Only the first round removes series buffers. A merged net has no
+# parasitics until it is routed and extracted, so the round times it with
+# no wire: in run 023 the removal of place4858, which left an INVx2 driving
+# 23 um to the next buffer, read 35.7 ps on its path and gave 4.9 ps once
+# routed, and the path ended at -10.4 ps. A later round starts from the
+# extracted result and mends what is left with Vt swaps and sizing, whose
+# nets keep their parasitics (a swap in run 023's top kept each net's wire
+# capacitance).
 set series_reach 30.0
+set series_rounds 1
 
 proc single_load {net} {
   expr {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 2}
@@ -416,6 +427,9 @@ set series_guard [expr {max([dict get $margin hold],
 set series [dict create]
 set series_paths [find_timing_paths -path_delay max -slack_max [dict get $margin setup] \
                     -group_path_count 100000 -endpoint_path_count 1]
+if {$round > $series_rounds} {
+  set series_paths {}
+}
 set series_stages [lmap path $series_paths {path_stages $path}]
 set series_slacks [lmap path $series_paths {get_property $path slack}]
 
@@ -622,7 +636,10 @@ if {$setup_fails > 0} {
   repair_timing -setup -setup_margin [dict get $margin setup] -sequence vt_swap -verbose
   puts [format "round %s of %s: setup %.1f ps after Vt swaps" $round $level [worst_slack -max]]
 }
-if {$setup_fails > 0 && [worst_slack -max] < [dict get $margin setup]} {
+# A later round sizes only for a failing path: sizing needs a detailed
+# route of the whole level, which a margin alone does not pay for.
+set sizing_below [expr {$round > $series_rounds ? 0.0 : [dict get $margin setup]}]
+if {$setup_fails > 0 && [worst_slack -max] < $sizing_below} {
   repair_timing -setup -setup_margin [dict get $margin setup] -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_utilization 70 -verbose
 }

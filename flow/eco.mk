@@ -9,11 +9,16 @@
 # no prerequisite, because make would rebuild revision A whenever a script
 # is newer.
 ECO_DIR         := build/$(LEVEL)_revb
-# The top takes one round. A second round on run 020d's first lost 10 ps
-# of flat setup: the nets that its series buffers merge are timed without
-# parasitics until they are routed and extracted.
+# The top takes two rounds. The first balances the clocks and removes
+# series buffers, whose merged nets it times without wire until they are
+# routed and extracted (run 023: a removal read 35.7 ps on its path, gave
+# 4.9 ps, and left -10.4 ps at SS). The second starts from the first's
+# extracted result and mends what is left with Vt swaps, and with sizing
+# only on a failing path; it removes no series buffer, since a second round
+# that did so on run 020d's first lost 10 ps of flat setup. With nothing
+# failing it touches nothing.
 ECO_ROUNDS_txeq_lane := 1
-ECO_ROUNDS_txeq_top  := 1
+ECO_ROUNDS_txeq_top  := 2
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
 ECO_SDC_FUNC    := eco/sdc/$(LEVEL)_func.sdc
 ECO_SDC_SHIFT   := eco/sdc/$(LEVEL)_shift.sdc
