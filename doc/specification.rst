@@ -17,7 +17,7 @@ latency unchanged.
 What is seen at the ports and registers is specified in *TXEQ interface:
 ports, registers, formats*, which this document cites as the interface
 document. Faults found in the plan and their fixes are listed in *TXEQ design
-review* and cited here by finding (R1 to R14).
+review* and cited here by finding (R1 to R19).
 
 
 1. Design
@@ -1057,8 +1057,8 @@ each ECO round is a script on the routed database.
 
 Each round (``eco/round.tcl``, ``make LEVEL=... revb``) starts from the
 routed database of revision A, or of the round before, with the parasitics
-that it was signed off or extracted with. The top takes one round, judged
-by flat timing across the levels. It first moves the clocks of the lanes
+that it was signed off or extracted with. The top takes two rounds,
+judged by flat timing across the levels. The first moves the clocks of the lanes
 and of its own tree by their delay buffers (``eco/balance.tcl``), so that
 the top's registers and the lanes' share one mean arrival at SS, each lane
 sits at its offset inside the window that its port registers leave, and
@@ -1081,6 +1081,11 @@ less the steps already taken off the path, keeps the hold margin in both
 modes, each timed in a session of its own. It then swaps Vt and sizes,
 with every flop held, since a moved flop reroutes its clock leaf. The top's
 clock balance reads the lane's port-register spans as ``eco/spans.tcl``
-measures them on the lane's revision B. Where the detailed route leaves
+measures them on the lane's revision B. The top's second round starts from
+the first one's extracted result and removes no series buffer: a merged net
+has no wire until it is routed, so the first round's figures for it are
+optimistic, while a Vt swap keeps each net's extracted parasitics. It swaps
+Vt on the paths within the setup margin and sizes only for a failing path,
+and with no failing path it touches nothing. Where the detailed route leaves
 violations, the round goes on only if the router's own checker finds no
 more of any kind than in the start database (run 022 section 4).
