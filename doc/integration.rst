@@ -79,7 +79,7 @@ names the files.
 Level          File                            State
 =============  ==============================  ====================================================
 ``txeq_lane``  ``doc/pins/txeq_lane.pins``     written from the signed-off lane, 243 pins
-``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 017, 489 pins
+``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 024, 489 pins
 =============  ==============================  ====================================================
 
 The lane's pins are placed as the table below shows. Its ``dfe_clk`` pin is
@@ -103,7 +103,13 @@ same files.
 The top's pins are placed by the flow beside the logic that serves them,
 after a first placement, so they follow the RTL. The solver fix moved 88 of
 them (run 017 section 6), and the file was written again from that run. The
-lane's pins have not moved since its file was written.
+solver's wait records for a swap moved 88 again in run 024, each along its
+own edge and on its own layer: 87 on the south edge (the AHB-Lite port,
+``scan_en`` and ``scan_out[8]``), by 0.192 to 74.496 um, and ``dfe_rst_n`` on
+the west edge from 212.700 to 208.860 um. The file was written again from
+run 024's top with ``make LEVEL=txeq_top pin-order``, so a chip that placed
+release 1.1's pins must take the new file. The lane's pins have not moved
+since its file was written.
 
 1.3 Port budgets
 ----------------
