@@ -1084,8 +1084,8 @@ clock balance reads the lane's port-register spans as ``eco/spans.tcl``
 measures them on the lane's revision B. The top's second round starts from
 the first one's extracted result and removes no series buffer: a merged net
 has no wire until it is routed, so the first round's figures for it are
-optimistic, while a Vt swap keeps each net's extracted parasitics. It swaps
-Vt on the paths within the setup margin and sizes only for a failing path,
-and with no failing path it touches nothing. Where the detailed route leaves
+optimistic, while a Vt swap keeps each net's extracted parasitics. It only
+swaps Vt, on the paths within the setup margin, so that it needs no new
+route, and with no failing path it touches nothing. Where the detailed route leaves
 violations, the round goes on only if the router's own checker finds no
 more of any kind than in the start database (run 022 section 4).

@@ -355,7 +355,7 @@ if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
 # routed, and the path ended at -10.4 ps. A later round starts from the
 # extracted result and mends what is left with Vt swaps and sizing, whose
 # nets keep their parasitics (a swap in run 023's top kept each net's wire
-# capacitance).
+# capacitance). A later round swaps Vt only (below).
 set series_reach 30.0
 set series_rounds 1
 
@@ -636,10 +636,11 @@ if {$setup_fails > 0} {
   repair_timing -setup -setup_margin [dict get $margin setup] -sequence vt_swap -verbose
   puts [format "round %s of %s: setup %.1f ps after Vt swaps" $round $level [worst_slack -max]]
 }
-# A later round sizes only for a failing path: sizing needs a detailed
-# route of the whole level, which a margin alone does not pay for.
-set sizing_below [expr {$round > $series_rounds ? 0.0 : [dict get $margin setup]}]
-if {$setup_fails > 0 && [worst_slack -max] < $sizing_below} {
+# A later round swaps Vt only. Sizing needs a detailed route of the whole
+# level, and on run 024's first round it moved nothing: the one failing
+# path, the din bus into u_lane3, read -15.1 ps after 5 resizes as after
+# the swaps alone.
+if {$round == 1 && $setup_fails > 0 && [worst_slack -max] < [dict get $margin setup]} {
   repair_timing -setup -setup_margin [dict get $margin setup] -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_utilization 70 -verbose
 }

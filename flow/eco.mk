@@ -13,10 +13,10 @@ ECO_DIR         := build/$(LEVEL)_revb
 # series buffers, whose merged nets it times without wire until they are
 # routed and extracted (run 023: a removal read 35.7 ps on its path, gave
 # 4.9 ps, and left -10.4 ps at SS). The second starts from the first's
-# extracted result and mends what is left with Vt swaps, and with sizing
-# only on a failing path; it removes no series buffer, since a second round
-# that did so on run 020d's first lost 10 ps of flat setup. With nothing
-# failing it touches nothing.
+# extracted result and mends what is left with Vt swaps alone, which need
+# no new route; it removes no series buffer, since a second round that did
+# so on run 020d's first lost 10 ps of flat setup. With nothing failing it
+# touches nothing.
 ECO_ROUNDS_txeq_lane := 1
 ECO_ROUNDS_txeq_top  := 2
 ECO_ROUNDS      ?= $(ECO_ROUNDS_$(LEVEL))
