@@ -632,9 +632,33 @@ global_route -start_incremental
 # estimated, not extracted, from here on: in the top's first round on run
 # 012d the swaps read +0.4 ps, short of the 20 ps margin but above zero,
 # and extraction then gave -15.4 ps on one of the paths.
+proc family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master ""
+}
+
 if {$setup_fails > 0} {
   repair_timing -setup -setup_margin [dict get $margin setup] -sequence vt_swap -verbose
   puts [format "round %s of %s: setup %.1f ps after Vt swaps" $round $level [worst_slack -max]]
+}
+
+# The resizer's Vt sequence also sizes some cells (on run 024's first
+# round, 6 of 8 changes), and a new footprint needs a route. A later round
+# gives those cells their masters back, so that it keeps only Vt swaps.
+if {$round > $series_rounds} {
+  set taken_back 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    set was [lindex [dict get $snapshot $name] 0]
+    set now [[$inst getMaster] getName]
+    if {$now ne $was && [family $was] ne [family $now]} {
+      if {![$inst swapMaster [$db findMaster $was]]} {
+        utl::error ECO 13 "$name could not take back $was"
+      }
+      incr taken_back
+    }
+  }
+  puts [format "round %s of %s: %d resizes taken back, setup %.1f ps" $round $level $taken_back [worst_slack -max]]
 }
 # A later round swaps Vt only. Sizing needs a detailed route of the whole
 # level, and on run 024's first round it moved nothing: the one failing
@@ -654,10 +678,6 @@ if {$hold_fails > 0} {
 # and get their status back after. Vt swaps keep the footprint and are held
 # too. Left free, a few of them were moved in the top's trial, and their
 # nets then needed a detailed route of the whole die.
-proc family {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master ""
-}
-
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
