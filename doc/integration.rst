@@ -15,18 +15,18 @@ outline and latency. Function and registers are specified in *TXEQ
 interface: ports, registers, formats*, and the design in *TXEQ
 specification*.
 
-The block is not signed off. In release 1.1 (commit 130c890, run 021), as
-in release 1.0 (commit 9767bb6, run 019), ``signoff`` passed both levels of
-revision A, but flat timing across the levels and the lane's utilization
-fail, and revision B is open at both levels: the lane on ``tool:`` rows,
-and the top on setup at SS (-28.8 ps on the din bus into ``u_lane3``) and
-on the lane's verdict. The specification's rule (one ``make signoff`` with
-``SIGNOFF PASS`` at every level and the project's own checks passing) is
-therefore not met. The README lists what is open. Revision A's hand-off
-views are those of release 1.0's databases, which release 1.1 rebuilt byte
-for byte, and revision B's those of release 1.1 (section 8). The changes
-toward release 1.2, which close revision B in a trial build, are in
-section 8.2.
+The block is not signed off. The current RTL, with the solver's wait
+records for a swap, was laid out and signed off level by level in run 024
+(``make signoff`` from a clean checkout of commit 0def156; section 8.3):
+``signoff`` passed both revisions of the lane, and left the top open at
+revision A on the update time counted from the COMMAND write (6,133 cycles
+against 6,000), and at revision B on that and on setup at SS (-15.2 ps on
+the din bus into ``u_lane3``). Flat timing across the levels fails at both
+revisions and the lane's utilization misses. The specification's rule (one
+``make signoff`` with ``SIGNOFF PASS`` at every level and the project's own
+checks passing) is therefore not met. The README lists what is open. The
+hand-off views of both revisions are those of run 024's databases; release
+1.1's are described in section 8.1.
 
 
 1. Ports, pins and budgets
@@ -660,3 +660,39 @@ made on that run's databases.
 - Views: the top's ``dfe_clk`` clock tree arcs of revision B are written
   again from every sink (section 4). The insertion of section 2.4 is that
   of release 1.1 and is measured again in the release run.
+
+8.3 The current RTL's layout (run 024)
+--------------------------------------
+
+Run 024 (``make signoff THREADS=8`` from a clean checkout of commit 0def156,
+4 h 10 min) is the first layout of the RTL with the solver's wait records
+and the register file's refusals for a waiting chain. It holds the changes
+of section 8.2. What the chip sees against release 1.1:
+
+- Lane: revision A byte for byte as before; revision B is the lane's own
+  ECO round (224 instances, 0.67%, SLVT 117 cells), ``SIGNOFF PASS`` at
+  both revisions.
+- Top pins: 88 moved along their own edges (section 1.2), and
+  ``doc/pins/txeq_top.pins`` was written again from this run.
+- Top, revision A: setup +1.0 ps at SS, hold +6.0 ps at FF, power 138.2
+  mW at the workload, IR drop 1.56% VDD and 1.59% VSS; 41,962 cells after
+  synthesis.
+- Top, revision B: one ECO round of 97 instances (0.21%: the clock
+  balance, 49 cells removed, 3 buffers added, 9 resized, 36 Vt swaps);
+  setup -15.2 ps at SS on ``din_data[87]`` into ``u_lane3``, hold +6.0 ps
+  at FF, power 140.9 mW. The top's flow now adds a second round of Vt
+  swaps on the first round's extracted result; on run 024's layout it made
+  2 swaps and left the same miss (run 024 section 4).
+- Flat timing: revision A func SS -38.0 ps with the port registers 58.9
+  (SS) and 49.1 ps (FF) from their mean; revision B func SS -14.0 ps with
+  the port registers 26.8 and 27.4 ps from their mean.
+
+The views of both levels at both revisions were made on run 024's
+databases with ``make LEVEL=... REVISION=... handoff`` at 4 threads, the
+top's revision B from the database of its second round: each ended
+``HANDOFF PASS`` with 11 views and ``PINS PASS`` (243 and 489 pins), and
+``make handoff-arcs`` passed for revision B of both levels. The top's
+revision B clock insertion (``make LEVEL=txeq_top insertion``) on that
+database: ``dfe_clk`` at the top's 4,814 registers 612.1 / 641.5 / 662.5
+ps (min, mean, max) at SS, 455.7 / 477.8 / 499.0 at TT and 364.6 / 382.5 /
+404.2 at FF; the table of section 2.4 gives release 1.1's.

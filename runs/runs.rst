@@ -805,6 +805,39 @@ are listed below the table.
      - DRC pass
      - 67 touched (0.14%)
      - 94,716 core
+   * - 024
+     - lane, both revisions
+     - 0def156, ``make signoff`` from a clean checkout
+     - databases and views byte for byte as runs 017 to 023; SIGNOFF PASS txeq_lane, 28 passed; SIGNOFF PASS txeq_lane_revb, 29 passed (one round, 224 instances)
+     - +127.6 (SS); revision B +16.8 (SS, 986.43 ps)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - DRC pass
+     - revision B 224 touched (0.67%)
+     - 11,022 core
+   * - 024
+     - top, revision A
+     - 0def156, ``make signoff`` from a clean checkout
+     - first layout of the current RTL; SIGNOFF OPEN txeq_top, 28 passed, open goals (update time); flat timing fails (-38.0 ps); pin order and md5 sums written again from it
+     - +1.0 (SS)
+     - 0.0
+     - +6.0 (FF)
+     - --
+     - DRC pass
+     - --
+     - 94,716 core
+   * - 024
+     - top, revision B
+     - 0def156, ``make signoff`` from a clean checkout
+     - one round (clock balance, 48 series buffers, sizing, Vt); SIGNOFF OPEN on slack (din_data[87] into u_lane3) and goals; flat func SS -14.0 ps; a second round of 2 Vt swaps at eec3933 on a copy of the build left -15.2 ps
+     - -15.2 (SS, sign-off, 986.43 ps)
+     - -15.2
+     - +6.0 (FF)
+     - --
+     - DRC pass
+     - 97 touched (0.21%)
+     - 94,716 core
 
 The records:
 
@@ -831,6 +864,7 @@ The records:
 - ``021-release-signoff.rst``: ``make signoff`` of release 1.1 from a clean checkout, revision B's clock insertion and its hand-off.
 - ``022-revb-lane-budgets.rst``: the lane's revision B budgets from the routed top, the lane's ECO round, the top's round on its views, flat timing passing, the crossings' wires and the views' clock arcs.
 - ``023-swap-wait-signoff.rst``: ``make signoff`` of the solver's swap-wait repair from a clean checkout, the lane master in the top's round and revision B's miss into ``u_lane3``.
+- ``024-wait-records-signoff.rst``: ``make signoff`` of the current RTL from a clean checkout, revision A's pin order and sums written again, the cause of run 023's revision B miss and the top's second ECO round, and the hand-offs.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -17,18 +17,23 @@ gives register access over AHB-Lite. Revision B raises `dfe_clk` to
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 017 (commit 27823b8), whose
-database runs 019 (release 1.0) and 021 (release 1.1) rebuilt byte for byte, drawn from
-its GDS with the four lanes merged in by `make LEVEL=txeq_top
-route-picture`. The lane row fills the lower leg of the L, with `u_lane0`
-above `u_lane1` in the upper leg. The accumulator's two bank SRAMs and the
-tap store sit in the upper leg beside `u_lane0`, and the northeast notch
-is ceded.
+The picture shows the routed top of run 024 (commit 0def156, the current
+RTL), drawn from its GDS with the four lanes merged in by `make
+LEVEL=txeq_top route-picture`. The lane row fills the lower leg of the L,
+with `u_lane0` above `u_lane1` in the upper leg. The accumulator's two bank
+SRAMs and the tap store sit in the upper leg beside `u_lane0`, and the
+northeast notch is ceded.
 
 ## Status
 
-**Release 1.2 is not made, and the current RTL has not been laid out.**
-After release 1.1 the top's RTL changed twice in the update engine:
+**The current RTL is laid out (run 024) and is not signed off.** The
+specification's rule is one `make signoff` with `SIGNOFF PASS` at every
+level and the project's own checks passing. The lane passes at both
+revisions; the top is `SIGNOFF OPEN` at revision A on the update time
+alone, and at revision B on the update time and one setup path; flat
+timing fails at both revisions and the lane's utilization misses. No
+release is named after 1.1. After release 1.1 the top's RTL changed twice
+in the update engine:
 
 - The solver no longer waits for a lane's swap (commit 0d6e742). Once a
   chain's taps are in its lane, the chain waits in a record of its own and
@@ -42,29 +47,55 @@ After release 1.1 the top's RTL changed twice in the update engine:
 The testbench's `lanes` run (a sweep behind a paused lane and beside a
 slow one, a load and a correlation on a lane without traffic) fails on the
 RTL before each change and passes on the current RTL, and all twelve runs
-pass (verification plan, sections 4.10 and 6). `make signoff THREADS=8`
-ran from a clean checkout of 0d6e742, before the second change (run 023,
-`runs/023-swap-wait-signoff.rst`, 4 h 20 min):
+pass (verification plan, sections 4.10 and 6).
+
+`make signoff THREADS=8` ran from a clean checkout of commit 0def156, which
+holds the current RTL, with nothing but short sessions beside it (run 024,
+`runs/024-wait-records-signoff.rst`, 4 h 10 min). The figures of this
+README are of run 024 unless another run is named:
 
 - `SIGNOFF PASS txeq_lane: 28 passed` and `SIGNOFF PASS txeq_lane_revb:
-  29 passed` (the lane's RTL is unchanged and its databases came out as
-  release 1.1's; revision B's round touched 224 instances, 0.67%).
-- `SIGNOFF PASS txeq_top: 29 passed`, setup +5.6 ps at SS, hold +6.0 ps
-  at FF.
-- `SIGNOFF FAIL txeq_top_revb: 29 passed; failed: slack`: setup -10.4 ps
-  at SS on `u_covacc/cap_rd_en[3]_reg` to `u_lane3/cap_rd_en`, one
-  endpoint. The round now moves the lanes to a master read from revision
-  B's LEF, and `macros`, which failed in run 022's trial, passes.
-- Own checks: flat timing fails at both revisions (func SS -14.4 ps and
-  -26.1 ps), the top's pin order fails (88 pins moved by the flow with the
-  new logic; placing them from the committed order made placement worse,
-  run 023 section 5), the lane's utilization misses as before, and
-  `revision-a` fails because the top's databases changed with the RTL. The
-  rest pass.
+  29 passed`. The lane's RTL is unchanged and its databases and views came
+  out byte for byte as in runs 017 to 023.
+- `SIGNOFF OPEN txeq_top (not signed off): 28 passed; open: goals`: every
+  timing, layout and verification item passes (setup +1.0 ps at SS, hold
+  +6.0 ps at FF); the open item is the update time below, a row of
+  `signoff/pending`.
+- `SIGNOFF OPEN txeq_top_revb (not signed off): 28 passed; open: slack,
+  goals`: setup -15.2 ps at SS on `din_data[87]` to `u_lane3/din_data[3]`,
+  one of 10,464 endpoints, and the update time. This is the din bus into
+  `u_lane3` that release 1.1 missed (run 020): the ECO round's clock
+  balance, which puts every port register within 30 ps of the mean,
+  clocks `u_lane3` 43 ps earlier, and the path's two lane crossings take
+  281 ps with every buffer already SLVT.
+- Own checks pass: xcheck, scan shift of both levels, pin order of both
+  levels (the top's file written again from this run: 88 pins moved along
+  their edges), the top's targets (SLVT 1.8%), feed points, the IR sum
+  (2.453% VDD, 2.459% VSS), `revision-a` on the sums written from this run,
+  and the touched share and SLVT of both levels' revision B (lane 0.67%,
+  top 0.21%). Own checks fail: flat timing of revision A (func SS -38.0
+  ps, port registers 58.9 / 49.1 ps from their mean against 30), flat
+  timing of revision B (func SS -14.0 ps on the same din path; port
+  registers 26.8 / 27.4 ps, pass) and the lane's utilization (54.31%).
+  Each is a row of `signoff/pending`.
 
-These figures are of 0d6e742's layout, not of the current RTL's. The next
-`make signoff` from a clean checkout lays out the current RTL, and
-`runs/revision_a.md5` is then written again from it.
+The top's revision B now takes two ECO rounds (commits 4fc9a6c to
+eec3933, after run 024's commit). The first is unchanged. The second
+starts from the first's extracted result and only swaps Vt, since the first
+times the nets that its series-buffer removals merge without wire: that
+was run 023's miss (-10.4 ps on `u_covacc/cap_rd_en[3]_reg` into
+`u_lane3`), which the second round closed in a trial on run 023's layout
+(+17.5 ps after extraction). On run 024's layout the second round ran on a
+copy of the run's build and made 2 Vt swaps; the din path stayed at -15.2
+ps, and its own sign-off read `SIGNOFF OPEN
+txeq_top_revb: 28 passed; open: slack, goals` at -15.2 ps, 99 instances
+touched over both rounds (0.21%), and flat timing of revision B again
+-14.0 ps at SS.
+
+The hand-off views of both levels at both revisions were made on run 024's
+databases (`make handoff`, section 6 of the run record): `HANDOFF PASS`
+with 11 views and `PINS PASS` for each, and `ARCS PASS` for revision B of
+both levels (the top's revision B from the second round's database).
 
 **The update time counted from the COMMAND write misses the requirement**:
 up to 6,133 cycles in revision A traffic and 6,325 in revision B traffic,
@@ -76,88 +107,22 @@ goal `bench_update_cycles` fails at the top of both revisions, a row of
 `signoff/pending`. Meeting the limit needs a capture that starts without a
 boundary, a change of the lane not made.
 
-**Release 1.1 is commit 130c890.** `make signoff THREADS=8` ran on it from
-a clean checkout with no other run on the machine (run 021,
-`runs/021-release-signoff.rst`) and took 4 h 21 min. The commits after it
-add that run's record and figures, the touched list and sign-off records
-that the run wrote, the hand-off of revision B on its databases, a report
-of revision B's clock insertion (`make LEVEL=txeq_top insertion`,
-`eco/insertion.tcl`, which reads the databases and changes none), the
-integration notes and this README. The figures below are of run 021 unless
-another run is named.
-
-What release 1.1 changed from release 1.0:
-
-- Revision A is unchanged: run 021 rebuilt release 1.0's databases of both
-  levels byte for byte (the lane's `final.odb`, the top's `route.odb` and
-  `final.odb`), with the same sign-off figures.
-- Revision B's top is built by one ECO round that first balances the
-  clocks (`eco/balance.tcl`, run 020): the top's registers and the lanes'
-  at one mean arrival, so that the top's own timing counts the port
-  budgets from the same mean as flat timing across the levels, and every
-  port register within 30 ps of their mean (24.5 ps at SS and 27.5 ps at
-  FF, against 52.6 and 45.3 ps in release 1.0). Each round is judged by
-  flat timing (`make flat-round`).
-- With the references in agreement, the top's own revision B sign-off reads
-  the miss that flat timing reads, on the din bus into `u_lane3`: setup at
-  SS -28.8 ps in the sign-off and -36.1 ps flat, where release 1.0 read
-  +12.3 and -14.9 ps. Release 1.0's top passed its own sign-off only
-  because its budgets counted from the top's registers, 38 ps ahead of the
-  lanes'. Run 020 found the miss to be a bound of this floorplan (seven
-  attempts); a register stage on the din bus at the west edge would remove
-  it, which is an RTL change.
-
-**The design is not signed off.** The specification's rule is one `make
-signoff` with `SIGNOFF PASS` at every level and the project's own checks
-passing. In run 021 the command passed both levels of revision A:
-
-- `SIGNOFF PASS txeq_lane: 28 passed`, setup +127.6 ps at SS, hold +6.6
-  ps at FF.
-- `SIGNOFF PASS txeq_top: 29 passed`, setup +5.9 ps at SS on
-  `obs_data[109]` into `u_lane3`, hold +5.9 ps at FF.
-
-and left revision B open at both levels:
-
-- `SIGNOFF OPEN txeq_lane_revb (not signed off): 27 passed; open: frozen, goals`
-- `SIGNOFF OPEN txeq_top_revb (not signed off): 28 passed; open: slack, levels`
-
-The own checks pass (xcheck, scan shift of both levels, pin order of both
-levels, the top's targets, feed points, the IR sum, the touched share and
-SLVT of both levels' revision B), except flat timing at both revisions and
-the lane's utilization, below.
-
-Open in release 1.1, with its figure, cause and attempts (run 022's trial
-removed from `signoff/pending` the rows of the two revision B items below;
-run 023 put a row for revision B's setup at SS back, on its new endpoint):
-
-- **Revision B of the top misses setup at SS**: -28.8 ps in its sign-off
-  (`din_data[86]` to `u_lane3/din_data[2]`, 16 of 10,338 endpoints) and
-  -36.1 ps in flat timing (`din_data[86]` into `u_lane3`, TNS -352.0 ps),
-  while FF, TT, hold and shift mode pass and the port registers lie within
-  30 ps of their mean. The path needs `u_lane3`'s registers about 90 ps
-  after the budgets' reference, where the port registers' window allows
-  about 15, and its two lane crossings run in a 5 um margin that buffering
-  did not shorten (run 020, seven attempts).
-- **Revision B of the lane is not signed off, though no lane path fails at
-  986.43 ps.** The lane's revision B is revision A's database unchanged
-  (setup +96.8 ps at SS), and signoff's frozen check stops on it
-  ("frozen.start is the final layout itself"), so it stays `SIGNOFF OPEN`
-  on `tool:` rows, tried again with signoff 1.6d in runs 017, 019 and 021.
-  `make eco-targets` stands in (0 cells touched). The top's revision B
-  carries that verdict up through `levels`.
-- **Flat timing of revision A fails in func mode**: setup -28.2 ps at SS
-  on `obs_data[109]` into `u_lane3`, and the port registers 51.3 ps (SS)
-  and 44.4 ps (FF) from their mean against a limit of 30 (run 014 section
-  3, three attempts); shift mode and hold pass. Revision A is release
-  1.0's and was not reworked.
-- The lane's utilization is 54.31% against the specification's 52 +- 2
-  (three attempts in run 013).
-
-Found in release 1.1 and fixed after it for revision B (run 022 section
-9): the `dfe_clk` clock tree arcs of the top's Liberty views read a lane
-pin's arrival (revision B `max_clock_tree_path` 638.0 ps at SS, 265.3 at
-TT, 222.2 at FF in release 1.1's views). Revision A's views keep the fault,
-and the integration notes say not to take the insertion from them.
+**Release 1.1 is commit 130c890** (run 021, `runs/021-release-signoff.rst`,
+4 h 21 min from a clean checkout). It rebuilt release 1.0's revision A
+byte for byte, with both levels `SIGNOFF PASS`, and built revision B's top
+by one ECO round that first balances the clocks (`eco/balance.tcl`, run
+020), so that every port register lies within 30 ps of their mean and the
+top's own timing counts the port budgets as flat timing does. Its revision
+B was open: the top missed setup at SS on the din bus into `u_lane3`
+(-28.8 ps in its sign-off, -36.1 ps flat; run 020, seven attempts on the
+top's side), and the lane's revision B, unchanged from revision A, stayed
+`SIGNOFF OPEN` on `tool:` rows of the frozen check. Run 022 gave the lane
+budgets from the routed top and an ECO round of its own, which the lane's
+revision B has since (run 024: `SIGNOFF PASS txeq_lane_revb`). The `dfe_clk`
+clock tree arcs of the top's Liberty views read a lane pin's arrival in
+release 1.1 (run 022 section 9); the hand-off of revision B corrects them
+(`make handoff-arcs`), and revision A's views keep the fault, so the
+integration notes say not to take the insertion from them.
 
 Release history:
 
@@ -165,6 +130,7 @@ Release history:
 |---|---|---|
 | 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows (top's own setup +12.3 ps); flat timing fails at both revisions (-28.2 / -14.9 ps) and the lane's utilization misses. |
 | 1.1 | 130c890 | Revision A as 1.0, byte for byte (run 021). Revision B's top balances its clocks with the lanes' (one ECO round, 232 instances): port registers within 30 ps of their mean, and its own sign-off and flat timing read the same setup miss at SS (-28.8 / -36.1 ps). |
+| -- | 0def156 | Not a release: the first layout of the current RTL (run 024). Lane PASS at both revisions; top OPEN at revision A on the update time and at revision B on the update time and setup at SS (-15.2 ps, the din bus into `u_lane3`). |
 
 The RTL was frozen at commit 231b115 and changed after that for the
 centre-tap check (commit 6339ca4, on the failing quiet run), for the
@@ -177,10 +143,11 @@ needs a reason from a report, a review or a failing test.
 ## Targets
 
 The table gives each target of the specification against what was measured
-in run 021 (`make signoff` from a clean checkout of commit 130c890, release
-1.1), for both revisions, unless another run is named. Run 021 rebuilt the
-databases of revision A of runs 017 and 019 byte for byte, with the same
-figures; revision B's top is release 1.1's.
+in run 024 (`make signoff` from a clean checkout of commit 0def156, the
+current RTL), for both revisions, unless another run is named. The lane's
+revision A databases are those of runs 017 to 023 byte for byte; revision
+B's top is run 024's first ECO round, the one that `make signoff` at
+0def156 builds (section 4 of the run record gives the second round).
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -191,27 +158,27 @@ paths) are estimates.
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
 | Update time of a chain, from the COMMAND write | at most 6,000 cycles | 6,133, **miss** (4,096 from `x[0]`) | 6,325 in revision B traffic, **miss** (4,224 from `x[0]`) | bench, placed updates of the workload and revb runs |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,455 / 165,607 synthesized; 33,258 / 46,065 placed | as revision A; the top 45,987 placed after the ECO round (80 buffers removed, 2 added) | lane and top sign-off |
-| Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | no path fails at 986.43 ps | lane sign-off |
-| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | as revision A | lane sign-off |
-| Lane clock skew at the flops, SS | at most 50 ps (project's aim) | 41.3 ps | as revision A | lane sign-off |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,962 / 166,114 synthesized; 33,258 / 46,586 placed | as revision A; the top 46,540 after the ECO round (49 cells removed, 3 added) | lane and top sign-off, `make targets` |
+| Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | +16.8 ps SS, +64.4 TT, +85.6 FF at 986.43 ps | lane sign-off |
+| Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | +24.3 ps SS, +14.3 TT, +6.5 FF | lane sign-off |
+| Lane port skew, dfe_clk, SS | at most 50.9 ps (49.3 in revision B) | 20.5 ps | 20.5 ps | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
-| Lane utilization | 52% | 54.31% routed (miss) | as revision A | `make targets`; three attempts in run 013 |
-| Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | as revision A | lane sign-off |
-| Top setup, sign-off | every corner | +5.9 ps SS, +128.5 TT, +193.4 FF | -28.8 ps SS (miss, `din_data[86]` into `u_lane3`), +98.5 TT, +170.1 FF at 986.43 ps | top sign-off |
-| Top hold, sign-off | every corner | +19.0 ps SS, +11.9 TT, +5.9 FF | +18.8 ps SS, +12.1 TT, +5.7 FF | top sign-off |
-| Top slew at the lanes' data pins | at most 60 ps | 52.25 ps at `u_lane2/obs_data[21]` | 52.22 ps at `u_lane2/obs_data[21]` | top sign-off |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 8.3 / 1.2 ps | 8.0 / 1.2 ps (dfe_clk limit 49.3) | top sign-off |
-| Top IR drop | 2.0% of the 3% per rail | 1.51% VDD, 1.53% VSS; with the lane 2.399% / 2.405% | 1.54% VDD, 1.56% VSS | top sign-off, `make ir-sum` |
-| Routing, DRC, LVS, both levels | clean | 0 overflow, 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the round; DRC and LVS pass | sign-off |
-| Top power | estimate | 135.9 mW at the workload (TT) | 138.7 mW at the workload (TT) | top sign-off |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (842 of 46,065) in the top | lane 0%, top 2.00% (920 of 45,987) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 0%, top 232 in one round (0.50%; 0.53% by sign-off's count: 2 buffers added, 80 removed, 37 resized, 113 Vt swaps) | `make eco-targets`, revision B sign-off goals |
+| Lane utilization | 52% | 54.31% routed (miss) | not measured apart | `make targets`; three attempts in run 013 |
+| Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | 0.90% VDD, 0.88% VSS | lane sign-off |
+| Top setup, sign-off | every corner | +1.0 ps SS, +125.5 TT, +191.8 FF | -15.2 ps SS (miss, `din_data[87]` into `u_lane3`), +90.8 TT, +153.1 FF at 986.43 ps | top sign-off |
+| Top hold, sign-off | every corner | +22.4 ps SS, +11.9 TT, +6.0 FF | +22.3 ps SS, +11.8 TT, +6.0 FF | top sign-off |
+| Top slew at the lanes' data pins | at most 60 ps | 56.23 ps at `u_lane2/obs_data[18]` | 56.41 ps at `u_lane2/obs_data[18]` | top sign-off |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 21.1 / 1.1 ps | 21.3 / 1.0 ps (dfe_clk limit 49.3) | top sign-off |
+| Top IR drop | 2.0% of the 3% per rail | 1.56% VDD, 1.59% VSS; with the lane 2.453% / 2.459% | 1.59% VDD, 1.62% VSS | top sign-off, `make ir-sum` |
+| Routing, DRC, LVS, both levels | clean | 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the round at the top (the lane's round leaves 283, no more than its checker finds at the start); DRC and LVS pass | sign-off |
+| Top power | estimate | 138.2 mW at the workload (TT) | 140.9 mW at the workload (TT) | top sign-off |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (833 of 46,586) in the top | lane 0.35% (117), top 1.83% (851 of 46,540) | `make targets`, `make eco-targets` |
+| Instances touched by ECO | at most 3% of each level | -- | lane 224 (0.67%), top 97 in the first round (0.21%: 3 buffers added, 49 removed, 9 resized, 36 Vt swaps) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
-| Coverage and mutants, top | as above | 100% / 99.5%; 27 of 30, 17 of 20 | as revision A | top sign-off |
+| Coverage and mutants, top | as above | 99.9% / 99.4%; 28 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -28.2 ps, port registers 51.3 ps (SS) and 44.4 ps (FF) from their mean (limit 30): miss; hold and shift mode pass | func SS setup -36.1 ps (TNS -352.0) on `din_data[86]` into `u_lane3`: miss; port registers 24.5 ps (SS) and 27.5 ps (FF) from their mean: pass; FF, hold and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top PASS | lane OPEN (27 passed; `tool:` rows), top OPEN (28 passed; `slack` on setup at SS, and `levels` through the lane) | run 021 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.0 ps (TNS -162.1) on `din_data[88]` into `u_lane3`, port registers 58.9 ps (SS) and 49.1 ps (FF) from their mean (limit 30): miss; func FF and shift mode pass | func SS setup -14.0 ps (TNS -14.0) on `din_data[87]` into `u_lane3`: miss; port registers 26.8 ps (SS) and 27.4 ps (FF) from their mean: pass; FF and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top OPEN (28 passed; `goals`: the update time) | lane PASS (29 passed), top OPEN (28 passed; `slack` on setup at SS, and `goals`) | run 024 |
 
 ## Layout
 
@@ -263,7 +230,8 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 14 min 8 s at `THREADS=8` beside a placement at 4 threads at commit
+took 19 min 54 s at `THREADS=6` beside a revision B sign-off and a hand-off
+at commit eec3933 (6 passed, 0 failed), 14 min 8 s at `THREADS=8` beside a placement at 4 threads at commit
 0cd85c1 (6 passed, 0 failed), 27 min 32 s at `THREADS=3` beside run 023 at commit 7844cd0 (the
 lanes run and the placed updates, 6 passed, 0 failed), 24 min 26 s at `THREADS=4` beside run 022's trial sign-offs at commit
 a604b36 (6 passed, 0 failed), 22 min 39 s at `THREADS=4` beside the lane's
@@ -284,18 +252,19 @@ views), builds revision B of both by ECO, runs a whole `signoff run
 B run beside the top's build, and the top's sign-off and checks beside its
 revision B, whose ECO rounds start from parasitics of their own (since
 commit e2caea8; before it, the rounds waited for the top's sign-off).
-In run 021 (commit 130c890, 8 threads, no other run beside it) the lane
-took 36 minutes to GDS and views, the top 2 h 26 min (9 minutes of
-placement, 28 of tree, 35 of routing, 64 for three repair rounds, 8 for
-the finish and GDS) and the top's sign-off 32 minutes. The lane's
-sign-off, checks and revision B took 35 minutes beside the top's build.
-The top's revision B round took 48 minutes beside its sign-off and
-checks, and its revision B sign-off 28 minutes. The whole run took
-4 h 21 min. It exits with an error, since three steps fail: targets-lane,
-flat-timing and flat-timing-revb, each listed in `signoff/pending`; the
-top's revision B sign-off ends OPEN on its pending setup row. Run 019, on
-the same databases of revision A, took 5 h 33 min, its top's build 3 h 19
-min; the difference was not traced.
+In run 024 (commit 0def156, 8 threads) the lane took 24 minutes to GDS and
+views, the top 2 h 9 min (three repair rounds on the extracted routes
+among them), the top's sign-off 34 minutes, the lane's sign-off, checks
+and revision B 60 minutes beside the top's build, the top's revision B
+round 60 minutes beside its sign-off and checks, and its revision B
+sign-off 33 minutes; the whole run took 4 h 10 min. It exits with an
+error, since five steps fail: targets-lane, flat-timing and
+flat-timing-revb, each a row of `signoff/pending`, and revision-a and
+pins-top, whose references were release 1.1's and were written again from
+that run. Run 024's commit takes one ECO round at the top; the top now
+takes two (the second swaps Vt only and needs no route). Run 021 (release
+1.1) took 4 h 21 min and run 019 5 h 33 min; the difference was not
+traced.
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
