@@ -393,7 +393,9 @@ the wait states below, with the first cycle of an ERROR response counted as
 one. The last column applies when the address phase is in the last cycle of
 an earlier access behind ``dfe_clk`` that ended with OKAY. With one idle
 cycle between them, or after an ERROR response of such an access, the access
-takes at most one more than the middle column. A TAP_STORE read or refused
+takes at most one more than the middle column. The first access after
+``ahb_hresetn`` rises has at most the wait states of the last column, also
+when the reset cut an access behind ``dfe_clk``. A TAP_STORE read or refused
 write can wait up to 4 cycles while the solver writes the store, which the
 figures include.
 
