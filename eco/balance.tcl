@@ -1,5 +1,5 @@
 # ============================================================================
-# balance.tcl : clock balance of the top's revision B, sourced by round.tcl
+# balance.tcl : clock balance of the top, sourced by round.tcl
 # ============================================================================
 
 # Flat timing counts the port budgets from the register nearest the mean
@@ -27,7 +27,10 @@
 # of the window at SS and u_lane1 at the early end, and the other two
 # balance them, so that the lanes' targets average to the common mean. At
 # FF each chain is only held inside its window.
+# Revision A widens the window (ECO_WINDOW_REACH), since its lanes' din
+# paths keep the hold buffers that revision B's lane round takes off.
 set window_margin 3.0
+set window_reach [expr {[info exists ::env(ECO_WINDOW_REACH)] ? $::env(ECO_WINDOW_REACH) : 30.0 - $window_margin}]
 set lane_spans_dir [file dirname $lane_views]
 foreach corner {SS FF} {
   set spans_file $lane_spans_dir/spans_$corner.txt
@@ -211,7 +214,7 @@ foreach corner {SS FF} {
   lassign [dict get $lane_spans $corner] lane_before lane_after port_mean
   set top_before [expr {-[tcl::mathfunc::min {*}$offsets]}]
   set top_after  [tcl::mathfunc::max {*}$offsets]
-  set reach [expr {30.0 - $window_margin}]
+  set reach $window_reach
   set window($corner,lane) [list [expr {$port_mean - $reach + $lane_before}] [expr {$port_mean + $reach - $lane_after}]]
   set window($corner,top)  [list [expr {$port_mean - $reach + $top_before}] [expr {$port_mean + $reach - $top_after}]]
   puts [format "clock balance %s: lane port registers %.1f ps before to %.1f after the lane's mean, top's %d %.1f before to %.1f after; windows lane %.1f to %.1f, top %.1f to %.1f ps" \
@@ -420,6 +423,16 @@ set lane_offsets [lmap lane $lanes {dict get $balance_offsets $lane}]
 set bal_target(top,SS) [expr {$common + [tcl::mathop::+ {*}$lane_offsets] / [llength $lanes]}]
 foreach lane $lanes {
   set bal_target($lane,SS) [expr {$common + [dict get $balance_offsets $lane]}]
+}
+
+# Shifts in place of offsets: each chain's target is its own mean moved by
+# the shift that ECO_LANE_SHIFTS gives it, and the others stay.
+if {[info exists ::env(ECO_LANE_SHIFTS)]} {
+  foreach name [concat top $lanes] {
+    set shift [expr {[dict exists $::env(ECO_LANE_SHIFTS) $name] ? [dict get $::env(ECO_LANE_SHIFTS) $name] : 0.0}]
+    set bal_target($name,SS) [expr {[dict get $means $name SS] + $shift}]
+  }
+  puts "clock balance: shifts at SS $::env(ECO_LANE_SHIFTS), window reach $window_reach ps"
 }
 set ff_mean [expr {[tcl::mathop::+ {*}[lmap lane $lanes {dict get $means $lane FF}]] / [llength $lanes]}]
 for {set pass 0} {$pass < 3} {incr pass} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# round.tcl : one revision B timing ECO round of a level
+# round.tcl : one timing ECO round of a level
 # ============================================================================
 
 source flow/settings.tcl
@@ -13,7 +13,10 @@ set touched    $::env(TOUCHED)
 set sdc(func)  $::env(ECO_SDC_FUNC)
 set sdc(shift) $::env(ECO_SDC_SHIFT)
 
-# The top reads the lane's revision B views.
+# Revision A's top takes one round as its clock balance (flow/backend.mk),
+# on revision A's lane views. Revision B's rounds read the lane's revision B
+# views.
+set revision   [expr {[info exists ::env(ECO_REVISION)] ? $::env(ECO_REVISION) : "B"}]
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/txeq_lane_revb/views"}]
 if {$level eq "txeq_top"} {
   set macro_lefs [lmap lef $macro_lefs {string map [list build/txeq_lane/views $lane_views] $lef}]
@@ -226,7 +229,7 @@ set db    [ord::get_db]
 # a master read from revision B's LEF, under a library name of its own,
 # since a library of the old name exists. A later round starts from a round's
 # database, which holds that master already.
-if {$level eq "txeq_top" && [$db findLib txeq_lane_revb] eq "NULL"} {
+if {$level eq "txeq_top" && $revision eq "B" && [$db findLib txeq_lane_revb] eq "NULL"} {
   set old_master [$db findMaster txeq_lane]
   file mkdir $round_dir/lef
   file copy -force $lane_views/txeq_lane.lef $round_dir/lef/txeq_lane_revb.lef

@@ -35,8 +35,41 @@ $(BUILD)/postroute3.odb: flow/postroute.tcl $(BUILD)/postroute2.odb $(SETTINGS) 
 	$(call run,POSTROUTE_IN=postroute2 POSTROUTE_OUT=postroute3 LANE_CLOCK_DELAY="$(LANE_CLOCK_DELAY)" \
 	  $(OPENROAD) flow/postroute.tcl,postroute3)
 
+ifneq ($(BALANCE_SHIFTS),)
+# ---- Clock balance ----
+# A level with BALANCE_SHIFTS takes one round of eco/round.tcl after the
+# third repair round: the lane clocks move by those shifts at SS
+# (eco/balance.tcl), series buffers leave the paths within the setup
+# margin, and the round repairs what is left. It starts from the third
+# round's extracted routes and the lane's port-register spans.
+BALANCE_DIR   := $(BUILD)/balance
+BALANCE_SPANS := build/txeq_lane/spans_SS.txt
+
+build/txeq_lane/spans_SS.txt build/txeq_lane/spans_FF.txt &: eco/spans.tcl build/txeq_lane/final.odb flow/sdc/txeq_lane_func.sdc
+	for corner in SS FF; do \
+	  $(call run,LEVEL=txeq_lane ECO_DIR=build/txeq_lane ECO_SDC_FUNC=flow/sdc/txeq_lane_func.sdc CORNER=$$corner \
+	    $(OPENROAD) eco/spans.tcl,lane_spans_$$corner) || exit 1; \
+	done
+
+$(BALANCE_DIR)/start/SS.spef: flow/postroute.tcl $(BUILD)/postroute3.odb $(SETTINGS)
+	mkdir -p $(BALANCE_DIR)/start
+	$(call run,EXTRACT_ONLY=1 POSTROUTE_IN=postroute3 POSTROUTE_OUT=balance $(OPENROAD) flow/postroute.tcl,balance_extract)
+	cp $(BUILD)/balance_in.spef $(BALANCE_DIR)/start/FF.spef
+	mv $(BUILD)/balance_in.spef $(BALANCE_DIR)/start/SS.spef
+
+$(BALANCE_DIR)/final.odb: eco/round.tcl eco/balance.tcl $(BALANCE_DIR)/start/SS.spef $(BALANCE_SPANS) $(SETTINGS) $(SDC)
+	mkdir -p $(BALANCE_DIR) eco/touched
+	$(call run,ROUND=1 ROUND_DIR=$(BALANCE_DIR) START_ODB=$(BUILD)/postroute3.odb PARASITICS=$(BALANCE_DIR)/start \
+	  TOUCHED=eco/touched/$(LEVEL)_balance.txt EARLIER_TOUCHED= ECO_CLOCK_BALANCE=1 ECO_REVISION=A \
+	  ECO_LANE_SHIFTS="$(BALANCE_SHIFTS)" ECO_WINDOW_REACH=$(BALANCE_REACH) LANE_VIEWS=build/txeq_lane/views \
+	  ECO_SDC_FUNC=$(SDC_FUNC) ECO_SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) eco/round.tcl,balance)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BALANCE_DIR)/final.odb $(SETTINGS)
+	$(call run,FINISH_IN=balance/final $(OPENROAD) flow/finish.tcl,finish)
+else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute3.odb $(SETTINGS)
 	$(call run,FINISH_IN=postroute3 $(OPENROAD) flow/finish.tcl,finish)
+endif
 else
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/postroute2.odb $(SETTINGS)
 	$(call run,FINISH_IN=postroute2 $(OPENROAD) flow/finish.tcl,finish)

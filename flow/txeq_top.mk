@@ -72,5 +72,19 @@ export POSTROUTE_ROUNDS  = 3
 # of hold at FF (run 012a).
 LANE_CLOCK_DELAY         = u_lane0:2 u_lane3:2
 
+# ---- Clock balance ----
+# After the third round, flat timing across the levels read the din bus
+# into u_lane3 38.0 ps short at SS and the port registers 58.9 ps (SS) and
+# 49.1 ps (FF) from their mean, with u_lane3 the latest lane and u_lane2
+# the earliest (run 024). The balance round moves u_lane3's clock 15 ps
+# earlier and u_lane2's 10 ps later at SS, holds every lane's port
+# registers within 41 ps of their mean at FF, and takes the series buffers
+# off the din bus that the earlier u_lane3 leaves within the setup margin.
+# The top's own registers stay where the tree put them, since a later top
+# moves the port budgets' reference later for every input. On run 024's
+# third round this gave -15.7 ps, 48.1 ps and 40.9 ps (run 025).
+BALANCE_SHIFTS           = u_lane3 -15 u_lane2 10
+BALANCE_REACH            = 41
+
 # ---- Hardened lane ----
 BLOCK_VIEWS = build/txeq_lane/views/txeq_lane.lef
