@@ -56,6 +56,7 @@ OPEN_CHAINS    = (10, 12)
 OPEN_NOISE     = 3000
 COMMAND_CHAIN  = 0
 COMMAND_STEPS  = 20
+NEAR_STEPS     = 6
 COMMAND_OTHER  = 12
 SLOW_LANE      = 0
 SLOW_PERIODS   = (3,)
@@ -439,10 +440,11 @@ def split_words(words):
 
 def command_steps(system):
     """Updates of one chain whose COMMAND write ends at steps across its
-    lane's frame boundary. The chain's pattern alternates, so that each set
-    differs from the one it replaces and its swap shows on dout."""
+    lane's frame boundary, then in single steps where the capture first
+    misses it. The chain's pattern alternates, so that each set differs from
+    the one it replaces and its swap shows on dout."""
     own = system.pattern[COMMAND_CHAIN]
-    for step in range(COMMAND_STEPS):
+    for step in range(COMMAND_STEPS + NEAR_STEPS):
         system.use_pattern(COMMAND_CHAIN, COMMAND_OTHER if step % 2 == 0 else own)
         system.update(COMMAND_CHAIN)
 

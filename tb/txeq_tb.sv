@@ -30,6 +30,9 @@ module txeq_tb;
   localparam int          CAPTURE_MIN      = 150;
   localparam int          CAPTURE_MAX      = 170;
   localparam int          COMMAND_STEPS    = 20;
+  localparam int          NEAR_STEPS       = 6;
+  localparam int          NEAR_FIRST       = 16;
+  localparam real         NEAR_MARGIN      = 0.05;
 
   localparam logic [31:0] MAGIC            = 32'h5458_4551;
   localparam int          PATTERN_BASE     = 2;
@@ -162,9 +165,17 @@ module txeq_tb;
     end
   end
 
+  // A low half stretched once by hclk_delay moves the phase of hclk against
+  // dfe_clk, which is free since the clocks are asynchronous.
+  realtime hclk_delay = 0.0;
+
   initial begin
     #(HCLK_PHASE);
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD / 2.0 + hclk_delay) hclk = 1'b1;
+      hclk_delay = 0.0;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+    end
   end
 
   // ---- Reporting ------------------------------------------------------------
@@ -871,6 +882,13 @@ module txeq_tb;
     return (moment_ps < low_ps) ? 0 : (moment_ps - low_ps) / period_ps + 1;
   endfunction
 
+  // Time of the rising edge that makes dfe_edge equal to `rise`
+  function automatic realtime edge_time(longint rise);
+    longint low_ps    = longint'($rtoi(dfe_low * 1000.0 + 0.5));
+    longint period_ps = low_ps + longint'($rtoi(dfe_high * 1000.0 + 0.5));
+    return real'(low_ps + (rise - 1) * period_ps) / 1000.0;
+  endfunction
+
   task automatic ahb_drive_point();
     @(posedge hclk);
     #(HCLK_PERIOD / 4.0);
@@ -1532,6 +1550,15 @@ module txeq_tb;
     high = boundary_from(l, ended + COMMAND_LATENCY);
   endtask
 
+  // The acknowledge of a write passes two hclk stages and one more register
+  // before the write ends, so the engine takes the command more than three
+  // hclk periods before that end. This many dfe_clk edges always lie between.
+  function automatic int command_lead();
+    longint low_ps    = longint'($rtoi(dfe_low * 1000.0 + 0.5));
+    longint period_ps = low_ps + longint'($rtoi(dfe_high * 1000.0 + 0.5));
+    return int'(longint'($rtoi(3.0 * HCLK_PERIOD * 1000.0 + 0.5)) / period_ps);
+  endfunction
+
   task automatic timed_command(input logic [2:0] op, input int chain, output longint begun, output longint ended);
     logic [31:0] unused;
     logic        error;
@@ -1571,7 +1598,7 @@ module txeq_tb;
     end
     if (command_edge[c] >= 0 && out_boundary[l][first % FRAME_SLOTS] >= 0) begin
       cycles = int'(swap_edge[c] - command_edge[c]);
-      bound  = 3 * lane_frame(l) + COMMAND_LATENCY - 1
+      bound  = 3 * lane_frame(l) + COMMAND_LATENCY - 1 - command_lead()
              + int'(first_edge[c][first % FRAME_SLOTS] - out_boundary[l][first % FRAME_SLOTS]);
       if (cycles > bound)
         fail($sformatf("chain %0d: first output with new taps %0d cycles after the COMMAND write, limit %0d",
@@ -1697,25 +1724,28 @@ module txeq_tb;
   // ---- Update time from the command -----------------------------------------
 
   // Updates of one chain whose COMMAND write ends k valid samples before
-  // its lane's boundary sample enters din, k from 48 down to -28. The
-  // engine takes the command some 10 cycles before the write ends, so the
-  // capture misses the boundary near k = -17, where the time from the
-  // write is longest. The pattern changes between updates, so that every
-  // set differs from the one it replaces.
+  // its lane's boundary sample enters din, k from 48 down to -28 in steps
+  // of 4, then k from -16 down to -21 in steps of one cycle. The capture
+  // first misses the boundary there, where the time from the write is
+  // longest. The pattern changes between updates, so that every set differs
+  // from the one it replaces.
   task automatic command_steps(input int c);
     int          l        = c / SLOTS;
     int          base;
     int          target;
     int          aimed;
     int          placed;
+    int          reached;
     int          first;
     int          cycles;
+    bit          near;
     longint      boundary;
     longint      finish;
     longint      begun;
     longint      ended;
     longint      last;
     real         duration = 0.0;
+    realtime     end_time;
     logic [31:0] unused;
     logic [31:0] status;
     logic        error;
@@ -1732,30 +1762,49 @@ module txeq_tb;
     take_record(RECORD_PATTERN, c, base);
     set_pattern(c, int'(run_words[base + 1]));
     target = in_frame[l] + 1;
-    for (int step = 0; step < COMMAND_STEPS; step++) begin
-      aimed = 48 - 4 * step;
+    for (int step = 0; step < COMMAND_STEPS + NEAR_STEPS; step++) begin
+      near  = step >= COMMAND_STEPS;
+      aimed = near ? COMMAND_STEPS - NEAR_FIRST - step : 48 - 4 * step;
       take_record(RECORD_UPDATE, c, base);
       if (run_words[base + 1] != RESULT_UPDATED) fail($sformatf("record of update %0d of chain %0d is no update", step, c));
       arm(c, record_word(base, 0), record_word(base, 1));
       updates_done++;
 
-      // The write starts at the hclk cycle whose expected end lies nearest
-      do begin
-        boundary = din_boundary[l][in_frame[l] % FRAME_SLOTS] + longint'(target - in_frame[l]) * frame_cycles;
-        finish   = boundary - (aimed * frame_cycles) / FRAME_SAMPLES;
-        if (real'(finish) - duration < real'(dfe_edge) + 16.0) target++;
-      end while (real'(finish) - duration < real'(dfe_edge) + 16.0);
-      do ahb_drive_point(); while (real'(dfe_edge) + duration < real'(finish) - 2.0);
+      if (!near) begin
+        // The write starts at the hclk cycle whose expected end lies nearest
+        do begin
+          boundary = din_boundary[l][in_frame[l] % FRAME_SLOTS] + longint'(target - in_frame[l]) * frame_cycles;
+          finish   = boundary - (aimed * frame_cycles) / FRAME_SAMPLES;
+          if (real'(finish) - duration < real'(dfe_edge) + 16.0) target++;
+        end while (real'(finish) - duration < real'(dfe_edge) + 16.0);
+        do ahb_drive_point(); while (real'(dfe_edge) + duration < real'(finish) - 2.0);
+      end else begin
+        // The write ends in the cycle -aimed cycles after the boundary, just
+        // before the next rising edge of dfe_clk, where the engine takes it
+        // the fewest cycles before the end. A register write that ends there
+        // has four wait states, and hclk is moved to put its address phase
+        // five hclk cycles before that end.
+        do begin
+          boundary = din_boundary[l][in_frame[l] % FRAME_SLOTS] + longint'(target - in_frame[l]) * frame_cycles;
+          finish   = boundary - aimed;
+          if (finish < dfe_edge + 48) target++;
+        end while (finish < dfe_edge + 48);
+        end_time = edge_time(finish + 1) - NEAR_MARGIN;
+        do ahb_drive_point(); while ($realtime + 6.75 * HCLK_PERIOD <= end_time);
+        hclk_delay = end_time - ($realtime + 5.75 * HCLK_PERIOD);
+      end
       timed_command(OP_UPDATE, c, begun, ended);
+      end_time        = ahb_end_time;
       duration        = 0.75 * duration + 0.25 * real'(ended - begun);
       command_edge[c] = ended;
       command_frames(l, begun, ended, capture_low[c], capture_high[c]);
       while (din_boundary[l][target % FRAME_SLOTS] < boundary - 4) @(posedge dfe_clk);
-      placed = int'(seq_before[l][din_boundary[l][target % FRAME_SLOTS] % SEQ_RING] - seq_before[l][ended % SEQ_RING]);
+      placed  = int'(seq_before[l][din_boundary[l][target % FRAME_SLOTS] % SEQ_RING] - seq_before[l][ended % SEQ_RING]);
+      reached = int'(din_boundary[l][target % FRAME_SLOTS] - ended);
 
       // The next pattern starts once this window is in
       window_end(c, capture_high[c], last);
-      if (step + 1 < COMMAND_STEPS) begin
+      if (step + 1 < COMMAND_STEPS + NEAR_STEPS) begin
         int next;
         take_record(RECORD_PATTERN, c, next);
         pattern_next[c] = int'(run_words[next + 1]);
@@ -1770,8 +1819,13 @@ module txeq_tb;
       end_update(c, base, status);
       if (cycles > command_worst) command_worst = cycles;
       commands_timed++;
-      $display("update %2d of chain %0d: write ends %3d samples before the boundary (aimed at %3d), capture %0s, %0d cycles from the write",
-               step, c, placed, aimed, first == target ? "at it" : "one frame later", cycles);
+      if (near)
+        $display("update %2d of chain %0d: write ends %3d cycles before the boundary (aimed at %3d), %0.3f ns before a dfe_clk edge, capture %0s, %0d cycles from the write",
+                 step, c, reached, aimed, edge_time(ended + 1) - end_time,
+                 first == target ? "at it" : "one frame later", cycles);
+      else
+        $display("update %2d of chain %0d: write ends %3d samples before the boundary (aimed at %3d), capture %0s, %0d cycles from the write",
+                 step, c, placed, aimed, first == target ? "at it" : "one frame later", cycles);
       target = capture_high[c] + 3;
     end
   endtask
