@@ -492,17 +492,18 @@ requests keep their place against the samples.
 Both revisions carry 245.76 Msps per chain, and a frame lasts 2.083 us in
 both. The table compares the two revisions.
 
-=========================  ============  ============
-Quantity                   Revision A    Revision B
-=========================  ============  ============
-``dfe_clk``                983.04 MHz    1,013.76 MHz
-period                     1,017.25 ps   986.43 ps
-valid samples per cycle    1             32 in 33
-frame (2,048 samples)      2,048 cycles  2,112 cycles
-update time from ``x[0]``   4,096 cycles  4,224 cycles
-update time from command   6,133 cycles  6,325 cycles
-limit on update time       6,000 cycles  6,000 cycles
-=========================  ============  ============
+===========================  ============  ============
+Quantity                     Revision A    Revision B
+===========================  ============  ============
+``dfe_clk``                  983.04 MHz    1,013.76 MHz
+period                       1,017.25 ps   986.43 ps
+valid samples per cycle      1             32 in 33
+frame (2,048 samples)        2,048 cycles  2,112 cycles
+update time from ``x[0]``    4,096 cycles  4,224 cycles
+update time from command     4,085 to      4,215 to
+                             6,139 cycles  6,331 cycles
+limit on update time         6,000 cycles  6,000 cycles
+===========================  ============  ============
 
 6.2 Update time
 ---------------
@@ -513,18 +514,54 @@ at the first frame boundary of the chain's lane on ``dout`` after the lane's
 command, and the swap is taken at that lane's second frame boundary after
 it. From ``x[0]`` an update therefore takes exactly two frames of the lane,
 4,096 cycles in revision A and 4,224 in revision B. Before ``x[0]`` comes
-the wait for the boundary, which is up to one frame. The engine takes a
-command some 10 cycles before the write ends on the bus, and the boundary
-sample reaches ``dout`` 9 cycles after ``din``. A command whose write ends
-at most 16 valid samples after the boundary sample enters ``din`` is
-therefore captured from that boundary, and takes 4,089 to 4,155 cycles in
-revision A. One that ends 20 or more samples after it waits for the next
-boundary, so the worst case is 6,133 cycles in revision A and 6,325 in
-revision B (*TXEQ verification plan*, section 4.9). Both exceed the limit of
+the wait for the boundary, which is up to one frame, less the cycles by
+which the engine takes the command before the write ends.
+
+The time from the command is built from the steps below, with E the
+``dfe_clk`` cycle in which the register file carries out the write and puts
+the command on ``eng_cmd_valid``.
+
+1. Crossing. The write's request crosses into ``dfe_clk`` as section 3.6
+   describes, and the command reaches the engine on the fourth edge after
+   the request rises, the edge that also raises the acknowledge. The
+   acknowledge passes two ``hclk`` stages, ``ahb_hreadyout`` rises on the
+   next ``hclk`` edge, and the write ends on the edge after that. The write
+   therefore ends more than 12 ns and at most 16 ns after cycle E begins,
+   in cycle E + L. In revision A L is 11 to 15 cycles. In revision B the
+   four edges take less than one ``hclk`` period, so L is 12 or 13.
+2. Lane command. The engine leaves IDLE in cycle E + 1 and puts the capture
+   command on the lane's ``cmd_valid`` in cycle E + 2. The lane registers it,
+   and the capture takes the first boundary sample on ``dout`` in cycle E + 4
+   or later (*TXEQ interface*, section 3.3).
+3. Wait for the boundary. The latest boundary that the capture misses is on
+   ``dout`` in cycle E + 3, so the capture waits at most until cycle
+   E + 3 + F, where F is the frame in cycles (2,048 or 2,112).
+4. Offset of ``x[0]``. The chain's first sample follows the boundary sample,
+   which is in slot 0, after the samples of the slots before it. That is s
+   cycles, 0 to 3 in revision A and up to 4 in revision B, where one idle
+   cycle can fall among them.
+5. Two frames. The first output with the new taps follows ``x[0]`` by 2F.
+6. End of the write. The count starts L cycles after E.
+
+The time from the command is therefore at most 3F + s + 3 - L. The bound
+is reached when the write ends just too late for a boundary and L is
+smallest, and it is 6,139 cycles in revision A (3 x 2,048 + 3 + 3 - 11) and
+6,331 in revision B (3 x 2,112 + 4 + 3 - 12). Both exceed the limit of
 6,000 cycles. The design does not meet the limit counted from the command,
 and the miss is listed in the sign-off's pending items. Meeting it would
 need a capture that starts without waiting for a boundary, since only the
 swap needs one.
+
+A write that ends b cycles before the lane's boundary sample enters ``din``
+(b negative when it ends after) has that boundary on ``dout`` b + 9 cycles
+after its end. The capture takes it when b + 9 >= 4 - L, and the update then
+takes 2F + s + 9 + b cycles. Every write with b >= -16 in revision A
+(b >= -17 in revision B) catches the boundary, and every write with
+b <= -21 (b <= -19) misses it and takes F cycles more. In between, the phase
+of ``hclk`` against ``dfe_clk`` decides. A write that catches its boundary
+takes at least 2F + s + 4 - L, which is 4,085 cycles in revision A (L = 15)
+and 4,215 in revision B (L = 13), and a write that ends up to 48 cycles
+before the boundary takes at most 4,156 and 4,285 cycles.
 
 The swap is taken at that boundary only if the taps stand in the inactive
 bank and the swap is requested before the boundary sample enters ``din``,
