@@ -511,38 +511,53 @@ from the ``dfe_clk`` cycle that holds this edge (the number of rising edges
 of ``dfe_clk`` up to and including it) to the cycle in which the chain's
 first output with the new taps is on ``dout``.
 
-The ``dfe_clk`` side carries out a write before it acknowledges it, so the
-engine takes the update no later than the cycle in which the write ends, and
-its lane command follows 2 cycles later (interface section 4.1). The capture
-starts at the first boundary sample on ``dout`` from two cycles after the
-lane command (interface section 3.3), so at the latest at the first boundary
-from 4 cycles after the write's end. With boundaries F cycles apart and s
-cycles from the boundary sample to the chain's first sample, the new taps
-reach ``dout`` two frames after that sample, which bounds the time from the
-command to 3F + s + 3 cycles. For chain 0 (s = 0) that is 6,147 cycles in
-revision A traffic and 6,339 in revision B traffic. A capture can also not
-start at a boundary on ``dout`` before the write's first cycle. Between the
-two limits either boundary is accepted.
+The ``dfe_clk`` side carries out a write before it acknowledges it, and the
+acknowledge passes two ``hclk`` stages and one more register before the
+write ends. The engine therefore takes the update more than three ``hclk``
+periods before the write ends, at least L = floor(3 T_hclk / T_dfe) cycles
+before the write's cycle (11 at revision A's period, 12 at revision B's).
+Its lane command follows 2 cycles later (interface section 4.1), and the
+capture starts at the first boundary sample on ``dout`` from two cycles
+after the lane command (interface section 3.3). With boundaries F cycles
+apart and s cycles from the boundary sample to the chain's first sample,
+the new taps reach ``dout`` two frames after that sample, which bounds the
+time from the command to 3F + s + 3 - L cycles (specification section 6.2).
+For chain 0 (s = 0) at revision A's period that is 6,136 cycles in
+revision A traffic and 6,328 in revision B traffic. The bench accepts a
+capture at any boundary on ``dout`` from the write's first cycle to the
+first boundary from 4 cycles after the write's end.
 
-After its sweep, the workload run updates chain 0 twenty times, and the revb
-run does the same after a correlation of chain 0. Each COMMAND write is
-placed so that it ends k valid samples of lane 0 before the lane's boundary
-sample enters ``din``, for k from 48 down to -28 in steps of 4. The length of
-a write is first taken from four writes of the ignored opcode 0 and then
-from each update. The write starts in the ``hclk`` cycle whose expected end
-lies nearest, so the k reached can differ from the aim by about one ``hclk``
-cycle, and the bench prints the k reached. The range reaches -28 because
-the engine takes the command about 10 cycles before the write ends, so the
-capture first misses the boundary between k = -16 and k = -20, where the
-time from the command is longest. The chain's pattern alternates between
-its own and pattern 12 from one update to the next. It changes once the
-window of the update before is in, so that every set differs from the one
-it replaces and its swap shows on ``dout``.
+After its sweep, the workload run updates chain 0 twenty-six times, and the
+revb run does the same after a correlation of chain 0. In the first twenty
+updates each COMMAND write is placed so that it ends k valid samples of
+lane 0 before the lane's boundary sample enters ``din``, for k from 48 down
+to -28 in steps of 4. The length of a write is first taken from four writes
+of the ignored opcode 0 and then from each update. The write starts in the
+``hclk`` cycle whose expected end lies nearest, so the k reached can differ
+from the aim by about one ``hclk`` cycle, and the bench prints the k
+reached. These writes end at whatever phase ``hclk`` has against
+``dfe_clk`` at that point.
+
+The last six updates are placed in single cycles across the point where the
+capture first misses the boundary, ending 16 to 21 cycles after the boundary
+sample enters ``din``. Each write is made to end 50 ps before a rising edge
+of ``dfe_clk``, where the engine takes it exactly L cycles before the end,
+so the first miss comes at 6 + L cycles (17 at revision A's period) and
+takes the longest time that the design can give for that chain. To place the end, the bench stretches one
+low half of ``hclk`` by up to one period before the write's address phase,
+which moves the phase of ``hclk`` against ``dfe_clk`` as the asynchronous
+clocks allow. A register write that ends there has four wait states. The
+bench prints the cycle reached and the time from the end to the next edge.
+
+The chain's pattern alternates between its own and pattern 12 from one
+update to the next. It changes once the window of the update before is in,
+so that every set differs from the one it replaces and its swap shows on
+``dout``.
 
 Each placed update must be accepted and set IRQ_STATUS.done, write the
 model's taps into the store, start its capture between the two limits above,
 swap exactly two frames after ``x[0]`` (4,096 cycles in revision A traffic,
-4,224 in revision B traffic) and stay within 3F + s + 3 cycles of the
+4,224 in revision B traffic) and stay within 3F + s + 3 - L cycles of the
 write's end. The largest time from the write's end is the figure
 ``update_cycles`` of section 5. The run does not fail on the figure.
 
@@ -808,13 +823,18 @@ timed_out), a host write to the pending set ending with OKAY, and CHAIN[2]
 after the swap with its new set active but not valid. On the RTL with the
 refusal all twelve runs pass, and the stop case still takes 84 us.
 
-The placed updates gave the times below, in cycles from the end of the
-COMMAND write to the first output with the new taps. A capture took its
-boundary up to k = -16 (-15 in revision B traffic) and missed it from
-k = -20 on. The largest times, 6,133 cycles in revision A traffic and
-6,325 in revision B traffic, are the figure ``update_cycles``. Every update
-swapped exactly two frames after its ``x[0]``. The workload run at the
-revision B period of 0.986 ns gave 6,131.
+The placed updates gave the times below in the sign-off bench check, in
+cycles from the end of the COMMAND write to the first output with the new
+taps. In the first twenty, a capture took its boundary up to k = -16 (-15
+in revision B traffic) and missed it from k = -20 on, at the phases that
+these writes met. The six writes placed 50 ps before an edge missed from
+17 cycles after the boundary on, and the first miss gave the largest times,
+6,136 cycles in revision A traffic and 6,328 in revision B traffic. These
+are the figure ``update_cycles``, and they equal the bound 3F + s + 3 - L
+for chain 0 at revision A's period. Every update swapped exactly two frames
+after its ``x[0]``. The workload and revb runs at the revision B period of
+0.986 ns, built outside sign-off, gave 6,135 and 6,327, the bound at that
+period (L = 12), with the first miss at 18 cycles.
 
 =====  ==========  ==========  ==========  ==========
 k      Rev. A k    Rev. A      Rev. B k    Rev. B
@@ -842,6 +862,22 @@ aimed  reached     cycles      reached     cycles
   -28         -30       6,123         -28       6,317
 =====  ==========  ==========  ==========  ==========
 
+The six writes placed in single cycles are given below by the cycles from
+the boundary sample on ``din`` to the end of the write, which every write
+reached as aimed.
+
+======  ==========  ==========
+Cycles  Rev. A      Rev. B
+after   cycles      cycles
+======  ==========  ==========
+    16       4,089       4,217
+    17       6,136       6,328
+    18       6,135       6,327
+    19       6,134       6,326
+    20       6,133       6,325
+    21       6,132       6,324
+======  ==========  ==========
+
 The following are not checked. Scan is held off, and ``scan_out`` is not
 compared. The reset values of DELAY, CORRELATION and IRQ_ENABLE are not
 read, and whether the update count restarts after a reset is not tested. A
@@ -849,7 +885,9 @@ low-half write to the active set may end with OKAY or ERROR, because it only
 fills the staging register and the interface does not say. The lanes run
 does not drive a lane at one sample in six cycles, which would add about
 125 us to its 235 us. The time from the command is measured for chain 0
-only, at the write positions of section 4.9.
+only, at the write positions of section 4.9, so the terms s = 1 to 4 of the
+bound and the least time of a write that catches its boundary are not
+reached by any run.
 
 
 7. Mutants
