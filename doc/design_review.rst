@@ -47,8 +47,8 @@ The first review found ten faults, R1 to R10.
        a capture starts on a frame boundary of its lane. An update takes two
        frames of that lane from ``x[0]``, 4,096 or 4,224 cycles. Counted
        from the command, which can wait up to a frame for the boundary, it
-       takes up to 6,133 or 6,325 cycles, still past the limit (open, a
-       listed miss).
+       takes 4,085 to 6,139 cycles in revision A and 4,215 to 6,331 in
+       revision B, still past the limit (open, a listed miss).
      - workload, revb (placed updates)
    * - R3
      - R and p were formed with the conjugate on the wrong side, so the

@@ -19,14 +19,15 @@ The block is not signed off. The current RTL, with the solver's wait
 records for a swap, was laid out and signed off level by level in run 024
 (``make signoff`` from a clean checkout of commit 0def156; section 8.3):
 ``signoff`` passed both revisions of the lane, and left the top open at
-revision A on the update time counted from the COMMAND write (6,133 cycles
-against 6,000), and at revision B on that and on setup at SS (-15.2 ps on
-the din bus into ``u_lane3``). Flat timing across the levels fails at both
-revisions and the lane's utilization misses. The specification's rule (one
-``make signoff`` with ``SIGNOFF PASS`` at every level and the project's own
-checks passing) is therefore not met. The README lists what is open. The
-hand-off views of both revisions are those of run 024's databases; release
-1.1's are described in section 8.1.
+revision A on the update time counted from the COMMAND write (at most
+6,139 cycles against 6,000), and at revision B on that (at most 6,331
+cycles) and on setup at SS (-15.2 ps on the din bus into ``u_lane3``).
+Flat timing across the levels fails at both revisions and the lane's
+utilization misses. The specification's rule (one ``make signoff`` with
+``SIGNOFF PASS`` at every level and the project's own checks passing) is
+therefore not met. The README lists what is open. The hand-off views of
+both revisions are those of run 024's databases; release 1.1's are
+described in section 8.1.
 
 
 1. Ports, pins and budgets
@@ -538,9 +539,9 @@ chip sees. The table gives what differs between the two revisions.
 Item                       Revision A                    Revision B
 =========================  ============================  ============================
 ``dfe_clk`` period         1,017.25 ps (983.04 MHz)      986.43 ps (1,013.76 MHz)
-update time of a chain     up to 6,133 cycles from the   up to 6,325 cycles in
-                           command, 4,096 from ``x[0]``  revision B traffic, 4,224
-                                                         from ``x[0]``
+update time of a chain     4,085 to 6,139 cycles from    4,215 to 6,331 cycles from
+                           the command, 4,096 from       the command, 4,224 from
+                           ``x[0]``                      ``x[0]``
 database                   the flow's routed database    the last ECO round's
 =========================  ============================  ============================
 
