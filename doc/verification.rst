@@ -765,6 +765,8 @@ top before the repair of the swap wait             lanes       ``dout`` of chain
 engine command delayed by 40 cycles                workload    ``dout`` of chain 0 one frame
                                                                late, 6,171 cycles after the
                                                                COMMAND write (limit 6,147)
+bound of the placed updates lowered by 10 cycles   workload    6,133 cycles after the COMMAND
+                                                               write (limit 6,126)
 correlation of a waiting chain taken (register      lanes       IRQ_STATUS without refused
 file before the correlation refusal)                           after the correlation of the
                                                                waiting chain
@@ -831,7 +833,9 @@ these writes met. The six writes placed 50 ps before an edge missed from
 17 cycles after the boundary on, and the first miss gave the largest times,
 6,136 cycles in revision A traffic and 6,328 in revision B traffic. These
 are the figure ``update_cycles``, and they equal the bound 3F + s + 3 - L
-for chain 0 at revision A's period. Every update swapped exactly two frames
+for chain 0 at revision A's period. With the six updates the workload run
+took 267 us of simulated time (3.8 s) and the revb run 286 us (3.0 s), and
+the twelve runs took 18.8 s together. Every update swapped exactly two frames
 after its ``x[0]``. The workload and revb runs at the revision B period of
 0.986 ns, built outside sign-off, gave 6,135 and 6,327, the bound at that
 period (L = 12), with the first miss at 18 cycles.
