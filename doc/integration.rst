@@ -23,7 +23,9 @@ revision A on the update time counted from the COMMAND write (at most
 6,139 cycles against 6,000), and at revision B on that (at most 6,331
 cycles) and on setup at SS (-15.2 ps on the din bus into ``u_lane3``).
 Flat timing across the levels fails at both revisions and the lane's
-utilization misses. The specification's rule (one ``make signoff`` with
+utilization misses. The top's revision A now takes a clock balance round
+after its repair rounds (section 8.4), which has been tried on run 024's
+routes but not yet laid out by ``make signoff``. The specification's rule (one ``make signoff`` with
 ``SIGNOFF PASS`` at every level and the project's own checks passing) is
 therefore not met. The README lists what is open. The hand-off views of
 both revisions are those of run 024's databases; release 1.1's are
@@ -230,12 +232,17 @@ arrival at the top's flops in the final report of the signed-off top (run
 (``u_lane3``) at SS and 192.4 to 261.2 ps at FF, against a mean of 606.6
 and 356.2 ps at the top's ten port registers (``make targets``).
 
-In revision A the lanes' flops are not balanced to the top's (revision B
-balances them, section 2.4). In flat timing the port
-budgets of the top count from a lane register (632.5 ps at SS), not from
-the top register of the top's own timing (594.6 ps), and input paths into
-the lanes miss setup at SS by up to 38.7 ps there (run 012d; open in
-``signoff/pending``).
+In revision A the lanes' flops are not balanced to the top's as revision B
+balances them (section 2.4). In flat timing the port budgets of the top
+count from a lane register (about 628 ps at SS), not from a register of the
+top's own timing (about 595 ps). A balance round after the top's third
+repair round moves the clock of ``u_lane3`` 15 ps earlier and that of
+``u_lane2`` 10 ps later at SS, and takes the series buffers off the din
+bus into ``u_lane3`` (*TXEQ specification*, section 7.6). On run 024's
+routes the round left the din bus into ``u_lane3`` 15.7 ps short of setup
+at SS in flat timing, and the port registers 48.1 ps (SS) and 40.9 ps (FF)
+from their mean, against the limit of 30 ps (run 025). Both stay open in
+``signoff/pending``.
 
 2.4 Revision B: insertion delay and balance
 --------------------------------------------
@@ -697,3 +704,26 @@ revision B clock insertion (``make LEVEL=txeq_top insertion``) on that
 database: ``dfe_clk`` at the top's 4,814 registers 612.1 / 641.5 / 662.5
 ps (min, mean, max) at SS, 455.7 / 477.8 / 499.0 at TT and 364.6 / 382.5 /
 404.2 at FF; the table of section 2.4 gives release 1.1's.
+
+8.4 The top's revision A balance round (run 025)
+------------------------------------------------
+
+After run 024 the top's revision A takes one ECO round of its own between
+its third repair round and the finish (section 2.3). It moves the clock of
+``u_lane3`` 15 ps earlier and that of ``u_lane2`` 10 ps later at SS and
+takes series buffers off the din bus into ``u_lane3``; the top's pins,
+outline and its own registers' clock stay as they are. Tried on run 024's
+routes at 8 threads (run 025), with revision B's two rounds run after it:
+
+- Top, revision A: 39 instances touched, setup +13.8 ps at SS in its own
+  timing (run 024: +1.0 ps), hold +6.1 ps at FF.
+- Top, revision B: 100 instances over both rounds, setup -2.3 ps at SS on
+  ``din_data[87]`` into ``u_lane3`` in the rounds' own timing (run 024:
+  -15.2 ps in sign-off), hold +5.8 ps at FF.
+- Flat timing: revision A func SS -15.7 ps with the port registers 48.1
+  (SS) and 40.9 ps (FF) from their mean; revision B func SS -1.9 ps with
+  23.2 and 27.1 ps.
+
+These figures are not sign-off. The hand-off views of section 8.3 are
+those of run 024's databases, without the round, and are made again from
+the next ``make signoff``.

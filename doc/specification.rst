@@ -786,6 +786,17 @@ that matters and takes hold buffers off their inputs.
 ``hclk`` clocks the 95 flops of the AHB slave, which the tree builder
 balances on a tree of its own.
 
+Once the top is routed, a balance round on the extracted routes moves the
+lane clocks once more (section 11). Flat timing across the levels counts
+the port budgets from the register nearest the mean arrival of all
+registers, about four fifths of which are in the lanes. A lane clocked late
+against the others therefore gains setup on its inputs, while its port
+registers move away from the mean of all port registers. The round moves
+``u_lane3``'s clock 15 ps earlier and ``u_lane2``'s 10 ps later at SS and
+holds every lane's port registers within 41 ps of their mean at FF. The
+top's own registers stay where the tree put them, because a later top moves
+the budgets' reference later for every input.
+
 Timing repair of the top aims past the committed constraints by the
 margins below, and by no others.
 
@@ -1118,7 +1129,13 @@ less the steps already taken off the path, keeps the hold margin in both
 modes, each timed in a session of its own. It then swaps Vt and sizes,
 with every flop held, since a moved flop reroutes its clock leaf. The top's
 clock balance reads the lane's port-register spans as ``eco/spans.tcl``
-measures them on the lane's revision B. The top's second round starts from
+measures them on the lane's revision B. Revision A's top takes one round of the same script after its third repair
+round, with revision A's SDC, lane views and lane spans, as its clock balance
+(section 7.6). There the lanes move by the shifts of section 7.6 rather than
+to offsets from one mean, the window at FF is 41 ps, since
+revision A's lane keeps its hold buffers on the din paths, and the top's
+own registers stay in place. Its instances are listed in
+``eco/touched/txeq_top_balance.txt``. The top's second round starts from
 the first one's extracted result and removes no series buffer: a merged net
 has no wire until it is routed, so the first round's figures for it are
 optimistic, while a Vt swap keeps each net's extracted parasitics. It only
