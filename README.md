@@ -26,13 +26,18 @@ northeast notch is ceded.
 
 ## Status
 
-**The current RTL is laid out (run 024) and is not signed off.** The
+**The current design is not signed off, and its last change of the
+top's flow has not yet been laid out by `make signoff`.** The
 specification's rule is one `make signoff` with `SIGNOFF PASS` at every
-level and the project's own checks passing. The lane passes at both
-revisions; the top is `SIGNOFF OPEN` at revision A on the update time
-alone, and at revision B on the update time and one setup path; flat
-timing fails at both revisions and the lane's utilization misses. No
-release is named after 1.1. After release 1.1 the top's RTL changed twice
+level and the project's own checks passing. In run 024, the first layout
+of the current RTL, the lane passed at both revisions; the top was
+`SIGNOFF OPEN` at revision A on the update time alone, and at revision B
+on the update time and one setup path; flat timing failed at both
+revisions and the lane's utilization missed. Since then the top's
+revision A takes a clock balance round after its repair rounds (commit
+5dd6a1a, below), which run 025 tried on run 024's routes, and the
+testbench places updates where the capture first misses its boundary.
+No release is named after 1.1. After release 1.1 the top's RTL changed twice
 in the update engine:
 
 - The solver no longer waits for a lane's swap (commit 0d6e742). Once a
@@ -97,11 +102,43 @@ databases (`make handoff`, section 6 of the run record): `HANDOFF PASS`
 with 11 views and `PINS PASS` for each, and `ARCS PASS` for revision B of
 both levels (the top's revision B from the second round's database).
 
+**The top's revision A now balances its lane clocks** (commit 5dd6a1a,
+`runs/025-reva-balance.rst`). Run 024's flat timing of revision A read
+-38.0 ps at SS on the din bus into `u_lane3` and the port registers 58.9
+ps (SS) and 49.1 ps (FF) from their mean, worse than releases 1.0 and 1.1
+(-28.2 ps, 51.3 / 44.4 ps). One round of `eco/round.tcl` between the third
+repair round and the finish now moves `u_lane3`'s clock 15 ps earlier and
+`u_lane2`'s 10 ps later at SS and takes the series buffers off the din
+paths into `u_lane3`. Tried by hand on run 024's routes at 8 threads (run
+025, not sign-off), it touched 39 instances and gave:
+
+| Item | Run 024 | Run 025 trial |
+|---|---|---|
+| Top's own setup at SS, revision A | +1.0 ps | +13.8 ps |
+| Flat setup at SS, revision A | -38.0 ps | -15.7 ps |
+| Flat port registers from their mean, revision A, SS / FF | 58.9 / 49.1 ps | 48.1 / 40.9 ps |
+| Top's own setup at SS, revision B (two rounds) | -15.2 ps (sign-off) | -2.3 ps (the rounds' timing) |
+| Flat setup at SS, revision B | -14.0 ps | -1.9 ps |
+| Flat port registers from their mean, revision B, SS / FF | 26.8 / 27.4 ps | 23.2 / 27.1 ps |
+| Instances touched by revision B's rounds | 99 | 100 |
+
+`make signoff THREADS=8` from a clean checkout of commit 350a0cc, which
+holds the round and the testbench's placed updates, was started as run
+026 and did not end within this landing; the runs table gives what it
+reached. `runs/revision_a.md5` still holds run 024's sums, so its check
+fails until they are written from a complete run (a row of
+`signoff/pending`).
+
 **The update time counted from the COMMAND write misses the requirement**:
-up to 6,133 cycles in revision A traffic and 6,325 in revision B traffic,
-against at most 6,000 (specification section 6.2). From `x[0]` of the
-capture an update still takes exactly two frames (4,096 and 4,224 cycles);
-the wait of up to one frame for the capture's boundary comes before it.
+at most 6,139 cycles in revision A and 6,331 in revision B, a bound over
+every position of the write and every clock phase (specification section
+6.2), against at most 6,000. The testbench measures 6,136 and 6,328 cycles
+with six updates placed one cycle apart where the capture first misses its
+boundary. From `x[0]` of the capture an update still takes exactly two
+frames (4,096 and 4,224 cycles); the wait of up to one frame for the
+capture's boundary, less the 11 to 15 cycles (12 or 13 in revision B) by
+which the engine takes the command before the write ends, comes before
+it.
 The testbench's `update_cycles` now counts from the command, so sign-off's
 goal `bench_update_cycles` fails at the top of both revisions, a row of
 `signoff/pending`. Meeting the limit needs a capture that starts without a
@@ -156,7 +193,7 @@ paths) are estimates.
 |---|---|---|---|---|
 | Throughput | 1 sample per cycle per lane | 1.0 | 1.0 | bench in every sign-off run |
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
-| Update time of a chain, from the COMMAND write | at most 6,000 cycles | 6,133, **miss** (4,096 from `x[0]`) | 6,325 in revision B traffic, **miss** (4,224 from `x[0]`) | bench, placed updates of the workload and revb runs |
+| Update time of a chain, from the COMMAND write | at most 6,000 cycles | at most 6,139 (bench 6,136), **miss** (4,096 from `x[0]`) | at most 6,331 (bench 6,328 in revision B traffic), **miss** (4,224 from `x[0]`) | specification section 6.2; bench, placed updates of the workload and revb runs; revision A figure from the bench of run 026's lane sign-off, revision B figure from `signoff run --only bench` at f5aa76e |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
 | Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,962 / 166,114 synthesized; 33,258 / 46,586 placed | as revision A; the top 46,540 after the ECO round (49 cells removed, 3 added) | lane and top sign-off, `make targets` |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | +16.8 ps SS, +64.4 TT, +85.6 FF at 986.43 ps | lane sign-off |
@@ -177,7 +214,7 @@ paths) are estimates.
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 99.9% / 99.4%; 28 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.0 ps (TNS -162.1) on `din_data[88]` into `u_lane3`, port registers 58.9 ps (SS) and 49.1 ps (FF) from their mean (limit 30): miss; func FF and shift mode pass | func SS setup -14.0 ps (TNS -14.0) on `din_data[87]` into `u_lane3`: miss; port registers 26.8 ps (SS) and 27.4 ps (FF) from their mean: pass; FF and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.0 ps (TNS -162.1) on `din_data[88]` into `u_lane3`, port registers 58.9 ps (SS) and 49.1 ps (FF) from their mean (limit 30): miss; func FF and shift mode pass; with the balance round in run 025's trial -15.7 ps and 48.1 / 40.9 ps, still a miss | func SS setup -14.0 ps (TNS -14.0) on `din_data[87]` into `u_lane3`: miss; port registers 26.8 ps (SS) and 27.4 ps (FF) from their mean: pass; FF and shift mode pass; after run 025's trial -1.9 ps, 23.2 / 27.1 ps | `make flat-timing`, `make flat-timing-revb` |
 | Sign-off verdict | `SIGNOFF PASS` | lane PASS, top OPEN (28 passed; `goals`: the update time) | lane PASS (29 passed), top OPEN (28 passed; `slack` on setup at SS, and `goals`) | run 024 |
 
 ## Layout
@@ -262,7 +299,9 @@ error, since five steps fail: targets-lane, flat-timing and
 flat-timing-revb, each a row of `signoff/pending`, and revision-a and
 pins-top, whose references were release 1.1's and were written again from
 that run. Run 024's commit takes one ECO round at the top; the top now
-takes two (the second swaps Vt only and needs no route). Run 021 (release
+takes two (the second swaps Vt only and needs no route), and its
+revision A a balance round after the repair rounds (34 minutes in run
+025's trial at 8 threads, beside another round). Run 021 (release
 1.1) took 4 h 21 min and run 019 5 h 33 min; the difference was not
 traced.
 
