@@ -838,6 +838,28 @@ are listed below the table.
      - DRC pass
      - 97 touched (0.21%)
      - 94,716 core
+   * - 025
+     - top, revision A
+     - 5dd6a1a, trial on run 024's ``postroute3.odb`` at 8 threads
+     - clock balance round (``u_lane3`` -15 ps, ``u_lane2`` +10 ps at SS, 13 series buffers); flat func SS -15.7 ps, port registers 48.1 / 40.9 ps; a second trial with four shifts read -17.7 ps and 54.6 ps
+     - +13.8 (SS)
+     - 0.0
+     - +6.1 (FF)
+     - --
+     - 0 router violations
+     - 39 touched
+     - 94,716 core
+   * - 025
+     - top, revision B
+     - 5dd6a1a, ``make LEVEL=txeq_top eco`` on the trial's finished database
+     - two rounds; flat func SS -1.9 ps, port registers 23.2 / 27.1 ps
+     - -2.3 (SS, rounds' own timing, 986.43 ps)
+     - --
+     - +5.8 (FF)
+     - --
+     - 0 router violations
+     - 100 touched (0.21%)
+     - 94,716 core
 
 The records:
 
@@ -865,6 +887,7 @@ The records:
 - ``022-revb-lane-budgets.rst``: the lane's revision B budgets from the routed top, the lane's ECO round, the top's round on its views, flat timing passing, the crossings' wires and the views' clock arcs.
 - ``023-swap-wait-signoff.rst``: ``make signoff`` of the solver's swap-wait repair from a clean checkout, the lane master in the top's round and revision B's miss into ``u_lane3``.
 - ``024-wait-records-signoff.rst``: ``make signoff`` of the current RTL from a clean checkout, revision A's pin order and sums written again, the cause of run 023's revision B miss and the top's second ECO round, and the hand-offs.
+- ``025-reva-balance.rst``: the clock balance round of the top's revision A, its two trials on run 024's routes and revision B after it.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.
