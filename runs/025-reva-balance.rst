@@ -120,8 +120,8 @@ top's two rounds) are those of these trials.
 The trials are not sign-off: the top's revision A finish ran at 6 threads
 and the lane views were run 024's. ``make signoff THREADS=8`` from a clean
 checkout of commit 350a0cc, which holds this round and the testbench's
-placed updates, was started at 16:08 and is recorded in the runs table
-with what it reached. The top's revision A databases change, so
+placed updates, was started at 16:08 and stopped in the top's build (run
+026). The top's revision A databases change, so
 ``runs/revision_a.md5`` (run 024's sums) fails until it is written again
 from that run. Shifts other than the two above, and a balance that also
 moves the top's own registers, were not tried.

@@ -860,6 +860,17 @@ are listed below the table.
      - 0 router violations
      - 100 touched (0.21%)
      - 94,716 core
+   * - 026
+     - both levels
+     - 350a0cc, ``make signoff`` from a clean checkout
+     - stopped in the top's second repair round; lane PASS at both revisions, byte for byte as run 024; the top's tree differs from run 024's in two cells' orientation
+     - +127.6 (lane, SS); top first repair round -63.7 (SS)
+     - --
+     - +6.6 (lane, FF)
+     - --
+     - lane DRC pass
+     - --
+     - --
 
 The records:
 
@@ -888,6 +899,7 @@ The records:
 - ``023-swap-wait-signoff.rst``: ``make signoff`` of the solver's swap-wait repair from a clean checkout, the lane master in the top's round and revision B's miss into ``u_lane3``.
 - ``024-wait-records-signoff.rst``: ``make signoff`` of the current RTL from a clean checkout, revision A's pin order and sums written again, the cause of run 023's revision B miss and the top's second ECO round, and the hand-offs.
 - ``025-reva-balance.rst``: the clock balance round of the top's revision A, its two trials on run 024's routes and revision B after it.
+- ``026-balance-signoff-partial.rst``: ``make signoff`` with the balance round, stopped in the top's build, and the top's tree that differed from run 024's.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

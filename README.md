@@ -124,8 +124,10 @@ paths into `u_lane3`. Tried by hand on run 024's routes at 8 threads (run
 
 `make signoff THREADS=8` from a clean checkout of commit 350a0cc, which
 holds the round and the testbench's placed updates, was started as run
-026 and did not end within this landing; the runs table gives what it
-reached. `runs/revision_a.md5` still holds run 024's sums, so its check
+026 and stopped in the top's build (`runs/026-balance-signoff-partial.rst`):
+the lane passed at both revisions, byte for byte as run 024, and the top's
+tree differed from run 024's in the orientation of two cells, so its routes
+would not have repeated run 025's trials exactly. `runs/revision_a.md5` still holds run 024's sums, so its check
 fails until they are written from a complete run (a row of
 `signoff/pending`).
 
