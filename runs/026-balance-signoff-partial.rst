@@ -12,8 +12,8 @@ Run 026: make signoff with the balance round, stopped before the top's end
 350a0cc with an empty build folder. The commit holds the top's revision A
 balance round (run 025) and the testbench's six added placed updates. A CI
 rehearsal at 6 threads ran beside it from 16:53 to 17:12. The run was
-stopped at 19:22, in the top's second repair round, because the session had
-to land. What it reached:
+stopped at 19:22, in the top's second repair round, so that the work could
+land. What it reached:
 
 ======================  ============  ===================================================
 Step                    Ended         Result
