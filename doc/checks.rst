@@ -598,9 +598,9 @@ Revision A is delivered as it was built, so every rebuild must give the
 same databases and lane views. ``revision-a`` compares the md5 sums of the
 lane's ``final.odb`` and its four views (LEF and Liberty at SS, TT and FF)
 and of the top's ``route.odb`` and ``final.odb`` with
-``runs/revision_a.md5``, whose sums ``md5sum`` wrote from run 024, the
-first layout of the current RTL (the lane's five are those of runs 017 to
-023). It
+``runs/revision_a.md5``, whose sums ``md5sum`` wrote from run 027, the
+first ``make signoff`` with the top's balance round (the lane's five are
+those of runs 017 to 027). It
 fails on any difference and on a missing file. ``make signoff`` runs it
 after the top is built. ``revision-a-bad`` changes the first sum and must
 fail.
@@ -608,7 +608,7 @@ fail.
 ==================  ============================================  =====================================
 Target              Input                                         Result
 ==================  ============================================  =====================================
-``revision-a``      run 024's databases and lane views            7 files OK, REVISION A PASS
+``revision-a``      run 027's databases and lane views            7 files OK, REVISION A PASS
 ``revision-a-bad``  the first sum changed                         ``final.odb: FAILED``,
                                                                   REVISION A FAIL
 ==================  ============================================  =====================================

@@ -205,9 +205,9 @@ flat-timing-bad-run:
 # ---- Revision A byte for byte ----
 # Revision A is delivered as built, so every rebuild must give its
 # databases and the lane's views byte for byte. runs/revision_a.md5 holds
-# their md5 sums as md5sum wrote them from run 024, the first layout of the
-# RTL with the solver's wait records; the lane's five sums are those of
-# runs 017 to 023. The bad input changes one sum.
+# their md5 sums as md5sum wrote them from run 027, the first make signoff
+# with the top's balance round; the lane's five sums are those of runs 017
+# to 027. The bad input changes one sum.
 .PHONY: revision-a revision-a-bad
 define revision_a_run
 	mkdir -p $(CHECKS)
