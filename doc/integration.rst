@@ -15,21 +15,17 @@ outline and latency. Function and registers are specified in *TXEQ
 interface: ports, registers, formats*, and the design in *TXEQ
 specification*.
 
-The block is not signed off. The current RTL, with the solver's wait
-records for a swap, was laid out and signed off level by level in run 024
-(``make signoff`` from a clean checkout of commit 0def156; section 8.3):
-``signoff`` passed both revisions of the lane, and left the top open at
-revision A on the update time counted from the COMMAND write (at most
-6,139 cycles against 6,000), and at revision B on that (at most 6,331
-cycles) and on setup at SS (-15.2 ps on the din bus into ``u_lane3``).
-Flat timing across the levels fails at both revisions and the lane's
-utilization misses. The top's revision A now takes a clock balance round
-after its repair rounds (section 8.4), which has been tried on run 024's
-routes but not yet laid out by ``make signoff``. The specification's rule (one ``make signoff`` with
-``SIGNOFF PASS`` at every level and the project's own checks passing) is
-therefore not met. The README lists what is open. The hand-off views of
-both revisions are those of run 024's databases; release 1.1's are
-described in section 8.1.
+The block is not signed off. The current RTL and flow were laid out and
+signed off level by level in run 027 (``make signoff`` from a clean
+checkout of commit 3c03571; section 8.3): ``signoff`` passed both
+revisions of the lane, and left the top open at revision A on the update
+time counted from the COMMAND write (at most 6,139 cycles against 6,000)
+and at revision B on that alone (at most 6,331 cycles). Flat timing across the levels fails at revision A (-12.6 ps at SS, port registers 50.0 / 40.2 ps from their mean) and at revision B (-1.6 ps at SS) and the
+lane's utilization misses. The specification's rule (one ``make signoff``
+with ``SIGNOFF PASS`` at every level and the project's own checks
+passing) is therefore not met. The README lists what is open. The
+hand-off views of both revisions are those of run 027's databases;
+release 1.1's are described in section 8.1.
 
 
 1. Ports, pins and budgets
@@ -82,7 +78,7 @@ names the files.
 Level          File                            State
 =============  ==============================  ====================================================
 ``txeq_lane``  ``doc/pins/txeq_lane.pins``     written from the signed-off lane, 243 pins
-``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 024, 489 pins
+``txeq_top``   ``doc/pins/txeq_top.pins``      written from the routed top of run 024, 489 pins; run 027's top matches it
 =============  ==============================  ====================================================
 
 The lane's pins are placed as the table below shows. Its ``dfe_clk`` pin is
@@ -238,11 +234,13 @@ count from a lane register (about 628 ps at SS), not from a register of the
 top's own timing (about 595 ps). A balance round after the top's third
 repair round moves the clock of ``u_lane3`` 15 ps earlier and that of
 ``u_lane2`` 10 ps later at SS, and takes the series buffers off the din
-bus into ``u_lane3`` (*TXEQ specification*, section 7.6). On run 024's
-routes the round left the din bus into ``u_lane3`` 15.7 ps short of setup
-at SS in flat timing, and the port registers 48.1 ps (SS) and 40.9 ps (FF)
-from their mean, against the limit of 30 ps (run 025). Both stay open in
-``signoff/pending``.
+bus into ``u_lane3`` (*TXEQ specification*, section 7.6). In run 027 the round
+left the din bus into ``u_lane3`` 12.6 ps short of setup at SS in flat
+timing, and the port registers 50.0 ps (SS) and 40.2 ps (FF) from their
+mean, against the limit of 30 ps. Both stay open in ``signoff/pending``.
+The low end of the spread is the top's own ``u_solver`` and ``u_covacc``
+registers (592.9 ps at SS), which the round leaves in place, and the high
+end ``u_lane3``'s (691.7 ps).
 
 2.4 Revision B: insertion delay and balance
 --------------------------------------------
@@ -276,9 +274,8 @@ into a lane that much better than flat timing.
   brings its chain nearer its target at both corners.
 
 The table gives the late rising arrival of ``dfe_clk`` at revision B,
-from the release run's last round and its extraction at each corner, one
-corner a session (``make LEVEL=txeq_top insertion``, ``eco/insertion.tcl``,
-run 021, release 1.1). The lane's registers are its pin's arrival plus the lane's
+from the last round of run 027 and its extraction at each corner, one
+corner a session (``make LEVEL=txeq_top insertion``, ``eco/insertion.tcl``). The lane's registers are its pin's arrival plus the lane's
 own mean of section 2.2; at SS and FF flat timing reads them 10.3 and 0.9
 ps earlier (the view's excess above), and at TT that excess was not
 measured.
@@ -286,29 +283,26 @@ measured.
 =================================  =======================  =======================  =======================
 Point                              SS                       TT                       FF
 =================================  =======================  =======================  =======================
-top's registers, min / mean / max  615.0 / 651.5 / 694.8    452.9 / 479.8 / 511.2    358.7 / 380.5 / 405.7
-``u_lane0`` pin / its registers    370.3 / 661.7            272.1 / 485.4            216.0 / 386.8
-``u_lane1`` pin / its registers    365.9 / 657.3            270.2 / 483.5            214.9 / 385.7
-``u_lane2`` pin / its registers    370.9 / 662.3            278.7 / 492.0            225.9 / 396.7
-``u_lane3`` pin / its registers    382.5 / 673.9            293.8 / 507.1            243.5 / 414.3
+top's registers, min / mean / max  623.7 / 653.4 / 674.1    462.3 / 484.4 / 500.9    368.1 / 386.0 / 403.0
+``u_lane0`` pin / its registers    371.5 / 662.9            273.4 / 486.7            215.9 / 386.7
+``u_lane1`` pin / its registers    366.6 / 658.0            269.7 / 483.0            213.3 / 384.1
+``u_lane2`` pin / its registers    372.0 / 663.4            284.1 / 497.4            232.4 / 403.2
+``u_lane3`` pin / its registers    384.4 / 675.8            295.3 / 508.6            244.6 / 415.4
 lane, pin to its mean flop         291.4                    213.3                    170.8
-top's SRAM clock pins              608.0 to 622.5           449.9 to 463.1           358.6 to 371.2
+top's SRAM clock pins              613.3 to 622.6           456.0 to 466.0           365.2 to 375.5
 =================================  =======================  =======================  =======================
 
 Flat timing of the same databases gives the port registers of all levels
-(387 ``dfe_clk`` registers) at 634.6 / 659.1 / 680.8 ps at SS and 377.3 /
-398.7 / 426.2 ps at FF (min, mean, max), each within 30 ps of their mean
-(24.5 and 27.5 ps). Release 1.0's revision B had the top's registers at
+(387 ``dfe_clk`` registers) at 636.4 / 661.2 / 685.3 ps at SS and 375.2 / 400.1 / 427.0 ps at FF, within 24.8 and 26.9 ps of their mean (min, mean, max). Release 1.0's revision B had the top's registers at
 614.7 ps and the lanes' at 625.8 to 692.9 ps at SS, as the round's own
 timing read them before the balance, with the port registers 52.6 ps (SS)
 and 45.3 ps (FF) from their mean.
 
-``hclk`` drives only the top's slave flops, whose late arrival is 75.9 ps
-(mean) at SS, 55.5 at TT and 44.2 at FF, the same as on revision A's routed
-top in run 021 (``make targets``: 75.9 and 44.2 ps at SS and FF; the table
-of section 2.1 gives run 009a's). The chip should balance ``dfe_clk`` of
+``hclk`` drives only the top's slave flops, whose late arrival is 74.9 ps
+(mean) at SS, 54.8 at TT and 43.5 at FF in run 027's revision B (the
+table of section 2.1 gives run 009a's). The chip should balance ``dfe_clk`` of
 the block as one sink, at the mean arrival of its port registers across the
-levels (659.1 ps at SS and 398.7 ps at FF in revision B), since the port
+levels (661.2 ps at SS and 400.1 ps at FF in revision B), since the port
 budgets count from it.
 
 2.5 Resets
@@ -669,61 +663,45 @@ made on that run's databases.
   again from every sink (section 4). The insertion of section 2.4 is that
   of release 1.1 and is measured again in the release run.
 
-8.3 The current RTL's layout (run 024)
---------------------------------------
+8.3 The current layout (run 027)
+--------------------------------
 
-Run 024 (``make signoff THREADS=8`` from a clean checkout of commit 0def156,
-4 h 10 min) is the first layout of the RTL with the solver's wait records
-and the register file's refusals for a waiting chain. It holds the changes
-of section 8.2. What the chip sees against release 1.1:
+Run 027 (``make signoff THREADS=8`` from a clean checkout of commit 3c03571)
+is the layout of the current RTL and flow: the solver's wait records for a
+swap, the register file's refusals for a waiting chain (section 8.2), and
+the top's revision A balance round. What the chip sees against release
+1.1:
 
 - Lane: revision A byte for byte as before; revision B is the lane's own
   ECO round (224 instances, 0.67%, SLVT 117 cells), ``SIGNOFF PASS`` at
   both revisions.
-- Top pins: 88 moved along their own edges (section 1.2), and
-  ``doc/pins/txeq_top.pins`` was written again from this run.
-- Top, revision A: setup +1.0 ps at SS, hold +6.0 ps at FF, power 138.2
-  mW at the workload, IR drop 1.56% VDD and 1.59% VSS; 41,962 cells after
-  synthesis.
-- Top, revision B: one ECO round of 97 instances (0.21%: the clock
-  balance, 49 cells removed, 3 buffers added, 9 resized, 36 Vt swaps);
-  setup -15.2 ps at SS on ``din_data[87]`` into ``u_lane3``, hold +6.0 ps
-  at FF, power 140.9 mW. The top's flow now adds a second round of Vt
-  swaps on the first round's extracted result; on run 024's layout it made
-  2 swaps and left the same miss (run 024 section 4).
-- Flat timing: revision A func SS -38.0 ps with the port registers 58.9
-  (SS) and 49.1 ps (FF) from their mean; revision B func SS -14.0 ps with
-  the port registers 26.8 and 27.4 ps from their mean.
+- Top pins: 88 moved along their own edges against release 1.1 (section
+  1.2); ``doc/pins/txeq_top.pins`` holds them.
+- Top, revision A: after its three repair rounds one ECO round moves the
+  clock of ``u_lane3`` 13 ps earlier and that of ``u_lane2`` 12 ps later
+  at SS (shifts of 15 and 10 ps asked), takes 9 series buffers off the din
+  paths into ``u_lane3`` and swaps Vt, 32 instances in all
+  (``eco/touched/txeq_top_balance.txt``); the top's own registers' clock,
+  its pins and outline stay. Setup +8.8 ps at SS, hold +6.0 ps at FF,
+  power 138.4 mW at the workload, IR drop 1.57% VDD and 1.59% VSS; 41,962
+  cells after synthesis.
+- Top, revision B: two ECO rounds. The first balances the clocks (the top's registers
+  from 594.9 to 656.7 ps at SS, the common mean 657.0 ps, section 2.4),
+  adds 5 buffers, removes 28, resizes 3 and swaps 21 cells' Vt; the second
+  found no failing path and touched nothing: 57 instances (0.12%), SLVT
+  1.82%. Setup +12.1 ps at SS (``u_covacc/cap_rd_en[3]_reg`` into
+  ``u_lane3``), hold +6.0 ps at FF, power 141.2 mW at the workload, IR drop
+  1.60% VDD and 1.63% VSS.
+- Flat timing: revision A func SS -12.6 ps on ``din_data[88]`` into
+  ``u_lane3`` with the port registers 50.0 (SS) and 40.2 ps (FF) from their
+  mean; revision B func SS -1.6 ps (one endpoint,
+  ``u_covacc/cap_rd_en[3]_reg`` into ``u_lane3/u_capture/obs_count[5]_reg``)
+  with the port registers 24.8 and 26.9 ps from their mean.
 
-The views of both levels at both revisions were made on run 024's
-databases with ``make LEVEL=... REVISION=... handoff`` at 4 threads, the
-top's revision B from the database of its second round: each ended
-``HANDOFF PASS`` with 11 views and ``PINS PASS`` (243 and 489 pins), and
-``make handoff-arcs`` passed for revision B of both levels. The top's
-revision B clock insertion (``make LEVEL=txeq_top insertion``) on that
-database: ``dfe_clk`` at the top's 4,814 registers 612.1 / 641.5 / 662.5
-ps (min, mean, max) at SS, 455.7 / 477.8 / 499.0 at TT and 364.6 / 382.5 /
-404.2 at FF; the table of section 2.4 gives release 1.1's.
-
-8.4 The top's revision A balance round (run 025)
-------------------------------------------------
-
-After run 024 the top's revision A takes one ECO round of its own between
-its third repair round and the finish (section 2.3). It moves the clock of
-``u_lane3`` 15 ps earlier and that of ``u_lane2`` 10 ps later at SS and
-takes series buffers off the din bus into ``u_lane3``; the top's pins,
-outline and its own registers' clock stay as they are. Tried on run 024's
-routes at 8 threads (run 025), with revision B's two rounds run after it:
-
-- Top, revision A: 39 instances touched, setup +13.8 ps at SS in its own
-  timing (run 024: +1.0 ps), hold +6.1 ps at FF.
-- Top, revision B: 100 instances over both rounds, setup -2.3 ps at SS on
-  ``din_data[87]`` into ``u_lane3`` in the rounds' own timing (run 024:
-  -15.2 ps in sign-off), hold +5.8 ps at FF.
-- Flat timing: revision A func SS -15.7 ps with the port registers 48.1
-  (SS) and 40.9 ps (FF) from their mean; revision B func SS -1.9 ps with
-  23.2 and 27.1 ps.
-
-These figures are not sign-off. The hand-off views of section 8.3 are
-those of run 024's databases, without the round, and are made again from
-the next ``make signoff``.
+The views of both levels at both revisions were made on run 027's
+databases with ``make LEVEL=... REVISION=... handoff`` (the lane's at 4
+threads, the top's at 2, beside the run), the top's revision B after
+``make LEVEL=txeq_top insertion`` (section 2.4): each ended ``HANDOFF PASS`` with 11 views and ``PINS PASS`` (243 and
+489 pins), and ``make handoff-arcs`` passed for revision B of both levels
+(the top's six ``dfe_clk`` arcs within -16.5 to -5.2 ps of the
+reference).

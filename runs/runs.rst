@@ -871,6 +871,39 @@ are listed below the table.
      - lane DRC pass
      - --
      - --
+   * - 027
+     - lane, both revisions
+     - 3c03571, ``make signoff`` from a clean checkout
+     - databases and views byte for byte as runs 017 to 026; SIGNOFF PASS txeq_lane, 28 passed; SIGNOFF PASS txeq_lane_revb, 29 passed
+     - +127.6 (SS); revision B +16.8 (SS, 986.43 ps)
+     - 0.0
+     - +6.6 (FF)
+     - --
+     - DRC pass
+     - revision B 224 touched (0.67%)
+     - 11,022 core
+   * - 027
+     - top, revision A
+     - 3c03571, ``make signoff`` from a clean checkout
+     - tree as run 026 (two cells flipped against run 024); three repair rounds and the balance round (32 instances); SIGNOFF OPEN txeq_top, 28 passed, open goals (update time); flat func SS -12.6 ps, port registers 50.0 / 40.2 ps; md5 sums written again from it
+     - +8.8 (SS)
+     - 0.0
+     - +6.0 (FF)
+     - --
+     - DRC pass
+     - 32 touched by the balance round
+     - 94,716 core
+   * - 027
+     - top, revision B
+     - 3c03571, ``make signoff`` from a clean checkout
+     - two rounds (clock balance, 28 series buffers, 5 added, sizing, Vt; the second touched nothing); setup met; SIGNOFF FAIL only on the pending row of run 024's miss (removed at 57699ea) and open on goals; flat func SS -1.6 ps, port registers 24.8 / 26.9 ps
+     - +12.1 (SS, sign-off, 986.43 ps)
+     - 0.0
+     - +6.0 (FF)
+     - --
+     - DRC pass
+     - 57 touched (0.12%)
+     - 94,716 core
 
 The records:
 
@@ -900,6 +933,7 @@ The records:
 - ``024-wait-records-signoff.rst``: ``make signoff`` of the current RTL from a clean checkout, revision A's pin order and sums written again, the cause of run 023's revision B miss and the top's second ECO round, and the hand-offs.
 - ``025-reva-balance.rst``: the clock balance round of the top's revision A, its two trials on run 024's routes and revision B after it.
 - ``026-balance-signoff-partial.rst``: ``make signoff`` with the balance round, stopped in the top's build, and the top's tree that differed from run 024's.
+- ``027-balance-signoff.rst``: ``make signoff`` with the top's revision A balance round from a clean checkout: flat timing of revision A back within its listed figures, revision B of the top, the hand-offs and revision A's sums.
 
 Runs 002a, 002b and 003a were made on the RTL before commit 81070c8 and
 before the tap count was set, so their commit is given as the first RTL.

@@ -17,8 +17,8 @@ gives register access over AHB-Lite. Revision B raises `dfe_clk` to
 
 ![Routed top level with the four lanes merged, wiring on M2 to M7](doc/images/txeq_top_route.png)
 
-The picture shows the routed top of run 024 (commit 0def156, the current
-RTL), drawn from its GDS with the four lanes merged in by `make
+The picture shows the routed top of run 027 (commit 3c03571, the current
+RTL and flow, revision A), drawn from its GDS with the four lanes merged in by `make
 LEVEL=txeq_top route-picture`. The lane row fills the lower leg of the L,
 with `u_lane0` above `u_lane1` in the upper leg. The accumulator's two bank
 SRAMs and the tap store sit in the upper leg beside `u_lane0`, and the
@@ -26,110 +26,61 @@ northeast notch is ceded.
 
 ## Status
 
-**The current design is not signed off, and its last change of the
-top's flow has not yet been laid out by `make signoff`.** The
-specification's rule is one `make signoff` with `SIGNOFF PASS` at every
-level and the project's own checks passing. In run 024, the first layout
-of the current RTL, the lane passed at both revisions; the top was
-`SIGNOFF OPEN` at revision A on the update time alone, and at revision B
-on the update time and one setup path; flat timing failed at both
-revisions and the lane's utilization missed. Since then the top's
-revision A takes a clock balance round after its repair rounds (commit
-5dd6a1a, below), which run 025 tried on run 024's routes, and the
-testbench places updates where the capture first misses its boundary.
-No release is named after 1.1. After release 1.1 the top's RTL changed twice
-in the update engine:
-
-- The solver no longer waits for a lane's swap (commit 0d6e742). Once a
-  chain's taps are in its lane, the chain waits in a record of its own and
-  ENGINE.busy falls, so a paused or slow lane no longer delays another
-  lane's chain by a frame, and a lane without traffic holds only its own
-  chains' requests. Commands that would write a waiting chain's taps, and
-  a sweep while any chain waits, are refused (interface section 4.1).
-- A correlation of a waiting chain is refused as well (commit b883a21):
-  its time-out cleared the chain's busy bit while the swap was pending.
-
-The testbench's `lanes` run (a sweep behind a paused lane and beside a
-slow one, a load and a correlation on a lane without traffic) fails on the
-RTL before each change and passes on the current RTL, and all twelve runs
-pass (verification plan, sections 4.10 and 6).
-
-`make signoff THREADS=8` ran from a clean checkout of commit 0def156, which
-holds the current RTL, with nothing but short sessions beside it (run 024,
-`runs/024-wait-records-signoff.rst`, 4 h 10 min). The figures of this
-README are of run 024 unless another run is named:
+**The design is not signed off.** The specification's rule is one `make
+signoff` with `SIGNOFF PASS` at every level and the project's own checks
+passing. The figures of this README come from run 027
+(`runs/027-balance-signoff.rst`): `make signoff THREADS=8` from a clean
+checkout of commit 3c03571, which holds the current RTL and flow (5 h 26
+min), unless another run is named.
 
 - `SIGNOFF PASS txeq_lane: 28 passed` and `SIGNOFF PASS txeq_lane_revb:
-  29 passed`. The lane's RTL is unchanged and its databases and views came
-  out byte for byte as in runs 017 to 023.
+  29 passed`. The lane's databases and views came out byte for byte as in
+  runs 017 to 026.
 - `SIGNOFF OPEN txeq_top (not signed off): 28 passed; open: goals`: every
-  timing, layout and verification item passes (setup +1.0 ps at SS, hold
+  timing, layout and verification item passes (setup +8.8 ps at SS, hold
   +6.0 ps at FF); the open item is the update time below, a row of
   `signoff/pending`.
-- `SIGNOFF OPEN txeq_top_revb (not signed off): 28 passed; open: slack,
-  goals`: setup -15.2 ps at SS on `din_data[87]` to `u_lane3/din_data[3]`,
-  one of 10,464 endpoints, and the update time. This is the din bus into
-  `u_lane3` that release 1.1 missed (run 020): the ECO round's clock
-  balance, which puts every port register within 30 ps of the mean,
-  clocks `u_lane3` 43 ps earlier, and the path's two lane crossings take
-  281 ps with every buffer already SLVT.
+- `SIGNOFF FAIL txeq_top_revb (not signed off): 28 passed; failed: slack;
+  open: goals` in the run, on one item: the run's commit still held the
+  pending row for revision B's setup at SS, and `signoff` asks for a row
+  under which nothing fails to be removed. Setup passes at every corner
+  (+12.1 ps at SS on `u_covacc/cap_rd_en[3]_reg` into `u_lane3`, hold +6.0
+  ps at FF). The row is removed, and the same sign-off run again on this
+  run's build from commit 57699ea read `SIGNOFF OPEN txeq_top_revb (not
+  signed off): 29 passed; open: goals`, the update time alone.
 - Own checks pass: xcheck, scan shift of both levels, pin order of both
-  levels (the top's file written again from this run: 88 pins moved along
-  their edges), the top's targets (SLVT 1.8%), feed points, the IR sum
-  (2.453% VDD, 2.459% VSS), `revision-a` on the sums written from this run,
-  and the touched share and SLVT of both levels' revision B (lane 0.67%,
-  top 0.21%). Own checks fail: flat timing of revision A (func SS -38.0
-  ps, port registers 58.9 / 49.1 ps from their mean against 30), flat
-  timing of revision B (func SS -14.0 ps on the same din path; port
-  registers 26.8 / 27.4 ps, pass) and the lane's utilization (54.31%).
-  Each is a row of `signoff/pending`.
+  levels, the top's targets (SLVT 1.79%), feed points, the IR sum,
+  `revision-a` on the sums written from this run (in the run it failed on
+  run 024's sums) and the touched share
+  and SLVT of both levels' revision B (lane 224 instances, 0.67%; top 57 over two rounds, 0.12%, SLVT 1.82%). Own checks fail: flat
+  timing of revision A (func SS setup -12.6 ps on `din_data[88]` into
+  `u_lane3`; port registers 50.0 ps at SS and 40.2 ps at FF from their
+  mean, against 30), flat timing of revision B (func SS setup -1.6 ps, one endpoint, `u_covacc/cap_rd_en[3]_reg` into `u_lane3`; port registers 24.8 / 26.9 ps from their mean, pass), and the lane's utilization (54.31%). Each is a
+  row of `signoff/pending`.
+- The hand-off views of both levels at both revisions were made from this
+  run's databases (`make handoff`, section 5 of the run record): `HANDOFF PASS` with 11 views and `PINS PASS` (243 and 489 pins) for each, and `ARCS PASS` for revision B of both levels.
 
-The top's revision B now takes two ECO rounds (commits 4fc9a6c to
-eec3933, after run 024's commit). The first is unchanged. The second
-starts from the first's extracted result and only swaps Vt, since the first
-times the nets that its series-buffer removals merge without wire: that
-was run 023's miss (-10.4 ps on `u_covacc/cap_rd_en[3]_reg` into
-`u_lane3`), which the second round closed in a trial on run 023's layout
-(+17.5 ps after extraction). On run 024's layout the second round ran on a
-copy of the run's build and made 2 Vt swaps; the din path stayed at -15.2
-ps, and its own sign-off read `SIGNOFF OPEN
-txeq_top_revb: 28 passed; open: slack, goals` at -15.2 ps, 99 instances
-touched over both rounds (0.21%), and flat timing of revision B again
--14.0 ps at SS.
+The top's revision A takes one clock balance round between its third
+repair round and the finish (`eco/round.tcl`, specification section 7.6):
+`u_lane3`'s clock 15 ps earlier and `u_lane2`'s 10 ps later at SS, nine
+series buffers off the din paths into `u_lane3`, 32 instances in all. Flat
+timing of revision A is a listed miss and is no worse than the figures
+listed for releases 1.0 and 1.1 (-28.2 ps, port registers 51.3 / 44.4
+ps):
 
-The hand-off views of both levels at both revisions were made on run 024's
-databases (`make handoff`, section 6 of the run record): `HANDOFF PASS`
-with 11 views and `PINS PASS` for each, and `ARCS PASS` for revision B of
-both levels (the top's revision B from the second round's database).
-
-**The top's revision A now balances its lane clocks** (commit 5dd6a1a,
-`runs/025-reva-balance.rst`). Run 024's flat timing of revision A read
--38.0 ps at SS on the din bus into `u_lane3` and the port registers 58.9
-ps (SS) and 49.1 ps (FF) from their mean, worse than releases 1.0 and 1.1
-(-28.2 ps, 51.3 / 44.4 ps). One round of `eco/round.tcl` between the third
-repair round and the finish now moves `u_lane3`'s clock 15 ps earlier and
-`u_lane2`'s 10 ps later at SS and takes the series buffers off the din
-paths into `u_lane3`. Tried by hand on run 024's routes at 8 threads (run
-025, not sign-off), it touched 39 instances and gave:
-
-| Item | Run 024 | Run 025 trial |
+| Flat timing, revision A | Releases 1.0, 1.1 | Run 027 |
 |---|---|---|
-| Top's own setup at SS, revision A | +1.0 ps | +13.8 ps |
-| Flat setup at SS, revision A | -38.0 ps | -15.7 ps |
-| Flat port registers from their mean, revision A, SS / FF | 58.9 / 49.1 ps | 48.1 / 40.9 ps |
-| Top's own setup at SS, revision B (two rounds) | -15.2 ps (sign-off) | -2.3 ps (the rounds' timing) |
-| Flat setup at SS, revision B | -14.0 ps | -1.9 ps |
-| Flat port registers from their mean, revision B, SS / FF | 26.8 / 27.4 ps | 23.2 / 27.1 ps |
-| Instances touched by revision B's rounds | 99 | 100 |
+| func SS setup | -28.2 ps (TNS -168.9) | -12.6 ps (TNS -39.3) |
+| port registers from their mean, SS | 51.3 ps | 50.0 ps |
+| port registers from their mean, FF | 44.4 ps | 40.2 ps |
 
-`make signoff THREADS=8` from a clean checkout of commit 350a0cc, which
-holds the round and the testbench's placed updates, was started as run
-026 and stopped in the top's build (`runs/026-balance-signoff-partial.rst`):
-the lane passed at both revisions, byte for byte as run 024, and the top's
-tree differed from run 024's in the orientation of two cells, so its routes
-would not have repeated run 025's trials exactly. `runs/revision_a.md5` still holds run 024's sums, so its check
-fails until they are written from a complete run (a row of
-`signoff/pending`).
+The update engine keeps a record of its own for each chain whose taps wait
+for the lane's swap, so a paused or slow lane does not delay another
+lane's chain, and a lane without traffic holds only its own chains'
+requests; commands that would write a waiting chain's taps, a correlation
+of a waiting chain and a sweep while any chain waits are refused
+(interface section 4.1). The testbench's `lanes` run covers it, and all
+twelve runs pass (verification plan, sections 4.10 and 6).
 
 **The update time counted from the COMMAND write misses the requirement**:
 at most 6,139 cycles in revision A and 6,331 in revision B, a bound over
@@ -146,20 +97,11 @@ goal `bench_update_cycles` fails at the top of both revisions, a row of
 `signoff/pending`. Meeting the limit needs a capture that starts without a
 boundary, a change of the lane not made.
 
-**Release 1.1 is commit 130c890** (run 021, `runs/021-release-signoff.rst`,
-4 h 21 min from a clean checkout). It rebuilt release 1.0's revision A
-byte for byte, with both levels `SIGNOFF PASS`, and built revision B's top
-by one ECO round that first balances the clocks (`eco/balance.tcl`, run
-020), so that every port register lies within 30 ps of their mean and the
-top's own timing counts the port budgets as flat timing does. Its revision
-B was open: the top missed setup at SS on the din bus into `u_lane3`
-(-28.8 ps in its sign-off, -36.1 ps flat; run 020, seven attempts on the
-top's side), and the lane's revision B, unchanged from revision A, stayed
-`SIGNOFF OPEN` on `tool:` rows of the frozen check. Run 022 gave the lane
-budgets from the routed top and an ECO round of its own, which the lane's
-revision B has since (run 024: `SIGNOFF PASS txeq_lane_revb`). The `dfe_clk`
-clock tree arcs of the top's Liberty views read a lane pin's arrival in
-release 1.1 (run 022 section 9); the hand-off of revision B corrects them
+**Release 1.1 is commit 130c890** (run 021, `runs/021-release-signoff.rst`).
+Both levels of its revision A passed `signoff`; its revision B top missed
+setup at SS on the din bus into `u_lane3` (-28.8 ps in its sign-off). The
+`dfe_clk` clock tree arcs of the top's Liberty views read a lane pin's
+arrival (run 022 section 9); the hand-off of revision B corrects them
 (`make handoff-arcs`), and revision A's views keep the fault, so the
 integration notes say not to take the insertion from them.
 
@@ -169,7 +111,7 @@ Release history:
 |---|---|---|
 | 1.0 | 9767bb6 | Both levels of revision A pass `signoff` (run 019); revision B open on the lane's `tool:` rows (top's own setup +12.3 ps); flat timing fails at both revisions (-28.2 / -14.9 ps) and the lane's utilization misses. |
 | 1.1 | 130c890 | Revision A as 1.0, byte for byte (run 021). Revision B's top balances its clocks with the lanes' (one ECO round, 232 instances): port registers within 30 ps of their mean, and its own sign-off and flat timing read the same setup miss at SS (-28.8 / -36.1 ps). |
-| -- | 0def156 | Not a release: the first layout of the current RTL (run 024). Lane PASS at both revisions; top OPEN at revision A on the update time and at revision B on the update time and setup at SS (-15.2 ps, the din bus into `u_lane3`). |
+| -- | 3c03571 | Not a release: the current RTL with the top's revision A balance round (run 027). Lane PASS at both revisions; top OPEN at revision A on the update time; revision B's top meets setup (+12.1 ps at SS) and is open on the update time; flat timing -12.6 ps (A) and -1.6 ps (B). | |
 
 The RTL was frozen at commit 231b115 and changed after that for the
 centre-tap check (commit 6339ca4, on the failing quiet run), for the
@@ -182,11 +124,10 @@ needs a reason from a report, a review or a failing test.
 ## Targets
 
 The table gives each target of the specification against what was measured
-in run 024 (`make signoff` from a clean checkout of commit 0def156, the
-current RTL), for both revisions, unless another run is named. The lane's
-revision A databases are those of runs 017 to 023 byte for byte; revision
-B's top is run 024's first ECO round, the one that `make signoff` at
-0def156 builds (section 4 of the run record gives the second round).
+in run 027 (`make signoff` from a clean checkout of commit 3c03571, the
+current RTL and flow), for both revisions, unless another run is named.
+The lane's databases are those of runs 017 to 026 byte for byte; revision
+B's top is the result of its two ECO rounds in that run.
 Figures marked sign-off come from `signoff` on the committed SDC. Figures
 that rest on the SRAMs' typical-only Liberty views (power, IR drop, SRAM
 paths) are estimates.
@@ -195,29 +136,29 @@ paths) are estimates.
 |---|---|---|---|---|
 | Throughput | 1 sample per cycle per lane | 1.0 | 1.0 | bench in every sign-off run |
 | Latency, din to dout | at most 10 cycles, equal for every chain | 9, spread 0 | 9, spread 0 | bench; revision B traffic run |
-| Update time of a chain, from the COMMAND write | at most 6,000 cycles | at most 6,139 (bench 6,136), **miss** (4,096 from `x[0]`) | at most 6,331 (bench 6,328 in revision B traffic), **miss** (4,224 from `x[0]`) | specification section 6.2; bench, placed updates of the workload and revb runs; revision A figure from the bench of run 026's lane sign-off, revision B figure from `signoff run --only bench` at f5aa76e |
+| Update time of a chain, from the COMMAND write | at most 6,000 cycles | at most 6,139 (bench 6,136), **miss** (4,096 from `x[0]`) | at most 6,331 (bench 6,328 in revision B traffic), **miss** (4,224 from `x[0]`) | specification section 6.2; bench, placed updates of the workload and revb runs; revision A figure from the bench of run 027's sign-off, revision B figure from `signoff run --only bench` at f5aa76e |
 | Taps per chain | 4 to 6, lane nearest 26,000 cells | 4 | 4 | runs/001-first-synthesis.rst |
-| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,962 / 166,114 synthesized; 33,258 / 46,586 placed | as revision A; the top 46,540 after the ECO round (49 cells removed, 3 added) | lane and top sign-off, `make targets` |
+| Cells, lane / top / whole | about 26,000 / 18,000 / 122,000 | 31,038 / 41,962 / 166,114 synthesized; 33,258 / 46,588 routed | as revision A; the top 46,565 after its ECO rounds | lane and top sign-off, `make targets` |
 | Lane setup, sign-off | every corner | +127.6 ps SS, +216.8 TT, +258.3 FF | +16.8 ps SS, +64.4 TT, +85.6 FF at 986.43 ps | lane sign-off |
 | Lane hold, sign-off | every corner | +24.5 ps SS, +14.5 TT, +6.6 FF | +24.3 ps SS, +14.3 TT, +6.5 FF | lane sign-off |
 | Lane port skew, dfe_clk, SS | at most 50.9 ps (49.3 in revision B) | 20.5 ps | 20.5 ps | lane sign-off |
 | Lane die | at most 11,500 um2 | 11,482 um2 (115.56 x 99.36 um) | as revision A | lane sign-off, goals |
 | Lane utilization | 52% | 54.31% routed (miss) | not measured apart | `make targets`; three attempts in run 013 |
 | Lane IR drop | 1.0% of the 3% per rail | 0.89% VDD, 0.87% VSS | 0.90% VDD, 0.88% VSS | lane sign-off |
-| Top setup, sign-off | every corner | +1.0 ps SS, +125.5 TT, +191.8 FF | -15.2 ps SS (miss, `din_data[87]` into `u_lane3`), +90.8 TT, +153.1 FF at 986.43 ps | top sign-off |
-| Top hold, sign-off | every corner | +22.4 ps SS, +11.9 TT, +6.0 FF | +22.3 ps SS, +11.8 TT, +6.0 FF | top sign-off |
-| Top slew at the lanes' data pins | at most 60 ps | 56.23 ps at `u_lane2/obs_data[18]` | 56.41 ps at `u_lane2/obs_data[18]` | top sign-off |
-| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 21.1 / 1.1 ps | 21.3 / 1.0 ps (dfe_clk limit 49.3) | top sign-off |
-| Top IR drop | 2.0% of the 3% per rail | 1.56% VDD, 1.59% VSS; with the lane 2.453% / 2.459% | 1.59% VDD, 1.62% VSS | top sign-off, `make ir-sum` |
-| Routing, DRC, LVS, both levels | clean | 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the round at the top (the lane's round leaves 283, no more than its checker finds at the start); DRC and LVS pass | sign-off |
-| Top power | estimate | 138.2 mW at the workload (TT) | 140.9 mW at the workload (TT) | top sign-off |
-| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (833 of 46,586) in the top | lane 0.35% (117), top 1.83% (851 of 46,540) | `make targets`, `make eco-targets` |
-| Instances touched by ECO | at most 3% of each level | -- | lane 224 (0.67%), top 97 in the first round (0.21%: 3 buffers added, 49 removed, 9 resized, 36 Vt swaps) | `make eco-targets`, revision B sign-off goals |
+| Top setup, sign-off | every corner | +8.8 ps SS, +127.7 TT, +198.8 FF | +12.1 ps SS, +129.7 TT, +191.2 FF at 986.43 ps | top sign-off |
+| Top hold, sign-off | every corner | +21.5 ps SS, +11.9 TT, +6.0 FF | +21.5 ps SS, +12.1 TT, +6.0 FF | top sign-off |
+| Top slew at the lanes' data pins | at most 60 ps | 57.74 ps at `u_lane2/din_data[7]` | 57.93 ps at `u_lane2/din_data[7]` | top sign-off |
+| Top port skew, dfe_clk / hclk, SS | at most 50.9 / 200 ps | 21.7 / 1.1 ps | 21.6 / 1.1 ps (dfe_clk limit 49.3) | top sign-off |
+| Top IR drop | 2.0% of the 3% per rail | 1.57% VDD, 1.59% VSS; with the lane 2.459% / 2.465% | 1.60% VDD, 1.63% VSS | top sign-off, `make ir-sum` |
+| Routing, DRC, LVS, both levels | clean | 0 router violations; DRC (258 rules) and LVS pass | 0 router violations after the rounds at the top (the lane's round leaves 283, no more than its checker finds at the start); DRC and LVS pass | sign-off |
+| Top power | estimate | 138.4 mW at the workload (TT) | 141.2 mW at the workload (TT) | top sign-off |
+| SLVT share | at most 28% of cells | 0% in the lane, 1.8% (833 of 46,588) in the top | lane 0.35% (117), top 1.82% (848 of 46,565) | `make targets`, `make eco-targets` |
+| Instances touched by ECO | at most 3% of each level | -- | lane 224 (0.67%), top 57 over two rounds (0.12%: 5 buffers added, 28 removed, 3 resized, 21 Vt swaps in the first; none in the second) | `make eco-targets`, revision B sign-off goals |
 | Coverage and mutants, lane | 90% lines and branches; 26 of 30, 14 of 20 | 100% / 100%; 28 of 30, 18 of 20 | as revision A | lane sign-off |
 | Coverage and mutants, top | as above | 99.9% / 99.4%; 28 of 30, 17 of 20 | as revision A | top sign-off |
 | Outline | L in a 2:1 box, at most 96,200 um2 | 438.48 x 219.24 um box, 96,132 um2 | as revision A | top sign-off, goals |
-| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -38.0 ps (TNS -162.1) on `din_data[88]` into `u_lane3`, port registers 58.9 ps (SS) and 49.1 ps (FF) from their mean (limit 30): miss; func FF and shift mode pass; with the balance round in run 025's trial -15.7 ps and 48.1 / 40.9 ps, still a miss | func SS setup -14.0 ps (TNS -14.0) on `din_data[87]` into `u_lane3`: miss; port registers 26.8 ps (SS) and 27.4 ps (FF) from their mean: pass; FF and shift mode pass; after run 025's trial -1.9 ps, 23.2 / 27.1 ps | `make flat-timing`, `make flat-timing-revb` |
-| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top OPEN (28 passed; `goals`: the update time) | lane PASS (29 passed), top OPEN (28 passed; `slack` on setup at SS, and `goals`) | run 024 |
+| Flat timing across the levels | each lane copy, func and shift, SS and FF | func SS setup -12.6 ps (TNS -39.3) on `din_data[88]` into `u_lane3`, port registers 50.0 ps (SS) and 40.2 ps (FF) from their mean (limit 30): miss; func FF and shift mode pass | func SS setup -1.6 ps (TNS -1.6) on `u_covacc/cap_rd_en[3]_reg` into `u_lane3`: miss; port registers 24.8 ps (SS) and 26.9 ps (FF) from their mean: pass; FF and shift mode pass | `make flat-timing`, `make flat-timing-revb` |
+| Sign-off verdict | `SIGNOFF PASS` | lane PASS, top OPEN (28 passed; `goals`: the update time) | lane PASS (29 passed), top FAIL in the run on the stale pending row alone; OPEN (29 passed; `goals`: the update time) with the row removed | run 027; revision B top sign-off again at 57699ea |
 
 ## Layout
 
@@ -292,21 +233,19 @@ views), builds revision B of both by ECO, runs a whole `signoff run
 B run beside the top's build, and the top's sign-off and checks beside its
 revision B, whose ECO rounds start from parasitics of their own (since
 commit e2caea8; before it, the rounds waited for the top's sign-off).
-In run 024 (commit 0def156, 8 threads) the lane took 24 minutes to GDS and
-views, the top 2 h 9 min (three repair rounds on the extracted routes
-among them), the top's sign-off 34 minutes, the lane's sign-off, checks
-and revision B 60 minutes beside the top's build, the top's revision B
-round 60 minutes beside its sign-off and checks, and its revision B
-sign-off 33 minutes; the whole run took 4 h 10 min. It exits with an
+In run 027 (commit 3c03571, 8 threads) the lane took 28 minutes to GDS
+and views, the top 3 h 31 min (routing 45 minutes, three repair rounds on
+the extracted routes and the balance round 2 h 10 min among them), the
+top's sign-off 33 minutes and its checks 25 more, the lane's sign-off,
+checks and revision B 73 minutes beside the top's build, the top's two
+revision B rounds 52 minutes beside its sign-off, and its revision B
+sign-off 31 minutes; the whole run took 5 h 26 min. It exits with an
 error, since five steps fail: targets-lane, flat-timing and
-flat-timing-revb, each a row of `signoff/pending`, and revision-a and
-pins-top, whose references were release 1.1's and were written again from
-that run. Run 024's commit takes one ECO round at the top; the top now
-takes two (the second swaps Vt only and needs no route), and its
-revision A a balance round after the repair rounds (34 minutes in run
-025's trial at 8 threads, beside another round). Run 021 (release
-1.1) took 4 h 21 min and run 019 5 h 33 min; the difference was not
-traced.
+flat-timing-revb, each a row of `signoff/pending`, revision-a, whose sums
+were run 024's and were written again from that run, and revb-top, on the
+pending row of a setup miss that the run no longer showed, since removed.
+Run 024 built the top in 2 h 9 min and the whole run in 4 h 10 min; the
+difference in routing and the first repair round was not traced.
 
 Other targets, each with `LEVEL=txeq_lane` or `LEVEL=txeq_top`: the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `postroute` (the top
