@@ -210,7 +210,7 @@ The test command is
   pin sides, macro orientation, scan chains, routing layers).
 
 It ends with a line `N passed, N failed`. A clean clone with an empty HOME
-took 18 min 49 s at `THREADS=6` beside run 026 at commit 350a0cc (the
+took 26 min 10 s at `THREADS=4` beside a revision B sign-off at commit 57699ea (run 027's references, 6 passed, 0 failed), 18 min 49 s at `THREADS=6` beside run 026 at commit 350a0cc (the
 testbench's six added placed updates, 6 passed, 0 failed), 19 min 54 s at `THREADS=6` beside a revision B sign-off and a hand-off
 at commit eec3933 (6 passed, 0 failed), 14 min 8 s at `THREADS=8` beside a placement at 4 threads at commit
 0cd85c1 (6 passed, 0 failed), 27 min 32 s at `THREADS=3` beside run 023 at commit 7844cd0 (the
